@@ -1,0 +1,310 @@
+Specification
+=============
+
+Benguela-VOQ is the VOQ aging manager of a fabric-access chip. It keeps the linked chunk lists of
+1024 queues and flushes queues that have aged out without fabric credit. The chip carries four
+managers, one per ingress core. We build it as eight copies of one hardened slice, ``voq_slice``,
+under a shared top, ``voq_top``, in ASAP7 at 900 MHz. The ports and registers are given in the
+interface page, the floorplan and power grid in the physical design notes, and the check of the
+list protocol in the protocol model notes.
+
+Levels and revisions
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Name
+     - Contents
+   * - ``voq_slice``
+     - 128 queues and 512 chunks, six two-port SRAMs, the list units. Instances ``u_slice_0`` to
+       ``u_slice_7``
+   * - ``voq_top``
+     - steering, descriptor merge, credit fan-out, return and drop merges, time base, register ring
+       node, cell bus stages, reset synchronizers
+   * - ``base``
+     - the frozen design
+   * - ``eco1``
+     - the base with one change in the bank arbiter (see below). Both revisions ship
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 1111.1 ps
+     - every unit but the ring node. 900 MHz is the HBM3E pin rate of 7.2 Gb/s divided by 8
+   * - ``ring_clk``
+     - 4000 ps
+     - ring node, asynchronous to ``clk``
+
+In the ``func`` mode ``scan_en`` and ``test_mode`` are 0. In the ``shift`` mode both are 1 and both
+clock ports carry a 10 ns test clock. Timing is closed at SS, 0.63 V, 100 C for setup and at FF for
+hold, with 30 ps of setup and 8 ps of hold uncertainty, 5% OCV on cells and nets and 10% on the
+SRAMs, whose Liberty view is typical only.
+
+Slice
+-----
+
+Memories
+~~~~~~~~
+
+Each slice has six ``fakeregfile_128x64`` macros (one read port, one write port, bit write mask)
+behind the wrapper ``voq_sram_2p``. Read data appears 218 ps after the read clock edge. The SRAMs
+are not reset and keep their data across a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Macro
+     - Row
+     - Bits
+   * - CB0 to CB3 (``u_bank0`` to ``u_bank3``)
+     - chunk c with c[1:0] = bank, row c[8:2]
+     - [8:0] next pointer (local chunk), [24:9] next chunk's timestamp, [28:25] next chunk's class,
+       [29] even parity of [8:0], [30] even parity of [28:9]
+   * - QA (``u_qa``)
+     - local queue
+     - [8:0] head, [17:9] tail, [27:18] count
+   * - QB (``u_qb``)
+     - local queue
+     - [15:0] last credit time, [31:16] head age, [35:32] head class
+
+A successor's timestamp and class are kept in its predecessor's entry. A link then writes one bank
+entry (the old tail's) or, for an empty queue, the head fields of QB. One bank read per dequeue
+gives the new head together with its age and class.
+
+After every ``rst_n`` each slice writes all 128 rows of QA and QB (count 0, last credit time and
+head age = now), which takes 128 cycles, and then raises ``init_done``. Emptiness is taken from an
+occupancy bit per queue in flops, never from QA.
+
+Flop state per queue
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Bit
+     - Set by
+     - Cleared by
+   * - occupied
+     - a link into an empty queue
+     - a dequeue or walk end that leaves the queue empty
+   * - aged
+     - a scan that finds age > AGE_LIMIT[head class]
+     - a head change: dequeue, walk end, link into the empty queue
+   * - old credit
+     - a scan that finds starve of 0x8000 or more
+     - a credit
+   * - pending credit
+     - a credit that finds the QB write port busy, and every queue when a loaded count arrives
+     - the QB write of the credit time
+
+A clear beats a set in the same cycle.
+
+Units
+~~~~~
+
+- Enqueue linker. Checks parity and the chunk's slice, reads QA for tail and count, writes the old
+  tail's bank entry (next pointer, timestamp, class, parity), and writes QA. A link into an empty
+  queue writes QA head, tail and count and the QB head fields instead. Back-to-back links to one
+  queue take the tail and count forwarded from the pipeline.
+- Dequeue fetch. Reads QA and QB, reads the head's bank entry, writes QA (head, count) and QB (head
+  fields), and returns the descriptor. An empty queue gives EMPTY with no bank read. A queue with a
+  walking or closing flush entry gives FLUSHING. A dequeue removes a waiting entry of its queue.
+- Credit tracker. One event per cycle, no backpressure. Writes the last credit time into QB by mask
+  when the QB write port is free, and otherwise sets the queue's pending-credit bit, which drains on
+  free cycles. A credit clears the old-credit bit at once, removes a waiting entry of the queue and
+  cancels a scan decision in flight for it.
+- Age scanner. Reads QB for one queue each cycle that it wins the read port, in queue order, and
+  judges it by the rules of the interface page.
+- Flush walker. Takes the oldest waiting entry, reads QA, returns the head at once, then follows
+  next pointers one bank read per cycle for the snapshot count. It writes QA and QB at the end and
+  queues one drop report per flush.
+- Pending-flush list. PENDING_FLUSH_ENTRIES entries, each with queue, state (waiting, walking,
+  closing) and snapshot count, searched by queue number from link, dequeue, credit tracker and
+  scanner. An entry stays closing until both end writes have landed.
+- Bank arbiter (``voq_bank_arbiter``). A module of its own, kept as its own hierarchy through
+  synthesis. It grants each bank's read port to dequeue fetch or walker.
+- Register block. AGE_LIMIT, STARVE_WINDOW, CTRL and the status counters.
+
+Port sharing
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Port
+     - Order
+   * - Bank read
+     - Dequeue fetch, then walker. A read of the entry that the linker writes in the same cycle is
+       refused. The refused unit holds its read for a cycle and stalls the stages behind it. In
+       ``eco1`` a 3-bit counter per bank counts the walk's consecutive losses, and the walk wins
+       after losing four in a row
+   * - Bank write
+     - Linker only
+   * - QA read and write
+     - Dequeue first, then linker, walker start and walker end
+   * - QB read
+     - Dequeue first, then scanner
+   * - QB write
+     - Dequeue, link into an empty queue, walker end, then credit tracker
+   * - All of QA and QB
+     - A unit that has lost three cycles in a row wins the next, so a stream of dequeues cannot stop
+       the linker, walker or scanner
+
+QA rows are read, modified and written by one unit at a time for each queue. A unit's QA read of
+a queue waits while another unit's read-modify-write of the same queue lies between its read and its
+write. A link behind a link to the same queue is the exception: it takes the forwarded tail and count
+and does not wait. A unit's QB head write lands no later than its QA write.
+
+Pipelines and budgets
+---------------------
+
+Walk loop
+~~~~~~~~~
+
+A bank's read data names the next chunk, which selects and addresses one of the four banks in the
+next cycle. Each step needs the last, so the loop is one cycle: bank read data, select of the bank
+read last, bank decode and arbitration against dequeue, address mux, and the four banks' read
+address pins. At SS the budget for logic and wire is
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - ps
+   * - Period
+     - 1111
+   * - Setup uncertainty
+     - -30
+   * - SRAM clock to read data, with 10% derate
+     - -240
+   * - SRAM address setup, with 10% derate
+     - -55
+   * - Left for logic and wire
+     - 786
+
+The path runs from macro to macro and needs no hold buffers. We keep at least 60 ps of slack on it
+for the gate level that the ``eco1`` counter adds.
+
+Dequeue
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Edge after acceptance
+     - Register
+   * - 0
+     - top input register, west strip
+   * - 1
+     - slice input register (fed straight from the west register)
+   * - 2
+     - QA and QB read address
+   * - 3
+     - bank read address (QA read data feeds it, as in the walk loop)
+   * - 4
+     - slice descriptor register
+   * - 5
+     - top output register, ``deq_desc_valid`` rises
+
+That is five cycles against the requirement of six. Descriptors leave in request order: the top
+keeps an order FIFO of slice numbers (depth 8), each slice's descriptor output is valid/ready, and
+``deq_req_ready`` falls when eight requests are in flight. A descriptor that a held bank read makes
+late needs no change in the top.
+
+Flush
+~~~~~
+
+For a 32-chunk queue while its slice serves a dequeue every 8 cycles: one cycle for the list, one
+for QA, 32 cycles of walking, up to 5 cycles lost to dequeues that hit the walked bank, and 3 cycles
+through the slice return FIFO and the top return merge. That is 42 cycles against the requirement
+of 45. The testbench measures it as the figure ``flush_cycles``.
+
+Top
+---
+
+- Steering, west strip. Link and dequeue registers at the west edge feed the slices' input
+  registers directly, selected by queue[9:7]. A transfer whose slice is not ready is held and the
+  port's ready falls.
+- Descriptor merge, west strip. Order FIFO and one register at the port.
+- Credit fan-out, east strip. One register at the port, then one register per slice. Events with a
+  count of 0 are dropped here.
+- Return merge, east strip. Eight slice return streams onto four credited ports, round robin. Any
+  slice may use any port that has a credit.
+- Drop merge, spine centre. Eight streams onto one port, round robin.
+- Time base, spine centre. A 16-bit count that advances once every TICK cycles, loadable through
+  the ring, sent to every slice through the same number of registers.
+- Ring node, spine centre, ``ring_clk``. Forwards frames not addressed to it and turns its own into
+  register accesses, which cross to ``clk`` by a request and acknowledge handshake with held data
+  through two-flop synchronizers behind ``voq_sync``. A ``clk`` register bus reaches the top
+  registers and every slice's register port.
+- Cell bus. 576 bits, stage 1 in the west strip and stage 2 in the east strip, latency exactly two
+  cycles, no enable, no reset. Its wires run east on M6 over the spine and the slices.
+
+Resets, test and clock gating
+-----------------------------
+
+- Each domain has one reset synchronizer in the top, with asynchronous assertion and synchronous
+  release. The slices get a synchronous ``rst_n`` from the ``clk`` synchronizer through a pipeline
+  of equal depth, so all slices leave reset in the same cycle. Every other flop resets
+  synchronously, because ASAP7's scan flops have no asynchronous reset.
+- Full scan. Every flop but the synchronizers is a scan flop. Each slice has four chains and the
+  top adds three ``clk`` chains and one ``ring_clk`` chain. ``test_mode`` bypasses the
+  synchronizers.
+- Clock gates (ICG with its test enable on ``scan_en``) sit behind ``voq_clock_gate`` on register
+  groups with an enable: configuration, the pending-flush list and FIFOs. The cell bus is not gated.
+
+ECO 1
+-----
+
+Today a dequeue fetch always beats the walk for a bank read. ``eco1`` adds a 3-bit counter per bank
+that counts the walk's consecutive losses, so that a walk that has lost four cycles in a row wins
+the next. The change lies inside ``voq_bank_arbiter``, under 80 gates and 12 flops per slice. It is
+applied to the routed slice database by script, proved equivalent to the changed RTL and signed off
+again. Macros, the clock tree and the top level are frozen. The new flops join existing clock leaves
+and scan chains.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Planned
+     - Measured
+   * - Slice cells
+     - 22,000
+     - see the README
+   * - Top cells of its own
+     - 12,000
+     - see the README
+   * - All cells
+     - 188,000
+     - see the README
+   * - SRAMs
+     - 48
+     - 48
+   * - PENDING_FLUSH_ENTRIES
+     - 16 (8 to 32 accepted)
+     - see the README
+
+Flop-driven SRAM inputs need about 33 ps of hold at FF (50 ps with derate, plus 8 ps uncertainty,
+less about 30 ps of clock to output), about three buffers each, about 1,000 cells per slice.
+The static IR-drop limit of 3% per rail is shared as 1.0% for the slice and 2.0% for the top, at
+2.0 mW per SRAM, because the drops of the two levels add.
