@@ -172,7 +172,12 @@ Dequeue
 ~~~~~~~
 
 A request names a queue. Each request gives exactly one descriptor, and descriptors leave in request
-order. Up to eight requests may be outstanding. ``deq_req_ready`` is low while eight are.
+order. A request is outstanding from its transfer until the transfer of its descriptor.
+``deq_req_ready`` is high only while fewer than eight are outstanding.
+
+The link and dequeue ports each hold up to two transfers ahead of the slices. A transfer waits while
+its slice is not ready, transfers to other slices wait behind it, and the port's ready falls once
+both places are full.
 
 .. list-table::
    :header-rows: 1
@@ -298,8 +303,9 @@ A response, and a request whose hop count is not 0, is forwarded with its hop co
 (a response unchanged). A request with a hop count of 0 is ours. The register access is performed in
 the ``clk`` domain and the frame comes back on ``ring_out`` as a response, with the same tag, write
 bit and address. Its data word is the value read, or the data written. The node holds one frame at a
-time, so ``ring_in_ready`` is low from a frame's first word until its last word has left on
-``ring_out``. Frames leave in the order in which they arrived.
+time. ``ring_in_ready`` is high for both words of a frame, and low from the transfer of its data word
+until the last word of the forwarded frame or of the response has left on ``ring_out``. Frames leave
+in the order in which they arrived.
 
 An address is mapped when its target is 0 to 7 (that slice) or 8 (the top) and the register exists.
 Any other address answers with error 1. A read then returns 0 and a write changes nothing.
@@ -337,7 +343,11 @@ Top registers (target 8)
      - 0x8888
      - [4i+3:4i] credits held by return port i
 
-Bits above a register's width read 0 and ignore writes.
+Bits above a register's width read 0 and ignore writes. A write to STATUS or RET_CREDIT changes
+nothing and is answered with error 0 and the written data.
+
+A write to TIME sets the count and starts a new TICK period. A new TICK applies at once: when the
+period in progress has already lasted that long, the count advances in the next cycle.
 
 Slice registers (target 0 to 7)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -458,6 +468,16 @@ Reset
 
 Each domain has its own reset. While a domain's reset is asserted, and until the ``clk`` domain has
 finished its table sweep, no port of that domain accepts a transfer.
+
+``link_ready`` and ``deq_req_ready`` fall as soon as ``rst_n`` falls. ``deq_desc_valid``,
+``ret_valid`` and ``drop_valid`` are low from the first rising edge of ``clk`` at which ``rst_n`` is
+low. When ``rst_n`` rises between two edges, inputs are taken from the fifth rising edge after it,
+and credit events and ``ret_credit`` pulses before that edge are ignored. ``ring_in_ready`` falls as
+soon as ``ring_rst_n`` falls. When ``ring_rst_n`` rises between two edges, ``ring_in_ready`` is high
+from the third rising edge of ``ring_clk``, so the first word can be taken at the fourth.
+
+After reset every valid and ready output is known. ``deq_desc_data``, ``ret_chunk``, ``drop_data``
+and ``ring_out_data`` are unknown until their port's first transfer after power-up.
 
 ``rst_n`` alone:
 

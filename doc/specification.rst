@@ -244,14 +244,19 @@ Top
 - Credit fan-out, east strip. One register at the port, then one register per slice. Events with a
   count of 0 are dropped here.
 - Return merge, east strip. Eight slice return streams onto four credited ports, round robin. Any
-  slice may use any port that has a credit.
+  slice may use any port that has a credit. Each slice's returns pass a two-entry buffer in the east
+  strip. Each cycle the waiting slices are taken in round-robin order and the r-th goes to the r-th
+  port that holds a credit. A chunk leaves at the earliest two cycles after its hand-over, and a
+  slice sends at most one chunk per cycle.
 - Drop merge, spine centre. Eight streams onto one port, round robin.
 - Time base, spine centre. A 16-bit count that advances once every TICK cycles, loadable through
   the ring, sent to every slice through the same number of registers.
 - Ring node, spine centre, ``ring_clk``. Forwards frames not addressed to it and turns its own into
   register accesses, which cross to ``clk`` by a request and acknowledge handshake with held data
   through two-flop synchronizers behind ``voq_sync``. A ``clk`` register bus reaches the top
-  registers and every slice's register port.
+  registers and every slice's register port. The node's frame buffer and the ``clk`` side's
+  response register have no reset, so that a reset of one domain cannot change held data while the
+  other domain samples it.
 - Cell bus. 576 bits, stage 1 in the west strip and stage 2 in the east strip, latency exactly two
   cycles, no enable, no reset. Its wires run east on M6 over the spine and the slices.
 
