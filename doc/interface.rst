@@ -212,13 +212,16 @@ both places are full.
      - the queue was judged past its age limit before this dequeue
 
 Status EMPTY means that the queue held no chunk. Status FLUSHING means that a flush of the queue was
-walking or closing. In both cases nothing changes and chunk, timestamp, class, count, next and aged
-are 0. Status PARITY is an OK dequeue whose bank entry failed its parity check. The chunk is removed
-as for OK, and next, timestamp and class of the new head are as read.
+walking or closing, and it takes precedence over EMPTY. In both cases nothing changes and chunk,
+timestamp, class, count, next and aged are 0. Status PARITY is an OK dequeue of a queue that held more
+than one chunk, whose head's bank entry failed its parity check. The chunk is removed as for OK, and
+next, timestamp and class of the new head are as read. A queue of one chunk has no successor entry,
+so its dequeue is never PARITY.
 
 Without contention the descriptor is valid five cycles after the request's transfer edge, and at
 most six. A request is held up by a bank read of the walker only in the ``eco1`` revision, by a
-link to the same queue in the same or previous cycle, and by a full descriptor path.
+link or dequeue of the same queue in the two cycles before, by a link that rewrites the entry it
+reads, and by a full descriptor path.
 
 Credits
 ~~~~~~~

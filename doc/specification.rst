@@ -121,18 +121,26 @@ Units
 - Dequeue fetch. Reads QA and QB, reads the head's bank entry, writes QA (head, count) and QB (head
   fields), and returns the descriptor. An empty queue gives EMPTY with no bank read. A queue with a
   walking or closing flush entry gives FLUSHING. A dequeue removes a waiting entry of its queue.
-- Credit tracker. One event per cycle, no backpressure. Writes the last credit time into QB by mask
-  when the QB write port is free, and otherwise sets the queue's pending-credit bit, which drains on
-  free cycles. A credit clears the old-credit bit at once, removes a waiting entry of the queue and
+- Credit tracker. One event per cycle, no backpressure, taking effect one cycle after the slice
+  port. Writes the last credit time into QB by mask when the QB write port is free, and otherwise
+  sets the queue's pending-credit bit. Pending bits drain lowest queue first on free cycles. A credit clears the old-credit bit at once, removes a waiting entry of the queue and
   cancels a scan decision in flight for it.
-- Age scanner. Reads QB for one queue each cycle that it wins the read port, in queue order, and
-  judges it by the rules of the interface page.
-- Flush walker. Takes the oldest waiting entry, reads QA, returns the head at once, then follows
-  next pointers one bank read per cycle for the snapshot count. It writes QA and QB at the end and
-  queues one drop report per flush.
-- Pending-flush list. PENDING_FLUSH_ENTRIES entries, each with queue, state (waiting, walking,
-  closing) and snapshot count, searched by queue number from link, dequeue, credit tracker and
-  scanner. An entry stays closing until both end writes have landed.
+- Age scanner. Asks for the QB read port once every eight cycles and keeps asking until it wins,
+  taking the queues in order, and judges each by the rules of the interface page. With the
+  three-loss rule each queue is judged at least once every 1,408 cycles. It asks only every eight
+  cycles so that a run of dequeues can hold a bank against the walker, which the ``eco1`` counter
+  is there to break. A credit, a head change or a time load cancels a judgement in flight.
+- Flush walker. Takes the oldest waiting entry, reads QA without writing it, returns the head at
+  once, then follows next pointers one bank read per cycle for the snapshot count, which it keeps
+  itself because only one entry walks at a time. It reads the last chunk's bank entry only while no
+  link of the queue lies between its QA read and write, and from then until its end writes, links
+  to that queue wait. It then reads QA again, writes QA and QB two cycles later and queues one drop
+  report. The walker does not check parity.
+- Pending-flush list. PENDING_FLUSH_ENTRIES entries, each with queue and state (waiting, walking,
+  closing) and an age matrix for the oldest waiting entry, searched by queue number from dequeue,
+  credit tracker and scanner. Links do not search it. An entry stays closing until both end writes
+  have landed. A dequeue of an occupied queue removes a waiting entry of its queue, and a scanner
+  insertion of that queue is suppressed in the same cycle.
 - Bank arbiter (``voq_bank_arbiter``). A module of its own, kept as its own hierarchy through
   synthesis. It grants each bank's read port to dequeue fetch or walker.
 - Register block. AGE_LIMIT, STARVE_WINDOW, CTRL and the status counters.
@@ -163,10 +171,25 @@ Port sharing
      - A unit that has lost three cycles in a row wins the next, so a stream of dequeues cannot stop
        the linker, walker or scanner
 
-QA rows are read, modified and written by one unit at a time for each queue. A unit's QA read of
-a queue waits while another unit's read-modify-write of the same queue lies between its read and its
-write. A link behind a link to the same queue is the exception: it takes the forwarded tail and count
-and does not wait. A unit's QB head write lands no later than its QA write.
+QA rows are read, modified and written by one unit at a time for each queue. Linker, dequeue fetch
+and walker end write QA two cycles after their QA read. A unit's QA read of a queue waits while
+another unit's read-modify-write of the same queue lies between its read and its write, so a dequeue
+waits while a link or another dequeue of its queue read QA in either of the two cycles before. A link
+behind a link to the same queue is the exception: it takes the forwarded tail and count and does not
+wait. A unit's QB head write lands no later than its QA write. When a dequeue or walk end leaves the
+queue empty, only the QA count is written.
+
+A dequeue whose bank read is refused holds for the cycle, and no QA or QB read is made in that
+cycle. In ``base`` a refused bank read happens only when the linker writes the entry being read, that
+is when a chunk is linked behind a tail that another unit is reading as a head.
+
+Each slice holds two link and two dequeue requests in input buffers that keep the arrival order per
+queue, and takes a dequeue request while fewer than five of its requests wait for their descriptor
+to be taken. Within a slice, a link and a dequeue of one queue take effect in the order of their
+transfers, and in the same cycle the dequeue goes first. ``time_now`` and ``time_load`` are
+registered at the slice input. A slice's drop reports leave in the order in which they enter its
+drop FIFO: a rejected link when it reaches the head of the link buffer, a flush after its end writes,
+and a flush report first when both are ready in one cycle.
 
 Pipelines and budgets
 ---------------------

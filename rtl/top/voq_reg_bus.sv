@@ -9,16 +9,16 @@ module voq_reg_bus #(
   input  logic             request,          // from ring_clk
   input  logic [11:0]      request_address,  // held while request is high
   input  logic             request_write,
-  input  logic [31:0]      request_wdata,
+  input  logic [15:0]      request_wdata,
   output logic             acknowledge,
   output logic [31:0]      response_data,    // held while acknowledge is high
   output logic             response_error,
   output logic [7:0]       slice_valid,
   output logic             bus_write,
   output logic [5:0]       bus_word,
-  output logic [31:0]      bus_wdata,
+  output logic [15:0]      bus_wdata,
   input  logic [7:0]       slice_ack,
-  input  logic [7:0][31:0] slice_rdata,
+  input  logic [7:0][15:0] slice_rdata,
   output logic             top_valid,
   input  logic             top_ack,
   input  logic [31:0]      top_rdata
@@ -39,7 +39,7 @@ module voq_reg_bus #(
   logic        top_access;
   logic [11:0] address;
   logic        write;
-  logic [31:0] wdata;
+  logic [15:0] wdata;
   logic [31:0] rdata;
   logic        error;
 
@@ -90,7 +90,7 @@ module voq_reg_bus #(
     merged = top_ack ? top_rdata : 32'd0;
     for (int s = 0; s < 8; s++) begin
       if (slice_ack[s]) begin
-        merged = merged | slice_rdata[s];
+        merged = merged | {16'd0, slice_rdata[s]};
       end
     end
   end

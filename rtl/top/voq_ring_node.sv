@@ -12,7 +12,7 @@ module voq_ring_node (
   output logic        request,
   output logic [11:0] request_address,  // held while request is high
   output logic        request_write,
-  output logic [31:0] request_wdata,
+  output logic [15:0] request_wdata,
   input  logic        acknowledge,      // from clk
   input  logic [31:0] response_data,    // held while acknowledge is high
   input  logic        response_error
@@ -179,6 +179,6 @@ module voq_ring_node (
   assign request = request_held;
   assign request_address = header[11:0];
   assign request_write = header[30];
-  assign request_wdata = data;
+  assign request_wdata = data[15:0];
 
 endmodule

@@ -93,16 +93,16 @@ module voq_top (
   logic             ring_request;
   logic [11:0]      ring_request_address;
   logic             ring_request_write;
-  logic [31:0]      ring_request_wdata;
+  logic [15:0]      ring_request_wdata;
   logic             ring_acknowledge;
   logic [31:0]      ring_response_data;
   logic             ring_response_error;
   logic [7:0]       reg_slice_valid;
   logic             reg_write;
   logic [5:0]       reg_word;
-  logic [31:0]      reg_wdata;
+  logic [15:0]      reg_wdata;
   logic [7:0]       reg_slice_ack;
-  logic [7:0][31:0] reg_slice_rdata;
+  logic [7:0][15:0] reg_slice_rdata;
   logic             top_reg_valid;
   logic             top_reg_ack;
   logic [31:0]      top_reg_rdata;
@@ -303,7 +303,7 @@ module voq_top (
     .access_valid    (top_reg_valid),
     .access_write    (reg_write),
     .access_word     (reg_word[1:0]),
-    .access_wdata    (reg_wdata[15:0]),
+    .access_wdata    (reg_wdata),
     .access_ack      (top_reg_ack),
     .access_rdata    (top_reg_rdata),
     .tick            (tick),
@@ -345,7 +345,7 @@ module voq_top (
     .reg_valid    (reg_slice_valid[0]),
     .reg_write    (reg_write),
     .reg_addr     (reg_word),
-    .reg_wdata    (reg_wdata),
+    .reg_wdata    (reg_wdata[14:0]),
     .reg_ack      (reg_slice_ack[0]),
     .reg_rdata    (reg_slice_rdata[0]),
     .init_done    (slice_init_done[0])
@@ -380,7 +380,7 @@ module voq_top (
     .reg_valid    (reg_slice_valid[1]),
     .reg_write    (reg_write),
     .reg_addr     (reg_word),
-    .reg_wdata    (reg_wdata),
+    .reg_wdata    (reg_wdata[14:0]),
     .reg_ack      (reg_slice_ack[1]),
     .reg_rdata    (reg_slice_rdata[1]),
     .init_done    (slice_init_done[1])
@@ -415,7 +415,7 @@ module voq_top (
     .reg_valid    (reg_slice_valid[2]),
     .reg_write    (reg_write),
     .reg_addr     (reg_word),
-    .reg_wdata    (reg_wdata),
+    .reg_wdata    (reg_wdata[14:0]),
     .reg_ack      (reg_slice_ack[2]),
     .reg_rdata    (reg_slice_rdata[2]),
     .init_done    (slice_init_done[2])
@@ -450,7 +450,7 @@ module voq_top (
     .reg_valid    (reg_slice_valid[3]),
     .reg_write    (reg_write),
     .reg_addr     (reg_word),
-    .reg_wdata    (reg_wdata),
+    .reg_wdata    (reg_wdata[14:0]),
     .reg_ack      (reg_slice_ack[3]),
     .reg_rdata    (reg_slice_rdata[3]),
     .init_done    (slice_init_done[3])
@@ -485,7 +485,7 @@ module voq_top (
     .reg_valid    (reg_slice_valid[4]),
     .reg_write    (reg_write),
     .reg_addr     (reg_word),
-    .reg_wdata    (reg_wdata),
+    .reg_wdata    (reg_wdata[14:0]),
     .reg_ack      (reg_slice_ack[4]),
     .reg_rdata    (reg_slice_rdata[4]),
     .init_done    (slice_init_done[4])
@@ -520,7 +520,7 @@ module voq_top (
     .reg_valid    (reg_slice_valid[5]),
     .reg_write    (reg_write),
     .reg_addr     (reg_word),
-    .reg_wdata    (reg_wdata),
+    .reg_wdata    (reg_wdata[14:0]),
     .reg_ack      (reg_slice_ack[5]),
     .reg_rdata    (reg_slice_rdata[5]),
     .init_done    (slice_init_done[5])
@@ -555,7 +555,7 @@ module voq_top (
     .reg_valid    (reg_slice_valid[6]),
     .reg_write    (reg_write),
     .reg_addr     (reg_word),
-    .reg_wdata    (reg_wdata),
+    .reg_wdata    (reg_wdata[14:0]),
     .reg_ack      (reg_slice_ack[6]),
     .reg_rdata    (reg_slice_rdata[6]),
     .init_done    (slice_init_done[6])
@@ -590,7 +590,7 @@ module voq_top (
     .reg_valid    (reg_slice_valid[7]),
     .reg_write    (reg_write),
     .reg_addr     (reg_word),
-    .reg_wdata    (reg_wdata),
+    .reg_wdata    (reg_wdata[14:0]),
     .reg_ack      (reg_slice_ack[7]),
     .reg_rdata    (reg_slice_rdata[7]),
     .init_done    (slice_init_done[7])

@@ -1,0 +1,38 @@
+// Two-port 128-row SRAM with bit write mask, on one clock.
+module voq_sram_2p #(
+  parameter int WIDTH = 64
+) (
+  input  logic             clk,
+  input  logic             read_enable,
+  input  logic [6:0]       read_address,
+  output logic [WIDTH-1:0] read_data,
+  input  logic             write_enable,
+  input  logic [6:0]       write_address,
+  input  logic [WIDTH-1:0] write_data,
+  input  logic [WIDTH-1:0] write_mask
+);
+
+  // Columns above WIDTH are never written, so their data and mask pins are tied low.
+  logic [63:0] macro_write_data;
+  logic [63:0] macro_write_mask;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] macro_read_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign macro_write_data = 64'(write_data);
+  assign macro_write_mask = 64'(write_mask);
+  assign read_data = macro_read_data[WIDTH-1:0];
+
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .wclk      (clk),
+    .ren_in    (read_enable),
+    .wen_in    (write_enable),
+    .raddr_in  (read_address),
+    .waddr_in  (write_address),
+    .wdata_in  (macro_write_data),
+    .wmask_in  (macro_write_mask),
+    .rdata_out (macro_read_data)
+  );
+
+endmodule
