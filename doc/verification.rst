@@ -1,0 +1,252 @@
+Verification
+============
+
+The top-level testbench drives ``voq_top`` only at its ports and judges it against a reference model
+written from the interface page. The model is exact wherever the interface page fixes an outcome,
+and it accepts every outcome that the page leaves free: the order of reports and returns between
+slices, the split of chunks over the return ports, the cycle in which a scanner visit happens, and
+whether a dequeue or a flush start reads a queue first.
+
+The bench is ``tb/voq_tb.sv`` (top module ``voq_tb``) and the model is the class ``voq_ref_model``
+in ``tb/voq_ref_model.sv``. The bench has no DPI, writes no files, sets no parameters and reads no
+signal inside the design.
+
+Structure
+---------
+
+Inputs change a tenth of a period after the falling edge of their clock and every port is sampled
+at the rising edge. One monitor per clock domain detects transfers and passes each one to the model
+in the order inputs, then outputs, so that a link and a dequeue in one cycle reach the model as the
+interface page orders them. Stimulus comes from queues per input port, so valid stays high with
+stable data until the transfer.
+
+The return receiver keeps eight credits per port and sends one ``ret_credit`` pulse for each chunk
+after a delay that each run sets. It can hold its pulses back to exhaust the credits. The drop,
+descriptor and ring output ports are made ready at a percentage that each run sets, down to 0 for a
+stall.
+
+The ring side sends frames of two words and collects the frames that leave. Local accesses carry a
+unique tag, so that each response finds its request. Frames for other nodes (a hop count above 0, or
+a response) are sent among them.
+
+Reference model
+---------------
+
+The model keeps every chunk linked since the last ``rst_n`` with its queue, position, timestamp,
+class, link cycle and fate (queued, dequeued or returned). Register writes are kept with the cycle
+of their request and of their response, and the time base is kept as a list of loads, so that the
+model knows the range of counts that a slice can hold in any cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Rule
+   * - Chunks
+     - every linked chunk leaves exactly once, as a descriptor or a return. A chunk that is in no
+       queue is never returned or dequeued. After the closing drain no chunk is left
+   * - Descriptors
+     - one per request, in request order. Chunk, timestamp and class as linked. Count and next
+       follow from the chunks linked in cycles before the request's transfer, so a link in the
+       same cycle comes after the dequeue. EMPTY and FLUSHING have every other field 0. PARITY
+       never appears, since no bank entry is corrupted
+   * - Aged bit
+     - set only if the head can have exceeded its class age limit since it became the head
+   * - Queue order
+     - the chunks of a queue leave in link order over descriptors and returns together
+   * - Flushes
+     - the returns of one flush follow list order over all four ports. The drop report names the
+       first chunk, and its count equals the chunks returned, bounded by the chunks that can have
+       been queued when the walk started. Reports of one slice leave in the order of its flushes
+   * - Aging rules
+     - a flush is allowed only if, after the head became the head and after the last credit that
+       certainly preceded the walk, the queue was aged and starved by its head's class with aging
+       enabled (AGE_LIMIT, STARVE_WINDOW, 0xFF00 rule, 0x8000 record, loads of TIME as credits)
+   * - Returns
+     - a port sends only while the model's counter for it is above 0. The counter starts at 8
+       after ``rst_n``, and a pulse into a full counter is lost
+   * - Rejected links
+     - a drop report with count 0, the queue and the chunk, in the link order of the queue's slice.
+       The queue is unchanged. REJECTS counts them
+   * - Registers
+     - read values against the values that the register can hold between request and response.
+       TIME within the counts that the time base can hold. Unmapped addresses answer error 1 and
+       read 0. Bits above a register's width read 0
+   * - Ring
+     - one frame in the node at a time, frames leave in arrival order, forwarded requests with the
+       hop count reduced by one, responses forwarded unchanged, tag, write bit and address returned
+   * - Resets
+     - ``link_ready``, ``deq_req_ready`` and ``ring_in_ready`` low while their reset is asserted, and
+       ready no earlier than 128 cycles after ``rst_n`` and no later than 400. No output transfer
+       after the first edge of a reset
+   * - Dequeue depth
+     - never more than eight requests outstanding
+   * - Cell bus
+     - ``cell_out`` equals ``cell_in`` of two cycles earlier, in every cycle, through both resets
+   * - Protocol
+     - valid stays high with stable data until its transfer, on every output port
+   * - Four-state
+     - in the four-state simulator no control output is unknown once each reset has acted
+
+Internal latencies
+~~~~~~~~~~~~~~~~~~
+
+The interface page does not state how long a credit, a link or a load of the time base takes to
+reach a slice, nor how long a walk takes from its start to its first return at a port. The model
+takes each as an upper bound and widens its checks by it, so that a later internal arrival is never
+reported as an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Bound
+     - Cycles
+     - Used for
+   * - Credit to its slice
+     - 8
+     - which credits certainly came before a walk
+   * - Link to its queue
+     - 8
+     - the lowest snapshot count of a flush
+   * - Time base to a slice
+     - 8, plus one time unit
+     - the counts a slice can hold
+   * - Last port sign of a flush to its end
+     - 16
+     - dequeues that may still get FLUSHING, FLUSHES counter
+   * - Rejected link to REJECTS
+     - 16
+     - REJECTS lower bound
+   * - Walk start to its first sign at a port
+     - 300 (24 in ``directed_a``, unbounded in ``stress``)
+     - which credits certainly came before a walk
+
+The last bound holds while the return ports have credits. In ``stress`` the ports are stalled on
+purpose, so there the model does not use credits to judge a flush, and relies on the head's age and
+the enable alone.
+
+Runs
+----
+
+Each run is a plusarg ``+test=NAME``, with ``+seed=N`` for the random choices and ``+period_ns`` for
+the ``clk`` period. ``ring_clk`` runs at 4 ns. Every run has a watchdog in ``clk`` cycles and ends
+with the closing checks of the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Run
+     - What it does
+     - Covers
+   * - ``workload``
+     - mixed links, dequeues and credits on all slices for several thousand cycles, flush-prone
+       queues in two classes with short limits, stalls on the descriptor, drop and ring ports,
+       background register reads and forwarded frames. Three measured flushes. Closing drain and
+       exact FLUSHES and REJECTS
+     - sustained throughput, power activity, figure ``flush_cycles``
+   * - ``latency``
+     - single dequeues of queues in every slice, of full and empty queues, with nothing else moving
+     - R9, figure ``dequeue_latency``
+   * - ``reset_clk``
+     - ``rst_n`` alone in mid-traffic with credits outstanding at the return ports, a ring write
+       held across the reset, link, dequeue, credit and ring access in the first ready cycle,
+       dequeues of queues that held chunks before the reset, ``ret_credit`` pulses during the
+       sweep, then the start-up procedure (TICK, TIME, limits, owed credits, enables) with queues
+       credited before TIME is loaded
+     - R1, R8, S3, S4
+   * - ``reset_ring``
+     - ``ring_rst_n`` alone in mid-traffic, cutting a local access after its header, after its
+       data word and while its response waits on ``ring_out``. A frame in the first ring cycle
+       after each release, then the same register written and read back
+     - reset of one domain alone
+   * - ``stress``
+     - return credits held, drop and descriptor ports stalled, 40 eligible queues in one slice.
+       The list must fill to at least 8 entries, and ten dequeues must stop at eight outstanding.
+       A link to the queue that is walking. Then everything drains and each of the 40 queues must
+       be flushed
+     - full list, exhausted credits, stalled ports
+   * - ``ring``
+     - every register of the top and of every slice written and read back, read-only registers
+       written, unmapped targets and registers, TICK of 0, forwarded requests and responses with
+       random hop counts and tags, ``ring_out_ready`` at 70%
+     - register ring
+   * - ``errors``
+     - links with either or both parity bits wrong and chunks of another slice, including chunks
+       queued elsewhere, mixed with good links to the same queues, then a drain and exact REJECTS
+     - rejected links
+   * - ``directed_a``
+     - a queue that must be reached at the reset TICK of 900. 100 queues emptied by dequeues
+       while aging runs with limits of 2. One-chunk queues dequeued at every delay after they
+       become eligible. 32-chunk queues in four slices with one credit each, swept across the
+       time of the flush decision
+     - R2, R3, R4
+   * - ``directed_b``
+     - a link to a one- and two-chunk queue at each cycle from three before to three after its
+       dequeues. Queues of 100 chunks dequeued at spacings of 9 to 17 cycles while the scanner
+       flushes them. A dequeue every cycle to one slice with links to it and a flush pending
+     - R5, R6, R7
+   * - ``directed_c``
+     - with TICK 1: a queue waiting behind a stalled walk loses its entry to a dequeue and another
+       to a credit, and neither is flushed after. Heads stamped up to 0x100 units ahead of our
+       count. Starvation judged by the new head's class after a dequeue, both ways. A queue left
+       empty and uncredited for 0x10200 units, then linked, must be flushed within 4,300 cycles
+     - S1, S2, S5, S6
+
+The review findings R10 and the ``eco1`` part of R6 are not bench cases: they are covered by the
+placed slice and by the ECO's equivalence and sign-off. The protocol models' cases are the hazards
+of the review table; a counterexample that they find is added as a directed case.
+
+Figures
+-------
+
+Each figure is printed once per run, as the largest value of the run, by the run named.
+
+``FIGURE dequeue_latency N`` (``latency``) counts from the rising edge at which the request
+transferred to the edge after which ``deq_desc_valid`` is high, so a descriptor first seen high at
+edge k after a request at edge a gives k - 1 - a. The run also fails if a value exceeds 6.
+
+``FIGURE flush_cycles N`` (``workload``) counts to the rising edge at which the last chunk of a
+32-chunk flush transferred at a return port. Its start must not be later than the queue's entry
+into the empty pending-flush list, which no port shows. The bench takes the later of two cycles
+that certainly precede the entry:
+
+- the first cycle at which the queue can have been starved, from its last credit, its class window
+  and the counts that its slice can hold (it is aged and enabled before that);
+- the request of the latest STATUS read of its slice that showed no entry in use and whose response
+  arrived before the flush's first return (such a read was performed before the entry).
+
+Before each measurement the bench empties every flush-prone queue and waits until no flush is
+open, so that the list is empty and no other slice uses the return ports. It fills the queue with
+32 chunks while a credit every four cycles keeps it from starving, then stops the credits and sends
+a dequeue to a queue of the same slice every 8 cycles until the flush ends. The receiver returns
+credits after 1 to 6 cycles. A STATUS read takes about 40 ``clk`` cycles, so the figure is larger
+than the true time from entry by up to one read interval.
+
+Running
+-------
+
+``make bench`` builds the bench with Verilator into ``build/tb/obj`` and runs every run with seed 1,
+writing one log per run into ``build/tb`` and a line per run with its verdict, time and figures.
+``make bench-poppy`` runs ``latency`` in the four-state simulator into ``build/tb/four_state``.
+The plusarg ``+trace=Q`` prints every event of queue Q as the model sees it.
+
+The RTL instantiates the kit's clock gate cell, whose model drives its function only through its
+timing checks, so ``make bench`` writes a behavioral latch and AND gate of the same name into
+``build/tb``. The sign-off bench brings its own model of the cell.
+
+What is not covered
+-------------------
+
+- The credit sweep in ``directed_a`` places its credits from 0 to 270 cycles after a queue can
+  first starve. The scanner of the present RTL reaches a given queue about every 1,030 cycles, so
+  every trial so far put the credit before the scanner's visit, and the case of a credit between
+  the scanner's read and the list insertion has not been reached.
+- The start of a walk is not visible at the ports, so the credit rule is judged with the bounds
+  above. A credit that lands within the bound before a flush's first port sign is not used.
+- ``flush_cycles`` includes up to one STATUS read interval that the ports cannot resolve.
+- PARITY status and corrupted bank entries cannot be made from the ports.
+- The ``eco1`` revision is not simulated by this bench.
+- Scan shift is covered by the scan shift simulation, not by this bench.

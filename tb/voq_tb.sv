@@ -1,0 +1,1725 @@
+`timescale 1ns/1ps
+
+module voq_tb;
+
+  import voq_ref_model_pkg::*;
+
+  // CLOCKS AND RESETS
+  logic clk;
+  logic ring_clk;
+  logic rst_n;
+  logic ring_rst_n;
+  real clk_period;
+  real ring_period;
+
+  // PORTS
+  logic [575:0] cell_in;
+  wire  [575:0] cell_out;
+  logic         link_valid;
+  wire          link_ready;
+  logic [43:0]  link_data;
+  logic         deq_req_valid;
+  wire          deq_req_ready;
+  logic [9:0]   deq_req_queue;
+  wire          deq_desc_valid;
+  logic         deq_desc_ready;
+  wire  [63:0]  deq_desc_data;
+  logic         credit_valid;
+  logic [15:0]  credit_data;
+  wire  [3:0]   ret_valid;
+  wire  [47:0]  ret_chunk;
+  logic [3:0]   ret_credit;
+  wire          drop_valid;
+  logic         drop_ready;
+  wire  [31:0]  drop_data;
+  logic         ring_in_valid;
+  wire          ring_in_ready;
+  logic [31:0]  ring_in_data;
+  wire          ring_out_valid;
+  logic         ring_out_ready;
+  wire  [31:0]  ring_out_data;
+  logic         scan_en;
+  logic         test_mode;
+  logic [35:0]  scan_in;
+  wire  [35:0]  scan_out;
+
+  voq_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .cell_in        (cell_in),
+    .cell_out       (cell_out),
+    .link_valid     (link_valid),
+    .link_ready     (link_ready),
+    .link_data      (link_data),
+    .deq_req_valid  (deq_req_valid),
+    .deq_req_ready  (deq_req_ready),
+    .deq_req_queue  (deq_req_queue),
+    .deq_desc_valid (deq_desc_valid),
+    .deq_desc_ready (deq_desc_ready),
+    .deq_desc_data  (deq_desc_data),
+    .credit_valid   (credit_valid),
+    .credit_data    (credit_data),
+    .ret_valid      (ret_valid),
+    .ret_chunk      (ret_chunk),
+    .ret_credit     (ret_credit),
+    .drop_valid     (drop_valid),
+    .drop_ready     (drop_ready),
+    .drop_data      (drop_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_ready  (ring_in_ready),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_ready (ring_out_ready),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // RUN STATE
+  voq_ref_model model;
+  string test_name;
+  int seed;
+  longint cycle;
+  longint ring_cycle;
+  longint max_cycles;
+  int flush_figure;
+  int latency_figure;
+  int latency_result;
+  int latency_minimum;
+  bit finishing;
+
+  // STIMULUS QUEUES
+  logic [43:0] link_fifo[$];
+  int deq_fifo[$];
+  logic [15:0] credit_fifo[$];
+  bit link_taken;
+  bit deq_taken;
+  bit link_gate;
+  bit deq_gate;
+  bit reserved[CHUNKS];
+
+  // PORTS ON THE RECEIVING SIDE
+  int desc_ready_percent;
+  int drop_ready_percent;
+  int ring_out_ready_percent;
+  bit receiver_hold;
+  int receiver_delay_min;
+  int receiver_delay_max;
+  longint pulse_due[RETURN_PORTS][$];
+  int extra_pulses[RETURN_PORTS];
+
+  // MONITOR STATE
+  bit clk_reset_seen;
+  longint reset_assert_cycle;
+  longint reset_release_cycle;
+  longint ready_cycle;
+  bit outputs_settled;
+  int settle_edges;
+  logic [575:0] cell_history[2];
+  int cell_samples;
+  bit desc_held;
+  logic [63:0] desc_last;
+  bit drop_held;
+  logic [31:0] drop_last;
+  longint latency_accepts[$];
+  bit latency_front_seen;
+  int link_stall;
+  int link_stall_max;
+  longint last_link_cycle;
+
+  // RING STATE
+  typedef struct {
+    logic [31:0] header;
+    logic [31:0] data;
+    bit local_access;
+  } ring_frame_t;
+  ring_frame_t ring_tx[$];
+  int ring_tx_word;
+  bit ring_taken;
+  bit ring_gate;
+  bit ring_abort;
+  int ring_in_word;
+  logic [31:0] ring_in_header;
+  longint ring_in_header_cycle;
+  int ring_out_word;
+  logic [31:0] ring_out_header;
+  bit ring_reset_seen;
+  bit ring_settled;
+  longint ring_release_cycle;
+  longint ring_data_cycle;
+  longint ring_first_take;
+  bit ring_out_held;
+  logic [31:0] ring_out_last;
+  int tag_next;
+  bit response_seen[8192];
+  bit response_lost[8192];
+  logic [31:0] response_value[8192];
+  bit response_error[8192];
+  int ring_pending_tags[$];
+  int ring_forwarded;
+  bit ring_background;
+
+  // TRAFFIC GENERATOR
+  bit traffic_on;
+  int link_percent;
+  int deq_percent;
+  int credit_percent;
+  int prone_percent;
+  bit prone_allowed;
+  int measure_slice;
+  int prone_limit;
+  int traffic_slices;
+  bit credit_loop_on;
+  bit link_loop_on;
+  int trial_early;
+  int trial_late;
+  int trial_none;
+
+  // SETUP
+  initial begin
+    clk = 0;
+    ring_clk = 0;
+    rst_n = 0;
+    ring_rst_n = 0;
+    cell_in = '0;
+    link_valid = 0;
+    link_data = '0;
+    deq_req_valid = 0;
+    deq_req_queue = '0;
+    deq_desc_ready = 1;
+    credit_valid = 0;
+    credit_data = '0;
+    ret_credit = '0;
+    drop_ready = 1;
+    ring_in_valid = 0;
+    ring_in_data = '0;
+    ring_out_ready = 1;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+
+    cycle = 0;
+    ring_cycle = 0;
+    flush_figure = -1;
+    latency_figure = -1;
+    latency_result = -1;
+    latency_minimum = 1000;
+    finishing = 0;
+    link_taken = 0;
+    deq_taken = 0;
+    link_gate = 1;
+    deq_gate = 1;
+    foreach (reserved[c]) reserved[c] = 0;
+    desc_ready_percent = 100;
+    drop_ready_percent = 100;
+    ring_out_ready_percent = 100;
+    receiver_hold = 0;
+    receiver_delay_min = 1;
+    receiver_delay_max = 4;
+    for (int p = 0; p < RETURN_PORTS; p++) extra_pulses[p] = 0;
+    clk_reset_seen = 0;
+    reset_assert_cycle = 0;
+    reset_release_cycle = 0;
+    ready_cycle = -1;
+    outputs_settled = 0;
+    settle_edges = 0;
+    cell_samples = 0;
+    desc_held = 0;
+    drop_held = 0;
+    latency_front_seen = 0;
+    link_stall = 0;
+    link_stall_max = 0;
+    last_link_cycle = 0;
+    ring_tx_word = 0;
+    ring_taken = 0;
+    ring_gate = 1;
+    ring_abort = 0;
+    ring_in_word = 0;
+    ring_out_word = 0;
+    ring_reset_seen = 0;
+    ring_settled = 0;
+    ring_release_cycle = 0;
+    ring_data_cycle = -1;
+    ring_first_take = -1;
+    ring_out_held = 0;
+    tag_next = 1;
+    foreach (response_seen[t]) begin
+      response_seen[t] = 0;
+      response_lost[t] = 0;
+      response_error[t] = 0;
+      response_value[t] = 0;
+    end
+    ring_forwarded = 0;
+    ring_background = 0;
+    traffic_on = 0;
+    link_percent = 40;
+    deq_percent = 30;
+    credit_percent = 30;
+    prone_percent = 25;
+    prone_allowed = 1;
+    measure_slice = -1;
+    prone_limit = 6;
+    traffic_slices = 8;
+
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.1111;
+    if (!$value$plusargs("ring_period_ns=%f", ring_period)) ring_period = 4.0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    model = new();
+    if (!$value$plusargs("trace=%d", model.trace_queue)) model.trace_queue = -1;
+    if (!$value$plusargs("error_limit=%d", model.error_limit)) model.error_limit = 30;
+
+    fork
+      forever #(clk_period / 2.0) clk = ~clk;
+      begin
+        #(ring_period * 0.37);
+        forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+      end
+      run_test();
+      watchdog();
+    join_none
+  end
+
+  // CLOCK DOMAIN DRIVERS
+
+  always @(negedge clk) begin
+    #(clk_period * 0.1);
+    drive_clk_inputs();
+  end
+
+  task automatic drive_clk_inputs();
+    if (link_taken) begin
+      void'(link_fifo.pop_front());
+      link_taken = 0;
+      link_valid = 0;
+    end
+    if (!link_valid && link_gate && link_fifo.size() > 0) begin
+      link_valid = 1;
+      link_data = link_fifo[0];
+    end
+
+    if (deq_taken) begin
+      void'(deq_fifo.pop_front());
+      deq_taken = 0;
+      deq_req_valid = 0;
+    end
+    if (!deq_req_valid && deq_gate && deq_fifo.size() > 0) begin
+      deq_req_valid = 1;
+      deq_req_queue = deq_fifo[0];
+    end
+
+    if (credit_fifo.size() > 0) begin
+      credit_valid = 1;
+      credit_data = credit_fifo.pop_front();
+    end
+    else credit_valid = 0;
+
+    for (int p = 0; p < RETURN_PORTS; p++) begin
+      ret_credit[p] = 0;
+      if (extra_pulses[p] > 0) begin
+        ret_credit[p] = 1;
+        extra_pulses[p]--;
+      end
+      else if (!receiver_hold && pulse_due[p].size() > 0 && pulse_due[p][0] <= cycle) begin
+        ret_credit[p] = 1;
+        void'(pulse_due[p].pop_front());
+      end
+    end
+
+    deq_desc_ready = ($urandom_range(99) < desc_ready_percent);
+    drop_ready = ($urandom_range(99) < drop_ready_percent);
+    for (int w = 0; w < 18; w++) cell_in[32 * w +: 32] = $urandom();
+  endtask
+
+  // CLOCK DOMAIN MONITOR
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    model.cycle = cycle;
+    check_known();
+    check_cell_bus();
+
+    if (!rst_n) begin
+      if (!clk_reset_seen) begin
+        clk_reset_seen = 1;
+        reset_assert_cycle = cycle;
+        model.reset_assert(cycle);
+        latency_accepts.delete();
+        latency_front_seen = 0;
+        desc_held = 0;
+        drop_held = 0;
+      end
+      settle_edges++;
+      if (settle_edges >= 2) outputs_settled = 1;
+      if (link_ready) model.fail("link_ready high while rst_n is asserted");
+      if (deq_req_ready) model.fail("deq_req_ready high while rst_n is asserted");
+      // Output registers reset on the first edge of the reset, so a transfer there is taken as lost
+      if (cycle > reset_assert_cycle) begin
+        if (deq_desc_valid && deq_desc_ready) model.fail("descriptor transferred while rst_n is asserted");
+        if (drop_valid && drop_ready) model.fail("drop report transferred while rst_n is asserted");
+        if (ret_valid != 0) model.fail("chunk returned while rst_n is asserted");
+      end
+      else if ((deq_desc_valid && deq_desc_ready) || (drop_valid && drop_ready) || ret_valid != 0)
+        $display("BENCH INFO cycle %0d: output transfer on the edge that rst_n was asserted before", cycle);
+      for (int p = 0; p < RETURN_PORTS; p++)
+        if (ret_valid[p]) pulse_due[p].push_back(cycle + $urandom_range(receiver_delay_max, receiver_delay_min));
+      if (link_valid && link_ready) link_taken = 1;
+      if (deq_req_valid && deq_req_ready) deq_taken = 1;
+    end
+    else begin
+      if (clk_reset_seen) begin
+        clk_reset_seen = 0;
+        reset_release_cycle = cycle;
+        ready_cycle = -1;
+        model.reset_release(cycle);
+      end
+      if (ready_cycle < 0 && (link_ready || deq_req_ready)) begin
+        ready_cycle = cycle;
+        if (cycle < reset_release_cycle + SWEEP_CYCLES)
+          model.fail($sformatf("ready rose %0d cycles after rst_n, before a 128-cycle table sweep could finish",
+                               cycle - reset_release_cycle));
+      end
+      if (ready_cycle < 0 && cycle == reset_release_cycle + 400)
+        model.fail("link_ready and deq_req_ready still low 400 cycles after rst_n");
+      if (ready_cycle >= 0 && link_ready != deq_req_ready && cycle == ready_cycle)
+        model.fail("link_ready and deq_req_ready rose in different cycles after the sweep");
+      monitor_transfers();
+    end
+    model.tick(cycle);
+  end
+
+  task automatic monitor_transfers();
+    // Inputs
+    if (link_valid && link_ready) begin
+      model.link(cycle, link_data);
+      reserved[link_data[21:10]] = 0;
+      link_taken = 1;
+      last_link_cycle = cycle;
+    end
+    if (link_valid && !link_ready) begin
+      link_stall++;
+      if (link_stall > link_stall_max) link_stall_max = link_stall;
+    end
+    else link_stall = 0;
+    if (credit_valid) model.credit(cycle, credit_data);
+    if (deq_req_valid && deq_req_ready) begin
+      model.dequeue_request(cycle, deq_req_queue);
+      latency_accepts.push_back(cycle);
+      deq_taken = 1;
+    end
+
+    // Outputs
+    if (deq_desc_valid && latency_accepts.size() > 0 && !latency_front_seen) begin
+      latency_front_seen = 1;
+      if (cycle - 1 - latency_accepts[0] > latency_figure) latency_figure = cycle - 1 - latency_accepts[0];
+      if (cycle - 1 - latency_accepts[0] < latency_minimum) latency_minimum = cycle - 1 - latency_accepts[0];
+    end
+    if (desc_held && (!deq_desc_valid || deq_desc_data != desc_last))
+      model.fail($sformatf("descriptor 0x%016h withdrawn or changed before its transfer", desc_last));
+    if (deq_desc_valid && deq_desc_ready) begin
+      model.descriptor(cycle, deq_desc_data);
+      if (latency_accepts.size() > 0) void'(latency_accepts.pop_front());
+      latency_front_seen = 0;
+    end
+    desc_held = deq_desc_valid && !deq_desc_ready;
+    desc_last = deq_desc_data;
+
+    for (int p = 0; p < RETURN_PORTS; p++)
+      if (ret_valid[p]) pulse_due[p].push_back(cycle + $urandom_range(receiver_delay_max, receiver_delay_min));
+    model.returns(cycle, ret_valid, ret_chunk);
+    for (int p = 0; p < RETURN_PORTS; p++)
+      if (ret_credit[p]) model.return_credit_pulse(p);
+
+    if (drop_held && (!drop_valid || drop_data != drop_last))
+      model.fail($sformatf("drop report 0x%08h withdrawn or changed before its transfer", drop_last));
+    if (drop_valid && drop_ready) model.drop_report(cycle, drop_data);
+    drop_held = drop_valid && !drop_ready;
+    drop_last = drop_data;
+  endtask
+
+  task automatic check_cell_bus();
+    if (cell_samples >= 2 && cell_out !== cell_history[1])
+      model.fail("cell_out differs from cell_in of two cycles earlier");
+    cell_history[1] = cell_history[0];
+    cell_history[0] = cell_in;
+    if (cell_samples < 2) cell_samples++;
+  endtask
+
+  // Control outputs may be unknown only until each reset has acted once
+  task automatic check_known();
+    if (outputs_settled) begin
+      if ($isunknown({link_ready, deq_req_ready, deq_desc_valid, ret_valid, drop_valid}))
+        model.fail("unknown value on a clk control output");
+      if (deq_desc_valid === 1'b1 && $isunknown(deq_desc_data)) model.fail("unknown descriptor data");
+      if (drop_valid === 1'b1 && $isunknown(drop_data)) model.fail("unknown drop report data");
+      for (int p = 0; p < RETURN_PORTS; p++)
+        if (ret_valid[p] === 1'b1 && $isunknown(ret_chunk[12 * p +: 12])) model.fail("unknown returned chunk");
+    end
+  endtask
+
+  // RING DOMAIN
+
+  always @(negedge ring_clk) begin
+    #(ring_period * 0.05);
+    drive_ring_inputs();
+  end
+
+  task automatic drive_ring_inputs();
+    if (ring_abort) begin
+      if (ring_tx_word == 1) void'(ring_tx.pop_front());
+      ring_tx_word = 0;
+      ring_abort = 0;
+      ring_taken = 0;
+      ring_in_valid = 0;
+    end
+    if (ring_taken) begin
+      ring_taken = 0;
+      ring_in_valid = 0;
+      if (ring_tx_word == 0) ring_tx_word = 1;
+      else begin
+        void'(ring_tx.pop_front());
+        ring_tx_word = 0;
+      end
+    end
+    if (!ring_in_valid && ring_tx.size() > 0 && (ring_gate || ring_tx_word == 1)) begin
+      ring_in_valid = 1;
+      ring_in_data = (ring_tx_word == 0) ? ring_tx[0].header : ring_tx[0].data;
+    end
+    ring_out_ready = ($urandom_range(99) < ring_out_ready_percent);
+  endtask
+
+  always @(posedge ring_clk) begin
+    ring_cycle++;
+    if (!ring_rst_n) begin
+      if (!ring_reset_seen) begin
+        ring_reset_seen = 1;
+        model.ring_reset();
+        foreach (ring_pending_tags[i]) response_lost[ring_pending_tags[i]] = 1;
+        ring_pending_tags.delete();
+        if (ring_in_word == 1) ring_abort = 1;
+        ring_in_word = 0;
+        ring_out_word = 0;
+        ring_out_held = 0;
+      end
+      ring_settled = 1;
+      if (ring_in_ready) model.fail("ring_in_ready high while ring_rst_n is asserted");
+      if (ring_out_valid && ring_out_ready) model.fail("ring frame word sent while ring_rst_n is asserted");
+    end
+    else begin
+      if (ring_reset_seen) begin
+        ring_reset_seen = 0;
+        ring_release_cycle = ring_cycle;
+        ring_first_take = -1;
+      end
+      if (ring_settled && $isunknown({ring_in_ready, ring_out_valid})) model.fail("unknown value on a ring control output");
+      if (ring_in_valid && ring_in_ready) begin
+        ring_taken = 1;
+        if (ring_first_take < 0) ring_first_take = ring_cycle;
+        if (ring_in_word == 0) begin
+          model.ring_header(cycle);
+          ring_in_header = ring_in_data;
+          ring_in_header_cycle = cycle;
+          ring_in_word = 1;
+        end
+        else begin
+          model.ring_frame_in(ring_in_header, ring_in_data, ring_in_header_cycle);
+          if (!ring_in_header[31] && ring_in_header[29:26] == 0) begin
+            ring_pending_tags.push_back(ring_in_header[25:13]);
+            ring_data_cycle = cycle;
+          end
+          ring_in_word = 0;
+        end
+      end
+      if (ring_out_held && (!ring_out_valid || ring_out_data != ring_out_last))
+        model.fail($sformatf("ring output word 0x%08h withdrawn or changed before its transfer", ring_out_last));
+      if (ring_out_valid && ring_out_ready) begin
+        if (ring_out_word == 0) begin
+          ring_out_header = ring_out_data;
+          ring_out_word = 1;
+        end
+        else begin
+          ring_frame_done(ring_out_header, ring_out_data);
+          ring_out_word = 0;
+        end
+      end
+      ring_out_held = ring_out_valid && !ring_out_ready;
+      ring_out_last = ring_out_data;
+    end
+  end
+
+  task automatic ring_frame_done(logic [31:0] header, logic [31:0] data);
+    bit local_access;
+    int tag;
+    bit [31:0] value;
+    bit error;
+    model.ring_frame_out(header, data, cycle, local_access, tag, value, error);
+    if (!local_access) begin
+      ring_forwarded++;
+      return;
+    end
+    response_value[tag] = value;
+    response_error[tag] = error;
+    response_seen[tag] = 1;
+    foreach (ring_pending_tags[i])
+      if (ring_pending_tags[i] == tag) begin
+        ring_pending_tags.delete(i);
+        break;
+      end
+  endtask
+
+  // RING ACCESS TASKS
+
+  task automatic ring_access(input bit write, input int target, input int index, input logic [31:0] data,
+                             output logic [31:0] value, output bit lost);
+    ring_frame_t frame;
+    int tag;
+    longint started;
+    tag = tag_next;
+    tag_next = (tag_next == 8191) ? 1 : tag_next + 1;
+    response_seen[tag] = 0;
+    response_lost[tag] = 0;
+    frame.header = {1'b0, write, 4'd0, tag[12:0], 1'b0, target[3:0], index[7:0]};
+    frame.data = data;
+    frame.local_access = 1;
+    ring_tx.push_back(frame);
+    started = ring_cycle;
+    while (!response_seen[tag] && !response_lost[tag]) begin
+      @(posedge ring_clk);
+      if (!response_lost[tag] && frame_dropped(tag)) response_lost[tag] = 1;
+      if (ring_cycle > started + 3000) begin
+        model.fail($sformatf("no ring response to tag %0d after 3000 ring cycles", tag));
+        response_lost[tag] = 1;
+      end
+    end
+    value = response_value[tag];
+    lost = !response_seen[tag];
+  endtask
+
+  // A frame still waiting in the bench when ring_rst_n cut it is lost too
+  function automatic bit frame_dropped(int tag);
+    foreach (ring_tx[i]) if (ring_tx[i].header[25:13] == tag) return 0;
+    foreach (ring_pending_tags[i]) if (ring_pending_tags[i] == tag) return 0;
+    if (ring_in_word == 1 && ring_in_header[25:13] == tag) return 0;
+    return !response_seen[tag];
+  endfunction
+
+  task automatic ring_write(int target, int index, logic [31:0] data);
+    logic [31:0] value;
+    bit lost;
+    ring_access(1, target, index, data, value, lost);
+    if (lost) model.fail($sformatf("ring write to target %0d register 0x%02h lost without a ring reset", target, index));
+  endtask
+
+  task automatic ring_read(input int target, input int index, output logic [31:0] value);
+    bit lost;
+    ring_access(0, target, index, $urandom(), value, lost);
+    if (lost) model.fail($sformatf("ring read of target %0d register 0x%02h lost without a ring reset", target, index));
+  endtask
+
+  task automatic ring_send_raw(logic [31:0] header, logic [31:0] data);
+    ring_frame_t frame;
+    frame.header = header;
+    frame.data = data;
+    frame.local_access = 0;
+    ring_tx.push_back(frame);
+  endtask
+
+  task automatic set_time_base(int tick, int value);
+    ring_write(8, 0, tick);
+    ring_write(8, 1, value);
+  endtask
+
+  task automatic set_class(int slice, int class_id, int limit, int window);
+    ring_write(slice, class_id, limit);
+    ring_write(slice, 'h10 + class_id, window);
+  endtask
+
+  task automatic set_aging(int slice, bit enable);
+    ring_write(slice, 'h20, enable);
+  endtask
+
+  task automatic list_entries(input int slice, output int entries, output longint request);
+    logic [31:0] value;
+    request = cycle;
+    ring_read(slice, 'h21, value);
+    entries = value[6:1];
+  endtask
+
+  // CLOCK DOMAIN STIMULUS TASKS
+
+  task automatic clock_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic logic [43:0] make_link(int queue_id, int chunk, int timestamp, int class_id, int flip);
+    logic [43:0] data;
+    data[9:0] = queue_id;
+    data[21:10] = chunk;
+    data[37:22] = timestamp;
+    data[41:38] = class_id;
+    data[42] = ^data[21:0] ^ flip[0];
+    data[43] = ^data[41:22] ^ flip[1];
+    return data;
+  endfunction
+
+  function automatic int take_chunk(int slice);
+    int start;
+    int chunk;
+    start = $urandom_range(511);
+    for (int i = 0; i < 512; i++) begin
+      chunk = slice * 512 + ((start + i) % 512);
+      if (model.owner[chunk] == null && !reserved[chunk]) begin
+        reserved[chunk] = 1;
+        return chunk;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int link_chunk(int queue_id, int timestamp, int class_id);
+    int chunk;
+    chunk = take_chunk(queue_id >> 7);
+    if (chunk < 0) return -1;
+    link_fifo.push_back(make_link(queue_id, chunk, timestamp & 'hFFFF, class_id, 0));
+    return chunk;
+  endfunction
+
+  task automatic link_many(int queue_id, int count, int timestamp, int class_id);
+    int chunk;
+    for (int i = 0; i < count; i++) begin
+      chunk = link_chunk(queue_id, timestamp, class_id);
+      if (chunk < 0) model.fail($sformatf("bench ran out of free chunks for queue %0d", queue_id));
+    end
+  endtask
+
+  function automatic void dequeue(int queue_id);
+    deq_fifo.push_back(queue_id);
+  endfunction
+
+  function automatic void credit(int queue_id, int count);
+    credit_fifo.push_back({count[5:0], queue_id[9:0]});
+  endfunction
+
+  function automatic int now_low();
+    return model.now_low(cycle);
+  endfunction
+
+  function automatic int now_high();
+    return model.now_high(cycle);
+  endfunction
+
+  task automatic wait_links();
+    while (link_fifo.size() > 0) @(negedge clk);
+  endtask
+
+  task automatic wait_dequeues();
+    while (deq_fifo.size() > 0 || model.outstanding.size() > 0) @(negedge clk);
+  endtask
+
+  task automatic wait_flushes();
+    while (model.open_flushes() > 0) @(negedge clk);
+  endtask
+
+  task automatic wait_idle();
+    wait_links();
+    wait_dequeues();
+    while (credit_fifo.size() > 0) @(negedge clk);
+    wait_flushes();
+  endtask
+
+  // Pulses that a receiver still owes are all sent
+  task automatic wait_receiver();
+    bit busy;
+    do begin
+      @(negedge clk);
+      busy = 0;
+      for (int p = 0; p < RETURN_PORTS; p++) if (pulse_due[p].size() > 0) busy = 1;
+    end while (busy);
+  endtask
+
+  task automatic apply_clk_reset(int length);
+    @(negedge clk);
+    rst_n = 0;
+    clock_cycles(length);
+    rst_n = 1;
+  endtask
+
+  task automatic wait_ready();
+    while (!(link_ready && deq_req_ready)) @(negedge clk);
+  endtask
+
+  task automatic start_up();
+    ring_rst_n = 0;
+    rst_n = 0;
+    clock_cycles(8);
+    ring_rst_n = 1;
+    rst_n = 1;
+    wait_ready();
+  endtask
+
+  // Dequeues every queue that still holds chunks, until the model holds none
+  task automatic drain(int limit);
+    longint started;
+    int left;
+    started = cycle;
+    desc_ready_percent = 100;
+    drop_ready_percent = 100;
+    receiver_hold = 0;
+    wait_links();
+    do begin
+      left = 0;
+      for (int q = 0; q < QUEUES; q++) begin
+        int count;
+        count = model.present_count(q) - model.outstanding_for(q);
+        for (int i = 0; i < count; i++) begin
+          dequeue(q);
+          left++;
+        end
+        while (deq_fifo.size() > 16) @(negedge clk);
+      end
+      wait_dequeues();
+      if (left == 0) begin
+        wait_flushes();
+        clock_cycles(20);
+        for (int q = 0; q < QUEUES; q++) if (model.present_count(q) > 0) left++;
+      end
+      else clock_cycles(4);
+    end while (left > 0 && cycle < started + limit);
+    wait_flushes();
+    wait_receiver();
+  endtask
+
+  task automatic read_counters();
+    logic [31:0] value;
+    clock_cycles(250);
+    for (int s = 0; s < SLICES; s++) begin
+      ring_read(s, 'h22, value);
+      ring_read(s, 'h23, value);
+    end
+    ring_read(8, 3, value);
+  endtask
+
+  // TRAFFIC GENERATOR
+
+  function automatic bit prone_queue(int local_queue);
+    return local_queue >= 120;
+  endfunction
+
+  task automatic traffic();
+    int slice;
+    int local_queue;
+    int queue_id;
+    int class_id;
+    int timestamp;
+    int chunk;
+    int count;
+    while (1) begin
+      @(negedge clk);
+      if (!traffic_on) continue;
+
+      if (link_fifo.size() < 3 && $urandom_range(99) < link_percent) begin
+        slice = $urandom_range(traffic_slices - 1);
+        if (prone_allowed && slice != measure_slice && $urandom_range(99) < prone_percent) begin
+          local_queue = 120 + $urandom_range(3);
+          class_id = 14 + (local_queue & 1);
+          timestamp = now_low() - prone_limit - 4 - $urandom_range(20);
+        end
+        else begin
+          local_queue = $urandom_range(15);
+          class_id = $urandom_range(11);
+          timestamp = now_high() - $urandom_range(2);
+        end
+        queue_id = slice * 128 + local_queue;
+        chunk = link_chunk(queue_id, timestamp, class_id);
+      end
+
+      if (deq_fifo.size() < 2 && $urandom_range(99) < deq_percent) begin
+        slice = $urandom_range(traffic_slices - 1);
+        if (slice != measure_slice) begin
+          local_queue = ($urandom_range(99) < 15) ? 120 + $urandom_range(3) : $urandom_range(15);
+          queue_id = slice * 128 + local_queue;
+          if (model.present_count(queue_id) > model.outstanding_for(queue_id) || $urandom_range(99) < 10) dequeue(queue_id);
+        end
+      end
+
+      if ($urandom_range(99) < credit_percent) begin
+        slice = $urandom_range(traffic_slices - 1);
+        count = ($urandom_range(99) < 10) ? 0 : $urandom_range(63, 1);
+        if ($urandom_range(99) < 3 && slice != measure_slice) credit(slice * 128 + 120 + $urandom_range(3), count);
+        else credit(slice * 128 + $urandom_range(15), count);
+      end
+    end
+  endtask
+
+  task automatic ring_traffic();
+    logic [31:0] value;
+    int choice;
+    while (1) begin
+      @(negedge clk);
+      if (!ring_background) continue;
+      choice = $urandom_range(5);
+      case (choice)
+        0: ring_read(8, 1, value);
+        1: ring_read(8, 2, value);
+        2: ring_read($urandom_range(7), 'h21, value);
+        3: ring_read($urandom_range(7), 'h23, value);
+        4: ring_read($urandom_range(7), $urandom_range(15), value);
+        default: ring_send_raw({1'b0, 1'b0, 4'($urandom_range(15, 1)), 13'($urandom()), 1'b0, 12'($urandom())}, $urandom());
+      endcase
+      clock_cycles($urandom_range(60, 10));
+    end
+  endtask
+
+  task automatic configure_prone(int slices, int tick, int limit, int window);
+    set_time_base(tick, 'h2000 + $urandom_range('h1000));
+    for (int s = 0; s < slices; s++) begin
+      set_class(s, 14, limit, window);
+      set_class(s, 15, limit, window);
+      set_aging(s, 1);
+    end
+  endtask
+
+  // TESTS
+
+  task automatic run_test();
+    case (test_name)
+      "workload": begin max_cycles = 30000; test_workload(); end
+      "latency": begin max_cycles = 3000; test_latency(); end
+      "reset_clk": begin max_cycles = 12000; test_reset_clk(); end
+      "reset_ring": begin max_cycles = 12000; test_reset_ring(); end
+      "stress": begin max_cycles = 20000; test_stress(); end
+      "ring": begin max_cycles = 40000; test_ring(); end
+      "errors": begin max_cycles = 8000; test_errors(); end
+      "directed_a": begin max_cycles = 20000; test_directed_a(); end
+      "directed_b": begin max_cycles = 20000; test_directed_b(); end
+      "directed_c": begin max_cycles = 90000; test_directed_c(); end
+      default: begin
+        max_cycles = 10;
+        model.fail({"unknown test ", test_name});
+      end
+    endcase
+    finish_run();
+  endtask
+
+  task automatic watchdog();
+    while (1) begin
+      @(posedge clk);
+      if (max_cycles > 0 && cycle > max_cycles && !finishing) begin
+        model.fail($sformatf("watchdog: run %s passed %0d cycles", test_name, max_cycles));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic finish_run();
+    finishing = 1;
+    $display("BENCH INFO run %s seed %0d: %0d cycles, %0d flushes, %0d frames forwarded, longest link stall %0d",
+             test_name, seed, cycle, model.flush_total, ring_forwarded, link_stall_max);
+    if (test_name == "workload") begin
+      if (flush_figure >= 0) $display("FIGURE flush_cycles %0d", flush_figure);
+      else model.fail("no flush was measured for the flush_cycles figure");
+    end
+    if (test_name == "latency") begin
+      if (latency_result >= 0) $display("FIGURE dequeue_latency %0d", latency_result);
+      else model.fail("no dequeue was measured for the dequeue_latency figure");
+    end
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+      $finish(0);
+    end
+    else begin
+      $display("BENCH FAIL: %0d errors", model.errors);
+      $fatal(1, "BENCH FAIL");
+    end
+  endtask
+
+  // Sustained mixed traffic with aging and flushes, and the flush figure
+  task automatic test_workload();
+    int trial_slices[3];
+    start_up();
+    fork
+      traffic();
+      ring_traffic();
+    join_none
+    receiver_delay_min = 1;
+    receiver_delay_max = 6;
+    desc_ready_percent = 85;
+    drop_ready_percent = 80;
+    ring_out_ready_percent = 80;
+    prone_limit = 6;
+    set_time_base(8, 'h2000 + $urandom_range('h1000));
+    traffic_on = 1;
+    for (int s = 0; s < SLICES; s++) begin
+      set_class(s, 14, 6, 10);
+      set_class(s, 15, 6, 10);
+      set_aging(s, 1);
+    end
+    ring_background = 1;
+    clock_cycles(2500);
+
+    trial_slices[0] = $urandom_range(7);
+    trial_slices[1] = (trial_slices[0] + 3) % 8;
+    trial_slices[2] = (trial_slices[0] + 5) % 8;
+    foreach (trial_slices[i]) measure_flush(trial_slices[i]);
+
+    clock_cycles(1000);
+    traffic_on = 0;
+    ring_background = 0;
+    drain(6000);
+    read_counters();
+    model.final_check(1);
+  endtask
+
+  // One flush of a 32-chunk queue into an empty list, with a dequeue to its slice every 8 cycles.
+  // List entry is internal, so the figure counts from the latest cycle at which the entry can
+  // not yet have happened: the queue's earliest possible starvation, or the request of the
+  // latest STATUS read of its slice that still showed an empty list, whichever is later.
+  task automatic measure_flush(int slice);
+    int queue_id;
+    int entries;
+    int figure;
+    longint request;
+    longint zero_request;
+    longint zero_requests[$];
+    longint zero_responses[$];
+    longint last_credit_cycle;
+    longint onset;
+    longint credit_low;
+    longint credit_at;
+    voq_flush_record flush;
+
+    queue_id = slice * 128 + 127;
+    ring_background = 0;
+    prone_allowed = 0;
+    measure_slice = slice;
+    for (int s = 0; s < SLICES; s++)
+      for (int q = 120; q < 124; q++)
+        for (int i = model.present_count(s * 128 + q); i > 0; i--) dequeue(s * 128 + q);
+    wait_dequeues();
+    wait_flushes();
+    for (int i = 0; i < 24; i++) void'(link_chunk(slice * 128 + $urandom_range(15), now_high(), $urandom_range(11)));
+    wait_links();
+    clock_cycles(50);
+    wait_flushes();
+    wait_receiver();
+
+    // Fill the queue while credits keep it from starving
+    fork
+      begin
+        for (int i = 0; i < 32; i++) void'(link_chunk(queue_id, now_low() - 20, 15));
+        wait_links();
+      end
+      begin
+        while (link_fifo.size() > 0 || cycle < last_link_cycle + 4) begin
+          credit(queue_id, 1);
+          clock_cycles(4);
+        end
+        credit(queue_id, 1);
+        clock_cycles(2);
+      end
+    join
+    last_credit_cycle = cycle;
+
+    // Dequeue to the slice every 8 cycles until the flush is done
+    zero_requests.delete();
+    zero_responses.delete();
+    fork
+      begin
+        while (model.last_flush[queue_id] == null && cycle < last_credit_cycle + 6000) begin
+          dequeue(slice * 128 + $urandom_range(15));
+          clock_cycles(8);
+        end
+      end
+      begin
+        while (model.open_flush[queue_id] == null && model.last_flush[queue_id] == null
+               && cycle < last_credit_cycle + 6000) begin
+          list_entries(slice, entries, request);
+          if (entries == 0) begin
+            zero_requests.push_back(request);
+            zero_responses.push_back(cycle);
+          end
+        end
+      end
+    join
+    wait_flushes();
+    flush = model.last_flush[queue_id];
+
+    // Earliest cycle at which the queue can have looked starved
+    model.last_credit(queue_id, last_credit_cycle, credit_at, credit_low);
+    onset = credit_at;
+    while (onset < cycle && !model.starved_possible(credit_at, credit_low, onset, 10)) onset++;
+
+    if (flush == null || flush.count != 32) begin
+      model.fail($sformatf("measured queue %0d was not flushed as one 32-chunk flush", queue_id));
+    end
+    else begin
+      // A read that showed an empty list before the flush was first seen happened before the entry
+      zero_request = 0;
+      foreach (zero_requests[i])
+        if (zero_responses[i] < flush.first_seen && zero_requests[i] > zero_request) zero_request = zero_requests[i];
+      figure = flush.last_return - ((onset > zero_request) ? onset : zero_request);
+      $display("BENCH INFO flush of queue %0d: starvation possible from cycle %0d, empty list read at %0d, first return %0d, last return %0d, %0d cycles",
+               queue_id, onset, zero_request, flush.first_seen, flush.last_return, figure);
+      if (figure > flush_figure) flush_figure = figure;
+    end
+    measure_slice = -1;
+    prone_allowed = 1;
+    ring_background = 1;
+  endtask
+
+  // Dequeue latency with nothing contending
+  task automatic test_latency();
+    int queues[$];
+    start_up();
+    for (int s = 0; s < SLICES; s++) begin
+      queues.push_back(s * 128 + $urandom_range(127));
+      link_many(queues[queues.size() - 1], 3, now_high(), $urandom_range(15));
+      wait_links();
+      clock_cycles(4);
+    end
+    clock_cycles(20);
+    latency_figure = -1;
+    latency_minimum = 1000;
+    for (int i = 0; i < 32; i++) begin
+      if (i % 4 == 3) dequeue($urandom_range(1023));
+      else dequeue(queues[i % SLICES]);
+      wait_dequeues();
+      clock_cycles(12);
+    end
+    latency_result = latency_figure;
+    $display("BENCH INFO dequeue latency from %0d to %0d cycles", latency_minimum, latency_figure);
+    if (latency_figure > 6) model.fail($sformatf("dequeue latency %0d above 6 cycles", latency_figure));
+    drain(2000);
+    model.final_check(1);
+  endtask
+
+  // Clock reset alone in mid-traffic, then the start-up procedure
+  task automatic test_reset_clk();
+    logic [31:0] value;
+    int ingress_at_reset;
+    longint reset_cycle;
+    int old_queues[$];
+    int credited[$];
+    int first_queue;
+
+    start_up();
+    fork
+      traffic();
+    join_none
+    receiver_delay_min = 20;
+    receiver_delay_max = 60;
+    desc_ready_percent = 90;
+    drop_ready_percent = 90;
+    prone_limit = 6;
+    set_time_base(8, 'h3000);
+    traffic_on = 1;
+    for (int s = 0; s < 4; s++) begin
+      set_class(s, 14, 6, 10);
+      set_class(s, 15, 6, 10);
+      set_aging(s, 1);
+    end
+    clock_cycles(900);
+    for (int q = 0; q < QUEUES && old_queues.size() < 8; q++)
+      if (model.present_count(q) > 0) old_queues.push_back(q);
+
+    // A register write held across the reset: the clk side cannot have taken it one cycle
+    // after its data word, since the request crosses through two synchronizer flops
+    ring_data_cycle = -1;
+    fork
+      ring_write(1, 3, 'h123);
+    join_none
+    while (ring_data_cycle < 0) @(posedge clk);
+    @(negedge clk);
+    ingress_at_reset = (now_low() + now_high()) / 2;
+    reset_cycle = cycle;
+    rst_n = 0;
+    traffic_on = 0;
+    for (int i = 0; i < 10; i++) begin
+      credit($urandom_range(1023), $urandom_range(63, 1));
+      clock_cycles(2);
+    end
+
+    // First accesses wait at the ports through the sweep
+    first_queue = 2 * 128 + 77;
+    void'(link_chunk(first_queue, ingress_at_reset, 0));
+    dequeue(first_queue);
+    rst_n = 1;
+    clock_cycles(3);
+    for (int p = 0; p < RETURN_PORTS; p++) extra_pulses[p] = 3;
+    fork
+      begin
+        while (ready_cycle < 0) begin
+          credit($urandom_range(1023), $urandom_range(63, 1));
+          @(negedge clk);
+        end
+      end
+    join
+    ring_read(8, 1, value);
+    if (last_link_cycle < ready_cycle) model.fail("no link transferred in the first cycle after ready returned");
+    foreach (old_queues[i]) dequeue(old_queues[i]);
+    wait_dequeues();
+
+    ring_read(1, 3, value);
+    if (value != 'h123) model.fail($sformatf("AGE_LIMIT[3] of slice 1 reads 0x%0h after the reset, the held write was 0x123", value));
+    ring_read(8, 2, value);
+
+    // Start-up procedure: TICK, credited queues, TIME, limits, owed credits, enables
+    ring_write(8, 0, 8);
+    for (int k = 0; k < 4; k++) begin
+      credited.push_back(4 * 128 + k);
+      void'(link_chunk(4 * 128 + k, ingress_at_reset + (cycle - reset_cycle) / 8 - 40, 13));
+    end
+    credit_loop_on = 1;
+    fork
+      while (credit_loop_on) begin
+        foreach (credited[i]) credit(credited[i], 1);
+        clock_cycles(32);
+      end
+    join_none
+    clock_cycles(40);
+    ring_write(8, 1, ingress_at_reset + (cycle - reset_cycle) / 8);
+    for (int s = 0; s < 5; s++) begin
+      set_class(s, 13, 6, 10);
+      set_class(s, 14, 6, 10);
+      set_class(s, 15, 6, 10);
+    end
+    wait_receiver();
+    clock_cycles(10);
+    ring_read(8, 3, value);
+    if (value != 'h8888) model.fail($sformatf("RET_CREDIT reads 0x%04h once every owed pulse is back", value));
+    for (int s = 0; s < 5; s++) set_aging(s, 1);
+    traffic_on = 1;
+    clock_cycles(1500);
+    traffic_on = 0;
+    credit_loop_on = 0;
+    drain(6000);
+    read_counters();
+    model.final_check(1);
+  endtask
+
+  // Ring reset alone in mid-traffic, at three points of a local access
+  task automatic test_reset_ring();
+    logic [31:0] value;
+    bit lost;
+    longint release_ring;
+    int target;
+
+    start_up();
+    fork
+      traffic();
+    join_none
+    configure_prone(4, 8, 6, 10);
+    traffic_on = 1;
+    for (int phase = 0; phase < 3; phase++) begin
+      clock_cycles(300);
+      for (int i = 0; i < 3; i++)
+        ring_send_raw({1'b0, 1'b0, 4'($urandom_range(15, 1)), 13'($urandom()), 1'b0, 12'($urandom())}, $urandom());
+      target = phase + 1;
+      ring_data_cycle = -1;
+      fork
+        ring_access(1, target, 5, 'h100 + phase, value, lost);
+      join_none
+      @(posedge ring_clk);
+      while (ring_tx.size() > 1 || ring_in_word == 0 && ring_tx.size() == 1) @(posedge ring_clk);
+      if (phase >= 1) while (ring_data_cycle < 0) @(posedge ring_clk);
+      if (phase == 2) begin
+        ring_out_ready_percent = 0;
+        for (int i = 0; i < 60 && !ring_out_valid; i++) @(posedge ring_clk);
+      end
+      @(negedge ring_clk);
+      ring_rst_n = 0;
+      repeat (4) @(negedge ring_clk);
+      ring_rst_n = 1;
+      release_ring = ring_cycle;
+      ring_out_ready_percent = 100;
+      ring_read(target, 5, value);
+      if (ring_first_take < 0 || ring_first_take > release_ring + 4)
+        model.fail($sformatf("ring node took its first frame %0d ring cycles after ring_rst_n", ring_first_take - release_ring));
+      ring_write(target, 5, 'h200 + phase);
+      ring_read(target, 5, value);
+    end
+    traffic_on = 0;
+    drain(6000);
+    read_counters();
+    model.final_check(1);
+  endtask
+
+  // Full pending-flush list, exhausted return credits, stalled drop and descriptor ports
+  task automatic test_stress();
+    int entries;
+    int most;
+    longint request;
+    longint stall_start;
+    int walking;
+
+    start_up();
+    model.start_window = 200000;
+    set_time_base(4, 'h1000);
+    set_class(2, 14, 2, 2);
+    set_class(2, 15, 2, 2);
+    for (int k = 0; k < 10; k++) link_many(5 * 128 + k, 2, now_high(), 1);
+    wait_links();
+
+    receiver_hold = 1;
+    drop_ready_percent = 0;
+    desc_ready_percent = 0;
+    for (int k = 0; k < 40; k++) begin
+      link_many(2 * 128 + k, 3, now_low() - 20, 14 + (k & 1));
+      model.expect_flush(2 * 128 + k, cycle + 20000, "eligible queue never flushed after the stall");
+    end
+    wait_links();
+    set_aging(2, 1);
+    for (int k = 0; k < 10; k++) dequeue(5 * 128 + k);
+    stall_start = cycle;
+
+    // The list fills while the walker cannot hand on chunks
+    most = 0;
+    walking = -1;
+    while (cycle < stall_start + 4300 && most < 8) begin
+      list_entries(2, entries, request);
+      if (entries > most) most = entries;
+      if (walking < 0)
+        for (int k = 0; k < 40; k++) if (model.open_flush[2 * 128 + k] != null) walking = 2 * 128 + k;
+      clock_cycles(100);
+    end
+    clock_cycles(300);
+    list_entries(2, entries, request);
+    if (entries > most) most = entries;
+    $display("BENCH INFO pending-flush list held %0d entries, %0d dequeues outstanding, %0d returns", most,
+             model.outstanding.size(), 4 * RETURN_CREDITS - model.return_credits[0] - model.return_credits[1]
+             - model.return_credits[2] - model.return_credits[3]);
+    if (most < 8) model.fail($sformatf("pending-flush list held at most %0d entries with 40 eligible queues", most));
+    if (model.outstanding.size() != DEQUEUE_DEPTH)
+      $display("BENCH INFO %0d dequeues outstanding with the descriptor port stalled", model.outstanding.size());
+
+    // A link to the queue that is being walked stays behind its flush
+    if (walking >= 0) link_many(walking, 2, now_high(), 1);
+    wait_links();
+    clock_cycles(200);
+
+    receiver_hold = 0;
+    desc_ready_percent = 100;
+    drop_ready_percent = 70;
+    while (model.expectations.size() > 0 && cycle < stall_start + 21000) begin
+      bit open;
+      open = 0;
+      foreach (model.expectations[i]) if (!model.expectations[i].satisfied) open = 1;
+      if (!open) break;
+      clock_cycles(50);
+    end
+    drain(6000);
+    read_counters();
+    model.final_check(1);
+  endtask
+
+  // Every register, unmapped addresses, forwarding and tags
+  task automatic test_ring();
+    logic [31:0] value;
+    int sent;
+    int unmapped_targets[$];
+    int slice_extra[$];
+    int top_extra[$];
+
+    start_up();
+    ring_out_ready_percent = 70;
+    ring_read(8, 0, value);
+    ring_read(8, 1, value);
+    ring_read(8, 2, value);
+    ring_read(8, 3, value);
+    ring_write(8, 0, 'hABCD_1234);
+    ring_read(8, 0, value);
+    ring_write(8, 0, 0);
+    ring_write(8, 1, 'h0100);
+    clock_cycles(100);
+    ring_read(8, 1, value);
+    ring_write(8, 0, 900);
+    ring_write(8, 1, 'hFFFF_0000 + $urandom_range('hFFFF));
+    ring_read(8, 1, value);
+    ring_write(8, 2, $urandom());
+    ring_write(8, 3, $urandom());
+    ring_read(8, 2, value);
+    ring_read(8, 3, value);
+
+    for (int s = 0; s < SLICES; s++) begin
+      for (int r = 0; r <= 'h20; r++) ring_write(s, r, $urandom());
+      for (int r = 'h21; r <= 'h23; r++) ring_write(s, r, $urandom());
+      for (int r = 0; r <= 'h23; r++) ring_read(s, r, value);
+      ring_write(s, 'h20, 0);
+    end
+
+    unmapped_targets = '{9, 10, 11, 12, 13, 14, 15};
+    slice_extra = '{'h24, 'h25, 'h30, 'h7F, 'h80, 'hFF};
+    top_extra = '{4, 5, 'h10, 'h21, 'hFF};
+    foreach (unmapped_targets[i]) begin
+      ring_read(unmapped_targets[i], $urandom_range(255), value);
+      ring_write(unmapped_targets[i], $urandom_range(255), $urandom());
+    end
+    foreach (slice_extra[i]) begin
+      ring_read($urandom_range(7), slice_extra[i], value);
+      ring_write($urandom_range(7), slice_extra[i], $urandom());
+    end
+    foreach (top_extra[i]) begin
+      ring_read(8, top_extra[i], value);
+      ring_write(8, top_extra[i], $urandom());
+    end
+    ring_read(3, 0, value);
+    ring_read(8, 0, value);
+
+    sent = ring_forwarded;
+    for (int i = 0; i < 60; i++) begin
+      case ($urandom_range(3))
+        0: ring_send_raw({1'b0, 1'($urandom()), 4'($urandom_range(15, 1)), 13'($urandom()), 1'b0, 12'($urandom())}, $urandom());
+        1: ring_send_raw({1'b1, 1'($urandom()), 4'($urandom()), 13'($urandom()), 1'($urandom()), 12'($urandom())}, $urandom());
+        2: ring_send_raw({1'b0, 1'b0, 4'd1, 13'($urandom()), 1'b0, 4'd8, 8'd0}, $urandom());
+        default: ring_read($urandom_range(8), $urandom_range(3), value);
+      endcase
+    end
+    ring_read(8, 2, value);
+    clock_cycles(200);
+    $display("BENCH INFO ring forwarded %0d frames", ring_forwarded - sent);
+    model.final_check(0);
+  endtask
+
+  // Parity errors and misrouted chunks
+  task automatic test_errors();
+    int queue_id;
+    int chunk;
+    int kind;
+    int other;
+    logic [31:0] value;
+
+    start_up();
+    drop_ready_percent = 60;
+    for (int i = 0; i < 90; i++) begin
+      queue_id = $urandom_range(7) * 128 + $urandom_range(5);
+      kind = $urandom_range(5);
+      other = ((queue_id >> 7) + $urandom_range(7, 1)) % 8;
+      case (kind)
+        0, 1, 2, 3: begin
+          chunk = take_chunk(queue_id >> 7);
+          link_fifo.push_back(make_link(queue_id, chunk, now_high(), $urandom_range(15), kind));
+        end
+        4: begin
+          chunk = take_chunk(other);
+          link_fifo.push_back(make_link(queue_id, chunk, now_high(), $urandom_range(15), 0));
+        end
+        default: begin
+          chunk = -1;
+          for (int q = other * 128; q < other * 128 + 6; q++)
+            if (chunk < 0 && model.present_count(q) > 0) chunk = model.head_chunk(q);
+          if (chunk < 0) chunk = take_chunk(other);
+          link_fifo.push_back(make_link(queue_id, chunk, now_high(), $urandom_range(15), $urandom_range(3)));
+        end
+      endcase
+      if ($urandom_range(3) == 0) dequeue(queue_id);
+      if ($urandom_range(3) == 0) @(negedge clk);
+    end
+    wait_links();
+    clock_cycles(100);
+    drain(4000);
+    read_counters();
+    model.final_check(1);
+  endtask
+
+  // Drained idle queues under aging, then credits across the scan-to-insert window
+  task automatic test_directed_a();
+    int queue_id;
+    longint load_guard;
+
+    start_up();
+
+    // At the reset TICK every queue is still reached within 4096 cycles
+    ring_write(8, 1, 'h0100);
+    load_guard = cycle;
+    set_class(1, 0, 0, 0);
+    set_aging(1, 1);
+    void'(link_chunk(1 * 128 + 64, now_low() - 3, 0));
+    wait_links();
+    model.expect_flush(1 * 128 + 64, cycle + 2 * 900 + 4096 + 200,
+                       "aged and starved queue not reached by the scanner within 4096 cycles at TICK 900");
+    while (model.last_flush[1 * 128 + 64] == null && cycle < load_guard + 2 * 900 + 4096 + 300) @(negedge clk);
+    set_aging(1, 0);
+    set_time_base(4, 'h1000);
+
+    // Idle queues emptied by dequeues are never flushed
+    set_class(3, 1, 2, 2);
+    for (int k = 0; k < 100; k++) void'(link_chunk(3 * 128 + k, now_high(), 1));
+    wait_links();
+    for (int k = 0; k < 100; k++) dequeue(3 * 128 + k);
+    wait_dequeues();
+    set_aging(3, 1);
+    clock_cycles(700);
+
+    // One-chunk queues dequeued at every delay after they become eligible
+    for (int d = 0; d < 28; d++) begin
+      queue_id = 3 * 128 + 100 + d;
+      void'(link_chunk(queue_id, now_low() - 20, 1));
+      wait_links();
+      clock_cycles(d * 5);
+      dequeue(queue_id);
+      wait_dequeues();
+    end
+    clock_cycles(300);
+    set_aging(3, 0);
+
+    // One credit per trial, swept across the cycle of the scanner visit that would flush
+    model.start_window = 24;
+    trial_early = 0;
+    trial_late = 0;
+    trial_none = 0;
+    set_time_base(1, 'h2000);
+    for (int s = 4; s < 8; s++) begin
+      set_class(s, 2, 2, 300);
+      set_aging(s, 1);
+    end
+    for (int round = 0; round < 4; round++) begin
+      for (int s = 4; s < 8; s++) begin
+        automatic int slice = s;
+        automatic int index = round * 4 + (s - 4);
+        fork
+          credit_trial(slice * 128 + 10 + round, index * 17 + slice * 2);
+        join_none
+        clock_cycles(40);
+      end
+      wait fork;
+    end
+    $display("BENCH INFO credit sweep: %0d flushes before the credit, %0d after the window again, %0d trials with neither",
+             trial_early, trial_late, trial_none);
+    model.start_window = 300;
+    drain(6000);
+    model.final_check(1);
+  endtask
+
+  task automatic credit_trial(int queue_id, int offset);
+    longint last_credit_cycle;
+    longint credit_cycle;
+    longint credit_low;
+    longint onset;
+    longint credit_at;
+    for (int i = 0; i < 32; i++) void'(link_chunk(queue_id, now_low() - 20, 2));
+    while (model.records[queue_id].size() < 32) begin
+      credit(queue_id, 1);
+      clock_cycles(8);
+    end
+    clock_cycles(4);
+    credit(queue_id, 1);
+    clock_cycles(2);
+    last_credit_cycle = cycle;
+    model.last_credit(queue_id, last_credit_cycle, credit_at, credit_low);
+    onset = credit_at;
+    while (!model.starved_possible(credit_at, credit_low, onset, 300)) onset++;
+    while (cycle < onset + offset) @(negedge clk);
+    credit(queue_id, 1);
+    credit_cycle = cycle;
+    while ((model.present_count(queue_id) > 0 || model.open_flush[queue_id] != null) && cycle < credit_cycle + 2000)
+      @(negedge clk);
+    if (model.trace_queue == -2)
+      $display("BENCH TRACE credit trial queue %0d: onset %0d credit %0d flush seen %0d", queue_id, onset, credit_cycle,
+               (model.last_flush[queue_id] != null) ? model.last_flush[queue_id].first_seen : -1);
+    if (model.last_flush[queue_id] == null) trial_none++;
+    else if (model.last_flush[queue_id].first_seen < credit_cycle + 300) trial_early++;
+    else trial_late++;
+  endtask
+
+  // Same-entry collisions, dequeue against flush start, and a dequeue every cycle
+  task automatic test_directed_b();
+    int queue_id;
+    int flushed_queue;
+    longint storm_start;
+    int flushing_before;
+
+    start_up();
+    set_time_base(2, 'h1000);
+
+    // A link writing the old tail's entry while a dequeue reads it, at each relative cycle
+    for (int d = -3; d <= 3; d++) begin
+      for (int depth = 1; depth <= 2; depth++) begin
+        queue_id = (d + 3) * 2 + depth;
+        link_many(queue_id, depth, now_high(), depth);
+        wait_links();
+        clock_cycles(6);
+        for (int step = (d < 0) ? d : 0; step <= ((d > depth - 1) ? d : depth - 1); step++) begin
+          if (step == d) void'(link_chunk(queue_id, now_high(), 5));
+          if (step == 0) dequeue(queue_id);
+          if (step == 1 && depth == 2) dequeue(queue_id);
+          @(negedge clk);
+        end
+        wait_links();
+        wait_dequeues();
+        for (int i = model.present_count(queue_id); i > 0; i--) dequeue(queue_id);
+        wait_dequeues();
+      end
+    end
+
+    // Dequeues of queues that the scanner flushes, at varied spacing, long enough to span a scanner pass
+    for (int s = 1; s < 5; s++) begin
+      set_class(s, 3, 1, 1);
+      set_aging(s, 1);
+    end
+    for (int round = 0; round < 3; round++) begin
+      for (int s = 1; s < 5; s++) begin
+        automatic int queue_number = s * 128 + 20 + round;
+        automatic int spacing = 9 + (s * 3 + round) % 9;
+        fork
+          flush_race(queue_number, spacing);
+        join_none
+      end
+      wait fork;
+    end
+
+    // A dequeue every cycle to one slice, with links and a flush pending there
+    for (int k = 0; k < 8; k++) link_many(5 * 128 + k, 8, now_high(), 0);
+    flushed_queue = 5 * 128 + 100;
+    set_class(5, 4, 1, 1);
+    link_many(flushed_queue, 20, now_low() - 20, 4);
+    wait_links();
+    link_stall_max = 0;
+    storm_start = cycle;
+    set_aging(5, 1);
+    model.expect_flush(flushed_queue, cycle + 4600, "flush pending under a dequeue every cycle");
+    while ((model.last_flush[flushed_queue] == null || cycle < storm_start + 1500) && cycle < storm_start + 4800) begin
+      @(negedge clk);
+      if (deq_fifo.size() < 2) dequeue(5 * 128 + $urandom_range(7));
+      if (link_fifo.size() < 2) void'(link_chunk(5 * 128 + $urandom_range(7), now_high(), 0));
+    end
+    $display("BENCH INFO dequeue storm: longest link stall %0d cycles, flush seen at cycle %0d of the storm",
+             link_stall_max, (model.last_flush[flushed_queue] != null) ? model.last_flush[flushed_queue].first_seen - storm_start : -1);
+    if (link_stall_max > 1000) model.fail($sformatf("link_ready stayed low %0d cycles under a dequeue storm", link_stall_max));
+    set_aging(5, 0);
+    drain(6000);
+    model.final_check(1);
+  endtask
+
+  task automatic flush_race(int queue_id, int spacing);
+    longint started;
+    link_many(queue_id, 100, now_low() - 20, 3);
+    started = cycle;
+    while ((model.present_count(queue_id) > 0 || model.open_flush[queue_id] != null
+            || link_fifo.size() > 0) && cycle < started + 3000) begin
+      dequeue(queue_id);
+      clock_cycles(spacing);
+    end
+  endtask
+
+  // Waiting entries removed by a dequeue and a credit, timestamps ahead of our count,
+  // starvation judged by the current head's class, and a credit age that wraps while empty
+  task automatic test_directed_c();
+    longint load_cycle;
+    int walked;
+    int taken;
+    int credited;
+    int entries;
+    longint request;
+    int wrapped;
+    int ahead[4];
+    int b1;
+    int b2;
+    longint t0;
+
+    start_up();
+    set_time_base(1, 'h4000);
+    load_cycle = cycle;
+    wrapped = 0 * 128 + 100;
+    set_class(0, 12, 3, 'h7FFE);
+    set_aging(0, 1);
+
+    // A waiting queue leaves the list on a dequeue and on a credit
+    walked = 5 * 128 + 0;
+    taken = 5 * 128 + 1;
+    credited = 5 * 128 + 2;
+    set_class(5, 5, 4, 4);
+    set_class(5, 6, 300, 4);
+    set_class(5, 7, 4, 60);
+    receiver_hold = 1;
+    credit_loop_on = 1;
+    fork
+      while (credit_loop_on) begin
+        credit(taken, 1);
+        credit(credited, 1);
+        clock_cycles(2);
+      end
+    join_none
+    link_many(walked, 150, now_low() - 20, 5);
+    void'(link_chunk(taken, now_low() - 20, 5));
+    void'(link_chunk(taken, now_high(), 6));
+    link_many(credited, 2, now_low() - 20, 7);
+    wait_links();
+    set_aging(5, 1);
+    while (model.open_flush[walked] == null && cycle < load_cycle + 3000) @(negedge clk);
+    credit_loop_on = 0;
+    clock_cycles(4);
+    entries = 0;
+    while (entries < 3 && cycle < load_cycle + 6000) begin
+      list_entries(5, entries, request);
+      if (model.trace_queue >= 0) $display("BENCH TRACE cycle %0d: slice 5 list entries %0d", cycle, entries);
+    end
+    if (entries < 3) model.fail("queues did not wait in the list behind a stalled walk");
+    dequeue(taken);
+    credit(credited, 1);
+    model.forbid_flush(taken, cycle + 280, "fresh chunk flushed after a dequeue took the aged head of a waiting queue");
+    model.forbid_flush(credited, cycle + 50, "queue flushed after a credit to its waiting entry");
+    clock_cycles(8);
+    list_entries(5, entries, request);
+    if (entries != 1) model.fail($sformatf("list holds %0d entries after a dequeue and a credit to the waiting queues", entries));
+    clock_cycles(20);
+    receiver_hold = 0;
+
+    // Timestamps ahead of our count read as age 0
+    set_class(6, 8, 3, 0);
+    set_aging(6, 1);
+    ahead[0] = now_high() + 100;
+    ahead[1] = now_low() - 1;
+    ahead[2] = now_high() + 'h100;
+    ahead[3] = now_high() + 'h80;
+    for (int i = 0; i < 4; i++) begin
+      void'(link_chunk(6 * 128 + i, ahead[i], 8));
+      model.expect_flush(6 * 128 + i, cycle + 'h100 + 4500, "aged head with no credit was not flushed");
+    end
+
+    // Starvation follows the current head's class window
+    set_class(7, 9, 2, 5);
+    set_class(7, 10, 2, 300);
+    set_class(7, 11, 1000, 5);
+    b1 = 7 * 128 + 1;
+    b2 = 7 * 128 + 2;
+    void'(link_chunk(b1, now_low() - 20, 10));
+    void'(link_chunk(b1, now_low() - 20, 9));
+    void'(link_chunk(b2, now_low() - 20, 11));
+    void'(link_chunk(b2, now_low() - 20, 10));
+    wait_links();
+    credit(b1, 1);
+    credit(b2, 1);
+    clock_cycles(2);
+    t0 = cycle;
+    set_aging(7, 1);
+    clock_cycles(200);
+    dequeue(b1);
+    dequeue(b2);
+    wait_dequeues();
+    model.expect_flush(b1, cycle + 4500, "head with a short starvation window not flushed");
+    model.forbid_flush(b2, t0 + 290, "starvation judged by the previous head's class window");
+
+    // Wait for the other cases, then for the credit age of an empty queue to wrap
+    while (cycle < t0 + 400) @(negedge clk);
+    while (model.expectations.size() > 0) begin
+      bit open;
+      open = 0;
+      foreach (model.expectations[i]) if (model.expectations[i].required && !model.expectations[i].satisfied) open = 1;
+      if (!open) break;
+      @(negedge clk);
+    end
+    drain(6000);
+    while (cycle < load_cycle + 'h10000 + 'h200) @(negedge clk);
+    void'(link_chunk(wrapped, now_low() - 10, 12));
+    model.expect_flush(wrapped, cycle + 4300, "flush late after the credit age wrapped while the queue was empty");
+    while (model.last_flush[wrapped] == null && cycle < load_cycle + 'h10000 + 'h200 + 4400) @(negedge clk);
+    drain(2000);
+    model.final_check(1);
+  endtask
+
+endmodule
