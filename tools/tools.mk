@@ -1,0 +1,43 @@
+# TOOLS
+GATESYN ?= /usr/local/bin/gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= /usr/local/bin/eqcheck
+SYNTH_THREADS ?= 8
+PNR_THREADS ?= 8
+
+# SYNTHESIS
+# $(call synthesize,DESIGN,OUT_DIR,SDC,RTL,BLACKBOXES,KEPT_MODULES,ASYNC_FLOPS,MACRO_LIBS,MACRO_LEFS)
+SYNTH_SLVT_PRICE ?= 0.04
+synthesize = mkdir -p $(2) && \
+	SYNTH_DESIGN=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_RTL="$(4)" SYNTH_BLACKBOXES="$(5)" \
+	SYNTH_KEEP="$(6)" SYNTH_ASYNC_FLOPS=$(7) SYNTH_MACRO_LIBS="$(8)" SYNTH_MACRO_LEFS="$(9)" \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SLVT_PRICE=$(SYNTH_SLVT_PRICE) FLOW_HOME=$(FLOW_HOME) \
+	nice $(GATESYN) --run-record $(2)/run.json tools/synth.tcl > $(2)/synth.log 2>&1 \
+	|| { tail -30 $(2)/synth.log; exit 1; }
+
+# PLACE AND ROUTE
+# The stock flow runs on the place-and-route tool through OPENROAD_EXE; SYNTH_NETLIST_FILES makes
+# its synthesis step a copy of the netlist above.
+ORFS_TOOLS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS)
+pnr_script = nice $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit
+
+# EQUIVALENCE
+# $(call equivalence,JOB_DIR) runs the job that tools/eqcheck_job.tcl wrote there
+equivalence = cd $(1) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	status=$$?; tail -5 eqcheck.log; exit $$status
+
+# EQUIVALENCE OF THE SLICE
+# The synthesized slice against its RTL, with scan_en held low
+EQUIVALENCE_LIBS = $(foreach vt,L SL,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
+	AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz \
+	SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib))
+
+.PHONY: eqcheck-slice
+eqcheck-slice: synth-slice
+	tclsh tools/eqcheck_job.tcl $(SLICE_DIR)/eqcheck voq_slice $(SLICE_DIR)/synth $(EQUIVALENCE_LIBS) $(SRAM_LIB)
+	$(call equivalence,$(shell realpath -m $(SLICE_DIR)/eqcheck))
+
+# FOUR-STATE SIMULATION
+# $(call four_state_sim,FILE_LIST,TOP,SEED,PLUSARGS,LOG); exits non-zero on $error or a failed assertion
+POPPY ?= /usr/local/bin/poppy
+four_state_sim = $(POPPY) sim -f $(1) --top $(2) --seed $(3) $(4) > $(5) 2>&1
