@@ -230,7 +230,7 @@ Running
 
 ``make bench`` builds the bench with Verilator into ``build/tb/obj`` and runs every run with seed 1,
 writing one log per run into ``build/tb`` and a line per run with its verdict, time and figures.
-``make bench-poppy`` runs ``latency`` in the four-state simulator into ``build/tb/four_state``.
+``make bench-four-state`` runs ``latency`` in the four-state simulator into ``build/tb/four_state``.
 The plusarg ``+trace=Q`` prints every event of queue Q as the model sees it.
 
 The RTL instantiates the kit's clock gate cell, whose model drives its function only through its

@@ -5,10 +5,10 @@ TB_SOURCES = tb/voq_ref_model.sv tb/voq_tb.sv
 TB_RUNS = workload latency reset_clk reset_ring stress ring errors directed_a directed_b directed_c
 TB_PERIOD_NS ?= 1.1111
 TB_SEED ?= 1
-TB_POPPY_RUN ?= latency
+TB_FOUR_STATE_RUN ?= latency
 TB_WARNINGS = -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD
 
-.PHONY: bench bench-poppy
+.PHONY: bench bench-four-state
 
 # The RTL instantiates the kit's clock gate cell, whose shipped model times its inputs only
 # through specify blocks. The bench uses this behavioral latch and AND gate instead.
@@ -41,11 +41,11 @@ bench: $(TB_DIR)/obj/Vvoq_tb
 
 # The four-state simulator's command comes from the tools include as four_state_sim
 # (file list, top, seed, plusargs, log), and exits non-zero on $error.
-bench-poppy: $(TB_DIR)/voq_icg_model.sv
+bench-four-state: $(TB_DIR)/voq_icg_model.sv
 	@[ -n "$(value four_state_sim)" ] || { echo "four_state_sim is not defined by the tools include"; exit 1; }
 	mkdir -p $(TB_DIR)/four_state
 	{ echo $(TB_DIR)/voq_icg_model.sv; cat rtl/slice/files.f rtl/top/files.f; printf '%s\n' $(TB_SOURCES); } \
 	  > $(TB_DIR)/four_state/files.f
-	$(call four_state_sim,$(TB_DIR)/four_state/files.f,voq_tb,$(TB_SEED),+test=$(TB_POPPY_RUN) +period_ns=$(TB_PERIOD_NS),$(TB_DIR)/four_state/$(TB_POPPY_RUN).log); \
-	  status=$$?; tail -3 $(TB_DIR)/four_state/$(TB_POPPY_RUN).log; \
-	  grep -q '^BENCH PASS' $(TB_DIR)/four_state/$(TB_POPPY_RUN).log && [ $$status -eq 0 ]
+	$(call four_state_sim,$(TB_DIR)/four_state/files.f,voq_tb,$(TB_SEED),+test=$(TB_FOUR_STATE_RUN) +period_ns=$(TB_PERIOD_NS),$(TB_DIR)/four_state/$(TB_FOUR_STATE_RUN).log); \
+	  status=$$?; tail -3 $(TB_DIR)/four_state/$(TB_FOUR_STATE_RUN).log; \
+	  grep -q '^BENCH PASS' $(TB_DIR)/four_state/$(TB_FOUR_STATE_RUN).log && [ $$status -eq 0 ]
