@@ -1,0 +1,79 @@
+# MODE
+# Sign-off names the mode in SIGNOFF_MODE. Without it the file serves the flow: functional clocks with
+# scan_en left free, so that hold repair also covers the shift paths.
+set sdc_mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set sdc_mode $::env(SIGNOFF_MODE)
+}
+
+# CLOCK
+set clk_period [expr {$sdc_mode eq "shift" ? 10000.0 : 1111.1}]
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# CASE ANALYSIS
+if {$sdc_mode eq "func"} {
+    # Functional mode holds the scan enable low
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$sdc_mode eq "shift"} {
+    # Shift mode holds the scan enable high
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# DRIVERS AND LOADS
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The SRAM has a typical view only, so its delays carry 10% each way, and its setup and hold checks
+# both grow by 10%, which makes either check harder to meet
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+proc input_budget {clock_words budget ports} {
+    set_input_delay {*}$clock_words -max $budget $ports
+    set_input_delay {*}$clock_words -min 0 $ports
+}
+
+proc output_budget {clock_words budget ports} {
+    set_output_delay {*}$clock_words -max $budget $ports
+    set_output_delay {*}$clock_words -min 0 $ports
+}
+
+# Link and dequeue, west group
+input_budget $outside 500 [get_ports {link_valid link_data[*] deq_valid deq_queue[*]}]
+output_budget $outside 550 [get_ports {link_ready deq_ready}]
+output_budget $outside 750 [get_ports desc_valid]
+output_budget $outside 450 [get_ports {desc_data[*]}]
+input_budget $outside 650 [get_ports desc_ready]
+
+# Register bus, time base, reset and test, middle group
+input_budget $outside 400 [get_ports {reg_valid reg_write reg_addr[*] reg_wdata[*]}]
+output_budget $outside 450 [get_ports reg_ack]
+output_budget $outside 350 [get_ports {reg_rdata[*]}]
+input_budget $outside 250 [get_ports {time_now[*] time_load}]
+input_budget $outside 250 [get_ports {rst_n slice_id[*]}]
+output_budget $outside 650 [get_ports init_done]
+input_budget $outside 700 [get_ports {scan_en scan_in[*]}]
+output_budget $outside 350 [get_ports {scan_out[*]}]
+
+# Credits, returns and drop reports, east group
+input_budget $outside 400 [get_ports {credit_valid credit_queue[*]}]
+output_budget $outside 450 [get_ports {ret_valid ret_chunk[*]}]
+input_budget $outside 500 [get_ports ret_ready]
+output_budget $outside 800 [get_ports drop_valid]
+output_budget $outside 500 [get_ports {drop_data[*]}]
+input_budget $outside 450 [get_ports drop_ready]

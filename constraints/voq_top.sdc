@@ -1,0 +1,115 @@
+# MODE
+# Sign-off names the mode in SIGNOFF_MODE. Without it the file serves the flow: functional clocks,
+# test_mode low and scan_en left free, so that hold repair also covers the shift paths.
+set sdc_mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set sdc_mode $::env(SIGNOFF_MODE)
+}
+
+# CLOCKS
+# In shift mode both clock ports carry the 10 ns test clock under their own names.
+set clk_period [expr {$sdc_mode eq "shift" ? 10000.0 : 1111.1}]
+set ring_period [expr {$sdc_mode eq "shift" ? 10000.0 : 4000.0}]
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [get_clocks {clk ring_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
+
+# CASE ANALYSIS
+if {$sdc_mode eq "shift"} {
+    # Shift mode holds the scan enable high
+    set_case_analysis 1 [get_ports scan_en]
+    # and bypasses the reset synchronizers
+    set_case_analysis 1 [get_ports test_mode]
+} else {
+    # Functional mode, and the flow, keep the reset synchronizers in use
+    set_case_analysis 0 [get_ports test_mode]
+    if {$sdc_mode eq "func"} {
+        # Functional mode holds the scan enable low
+        set_case_analysis 0 [get_ports scan_en]
+    }
+}
+
+# DRIVERS AND LOADS
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+proc input_budget {clock_words budget ports} {
+    set_input_delay {*}$clock_words -max $budget $ports
+    set_input_delay {*}$clock_words -min 0 $ports
+}
+
+proc output_budget {clock_words budget ports} {
+    set_output_delay {*}$clock_words -max $budget $ports
+    set_output_delay {*}$clock_words -min 0 $ports
+}
+
+# Cell bus, west in and east out
+input_budget $outside 600 [get_ports {cell_in[*]}]
+output_budget $outside 600 [get_ports {cell_out[*]}]
+
+# Chunk link and dequeue, west; link_ready takes the link's figure
+input_budget $outside 400 [get_ports {link_valid link_data[*]}]
+output_budget $outside 400 [get_ports link_ready]
+input_budget $outside 450 [get_ports {deq_req_valid deq_req_queue[*] deq_desc_ready}]
+output_budget $outside 450 [get_ports {deq_req_ready deq_desc_valid deq_desc_data[*]}]
+
+# Credits and chunk returns, east; ret_credit takes the returns' figure
+input_budget $outside 500 [get_ports {credit_valid credit_data[*]}]
+output_budget $outside 550 [get_ports {ret_valid[*] ret_chunk[*]}]
+input_budget $outside 550 [get_ports {ret_credit[*]}]
+
+# Drop report, south; drop_ready takes the report's figure
+output_budget $outside 400 [get_ports {drop_valid drop_data[*]}]
+input_budget $outside 400 [get_ports drop_ready]
+
+# Register ring, south, on ring_clk
+input_budget $ring_outside 1600 [get_ports {ring_in_valid ring_in_data[*] ring_out_ready}]
+output_budget $ring_outside 1600 [get_ports {ring_in_ready ring_out_valid ring_out_data[*]}]
+
+# Scan ports, south. They shift at 10 ns, but the flow times them at the functional clock, so they
+# take 300 ps and leave their wires across the die room; the last chain holds the ring_clk flops.
+input_budget $outside 300 [get_ports scan_en]
+set ring_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+for {set chain 0} {$chain < $ring_chain} {incr chain} {
+    input_budget $outside 300 [get_ports "scan_in\[$chain\]"]
+    output_budget $outside 300 [get_ports "scan_out\[$chain\]"]
+}
+input_budget $ring_outside 300 [get_ports "scan_in\[$ring_chain\]"]
+output_budget $ring_outside 300 [get_ports "scan_out\[$ring_chain\]"]
+
+# RESETS
+# Both resets assert asynchronously and are released through their synchronizers.
+# The clk reset reaches the synchronizers' clear pins within one clk period
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
+# The clk reset has no hold relation to the clock it is released into
+set_false_path -hold -from [get_ports rst_n]
+# The ring reset reaches the synchronizers' clear pins within one ring_clk period
+set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] $ring_period
+# The ring reset has no hold relation to the clock it is released into
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# CLOCK CROSSINGS
+# Requests and acknowledges between clk and ring_clk pass through two-flop synchronizers, and the data
+# beside them is held until the synchronized request is seen.
+# Paths into ring_clk are bounded by the clk period, so held data settles before its request is seen
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $clk_period
+# The two clocks are asynchronous, so a crossing has no hold relation
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# Paths into clk are bounded by the clk period, so held data settles before its request is seen
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $clk_period
+# The two clocks are asynchronous, so a crossing has no hold relation
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

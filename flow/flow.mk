@@ -1,0 +1,147 @@
+# LEVELS AND FOLDERS
+FLOW_HOME ?= /opt/orfs/flow
+PROJECT_DIR := $(CURDIR)
+FLOW_BUILD := $(abspath $(or $(BUILD),build))
+SLICE_DIR ?= $(FLOW_BUILD)/voq_slice
+TOP_DIR ?= $(FLOW_BUILD)/voq_top
+SLICE_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+TOP_RTL ?= $(sort $(wildcard rtl/common/*.sv)) rtl/slice/voq_slice.sv $(sort $(wildcard rtl/top/*.sv))
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+SRAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+# Die geometry shared by both levels, in um
+export FLOOR_STRIP ?= 14
+export FLOOR_CHANNEL ?= 10
+export FLOOR_SPINE ?= 30
+
+# Cells that no stage may use: the platform's own list, flops without a scan twin, and sequential
+# cells other than LVT. The platform overwrites this variable unless make's command line sets it.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* \
+	DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
+
+.PHONY: synth-slice synth-top place-slice place-top floorplan-slice floorplan-top abstract-slice \
+	check-slice check-top
+
+# SYNTHESIS
+SLICE_NETLIST := $(SLICE_DIR)/synth/voq_slice.v
+TOP_NETLIST := $(TOP_DIR)/synth/voq_top.v
+
+synth-slice: $(SLICE_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+# Cells are counted against the plan's estimates of 22,000 a slice and 12,000 in the top's own logic
+$(SLICE_NETLIST): $(SLICE_RTL) constraints/voq_slice.sdc tools/synth.tcl flow/scripts/count_cells.tcl
+	$(call synthesize,voq_slice,$(SLICE_DIR)/synth,constraints/voq_slice.sdc,$(SLICE_RTL),,voq_bank_arbiter,0,$(SRAM_LIB),$(SRAM_LEF))
+	tclsh flow/scripts/count_cells.tcl $@ voq_slice 22000 $(PLATFORM_DIR)/lef | tee $(SLICE_DIR)/synth/counts.txt
+
+$(TOP_NETLIST): $(TOP_RTL) constraints/voq_top.sdc tools/synth.tcl flow/scripts/count_cells.tcl
+	$(call synthesize,voq_top,$(TOP_DIR)/synth,constraints/voq_top.sdc,$(TOP_RTL),voq_slice,,1,,)
+	tclsh flow/scripts/count_cells.tcl $@ voq_top 12000 $(PLATFORM_DIR)/lef | tee $(TOP_DIR)/synth/counts.txt
+
+# STAGES
+# Each stage is a file rule on the stock flow's database of that stage, run by its do- target, so make
+# restarts from the first stage whose inputs changed.
+orfs = nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+	PROJECT_DIR=$(PROJECT_DIR) $(ORFS_TOOLS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+slice_orfs = $(orfs) DESIGN_CONFIG=$(PROJECT_DIR)/flow/voq_slice/config.mk WORK_HOME=$(SLICE_DIR) \
+	SYNTH_NETLIST_FILES=$(SLICE_NETLIST)
+SLICE_RESULTS := $(SLICE_DIR)/results/asap7/voq_slice/base
+SLICE_CONFIG := flow/voq_slice/config.mk
+
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE_NETLIST) constraints/voq_slice.sdc $(SLICE_CONFIG)
+	mkdir -p $(SLICE_RESULTS)
+	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
+	cp constraints/voq_slice.sdc $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(slice_orfs) do-1_synth
+
+$(SLICE_RESULTS)/2_1_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb flow/scripts/slice_outline.tcl \
+		flow/scripts/slice_pins.tcl flow/scripts/scan_swap.tcl
+	$(slice_orfs) do-2_1_floorplan do-2_floorplan.sdc
+
+$(SLICE_RESULTS)/2_2_floorplan_macro.odb: $(SLICE_RESULTS)/2_1_floorplan.odb flow/scripts/slice_macros.tcl
+	$(slice_orfs) do-2_2_floorplan_macro
+
+$(SLICE_RESULTS)/2_3_floorplan_tapcell.odb: $(SLICE_RESULTS)/2_2_floorplan_macro.odb
+	$(slice_orfs) do-2_3_floorplan_tapcell
+
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/2_3_floorplan_tapcell.odb flow/scripts/slice_pdn.tcl
+	$(slice_orfs) do-2_4_floorplan_pdn do-2_floorplan
+
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl
+	$(slice_orfs) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
+	$(slice_orfs) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
+place-slice: $(SLICE_RESULTS)/3_place.odb check-slice
+
+# PLACEMENT CHECK
+# Fails on an unconstrained endpoint, a constraint that names nothing, an illegal macro or an
+# unconnected supply.
+check-slice: $(SLICE_RESULTS)/3_place.odb
+	$(call check_placement,$(SLICE_DIR),$(SLICE_RESULTS)/3_place.odb,voq_slice,$(SRAM_LEF),$(SRAM_LIB),$(SRAM_LIB))
+
+# $(call check_placement,LEVEL_DIR,DATABASE,DESIGN,MACRO_LEFS,SLOW_LIBS,FAST_LIBS)
+check_placement = mkdir -p $(1)/check && cd $(1)/check && CHECK_DB=$(2) \
+	CHECK_SDC=$(PROJECT_DIR)/constraints/$(3).sdc CHECK_OUT=$(1)/check FLOW_HOME=$(FLOW_HOME) \
+	CHECK_EXTRA_LEFS="$(4)" CHECK_SLOW_LIBS="$(5)" CHECK_FAST_LIBS="$(6)" \
+	$(pnr_script) $(PROJECT_DIR)/flow/scripts/report_place.tcl > report.log 2>&1 || tail -20 report.log; \
+	cd $(PROJECT_DIR) && tclsh flow/scripts/check_place.tcl $(1)/check $(1)/synth/synth.log
+
+# SLICE ABSTRACT
+# LEF and one timing view per corner, each written in a session of its own. Until the slice is routed,
+# they come from its placement and its timing is an estimate.
+SLICE_ABSTRACT_SOURCE ?= 3_place
+SLICE_ABSTRACT := $(SLICE_DIR)/abstract
+
+$(SLICE_ABSTRACT)/voq_slice.lef: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_SOURCE).odb flow/scripts/slice_abstract.tcl
+	mkdir -p $(SLICE_ABSTRACT)
+	for corner in fast slow; do \
+		ABSTRACT_CORNER=$$corner ABSTRACT_DB=$(SLICE_RESULTS)/$(SLICE_ABSTRACT_SOURCE).odb \
+		ABSTRACT_SDC=$(PROJECT_DIR)/constraints/voq_slice.sdc ABSTRACT_SPEF=$(SLICE_RESULTS)/6_final.spef \
+		ABSTRACT_OUT=$(SLICE_ABSTRACT) FLOW_HOME=$(FLOW_HOME) \
+		$(pnr_script) flow/scripts/slice_abstract.tcl > $(SLICE_ABSTRACT)/$$corner.log 2>&1 \
+		|| { tail -20 $(SLICE_ABSTRACT)/$$corner.log; exit 1; }; \
+	done
+
+abstract-slice: $(SLICE_ABSTRACT)/voq_slice.lef
+
+# TOP STAGES
+top_orfs = $(orfs) DESIGN_CONFIG=$(PROJECT_DIR)/flow/voq_top/config.mk WORK_HOME=$(TOP_DIR) \
+	SYNTH_NETLIST_FILES=$(TOP_NETLIST) SLICE_ABSTRACT=$(SLICE_ABSTRACT)
+TOP_RESULTS := $(TOP_DIR)/results/asap7/voq_top/base
+TOP_CONFIG := flow/voq_top/config.mk
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) constraints/voq_top.sdc $(TOP_CONFIG) $(SLICE_ABSTRACT)/voq_slice.lef
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp constraints/voq_top.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	$(top_orfs) do-1_synth
+
+$(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_RESULTS)/1_synth.odb flow/scripts/top_outline.tcl \
+		flow/scripts/top_pins.tcl flow/scripts/scan_swap.tcl
+	$(top_orfs) do-2_1_floorplan do-2_floorplan.sdc
+
+$(TOP_RESULTS)/2_2_floorplan_macro.odb: $(TOP_RESULTS)/2_1_floorplan.odb flow/scripts/top_macros.tcl
+	$(top_orfs) do-2_2_floorplan_macro
+
+$(TOP_RESULTS)/2_3_floorplan_tapcell.odb: $(TOP_RESULTS)/2_2_floorplan_macro.odb
+	$(top_orfs) do-2_3_floorplan_tapcell
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/2_3_floorplan_tapcell.odb flow/scripts/top_pdn.tcl
+	$(top_orfs) do-2_4_floorplan_pdn do-2_floorplan
+
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl
+	$(top_orfs) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
+	$(top_orfs) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
+place-top: $(TOP_RESULTS)/3_place.odb check-top
+
+check-top: $(TOP_RESULTS)/3_place.odb
+	$(call check_placement,$(TOP_DIR),$(TOP_RESULTS)/3_place.odb,voq_top,$(SLICE_ABSTRACT)/voq_slice.lef,\
+		$(SLICE_ABSTRACT)/voq_slice_slow.lib,$(SLICE_ABSTRACT)/voq_slice_fast.lib)

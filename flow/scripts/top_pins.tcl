@@ -1,0 +1,56 @@
+# PIN GROUPS
+# West: cell bus in, chunk link, dequeue. East: cell bus out, credits, returns. South: drop report,
+# ring, clocks, resets and test, in the middle of the edge, where they reach the spine through the
+# centre channel and over the south row on M7.
+set groups {
+    west  {cell_in link_valid link_data link_ready deq_req_valid deq_req_queue deq_req_ready
+           deq_desc_valid deq_desc_data deq_desc_ready}
+    east  {cell_out credit_valid credit_data ret_valid ret_chunk ret_credit}
+    south {clk ring_clk rst_n ring_rst_n test_mode scan_en scan_in scan_out drop_valid drop_data
+           drop_ready ring_in_valid ring_in_data ring_in_ready ring_out_valid ring_out_data ring_out_ready}
+}
+
+set block [ord::get_db_block]
+set ports {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    regexp {^([^\[]+)} $name -> base
+    dict lappend ports $base $name
+}
+set members {}
+dict for {group bases} $groups {
+    foreach base $bases {
+        if {![dict exists $ports $base]} {
+            error "top_pins: port $base is missing from the netlist"
+        }
+        dict lappend members $group {*}[dict get $ports $base]
+        dict unset ports $base
+    }
+}
+if {[dict size $ports]} {
+    error "top_pins: ports in no group: [dict keys $ports]"
+}
+
+# CLOCKS
+# Both clock pins sit at the centre of the south edge, below the centre channel.
+set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
+set width [expr {[[$block getDieArea] dx] * $to_um}]
+set centre [expr {0.016 + round(($width / 2.0 - 0.016) / 0.064) * 0.064}]
+place_pin -pin_name clk -layer M7 -location [list $centre 0] -force_to_die_boundary
+place_pin -pin_name ring_clk -layer M7 -location [list [expr {$centre + 0.64}] 0] -force_to_die_boundary
+
+# EDGES
+set south_half [expr {$::env(FLOOR_CHANNEL) / 2.0 + 60.0}]
+set_io_pin_constraint -pin_names [dict get $members west] -region left:*
+set_io_pin_constraint -pin_names [dict get $members east] -region right:*
+set_io_pin_constraint -pin_names [lsearch -all -inline -not -regexp [dict get $members south] {^(clk|ring_clk)$}] \
+    -region bottom:[expr {$width / 2.0 - $south_half}]-[expr {$width / 2.0 + $south_half}]
+place_pins -hor_layers {M4 M6} -ver_layers M7 -min_distance 0.128
+
+# The stock flow places pins again after the first placement: fix them so that it leaves them
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        $bpin setPlacementStatus FIRM
+    }
+}

@@ -1,0 +1,60 @@
+# DESIGN
+export DESIGN_NAME = voq_slice
+export DESIGN_NICKNAME = voq_slice
+export PLATFORM = asap7
+export SDC_FILE = $(PROJECT_DIR)/constraints/voq_slice.sdc
+export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+
+# LIBRARIES AND CORNERS
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
+export GDS_ALLOW_EMPTY = fake.*
+
+# FLOORPLAN
+export SLICE_UTILIZATION = 0.53
+export SLICE_CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/slice_outline.tcl
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/scripts/slice_pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
+export SLICE_PIN_LAYER = M5
+export SLICE_PIN_PITCH = 0.192
+
+# MACROS
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/slice_macros.tcl
+export SLICE_WALK_CHANNEL = 24
+export SLICE_BANK_PATTERN = u_bank([0-3])
+export SLICE_QA_PATTERN = u_qa
+export SLICE_QB_PATTERN = u_qb
+export MACRO_PLACE_HALO = 1.0 1.0
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+
+# POWER GRID
+export PDN_TCL = $(PROJECT_DIR)/flow/scripts/slice_pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export SCAN_CLOCK_CHAINS = clk 4
+export SCAN_EXCLUDE =
+
+# CLOCK TREE
+# Hold inside the slice reads a few ps worse in flat timing of the top than alone, so the slice keeps
+# 10 ps of hold margin (ps, the libraries' unit).
+export HOLD_SLACK_MARGIN = 10
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
+export FLOW_SDC = $(SDC_FILE)
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export SKIP_REPORT_METRICS = 1

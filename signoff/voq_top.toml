@@ -1,0 +1,31 @@
+include = "signoff/voq_top.limits.toml"
+design = "designs/voq_top.json"
+
+[files]
+synth = "build/voq_top/synth/voq_top.v"
+def = "build/voq_top/final/voq_top.def"
+gds = "build/voq_top/final/voq_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/voq_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/voq_top.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "voq_slice"
+lef = "build/voq_slice/views/voq_slice.lef"
+gds = "build/voq_slice/final/voq_slice.gds"
+lib = { slow = "build/voq_slice/views/voq_slice_slow.lib", fast = "build/voq_slice/views/voq_slice_fast.lib", typical = "build/voq_slice/views/voq_slice_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after placement"
