@@ -12,6 +12,7 @@ include flow/flow.mk
 -include model/model.mk
 -include tb/tb.mk
 -include scripts/checks.mk
+-include eco/eco.mk
 
 clean:
 	rm -rf $(BUILD)/*
@@ -26,7 +27,7 @@ ci:
 	signoff lock
 	signoff run signoff/voq_slice.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/voq_slice
 	signoff run signoff/voq_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/voq_top
-	$(MAKE) place-slice eqcheck-slice synth-top
+	$(MAKE) place-slice eqcheck-place-slice synth-top
 	signoff run signoff/voq_slice.toml --early $(SLICE_RESULTS)/3_place.def --out $(SIGNOFF_CI)/voq_slice.early
 	signoff run signoff/voq_top.toml --early $(TOP_NETLIST) --out $(SIGNOFF_CI)/voq_top.early
 

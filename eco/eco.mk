@@ -1,0 +1,60 @@
+# ECO 1
+# The frozen RTL and testbench stay as they are. Each revision's change is a patch, applied here to a
+# copy under the build folder.
+ECO1_DIR = $(BUILD)/eco1
+ECO1_RTL_STAMP = $(ECO1_DIR)/rtl/.patched
+ECO1_TB_STAMP = $(ECO1_DIR)/tb/.patched
+ECO1_TB_RTL = $(addprefix $(ECO1_DIR)/,$(TB_RTL))
+ECO1_TB_SOURCES = $(addprefix $(ECO1_DIR)/,$(TB_SOURCES))
+ECO1_TB_RUNS = walk_losses
+ECO1_PATCH = patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=-
+
+.PHONY: eco1-rtl eco1-tb eco1-bench eco1-bench-base eco1-synth eco1-eqcheck
+
+# PATCHED COPIES
+$(ECO1_RTL_STAMP): eco/eco1.patch $(wildcard rtl/*/*)
+	rm -rf $(ECO1_DIR)/rtl
+	mkdir -p $(ECO1_DIR)
+	cp -r rtl $(ECO1_DIR)/rtl
+	$(ECO1_PATCH) -d $(ECO1_DIR) < eco/eco1.patch
+	touch $@
+
+$(ECO1_TB_STAMP): eco/eco1_tb.patch $(wildcard tb/*)
+	rm -rf $(ECO1_DIR)/tb
+	mkdir -p $(ECO1_DIR)
+	cp -r tb $(ECO1_DIR)/tb
+	$(ECO1_PATCH) -d $(ECO1_DIR) < eco/eco1_tb.patch
+	touch $@
+
+eco1-rtl: $(ECO1_RTL_STAMP)
+eco1-tb: $(ECO1_TB_STAMP)
+
+# TESTBENCH
+# Every run of the testbench, and the runs that ECO 1 adds, on the patched RTL
+eco1-bench: $(ECO1_RTL_STAMP) $(ECO1_TB_STAMP)
+	$(MAKE) --no-print-directory bench TB_DIR=$(ECO1_DIR)/bench TB_RTL="$(ECO1_TB_RTL)" \
+	  TB_SOURCES="$(ECO1_TB_SOURCES)" TB_RUNS="$(TB_RUNS) $(ECO1_TB_RUNS)"
+
+# The added runs on the frozen RTL, where the walk is held off for as long as dequeues keep its bank.
+# This target passes only when they fail there on the walk's bound.
+eco1-bench-base: $(ECO1_TB_STAMP)
+	! $(MAKE) --no-print-directory bench TB_DIR=$(ECO1_DIR)/bench_base \
+	  TB_SOURCES="$(ECO1_TB_SOURCES)" TB_RUNS="$(ECO1_TB_RUNS)"
+	grep -q 'walk waited [0-9]* cycles for a read' $(ECO1_DIR)/bench_base/walk_losses.log
+
+# SYNTHESIS
+# The slice from the patched RTL, by the frozen design's call, for the sign-off of ECO 1 and for the
+# layout script, which copies the changed cones from it
+ECO1_SLICE_NETLIST = $(ECO1_DIR)/voq_slice/synth/voq_slice.v
+
+$(ECO1_SLICE_NETLIST): $(ECO1_RTL_STAMP) constraints/voq_slice.sdc tools/synth.tcl
+	$(call synthesize,voq_slice,$(ECO1_DIR)/voq_slice/synth,constraints/voq_slice.sdc,$(addprefix $(ECO1_DIR)/,$(SLICE_RTL)),,voq_bank_arbiter,0,$(SRAM_LIB),$(SRAM_LEF))
+
+eco1-synth: $(ECO1_SLICE_NETLIST)
+
+# EQUIVALENCE
+# The eco1 slice netlist against the patched RTL, with scan_en held low
+eco1-eqcheck: $(ECO1_SLICE_NETLIST)
+	tclsh tools/eqcheck_job.tcl $(ECO1_DIR)/voq_slice/eqcheck voq_slice $(ECO1_DIR)/voq_slice/synth \
+	  $(ECO1_DIR)/voq_slice/synth/stages $(ECO1_SLICE_NETLIST) "" $(EQUIVALENCE_LIBS) $(SRAM_LIB)
+	$(call equivalence,$(shell realpath -m $(ECO1_DIR)/voq_slice/eqcheck))
