@@ -220,8 +220,9 @@ so its dequeue is never PARITY.
 
 Without contention the descriptor is valid five cycles after the request's transfer edge, and at
 most six. A request is held up by a bank read of the walker only in the ``eco1`` revision, by a
-link or dequeue of the same queue in the two cycles before, by a link that rewrites the entry it
-reads, and by a full descriptor path.
+link or dequeue of the same queue in the two cycles before, by an earlier link of the same queue
+still held at the link port, by a link that rewrites the entry it reads, and by a full descriptor
+path.
 
 Credits
 ~~~~~~~

@@ -145,6 +145,53 @@ Units
   synthesis. It grants each bank's read port to dequeue fetch or walker.
 - Register block. AGE_LIMIT, STARVE_WINDOW, CTRL and the status counters.
 
+Age scanner schedule
+~~~~~~~~~~~~~~~~~~~~
+
+The scanner's pace counter and the table sweep both start when ``rst_n`` releases the slice. The
+sweep lasts 128 cycles, a multiple of the eight-cycle pace, so the scanner's QB reads fall on a grid
+of every eighth edge that begins where the sweep ends, and they take the local queues in order from
+0. Edges are counted from R, the first rising edge of ``clk`` after a ``rst_n`` at which
+``link_ready`` and ``deq_req_ready`` are high. The slices leave reset together, so R is the same for
+all of them.
+
+While no dequeue of the slice wins the QB read port or holds its bank read, the row of local queue
+k is read at edge S = R - 1 + 8k + 1024m, for m = 0, 1, 2 and so on. Each queue is therefore judged
+once every 1024 cycles. A read that loses the port to a dequeue is made at the first edge that the
+scanner wins, and the request after it returns to the grid. The judgement then follows at fixed
+edges. The last three rows of the table below also need an empty pending-flush list, an idle
+walker, no link or dequeue of the slice asking for QA, and a credit at the chosen return port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Event
+     - Edge
+   * - QB read of local queue k
+     - S = R - 1 + 8k + 1024m
+   * - Count used for age and starve
+     - the time base's count held between edges S - 2 and S - 1
+   * - Credit transfers that cancel the judgement
+     - S - 4 to S - 2
+   * - Decision written into the pending-flush list
+     - S + 2
+   * - Walk start
+     - S + 3
+   * - Head chunk handed from the slice to the top
+     - S + 6
+   * - Head chunk on a top return port (``ret_valid``)
+     - S + 8
+
+A credit transferred at the credit port at edge X takes effect in the slice in the cycle after edge
+X + 3. When the QB write port is free in that cycle, the credit stores the count held between edges
+X + 1 and X + 2 as the last credit time. A credit transferred at edge S - 5 or earlier is seen by the
+judgement, in QB or as a pending-credit bit. One transferred at S - 4, S - 3 or S - 2 cancels the
+judgement, so that visit neither marks the queue aged nor lists it. A credit at S - 1 comes too late
+for the judgement, which may mark the queue aged and list it, but it removes the waiting entry
+before the walk start. A credit at S or later finds the walk started, so the flush runs to its end
+and the credit is recorded.
+
 Port sharing
 ~~~~~~~~~~~~
 
@@ -262,7 +309,10 @@ Top
 
 - Steering, west strip. Link and dequeue registers at the west edge feed the slices' input
   registers directly, selected by queue[9:7]. A transfer whose slice is not ready is held and the
-  port's ready falls.
+  port's ready falls. A link or dequeue is not handed to its slice while a request of the other
+  port to the same queue that was transferred before it is still held in the steering, and a link
+  waits in the same way for a dequeue transferred in the same cycle. Each slice therefore receives
+  the links and dequeues of one queue in the order of their transfers at the ports.
 - Descriptor merge, west strip. Order FIFO and one register at the port.
 - Credit fan-out, east strip. One register at the port, then one register per slice. Events with a
   count of 0 are dropped here.
@@ -330,7 +380,7 @@ Sizes
      - 48
    * - PENDING_FLUSH_ENTRIES
      - 16 (8 to 32 accepted)
-     - see the README
+     - 32, the top of the range, because the slice synthesizes to under half of its estimate
 
 Flop-driven SRAM inputs need about 33 ps of hold at FF (50 ps with derate, plus 8 ps uncertainty,
 less about 30 ps of clock to output), about three buffers each, about 1,000 cells per slice.

@@ -1,6 +1,6 @@
 // One slice of the VOQ aging manager: 128 queues and 512 chunks.
 module voq_slice #(
-  parameter int PENDING_FLUSH_ENTRIES = 16
+  parameter int PENDING_FLUSH_ENTRIES = 32
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -10,6 +10,12 @@ module voq_steer #(
   output logic             in_ready,
   input  logic [2:0]       in_slice,
   input  logic [WIDTH-1:0] in_data,
+  input  logic             hold,         // the main entry waits for an older request of the other port
+  output logic             accepted,
+  output logic             handover,
+  output logic [7:0]       main_target,
+  output logic [7:0]       skid_target,
+  output logic [6:0]       skid_queue,
   output logic [7:0]       slice_valid,
   input  logic [7:0]       slice_ready,
   output logic [WIDTH-1:0] slice_data
@@ -21,7 +27,6 @@ module voq_steer #(
   logic [7:0]       skid_valid;
   logic [WIDTH-1:0] skid_data;
 
-  logic             accepted;
   logic [7:0]       in_target;
   logic             main_free;
   logic             main_load;
@@ -38,7 +43,8 @@ module voq_steer #(
   assign in_target = 8'b1 << in_slice;
 
   // HAND-OFF
-  assign main_free = ~|(main_valid & ~slice_ready);
+  assign handover = |(slice_valid & slice_ready);
+  assign main_free = !(|main_valid) || handover;
 
   always_comb begin
     main_valid_next = main_valid;
@@ -101,7 +107,10 @@ module voq_steer #(
     skid_data <= in_data;
   end
 
-  assign slice_valid = main_valid;
+  assign slice_valid = hold ? '0 : main_valid;
   assign slice_data = main_data;
+  assign main_target = main_valid;
+  assign skid_target = skid_valid;
+  assign skid_queue = skid_data[6:0];
 
 endmodule

@@ -63,6 +63,17 @@ module voq_top (
   logic [7:0]       deq_slice_valid;
   logic [7:0]       deq_slice_ready;
   logic [6:0]       deq_slice_queue;
+  logic             link_hold;
+  logic             link_accepted;
+  logic             link_handover;
+  logic [7:0]       link_main_target;
+  logic [7:0]       link_skid_target;
+  logic [6:0]       link_skid_queue;
+  logic             deq_hold;
+  logic             deq_handover;
+  logic [7:0]       deq_main_target;
+  logic [7:0]       deq_skid_target;
+  logic [6:0]       deq_skid_queue;
 
   // Descriptors
   logic             desc_room;
@@ -159,6 +170,12 @@ module voq_top (
     .in_ready    (link_port_ready),
     .in_slice    (link_data[9:7]),
     .in_data     (link_data),
+    .hold        (link_hold),
+    .accepted    (link_accepted),
+    .handover    (link_handover),
+    .main_target (link_main_target),
+    .skid_target (link_skid_target),
+    .skid_queue  (link_skid_queue),
     .slice_valid (link_slice_valid),
     .slice_ready (link_slice_ready),
     .slice_data  (link_slice_data)
@@ -175,15 +192,39 @@ module voq_top (
     .in_ready    (deq_port_ready),
     .in_slice    (deq_req_queue[9:7]),
     .in_data     (deq_req_queue[6:0]),
+    .hold        (deq_hold),
+    .accepted    (deq_accepted),
+    .handover    (deq_handover),
+    .main_target (deq_main_target),
+    .skid_target (deq_skid_target),
+    .skid_queue  (deq_skid_queue),
     .slice_valid (deq_slice_valid),
     .slice_ready (deq_slice_ready),
     .slice_data  (deq_slice_queue)
   );
 
+  voq_port_order u_port_order (
+    .clk              (clk),
+    .rst_n            (top_rst_n),
+    .link_accepted    (link_accepted),
+    .link_handover    (link_handover),
+    .link_main_target (link_main_target),
+    .link_main_queue  (link_slice_data[6:0]),
+    .link_skid_target (link_skid_target),
+    .link_skid_queue  (link_skid_queue),
+    .link_hold        (link_hold),
+    .deq_accepted     (deq_accepted),
+    .deq_handover     (deq_handover),
+    .deq_main_target  (deq_main_target),
+    .deq_main_queue   (deq_slice_queue),
+    .deq_skid_target  (deq_skid_target),
+    .deq_skid_queue   (deq_skid_queue),
+    .deq_hold         (deq_hold)
+  );
+
   // Readies fall as soon as rst_n is asserted, ahead of the synchronous reset
   assign link_ready = link_port_ready && clk_reset_sync_n;
   assign deq_req_ready = deq_port_ready && clk_reset_sync_n;
-  assign deq_accepted = deq_req_valid && deq_port_ready;
 
   // DESCRIPTOR MERGE
   voq_desc_merge u_desc_merge (
