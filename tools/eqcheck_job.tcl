@@ -1,20 +1,45 @@
-# Writes an equivalence job of a synthesized netlist against the RTL's reference.
-# Usage: tclsh eqcheck_job.tcl JOB_DIR DESIGN SYNTH_DIR LIBRARY...
+# Writes an equivalence job of a gate netlist against the RTL's reference.
+# Usage: tclsh eqcheck_job.tcl JOB_DIR DESIGN REFERENCE_DIR STAGES_DIR NETLIST REMOVED_PORTS LIBRARY...
 # The checker refuses inputs in its working folder and paths through links, so the inputs are copied
 # one folder below the job, which lies in the real build folder.
 
-set libraries [lassign $argv job_dir design synth_dir]
+set libraries [lassign $argv job_dir design reference_dir stages_dir netlist removed_ports]
 file mkdir $job_dir
 set job_dir [exec realpath $job_dir]
 file delete -force $job_dir/in
 file mkdir $job_dir/in
-foreach name [list reference.v reference.v.boxes $design.v] {
-    file copy $synth_dir/$name $job_dir/in/$name
+foreach name {reference.v reference.v.boxes} {
+    file copy $reference_dir/$name $job_dir/in/$name
 }
-file copy $synth_dir/stages $job_dir/in/stages
+file copy $stages_dir $job_dir/in/stages
+
+# NETLIST COPY
+# Ports that the reference leaves out (the scan outputs, which the chains drive once stitched) become
+# plain wires, and physical cells without a function (taps, fill) are dropped.
+set file [open $netlist]
+set text [read $file]
+close $file
+if {![regexp -indices "module\\s+$design\\s*\\((\[^;\]*)\\);" $text -> header]} {
+    error "eqcheck_job: no module $design in $netlist"
+}
+set ports [lmap port [split [string range $text {*}$header] ,] {string trim $port}]
+foreach port $removed_ports {
+    if {[lsearch -exact $ports $port] < 0} {
+        error "eqcheck_job: $netlist has no port $port"
+    }
+    set ports [lsearch -all -inline -not -exact $ports $port]
+}
+set text [string replace $text {*}$header [join $ports ",\n    "]]
+foreach port $removed_ports {
+    regsub -line "^(\\s*)output(\\s.*\\s|\\s+)$port;" $text "\\1wire\\2$port;" text
+}
+regsub -all -line {^\s*(TAPCELL|FILLER|DECAP)\S*\s+\S+\s*\(\);\s*$} $text {} text
+set file [open $job_dir/in/$design.v w]
+puts -nonewline $file $text
+close $file
 
 # The findings of the reference decide whether an x of the RTL may take any value
-set findings [open $synth_dir/reference.found]
+set findings [open $reference_dir/reference.found]
 set golden_x free
 foreach line [split [read $findings] \n] {
     if {[lindex $line 0] in {x undriven full_case parallel_case}} {

@@ -17,8 +17,10 @@ synthesize = mkdir -p $(2) && \
 
 # PLACE AND ROUTE
 # The stock flow runs on the place-and-route tool through OPENROAD_EXE; SYNTH_NETLIST_FILES makes
-# its synthesis step a copy of the netlist above.
-ORFS_TOOLS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS)
+# its synthesis step a copy of the netlist above. The hook before global routing holds a setting of
+# the tool's own.
+ORFS_TOOLS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS) \
+	PRE_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/tools/pre_global_route.tcl
 pnr_script = nice $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit
 
 # EQUIVALENCE
@@ -32,12 +34,33 @@ EQUIVALENCE_LIBS = $(foreach vt,L SL,$(addprefix $(FLOW_HOME)/platforms/asap7/li
 	AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz \
 	SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib))
 
-.PHONY: eqcheck-slice
+.PHONY: eqcheck-slice eqcheck-place-slice
 eqcheck-slice: synth-slice
-	tclsh tools/eqcheck_job.tcl $(SLICE_DIR)/eqcheck voq_slice $(SLICE_DIR)/synth $(EQUIVALENCE_LIBS) $(SRAM_LIB)
+	tclsh tools/eqcheck_job.tcl $(SLICE_DIR)/eqcheck voq_slice $(SLICE_DIR)/synth $(SLICE_DIR)/synth/stages \
+		$(SLICE_NETLIST) "" $(EQUIVALENCE_LIBS) $(SRAM_LIB)
 	$(call equivalence,$(shell realpath -m $(SLICE_DIR)/eqcheck))
+
+# EQUIVALENCE OF THE PLACED SLICE
+# The placed, scan-stitched slice against its RTL, with scan_en held low. The chains now drive the scan
+# outputs, which the RTL ties low, so they are taken off the reference and off a copy of the netlist.
+eqcheck-place-slice: place-slice
+	mkdir -p $(SLICE_DIR)/eqcheck_place/reference
+	$(GATESYN) ref --top voq_slice $(addprefix --lib ,$(EQUIVALENCE_LIBS) $(SRAM_LIB)) --ignore-assertions \
+		--remove-port scan_out \
+		--findings $(SLICE_DIR)/eqcheck_place/reference/reference.found \
+		-o $(SLICE_DIR)/eqcheck_place/reference/reference.v $(SLICE_RTL) \
+		> $(SLICE_DIR)/eqcheck_place/reference/reference.log 2>&1 \
+		|| { tail -20 $(SLICE_DIR)/eqcheck_place/reference/reference.log; exit 1; }
+	tclsh tools/eqcheck_job.tcl $(SLICE_DIR)/eqcheck_place voq_slice $(SLICE_DIR)/eqcheck_place/reference \
+		$(SLICE_DIR)/synth/stages $(SLICE_RESULTS)/3_place.v scan_out $(EQUIVALENCE_LIBS) $(SRAM_LIB)
+	$(call equivalence,$(shell realpath -m $(SLICE_DIR)/eqcheck_place))
 
 # FOUR-STATE SIMULATION
 # $(call four_state_sim,FILE_LIST,TOP,SEED,PLUSARGS,LOG); exits non-zero on $error or a failed assertion
 POPPY ?= /usr/local/bin/poppy
 four_state_sim = $(POPPY) sim -f $(1) --top $(2) --seed $(3) $(4) > $(5) 2>&1
+
+# NETLIST SIMULATION
+# $(call netlist_sim,FILE_LIST,TOP,LOG) runs a placed or routed netlist on the kit's cell models with
+# their timing paths and checks off; exits non-zero on $error
+netlist_sim = $(POPPY) sim -nospecify -f $(1) --top $(2) > $(3) 2>&1
