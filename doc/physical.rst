@@ -5,9 +5,9 @@ The slice is hardened once and placed eight times in the top. Both levels run th
 OpenROAD-flow-scripts stages with our own scripts for the outline, pins, macros, power grid and scan
 (``flow/scripts``), and the constraints in ``constraints/`` serve synthesis, the flow and sign-off.
 Every figure below names the make target that produced it and the report it was read from. The
-figures come from the RTL as it stood at its first complete synthesis, and a new run of the same
-target replaces them. Timing at placement uses ideal clocks and estimated wires, and every path
-through an SRAM uses its typical-only view, so all slack figures here are estimates.
+figures come from the RTL with 32 pending-flush entries, and a new run of the same target replaces
+them. Timing at placement uses ideal clocks and estimated wires, and every path through an SRAM uses
+its typical-only view, so all slack figures here are estimates.
 
 Slice floorplan
 ---------------
@@ -18,43 +18,48 @@ Outline
 The outline is sized in ``slice_outline.tcl`` when the floorplan starts, from the netlist as it enters
 the floorplan. Standard cells and the six SRAMs fill 53% of the slice area, and each flop counts at
 the area of its scan twin, since the swap to scan flops follows right after. The slice is made wider
-than high by (2 spine - 2 strip - 3 channel) / 4 = 0.5 um, which makes the die of two rows of four
-slices exactly 2:1. The width is then rounded up to 8 sites (0.432 um) and the height to two rows
-(0.54 um), which brings the utilization to 52.5%. The core lies 1.08 um inside the outline on every
-side.
+than high by (2 spine - 2 strip - 3 channel) / 4, which makes the die of two rows of four slices
+2:1. The width is then rounded up to 8 sites (0.432 um) and the height to two rows (0.54 um), which
+brings the utilization to 52.6%. The core lies 1.08 um inside the outline on every side.
 
 =================================  ===============  ===========================================
 Figure                             Value            Run
 =================================  ===============  ===========================================
-Standard cells                     1,428.6 um2      ``make floorplan-slice``, ``slice_outline.txt``
-Same, flops as scan flops          1,589.3 um2      same
+Standard cells                     1,778.4 um2      ``make floorplan-slice``, ``slice_outline.txt``
+Same, flops as scan flops          1,977.1 um2      same
 Six SRAMs                          1,685.4 um2      same
-Outline                            79.056 x 78.840  same
-Utilization of the outline         52.5%            same
-Utilization of the core            55.5%            same
+Outline                            83.808 x 83.160  same
+Utilization of the outline         52.6%            same
+Utilization of the core            55.4%            same
 =================================  ===============  ===========================================
 
-The synthesized slice has 9,894 cells, 45% of the plan's 22,000, so the outline is smaller than the
+The synthesized slice has 12,482 cells, 57% of the plan's 22,000, so the outline is smaller than the
 plan's 103 x 97 um. At 22,000 cells (about 3,500 um2) the same rule gives 99.2 x 98.7 um.
 
 SRAMs
 ~~~~~
 
 ``slice_macros.tcl`` finds the six ``fakeregfile_128x64`` instances and tells them apart by path
-(``u_bank0`` to ``u_bank3``, ``u_qa``, ``u_qb``). All six stand against the north edge, away from the
-pins, with their bottoms on row boundaries.
+(``u_bank0`` to ``u_bank3``, ``u_qa``, ``u_qb``). The upper four stand against the north edge, away
+from the pins. Every bottom lies on a multiple of 0.048 um, which puts the SRAMs' M4 pins on the M4
+tracks; on row boundaries they fell between the tracks and the router found no way into them.
 
 - The chunk banks form two stacked pairs that face each other across the walk channel of 24 um in
   the middle of the slice: CB0 over CB1 in MY with their pins to the east, CB2 over CB3 in R0 with
   their pins to the west. The channel holds the walk loop (read data, bank select, arbiter and read
   address of all four banks) and the hold buffers of the bank inputs.
+- The banks of a pair stand 9 um apart (``SLICE_BANK_GAP``). The two bank columns span most of the
+  core's height and wall the sides of the slice off from the channel. Without the gap every wire
+  between a side and the channel passed under the lower bank, and global routing overflowed on
+  3,659 tracks; with it, on 72 (``runs/slice_first_route.rst``).
 - QA stands in the north-west corner in MY and QB in the north-east corner in R0, so that both face
   the control logic between them and the banks.
 - The macros are fixed before the stock macro placer runs, which then leaves them alone.
 
-In the placed slice the walk loop (bank read data to the read enable of the next bank) arrives at
-763 ps against a required 1,026 ps, a slack of 263 ps, which leaves the ECO's extra gate level far
-more than the 60 ps it needs (``report_checks -from`` banks ``-to`` banks on ``3_place.odb``).
+In the routed slice, with extracted wires at the slow corner, the walk loop (bank read data to the
+read enable of the next bank) arrives at 978.6 ps against a required 1,230.4 ps, a slack of 251.8 ps,
+which leaves the ECO's extra gate level far more than the 60 ps it needs (``report_checks -from``
+the banks' read clocks ``-to`` their read address and enable pins, on ``6_final.odb`` with its SPEF).
 
 Pins
 ~~~~
@@ -83,16 +88,18 @@ Top floorplan
 -------------
 
 ``top_outline.tcl`` builds the die from the slice's LEF. Strips and channels are rounded to whole
-sites and the spine to whole rows, so that every slice lands on the grid.
+numbers of 8 sites (0.432 um, also 9 M5 tracks) and the spine to whole rows, so that every slice
+lands on the sites and its M5 pins on the top's M5 tracks. At whole sites alone the pins lay 0.018 um
+off the tracks, and the router found no way into the south row's pins.
 
 =====================  =================  ===================================================
 Figure                 Value              Run
 =====================  =================  ===================================================
-West and east strips   13.986 um          ``make floorplan-top``, ``top_outline.txt``
-Channels               9.990 um           same
+West and east strips   13.824 um          ``make floorplan-top``, ``top_outline.txt``
+Channels               9.936 um           same
 Spine                  29.970 um          same
-Die                    374.166 x 187.650  same
-Aspect                 1.994:1            same
+Die                    392.688 x 196.290  same
+Aspect                 2.001:1            same
 =====================  =================  ===================================================
 
 The die width is 2 strips + 4 slices + 3 channels and its height 2 slices + the spine. At the plan's
@@ -104,7 +111,9 @@ Top pins sit on M4 and M6 on the west and east edges and on M7 on the south edge
 the cell bus input, the chunk link and the dequeue ports, and the east edge the cell bus output, the
 credits and the returns. The south edge takes the drop report, the ring, clocks, resets and test
 ports, within 65 um of the centre, from where they reach the spine through the centre channel and over
-the south row on M7. Both clock pins sit at the centre of the south edge.
+the south row on M7. Both clock pins sit at the centre of the south edge. The south pins keep 0.5 um
+clear of the M7 straps, which reach the die's edge, and stand at least four M7 tracks apart
+(``top_pins.tcl``); pins beside the straps were hemmed in and left 92 routing violations.
 
 The top's grid has M1 and M2 rails under the strip, spine and channel rows, M5 straps where no slice
 stands, M6 straps (0.288 um every 5.4 um) and M7 straps (0.544 um every 10.8 um) over the whole die.
@@ -217,11 +226,10 @@ Hold buffers
 ------------
 
 The SRAMs need 50 ps of hold, 55 ps with the derate of their typical-only view, plus 8 ps of
-uncertainty. In the placed slice at the fast corner with ideal clocks, 12 of the 864 SRAM inputs
-miss hold by 29 ps in all and 16 register inputs, scan inputs among them, by 57 ps, which some 30 to
-50 buffers of about 10 ps would mend. The tree will move these figures, since it clocks the SRAMs apart
-from the flops. The plan's upper estimate of three buffers on each flop-driven SRAM input, about
-1,000 cells, fits in the 45% of the core that placement leaves free, so we keep it as the reserve.
+uncertainty. The routed slice has 1,301 hold buffers, 980 inserted after the tree and 321 after global
+routing, against the plan's estimate of about 1,000 (three on each flop-driven SRAM input). Its worst
+hold slack at the fast corner is +9.7 ps alone and +9.5 ps in flat timing of the top, just under the
+10 ps that its repair aims for (``HOLD_SLACK_MARGIN``).
 
 IR drop
 -------
@@ -229,8 +237,9 @@ IR drop
 The specification allows 3% of static drop on each rail. The levels add, so the slice is held to
 1.0% (7 mV at the typical 0.7 V) and the top to 2.0% (14 mV), as the locked limits state. The slice
 draws its current through its M5 straps from the top's M6 straps, which cross every slice, and the
-top is fed where the chip's grid lands on its M7 straps. Each SRAM counts at 2.0 mW. No drop has been
-computed yet: the sign-off check runs on the routed levels.
+top is fed where the chip's grid lands on its M7 straps. Each SRAM counts at 2.0 mW. The sign-off
+check of the routed slice, fed over its own M5 supply pins, reads 0.356% (2.49 mV) at 44.2 mW. The
+top's figure is in ``runs/top_signoff_1.rst``.
 
 Placement results
 -----------------
@@ -238,21 +247,74 @@ Placement results
 ===========================  =======  =======  ==========================================================
 Figure                       Slice    Top      Run
 ===========================  =======  =======  ==========================================================
-Cells after synthesis        9,894    7,065    ``make synth-slice``, ``synth-top``, ``counts.txt``
+Cells after synthesis        12,482   7,173    ``make synth-slice``, ``synth-top``, ``counts.txt``
 Plan's estimate              22,000   12,000   same
-Flops after synthesis        2,205    2,320    same
-SLVT share after synthesis   4.2%     1.6%     same
-Setup slack by the estimate  -16 ps   +2 ps    ``synth.log`` (FLOW-040)
-Cells after placement        11,271   12,914   ``make place-slice``, ``place-top``, ``check/figures.rpt``
-SLVT share after placement   1.2%     3.6%     same
-Core utilization             58.1%    74.5%    same, the top counting the slices
-Worst setup slack            +62 ps   +2.7 ps  ``check/timing.rpt``
+Flops after synthesis        2,726    2,328    same
+SLVT share after synthesis   4.7%     1.3%     same
+Setup slack by the estimate  -27 ps   +1 ps    ``synth.log`` (FLOW-040)
+Cells after placement        13,990   13,913   ``make place-slice``, ``place-top``, ``check/figures.rpt``
+SLVT share after placement   5.6%     0.9%     same
+Core utilization             57.9%    75.0%    same, the top counting the slices
+Worst setup slack            +66 ps   +35 ps   ``check/timing.rpt``
 Total negative setup slack   0        0        same
-Worst hold slack             -9.7 ps  +4.8 ps  same, before hold repair
-Flow time to placement       25 s     32 s     stage logs, 8 threads
+Worst hold slack             -8.4 ps  +5.1 ps  same, before hold repair
+Flow time to placement       19 s     35 s     stage logs, 8 threads
 ===========================  =======  =======  ==========================================================
 
-The slice's worst placed paths end at the scanner's ``judge_age`` register (62 to 63 ps of slack),
-and the top's at the return merge's credit counters (2.7 and 8.9 ps). The top reads the slice
-through its placement-based timing view, and both levels use ideal clocks, so these figures will move
-once the trees are built.
+The top reads the slice through the routed slice's timing views (``make views-slice``). Both levels
+use ideal clocks at placement.
+
+Clock trees
+-----------
+
+The slice's tree is built with the SRAMs' clock pins taken off the clock net (``pre_cts.tcl``), so
+that the tree builder does not give them a macro tree of their own, which clocks them apart from
+the registers. After the tree, each SRAM gets a BUFx12 leaf buffer of its own, fed from the net that
+feeds the nearest register leaf (``post_cts.tcl``). Its two clock pins load 50 fF, about twice a
+register leaf, and on a shared leaf an SRAM was clocked up to 114 ps after the registers that launch
+into it, which took 1,122 hold buffers
+at 16 pending-flush entries against 774 with their own buffers. The constraints are then read again
+with the tree built, so that the port budgets count from the registers' mean arrival, and setup and
+hold are repaired.
+
+The slices stay on the top's tree. Each slice's timing view states its insertion delay as the clock
+pin's clock tree path, and the tree builder drives the slice pins early by as much. The tree stage
+writes the registers' mean arrival and each macro clock pin's arrival to ``4_cts_clock.txt``.
+
+==========================================  ===============  ==================================
+Figure                                      Value            Run
+==========================================  ===============  ==================================
+Slice insertion delay, slow / typ / fast    176.1 / 130.0 /  ``make views-slice``,
+                                            103.6 ps         ``views/voq_slice_CORNER.clock``
+Slice clock skew                            27.0 ps          sign-off of the slice
+Slice clock pins at the top, late (slow)    167.8 to 178.0   ``make cts-top``, ``4_cts_clock.txt``
+                                            ps
+Registers' mean arrival, top / slices,      337.5 / 331.8    ``make flat-timing`` session,
+slow                                        ps               ``runs/flat_timing.rst``
+Same, fast                                  196.2 / 194.0    same
+                                            ps
+==========================================  ===============  ==================================
+
+Routing
+-------
+
+Both levels route from M2 upward, the slice to M5 and the top to M7, with fill cells in every row.
+The hold buffers of the slice (980 after the tree and 321 after global routing) are close to the
+plan's estimate of three on each flop-driven SRAM input. The repair on global routes may also buffer
+nets into and over the slices against switching neighbours, which no limit asks for: at the top that
+took 11,563 buffers and the routes overflowed, so the setting in ``tools/`` leaves it out.
+
+==============================  ===============  ===============  ===============================
+Figure                          Slice            Top              Run
+==============================  ===============  ===============  ===============================
+Global routing overflow         72 tracks        38 tracks        ``make grt-slice``, ``grt-top``
+Router violations               0                0                ``make route-slice``,
+                                                                  ``route-top``
+Cells placed                    15,518                            sign-off
+Setup slack, slow               +63.4 ps                          sign-off
+Hold slack, fast                +9.7 ps                           sign-off
+Flat setup / hold slack         +62.4 / +5.9 ps                   ``make flat-timing``
+Flow time, tree to GDS          about 1 minute   about 2 minutes  stage logs, 4 to 8 threads
+==============================  ===============  ===============  ===============================
+
+The top's sign-off figures are in ``runs/top_signoff_1.rst``.

@@ -21,7 +21,8 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* \
 	DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
 
 .PHONY: synth-slice synth-top place-slice place-top floorplan-slice floorplan-top abstract-slice \
-	check-slice check-top
+	check-slice check-top cts-slice grt-slice route-slice final-slice views-slice cts-top grt-top \
+	route-top final-top picture-slice picture-top flat-timing
 
 # SYNTHESIS
 SLICE_NETLIST := $(SLICE_DIR)/synth/voq_slice.v
@@ -75,7 +76,16 @@ $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
 	$(slice_orfs) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
-place-slice: $(SLICE_RESULTS)/3_place.odb check-slice
+place-slice: $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/3_place.def check-slice
+
+# LAYOUT AS DEF
+# $(call write_layout,DATABASE,DEF,LOG) writes the database as DEF for sign-off and pictures, and as a
+# netlist beside the DEF
+write_layout = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) LAYOUT_VERILOG=$(basename $(2)).v \
+	$(pnr_script) $(PROJECT_DIR)/flow/scripts/write_layout.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+
+$(SLICE_RESULTS)/3_place.def: $(SLICE_RESULTS)/3_place.odb flow/scripts/write_layout.tcl
+	$(call write_layout,$<,$@,$(SLICE_DIR)/logs/3_place_def.log)
 
 # PLACEMENT CHECK
 # Fails on an unconstrained endpoint, a constraint that names nothing, an illegal macro or an
@@ -90,31 +100,70 @@ check_placement = mkdir -p $(1)/check && cd $(1)/check && CHECK_DB=$(2) \
 	$(pnr_script) $(PROJECT_DIR)/flow/scripts/report_place.tcl > report.log 2>&1 || tail -20 report.log; \
 	cd $(PROJECT_DIR) && tclsh flow/scripts/check_place.tcl $(1)/check $(1)/synth/synth.log
 
-# SLICE ABSTRACT
-# LEF and one timing view per corner, each written in a session of its own. Until the slice is routed,
-# they come from its placement and its timing is an estimate.
-SLICE_ABSTRACT_SOURCE ?= 3_place
-SLICE_ABSTRACT := $(SLICE_DIR)/abstract
+# SLICE CLOCK TREE, ROUTING AND FILL
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
+	$(slice_orfs) do-4_1_cts do-4_cts
 
-$(SLICE_ABSTRACT)/voq_slice.lef: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_SOURCE).odb flow/scripts/slice_abstract.tcl
-	mkdir -p $(SLICE_ABSTRACT)
-	for corner in fast slow; do \
-		ABSTRACT_CORNER=$$corner ABSTRACT_DB=$(SLICE_RESULTS)/$(SLICE_ABSTRACT_SOURCE).odb \
-		ABSTRACT_SDC=$(PROJECT_DIR)/constraints/voq_slice.sdc ABSTRACT_SPEF=$(SLICE_RESULTS)/6_final.spef \
-		ABSTRACT_OUT=$(SLICE_ABSTRACT) FLOW_HOME=$(FLOW_HOME) \
-		$(pnr_script) flow/scripts/slice_abstract.tcl > $(SLICE_ABSTRACT)/$$corner.log 2>&1 \
-		|| { tail -20 $(SLICE_ABSTRACT)/$$corner.log; exit 1; }; \
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb tools/pre_global_route.tcl
+	$(slice_orfs) do-5_1_grt
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
+	$(slice_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb
+	$(slice_orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb
+	$(slice_orfs) do-gds
+
+cts-slice: $(SLICE_RESULTS)/4_cts.odb
+grt-slice: $(SLICE_RESULTS)/5_1_grt.odb
+route-slice: $(SLICE_RESULTS)/5_route.odb
+
+# SLICE FOR SIGN-OFF
+# The flow's final DEF, netlist and GDS under the names that signoff/voq_slice.toml gives
+SLICE_FINAL := $(SLICE_DIR)/final
+
+$(SLICE_FINAL)/voq_slice.gds: $(SLICE_RESULTS)/6_final.gds
+	mkdir -p $(SLICE_FINAL)
+	cp $(SLICE_RESULTS)/6_final.def $(SLICE_FINAL)/voq_slice.def
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_FINAL)/voq_slice.v
+	cp $(SLICE_RESULTS)/6_final.gds $@
+
+final-slice: $(SLICE_FINAL)/voq_slice.gds
+
+# SLICE VIEWS
+# LEF and one timing view per corner, each written in a session of its own from the constraints
+# without driving cells. abstract-slice writes them from the placement, for early work on the top, and
+# views-slice from the routed slice with its extracted parasitics. The top takes SLICE_VIEWS.
+# $(call slice_views,DATABASE,OUT_DIR)
+slice_views = mkdir -p $(2) && for corner in slow fast typical; do \
+	ABSTRACT_CORNER=$$corner ABSTRACT_DB=$(1) ABSTRACT_SDC=$(PROJECT_DIR)/constraints/voq_slice.sdc \
+	ABSTRACT_SPEF=$(SLICE_RESULTS)/6_final.spef ABSTRACT_OUT=$(2) FLOW_HOME=$(FLOW_HOME) \
+	$(pnr_script) flow/scripts/slice_abstract.tcl > $(2)/$$corner.log 2>&1 \
+	|| { tail -20 $(2)/$$corner.log; exit 1; }; \
 	done
 
+SLICE_ABSTRACT := $(SLICE_DIR)/abstract
+SLICE_FINAL_VIEWS := $(SLICE_DIR)/views
+SLICE_VIEWS ?= $(SLICE_FINAL_VIEWS)
+
+$(SLICE_ABSTRACT)/voq_slice.lef: $(SLICE_RESULTS)/3_place.odb flow/scripts/slice_abstract.tcl
+	$(call slice_views,$<,$(SLICE_ABSTRACT))
+
+$(SLICE_FINAL_VIEWS)/voq_slice.lef: $(SLICE_RESULTS)/6_final.odb flow/scripts/slice_abstract.tcl
+	$(call slice_views,$<,$(SLICE_FINAL_VIEWS))
+
 abstract-slice: $(SLICE_ABSTRACT)/voq_slice.lef
+views-slice: $(SLICE_FINAL_VIEWS)/voq_slice.lef
 
 # TOP STAGES
 top_orfs = $(orfs) DESIGN_CONFIG=$(PROJECT_DIR)/flow/voq_top/config.mk WORK_HOME=$(TOP_DIR) \
-	SYNTH_NETLIST_FILES=$(TOP_NETLIST) SLICE_ABSTRACT=$(SLICE_ABSTRACT)
+	SYNTH_NETLIST_FILES=$(TOP_NETLIST) SLICE_ABSTRACT=$(SLICE_VIEWS) SLICE_GDS=$(SLICE_FINAL)/voq_slice.gds
 TOP_RESULTS := $(TOP_DIR)/results/asap7/voq_top/base
 TOP_CONFIG := flow/voq_top/config.mk
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) constraints/voq_top.sdc $(TOP_CONFIG) $(SLICE_ABSTRACT)/voq_slice.lef
+$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) constraints/voq_top.sdc $(TOP_CONFIG) $(SLICE_VIEWS)/voq_slice.lef
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp constraints/voq_top.sdc $(TOP_RESULTS)/1_2_yosys.sdc
@@ -142,6 +191,70 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 place-top: $(TOP_RESULTS)/3_place.odb check-top
 
+# TOP CLOCK TREE, ROUTING AND FILL
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
+	$(top_orfs) do-4_1_cts do-4_cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb tools/pre_global_route.tcl
+	$(top_orfs) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(top_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
+	$(top_orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(SLICE_FINAL)/voq_slice.gds
+	$(top_orfs) do-gds
+
+cts-top: $(TOP_RESULTS)/4_cts.odb
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+route-top: $(TOP_RESULTS)/5_route.odb
+
+# TOP FOR SIGN-OFF
+TOP_FINAL := $(TOP_DIR)/final
+
+$(TOP_FINAL)/voq_top.gds: $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/voq_top.def
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/voq_top.v
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+final-top: $(TOP_FINAL)/voq_top.gds
+
 check-top: $(TOP_RESULTS)/3_place.odb
-	$(call check_placement,$(TOP_DIR),$(TOP_RESULTS)/3_place.odb,voq_top,$(SLICE_ABSTRACT)/voq_slice.lef,\
-		$(SLICE_ABSTRACT)/voq_slice_slow.lib,$(SLICE_ABSTRACT)/voq_slice_fast.lib)
+	$(call check_placement,$(TOP_DIR),$(TOP_RESULTS)/3_place.odb,voq_top,$(SLICE_VIEWS)/voq_slice.lef,\
+		$(SLICE_VIEWS)/voq_slice_slow.lib,$(SLICE_VIEWS)/voq_slice_fast.lib)
+
+# PICTURES
+# $(call layout_image,DEF,MACRO_LEFS,PNG,LOG) draws a routed level in OpenROAD, which reads the DEF,
+# and keeps the picture small for the repository with a palette of 64 colours
+layout_image = QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) IMAGE_DEF=$(1) IMAGE_LEFS="$(2)" \
+	IMAGE_WIDTH=600 IMAGE_PNG=$(3) openroad -no_splash -exit flow/scripts/layout_image.tcl > $(4) 2>&1 \
+	|| { tail -20 $(4); exit 1; }; convert $(3) -colors 64 $(3)
+
+runs/voq_slice_layout.png: $(SLICE_FINAL)/voq_slice.gds flow/scripts/layout_image.tcl
+	$(call layout_image,$(SLICE_FINAL)/voq_slice.def,$(SRAM_LEF),$@,$(SLICE_DIR)/logs/layout_image.log)
+
+runs/voq_top_layout.png: $(TOP_FINAL)/voq_top.gds flow/scripts/layout_image.tcl
+	$(call layout_image,$(TOP_FINAL)/voq_top.def,$(SLICE_VIEWS)/voq_slice.lef,$@,$(TOP_DIR)/logs/layout_image.log)
+
+picture-slice: runs/voq_slice_layout.png
+picture-top: runs/voq_top_layout.png
+
+# FLAT TIMING
+# The routed top and its eight routed slices timed as one, each level with its own final netlist and
+# parasitics, in both modes at the slow and the fast corner, one session each
+FLAT_DIR := $(FLOW_BUILD)/flat
+
+flat-timing: $(TOP_FINAL)/voq_top.gds $(SLICE_FINAL)/voq_slice.gds flow/scripts/flat_timing.tcl
+	mkdir -p $(FLAT_DIR)
+	for mode in func shift; do for corner in slow fast; do \
+		FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(PROJECT_DIR)/constraints/voq_top.sdc FLAT_OUT=$(FLAT_DIR) \
+		FLAT_SLICE_NETLIST=$(SLICE_FINAL)/voq_slice.v FLAT_SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef \
+		FLAT_TOP_NETLIST=$(TOP_FINAL)/voq_top.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
+		$(pnr_script) flow/scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 \
+		|| { tail -20 $(FLAT_DIR)/$${mode}_$$corner.log; exit 1; }; \
+		echo "$$mode $$corner: `tr '\n' ' ' < $(FLAT_DIR)/$${mode}_$$corner.txt`"; \
+	done; done
+

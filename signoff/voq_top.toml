@@ -29,3 +29,37 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after placement"
+
+# PORT BUDGETS
+# Ports for which the specification gives no figure take their interface's, as the constraints do.
+[[timing.port]]
+name = ["link_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["ret_credit*"]
+modes = ["func"]
+input_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = ["drop_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+# Scan ports are timed at the functional clock in both modes.
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 0.300]
+
+# In the shift mode only the scan ports carry data. The constraints keep the functional budgets on
+# the other ports, and each of them is at least the scan ports' 300 ps.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]

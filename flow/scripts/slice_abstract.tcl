@@ -4,7 +4,7 @@
 # otherwise count into every arc.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(ABSTRACT_CORNER)
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS fast FF typical TT} $corner]
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -36,6 +36,14 @@ if {$stage >= 4} {
     set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
+
+# INSERTION DELAY
+# The registers' mean clock arrival, by which the top clocks this slice early
+if {$stage >= 4} {
+    set record [open $::env(ABSTRACT_OUT)/voq_slice_$corner.clock w]
+    puts $record [format "insertion_ps clk %.1f" [mean_clock_arrival clk]]
+    close $record
+}
 
 # VIEWS
 write_timing_model -library_name voq_slice_$corner $::env(ABSTRACT_OUT)/voq_slice_$corner.lib

@@ -26,23 +26,58 @@ if {[lsort [dict keys $banks]] ne {0 1 2 3} || [llength $qa] != 1 || [llength $q
 set core [$block getCoreArea]
 set left [expr {[$core xMin] * $to_um}]
 set right [expr {[$core xMax] * $to_um}]
-set bottom [expr {[$core yMin] * $to_um}]
 set top [expr {[$core yMax] * $to_um}]
 set master [$qa getMaster]
 set macro_width [expr {[$master getWidth] * $to_um}]
 set macro_height [expr {[$master getHeight] * $to_um}]
 set site_width 0.054
-set row_height 0.27
 
 proc on_sites {x} {
     upvar left left site_width site_width
     expr {$left + round(($x - $left) / $site_width) * $site_width}
 }
 
-# Bottom edge of a macro whose top lies at or below the given height, on a row boundary
+# Bottom edge of a macro whose top lies at or below the given height. Bottoms stand on multiples of
+# 0.048 um, which puts the macro's M4 pins (0.060 um above a multiple of 0.048 inside the macro) on the
+# M4 tracks (0.012 um above a multiple of 0.048); off the tracks the router finds no access to them.
+# The grid is finer than the rows, so that the banks keep the gap and the strips that the floorplan
+# asks for.
+set pin_grid 0.048
 proc below {upper} {
-    upvar bottom bottom row_height row_height macro_height macro_height
-    expr {$bottom + floor(($upper - $macro_height - $bottom) / $row_height + 1e-6) * $row_height}
+    upvar pin_grid pin_grid macro_height macro_height
+    expr {floor(($upper - $macro_height) / $pin_grid + 1e-6) * $pin_grid}
+}
+
+# Left edge of a macro column, moved by whole sites as little as it takes to keep the pin edge (at the
+# given distance from the left edge) SLICE_STRAP_CLEARANCE clear of every M5 strap pair. A strap just
+# inside the pin edge puts its via onto the SRAM's M4 supply bar, which runs to 0.048 um from that
+# edge, 32 nm from the wires that reach the pins, where the deck asks for 40 nm of M4 end spacing.
+lassign $::env(SLICE_M5_STRAPS) strap_width strap_spacing strap_pitch strap_offset
+set strap_pairs {}
+for {set x [expr {$left + $strap_offset}]} {$x < $right} {set x [expr {$x + $strap_pitch}]} {
+    lappend strap_pairs [list [expr {$x - $strap_width / 2.0}] [expr {$x + 1.5 * $strap_width + $strap_spacing}]]
+}
+proc near_strap {edge} {
+    upvar strap_pairs strap_pairs
+    foreach pair $strap_pairs {
+        if {$edge > [lindex $pair 0] - $::env(SLICE_STRAP_CLEARANCE)
+                && $edge < [lindex $pair 1] + $::env(SLICE_STRAP_CLEARANCE)} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc clear_of_straps {x pin_offset} {
+    upvar strap_pairs strap_pairs site_width site_width
+    for {set step 0} {$step < 100} {incr step} {
+        foreach candidate [list [expr {$x - $step * $site_width}] [expr {$x + $step * $site_width}]] {
+            if {![near_strap [expr {$candidate + $pin_offset}]]} {
+                return $candidate
+            }
+        }
+    }
+    error "slice_macros: no column near $x keeps its pins clear of the M5 straps"
 }
 
 proc put {inst x y orientation} {
@@ -53,13 +88,14 @@ proc put {inst x y orientation} {
 
 # CHUNK BANKS
 # Two stacked pairs along the north edge, away from the pins, face each other across the walk channel:
-# CB0 over CB1 in MY with pins to the east, CB2 over CB3 in R0 with pins to the west.
+# CB0 over CB1 in MY with pins to the east, CB2 over CB3 in R0 with pins to the west. SLICE_BANK_GAP
+# separates the banks of a pair.
 set centre [expr {($left + $right) / 2.0}]
 set channel $::env(SLICE_WALK_CHANNEL)
-set west_column [on_sites [expr {$centre - $channel / 2.0 - $macro_width}]]
-set east_column [on_sites [expr {$centre + $channel / 2.0}]]
+set west_column [clear_of_straps [on_sites [expr {$centre - $channel / 2.0 - $macro_width}]] $macro_width]
+set east_column [clear_of_straps [on_sites [expr {$centre + $channel / 2.0}]] 0]
 set upper_row [below $top]
-set lower_row [below $upper_row]
+set lower_row [below [expr {$upper_row - $::env(SLICE_BANK_GAP)}]]
 put [dict get $banks 0] $west_column $upper_row MY
 put [dict get $banks 1] $west_column $lower_row MY
 put [dict get $banks 2] $east_column $upper_row R0
@@ -67,6 +103,10 @@ put [dict get $banks 3] $east_column $lower_row R0
 
 # QUEUE TABLES
 # QA in the north-west corner and QB in the north-east corner, their pins facing the control logic
-# between them and the banks.
+# between them and the banks. They cannot move, so a strap pair at their pins stops the floorplan.
+set qb_column [on_sites [expr {$right - $macro_width}]]
+if {[near_strap [expr {$left + $macro_width}]] || [near_strap $qb_column]} {
+    error "slice_macros: an M5 strap pair lies at the pins of QA or QB"
+}
 put $qa $left $upper_row MY
-put $qb [on_sites [expr {$right - $macro_width}]] $upper_row R0
+put $qb $qb_column $upper_row R0

@@ -19,9 +19,10 @@ if {[lsort -integer [dict keys $slices]] ne {0 1 2 3 4 5 6 7}} {
 set master [[dict get $slices 0] getMaster]
 set slice_width [expr {[$master getWidth] * $to_um}]
 set slice_height [expr {[$master getHeight] * $to_um}]
-set site_width 0.054
-set strip [expr {round($::env(FLOOR_STRIP) / $site_width) * $site_width}]
-set channel [expr {round($::env(FLOOR_CHANNEL) / $site_width) * $site_width}]
+# Strips and channels as top_outline.tcl sizes them, on 8 sites, which put the slices' M5 pins on tracks
+set column_grid 0.432
+set strip [expr {round($::env(FLOOR_STRIP) / $column_grid) * $column_grid}]
+set channel [expr {round($::env(FLOOR_CHANNEL) / $column_grid) * $column_grid}]
 set die_height [expr {[[$block getDieArea] dy] * $to_um}]
 
 for {set index 0} {$index < 8} {incr index} {

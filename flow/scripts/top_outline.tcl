@@ -1,6 +1,7 @@
 # DIE FROM THE SLICE
 # Two rows of four slices around the spine, with a strip at each side and channels between the slices.
-# Strip and channel widths are whole sites, the spine whole rows, so that every slice lands on the grid.
+# Strip and channel widths are whole numbers of 8 sites (0.432 um, also 9 M5 tracks), and the spine
+# whole rows, so that every slice lands on the sites and its M5 pins on the top's M5 tracks.
 set db [ord::get_db]
 set slice [$db findMaster voq_slice]
 if {$slice eq "NULL"} {
@@ -9,10 +10,10 @@ if {$slice eq "NULL"} {
 set to_um [expr {1.0 / [[$db getTech] getDbUnitsPerMicron]}]
 set slice_width [expr {[$slice getWidth] * $to_um}]
 set slice_height [expr {[$slice getHeight] * $to_um}]
-set site_width 0.054
+set column_grid 0.432
 set row_height 0.27
-set strip [expr {round($::env(FLOOR_STRIP) / $site_width) * $site_width}]
-set channel [expr {round($::env(FLOOR_CHANNEL) / $site_width) * $site_width}]
+set strip [expr {round($::env(FLOOR_STRIP) / $column_grid) * $column_grid}]
+set channel [expr {round($::env(FLOOR_CHANNEL) / $column_grid) * $column_grid}]
 set spine [expr {round($::env(FLOOR_SPINE) / $row_height) * $row_height}]
 set width [expr {2 * $strip + 4 * $slice_width + 3 * $channel}]
 set height [expr {2 * $slice_height + $spine}]

@@ -32,21 +32,59 @@ if {[dict size $ports]} {
     error "top_pins: ports in no group: [dict keys $ports]"
 }
 
-# CLOCKS
-# Both clock pins sit at the centre of the south edge, below the centre channel.
+# M7 STRAPS
+# The supply straps on M7 (TOP_M7_STRAPS: width, spacing, pitch and offset, as top_pdn.tcl draws them)
+# are not built yet, but south pins beside them are hemmed in, so the stretches that they will cover,
+# with room for a pin's wire on each side, stay free of pins.
 set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
 set width [expr {[[$block getDieArea] dx] * $to_um}]
-set centre [expr {0.016 + round(($width / 2.0 - 0.016) / 0.064) * 0.064}]
+lassign $::env(TOP_M7_STRAPS) strap_width strap_spacing strap_pitch strap_offset
+set strap_margin 0.5
+set straps {}
+for {set x $strap_offset} {$x < $width} {set x [expr {$x + $strap_pitch}]} {
+    lappend straps [list [expr {$x - $strap_margin}] [expr {$x + 2 * $strap_width + $strap_spacing + $strap_margin}]]
+}
+
+# The nearest M7 track to x that lies clear of the straps
+proc clear_of_straps {x} {
+    upvar straps straps
+    for {set step 0} {$step < 400} {incr step} {
+        foreach candidate [list [expr {$x + $step * 0.064}] [expr {$x - $step * 0.064}]] {
+            set free 1
+            foreach strap $straps {
+                if {$candidate > [lindex $strap 0] && $candidate < [lindex $strap 1]} {
+                    set free 0
+                }
+            }
+            if {$free} {
+                return $candidate
+            }
+        }
+    }
+    error "top_pins: no M7 track near $x is clear of the straps"
+}
+
+# CLOCKS
+# Both clock pins sit at the centre of the south edge, below the centre channel.
+set centre [clear_of_straps [expr {0.016 + round(($width / 2.0 - 0.016) / 0.064) * 0.064}]]
 place_pin -pin_name clk -layer M7 -location [list $centre 0] -force_to_die_boundary
-place_pin -pin_name ring_clk -layer M7 -location [list [expr {$centre + 0.64}] 0] -force_to_die_boundary
+set ring_clock [clear_of_straps [expr {$centre - 0.64}]]
+place_pin -pin_name ring_clk -layer M7 -location [list $ring_clock 0] -force_to_die_boundary
 
 # EDGES
+# Pins stand at least four M7 tracks apart, which spreads the south group over its stretch of edge
+# and leaves the wires from each pin a track on either side.
 set south_half [expr {$::env(FLOOR_CHANNEL) / 2.0 + 60.0}]
 set_io_pin_constraint -pin_names [dict get $members west] -region left:*
 set_io_pin_constraint -pin_names [dict get $members east] -region right:*
 set_io_pin_constraint -pin_names [lsearch -all -inline -not -regexp [dict get $members south] {^(clk|ring_clk)$}] \
     -region bottom:[expr {$width / 2.0 - $south_half}]-[expr {$width / 2.0 + $south_half}]
-place_pins -hor_layers {M4 M6} -ver_layers M7 -min_distance 0.128
+set excluded {}
+foreach strap $straps {
+    lappend excluded -exclude bottom:[lindex $strap 0]-[lindex $strap 1]
+}
+lappend excluded -exclude bottom:[expr {$ring_clock - 0.256}]-[expr {$centre + 0.256}]
+place_pins -hor_layers {M4 M6} -ver_layers M7 -min_distance 0.256 {*}$excluded
 
 # The stock flow places pins again after the first placement: fix them so that it leaves them
 foreach bterm [$block getBTerms] {

@@ -28,6 +28,11 @@ export SLICE_PIN_PITCH = 0.192
 # MACROS
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/slice_macros.tcl
 export SLICE_WALK_CHANNEL = 24
+# The stacked banks wall off the two sides of the slice from the walk channel. A gap between them (um)
+# gives the upper half a way through, where all of its wires would otherwise crowd under the lower bank.
+export SLICE_BANK_GAP = 9
+# Least distance (um) between a macro's pin edge and an M5 strap pair
+export SLICE_STRAP_CLEARANCE = 0.3
 export SLICE_BANK_PATTERN = u_bank([0-3])
 export SLICE_QA_PATTERN = u_qa
 export SLICE_QB_PATTERN = u_qb
@@ -37,6 +42,8 @@ export MACRO_ROWS_HALO_Y = 1.0
 
 # POWER GRID
 export PDN_TCL = $(PROJECT_DIR)/flow/scripts/slice_pdn.tcl
+# M5 straps: width, spacing, pitch and offset (um), which the macro placement keeps clear of
+export SLICE_M5_STRAPS = 0.12 0.072 4.32 1.62
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
@@ -50,6 +57,12 @@ export SCAN_EXCLUDE =
 # Hold inside the slice reads a few ps worse in flat timing of the top than alone, so the slice keeps
 # 10 ps of hold margin (ps, the libraries' unit).
 export HOLD_SLACK_MARGIN = 10
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# The SRAMs' clock pins stay off the tree while it is built and then get leaf buffers of their own on
+# the register tree (pre_cts.tcl, post_cts.tcl).
+export CTS_DETACHED_MACROS = fakeregfile_128x64
+export CTS_MACRO_BUFFER = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)

@@ -27,6 +27,8 @@ export MACRO_ROWS_HALO_Y = 1.0
 
 # POWER GRID
 export PDN_TCL = $(PROJECT_DIR)/flow/scripts/top_pdn.tcl
+# M7 straps: width, spacing, pitch and offset (um), which the pin placement keeps clear of
+export TOP_M7_STRAPS = 0.544 0.16 10.8 2.7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
@@ -38,6 +40,11 @@ export SCAN_CLOCK_CHAINS = clk 3 ring_clk 1
 export SCAN_EXCLUDE = _sync\.
 
 # CLOCK TREE
+# The slices stay on the tree: their views carry each slice's insertion delay as its clock pin's
+# clock tree path, and the tree builder balances that pin early by as much.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/pre_cts.tcl
+export HOLD_SLACK_MARGIN = 5
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
@@ -46,3 +53,8 @@ export FLOW_SDC = $(SDC_FILE)
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SKIP_REPORT_METRICS = 1
+
+# GDS
+# The slices' own GDS goes into the top's; their SRAMs have none.
+export ADDITIONAL_GDS = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY = fake.*

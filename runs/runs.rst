@@ -1,0 +1,40 @@
+Runs
+====
+
+One row per run that decided something. Slack is setup at the slow corner and hold at the fast one,
+in ps, from the flow's own timing up to global routing and from the sign-off command after routing.
+Overflow is the global router's, in tracks. DRC counts the router's violations, or the deck's where
+the sign-off command ran. Area is the standard cells' area and the core's utilization.
+
+====  ======  ==============================  ========  =====  ======  ========  =======  ================  ================================
+Run   Level   Stage reached                   WNS       TNS    Hold    Overflow  DRC      Area              Record
+====  ======  ==============================  ========  =====  ======  ========  =======  ================  ================================
+E1    both    early checks, placed slice      n/a       n/a    n/a     n/a       n/a      n/a               ``ci_early_checks.rst``
+              and synthesized top: FAIL
+E2    both    early checks: PARTIAL           n/a       n/a    n/a     n/a       n/a      n/a               ``ci_early_checks.rst``
+S1    slice   global routing stopped, SRAM    +62       0      -9.7    n/a       n/a      1,739 um2, 58%    ``slice_first_route.rst``
+              pins off the M4 tracks (16
+              pending-flush entries)
+S2    slice   global routing (16 entries)     +55.2     0      +10     892       n/a      n/a               ``slice_first_route.rst``
+S3    slice   global routing (32 entries),    n/a       n/a    +10     3,659     n/a      2,168 um2, 58%    ``slice_first_route.rst``
+              no bank gap
+S4    slice   global routing, bank gap 6 um   n/a       n/a    +10     931       n/a      n/a               ``slice_first_route.rst``
+S5    slice   routed, GDS, views              +20.7     0      +10     72        0        n/a               ``slice_first_route.rst``
+S5s   slice   sign-off: FAIL (gatesim,        +63.4     0      +9.7    72        0        2,234 um2, 60%    ``slice_signoff_1.rst``
+              mutants, record)
+T1    top     global routing, 11,563          n/a       n/a    n/a     21,963    n/a      n/a               ``top_first_route.rst``
+              buffers against crosstalk
+T2    top     detailed routing stopped,       +108      0      +6.7    10        n/a      n/a               ``top_first_route.rst``
+              slice pins off the M5 tracks
+T3    top     routed with violations at       n/a       n/a    n/a     n/a       92       n/a               ``top_first_route.rst``
+              the south pins
+T4    top     routed, GDS merged              +79.3     0      +6.1    38        0        n/a               ``top_first_route.rst``
+T4s   top     sign-off                        see record                                                  ``top_signoff_1.rst``
+F1    both    flat timing, func and shift     +62.4     0      +5.9    n/a       n/a      n/a               ``flat_timing.rst``
+====  ======  ==============================  ========  =====  ======  ========  =======  ================  ================================
+
+The hold figures up to global routing are the repair's final slack against its 10 ps margin (slice)
+and 5 ps margin (top). Run S1's figures are those of the placement check, before hold repair.
+
+Pictures of the routed levels: ``voq_slice_layout.png`` and ``voq_top_layout.png``
+(``make picture-slice picture-top``, drawn from the final DEF).
