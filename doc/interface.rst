@@ -446,7 +446,10 @@ Requests that meet
    * - Two links to one queue in consecutive cycles
      - Appended in order, no stall.
    * - Link writing a chunk's entry while a dequeue or a flush reads it
-     - The read waits one cycle and sees the new entry.
+     - The read waits one cycle and sees the new entry. With every chunk linked once until it
+       leaves, this cannot happen, because reads and writes of one queue's rows are interlocked.
+       It arises only when a chunk that is still in a queue is linked again, which the ingress core
+       must not do.
    * - Dequeue and flush start on one queue
      - Whichever reads the queue first goes first. A dequeue after the flush started gets FLUSHING.
        A flush start after the dequeue sees the queue as the dequeue left it.
