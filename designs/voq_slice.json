@@ -67,7 +67,8 @@
       "+test=errors",
       "+test=directed_a",
       "+test=directed_b",
-      "+test=directed_c"
+      "+test=directed_c",
+      "+test=scan_window"
     ]
   },
   "spec": "doc/interface.rst",

@@ -68,6 +68,7 @@
       "+test=directed_a",
       "+test=directed_b",
       "+test=directed_c",
+      "+test=scan_window",
       "+test=walk_losses"
     ]
   },

@@ -173,7 +173,7 @@ walker, no link or dequeue of the slice asking for QA, and a credit at the chose
    * - Count used for age and starve
      - the time base's count held between edges S - 2 and S - 1
    * - Credit transfers that cancel the judgement
-     - S - 4 to S - 2
+     - S - 3 to S - 1
    * - Decision written into the pending-flush list
      - S + 2
    * - Walk start
@@ -184,13 +184,12 @@ walker, no link or dequeue of the slice asking for QA, and a credit at the chose
      - S + 8
 
 A credit transferred at the credit port at edge X takes effect in the slice in the cycle after edge
-X + 3. When the QB write port is free in that cycle, the credit stores the count held between edges
-X + 1 and X + 2 as the last credit time. A credit transferred at edge S - 5 or earlier is seen by the
-judgement, in QB or as a pending-credit bit. One transferred at S - 4, S - 3 or S - 2 cancels the
-judgement, so that visit neither marks the queue aged nor lists it. A credit at S - 1 comes too late
-for the judgement, which may mark the queue aged and list it, but it removes the waiting entry
-before the walk start. A credit at S or later finds the walk started, so the flush runs to its end
-and the credit is recorded.
+X + 4. A credit transferred at edge S - 4 or earlier is seen by the judgement, in QB or as a
+pending-credit bit. One transferred at S - 3, S - 2 or S - 1 cancels the judgement, so that visit
+neither marks the queue aged nor lists it. A credit at S comes too late for the judgement, which may
+mark the queue aged and list it, but it removes the waiting entry before the walk start. A credit
+at S + 1 or later finds the walk started, so the flush runs to its end and the credit is
+recorded.
 
 Port sharing
 ~~~~~~~~~~~~

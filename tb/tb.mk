@@ -2,7 +2,7 @@
 TB_DIR = $(BUILD)/tb
 TB_RTL = $(shell cat rtl/slice/files.f rtl/top/files.f)
 TB_SOURCES = tb/voq_ref_model.sv tb/voq_tb.sv
-TB_RUNS = workload latency reset_clk reset_ring stress ring errors directed_a directed_b directed_c
+TB_RUNS = workload latency reset_clk reset_ring stress ring errors directed_a directed_b directed_c scan_window
 TB_PERIOD_NS ?= 1.1111
 TB_SEED ?= 1
 TB_FOUR_STATE_RUN ?= latency

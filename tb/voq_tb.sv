@@ -175,9 +175,26 @@ module voq_tb;
   int traffic_slices;
   bit credit_loop_on;
   bit link_loop_on;
-  int trial_early;
-  int trial_late;
-  int trial_none;
+  bit traffic_quiet;
+
+  // PORT RECORDS FOR DIRECTED CHECKS
+  longint return_cycles[QUEUES][$];
+  longint deq_accepts[QUEUES][$];
+  logic [63:0] last_desc[QUEUES];
+  longint last_desc_cycle[QUEUES];
+  int flushing_due[QUEUES];
+  int drop_order[SLICES][$];
+  int walk_end_offsets[longint];
+  int trial_queues[$];
+  longint trial_scans[$];
+  bit ring_judged;
+  bit ring_powered;
+  int trial_offsets[$];
+  int trial_kinds[$];
+  int trial_next;
+  int credit_trials[8];
+  int credit_flushed[8];
+  int credit_aged[8];
 
   // SETUP
   initial begin
@@ -264,6 +281,7 @@ module voq_tb;
     measure_slice = -1;
     prone_limit = 6;
     traffic_slices = 8;
+    traffic_quiet = 0;
 
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.1111;
     if (!$value$plusargs("ring_period_ns=%f", ring_period)) ring_period = 4.0;
@@ -410,6 +428,7 @@ module voq_tb;
     if (deq_req_valid && deq_req_ready) begin
       model.dequeue_request(cycle, deq_req_queue);
       latency_accepts.push_back(cycle);
+      deq_accepts[deq_req_queue].push_back(cycle);
       deq_taken = 1;
     end
 
@@ -422,6 +441,7 @@ module voq_tb;
     if (desc_held && (!deq_desc_valid || deq_desc_data != desc_last))
       model.fail($sformatf("descriptor 0x%016h withdrawn or changed before its transfer", desc_last));
     if (deq_desc_valid && deq_desc_ready) begin
+      note_descriptor(deq_desc_data);
       model.descriptor(cycle, deq_desc_data);
       if (latency_accepts.size() > 0) void'(latency_accepts.pop_front());
       latency_front_seen = 0;
@@ -430,17 +450,37 @@ module voq_tb;
     desc_last = deq_desc_data;
 
     for (int p = 0; p < RETURN_PORTS; p++)
-      if (ret_valid[p]) pulse_due[p].push_back(cycle + $urandom_range(receiver_delay_max, receiver_delay_min));
+      if (ret_valid[p]) begin
+        pulse_due[p].push_back(cycle + $urandom_range(receiver_delay_max, receiver_delay_min));
+        if (model.owner[ret_chunk[12 * p +: 12]] != null)
+          return_cycles[model.owner[ret_chunk[12 * p +: 12]].queue_id].push_back(cycle);
+      end
     model.returns(cycle, ret_valid, ret_chunk);
     for (int p = 0; p < RETURN_PORTS; p++)
       if (ret_credit[p]) model.return_credit_pulse(p);
 
     if (drop_held && (!drop_valid || drop_data != drop_last))
       model.fail($sformatf("drop report 0x%08h withdrawn or changed before its transfer", drop_last));
-    if (drop_valid && drop_ready) model.drop_report(cycle, drop_data);
+    if (drop_valid && drop_ready) begin
+      if (drop_data[31:22] != 0) drop_order[drop_data[9:7]].push_back(drop_data[9:0]);
+      model.drop_report(cycle, drop_data);
+    end
     drop_held = drop_valid && !drop_ready;
     drop_last = drop_data;
   endtask
+
+  // Last descriptor of each queue, and dequeues that must find their queue's flush walking or closing
+  function automatic void note_descriptor(logic [63:0] data);
+    int queue_id;
+    queue_id = data[21:12];
+    last_desc[queue_id] = data;
+    last_desc_cycle[queue_id] = cycle;
+    if (flushing_due[queue_id] > 0) begin
+      flushing_due[queue_id]--;
+      if (data[53:52] != STATUS_FLUSHING)
+        model.fail($sformatf("dequeue of queue %0d during its walk got status %0d, not FLUSHING", queue_id, data[53:52]));
+    end
+  endfunction
 
   task automatic check_cell_bus();
     if (cell_samples >= 2 && cell_out !== cell_history[1])
@@ -496,6 +536,8 @@ module voq_tb;
   always @(posedge ring_clk) begin
     ring_cycle++;
     if (!ring_rst_n) begin
+      // A reset held from time 0 acts at the first edge, so outputs are judged from the second
+      ring_judged = ring_reset_seen || ring_powered;
       if (!ring_reset_seen) begin
         ring_reset_seen = 1;
         model.ring_reset();
@@ -507,12 +549,13 @@ module voq_tb;
         ring_out_held = 0;
       end
       ring_settled = 1;
-      if (ring_in_ready) model.fail("ring_in_ready high while ring_rst_n is asserted");
-      if (ring_out_valid && ring_out_ready) model.fail("ring frame word sent while ring_rst_n is asserted");
+      if (ring_judged && ring_in_ready) model.fail("ring_in_ready high while ring_rst_n is asserted");
+      if (ring_judged && ring_out_valid && ring_out_ready) model.fail("ring frame word sent while ring_rst_n is asserted");
     end
     else begin
       if (ring_reset_seen) begin
         ring_reset_seen = 0;
+        ring_powered = 1;
         ring_release_cycle = ring_cycle;
         ring_first_take = -1;
       end
@@ -753,6 +796,55 @@ module voq_tb;
     while (!(link_ready && deq_req_ready)) @(negedge clk);
   endtask
 
+  // SCANNER SCHEDULE
+  // Edges count as the monitor's cycles, so R is ready_cycle and a transfer made at edge E is seen
+  // with cycle equal to E.
+
+  function automatic longint scan_edge(int local_queue, longint pass);
+    return ready_cycle - 1 + 8 * local_queue + 1024 * pass;
+  endfunction
+
+  // First edge of the eight-cycle grid of reads at or after the given edge
+  function automatic longint next_grid_edge(longint earliest);
+    return ready_cycle - 1 + 8 * ((earliest - ready_cycle + 8) / 8);
+  endfunction
+
+  function automatic longint next_scan_edge(int local_queue, longint earliest);
+    longint pass;
+    pass = 0;
+    while (scan_edge(local_queue, pass) < earliest) pass++;
+    return scan_edge(local_queue, pass);
+  endfunction
+
+  // Returns to the falling edge before the given edge, so that a transfer queued now is made there
+  task automatic at_edge(longint target);
+    if (cycle >= target) model.fail($sformatf("bench reached edge %0d only at cycle %0d", target, cycle));
+    while (cycle < target - 1) @(negedge clk);
+  endtask
+
+  task automatic credit_at(int queue_id, longint target);
+    at_edge(target);
+    if (credit_fifo.size() > 0) model.fail($sformatf("credit port busy at edge %0d", target));
+    credit(queue_id, 1);
+    @(negedge clk);
+    if (model.credit_cycles[queue_id].size() == 0 || model.credit_cycles[queue_id][$] != target)
+      model.fail($sformatf("credit to queue %0d not transferred at edge %0d", queue_id, target));
+  endtask
+
+  function automatic int returns_between(int queue_id, longint from_edge, longint to_edge);
+    int count;
+    count = 0;
+    foreach (return_cycles[queue_id][i])
+      if (return_cycles[queue_id][i] >= from_edge && return_cycles[queue_id][i] <= to_edge) count++;
+    return count;
+  endfunction
+
+  function automatic longint first_return(int queue_id, longint from_edge, longint to_edge);
+    foreach (return_cycles[queue_id][i])
+      if (return_cycles[queue_id][i] >= from_edge && return_cycles[queue_id][i] <= to_edge) return return_cycles[queue_id][i];
+    return -1;
+  endfunction
+
   task automatic start_up();
     ring_rst_n = 0;
     rst_n = 0;
@@ -824,6 +916,7 @@ module voq_tb;
 
       if (link_fifo.size() < 3 && $urandom_range(99) < link_percent) begin
         slice = $urandom_range(traffic_slices - 1);
+        if (traffic_quiet && slice == measure_slice) slice = (slice + 1) % traffic_slices;
         if (prone_allowed && slice != measure_slice && $urandom_range(99) < prone_percent) begin
           local_queue = 120 + $urandom_range(3);
           class_id = 14 + (local_queue & 1);
@@ -838,7 +931,7 @@ module voq_tb;
         chunk = link_chunk(queue_id, timestamp, class_id);
       end
 
-      if (deq_fifo.size() < 2 && $urandom_range(99) < deq_percent) begin
+      if (!traffic_quiet && deq_fifo.size() < 2 && $urandom_range(99) < deq_percent) begin
         slice = $urandom_range(traffic_slices - 1);
         if (slice != measure_slice) begin
           local_queue = ($urandom_range(99) < 15) ? 120 + $urandom_range(3) : $urandom_range(15);
@@ -847,7 +940,7 @@ module voq_tb;
         end
       end
 
-      if ($urandom_range(99) < credit_percent) begin
+      if (!traffic_quiet && $urandom_range(99) < credit_percent) begin
         slice = $urandom_range(traffic_slices - 1);
         count = ($urandom_range(99) < 10) ? 0 : $urandom_range(63, 1);
         if ($urandom_range(99) < 3 && slice != measure_slice) credit(slice * 128 + 120 + $urandom_range(3), count);
@@ -898,6 +991,7 @@ module voq_tb;
       "directed_a": begin max_cycles = 20000; test_directed_a(); end
       "directed_b": begin max_cycles = 20000; test_directed_b(); end
       "directed_c": begin max_cycles = 90000; test_directed_c(); end
+      "scan_window": begin max_cycles = 9000; test_scan_window(); end
       default: begin
         max_cycles = 10;
         model.fail({"unknown test ", test_name});
@@ -952,9 +1046,10 @@ module voq_tb;
     drop_ready_percent = 80;
     ring_out_ready_percent = 80;
     prone_limit = 6;
-    set_time_base(8, 'h2000 + $urandom_range('h1000));
+    set_time_base(1, 'h2000 + $urandom_range('h1000));
     traffic_on = 1;
     for (int s = 0; s < SLICES; s++) begin
+      set_class(s, 13, 0, 0);
       set_class(s, 14, 6, 10);
       set_class(s, 15, 6, 10);
       set_aging(s, 1);
@@ -975,22 +1070,22 @@ module voq_tb;
     model.final_check(1);
   endtask
 
-  // One flush of a 32-chunk queue into an empty list, with a dequeue to its slice every 8 cycles.
-  // List entry is internal, so the figure counts from the latest cycle at which the entry can
-  // not yet have happened: the queue's earliest possible starvation, or the request of the
-  // latest STATUS read of its slice that still showed an empty list, whichever is later.
+  // One flush of a 32-chunk queue with a dequeue to its slice every 8 cycles. The queue is local
+  // queue 127, read by the scanner at S. Credits reach it at every edge up to S - 5, so the last one
+  // takes effect after edge S - 1 and removes any list entry of the queue made before. The queue
+  // is then aged and starved at S, since its class allows an age and a starve of 0. The figure counts
+  // from edge S - 2, one edge earlier than needed, to the edge at which the last chunk transfers at
+  // a return port. Dequeues transfer
+  // at S - 64 + 8i, so their table reads fall at S + 2 + 8i, apart from the scanner's reads and from
+  // the walk's start at S + 3.
   task automatic measure_flush(int slice);
     int queue_id;
-    int entries;
     int figure;
-    longint request;
-    longint zero_request;
-    longint zero_requests[$];
-    longint zero_responses[$];
-    longint last_credit_cycle;
-    longint onset;
-    longint credit_low;
-    longint credit_at;
+    int dequeues;
+    int local_queue;
+    longint scan;
+    longint target;
+    longint first;
     voq_flush_record flush;
 
     queue_id = slice * 128 + 127;
@@ -1008,65 +1103,65 @@ module voq_tb;
     wait_flushes();
     wait_receiver();
 
-    // Fill the queue while credits keep it from starving
+    // Only links to other slices go on
+    traffic_quiet = 1;
+    while (credit_fifo.size() > 0 || deq_fifo.size() > 0) @(negedge clk);
+    scan = next_scan_edge(127, cycle + 160);
     fork
       begin
-        for (int i = 0; i < 32; i++) void'(link_chunk(queue_id, now_low() - 20, 15));
+        while (cycle <= scan - 6) begin
+          credit(queue_id, 1);
+          @(negedge clk);
+        end
+      end
+      begin
+        clock_cycles(2);
+        for (int i = 0; i < 32; i++) void'(link_chunk(queue_id, now_low() - 20, 13));
         wait_links();
       end
       begin
-        while (link_fifo.size() > 0 || cycle < last_link_cycle + 4) begin
-          credit(queue_id, 1);
-          clock_cycles(4);
-        end
-        credit(queue_id, 1);
-        clock_cycles(2);
-      end
-    join
-    last_credit_cycle = cycle;
-
-    // Dequeue to the slice every 8 cycles until the flush is done
-    zero_requests.delete();
-    zero_responses.delete();
-    fork
-      begin
-        while (model.last_flush[queue_id] == null && cycle < last_credit_cycle + 6000) begin
-          dequeue(slice * 128 + $urandom_range(15));
-          clock_cycles(8);
-        end
-      end
-      begin
-        while (model.open_flush[queue_id] == null && model.last_flush[queue_id] == null
-               && cycle < last_credit_cycle + 6000) begin
-          list_entries(slice, entries, request);
-          if (entries == 0) begin
-            zero_requests.push_back(request);
-            zero_responses.push_back(cycle);
-          end
+        target = scan - 64;
+        while (model.last_flush[queue_id] == null && target < scan + 400) begin
+          at_edge(target);
+          local_queue = $urandom_range(15);
+          for (int i = 0; i < 16; i++)
+            if (model.present_count(slice * 128 + (local_queue + i) % 16) > model.outstanding_for(slice * 128 + (local_queue + i) % 16)) begin
+              local_queue = (local_queue + i) % 16;
+              break;
+            end
+          dequeue(slice * 128 + local_queue);
+          target += 8;
         end
       end
     join
     wait_flushes();
     flush = model.last_flush[queue_id];
 
-    // Earliest cycle at which the queue can have looked starved
-    model.last_credit(queue_id, last_credit_cycle, credit_at, credit_low);
-    onset = credit_at;
-    while (onset < cycle && !model.starved_possible(credit_at, credit_low, onset, 10)) onset++;
-
-    if (flush == null || flush.count != 32) begin
+    if (model.credit_cycles[queue_id].size() == 0 || model.credit_cycles[queue_id][$] != scan - 5)
+      model.fail($sformatf("last credit to measured queue %0d not transferred at S - 5 = %0d", queue_id, scan - 5));
+    first = first_return(queue_id, 0, scan + 1000);
+    if (flush == null || flush.count != 32)
       model.fail($sformatf("measured queue %0d was not flushed as one 32-chunk flush", queue_id));
-    end
+    else if (first != scan + 8)
+      model.fail($sformatf("measured queue %0d read at S = %0d: first chunk returned at edge %0d, the schedule gives S + 8",
+                           queue_id, scan, first));
     else begin
-      // A read that showed an empty list before the flush was first seen happened before the entry
-      zero_request = 0;
-      foreach (zero_requests[i])
-        if (zero_responses[i] < flush.first_seen && zero_requests[i] > zero_request) zero_request = zero_requests[i];
-      figure = flush.last_return - ((onset > zero_request) ? onset : zero_request);
-      $display("BENCH INFO flush of queue %0d: starvation possible from cycle %0d, empty list read at %0d, first return %0d, last return %0d, %0d cycles",
-               queue_id, onset, zero_request, flush.first_seen, flush.last_return, figure);
+      dequeues = 0;
+      for (int q = slice * 128; q < slice * 128 + 16; q++)
+        foreach (deq_accepts[q][i])
+          if (deq_accepts[q][i] >= scan - 64 && deq_accepts[q][i] <= flush.last_return) begin
+            dequeues++;
+            if ((deq_accepts[q][i] - scan) % 8 != 0)
+              model.fail($sformatf("dequeue of queue %0d at edge %0d, off the 8-cycle phase of S = %0d", q, deq_accepts[q][i], scan));
+          end
+      if (dequeues < (flush.last_return - scan + 64) / 8)
+        model.fail($sformatf("only %0d dequeues to slice %0d from S - 64 to the last return", dequeues, slice));
+      figure = flush.last_return - (scan - 2);
+      $display("BENCH INFO flush of queue %0d: S %0d, last credit %0d, first return %0d, last return %0d, %0d dequeues, %0d cycles",
+               queue_id, scan, scan - 5, first, flush.last_return, dequeues, figure);
       if (figure > flush_figure) flush_figure = figure;
     end
+    traffic_quiet = 0;
     measure_slice = -1;
     prone_allowed = 1;
     ring_background = 1;
@@ -1123,6 +1218,11 @@ module voq_tb;
       set_class(s, 15, 6, 10);
       set_aging(s, 1);
     end
+
+    // Every register of slice 6 away from its reset value, read back after the reset. The limits
+    // stay far above any age that the traffic makes.
+    for (int r = 0; r < 'h20; r++) ring_write(6, r, 'h4000 + $urandom_range('h3FFE));
+    set_aging(6, 1);
     clock_cycles(900);
     for (int q = 0; q < QUEUES && old_queues.size() < 8; q++)
       if (model.present_count(q) > 0) old_queues.push_back(q);
@@ -1167,6 +1267,7 @@ module voq_tb;
     ring_read(1, 3, value);
     if (value != 'h123) model.fail($sformatf("AGE_LIMIT[3] of slice 1 reads 0x%0h after the reset, the held write was 0x123", value));
     ring_read(8, 2, value);
+    for (int r = 0; r <= 'h20; r++) ring_read(6, r, value);
 
     // Start-up procedure: TICK, credited queues, TIME, limits, owed credits, enables
     ring_write(8, 0, 8);
@@ -1252,70 +1353,164 @@ module voq_tb;
   // Full pending-flush list, exhausted return credits, stalled drop and descriptor ports
   task automatic test_stress();
     int entries;
-    int most;
     longint request;
-    longint stall_start;
-    int walking;
+    longint release_cycle;
+    int eligible[$];
+    int expected[$];
+    int walked_checks;
 
     start_up();
     model.start_window = 200000;
     set_time_base(4, 'h1000);
     set_class(2, 14, 2, 2);
     set_class(2, 15, 2, 2);
+    set_class(3, 14, 2, 2);
     for (int k = 0; k < 10; k++) link_many(5 * 128 + k, 2, now_high(), 1);
     wait_links();
 
+    // First fill: the list is walked in the scanner's order of visits
     receiver_hold = 1;
     drop_ready_percent = 0;
     desc_ready_percent = 0;
-    for (int k = 0; k < 40; k++) begin
-      link_many(2 * 128 + k, 3, now_low() - 20, 14 + (k & 1));
-      model.expect_flush(2 * 128 + k, cycle + 20000, "eligible queue never flushed after the stall");
-    end
-    wait_links();
-    set_aging(2, 1);
+    set_aging(3, 1);
+    take_return_credits(3 * 128 + 100);
     for (int k = 0; k < 10; k++) dequeue(5 * 128 + k);
-    stall_start = cycle;
-
-    // The list fills while the walker cannot hand on chunks
-    most = 0;
-    walking = -1;
-    while (cycle < stall_start + 4300 && most < 8) begin
-      list_entries(2, entries, request);
-      if (entries > most) most = entries;
-      if (walking < 0)
-        for (int k = 0; k < 40; k++) if (model.open_flush[2 * 128 + k] != null) walking = 2 * 128 + k;
-      clock_cycles(100);
-    end
-    clock_cycles(300);
-    list_entries(2, entries, request);
-    if (entries > most) most = entries;
-    $display("BENCH INFO pending-flush list held %0d entries, %0d dequeues outstanding, %0d returns", most,
-             model.outstanding.size(), 4 * RETURN_CREDITS - model.return_credits[0] - model.return_credits[1]
-             - model.return_credits[2] - model.return_credits[3]);
-    if (most < 8) model.fail($sformatf("pending-flush list held at most %0d entries with 40 eligible queues", most));
-    if (model.outstanding.size() != DEQUEUE_DEPTH)
-      $display("BENCH INFO %0d dequeues outstanding with the descriptor port stalled", model.outstanding.size());
+    set_aging(2, 1);
+    fill_list(eligible, eligible);
+    $display("BENCH INFO %0d dequeues outstanding with the descriptor port stalled", model.outstanding.size());
 
     // A link to the queue that is being walked stays behind its flush
-    if (walking >= 0) link_many(walking, 2, now_high(), 1);
-    wait_links();
-    clock_cycles(200);
-
+    link_many(eligible[0], 2, now_high(), 1);
+    clock_cycles(100);
     receiver_hold = 0;
     desc_ready_percent = 100;
     drop_ready_percent = 70;
-    while (model.expectations.size() > 0 && cycle < stall_start + 21000) begin
-      bit open;
-      open = 0;
-      foreach (model.expectations[i]) if (!model.expectations[i].satisfied) open = 1;
-      if (!open) break;
-      clock_cycles(50);
-    end
+    wait_expectations(cycle + 6000);
+    check_list_order(eligible);
+
+    // Second fill on other queues. Credits take waiting queues out of the list, and the scanner
+    // lists them again behind the others at their next visits: first every queue at a list
+    // position with bit 2 clear, a pass later every one with bit 4 clear. Many pairs of list
+    // entries then leave in the reverse order of their first fill.
+    receiver_hold = 1;
+    take_return_credits(3 * 128 + 101);
+    fill_list(expected, eligible);
+    eligible = expected;
+    for (int p = 1; p < LIST_ENTRIES_MAX; p++) if (!p[2]) credit(eligible[p], 1);
+    clock_cycles(1024);
+    for (int p = 1; p < LIST_ENTRIES_MAX; p++) if (!p[4]) credit(eligible[p], 1);
+    clock_cycles(1024);
+    list_entries(2, entries, request);
+    if (entries != LIST_ENTRIES_MAX)
+      model.fail($sformatf("pending-flush list held %0d entries after the credited queues were listed again", entries));
+    expected.delete();
+    expected.push_back(eligible[0]);
+    for (int p = 1; p < LIST_ENTRIES_MAX; p++) if (p[2] && p[4]) expected.push_back(eligible[p]);
+    for (int p = 1; p < LIST_ENTRIES_MAX; p++) if (!p[2] && p[4]) expected.push_back(eligible[p]);
+    for (int p = 1; p < LIST_ENTRIES_MAX; p++) if (!p[4]) expected.push_back(eligible[p]);
+
+    // Slow return credits keep each walk going for many cycles. Each queue that starts to return
+    // gets a dequeue, which must see its flush, and a credit and a link, which the flush leaves alone.
+    release_cycle = cycle;
+    walked_checks = 0;
+    receiver_delay_min = 150;
+    receiver_delay_max = 250;
+    receiver_hold = 0;
+    fork
+      begin
+        bit touched[int];
+        while (touched.size() < eligible.size() && cycle < release_cycle + 8000) begin
+          @(negedge clk);
+          foreach (eligible[k])
+            if (!touched.exists(eligible[k]) && returns_between(eligible[k], release_cycle, cycle) > 0) begin
+              touched[eligible[k]] = 1;
+              walked_checks++;
+              flushing_due[eligible[k]]++;
+              dequeue(eligible[k]);
+              credit(eligible[k], 1);
+              void'(link_chunk(eligible[k], now_high(), 1));
+            end
+        end
+      end
+    join
+    wait_expectations(release_cycle + 12000);
+    $display("BENCH INFO %0d walks of the second fill checked with a dequeue", walked_checks);
+    check_list_order(expected);
+    receiver_delay_min = 1;
+    receiver_delay_max = 4;
     drain(6000);
     read_counters();
     model.final_check(1);
   endtask
+
+  // A 40-chunk flush in slice 3 takes every return credit and then waits
+  task automatic take_return_credits(int queue_id);
+    longint started;
+    link_many(queue_id, 40, now_low() - 20, 14);
+    model.expect_flush(queue_id, cycle + 20000, "eligible queue never flushed after the stall");
+    started = cycle;
+    while (model.return_credits.sum() > 0 && cycle < started + 3000) @(negedge clk);
+    if (model.return_credits.sum() > 0) model.fail($sformatf("the flush of queue %0d did not take every return credit", queue_id));
+  endtask
+
+  // Slice 2 lists 32 queues of ten chunks in the order of the scanner's visits, avoiding the queues
+  // given. The first one walks and waits for return credits, the others wait behind it.
+  task automatic fill_list(ref int listed[$], input int avoided[$]);
+    longint first_visit;
+    int first_local;
+    int entries;
+    longint request;
+    bit clash;
+    first_visit = next_grid_edge(cycle + 420);
+    do begin
+      first_local = (first_visit - scan_edge(0, 0)) / 8 % 128;
+      clash = 0;
+      foreach (avoided[i])
+        if ((avoided[i] % 128 - first_local + 128) % 128 < LIST_ENTRIES_MAX) clash = 1;
+      if (clash) first_visit += 8;
+    end while (clash);
+    listed.delete();
+    for (int p = 0; p < LIST_ENTRIES_MAX; p++) begin
+      listed.push_back(2 * 128 + (first_local + p) % 128);
+      link_many(listed[p], 10, now_low() - 20, 14 + (p & 1));
+      model.expect_flush(listed[p], first_visit + 20000, "eligible queue never flushed after the stall");
+    end
+    wait_links();
+    if (cycle > first_visit - 20)
+      model.fail($sformatf("links to slice 2 ended at cycle %0d, too close to the first visit at %0d", cycle, first_visit));
+    while (cycle < first_visit + 8 * LIST_ENTRIES_MAX + 40) @(negedge clk);
+    list_entries(2, entries, request);
+    if (entries != LIST_ENTRIES_MAX)
+      model.fail($sformatf("pending-flush list held %0d entries after 32 eligible queues were visited", entries));
+  endtask
+
+  // Every expected flush has begun, and every open flush has ended
+  task automatic wait_expectations(longint limit);
+    bit open;
+    do begin
+      clock_cycles(50);
+      open = model.open_flushes() > 0;
+      foreach (model.expectations[i]) if (model.expectations[i].required && !model.expectations[i].satisfied) open = 1;
+    end while (open && cycle < limit);
+  endtask
+
+  // Flushes of slice 2 leave in list order, each with its ten chunks
+  function automatic void check_list_order(int expected[$]);
+    string text;
+    text = "";
+    foreach (drop_order[2][n]) text = {text, $sformatf(" %0d", drop_order[2][n] % 128)};
+    $display("BENCH INFO slice 2 flushed local queues in the order%0s", text);
+    foreach (expected[n])
+      if (n >= drop_order[2].size() || drop_order[2][n] != expected[n]) begin
+        model.fail($sformatf("flush %0d of slice 2 was queue %0d, expected queue %0d in list order", n,
+                             (n < drop_order[2].size()) ? drop_order[2][n] : -1, expected[n]));
+        break;
+      end
+    foreach (expected[n])
+      if (model.last_flush[expected[n]] == null || model.last_flush[expected[n]].count != 10)
+        model.fail($sformatf("queue %0d was not flushed as one flush of its ten chunks", expected[n]));
+    drop_order[2].delete();
+  endfunction
 
   // Every register, unmapped addresses, forwarding and tags
   task automatic test_ring();
@@ -1324,6 +1519,7 @@ module voq_tb;
     int unmapped_targets[$];
     int slice_extra[$];
     int top_extra[$];
+    int reset_slice;
 
     start_up();
     ring_out_ready_percent = 70;
@@ -1344,6 +1540,10 @@ module voq_tb;
     ring_write(8, 3, $urandom());
     ring_read(8, 2, value);
     ring_read(8, 3, value);
+
+    // Reset values of one slice, before any write
+    reset_slice = $urandom_range(7);
+    for (int r = 0; r <= 'h23; r++) ring_read(reset_slice, r, value);
 
     for (int s = 0; s < SLICES; s++) begin
       for (int r = 0; r <= 'h20; r++) ring_write(s, r, $urandom());
@@ -1426,7 +1626,7 @@ module voq_tb;
     model.final_check(1);
   endtask
 
-  // Drained idle queues under aging, then credits across the scan-to-insert window
+  // Drained idle queues under aging, then links across the ends of walks
   task automatic test_directed_a();
     int queue_id;
     longint load_guard;
@@ -1467,63 +1667,215 @@ module voq_tb;
     clock_cycles(300);
     set_aging(3, 0);
 
-    // One credit per trial, swept across the cycle of the scanner visit that would flush
-    model.start_window = 24;
-    trial_early = 0;
-    trial_late = 0;
-    trial_none = 0;
-    set_time_base(1, 'h2000);
-    for (int s = 4; s < 8; s++) begin
-      set_class(s, 2, 2, 300);
-      set_aging(s, 1);
-    end
-    for (int round = 0; round < 4; round++) begin
-      for (int s = 4; s < 8; s++) begin
-        automatic int slice = s;
-        automatic int index = round * 4 + (s - 4);
-        fork
-          credit_trial(slice * 128 + 10 + round, index * 17 + slice * 2);
-        join_none
-        clock_cycles(40);
-      end
-      wait fork;
-    end
-    $display("BENCH INFO credit sweep: %0d flushes before the credit, %0d after the window again, %0d trials with neither",
-             trial_early, trial_late, trial_none);
-    model.start_window = 300;
+    // Links across the ends of walks that start at known edges
+    drain(2000);
+    schedule_trials(0);
     drain(6000);
     model.final_check(1);
   endtask
 
-  task automatic credit_trial(int queue_id, int offset);
-    longint last_credit_cycle;
-    longint credit_cycle;
-    longint credit_low;
-    longint onset;
-    longint credit_at;
-    for (int i = 0; i < 32; i++) void'(link_chunk(queue_id, now_low() - 20, 2));
-    while (model.records[queue_id].size() < 32) begin
-      credit(queue_id, 1);
-      clock_cycles(8);
+  // Trials on eligible queues around their scanner reads, 16 in each slice. With credits set, each
+  // queue gets one credit at an edge from S - 6 to S + 1 around its read at S. Otherwise each gets
+  // one link at an edge from S - 2 to S + 13, across its walk's end, and four more queues in the
+  // slice get a credit about 400 edges before their reads. Local queue numbers take every bit pattern in bits 0 to 6.
+  task automatic schedule_trials(bit credits);
+    longint base;
+    longint load_cycle;
+    int local_queue;
+    string text;
+    set_time_base(1, 'h2000);
+    load_cycle = cycle;
+    for (int s = 0; s < SLICES; s++) begin
+      set_class(s, 9, 2, 1100);
+      set_aging(s, 1);
     end
-    clock_cycles(4);
-    credit(queue_id, 1);
-    clock_cycles(2);
-    last_credit_cycle = cycle;
-    model.last_credit(queue_id, last_credit_cycle, credit_at, credit_low);
-    onset = credit_at;
-    while (!model.starved_possible(credit_at, credit_low, onset, 300)) onset++;
-    while (cycle < onset + offset) @(negedge clk);
-    credit(queue_id, 1);
-    credit_cycle = cycle;
-    while ((model.present_count(queue_id) > 0 || model.open_flush[queue_id] != null) && cycle < credit_cycle + 2000)
-      @(negedge clk);
-    if (model.trace_queue == -2)
-      $display("BENCH TRACE credit trial queue %0d: onset %0d credit %0d flush seen %0d", queue_id, onset, credit_cycle,
-               (model.last_flush[queue_id] != null) ? model.last_flush[queue_id].first_seen : -1);
-    if (model.last_flush[queue_id] == null) trial_none++;
-    else if (model.last_flush[queue_id].first_seen < credit_cycle + 300) trial_early++;
-    else trial_late++;
+    base = next_scan_edge(0, model.max2(cycle + 520, load_cycle + 1200));
+    $display("BENCH INFO scanner schedule from R = %0d, trials read from edge %0d", ready_cycle, base);
+    walk_end_offsets.delete();
+    for (int i = 0; i < 8; i++) begin
+      credit_trials[i] = 0;
+      credit_flushed[i] = 0;
+      credit_aged[i] = 0;
+    end
+    trial_queues.delete();
+    trial_scans.delete();
+    trial_offsets.delete();
+    trial_kinds.delete();
+    for (int s = 0; s < SLICES; s++)
+      for (int j = 0; j < 16; j++) begin
+        local_queue = 8 * j + 2 * (s % 4) + (j % 2);
+        trial_queues.push_back(s * 128 + local_queue);
+        trial_scans.push_back(base + 8 * local_queue);
+        trial_offsets.push_back(credits ? (j + s) % 8 - 6 : (j + 4 * s + 2 * (s / 4)) % 16 - 2);
+        trial_kinds.push_back(credits ? 0 : 1);
+
+        // Next to every fourth link trial, a queue credited long before its read
+        if (!credits && j % 4 == 1) begin
+          local_queue = 8 * j + 2 * (s % 4) + 1 - (j % 2);
+          trial_queues.push_back(s * 128 + local_queue);
+          trial_scans.push_back(base + 8 * local_queue);
+          trial_offsets.push_back(-400 + s / 4);
+          trial_kinds.push_back(2);
+        end
+      end
+
+    // Each process takes the next trial when it starts
+    trial_next = 0;
+    for (int i = 0; i < trial_queues.size(); i++)
+      fork
+        begin
+          int index;
+          index = trial_next;
+          trial_next++;
+          case (trial_kinds[index])
+            0: credit_trial(trial_queues[index], trial_scans[index], trial_offsets[index]);
+            1: walk_end_trial(trial_queues[index], trial_scans[index], trial_offsets[index]);
+            default: early_credit_trial(trial_queues[index], trial_scans[index], trial_offsets[index]);
+          endcase
+        end
+      join_none
+    wait fork;
+
+    if (credits)
+      for (int i = 0; i < 8; i++)
+        $display("BENCH INFO credits at %0s: %0d trials, %0d flushed at that visit, %0d marked aged by it",
+                 edge_text(i - 6), credit_trials[i], credit_flushed[i], credit_aged[i]);
+    else begin
+      text = "";
+      foreach (walk_end_offsets[offset]) text = {text, $sformatf(" %0s:%0d", edge_text(offset), walk_end_offsets[offset])};
+      $display("BENCH INFO links during walks, edge and trials:%0s", text);
+    end
+  endtask
+
+  // Concurrent calls of an automatic task share its string variables in Verilator, so the trials
+  // build their messages here when they need them.
+  function automatic string trial_text(int queue_id, longint scan, string action, longint offset);
+    return $sformatf("queue %0d read at S = %0d, %0s at %0s", queue_id, scan, action, edge_text(offset));
+  endfunction
+
+  function automatic string edge_text(longint offset);
+    if (offset == 0) return "S";
+    if (offset < 0) return $sformatf("S - %0d", -offset);
+    return $sformatf("S + %0d", offset);
+  endfunction
+
+  // The queue is eligible at S: linked after its previous visit with a head past its age limit and
+  // no credit since the time base load, over 1100 units before. A credit at S - 4 or earlier is seen
+  // by the judgement, which marks the queue aged but not starved. One at S - 3 to S - 1 cancels it.
+  // One at S removes the entry that the judgement writes at S + 2 before the walk starts at S + 3,
+  // and one at S + 1 or later finds the walk started. Each credit is stored, so the visit at S + 1024
+  // finds the queue within its window, and the visit at S + 2048 flushes it.
+  task automatic credit_trial(int queue_id, longint scan, int offset);
+    int chunks;
+    int returned;
+    longint first;
+    bit aged_expected;
+    bit walked;
+    walked = (offset >= 1);
+    chunks = walked ? 10 : 2;
+    at_edge(scan - 480);
+    link_many(queue_id, chunks, now_low() - 20, 9);
+    credit_at(queue_id, scan + offset);
+
+    // A dequeue while the walk runs, or one that shows the aged bit
+    if (walked) begin
+      at_edge(scan + 5);
+      flushing_due[queue_id]++;
+      dequeue(queue_id);
+      at_edge(scan + 30);
+      void'(link_chunk(queue_id, now_low() - 20, 9));
+    end
+    else begin
+      at_edge(scan + 36);
+      dequeue(queue_id);
+    end
+    at_edge(scan + 2048 + 100);
+
+    // This visit
+    returned = returns_between(queue_id, scan, scan + 1000);
+    first = first_return(queue_id, scan, scan + 1000);
+    credit_trials[offset + 6]++;
+    if (returned > 0) credit_flushed[offset + 6]++;
+    if (last_desc[queue_id][63]) credit_aged[offset + 6]++;
+    if (walked && (returned != chunks || first != scan + 8))
+      model.fail($sformatf("%0s: %0d of %0d chunks returned, first at edge %0d, expected every chunk from S + 8",
+                           trial_text(queue_id, scan, "credit", offset), returned, chunks, first));
+    if (!walked && returned != 0)
+      model.fail($sformatf("%0s: flushed from edge %0d, expected no flush", trial_text(queue_id, scan, "credit", offset),
+                           first));
+    aged_expected = (offset < -3 || offset == 0);
+    if (!walked && (last_desc_cycle[queue_id] < scan + 36 || last_desc[queue_id][53:52] != STATUS_OK))
+      model.fail($sformatf("%0s: no OK descriptor for the dequeue at S + 36", trial_text(queue_id, scan, "credit", offset)));
+    else if (!walked && last_desc[queue_id][63] != aged_expected)
+      model.fail($sformatf("%0s: descriptor aged bit %0d, expected %0d", trial_text(queue_id, scan, "credit", offset),
+                           last_desc[queue_id][63], aged_expected));
+
+    // The next two visits
+    if (returns_between(queue_id, scan + 1001, scan + 2047) != 0)
+      model.fail($sformatf("%0s: flushed at edge %0d, within the window of the stored credit",
+                           trial_text(queue_id, scan, "credit", offset), first_return(queue_id, scan + 1001, scan + 2047)));
+    returned = returns_between(queue_id, scan + 2048, scan + 2148);
+    first = first_return(queue_id, scan + 2048, scan + 2148);
+    if (returned != 1 || first != scan + 2056)
+      model.fail($sformatf("%0s: %0d chunks returned after the visit at S + 2048, first at edge %0d, expected one at S + 2056",
+                           trial_text(queue_id, scan, "credit", offset), returned, first));
+  endtask
+
+  // A credit well before the read at S leaves the queue within its window there, and the visit at
+  // S + 1024 finds it past the window and flushes it.
+  task automatic early_credit_trial(int queue_id, longint scan, int offset);
+    int returned;
+    longint first;
+    at_edge(scan - 480);
+    link_many(queue_id, 2, now_low() - 20, 9);
+    credit_at(queue_id, scan + offset);
+    at_edge(scan + 1024 + 100);
+    if (returns_between(queue_id, scan, scan + 1023) != 0)
+      model.fail($sformatf("%0s: flushed at edge %0d, within the window of the credit", trial_text(queue_id, scan, "credit", offset),
+                           first_return(queue_id, scan, scan + 1023)));
+    returned = returns_between(queue_id, scan + 1024, scan + 1124);
+    first = first_return(queue_id, scan + 1024, scan + 1124);
+    if (returned != 2 || first != scan + 1032)
+      model.fail($sformatf("%0s: %0d chunks returned after the visit at S + 1024, first at edge %0d, expected two from S + 1032",
+                           trial_text(queue_id, scan, "credit", offset), returned, first));
+  endtask
+
+  // A link that reaches the queue while its six chunks are walked stays in the queue, and the walk's
+  // end writes leave it as the head. The dequeue at S + 40 must find it. A link before S + 4 may
+  // hold the walk's start, or join its snapshot.
+  task automatic walk_end_trial(int queue_id, longint scan, int offset);
+    longint link_edge;
+    longint first;
+    int returned;
+    int earlier;
+    earlier = model.records[queue_id].size();
+    at_edge(scan - 480);
+    link_many(queue_id, 6, now_low() - 20, 9);
+    at_edge(scan + offset);
+    void'(link_chunk(queue_id, now_high(), 10));
+    while (model.records[queue_id].size() < earlier + 7 && cycle < scan + 30) @(negedge clk);
+    link_edge = (model.records[queue_id].size() == earlier + 7) ? model.records[queue_id][earlier + 6].link_cycle : scan + 30;
+    at_edge(scan + 40);
+    dequeue(queue_id);
+    at_edge(scan + 300);
+
+    walk_end_offsets[link_edge - scan]++;
+    returned = returns_between(queue_id, scan, scan + 299);
+    first = first_return(queue_id, scan, scan + 299);
+    if (link_edge >= scan + 4 && (returned != 6 || first != scan + 8))
+      model.fail($sformatf("%0s: %0d chunks returned, first at edge %0d, expected six from S + 8",
+                           trial_text(queue_id, scan, "link", link_edge - scan), returned, first));
+    if (link_edge < scan + 4 && (returned < 6 || returned > 7 || first < scan + 8))
+      model.fail($sformatf("%0s: %0d chunks returned, first at edge %0d, expected six or seven from S + 8 on",
+                           trial_text(queue_id, scan, "link", link_edge - scan), returned, first));
+  endtask
+
+  // Credits at each edge around the scanner's read of an eligible queue
+  task automatic test_scan_window();
+    start_up();
+    schedule_trials(1);
+    drain(3000);
+    model.final_check(1);
   endtask
 
   // Same-entry collisions, dequeue against flush start, and a dequeue every cycle
@@ -1721,5 +2073,33 @@ module voq_tb;
     drain(2000);
     model.final_check(1);
   endtask
+
+  // PORT TRACE
+  // With +port_trace every rising clk edge prints each port as the monitors sample it there, so that
+  // two RTL revisions can be compared cycle by cycle. Ring ports are sampled on the same edges.
+  bit port_trace;
+  longint trace_cycle;
+
+  initial begin
+    port_trace = $test$plusargs("port_trace");
+    trace_cycle = 0;
+  end
+
+  always @(posedge clk) begin
+    if (port_trace) begin
+      $write("TRACE %0d rst_n=%h ring_rst_n=%h ring_clk=%h cell_in=%h cell_out=%h", trace_cycle, rst_n,
+             ring_rst_n, ring_clk, cell_in, cell_out);
+      $write(" link_valid=%h link_ready=%h link_data=%h", link_valid, link_ready, link_data);
+      $write(" deq_req_valid=%h deq_req_ready=%h deq_req_queue=%h", deq_req_valid, deq_req_ready, deq_req_queue);
+      $write(" deq_desc_valid=%h deq_desc_ready=%h deq_desc_data=%h", deq_desc_valid, deq_desc_ready, deq_desc_data);
+      $write(" credit_valid=%h credit_data=%h", credit_valid, credit_data);
+      $write(" ret_valid=%h ret_chunk=%h ret_credit=%h", ret_valid, ret_chunk, ret_credit);
+      $write(" drop_valid=%h drop_ready=%h drop_data=%h", drop_valid, drop_ready, drop_data);
+      $write(" ring_in_valid=%h ring_in_ready=%h ring_in_data=%h", ring_in_valid, ring_in_ready, ring_in_data);
+      $write(" ring_out_valid=%h ring_out_ready=%h ring_out_data=%h", ring_out_valid, ring_out_ready, ring_out_data);
+      $display(" scan_en=%h test_mode=%h scan_in=%h scan_out=%h", scan_en, test_mode, scan_in, scan_out);
+    end
+    trace_cycle++;
+  end
 
 endmodule
