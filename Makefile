@@ -18,18 +18,37 @@ clean:
 	rm -rf $(BUILD)/*
 
 # CONTINUOUS INTEGRATION
-# Function checks at both levels, the slice through global placement with its equivalence, and the
-# early constraint checks of both levels.
+# Function checks and mutants at both levels, the slice through global placement with its
+# equivalence and floorplan targets, and the early constraint checks of both levels.
 SIGNOFF_CI := $(BUILD)/signoff-ci
 SIGNOFF_JOBS ?= 8
 
 ci:
 	signoff lock
-	signoff run signoff/voq_slice.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/voq_slice
-	signoff run signoff/voq_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/voq_top
-	$(MAKE) place-slice eqcheck-place-slice synth-top
+	signoff run signoff/voq_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/voq_slice
+	signoff run signoff/voq_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/voq_top
+	$(MAKE) place-slice eqcheck-place-slice check-targets-slice synth-top
 	signoff run signoff/voq_slice.toml --early $(SLICE_RESULTS)/3_place.def --out $(SIGNOFF_CI)/voq_slice.early
 	signoff run signoff/voq_top.toml --early $(TOP_NETLIST) --out $(SIGNOFF_CI)/voq_top.early
 
 synth: synth-slice synth-top
 place: place-slice place-top
+
+# SIGN-OFF
+# Every level from RTL to GDS, the ECO included, then the sign-off command on each configuration
+# and the project's own checks. Each step runs even when an earlier one fails, and the target fails
+# at the end if any did.
+SIGNOFF_CONFIGS := voq_slice voq_top voq_slice_eco1
+OWN_CHECKS := check-targets-slice check-targets-top slvt-share-slice slvt-share-top scan-shift-slice \
+	scan-shift-top trace-compare flat-timing bench-four-state
+
+signoff:
+	$(MAKE) final-slice views-slice final-top eco1-layout
+	@failed=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$config || failed="$$failed $$config"; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
