@@ -43,6 +43,8 @@ SRAMs
 (``u_bank0`` to ``u_bank3``, ``u_qa``, ``u_qb``). The upper four stand against the north edge, away
 from the pins. Every bottom lies on a multiple of 0.048 um, which puts the SRAMs' M4 pins on the M4
 tracks; on row boundaries they fell between the tracks and the router found no way into them.
+Each SRAM's column is also chosen so that its pins are centred on M3 tracks, which puts QA and QB one
+site in from the core's edges.
 
 - The chunk banks form two stacked pairs that face each other across the walk channel of 24 um in
   the middle of the slice: CB0 over CB1 in MY with their pins to the east, CB2 over CB3 in R0 with
@@ -55,6 +57,11 @@ tracks; on row boundaries they fell between the tracks and the router found no w
 - QA stands in the north-west corner in MY and QB in the north-east corner in R0, so that both face
   the control logic between them and the banks.
 - The macros are fixed before the stock macro placer runs, which then leaves them alone.
+- The SRAM view puts its M4 supply bars 24 nm from the pins' ends, in the rows of every eighth pin.
+  After the grid is built, ``slice_sram_edges.tcl`` removes the supply vias onto the bars within
+  0.3 um of a pin edge and closes M3 and M5 over a strip along each pin edge, so that the router
+  reaches the pins along M4. A via there put an M4 pad 32 nm from a pin's wire, which broke the
+  deck's end spacing in the top (``runs/slice_pin_edges.rst``).
 
 In the routed slice, with extracted wires at the slow corner, the walk loop (bank read data to the
 read enable of the next bank) arrives at 978.6 ps against a required 1,230.4 ps, a slack of 251.8 ps,
@@ -226,9 +233,9 @@ Hold buffers
 ------------
 
 The SRAMs need 50 ps of hold, 55 ps with the derate of their typical-only view, plus 8 ps of
-uncertainty. The routed slice has 1,301 hold buffers, 980 inserted after the tree and 321 after global
+uncertainty. The routed slice has 1,257 hold buffers, 947 inserted after the tree and 310 after global
 routing, against the plan's estimate of about 1,000 (three on each flop-driven SRAM input). Its worst
-hold slack at the fast corner is +9.7 ps alone and +9.5 ps in flat timing of the top, just under the
+hold slack inside the slice at the fast corner is +9.5 ps in flat timing of the top, just under the
 10 ps that its repair aims for (``HOLD_SLACK_MARGIN``).
 
 IR drop
@@ -238,8 +245,9 @@ The specification allows 3% of static drop on each rail. The levels add, so the 
 1.0% (7 mV at the typical 0.7 V) and the top to 2.0% (14 mV), as the locked limits state. The slice
 draws its current through its M5 straps from the top's M6 straps, which cross every slice, and the
 top is fed where the chip's grid lands on its M7 straps. Each SRAM counts at 2.0 mW. The sign-off
-check of the routed slice, fed over its own M5 supply pins, reads 0.356% (2.49 mV) at 44.2 mW. The
-top's figure is in ``runs/top_signoff_1.rst``.
+check fed each level over its own supply pins (the slice's M5 straps, the top's M7 straps), not at
+the chip's bump positions, which are not known yet; ``runs/slice_signoff_2.rst`` and
+``runs/top_signoff_2.rst`` give the figures.
 
 Placement results
 -----------------
@@ -252,13 +260,13 @@ Plan's estimate              22,000   12,000   same
 Flops after synthesis        2,726    2,328    same
 SLVT share after synthesis   4.7%     1.3%     same
 Setup slack by the estimate  -27 ps   +1 ps    ``synth.log`` (FLOW-040)
-Cells after placement        13,990   13,913   ``make place-slice``, ``place-top``, ``check/figures.rpt``
-SLVT share after placement   5.6%     0.9%     same
-Core utilization             57.9%    75.0%    same, the top counting the slices
-Worst setup slack            +66 ps   +35 ps   ``check/timing.rpt``
+Cells after placement        13,964   13,797   ``make place-slice``, ``place-top``, ``check/figures.rpt``
+SLVT share after placement   4.0%     1.2%     same
+Core utilization             57.8%    75.0%    same, the top counting the slices
+Worst setup slack            +108 ps  +22 ps   ``check/timing.rpt``
 Total negative setup slack   0        0        same
-Worst hold slack             -8.4 ps  +5.1 ps  same, before hold repair
-Flow time to placement       19 s     35 s     stage logs, 8 threads
+Worst hold slack             -8.5 ps  +5.2 ps  same, before hold repair
+Flow time to placement       18 s     37 s     stage logs, 8 and 4 threads
 ===========================  =======  =======  ==========================================================
 
 The top reads the slice through the routed slice's timing views (``make views-slice``). Both levels
@@ -284,14 +292,13 @@ writes the registers' mean arrival and each macro clock pin's arrival to ``4_cts
 ==========================================  ===============  ==================================
 Figure                                      Value            Run
 ==========================================  ===============  ==================================
-Slice insertion delay, slow / typ / fast    176.1 / 130.0 /  ``make views-slice``,
-                                            103.6 ps         ``views/voq_slice_CORNER.clock``
-Slice clock skew                            27.0 ps          sign-off of the slice
-Slice clock pins at the top, late (slow)    167.8 to 178.0   ``make cts-top``, ``4_cts_clock.txt``
+Slice insertion delay, slow / typ / fast    173.1 / 128.3 /  ``make views-slice``,
+                                            102.6 ps         ``views/voq_slice_CORNER.clock``
+Slice clock pins at the top, late (slow)    167.8 to 179.1   ``make cts-top``, ``4_cts_clock.txt``
                                             ps
-Registers' mean arrival, top / slices,      337.5 / 331.8    ``make flat-timing`` session,
+Registers' mean arrival, top / slices,      316.0 / 329.4    ``make flat-timing`` session,
 slow                                        ps               ``runs/flat_timing.rst``
-Same, fast                                  196.2 / 194.0    same
+Same, fast                                  185.8 / 194.5    same
                                             ps
 ==========================================  ===============  ==================================
 
@@ -299,7 +306,7 @@ Routing
 -------
 
 Both levels route from M2 upward, the slice to M5 and the top to M7, with fill cells in every row.
-The hold buffers of the slice (980 after the tree and 321 after global routing) are close to the
+The hold buffers of the slice (947 after the tree and 310 after global routing) are close to the
 plan's estimate of three on each flop-driven SRAM input. The repair on global routes may also buffer
 nets into and over the slices against switching neighbours, which no limit asks for: at the top that
 took 11,563 buffers and the routes overflowed, so the setting in ``tools/`` leaves it out.
@@ -307,14 +314,12 @@ took 11,563 buffers and the routes overflowed, so the setting in ``tools/`` leav
 ==============================  ===============  ===============  ===============================
 Figure                          Slice            Top              Run
 ==============================  ===============  ===============  ===============================
-Global routing overflow         72 tracks        38 tracks        ``make grt-slice``, ``grt-top``
+Global routing overflow         108 tracks       58 tracks        ``make grt-slice``, ``grt-top``
 Router violations               0                0                ``make route-slice``,
                                                                   ``route-top``
-Cells placed                    15,518                            sign-off
-Setup slack, slow               +63.4 ps                          sign-off
-Hold slack, fast                +9.7 ps                           sign-off
-Flat setup / hold slack         +62.4 / +5.9 ps                   ``make flat-timing``
-Flow time, tree to GDS          about 1 minute   about 2 minutes  stage logs, 4 to 8 threads
+Flat setup / hold slack         +78.6 / +4.7 ps                   ``make flat-timing``
+Flow time, tree to GDS          34 s             85 s             stage logs, 8 and 4 threads
 ==============================  ===============  ===============  ===============================
 
-The top's sign-off figures are in ``runs/top_signoff_1.rst``.
+The sign-off figures of both levels are in ``runs/slice_signoff_2.rst`` and
+``runs/top_signoff_2.rst``.

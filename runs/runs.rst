@@ -29,8 +29,25 @@ T2    top     detailed routing stopped,       +108      0      +6.7    10       
 T3    top     routed with violations at       n/a       n/a    n/a     n/a       92       n/a               ``top_first_route.rst``
               the south pins
 T4    top     routed, GDS merged              +79.3     0      +6.1    38        0        n/a               ``top_first_route.rst``
-T4s   top     sign-off                        see record                                                  ``top_signoff_1.rst``
+T4s   top     sign-off: FAIL (drc M4.S.2,     +134.1    0      +6.3    38        24       1,986 um2, 75%    ``top_signoff_1.rst``
+              crossings, rtl, mutants,
+              gatesim, levels, record)
 F1    both    flat timing, func and shift     +62.4     0      +5.9    n/a       n/a      n/a               ``flat_timing.rst``
+P1    slice   routed, bank columns moved      n/a       n/a    +10     107       30       n/a               ``slice_pin_edges.rst``
+              off the straps
+P2    slice   routed, straps offset 1.62 um   n/a       n/a    +10     75        9        n/a               ``slice_pin_edges.rst``
+P3    slice   routed, as P2 with QA and QB    n/a       n/a    +10     68        8        n/a               ``slice_pin_edges.rst``
+              on M3 tracks
+P4    slice   routed, vias at the pin edges   n/a       n/a    +10     173       2        n/a               ``slice_pin_edges.rst``
+              removed
+P5    slice   routed, as P4 with QA and QB    n/a       n/a    +10     63        9        n/a               ``slice_pin_edges.rst``
+              on M3 tracks
+P6    slice   routed, GDS, views; pin edges   n/a       n/a    +10     108       0        n/a               ``slice_pin_edges.rst``
+              closed on M3 and M5
+P6s   slice   sign-off: FAIL (record only)    +63.2     0      +9.2    108       0        2,223 um2, 60%    ``slice_signoff_2.rst``
+T5    top     routed on the P6 slices, GDS    +89.5     0      +5.1    58        0        n/a               ``top_signoff_2.rst``
+              merged
+F2    both    flat timing, func and shift     +78.6     0      +4.7    n/a       n/a      n/a               ``flat_timing.rst``
 ====  ======  ==============================  ========  =====  ======  ========  =======  ================  ================================
 
 The hold figures up to global routing are the repair's final slack against its 10 ps margin (slice)

@@ -48,36 +48,26 @@ proc below {upper} {
     expr {floor(($upper - $macro_height) / $pin_grid + 1e-6) * $pin_grid}
 }
 
-# Left edge of a macro column, moved by whole sites as little as it takes to keep the pin edge (at the
-# given distance from the left edge) SLICE_STRAP_CLEARANCE clear of every M5 strap pair. A strap just
-# inside the pin edge puts its via onto the SRAM's M4 supply bar, which runs to 0.048 um from that
-# edge, 32 nm from the wires that reach the pins, where the deck asks for 40 nm of M4 end spacing.
-lassign $::env(SLICE_M5_STRAPS) strap_width strap_spacing strap_pitch strap_offset
-set strap_pairs {}
-for {set x [expr {$left + $strap_offset}]} {$x < $right} {set x [expr {$x + $strap_pitch}]} {
-    lappend strap_pairs [list [expr {$x - $strap_width / 2.0}] [expr {$x + 1.5 * $strap_width + $strap_spacing}]]
-}
-proc near_strap {edge} {
-    upvar strap_pairs strap_pairs
-    foreach pair $strap_pairs {
-        if {$edge > [lindex $pair 0] - $::env(SLICE_STRAP_CLEARANCE)
-                && $edge < [lindex $pair 1] + $::env(SLICE_STRAP_CLEARANCE)} {
-            return 1
-        }
-    }
-    return 0
-}
+# Left edge of a macro column, moved by whole sites as little as it takes to centre its pins (0.024 um
+# wide at the pin edge) within 6 nm of an M3 track. Between the tracks the router reaches a pin with a
+# wire end that runs past it, towards the SRAM's own M4 supply bar 24 nm beyond.
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M3]] getGridPatternX 0] track_origin - track_step
+set track_origin [expr {$track_origin * $to_um}]
+set track_step [expr {$track_step * $to_um}]
 
-proc clear_of_straps {x pin_offset} {
-    upvar strap_pairs strap_pairs site_width site_width
-    for {set step 0} {$step < 100} {incr step} {
+proc on_pin_tracks {x pin_centre} {
+    upvar left left right right macro_width macro_width site_width site_width \
+        track_origin track_origin track_step track_step
+    for {set step 0} {$step < 20} {incr step} {
         foreach candidate [list [expr {$x - $step * $site_width}] [expr {$x + $step * $site_width}]] {
-            if {![near_strap [expr {$candidate + $pin_offset}]]} {
+            if {$candidate < $left - 1e-6 || $candidate + $macro_width > $right + 1e-6} continue
+            set phase [expr {fmod($candidate + $pin_centre - $track_origin, $track_step)}]
+            if {$phase <= 0.006 || $phase >= $track_step - 0.006} {
                 return $candidate
             }
         }
     }
-    error "slice_macros: no column near $x keeps its pins clear of the M5 straps"
+    error "slice_macros: no column near $x puts its pins on M3 tracks"
 }
 
 proc put {inst x y orientation} {
@@ -92,8 +82,8 @@ proc put {inst x y orientation} {
 # separates the banks of a pair.
 set centre [expr {($left + $right) / 2.0}]
 set channel $::env(SLICE_WALK_CHANNEL)
-set west_column [clear_of_straps [on_sites [expr {$centre - $channel / 2.0 - $macro_width}]] $macro_width]
-set east_column [clear_of_straps [on_sites [expr {$centre + $channel / 2.0}]] 0]
+set west_column [on_pin_tracks [on_sites [expr {$centre - $channel / 2.0 - $macro_width}]] [expr {$macro_width - 0.012}]]
+set east_column [on_pin_tracks [on_sites [expr {$centre + $channel / 2.0}]] 0.012]
 set upper_row [below $top]
 set lower_row [below [expr {$upper_row - $::env(SLICE_BANK_GAP)}]]
 put [dict get $banks 0] $west_column $upper_row MY
@@ -103,10 +93,6 @@ put [dict get $banks 3] $east_column $lower_row R0
 
 # QUEUE TABLES
 # QA in the north-west corner and QB in the north-east corner, their pins facing the control logic
-# between them and the banks. They cannot move, so a strap pair at their pins stops the floorplan.
-set qb_column [on_sites [expr {$right - $macro_width}]]
-if {[near_strap [expr {$left + $macro_width}]] || [near_strap $qb_column]} {
-    error "slice_macros: an M5 strap pair lies at the pins of QA or QB"
-}
-put $qa $left $upper_row MY
-put $qb $qb_column $upper_row R0
+# between them and the banks.
+put $qa [on_pin_tracks $left [expr {$macro_width - 0.012}]] $upper_row MY
+put $qb [on_pin_tracks [on_sites [expr {$right - $macro_width}]] 0.012] $upper_row R0

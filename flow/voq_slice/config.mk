@@ -31,8 +31,6 @@ export SLICE_WALK_CHANNEL = 24
 # The stacked banks wall off the two sides of the slice from the walk channel. A gap between them (um)
 # gives the upper half a way through, where all of its wires would otherwise crowd under the lower bank.
 export SLICE_BANK_GAP = 9
-# Least distance (um) between a macro's pin edge and an M5 strap pair
-export SLICE_STRAP_CLEARANCE = 0.3
 export SLICE_BANK_PATTERN = u_bank([0-3])
 export SLICE_QA_PATTERN = u_qa
 export SLICE_QB_PATTERN = u_qb
@@ -42,8 +40,11 @@ export MACRO_ROWS_HALO_Y = 1.0
 
 # POWER GRID
 export PDN_TCL = $(PROJECT_DIR)/flow/scripts/slice_pdn.tcl
-# M5 straps: width, spacing, pitch and offset (um), which the macro placement keeps clear of
-export SLICE_M5_STRAPS = 0.12 0.072 4.32 1.62
+# M5 straps: width, spacing, pitch and offset (um)
+export SLICE_M5_STRAPS = 0.12 0.072 4.32 1.08
+# Supply vias onto the SRAMs' M4 bars stay this far (um) from the pin edge (slice_sram_edges.tcl)
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/scripts/slice_sram_edges.tcl
+export SLICE_VIA_KEEPOUT = 0.3
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
