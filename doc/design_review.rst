@@ -36,21 +36,21 @@ notes.
        flush.
      - Credits remove waiting entries and cancel decisions in flight. A pending-credit bit counts
        as a credit now. A started walk runs to its end.
-     - ``scan_window`` (fails, the RTL departs from the stated schedule by one edge), ``stress``,
-       ``directed_c``, protocol model
+     - ``scan_window``, ``stress``, ``directed_c``, protocol model
    * - R4
      - high
      - The scanner's sticky-bit write to QB lands after a newer credit write, so a credited queue
        is flushed later.
      - Sticky bits in flops. A clear beats a set.
-     - ``scan_window`` (fails, as for R3), ``directed_a``, protocol model
+     - ``scan_window``, ``directed_a``, protocol model
    * - R5
      - high
      - A dequeue and a walk start read one QA row before either writes it. The head is both
        dequeued and returned and the count underflows.
      - Per-queue interlock on QA read-modify-writes. Entries stay closing until both end writes
        land.
-     - ``directed_b``, ``stress``, protocol model
+     - ``directed_b`` with the cases of C1 and C5 (fails for a dequeue at S - 1) and of C3,
+       ``directed_a`` with the case of C2, ``stress``, protocol model
    * - R6
      - high
      - In ``eco1`` a dequeue that loses its bank read takes the walker's entry. In ``base`` a

@@ -205,13 +205,14 @@ with the closing checks of the model.
        to S + 13 (later where the link port is busy), across the end of its walk. The first chunk
        must return at S + 8 when the link comes at S + 4 or later, and a dequeue at S + 40 must
        find the linked chunk. Four more queues in each slice are credited about 400 edges before
-       their reads and must be flushed one visit later, from S + 1032
-     - R2, R4, links against a walk's end
+       their reads and must be flushed one visit later, from S + 1032. Then the case of C2
+     - R2, R4, links against a walk's end, C2
    * - ``directed_b``
      - a link to a one- and two-chunk queue at each cycle from three before to three after its
        dequeues. Queues of 100 chunks dequeued at spacings of 9 to 17 cycles while the scanner
-       flushes them. A dequeue every cycle to one slice with links to it and a flush pending
-     - R5, R6, R7
+       flushes them. A dequeue every cycle to one slice with links to it and a flush pending. Then
+       the cases of C4, C1 and C5, and C3
+     - R5, R6, R7, C1, C3, C4, C5
    * - ``directed_c``
      - with TICK 1: a queue waiting behind a stalled walk loses its entry to a dequeue and another
        to a credit, and neither is flushed after. Heads stamped up to 0x100 units ahead of our
@@ -229,8 +230,84 @@ with the closing checks of the model.
      - R3, R4
 
 The review findings R10 and the ``eco1`` part of R6 are not bench cases: they are covered by the
-placed slice and by the ECO's equivalence and sign-off. The protocol models' cases are the hazards
-of the review table; a counterexample that they find is added as a directed case.
+placed slice and by the ECO's equivalence and sign-off.
+
+Protocol model cases
+~~~~~~~~~~~~~~~~~~~~
+
+Each counterexample of the protocol models (C1 to C5) is a directed case at the ports, inside the
+runs ``directed_a`` and ``directed_b``. Edges are those of the scanner schedule, and every case
+first checks that each of its transfers fell on its planned edge. The reference model judges every
+descriptor, return and report as in any run, and each case adds the exact outcomes below. The aged
+classes have an age limit and a starvation window of 2, the young ones keep their reset values of
+0x7FFF, and no credit reaches the queues of a case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Case
+     - Run
+     - Stimulus and expected outcome
+   * - C4, a dequeue behind a link
+     - ``directed_b``
+     - A link of chunk X to an empty queue A and a dequeue of queue B of the same slice transfer at
+       edge t, and zero to three more dequeues of B follow at t + 1 on. The dequeue of A comes in
+       the edge after them. Eight variants over the eight slices, with B holding one chunk or one
+       for each dequeue. B gives its chunks with their counts and then EMPTY. A gives X with count 0
+       and next 0, and never EMPTY
+   * - C1 and C5, a scan decision during a dequeue
+     - ``directed_b``
+     - 24 queues, each holding an old chunk X of an aged class with two young chunks Y and Z behind
+       it. One dequeue of each transfers at an edge from S - 6 to S + 4 around the scanner's read
+       at S, two trials for each edge. The dequeue reads QA at its edge + 2 and the walk starts at
+       S + 3, and the dequeue goes first on the QA port. A dequeue at S + 1 or earlier must
+       therefore give X with count 2, and with the aged bit clear when it is at S - 2 or earlier.
+       The queue's head is then young, so it must not be flushed: no return and no drop report up
+       to S + 1160, and the dequeues at S + 37 and S + 1124 give Y and Z with the aged bit clear. A
+       dequeue at S + 2 or later must give FLUSHING, and the flush returns X, Y and Z with one drop
+       report (queue, X, 3)
+   * - Head change in the scanner's read cycle
+     - ``directed_b``
+     - as C1, with two more trials at S - 4, so that four dequeues write QA in the cycle of the
+       scanner's read. No flush, and the dequeue of Y has the aged bit clear
+   * - C2, the last chunk linked again
+     - ``directed_a``
+     - 20 queues A, each holding one aged chunk X, with an empty queue B of the same slice. The walk
+       of A returns X at r = S + 8. X is linked to B at r + 1 and a chunk Y to B at r + 2, and a
+       chunk Z to A at an edge from r - 3 to r + 6, two trials for each edge. Where Z takes r + 1 or
+       r + 2, the links to B move one edge later. A returns X alone at S + 8 with one drop report
+       (A, X, 1). Dequeues at S + 40 to S + 42 give X from B with count 1 and next Y, then Y with
+       count 0 and Y's timestamp and class, then Z from A with count 0
+   * - C3, the count
+     - ``directed_b``
+     - a queue of 20 chunks in slice 6, then a queue of all 512 chunks of slice 7, flushed from its
+       read at S. Each returned chunk is linked back to the same queue at the edge after its return,
+       so QA counts up to about 1,000 chunks before the walk's end writes. The walk returns
+       exactly its N chunks from S + 8 with one drop report (queue, first chunk, N). The queue then
+       holds the relinked chunks in list order, and N dequeues give them in that order with counts
+       N - 1 down to 0
+
+The scanner's read falls between the dequeue's transfer and its QA write for dequeues at S - 4 to
+S, which is the window of C1, and the sweep runs two edges further on each side. From S + 2 on the
+walk has started before the dequeue reads QA, so there the interface page's rule for a dequeue
+after the flush started applies.
+
+``directed_b`` fails in both trials of C1 and C5 at S - 1, with seeds 1 to 5, and the other 22
+trials pass. In the trial of queue 651 (slice 5, local queue 11, S = 10469) X, Y and Z were linked
+at edges 9989 to 9991 and the dequeue transferred at edge 10468. Its descriptor gave X with count 2
+at edge 10474. The queue was then flushed on its new head Y, although Y's age was far below its
+limit of 0x7FFF: Y returned at 10477 (S + 8), Z at 10478, and the drop report at 10484 named Y with
+a count of 2. The dequeues at S + 37 and S + 1124 gave EMPTY. Queue 65 (slice 0, S = 10901) failed
+in the same way. This breaks the interface page's rule that a head change between the scanner's
+read and the list insertion cancels the decision, and it is the fault of C5. The cases of C2, C3
+and C4 pass.
+
+Each passing case was seen to fail on a fault put into a copy of the RTL outside the repository.
+With the dequeue no longer waiting for an older link of its queue, the two C4 variants without a
+dequeue between gave EMPTY. With links no longer held from the walk's end read to its end writes,
+the eight C2 trials with Z linked at r - 3 to r lost Z, and A's dequeue gave EMPTY. With the
+linker's count wrapping at 512, the C3 case of 512 chunks returned 1,024 chunks in one flush.
 
 Figures
 -------
@@ -279,6 +356,8 @@ timing checks, so ``make bench`` writes a behavioral latch and AND gate of the s
 What is not covered
 -------------------
 
+- ``directed_b`` fails at the C1 and C5 case for a dequeue at S - 1, as described above, and the
+  run stays in the bench with that failure until the design is mended.
 - ``scan_window`` first failed because the specification stated the credit latency one edge short:
   a credit at S - 4 was seen by the judgement, one at S - 1 cancelled it, and one at S removed the
   listed entry before the walk, each one edge later than stated, while the other 80 trials of each

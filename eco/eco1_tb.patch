@@ -1,14 +1,14 @@
 --- a/tb/voq_tb.sv
 +++ b/tb/voq_tb.sv
-@@ -992,6 +992,7 @@
-       "directed_b": begin max_cycles = 20000; test_directed_b(); end
+@@ -1025,6 +1025,7 @@
+       "directed_b": begin max_cycles = 30000; test_directed_b(); end
        "directed_c": begin max_cycles = 90000; test_directed_c(); end
        "scan_window": begin max_cycles = 9000; test_scan_window(); end
 +      "walk_losses": begin max_cycles = 6000; test_walk_losses(); end
        default: begin
          max_cycles = 10;
          model.fail({"unknown test ", test_name});
-@@ -1878,6 +1879,122 @@
+@@ -2061,6 +2062,122 @@
      model.final_check(1);
    endtask
  
@@ -128,6 +128,6 @@
 +    return count;
 +  endfunction
 +
-   // Same-entry collisions, dequeue against flush start, and a dequeue every cycle
+   // Same-entry collisions, dequeue against flush start, a dequeue every cycle, and the list cases
+   // found by the protocol models
    task automatic test_directed_b();
-     int queue_id;

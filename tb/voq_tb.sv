@@ -195,6 +195,14 @@ module voq_tb;
   int credit_trials[8];
   int credit_flushed[8];
   int credit_aged[8];
+  logic [63:0] desc_history[QUEUES][$];
+  logic [31:0] drop_history[QUEUES][$];
+  bit relinked[int];
+  int relink_class;
+  int decision_trials[11];
+  int decision_flushed[11];
+  int decision_aged[11];
+  int last_chunk_links[int];
 
   // SETUP
   initial begin
@@ -455,6 +463,7 @@ module voq_tb;
         if (model.owner[ret_chunk[12 * p +: 12]] != null)
           return_cycles[model.owner[ret_chunk[12 * p +: 12]].queue_id].push_back(cycle);
       end
+    relink_returns();
     model.returns(cycle, ret_valid, ret_chunk);
     for (int p = 0; p < RETURN_PORTS; p++)
       if (ret_credit[p]) model.return_credit_pulse(p);
@@ -463,6 +472,7 @@ module voq_tb;
       model.fail($sformatf("drop report 0x%08h withdrawn or changed before its transfer", drop_last));
     if (drop_valid && drop_ready) begin
       if (drop_data[31:22] != 0) drop_order[drop_data[9:7]].push_back(drop_data[9:0]);
+      drop_history[drop_data[9:0]].push_back(drop_data);
       model.drop_report(cycle, drop_data);
     end
     drop_held = drop_valid && !drop_ready;
@@ -475,10 +485,33 @@ module voq_tb;
     queue_id = data[21:12];
     last_desc[queue_id] = data;
     last_desc_cycle[queue_id] = cycle;
+    desc_history[queue_id].push_back(data);
     if (flushing_due[queue_id] > 0) begin
       flushing_due[queue_id]--;
       if (data[53:52] != STATUS_FLUSHING)
         model.fail($sformatf("dequeue of queue %0d during its walk got status %0d, not FLUSHING", queue_id, data[53:52]));
+    end
+  endfunction
+
+  // Returned chunks of a relinked queue are linked back to it at the next edge, in list order
+  function automatic void relink_returns();
+    voq_chunk_record returned[$];
+    voq_chunk_record record;
+    for (int p = 0; p < RETURN_PORTS; p++)
+      if (ret_valid[p]) begin
+        record = model.owner[ret_chunk[12 * p +: 12]];
+        if (record != null && relinked.exists(record.queue_id)) begin
+          returned.push_back(record);
+          for (int i = returned.size() - 1; i > 0 && returned[i].index < returned[i - 1].index; i--) begin
+            record = returned[i];
+            returned[i] = returned[i - 1];
+            returned[i - 1] = record;
+          end
+        end
+      end
+    foreach (returned[i]) begin
+      reserved[returned[i].chunk] = 1;
+      link_fifo.push_back(make_link(returned[i].queue_id, returned[i].chunk, now_high(), relink_class, 0));
     end
   endfunction
 
@@ -989,7 +1022,7 @@ module voq_tb;
       "ring": begin max_cycles = 40000; test_ring(); end
       "errors": begin max_cycles = 8000; test_errors(); end
       "directed_a": begin max_cycles = 20000; test_directed_a(); end
-      "directed_b": begin max_cycles = 20000; test_directed_b(); end
+      "directed_b": begin max_cycles = 30000; test_directed_b(); end
       "directed_c": begin max_cycles = 90000; test_directed_c(); end
       "scan_window": begin max_cycles = 9000; test_scan_window(); end
       default: begin
@@ -1671,6 +1704,8 @@ module voq_tb;
     drain(2000);
     schedule_trials(0);
     drain(6000);
+    last_chunk_cases();
+    drain(2000);
     model.final_check(1);
   endtask
 
@@ -1870,6 +1905,154 @@ module voq_tb;
                            trial_text(queue_id, scan, "link", link_edge - scan), returned, first));
   endtask
 
+  // Classes of the protocol cases. Old heads of AGED_CLASS are aged and starved at their next visit,
+  // and heads of YOUNG_CLASS never age within a run.
+  localparam int AGED_CLASS = 12;
+  localparam int YOUNG_CLASS = 11;
+
+  // A link at a chosen edge, on a link port that holds nothing else
+  task automatic link_at(int queue_id, int chunk, int timestamp, int class_id, longint target);
+    at_edge(target);
+    if (link_fifo.size() > (link_taken ? 1 : 0))
+      model.fail($sformatf("link port busy at edge %0d, queue %0d", target, queue_id));
+    reserved[chunk] = 1;
+    link_fifo.push_back(make_link(queue_id, chunk, timestamp & 'hFFFF, class_id, 0));
+    @(negedge clk);
+    if (model.records[queue_id].size() == 0 || model.records[queue_id][$].chunk != chunk
+        || model.records[queue_id][$].link_cycle != target)
+      model.fail($sformatf("link of chunk %0d to queue %0d not transferred at edge %0d", chunk, queue_id, target));
+  endtask
+
+  // A walk's last chunk linked again at once. A queue holds one aged chunk X, which its walk returns
+  // at r = S + 8. X is linked to another queue of the slice at r + 1 with Y behind it at r + 2, and
+  // Z is linked to the walked queue at an edge from r - 3 to r + 6. The two links to the other
+  // queue move one edge later where Z takes their edge.
+  task automatic last_chunk_cases();
+    longint base;
+    int local_queue;
+    int trials;
+    string text;
+    for (int s = 0; s < SLICES; s++) begin
+      set_class(s, AGED_CLASS, 2, 2);
+      set_aging(s, 1);
+    end
+    base = next_scan_edge(0, cycle + 600);
+    last_chunk_links.delete();
+    trials = 20;
+    trial_queues.delete();
+    trial_scans.delete();
+    trial_offsets.delete();
+    for (int i = 0; i < trials; i++) begin
+      local_queue = 2 * i + 1;
+      trial_queues.push_back((i % SLICES) * 128 + local_queue);
+      trial_scans.push_back(base + 8 * local_queue);
+      trial_offsets.push_back(i % 10 - 3);
+    end
+    trial_next = 0;
+    for (int i = 0; i < trials; i++)
+      fork
+        begin
+          int index;
+          index = trial_next;
+          trial_next++;
+          last_chunk_trial(trial_queues[index], trial_queues[index] + 64, trial_scans[index], trial_offsets[index]);
+        end
+      join_none
+    wait fork;
+    text = "";
+    for (int offset = -3; offset <= 6; offset++)
+      if (last_chunk_links.exists(offset)) text = {text, $sformatf(" %0s:%0d", edge_text(offset + 8), last_chunk_links[offset])};
+    $display("BENCH INFO last chunk linked again, edges of the link to the walked queue and trials:%0s", text);
+  endtask
+
+  task automatic last_chunk_trial(int queue_id, int other_queue, longint scan, int offset);
+    int slice;
+    int walked_chunk;
+    int second_chunk;
+    int late_chunk;
+    int stamps[3];
+    longint returned_at;
+    longint first;
+    int first_walked;
+    int first_other;
+    int first_drop;
+    logic [63:0] data;
+    logic [31:0] report;
+
+    slice = queue_id >> 7;
+    returned_at = scan + 8;
+    first_walked = desc_history[queue_id].size();
+    first_other = desc_history[other_queue].size();
+    first_drop = drop_history[queue_id].size();
+    at_edge(scan - 480);
+    walked_chunk = link_chunk(queue_id, now_low() - 20, AGED_CLASS);
+    while (model.owner[walked_chunk] == null && cycle < scan - 400) @(negedge clk);
+    reserved[walked_chunk] = 1;
+    second_chunk = take_chunk(slice);
+    late_chunk = take_chunk(slice);
+    stamps[0] = now_high() - 1;
+    stamps[1] = now_high() - 2;
+    stamps[2] = now_high() - 3;
+
+    // Links around the return of X. Y and Z take classes of their own, so that each descriptor shows
+    // which bank entry or QB row its timestamp and class came from.
+    if (offset <= 1) link_at(queue_id, late_chunk, stamps[2], 13, returned_at + offset);
+    at_edge(returned_at + 1 + ((offset == 1) ? 1 : 0));
+    if (model.owner[walked_chunk] != null || return_cycles[queue_id].size() == 0
+        || return_cycles[queue_id][$] != returned_at) begin
+      model.fail($sformatf("%0s: chunk %0d not returned at r = S + 8", trial_text(queue_id, scan, "link", offset + 8),
+                           walked_chunk));
+      return;
+    end
+    link_at(other_queue, walked_chunk, stamps[0], YOUNG_CLASS, returned_at + 1 + ((offset == 1) ? 1 : 0));
+    if (offset == 2) link_at(queue_id, late_chunk, stamps[2], 13, returned_at + 2);
+    link_at(other_queue, second_chunk, stamps[1], 10, returned_at + 2 + ((offset == 1 || offset == 2) ? 1 : 0));
+    if (offset >= 3) link_at(queue_id, late_chunk, stamps[2], 13, returned_at + offset);
+    last_chunk_links[offset]++;
+
+    at_edge(scan + 40);
+    dequeue(other_queue);
+    dequeue(other_queue);
+    dequeue(queue_id);
+    at_edge(scan + 120);
+
+    // One flush of X alone, reported once
+    first = first_return(queue_id, scan, scan + 119);
+    if (returns_between(queue_id, scan, scan + 119) != 1 || first != returned_at)
+      model.fail($sformatf("%0s: %0d chunks returned, first at edge %0d, expected X alone at S + 8",
+                           trial_text(queue_id, scan, "link", offset + 8), returns_between(queue_id, scan, scan + 119), first));
+    if (drop_history[queue_id].size() != first_drop + 1)
+      model.fail($sformatf("%0s: %0d drop reports, expected one", trial_text(queue_id, scan, "link", offset + 8),
+                           drop_history[queue_id].size() - first_drop));
+    else begin
+      report = drop_history[queue_id][first_drop];
+      if (report[9:0] != queue_id || report[21:10] != walked_chunk || report[31:22] != 1)
+        model.fail($sformatf("%0s: drop report 0x%08h, expected queue %0d chunk %0d count 1",
+                             trial_text(queue_id, scan, "link", offset + 8), report, queue_id, walked_chunk));
+    end
+
+    // X then Y from the other queue, Z from the walked one
+    if (desc_history[other_queue].size() != first_other + 2 || desc_history[queue_id].size() != first_walked + 1) begin
+      model.fail($sformatf("%0s: descriptors missing", trial_text(queue_id, scan, "link", offset + 8)));
+      return;
+    end
+    data = desc_history[other_queue][first_other];
+    if (data[53:52] != STATUS_OK || data[11:0] != walked_chunk || data[51:42] != 1 || data[62:54] != second_chunk[8:0]
+        || data[37:22] != stamps[0][15:0] || data[41:38] != YOUNG_CLASS)
+      model.fail($sformatf("%0s: first descriptor of queue %0d 0x%016h, expected chunk %0d count 1 next %0d",
+                           trial_text(queue_id, scan, "link", offset + 8), other_queue, data, walked_chunk, second_chunk[8:0]));
+    data = desc_history[other_queue][first_other + 1];
+    if (data[53:52] != STATUS_OK || data[11:0] != second_chunk || data[51:42] != 0 || data[37:22] != stamps[1][15:0]
+        || data[41:38] != 10)
+      model.fail($sformatf("%0s: second descriptor of queue %0d 0x%016h, expected chunk %0d with its timestamp and class",
+                           trial_text(queue_id, scan, "link", offset + 8), other_queue, data, second_chunk));
+    data = desc_history[queue_id][first_walked];
+    if (data[53:52] != STATUS_OK || data[11:0] != late_chunk || data[51:42] != 0 || data[37:22] != stamps[2][15:0]
+        || data[41:38] != 13)
+      model.fail($sformatf("%0s: descriptor 0x%016h, expected chunk %0d count 0",
+                           trial_text(queue_id, scan, "link", offset + 8), data, late_chunk));
+  endtask
+
   // Credits at each edge around the scanner's read of an eligible queue
   task automatic test_scan_window();
     start_up();
@@ -1878,7 +2061,8 @@ module voq_tb;
     model.final_check(1);
   endtask
 
-  // Same-entry collisions, dequeue against flush start, and a dequeue every cycle
+  // Same-entry collisions, dequeue against flush start, a dequeue every cycle, and the list cases
+  // found by the protocol models
   task automatic test_directed_b();
     int queue_id;
     int flushed_queue;
@@ -1944,6 +2128,14 @@ module voq_tb;
     if (link_stall_max > 1000) model.fail($sformatf("link_ready stayed low %0d cycles under a dequeue storm", link_stall_max));
     set_aging(5, 0);
     drain(6000);
+
+    // Cases of the protocol models' counterexamples
+    overtake_cases();
+    decision_cases();
+    drain(4000);
+    relink_case(6 * 128 + 30, 20);
+    relink_case(7 * 128 + 90, 512);
+    drain(4000);
     model.final_check(1);
   endtask
 
@@ -1956,6 +2148,296 @@ module voq_tb;
       dequeue(queue_id);
       clock_cycles(spacing);
     end
+  endtask
+
+  // A dequeue right behind a link to its empty queue. The link transfers at edge t together with a
+  // dequeue of another queue of the slice, further dequeues of that queue follow at t + 1 on, and the
+  // dequeue of the linked queue comes right after them. It must get the linked chunk.
+  task automatic overtake_cases();
+    int slice;
+    int linked_queue;
+    int other_queue;
+    int other_chunks;
+    int chunk;
+    int first_other;
+    int first_linked;
+    longint start;
+    logic [63:0] data;
+    for (int between = 0; between < 4; between++)
+      for (int full = 0; full < 2; full++) begin
+        slice = 2 * between + full;
+        linked_queue = slice * 128 + 33 + 17 * between + 2 * full;
+        other_queue = slice * 128 + 104 - 3 * between;
+        other_chunks = full ? between + 1 : 1;
+        link_many(other_queue, other_chunks, now_high(), YOUNG_CLASS);
+        wait_links();
+        clock_cycles(8);
+        first_other = desc_history[other_queue].size();
+        first_linked = desc_history[linked_queue].size();
+        start = cycle + 2;
+        at_edge(start);
+        chunk = link_chunk(linked_queue, now_high(), YOUNG_CLASS);
+        for (int i = 0; i <= between; i++) dequeue(other_queue);
+        dequeue(linked_queue);
+        wait_links();
+        wait_dequeues();
+
+        // Transfers at the planned edges
+        if (model.records[linked_queue].size() == 0 || model.records[linked_queue][$].link_cycle != start)
+          model.fail($sformatf("overtake case of queue %0d: link not transferred at edge %0d", linked_queue, start));
+        if (deq_accepts[linked_queue].size() == 0 || deq_accepts[linked_queue][$] != start + between + 1)
+          model.fail($sformatf("overtake case of queue %0d: dequeue not transferred at edge %0d", linked_queue,
+                               start + between + 1));
+        for (int i = 0; i <= between; i++)
+          if (deq_accepts[other_queue][deq_accepts[other_queue].size() - 1 - between + i] != start + i)
+            model.fail($sformatf("overtake case of queue %0d: dequeue %0d of queue %0d not transferred at edge %0d",
+                                 linked_queue, i, other_queue, start + i));
+
+        // The other queue gives its chunks in turn, then EMPTY
+        if (desc_history[other_queue].size() != first_other + between + 1)
+          model.fail($sformatf("overtake case of queue %0d: %0d descriptors for queue %0d, expected %0d", linked_queue,
+                               desc_history[other_queue].size() - first_other, other_queue, between + 1));
+        else
+          for (int i = 0; i <= between; i++) begin
+            data = desc_history[other_queue][first_other + i];
+            if (i < other_chunks && (data[53:52] != STATUS_OK || data[51:42] != other_chunks - 1 - i))
+              model.fail($sformatf("overtake case of queue %0d: dequeue %0d of queue %0d gave 0x%016h, expected OK, count %0d",
+                                   linked_queue, i, other_queue, data, other_chunks - 1 - i));
+            if (i >= other_chunks && data[53:52] != STATUS_EMPTY)
+              model.fail($sformatf("overtake case of queue %0d: dequeue %0d of queue %0d gave 0x%016h, expected EMPTY",
+                                   linked_queue, i, other_queue, data));
+          end
+
+        // The linked queue gives its chunk
+        if (desc_history[linked_queue].size() != first_linked + 1)
+          model.fail($sformatf("overtake case of queue %0d: no descriptor", linked_queue));
+        else begin
+          data = desc_history[linked_queue][first_linked];
+          if (data[53:52] != STATUS_OK || data[11:0] != chunk || data[51:42] != 0 || data[62:54] != 0)
+            model.fail($sformatf({"overtake case of queue %0d: link at edge %0d, dequeue at %0d after %0d of queue %0d ",
+                                  "gave 0x%016h (status %0d), expected OK chunk %0d count 0"},
+                                 linked_queue, start, start + between + 1, between + 1, other_queue, data, data[53:52], chunk));
+        end
+      end
+    $display("BENCH INFO overtake cases: 8 dequeues right behind a link to their empty queue");
+  endtask
+
+  // Scan decisions against a dequeue of the judged queue. Each queue holds an old chunk X of
+  // AGED_CLASS and two young chunks Y and Z behind it, and is aged and starved when the scanner reads
+  // it at S. One dequeue transfers at an edge from S - 6 to S + 4, two trials for each edge and two
+  // more at S - 4, whose QA write lands in the cycle of the scanner's read. Trial queues of one slice
+  // are read 256 edges apart, and those of all slices 16 apart, so no other dequeue of the slice
+  // meets the read.
+  task automatic decision_cases();
+    longint base;
+    int local_queue;
+    int slice;
+    for (int s = 0; s < SLICES; s++) begin
+      set_class(s, AGED_CLASS, 2, 2);
+      set_aging(s, 1);
+    end
+    base = next_scan_edge(0, cycle + 600);
+    trial_queues.delete();
+    trial_scans.delete();
+    trial_offsets.delete();
+    for (int i = 0; i < 11; i++) begin
+      decision_trials[i] = 0;
+      decision_flushed[i] = 0;
+      decision_aged[i] = 0;
+    end
+    for (int i = 0; i < 24; i++) begin
+      slice = i % SLICES;
+      local_queue = 32 * (i / SLICES) + 2 * slice + 1;
+      trial_queues.push_back(slice * 128 + local_queue);
+      trial_scans.push_back(base + 8 * local_queue);
+      trial_offsets.push_back((i < 22) ? i % 11 - 6 : -4);
+    end
+    trial_next = 0;
+    for (int i = 0; i < trial_queues.size(); i++)
+      fork
+        begin
+          int index;
+          index = trial_next;
+          trial_next++;
+          decision_trial(trial_queues[index], trial_scans[index], trial_offsets[index]);
+        end
+      join_none
+    wait fork;
+    for (int i = 0; i < 11; i++)
+      $display("BENCH INFO dequeue at %0s: %0d trials, %0d flushed, %0d gave X with the aged bit",
+               edge_text(i - 6), decision_trials[i], decision_flushed[i], decision_aged[i]);
+  endtask
+
+  // Whichever reads the queue first goes first. The dequeue reads QA at its edge + 2 and the walk
+  // starts at S + 3, with the dequeue first on the QA port, so a dequeue at S + 1 or earlier gets X
+  // and one at S + 2 or later gets FLUSHING. After a dequeue that got X the head is young, so the
+  // queue is never flushed, and the dequeues at S + 37 and S + 1124 get Y and Z with the aged bit
+  // clear. A dequeue whose reads come no later than S cannot see the judgement, so X's aged bit is
+  // clear too. After FLUSHING, the flush returns X, Y and Z and reports them once.
+  task automatic decision_trial(int queue_id, longint scan, int offset);
+    int chunks[3];
+    int first_desc;
+    int first_drop;
+    int returned;
+    bit walked;
+    logic [63:0] data;
+    logic [31:0] report;
+
+    walked = (offset >= 2);
+    first_desc = desc_history[queue_id].size();
+    first_drop = drop_history[queue_id].size();
+    at_edge(scan - 480);
+    chunks[0] = link_chunk(queue_id, now_low() - 20, AGED_CLASS);
+    chunks[1] = link_chunk(queue_id, now_high(), YOUNG_CLASS);
+    chunks[2] = link_chunk(queue_id, now_high(), YOUNG_CLASS);
+    at_edge(scan + offset);
+    if (deq_fifo.size() > (deq_taken ? 1 : 0)) model.fail($sformatf("dequeue port busy at edge %0d", scan + offset));
+    dequeue(queue_id);
+    @(negedge clk);
+    if (deq_accepts[queue_id].size() == 0 || deq_accepts[queue_id][$] != scan + offset)
+      model.fail($sformatf("%0s: dequeue not transferred there", trial_text(queue_id, scan, "dequeue", offset)));
+    if (model.records[queue_id].size() < 3 || model.records[queue_id][$].link_cycle > scan - 100)
+      model.fail($sformatf("%0s: chunks not linked by S - 100", trial_text(queue_id, scan, "dequeue", offset)));
+    at_edge(scan + 37);
+    dequeue(queue_id);
+    at_edge(scan + 1124);
+    dequeue(queue_id);
+    at_edge(scan + 1160);
+
+    returned = returns_between(queue_id, scan - 480, scan + 1159);
+    decision_trials[offset + 6]++;
+    if (returned > 0) decision_flushed[offset + 6]++;
+    if (desc_history[queue_id].size() != first_desc + 3) begin
+      model.fail($sformatf("%0s: %0d descriptors, expected 3", trial_text(queue_id, scan, "dequeue", offset),
+                           desc_history[queue_id].size() - first_desc));
+      return;
+    end
+    data = desc_history[queue_id][first_desc];
+    if (data[53:52] == STATUS_OK && data[63]) decision_aged[offset + 6]++;
+
+    if (!walked) begin
+      if (data[53:52] != STATUS_OK || data[11:0] != chunks[0] || data[51:42] != 2 || data[62:54] != chunks[1][8:0])
+        model.fail($sformatf("%0s: descriptor 0x%016h (status %0d), expected OK with X = chunk %0d, count 2",
+                             trial_text(queue_id, scan, "dequeue", offset), data, data[53:52], chunks[0]));
+      else if (offset <= -2 && data[63])
+        model.fail($sformatf("%0s: X's descriptor has the aged bit set before the scanner's judgement",
+                             trial_text(queue_id, scan, "dequeue", offset)));
+      for (int i = 1; i < 3; i++) begin
+        data = desc_history[queue_id][first_desc + i];
+        if (data[53:52] != STATUS_OK || data[11:0] != chunks[i] || data[51:42] != 2 - i || data[63])
+          model.fail($sformatf("%0s: descriptor %0d 0x%016h, expected OK with chunk %0d, count %0d and the aged bit clear",
+                               trial_text(queue_id, scan, "dequeue", offset), i, data, chunks[i], 2 - i));
+      end
+      if (returned != 0)
+        model.fail($sformatf("%0s: queue flushed from edge %0d after the dequeue changed its head",
+                             trial_text(queue_id, scan, "dequeue", offset), first_return(queue_id, scan - 480, scan + 1159)));
+      if (drop_history[queue_id].size() != first_drop)
+        model.fail($sformatf("%0s: drop report 0x%08h for the queue", trial_text(queue_id, scan, "dequeue", offset),
+                             drop_history[queue_id][first_drop]));
+    end
+    else begin
+      if (data[53:52] != STATUS_FLUSHING)
+        model.fail($sformatf("%0s: descriptor 0x%016h (status %0d), expected FLUSHING after the walk started at S + 3",
+                             trial_text(queue_id, scan, "dequeue", offset), data, data[53:52]));
+      for (int i = 1; i < 3; i++)
+        if (desc_history[queue_id][first_desc + i][53:52] != STATUS_EMPTY)
+          model.fail($sformatf("%0s: descriptor %0d 0x%016h, expected EMPTY after the flush",
+                               trial_text(queue_id, scan, "dequeue", offset), i, desc_history[queue_id][first_desc + i]));
+      if (returned != 3)
+        model.fail($sformatf("%0s: %0d chunks returned, expected X, Y and Z", trial_text(queue_id, scan, "dequeue", offset),
+                             returned));
+      if (drop_history[queue_id].size() != first_drop + 1)
+        model.fail($sformatf("%0s: %0d drop reports, expected one", trial_text(queue_id, scan, "dequeue", offset),
+                             drop_history[queue_id].size() - first_drop));
+      else begin
+        report = drop_history[queue_id][first_drop];
+        if (report[9:0] != queue_id || report[21:10] != chunks[0] || report[31:22] != 3)
+          model.fail($sformatf("%0s: drop report 0x%08h, expected chunk %0d count 3",
+                               trial_text(queue_id, scan, "dequeue", offset), report, chunks[0]));
+      end
+    end
+  endtask
+
+  // A flush whose returned chunks are linked back to the same queue at the edge after their return.
+  // QA then counts the walked and the relinked chunks together until the walk's end writes, up to
+  // about twice the slice's chunks for a flush of all 512. The walk must return exactly its
+  // snapshot, and the queue must then hold the relinked chunks in the order of their return.
+  task automatic relink_case(int queue_id, int chunks);
+    longint scan;
+    longint started;
+    int earlier;
+    int first_desc;
+    int first_drop;
+    int returned;
+    int mismatches;
+    logic [31:0] report;
+    logic [63:0] data;
+
+    scan = next_scan_edge(queue_id % 128, cycle + chunks + 250);
+    at_edge(scan - chunks - 150);
+    earlier = model.records[queue_id].size();
+    first_desc = desc_history[queue_id].size();
+    first_drop = drop_history[queue_id].size();
+    void'(link_chunk(queue_id, now_low() - 20, AGED_CLASS));
+    link_many(queue_id, chunks - 1, now_high(), YOUNG_CLASS);
+    wait_links();
+    if (cycle > scan - 20) model.fail($sformatf("relink case of queue %0d: links ended at cycle %0d, too close to S = %0d",
+                                                queue_id, cycle, scan));
+    relink_class = 10;
+    relinked[queue_id] = 1;
+    started = cycle;
+    while ((returns_between(queue_id, scan, cycle) < chunks || model.open_flush[queue_id] != null)
+           && cycle < started + 4 * chunks + 400) @(negedge clk);
+    relinked.delete(queue_id);
+    wait_links();
+    clock_cycles(20);
+
+    // The snapshot alone, reported once
+    returned = returns_between(queue_id, scan, cycle);
+    if (returned != chunks || first_return(queue_id, scan, cycle) != scan + 8)
+      model.fail($sformatf("relink case of queue %0d read at S = %0d: %0d chunks returned from edge %0d, expected %0d from S + 8",
+                           queue_id, scan, returned, first_return(queue_id, scan, cycle), chunks));
+    if (drop_history[queue_id].size() != first_drop + 1)
+      model.fail($sformatf("relink case of queue %0d: %0d drop reports, expected one", queue_id,
+                           drop_history[queue_id].size() - first_drop));
+    else begin
+      report = drop_history[queue_id][first_drop];
+      if (report[9:0] != queue_id || report[21:10] != model.records[queue_id][earlier].chunk || report[31:22] != chunks)
+        model.fail($sformatf("relink case of queue %0d: drop report 0x%08h, expected chunk %0d count %0d", queue_id, report,
+                             model.records[queue_id][earlier].chunk, chunks));
+    end
+
+    // Relinked in the order of return, which is list order
+    if (model.records[queue_id].size() != earlier + 2 * chunks)
+      model.fail($sformatf("relink case of queue %0d: %0d chunks relinked, expected %0d", queue_id,
+                           model.records[queue_id].size() - earlier - chunks, chunks));
+    else begin
+      mismatches = 0;
+      for (int k = 0; k < chunks; k++)
+        if (model.records[queue_id][earlier + chunks + k].chunk != model.records[queue_id][earlier + k].chunk) mismatches++;
+      if (mismatches > 0) model.fail($sformatf("relink case of queue %0d: %0d chunks relinked out of list order", queue_id, mismatches));
+    end
+
+    // The relinked chunks leave by dequeue, in order, with their counts
+    for (int k = 0; k < chunks; k++) dequeue(queue_id);
+    wait_dequeues();
+    mismatches = 0;
+    if (desc_history[queue_id].size() != first_desc + chunks)
+      model.fail($sformatf("relink case of queue %0d: %0d descriptors, expected %0d", queue_id,
+                           desc_history[queue_id].size() - first_desc, chunks));
+    else if (model.records[queue_id].size() == earlier + 2 * chunks)
+      for (int k = 0; k < chunks; k++) begin
+        data = desc_history[queue_id][first_desc + k];
+        if (data[53:52] != STATUS_OK || data[11:0] != model.records[queue_id][earlier + chunks + k].chunk
+            || data[51:42] != chunks - 1 - k) begin
+          mismatches++;
+          if (mismatches <= 3)
+            model.fail($sformatf("relink case of queue %0d: dequeue %0d gave 0x%016h, expected OK chunk %0d count %0d",
+                                 queue_id, k, data, model.records[queue_id][earlier + chunks + k].chunk, chunks - 1 - k));
+        end
+      end
+    $display("BENCH INFO relink case of queue %0d: %0d chunks walked from S = %0d and linked again, %0d descriptors off",
+             queue_id, chunks, scan, mismatches);
   endtask
 
   // Waiting entries removed by a dequeue and a credit, timestamps ahead of our count,
