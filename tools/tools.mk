@@ -34,8 +34,8 @@ EQUIVALENCE_LIBS = $(foreach vt,L SL,$(addprefix $(FLOW_HOME)/platforms/asap7/li
 	AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz \
 	SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib))
 
-.PHONY: eqcheck-slice eqcheck-place-slice
-eqcheck-slice: synth-slice
+.PHONY: equiv-slice equiv-place-slice
+equiv-slice: synth-slice
 	tclsh tools/eqcheck_job.tcl $(SLICE_DIR)/eqcheck voq_slice $(SLICE_DIR)/synth $(SLICE_DIR)/synth/stages \
 		$(SLICE_NETLIST) "" $(EQUIVALENCE_LIBS) $(SRAM_LIB)
 	$(call equivalence,$(shell realpath -m $(SLICE_DIR)/eqcheck))
@@ -43,7 +43,7 @@ eqcheck-slice: synth-slice
 # EQUIVALENCE OF THE PLACED SLICE
 # The placed, scan-stitched slice against its RTL, with scan_en held low. The chains now drive the scan
 # outputs, which the RTL ties low, so they are taken off the reference and off a copy of the netlist.
-eqcheck-place-slice: place-slice
+equiv-place-slice: place-slice
 	mkdir -p $(SLICE_DIR)/eqcheck_place/reference
 	$(GATESYN) ref --top voq_slice $(addprefix --lib ,$(EQUIVALENCE_LIBS) $(SRAM_LIB)) --ignore-assertions \
 		--remove-port scan_out \
@@ -64,3 +64,7 @@ four_state_sim = $(POPPY) sim -f $(1) --top $(2) --seed $(3) $(4) > $(5) 2>&1
 # $(call netlist_sim,FILE_LIST,TOP,LOG) runs a placed or routed netlist on the kit's cell models with
 # their timing paths and checks off; exits non-zero on $error
 netlist_sim = $(POPPY) sim -nospecify -f $(1) --top $(2) > $(3) 2>&1
+
+# EQUIVALENCE JOB
+# $(call equivalence_job,JOB_DIR,ARGUMENTS) writes the job file that $(call equivalence,JOB_DIR) runs
+equivalence_job = tclsh tools/eqcheck_job.tcl $(1) $(2)
