@@ -27,7 +27,7 @@ ci:
 	signoff lock
 	signoff run signoff/voq_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/voq_slice
 	signoff run signoff/voq_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/voq_top
-	$(MAKE) place-slice eqcheck-place-slice check-targets-slice synth-top
+	$(MAKE) place-slice equiv-place-slice check-targets-slice synth-top
 	signoff run signoff/voq_slice.toml --early $(SLICE_RESULTS)/3_place.def --out $(SIGNOFF_CI)/voq_slice.early
 	signoff run signoff/voq_top.toml --early $(TOP_NETLIST) --out $(SIGNOFF_CI)/voq_top.early
 

@@ -101,7 +101,7 @@ without fuzz stops the build.
        bound
    * - ``eco1-synth``
      - the ``eco1`` slice netlist in ``build/eco1/voq_slice/synth``
-   * - ``eco1-eqcheck``
+   * - ``eco1-equiv``
      - equivalence of that netlist to the patched RTL, with ``scan_en`` held at 0
 
 The layout change will be a script on the routed ``base`` slice. It takes the fan-in cones of the

@@ -9,7 +9,7 @@ ECO1_TB_SOURCES = $(addprefix $(ECO1_DIR)/,$(TB_SOURCES))
 ECO1_TB_RUNS = walk_losses
 ECO1_PATCH = patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=-
 
-.PHONY: eco1-rtl eco1-tb eco1-bench eco1-bench-base eco1-synth eco1-eqcheck
+.PHONY: eco1-rtl eco1-tb eco1-bench eco1-bench-base eco1-synth eco1-equiv
 
 # PATCHED COPIES
 $(ECO1_RTL_STAMP): eco/eco1.patch $(wildcard rtl/*/*)
@@ -54,7 +54,7 @@ eco1-synth: $(ECO1_SLICE_NETLIST)
 
 # EQUIVALENCE
 # The eco1 slice netlist against the patched RTL, with scan_en held low
-eco1-eqcheck: $(ECO1_SLICE_NETLIST)
-	tclsh tools/eqcheck_job.tcl $(ECO1_DIR)/voq_slice/eqcheck voq_slice $(ECO1_DIR)/voq_slice/synth \
-	  $(ECO1_DIR)/voq_slice/synth/stages $(ECO1_SLICE_NETLIST) "" $(EQUIVALENCE_LIBS) $(SRAM_LIB)
-	$(call equivalence,$(shell realpath -m $(ECO1_DIR)/voq_slice/eqcheck))
+eco1-equiv: $(ECO1_SLICE_NETLIST)
+	$(call equivalence_job,$(ECO1_DIR)/voq_slice/equivalence,voq_slice $(ECO1_DIR)/voq_slice/synth \
+	  $(ECO1_DIR)/voq_slice/synth/stages $(ECO1_SLICE_NETLIST) "" $(EQUIVALENCE_LIBS) $(SRAM_LIB))
+	$(call equivalence,$(shell realpath -m $(ECO1_DIR)/voq_slice/equivalence))

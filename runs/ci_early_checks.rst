@@ -47,7 +47,7 @@ endpoints, the top PARTIAL with 8,032.
 Equivalence of the placed slice
 -------------------------------
 
-``make eqcheck-place-slice`` proves the placed, scan-stitched slice equal to its RTL, with
+``make equiv-place-slice`` proves the placed, scan-stitched slice equal to its RTL, with
 ``scan_en`` held at 0 and the scan outputs, which the chains now drive, taken off the reference and
 off a copy of the netlist. It passed on both netlists (16 and 32 pending-flush entries). A copy of
 the placed netlist with one AND2 turned into an OR2 was reported as not equivalent, naming the
