@@ -139,8 +139,9 @@ Units
 - Pending-flush list. PENDING_FLUSH_ENTRIES entries, each with queue and state (waiting, walking,
   closing) and an age matrix for the oldest waiting entry, searched by queue number from dequeue,
   credit tracker and scanner. Links do not search it. An entry stays closing until both end writes
-  have landed. A dequeue of an occupied queue removes a waiting entry of its queue, and a scanner
-  insertion of that queue is suppressed in the same cycle.
+  have landed. A dequeue of an occupied queue removes a waiting entry of its queue in its search
+  cycle. A scanner insertion of that queue is refused in every cycle from that search up to and
+  including the dequeue's QA write, because the search cannot remove an entry inserted after it.
 - Bank arbiter (``voq_bank_arbiter``). A module of its own, kept as its own hierarchy through
   synthesis. It grants each bank's read port to dequeue fetch or walker.
 - Register block. AGE_LIMIT, STARVE_WINDOW, CTRL and the status counters.

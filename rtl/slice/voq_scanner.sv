@@ -20,6 +20,8 @@ module voq_scanner (
   input  logic [6:0]  head_change_queue,
   input  logic        deq_head_valid,
   input  logic [6:0]  deq_head_queue,
+  input  logic        deq_read_busy,
+  input  logic [6:0]  deq_read_queue,
   // judgement
   output logic [6:0]  judge_queue,
   output logic [3:0]  judge_class,
@@ -133,12 +135,14 @@ module voq_scanner (
   end
 
   // STAGE 2
-  // A dequeue waiting for its QA read also stops the insertion, as its head change follows.
+  // A dequeue between its list search and its table write also stops the insertion. Its head
+  // change follows, and its search is past, so it would not remove the entry.
   assign cancel = judge_cancel
                || time_load
                || (credit_valid && credit_queue == judge_queue)
                || (head_change && head_change_queue == judge_queue)
-               || (deq_head_valid && deq_head_queue == judge_queue);
+               || (deq_head_valid && deq_head_queue == judge_queue)
+               || (deq_read_busy && deq_read_queue == judge_queue);
 
   assign over_age = judge_occupied && (judge_age > {1'b0, age_limit});
   assign old_starve = !pending_credit && judge_starve[15];

@@ -385,6 +385,8 @@ module voq_slice #(
     .head_change_queue (change_queue),
     .deq_head_valid    (deq_head_valid),
     .deq_head_queue    (deq_head_queue),
+    .deq_read_busy     (deq_read_busy),
+    .deq_read_queue    (deq_read_queue),
     .judge_queue       (judge_queue),
     .judge_class       (judge_class),
     .age_limit         (age_limit),
