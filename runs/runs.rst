@@ -46,8 +46,13 @@ P6    slice   routed, GDS, views; pin edges   n/a       n/a    +10     108      
               closed on M3 and M5
 P6s   slice   sign-off: FAIL (record only)    +63.2     0      +9.2    108       0        2,223 um2, 60%    ``slice_signoff_2.rst``
 T5    top     routed on the P6 slices, GDS    +89.5     0      +5.1    58        0        n/a               ``top_signoff_2.rst``
-              merged
+              merged; sign-off stopped,
+              scan_out[35] unbuffered
+T6    top     routed, scan outputs buffered   +87.6     0      +6.9    58        0        n/a               ``top_signoff_2.rst``
+T6s   top     sign-off: FAIL (ir 3.82%,       +116.7    0      +6.9    58        0        2,000 um2, 75%    ``top_signoff_2.rst``
+              bench change, levels, record)
 F2    both    flat timing, func and shift     +78.6     0      +4.7    n/a       n/a      n/a               ``flat_timing.rst``
+F3    both    flat timing of T6               +78.6     0      +3.3    n/a       n/a      n/a               ``flat_timing.rst``
 ====  ======  ==============================  ========  =====  ======  ========  =======  ================  ================================
 
 The hold figures up to global routing are the repair's final slack against its 10 ps margin (slice)
