@@ -249,6 +249,25 @@ check fed each level over its own supply pins (the slice's M5 straps, the top's 
 the chip's bump positions, which are not known yet; ``runs/slice_signoff_2.rst`` and
 ``runs/top_signoff_2.rst`` give the figures.
 
+The top's sign-off run of the routed top read 3.73% on VDD and 3.82% on VSS, against 0.36% for the
+slice alone, although it fed every M7 strap over its whole length. The drop lies inside each slice's
+pins. The analysis draws a slice's 44.2 mW at the middle of each of its 19 M5 supply pins, about
+3.4 mA each, and the M6 straps at a 5.4 um pitch crossed those pins 2.0 um and 3.4 um away from the
+middle. Those lengths of 0.12 um M5 come to 8 and 13 ohms and carry about 16 mV of the 26 mV. The
+rest lies in the M5 to M6 vias beside the middle and in the M6 to M7 vias of the two straps
+that carry the slice's current.
+
+The M6 straps therefore run at a 6.285 um pitch, which divides the 113.13 um between the two rows
+of slices, and their offset puts a VSS and a VDD strap 0.192 um either side of each row's middle
+line. Each slice pin then meets its own net's M6 strap 0.19 um from the point where the analysis
+draws its current. The place-and-route tool's grid generator, run on the routed database, put the
+straps at 41.244 to 41.532 um (VSS) and 41.628 to 41.916 um (VDD) in the lower row, and 113.13 um
+higher in the upper row. The place-and-route tool's own drop analysis spreads a macro's current over
+its pins and reads 0.62% on VDD and 0.68% on VSS for both grids, so it cannot judge this change; only
+the sign-off check can. The top has not been rebuilt with this grid and no sign-off figure exists
+for it yet. The feed points at the chip's bumps are not yet set in the sign-off settings either, so
+the check still feeds the top over every M7 strap.
+
 Placement results
 -----------------
 

@@ -11,7 +11,10 @@ define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
+# The sign-off drop analysis draws each slice's current at the middle of each of its M5 supply pins.
+# So the M6 pitch divides the 113.13 um between the two rows of slices, and the offset puts a VSS and
+# a VDD strap 0.192 um either side of each row's middle line (41.58 and 154.71 um).
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 6.285 -offset 3.678
 lassign $::env(TOP_M7_STRAPS) strap_width strap_spacing strap_pitch strap_offset
 add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
     -offset $strap_offset
