@@ -58,3 +58,41 @@ eco1-equiv: $(ECO1_SLICE_NETLIST)
 	$(call equivalence_job,$(ECO1_DIR)/voq_slice/equivalence,voq_slice $(ECO1_DIR)/voq_slice/synth \
 	  $(ECO1_DIR)/voq_slice/synth/stages $(ECO1_SLICE_NETLIST) "" $(EQUIVALENCE_LIBS) $(SRAM_LIB))
 	$(call equivalence,$(shell realpath -m $(ECO1_DIR)/voq_slice/equivalence))
+
+# LAYOUT
+# The change as a stage of its own on the routed base slice. The script leaves the filled database in
+# a work folder of the flow's form, and the stock final steps write the DEF, netlist, parasitics and
+# GDS from it as they do for the base.
+ECO1_SLICE_DIR = $(abspath $(ECO1_DIR))/voq_slice
+ECO1_RESULTS = $(ECO1_SLICE_DIR)/results/asap7/voq_slice/base
+ECO1_REPORTS = $(ECO1_SLICE_DIR)/reports/asap7/voq_slice/base
+ECO1_LOGS = $(ECO1_SLICE_DIR)/logs/asap7/voq_slice/base
+ECO1_FINAL = $(ECO1_SLICE_DIR)/final
+ECO1_BASE_RESULTS := $(SLICE_RESULTS)
+ECO1_BASE_NETLIST := $(SLICE_NETLIST)
+eco1_orfs = $(orfs) DESIGN_CONFIG=$(PROJECT_DIR)/$(SLICE_CONFIG) WORK_HOME=$(ECO1_SLICE_DIR) \
+	SYNTH_NETLIST_FILES=$(abspath $(ECO1_SLICE_NETLIST))
+
+.PHONY: eco1-layout eco1-views eco1-equiv-layout eco1-signoff
+
+$(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_BASE_RESULTS)/6_final.odb $(ECO1_BASE_NETLIST) $(ECO1_SLICE_NETLIST) \
+		eco/eco1_layout.tcl constraints/voq_slice.sdc
+	mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS) $(ECO1_LOGS)
+	cp $(ECO1_BASE_RESULTS)/5_route.sdc $(ECO1_BASE_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/
+	ECO_BASE_DB=$(ECO1_BASE_RESULTS)/6_final.odb ECO_BASE_SPEF=$(ECO1_BASE_RESULTS)/6_final.spef \
+	ECO_BASE_CHAINS=$(ECO1_BASE_RESULTS)/scan_chains.txt ECO_BASE_NETLIST=$(ECO1_BASE_NETLIST) \
+	ECO_NETLIST=$(ECO1_SLICE_NETLIST) ECO_MODULE=voq_bank_arbiter ECO_INSTANCE=u_bank_arbiter \
+	ECO_SDC=$(PROJECT_DIR)/constraints/voq_slice.sdc ECO_RESULTS=$(ECO1_RESULTS) ECO_REPORTS=$(ECO1_REPORTS) \
+	FLOW_HOME=$(FLOW_HOME) $(pnr_script) eco/eco1_layout.tcl > $(ECO1_LOGS)/eco1_layout.log 2>&1 \
+	|| { tail -30 $(ECO1_LOGS)/eco1_layout.log; exit 1; }
+
+$(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_1_fill.odb
+	$(eco1_orfs) do-6_final.sdc do-6_report do-gds
+
+$(ECO1_FINAL)/voq_slice.gds: $(ECO1_RESULTS)/6_final.gds
+	mkdir -p $(ECO1_FINAL)
+	cp $(ECO1_RESULTS)/6_final.def $(ECO1_FINAL)/voq_slice.def
+	cp $(ECO1_RESULTS)/6_final.v $(ECO1_FINAL)/voq_slice.v
+	cp $(ECO1_RESULTS)/6_final.gds $@
+
+eco1-layout: $(ECO1_FINAL)/voq_slice.gds
