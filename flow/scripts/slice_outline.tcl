@@ -24,8 +24,10 @@ foreach inst [$block getInsts] {
 # OUTLINE
 # Eight slices in two rows of four, with strips, channels and the spine, make a 2:1 die when the slice
 # is wider than high by (2 spine - 2 strip - 3 channel) / 4.
+# Placement's repair adds buffers, so the cells are counted at their placed area.
 set utilization $::env(SLICE_UTILIZATION)
-set slice_area [expr {($scan_area + $macro_area) / $utilization}]
+set placed_area [expr {$scan_area * $::env(SLICE_PLACE_GROWTH)}]
+set slice_area [expr {($placed_area + $macro_area) / $utilization}]
 set extra_width [expr {(2.0 * $::env(FLOOR_SPINE) - 2.0 * $::env(FLOOR_STRIP) - 3.0 * $::env(FLOOR_CHANNEL)) / 4.0}]
 set height [expr {(-$extra_width + sqrt($extra_width ** 2 + 4.0 * $slice_area)) / 2.0}]
 set width [expr {$height + $extra_width}]
@@ -41,10 +43,11 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$width
 set record [open $::env(REPORTS_DIR)/slice_outline.txt w]
 puts $record [format "cells_um2 %.1f" $cell_area]
 puts $record [format "cells_with_scan_um2 %.1f" $scan_area]
+puts $record [format "cells_placed_estimate_um2 %.1f" $placed_area]
 puts $record [format "macros_um2 %.1f" $macro_area]
 puts $record [format "width_um %.3f" $width]
 puts $record [format "height_um %.3f" $height]
-puts $record [format "utilization_die %.4f" [expr {($scan_area + $macro_area) / ($width * $height)}]]
-puts $record [format "utilization_core %.4f" [expr {($scan_area + $macro_area) / (($width - 2 * $margin) * ($height - 2 * $margin))}]]
+puts $record [format "utilization_die %.4f" [expr {($placed_area + $macro_area) / ($width * $height)}]]
+puts $record [format "utilization_core %.4f" [expr {($placed_area + $macro_area) / (($width - 2 * $margin) * ($height - 2 * $margin))}]]
 close $record
 puts "Slice outline $::env(DIE_AREA), core $::env(CORE_AREA)"

@@ -18,6 +18,8 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
 export SLICE_UTILIZATION = 0.53
+# Placed cell area over the scan netlist's, measured at placement (2,059.4 against 1,976.9 um2)
+export SLICE_PLACE_GROWTH = 1.042
 export SLICE_CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/slice_outline.tcl
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/scripts/slice_pins.tcl
