@@ -40,17 +40,17 @@ equiv-slice: synth-slice
 		$(SLICE_NETLIST) "" $(EQUIVALENCE_LIBS) $(SRAM_LIB)
 	$(call equivalence,$(shell realpath -m $(SLICE_DIR)/eqcheck))
 
+# $(call scan_reference,OUT_DIR,RTL) writes the slice's reference without its scan outputs
+scan_reference = mkdir -p $(1) && \
+	$(GATESYN) ref --top voq_slice $(addprefix --lib ,$(EQUIVALENCE_LIBS) $(SRAM_LIB)) --ignore-assertions \
+	--remove-port scan_out --findings $(1)/reference.found -o $(1)/reference.v $(2) > $(1)/reference.log 2>&1 \
+	|| { tail -20 $(1)/reference.log; exit 1; }
+
 # EQUIVALENCE OF THE PLACED SLICE
 # The placed, scan-stitched slice against its RTL, with scan_en held low. The chains now drive the scan
 # outputs, which the RTL ties low, so they are taken off the reference and off a copy of the netlist.
 equiv-place-slice: place-slice
-	mkdir -p $(SLICE_DIR)/eqcheck_place/reference
-	$(GATESYN) ref --top voq_slice $(addprefix --lib ,$(EQUIVALENCE_LIBS) $(SRAM_LIB)) --ignore-assertions \
-		--remove-port scan_out \
-		--findings $(SLICE_DIR)/eqcheck_place/reference/reference.found \
-		-o $(SLICE_DIR)/eqcheck_place/reference/reference.v $(SLICE_RTL) \
-		> $(SLICE_DIR)/eqcheck_place/reference/reference.log 2>&1 \
-		|| { tail -20 $(SLICE_DIR)/eqcheck_place/reference/reference.log; exit 1; }
+	$(call scan_reference,$(SLICE_DIR)/eqcheck_place/reference,$(SLICE_RTL))
 	tclsh tools/eqcheck_job.tcl $(SLICE_DIR)/eqcheck_place voq_slice $(SLICE_DIR)/eqcheck_place/reference \
 		$(SLICE_DIR)/synth/stages $(SLICE_RESULTS)/3_place.v scan_out $(EQUIVALENCE_LIBS) $(SRAM_LIB)
 	$(call equivalence,$(shell realpath -m $(SLICE_DIR)/eqcheck_place))
