@@ -40,6 +40,7 @@
       "rtl/top/voq_reset_pipe.sv",
       "rtl/top/voq_cell_bus.sv",
       "rtl/top/voq_steer.sv",
+      "rtl/top/voq_port_order.sv",
       "rtl/top/voq_desc_merge.sv",
       "rtl/top/voq_credit_fanout.sv",
       "rtl/top/voq_return_buffer.sv",

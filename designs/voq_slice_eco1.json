@@ -40,6 +40,7 @@
       "build/eco1/rtl/top/voq_reset_pipe.sv",
       "build/eco1/rtl/top/voq_cell_bus.sv",
       "build/eco1/rtl/top/voq_steer.sv",
+      "build/eco1/rtl/top/voq_port_order.sv",
       "build/eco1/rtl/top/voq_desc_merge.sv",
       "build/eco1/rtl/top/voq_credit_fanout.sv",
       "build/eco1/rtl/top/voq_return_buffer.sv",

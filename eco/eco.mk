@@ -73,7 +73,7 @@ ECO1_BASE_NETLIST := $(SLICE_NETLIST)
 eco1_orfs = $(orfs) DESIGN_CONFIG=$(PROJECT_DIR)/$(SLICE_CONFIG) WORK_HOME=$(ECO1_SLICE_DIR) \
 	SYNTH_NETLIST_FILES=$(abspath $(ECO1_SLICE_NETLIST))
 
-.PHONY: eco1-layout eco1-views eco1-equiv-layout eco1-signoff
+.PHONY: eco1-layout eco1-views eco1-top eco1-equiv-layout
 
 $(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_BASE_RESULTS)/6_final.odb $(ECO1_BASE_NETLIST) $(ECO1_SLICE_NETLIST) \
 		eco/eco1_layout.tcl constraints/voq_slice.sdc
@@ -96,3 +96,45 @@ $(ECO1_FINAL)/voq_slice.gds: $(ECO1_RESULTS)/6_final.gds
 	cp $(ECO1_RESULTS)/6_final.gds $@
 
 eco1-layout: $(ECO1_FINAL)/voq_slice.gds
+
+# Views of the changed slice, from its database and parasitics, as the base's are written
+ECO1_VIEWS = $(ECO1_SLICE_DIR)/views
+
+$(ECO1_VIEWS)/voq_slice.lef: $(ECO1_RESULTS)/6_final.gds flow/scripts/slice_abstract.tcl
+	$(call slice_views,$(ECO1_RESULTS)/6_final.odb,$(ECO1_VIEWS),$(ECO1_RESULTS)/6_final.spef)
+
+eco1-views: $(ECO1_VIEWS)/voq_slice.lef
+
+# TOP
+# The top level is frozen. Its routed database is copied as it stands, and only its GDS is merged
+# again, with the changed slice's.
+ECO1_TOP_DIR = $(abspath $(ECO1_DIR))/voq_top
+ECO1_TOP_RESULTS = $(ECO1_TOP_DIR)/results/asap7/voq_top/base
+ECO1_TOP_FINAL = $(ECO1_TOP_DIR)/final
+eco1_top_orfs = $(orfs) DESIGN_CONFIG=$(PROJECT_DIR)/$(TOP_CONFIG) WORK_HOME=$(ECO1_TOP_DIR) \
+	SYNTH_NETLIST_FILES=$(TOP_NETLIST) SLICE_ABSTRACT=$(ECO1_VIEWS) SLICE_GDS=$(ECO1_FINAL)/voq_slice.gds
+
+$(ECO1_TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(ECO1_FINAL)/voq_slice.gds $(ECO1_VIEWS)/voq_slice.lef
+	rm -rf $(ECO1_TOP_RESULTS)
+	mkdir -p $(ECO1_TOP_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc \
+	  $(TOP_RESULTS)/6_final.spef $(ECO1_TOP_RESULTS)/
+	$(eco1_top_orfs) do-gds
+
+$(ECO1_TOP_FINAL)/voq_top.gds: $(ECO1_TOP_RESULTS)/6_final.gds
+	mkdir -p $(ECO1_TOP_FINAL)
+	cp $(ECO1_TOP_RESULTS)/6_final.def $(ECO1_TOP_FINAL)/voq_top.def
+	cp $(ECO1_TOP_RESULTS)/6_final.v $(ECO1_TOP_FINAL)/voq_top.v
+	cp $(ECO1_TOP_RESULTS)/6_final.gds $@
+
+eco1-top: $(ECO1_TOP_FINAL)/voq_top.gds
+
+# EQUIVALENCE OF THE CHANGED LAYOUT
+# The routed eco1 slice against the patched RTL, with scan_en held low and the scan outputs taken off
+ECO1_EQUIV_LAYOUT = $(ECO1_DIR)/voq_slice/equivalence_layout
+
+eco1-equiv-layout: $(ECO1_FINAL)/voq_slice.gds
+	$(call scan_reference,$(ECO1_EQUIV_LAYOUT)/reference,$(addprefix $(ECO1_DIR)/,$(SLICE_RTL)))
+	$(call equivalence_job,$(ECO1_EQUIV_LAYOUT),voq_slice $(ECO1_EQUIV_LAYOUT)/reference \
+	  $(ECO1_DIR)/voq_slice/synth/stages $(ECO1_FINAL)/voq_slice.v scan_out $(EQUIVALENCE_LIBS) $(SRAM_LIB))
+	$(call equivalence,$(shell realpath -m $(ECO1_EQUIV_LAYOUT)))

@@ -137,10 +137,10 @@ final-slice: $(SLICE_FINAL)/voq_slice.gds
 # LEF and one timing view per corner, each written in a session of its own from the constraints
 # without driving cells. abstract-slice writes them from the placement, for early work on the top, and
 # views-slice from the routed slice with its extracted parasitics. The top takes SLICE_VIEWS.
-# $(call slice_views,DATABASE,OUT_DIR)
+# $(call slice_views,DATABASE,OUT_DIR,SPEF)
 slice_views = mkdir -p $(2) && for corner in slow fast typical; do \
 	ABSTRACT_CORNER=$$corner ABSTRACT_DB=$(1) ABSTRACT_SDC=$(PROJECT_DIR)/constraints/voq_slice.sdc \
-	ABSTRACT_SPEF=$(SLICE_RESULTS)/6_final.spef ABSTRACT_OUT=$(2) FLOW_HOME=$(FLOW_HOME) \
+	ABSTRACT_SPEF=$(3) ABSTRACT_OUT=$(2) FLOW_HOME=$(FLOW_HOME) \
 	$(pnr_script) flow/scripts/slice_abstract.tcl > $(2)/$$corner.log 2>&1 \
 	|| { tail -20 $(2)/$$corner.log; exit 1; }; \
 	done
@@ -150,10 +150,10 @@ SLICE_FINAL_VIEWS := $(SLICE_DIR)/views
 SLICE_VIEWS ?= $(SLICE_FINAL_VIEWS)
 
 $(SLICE_ABSTRACT)/voq_slice.lef: $(SLICE_RESULTS)/3_place.odb flow/scripts/slice_abstract.tcl
-	$(call slice_views,$<,$(SLICE_ABSTRACT))
+	$(call slice_views,$<,$(SLICE_ABSTRACT),)
 
 $(SLICE_FINAL_VIEWS)/voq_slice.lef: $(SLICE_RESULTS)/6_final.odb flow/scripts/slice_abstract.tcl
-	$(call slice_views,$<,$(SLICE_FINAL_VIEWS))
+	$(call slice_views,$<,$(SLICE_FINAL_VIEWS),$(SLICE_RESULTS)/6_final.spef)
 
 abstract-slice: $(SLICE_ABSTRACT)/voq_slice.lef
 views-slice: $(SLICE_FINAL_VIEWS)/voq_slice.lef
