@@ -90,10 +90,7 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_1_fill.odb
 	$(eco1_orfs) do-6_final.sdc do-6_report do-gds
 
 $(ECO1_FINAL)/voq_slice.gds: $(ECO1_RESULTS)/6_final.gds
-	mkdir -p $(ECO1_FINAL)
-	cp $(ECO1_RESULTS)/6_final.def $(ECO1_FINAL)/voq_slice.def
-	cp $(ECO1_RESULTS)/6_final.v $(ECO1_FINAL)/voq_slice.v
-	cp $(ECO1_RESULTS)/6_final.gds $@
+	$(call final_copy,$(ECO1_RESULTS),$(ECO1_FINAL),voq_slice)
 
 eco1-layout: $(ECO1_FINAL)/voq_slice.gds
 
@@ -122,10 +119,7 @@ $(ECO1_TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(ECO1_FINAL)/voq_sl
 	$(eco1_top_orfs) do-gds
 
 $(ECO1_TOP_FINAL)/voq_top.gds: $(ECO1_TOP_RESULTS)/6_final.gds
-	mkdir -p $(ECO1_TOP_FINAL)
-	cp $(ECO1_TOP_RESULTS)/6_final.def $(ECO1_TOP_FINAL)/voq_top.def
-	cp $(ECO1_TOP_RESULTS)/6_final.v $(ECO1_TOP_FINAL)/voq_top.v
-	cp $(ECO1_TOP_RESULTS)/6_final.gds $@
+	$(call final_copy,$(ECO1_TOP_RESULTS),$(ECO1_TOP_FINAL),voq_top)
 
 eco1-top: $(ECO1_TOP_FINAL)/voq_top.gds
 

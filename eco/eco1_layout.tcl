@@ -902,6 +902,7 @@ foreach inst [$block getInsts] {
 puts $record "repair cells_added [expr {[llength $added] - [llength $added_names]}] cells_resized $resized"
 puts $record "cells_added_in_all [llength $added]"
 legalize $added
+global_connect
 route_changes [concat $before_repair [signal_nets $repaired] [signal_nets $added]] repair
 
 # FILL

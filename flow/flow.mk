@@ -125,11 +125,12 @@ route-slice: $(SLICE_RESULTS)/5_route.odb
 # The flow's final DEF, netlist and GDS under the names that signoff/voq_slice.toml gives
 SLICE_FINAL := $(SLICE_DIR)/final
 
+# $(call final_copy,RESULTS_DIR,FINAL_DIR,DESIGN)
+final_copy = mkdir -p $(2) && cp $(1)/6_final.def $(2)/$(3).def && cp $(1)/6_final.v $(2)/$(3).v && \
+	cp $(1)/6_final.gds $(2)/$(3).gds
+
 $(SLICE_FINAL)/voq_slice.gds: $(SLICE_RESULTS)/6_final.gds
-	mkdir -p $(SLICE_FINAL)
-	cp $(SLICE_RESULTS)/6_final.def $(SLICE_FINAL)/voq_slice.def
-	cp $(SLICE_RESULTS)/6_final.v $(SLICE_FINAL)/voq_slice.v
-	cp $(SLICE_RESULTS)/6_final.gds $@
+	$(call final_copy,$(SLICE_RESULTS),$(SLICE_FINAL),voq_slice)
 
 final-slice: $(SLICE_FINAL)/voq_slice.gds
 
@@ -216,10 +217,7 @@ route-top: $(TOP_RESULTS)/5_route.odb
 TOP_FINAL := $(TOP_DIR)/final
 
 $(TOP_FINAL)/voq_top.gds: $(TOP_RESULTS)/6_final.gds
-	mkdir -p $(TOP_FINAL)
-	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/voq_top.def
-	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/voq_top.v
-	cp $(TOP_RESULTS)/6_final.gds $@
+	$(call final_copy,$(TOP_RESULTS),$(TOP_FINAL),voq_top)
 
 final-top: $(TOP_FINAL)/voq_top.gds
 
