@@ -18,15 +18,15 @@ clean:
 	rm -rf $(BUILD)/*
 
 # CONTINUOUS INTEGRATION
-# Function checks and mutants at both levels, the slice through global placement with its
+# Function checks, coverage and mutants at both levels, the slice through global placement with its
 # equivalence and floorplan targets, and the early constraint checks of both levels.
 SIGNOFF_CI := $(BUILD)/signoff-ci
 SIGNOFF_JOBS ?= 8
 
 ci:
 	signoff lock
-	signoff run signoff/voq_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/voq_slice
-	signoff run signoff/voq_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/voq_top
+	signoff run signoff/voq_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/voq_slice
+	signoff run signoff/voq_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/voq_top
 	$(MAKE) place-slice equiv-place-slice check-targets-slice synth-top
 	signoff run signoff/voq_slice.toml --early $(SLICE_RESULTS)/3_place.def --out $(SIGNOFF_CI)/voq_slice.early
 	signoff run signoff/voq_top.toml --early $(TOP_NETLIST) --out $(SIGNOFF_CI)/voq_top.early
