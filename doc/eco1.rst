@@ -73,8 +73,8 @@ The walk loop from a bank's read data to the banks' address pins arrives at 450 
 slice netlist and at 654 ps in the ``eco1`` one, with ideal clocks and no wires, against 1026 ps
 required (372 ps of slack). The specification keeps 60 ps on this loop for one added gate level.
 In the synthesized slice the walk's bank now reaches the address select, which puts
-seven gate levels behind the walker's chunk select where ``base`` has two. The routed ``eco1`` slice
-must show that the loop still closes.
+seven gate levels behind the walker's chunk select where ``base`` has two. In the routed ``eco1``
+slice the loop keeps 122.8 ps of slack against 221.2 ps in ``base`` (see Layout below).
 
 Applying the change
 -------------------
@@ -103,12 +103,101 @@ without fuzz stops the build.
      - the ``eco1`` slice netlist in ``build/eco1/voq_slice/synth``
    * - ``eco1-equiv``
      - equivalence of that netlist to the patched RTL, with ``scan_en`` held at 0
+   * - ``eco1-layout``
+     - the changed slice in ``build/eco1/voq_slice/final``, made from the routed ``base`` slice by
+       ``eco/eco1_layout.tcl``, whose record is ``eco1_layout.txt`` in the stage's reports folder
+   * - ``eco1-views``
+     - the changed slice's abstract and timing views
+   * - ``eco1-equiv-layout``
+     - equivalence of the routed ``eco1`` netlist to the patched RTL, with ``scan_en`` held at 0
 
-The layout change will be a script on the routed ``base`` slice. It takes the fan-in cones of the
-changed registers and outputs of the arbiter from the ``eco1`` netlist, removes the arbiter's gates
-that no longer drive anything, places the 12 new flops on existing clock leaf nets near the arbiter,
-stitches them into the existing scan chains and routes the changed nets incrementally. Macros, the
-clock tree, the pins, the outline and the top level stay frozen.
+Layout
+------
+
+The layout change is a script on the routed ``base`` slice. Macros, the clock tree, the pins, the
+outline and the top level stay as they are, and every cell of the base stays locked for the whole
+run. The script works in these steps:
+
+- An output or register input of the arbiter is changed if its cone in the ``eco1`` netlist reads
+  other inputs or registers or has another truth table. The cones of the 50 changed endpoints and the
+  12 new flops are copied from that netlist (154 cells), and the 95 old gates that no longer drive
+  anything are removed.
+- The copies are placed at the mean of the pins that they reach and legalized. Each new flop joins
+  the nearest register leaf of the tree, at most three to a leaf, which takes five leaves.
+- Each new flop goes into the chain and the place that add the least wire. The chains are then
+  evened out to within one flop: where two chains' bands meet, flops change over to the neighbour
+  at the least added wire.
+- Repair sizes and buffers the copies on the global routes, and may change only new cells and the
+  nets that reach their pins. The changed nets are then routed again. A second repair on the
+  extracted wires pads hold on the new nets to the flow's 10 ps margin before the last route and
+  the fill.
+
+The first version of the script routed the copies at their synthesis sizes and repaired only after
+routing. Setup then missed by 100.7 ps on 72 endpoints, all reached from the walk loop through
+``deq_grant``: the linker's read registers, QA's read address, the scanner and the walker. The
+compare of the walk's bank with the dequeue's makes ``deq_grant`` wait for the walker's chunk, which
+it never did in ``base``. On the worst path the walk's bank arrived at 627 ps and took 228 ps through
+four copied gates at synthesis sizes (an INVx1 with seven loads, AO32x1, AO221x1 and OA211x2), where
+127 ps were left. The copies had also doubled the load on the walker's bank nets, whose old drivers
+are an AO21x1 and an AO332x1. The upper bit went from 6 loads and 9.8 fF to 12 loads and 15 fF, and
+once the copies had been resized it was the slowest stage left, at 135 ps with a 213 ps slew.
+Placement was not the cause, since the wires into the copies on that path add under 3 ps each, and
+the copied logic was right. Repair after routing only resized and stopped at -22.9 ps. Its hold
+repair then added 114 buffers to bring old paths that met hold by 9 ps up to its 10 ps margin.
+
+Repair now runs on the global routes first, twice, because the first call only sizes from the
+large miss. The second buffers the walker's bank nets, so that each old driver sees the compare's
+copies and one buffer that takes the other loads. The fill step had failed on an overlap of two old fill cells, one of which was no longer in
+its place. In trials, repair and the legalization after it also shifted two old logic cells by one
+and three sites, although dont_touch held them. The base cells are therefore locked throughout, and
+the script stops if any of them is moved or resized.
+
+The figures below come from the record of ``make eco1-layout``. They are timed with the flow's
+constraints, at the slow corner for setup and the fast corner for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - ``base``
+     - First script
+     - ``eco1-layout``
+   * - Setup slack (ps)
+     - 42.3
+     - -100.7
+     - 37.7
+   * - Walk loop slack (ps)
+     - 221.2
+     - 59.2
+     - 122.8
+   * - Hold slack (ps)
+     - 9.1
+     - 9.0
+     - 9.1
+   * - Cells added / removed
+     -
+     - 268 / 95
+     - 188 / 95
+   * - Base cells resized / moved
+     -
+     - not counted
+     - 0 / 0
+   * - Chain lengths
+     - 681, 682, 681, 682
+     - 685, 685, 685, 683
+     - 684, 685, 685, 684
+   * - Most wire that one new flop adds to a chain
+     -
+     - 83.4 um
+     - 1.7 um
+
+The first script's timing is that of its routed layout before repair, since the script stopped at
+the fill. The worst path of the changed slice runs from ``u_walker.start_occupied`` through the
+copied ``deq_grant`` to ``u_linker.read_chunk[4]``. Of the 188 added cells, 154 are copies, 14 are
+setup buffers and 20 are hold buffers. Nine flops of the base changed chains, and each change
+shortened the chains' wire. 193 fill cells gave way to new cells and 222 new ones fill the gaps,
+which the frozen check does not count.
 
 Verification
 ------------
@@ -149,22 +238,41 @@ The ``eco1`` slice netlist from synthesis was proved equivalent to the patched R
 with the ``base`` netlist in its place reports a difference at the banks' read enables, so it does
 see the change.
 
+The routed ``eco1`` netlist was proved equivalent to the patched RTL by ``make eco1-equiv-layout``.
+
 Sign-off uses ``signoff/voq_slice_eco1.toml`` with ``designs/voq_slice_eco1.json``. It includes the
 slice's locked limits unchanged, names the patched RTL and testbench copies, and adds the run
 ``walk_losses`` to the bench. Its ``[frozen]`` table starts from the routed ``base`` slice and keeps
 ports, pin shapes and order, outline, placement and the clock tree. Cells of ``u_bank_arbiter`` are
 excepted, since the change replaces its gates and its new flops are new sinks on existing clock
-leaves. Its own targets are at most 400 cells added or moved and at most 2,217 flops, which is the
-frozen slice's 2,205 and the twelve counts. The equivalence checks compare the routed ``eco1``
-netlist with the ``eco1`` synthesis and with the patched RTL.
+leaves. The frozen check names those sinks by their flops. ``_16184_`` is excepted as well: it is an
+inverter between the arbiter's gates ``_138_`` and ``_278_`` that carries a top-level name in the
+routed base, and it is removed with them. The configuration's own targets are at most 400 cells
+added or moved and at most 2,738 registers, the 2,726 that the base slice's sign-off counts and the twelve counts. The
+equivalence checks compare the routed ``eco1`` netlist with the ``eco1`` synthesis and with the
+patched RTL.
+
+The sign-off command was run on the changed slice with ``--only lock,design,logic,timing,layout``.
+Its groups lock, size, structure, crossings, equiv, rtl, frozen, placement, grid, macros, routing,
+parasitics, electrical, slack, corners, exceptions, constrained and clocks pass. It read a setup
+slack of 43.96 ps at the slow corner and a hold slack of 9.39 ps at the fast corner, both on paths of
+the base (43.84 and 9.39 ps in the base slice's own sign-off). The worst path through the change, to
+``u_linker.read_chunk[4]``, has 56.4 ps. The frozen check counted 188 cells added, 95 removed, none
+resized or moved and 654 nets rerouted. The groups design, power and ir stop on the missing testbench
+copy, and sdc fails, as the open work below lists.
 
 Open work
 ---------
 
-- The layout script on the routed ``base`` slice, after which the frozen items, the walk loop's
-  timing and every layout check are run on the ``eco1`` database.
-- Equivalence of the routed ``eco1`` netlist to the ``eco1`` synthesis and to the patched RTL,
-  which needs that database.
-- The names that the frozen check prints for the new clock sinks are not known yet. If it names the
-  leaf buffers rather than the flops, those buffers join the exceptions with their reason.
+- When the sign-off run above was made, ``eco/eco1_tb.patch`` did not apply to the testbench, since
+  both of its hunks in ``voq_tb.sv`` failed. Without the patched copy the ``eco1`` bench could not
+  run, and sign-off's design, power and ir groups stopped on it. They must be run again once the
+  patch applies.
+- The sdc group fails on the port budgets, drivers and loads, because
+  ``signoff/voq_slice_eco1.toml`` has no ``[[timing.port]]`` table, which the base slice's
+  configuration gives.
+- The goals, bench, coverage, mutants, gatesim, drc and lvs groups have not been run on the changed
+  slice. Its figures meet both goals (188 cells of 400, 2,738 registers of 2,738).
+- The exception ``_16184_`` names a cell of the present base build and must be checked again when
+  the base slice is routed anew.
 - Sign-off of the top with the ``eco1`` slice, whose pins and outline are those of ``base``.

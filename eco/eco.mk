@@ -83,7 +83,7 @@ $(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_BASE_RESULTS)/6_final.odb $(ECO1_BASE_NETLI
 	ECO_BASE_CHAINS=$(ECO1_BASE_RESULTS)/scan_chains.txt ECO_BASE_NETLIST=$(ECO1_BASE_NETLIST) \
 	ECO_NETLIST=$(ECO1_SLICE_NETLIST) ECO_MODULE=voq_bank_arbiter ECO_INSTANCE=u_bank_arbiter \
 	ECO_SDC=$(PROJECT_DIR)/constraints/voq_slice.sdc ECO_RESULTS=$(ECO1_RESULTS) ECO_REPORTS=$(ECO1_REPORTS) \
-	FLOW_HOME=$(FLOW_HOME) $(pnr_script) eco/eco1_layout.tcl > $(ECO1_LOGS)/eco1_layout.log 2>&1 \
+	ECO_DONT_USE="$(FLOW_DONT_USE)" FLOW_HOME=$(FLOW_HOME) $(pnr_script) eco/eco1_layout.tcl > $(ECO1_LOGS)/eco1_layout.log 2>&1 \
 	|| { tail -30 $(ECO1_LOGS)/eco1_layout.log; exit 1; }
 
 $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_1_fill.odb

@@ -23,6 +23,30 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set record [open $reports/eco1_layout.txt w]
+set_dont_use $::env(ECO_DONT_USE)
+
+# Master and place of every cell of the base, against which the record counts what changed. The cells
+# stay locked until the end, since repair and legalization otherwise shift old cells beside new ones.
+set base_layout {}
+set locked {}
+foreach inst [$block getInsts] {
+    dict set base_layout [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked [$inst getName]
+    }
+}
+
+proc new_cells {} {
+    global block base_layout
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $base_layout [$inst getName]]} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
 
 # TIMING OF THE BASE
 # The walk loop runs from the banks' read clocks to their read address and enable pins
@@ -371,7 +395,7 @@ proc layout_net {net} {
         }
         lassign [dict get $input_nets $net] found polarity
         if {$polarity eq "complement"} {
-            set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_L] [layout_name eco1_in_$net]]
+            set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_L] [layout_name eco1_invert_$net]]
             [$inverter findITerm A] connect $found
             set found [odb::dbNet_create $block [layout_name eco1_in_$net]]
             [$inverter findITerm Y] connect $found
@@ -420,7 +444,7 @@ foreach endpoint $changed {
     }
 }
 global_connect
-puts $record "cells_added [llength $added]"
+puts $record "cells_copied [llength $added]"
 
 # DEAD GATES
 # Old gates that drive nothing now go, and then the gates that fed only them
@@ -539,8 +563,12 @@ set window_x1 [expr {[tcl::mathfunc::max {*}$place_xs] + $margin}]
 set window_y0 [expr {[tcl::mathfunc::min {*}$place_ys] - $margin}]
 set window_y1 [expr {[tcl::mathfunc::max {*}$place_ys] + $margin}]
 set fill_cells {}
+proc is_fill {master} {
+    return [expr {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]}]
+}
+
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE_SPACER" && ![string match DECAP* [[$inst getMaster] getName]]} continue
+    if {![is_fill [$inst getMaster]]} continue
     set box [$inst getBBox]
     if {[$box xMax] <= $window_x0 || [$box xMin] >= $window_x1 || [$box yMax] <= $window_y0 || [$box yMin] >= $window_y1} continue
     lappend fill_cells [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -550,29 +578,13 @@ puts $record [format "fill_window_um %.2f %.2f %.2f %.2f fill_cells_lifted %d" [
     [expr {double($window_y0) / $dbu}] [expr {double($window_x1) / $dbu}] [expr {double($window_y1) / $dbu}] \
     [llength $fill_cells]]
 
-# Every cell but the new ones is locked while the new ones are legalized, so that none moves
-proc legalize {cells} {
-    global block
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $cells} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-}
-
 foreach inst $added {
     lassign [dict get $places $inst] x y
     set master [$inst getMaster]
     $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
 }
-legalize $added
+detailed_placement
 set displacement 0.0
 foreach inst $added {
     lassign [dict get $places $inst] x y
@@ -646,8 +658,9 @@ puts $record "clock_leaves_with_new_sinks [dict size $leaf_load] [lsort [lmap ne
 
 # SCAN
 # New registers take the scan enable of the nearest old scan flop, and each goes into the chain and
-# the place in it that adds the least wire, between two flops, so that scan_in and scan_out keep their
-# ends. A chain takes new registers only up to an equal share of all flops.
+# the place in it that adds the least wire, always between two flops, so that scan_in and scan_out keep
+# their ends. The chains are then evened out to within one flop: where two bands meet, flops change
+# over to the neighbouring chain, each at the least added wire.
 set chains {}
 set chain ""
 set handle [open $::env(ECO_BASE_CHAINS)]
@@ -689,47 +702,98 @@ proc chain_source {iterm} {
     return ""
 }
 
-set flop_count 0
-dict for {chain members} $chains {
-    set previous ""
-    foreach name $members {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            error "eco1_layout: chain $chain names $name, which the layout lacks"
+proc check_chains {} {
+    global block chains
+    dict for {chain members} $chains {
+        set previous ""
+        foreach name $members {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "eco1_layout: chain $chain names $name, which the layout lacks"
+            }
+            if {$previous ne "" && [chain_source [$inst findITerm SI]] ne $previous} {
+                error "eco1_layout: $name in chain $chain is not fed from $previous"
+            }
+            set previous $name
         }
-        if {$previous ne "" && [chain_source [$inst findITerm SI]] ne $previous} {
-            error "eco1_layout: $name in chain $chain is not fed from $previous"
-        }
-        set previous $name
-        incr flop_count
     }
 }
-set chain_share [expr {($flop_count + [llength $new_registers] + [dict size $chains] - 1) / [dict size $chains]}]
 
-proc distance {first second} {
-    lassign [center $first] x0 y0
-    lassign [center $second] x1 y1
+check_chains
+
+proc flop_center {name} {
+    global block flop_centers
+    if {![info exists flop_centers($name)]} {
+        set flop_centers($name) [center [$block findInst $name]]
+    }
+    return $flop_centers($name)
+}
+
+proc gap {first second} {
+    lassign [flop_center $first] x0 y0
+    lassign [flop_center $second] x1 y1
     return [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
 }
 
-# The cheapest place for a register in each chain that still has room, as {cost index}
-proc chain_places {inst} {
-    global block chains chain_share
-    set places {}
-    dict for {chain members} $chains {
-        if {[llength $members] >= $chain_share} continue
-        set best {}
-        for {set index 1} {$index < [llength $members]} {incr index} {
-            set before [$block findInst [lindex $members [expr {$index - 1}]]]
-            set after [$block findInst [lindex $members $index]]
-            set cost [expr {[distance $before $inst] + [distance $inst $after] - [distance $before $after]}]
-            if {$best eq "" || $cost < [lindex $best 0]} {
-                set best [list $cost $index]
-            }
-        }
-        dict set places $chain $best
+proc chain_wire {members} {
+    set length 0
+    for {set index 1} {$index < [llength $members]} {incr index} {
+        incr length [gap [lindex $members [expr {$index - 1}]] [lindex $members $index]]
     }
-    return $places
+    return $length
+}
+
+# The cheapest place for a flop in a chain, ahead of the member at index, as {cost index}
+proc cheapest_place {members name} {
+    set best {}
+    for {set index 1} {$index < [llength $members]} {incr index} {
+        set before [lindex $members [expr {$index - 1}]]
+        set after [lindex $members $index]
+        set cost [expr {[gap $before $name] + [gap $name $after] - [gap $before $after]}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $index]
+        }
+    }
+    return $best
+}
+
+# A flop that leaves its chain hands the shift net that fed it to the next flop, and takes along its
+# own, which fed the next flop through the buffers of repair
+proc leave_chain {chain name} {
+    global block chains touched
+    set members [dict get $chains $chain]
+    set index [lsearch -exact $members $name]
+    set own [[$block findInst $name] findITerm SI]
+    set next [[$block findInst [lindex $members [expr {$index + 1}]]] findITerm SI]
+    set shift_net [$own getNet]
+    set own_net [$next getNet]
+    $own disconnect
+    $next disconnect
+    $next connect $shift_net
+    dict set touched [$shift_net getName] 1
+    dict set touched [$own_net getName] 1
+    dict set chains $chain [lreplace $members $index $index]
+    return $own_net
+}
+
+# A flop that joins a chain ahead of the member at index takes that member's shift net and feeds it
+# its own
+proc join_chain {chain index name own_net} {
+    global block chains touched
+    set members [dict get $chains $chain]
+    set after [[$block findInst [lindex $members $index]] findITerm SI]
+    set shift_net [$after getNet]
+    $after disconnect
+    [[$block findInst $name] findITerm SI] connect $shift_net
+    $after connect $own_net
+    dict set touched [$shift_net getName] 1
+    dict set touched [$own_net getName] 1
+    dict set chains $chain [linsert $members $index $name]
+}
+
+set base_wire {}
+dict for {chain members} $chains {
+    dict set base_wire $chain [chain_wire $members]
 }
 
 foreach name $new_registers {
@@ -737,7 +801,7 @@ foreach name $new_registers {
     set nearest {}
     foreach other [$block getInsts] {
         if {![string match SDFH* [[$other getMaster] getName]] || $other in $added} continue
-        set gap [distance $inst $other]
+        set gap [gap [$inst getName] [$other getName]]
         if {$nearest eq "" || $gap < [lindex $nearest 0]} {
             set nearest [list $gap $other]
         }
@@ -747,35 +811,99 @@ foreach name $new_registers {
     dict set touched [$enable getName] 1
 }
 
-# The register that would lose most by missing its cheapest chain goes first, so that the equal shares
-# send the registers with the least to lose to the farther chains
-set unplaced $new_registers
-while {[llength $unplaced]} {
-    set choice {}
-    foreach name $unplaced {
-        set inst [$block findInst [layout_name $name]]
-        set places [lsort -real -index {1 0} -stride 2 [chain_places $inst]]
-        lassign $places chain place
-        set regret [expr {[llength $places] > 2 ? [lindex $places 3 0] - [lindex $place 0] : 1e12}]
-        if {$choice eq "" || $regret > [lindex $choice 0]} {
-            set choice [list $regret $name $chain {*}$place]
+foreach name $new_registers {
+    set inst [$block findInst [layout_name $name]]
+    set best {}
+    dict for {chain members} $chains {
+        lassign [cheapest_place $members [$inst getName]] cost index
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $chain $index]
         }
     }
-    lassign $choice - name chain cost index
-    set unplaced [lsearch -all -inline -not -exact $unplaced $name]
-    set inst [$block findInst [layout_name $name]]
-    set members [dict get $chains $chain]
-    set after [[$block findInst [lindex $members $index]] findITerm SI]
-    set shift_net [$after getNet]
-    $after disconnect
-    [$inst findITerm SI] connect $shift_net
-    $after connect [[$inst findITerm QN] getNet]
-    dict set touched [$shift_net getName] 1
-    dict set touched [[[$inst findITerm QN] getNet] getName] 1
-    dict set chains $chain [linsert $members $index [$inst getName]]
-    puts $record [format "scan %s in chain %s after %s, %.1f um more wire" [$inst getName] $chain \
-        [lindex $members [expr {$index - 1}]] [expr {double($cost) / $dbu}]]
+    lassign $best cost chain index
+    join_chain $chain $index [$inst getName] [[$inst findITerm QN] getNet]
+    puts $record [format "scan %s into chain %s, %.1f um more wire" [$inst getName] $chain [expr {double($cost) / $dbu}]]
 }
+
+# The chains in the order of their bands from west to east
+set bands {}
+dict for {chain members} $chains {
+    set sum 0
+    foreach name $members {
+        incr sum [lindex [flop_center $name] 0]
+    }
+    lappend bands [list $chain [expr {$sum / [llength $members]}]]
+}
+set order [lmap band [lsort -integer -index 1 $bands] {lindex $band 0}]
+
+# Walking east, a chain gets the longer share where the chains behind it would otherwise pass flops
+# on. The count passed over each border then follows.
+set total 0
+dict for {chain members} $chains {
+    incr total [llength $members]
+}
+set share [expr {$total / [llength $order]}]
+set longer [expr {$total % [llength $order]}]
+set left [llength $order]
+set passed 0
+set flows {}
+foreach chain $order {
+    set length [llength [dict get $chains $chain]]
+    set target $share
+    if {$longer > 0 && ($passed + $length > $share || $longer == $left)} {
+        incr target
+        incr longer -1
+    }
+    incr left -1
+    set passed [expr {$passed + $length - $target}]
+    lappend flows $passed
+}
+
+# Of the inner flops of one chain nearest the other's band, the one that changes over at the least
+# added wire, to its cheapest place there
+proc pass_flop {from to} {
+    global chains record dbu
+    set source [dict get $chains $from]
+    set target [dict get $chains $to]
+    set xs [lmap name $target {lindex [flop_center $name] 0}]
+    set low [tcl::mathfunc::min {*}$xs]
+    set high [tcl::mathfunc::max {*}$xs]
+    set candidates {}
+    for {set index 1} {$index < [llength $source] - 1} {incr index} {
+        set x [lindex [flop_center [lindex $source $index]] 0]
+        lappend candidates [list [expr {$x < $low ? $low - $x : ($x > $high ? $x - $high : 0)}] $index]
+    }
+    set best {}
+    foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 39] {
+        set index [lindex $candidate 1]
+        set name [lindex $source $index]
+        set before [lindex $source [expr {$index - 1}]]
+        set after [lindex $source [expr {$index + 1}]]
+        set saved [expr {[gap $before $name] + [gap $name $after] - [gap $before $after]}]
+        lassign [cheapest_place $target $name] cost place
+        if {$best eq "" || $cost - $saved < [lindex $best 0]} {
+            set best [list [expr {$cost - $saved}] $name $place]
+        }
+    }
+    lassign $best cost name place
+    join_chain $to $place $name [leave_chain $from $name]
+    puts $record [format "scan %s from chain %s to chain %s, %.1f um more wire" $name $from $to \
+        [expr {double($cost) / $dbu}]]
+}
+
+for {set border 0} {$border < [llength $order] - 1} {incr border} {
+    set flow [lindex $flows $border]
+    set west [lindex $order $border]
+    set east [lindex $order [expr {$border + 1}]]
+    for {set count 0} {$count < abs($flow)} {incr count} {
+        if {$flow > 0} {
+            pass_flop $west $east
+        } else {
+            pass_flop $east $west
+        }
+    }
+}
+check_chains
 
 # The chains as they stand, in the form of the flow's own record
 set handle [open $results/scan_chains.txt w]
@@ -785,7 +913,8 @@ dict for {chain members} $chains {
         puts $handle "  $name"
     }
     puts $handle "to scan_out\[$chain\]"
-    puts $record "chain $chain length [llength $members]"
+    puts $record [format "chain %s length %d flop_to_flop_wire_um %.1f base %.1f" $chain [llength $members] \
+        [expr {double([chain_wire $members]) / $dbu}] [expr {double([dict get $base_wire $chain]) / $dbu}]]
 }
 close $handle
 
@@ -854,59 +983,104 @@ proc signal_nets {cells} {
     return $names
 }
 
-route_changes [dict keys $touched] route
+# Repair may change only the new cells and the nets that reach their pins or that the edit rewired;
+# every other cell and net is held by dont_touch, so that no old path is padded or resized
+proc keep_old_design {} {
+    global touched
+    set_dont_touch [get_cells *]
+    set_dont_touch [get_nets *]
+    set free $touched
+    foreach inst [new_cells] {
+        unset_dont_touch [get_cells [$inst getName]]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set free [[$iterm getNet] getName] 1
+            }
+        }
+    }
+    foreach name [dict keys $free] {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            unset_dont_touch [get_nets $name]
+        }
+    }
+}
 
-# REPAIR
-# The copies' gates come from synthesis at its sizes, and the new compare of the walk's bank sits on
-# the walk loop. With the extracted wires, repair sizes and buffers the new cells alone: every other
-# cell is held by dont_touch, and no cell moves but the new ones.
+proc release_old_design {} {
+    unset_dont_touch [get_cells *]
+    unset_dont_touch [get_nets *]
+}
+
+# New cells whose master or place differs from the given {name master location} list, or that are not
+# in it
+proc changed_cells {before} {
+    set changed {}
+    foreach inst [new_cells] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            lappend changed $inst
+        }
+    }
+    return $changed
+}
+
+proc new_cell_places {} {
+    set places {}
+    foreach inst [new_cells] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $places
+}
+
+# REPAIR ON GLOBAL ROUTES
+# The copies come at the sizes that synthesis chose without wires. Their compare of the walk's bank
+# with the dequeue's puts deq_grant, and all that it feeds, behind the walk loop, four gates deep and
+# on nets of the walker that now carry twice the load. They are sized and buffered on the global
+# routes, with a margin for what detailed routing adds. The first call only sizes from a miss of some
+# 90 ps; the second, started from the smaller miss, also buffers the walker's nets.
+global_route -end_incremental
+report_timing_figures placed
+set before_repair [new_cell_places]
+global_route -start_incremental
+keep_old_design
+repair_timing -setup -setup_margin 20 -skip_cell_moves
+repair_timing -setup -setup_margin 20 -skip_cell_moves
+release_old_design
+detailed_placement
+set repaired [changed_cells $before_repair]
+puts $record "placed_repair cells_changed [llength $repaired] new_cells [llength [new_cells]]"
+global_connect
+
+route_changes [concat [dict keys $touched] [signal_nets [new_cells]]] route
+
+# REPAIR ON EXTRACTED WIRES
+# Setup misses left by the detailed routes are sized or buffered away, and hold is padded on the new
+# nets to the flow's margin of 10 ps
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/eco1_route.spef
 read_spef $results/eco1_route.spef
 report_timing_figures routed
 
-set added_names [lmap inst $added {$inst getName}]
-set masters {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-set before_repair [signal_nets $added]
-set_dont_touch [get_cells *]
-foreach name $added_names {
-    unset_dont_touch [get_cells $name]
-}
+set before_repair [new_cell_places]
 global_route -start_incremental
+keep_old_design
 repair_timing -setup -setup_margin 15 -skip_cell_moves -skip_pin_swap -skip_remap -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -skip_cell_moves
-unset_dont_touch [get_cells *]
-
-set added {}
-set repaired {}
-set resized 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-        lappend added $inst
-        lappend repaired $inst
-    } elseif {$name in $added_names} {
-        lappend added $inst
-        if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-            lappend repaired $inst
-            incr resized
-        }
-    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-        error "eco1_layout: repair changed $name, which dont_touch holds"
-    }
-}
-puts $record "repair cells_added [expr {[llength $added] - [llength $added_names]}] cells_resized $resized"
-puts $record "cells_added_in_all [llength $added]"
-legalize $added
+release_old_design
+detailed_placement
+set repaired [changed_cells $before_repair]
+puts $record "routed_repair cells_changed [llength $repaired] new_cells [llength [new_cells]]"
 global_connect
-route_changes [concat $before_repair [signal_nets $repaired] [signal_nets $added]] repair
+if {[llength $repaired]} {
+    route_changes [signal_nets $repaired] repair
+} else {
+    global_route -end_incremental
+}
 
 # FILL
 # The lifted fill cells come back where no new cell stands; the remaining gaps get new fill
+set added [new_cells]
 set restored 0
 foreach cell $fill_cells {
     lassign $cell name master x y orient
@@ -937,15 +1111,44 @@ foreach vt {L SL} {
     }
 }
 filler_placement -prefix ECO1_FILL_ $fill_masters
-set new_fill 0
+global_connect
+puts $record "fill_cells_lifted [llength $fill_cells] restored $restored"
+check_placement -verbose
+
+# CHANGES AGAINST THE BASE
+set counts {added 0 new_fill 0 removed 0 fill_removed 0 resized 0 moved 0}
 foreach inst [$block getInsts] {
-    if {[string match ECO1_FILL_* [$inst getName]]} {
-        incr new_fill
+    set name [$inst getName]
+    if {[dict exists $base_layout $name]} {
+        lassign [dict get $base_layout $name] master x y orient
+        if {$master ne [[$inst getMaster] getName]} {
+            dict incr counts resized
+            puts $record "resized $name"
+        }
+        if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+            dict incr counts moved
+            puts $record "moved $name"
+        }
+    } elseif {[string match ECO1_FILL_* $name]} {
+        dict incr counts new_fill
+    } else {
+        dict incr counts added
     }
 }
-global_connect
-puts $record "fill_cells_restored $restored fill_cells_new $new_fill"
-check_placement -verbose
+dict for {name cell} $base_layout {
+    if {[$block findInst $name] ne "NULL"} continue
+    if {[is_fill [$db findMaster [lindex $cell 0]]]} {
+        dict incr counts fill_removed
+    } else {
+        dict incr counts removed
+    }
+}
+dict for {figure count} $counts {
+    puts $record "cells_$figure $count"
+}
+if {[dict get $counts resized] || [dict get $counts moved]} {
+    error "eco1_layout: cells of the base were resized or moved"
+}
 
 # TIMING OF THE CHANGED SLICE
 define_process_corner -ext_model_index 0 X
@@ -962,4 +1165,10 @@ foreach name $new_registers {
 }
 close $record
 
+foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
 write_db $results/6_1_fill.odb

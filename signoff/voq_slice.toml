@@ -1,105 +1,7 @@
-include = "signoff/voq_slice.limits.toml"
+include = ["signoff/voq_slice.limits.toml", "signoff/voq_slice_common.toml"]
 design = "designs/voq_slice.json"
 
 [files]
 synth = "build/voq_slice/synth/voq_slice.v"
 def = "build/voq_slice/final/voq_slice.def"
 gds = "build/voq_slice/final/voq_slice.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/voq_slice.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/voq_slice.sdc"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["rtl/models/fakeregfile_128x64.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chained after placement"
-
-# PORT BUDGETS
-# The slice's budgets are the time that the top leaves on its side of each pin, as the constraints
-# give them; the same figures serve the shift mode, where they are far inside the 10 ns period.
-[[timing.port]]
-name = ["link_valid", "link_data*", "deq_valid", "deq_queue*"]
-input_ns = [0.0, 0.500]
-
-[[timing.port]]
-name = ["link_ready", "deq_ready"]
-output_ns = [0.0, 0.550]
-
-[[timing.port]]
-name = ["desc_valid"]
-output_ns = [0.0, 0.750]
-
-[[timing.port]]
-name = ["desc_data*"]
-output_ns = [0.0, 0.450]
-
-[[timing.port]]
-name = ["desc_ready"]
-input_ns = [0.0, 0.650]
-
-[[timing.port]]
-name = ["reg_valid", "reg_write", "reg_addr*", "reg_wdata*"]
-input_ns = [0.0, 0.400]
-
-[[timing.port]]
-name = ["reg_ack"]
-output_ns = [0.0, 0.450]
-
-[[timing.port]]
-name = ["reg_rdata*"]
-output_ns = [0.0, 0.350]
-
-[[timing.port]]
-name = ["time_now*", "time_load", "rst_n", "slice_id*"]
-input_ns = [0.0, 0.250]
-
-[[timing.port]]
-name = ["init_done"]
-output_ns = [0.0, 0.650]
-
-[[timing.port]]
-name = ["scan_en", "scan_in*"]
-input_ns = [0.0, 0.700]
-
-[[timing.port]]
-name = ["scan_out*"]
-output_ns = [0.0, 0.350]
-
-[[timing.port]]
-name = ["credit_valid", "credit_queue*"]
-input_ns = [0.0, 0.400]
-
-[[timing.port]]
-name = ["ret_valid", "ret_chunk*"]
-output_ns = [0.0, 0.450]
-
-[[timing.port]]
-name = ["ret_ready"]
-input_ns = [0.0, 0.500]
-
-[[timing.port]]
-name = ["drop_valid"]
-output_ns = [0.0, 0.800]
-
-[[timing.port]]
-name = ["drop_data*"]
-output_ns = [0.0, 0.500]
-
-[[timing.port]]
-name = ["drop_ready"]
-input_ns = [0.0, 0.450]
-
-[[timing.port]]
-name = ["*"]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5.0
