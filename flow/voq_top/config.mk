@@ -27,8 +27,13 @@ export MACRO_ROWS_HALO_Y = 1.0
 
 # POWER GRID
 export PDN_TCL = $(PROJECT_DIR)/flow/scripts/top_pdn.tcl
+# M6 strap pairs: width, spacing and the pitch aimed at (um); top_pdn.tcl fits the pitch to the rows
+export TOP_M6_STRAPS = 0.544 0.096 6.4
 # M7 straps: width, spacing, pitch and offset (um), which the pin placement keeps clear of
-export TOP_M7_STRAPS = 0.544 0.16 10.8 2.7
+export TOP_M7_STRAPS = 0.544 0.16 5.4 2.7
+# Via cut pitch in x and y (um)
+export TOP_V5_CUT_PITCH = 0.072 0.08
+export TOP_V6_CUT_PITCH = 0.34 0.08
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
