@@ -113,7 +113,7 @@ eco1_top_orfs = $(orfs) DESIGN_CONFIG=$(PROJECT_DIR)/$(TOP_CONFIG) WORK_HOME=$(E
 
 $(ECO1_TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(ECO1_FINAL)/voq_slice.gds $(ECO1_VIEWS)/voq_slice.lef
 	rm -rf $(ECO1_TOP_RESULTS)
-	mkdir -p $(ECO1_TOP_RESULTS)
+	mkdir -p $(ECO1_TOP_RESULTS) $(ECO1_TOP_DIR)/logs/asap7/voq_top/base $(ECO1_TOP_DIR)/reports/asap7/voq_top/base
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc \
 	  $(TOP_RESULTS)/6_final.spef $(ECO1_TOP_RESULTS)/
 	$(eco1_top_orfs) do-gds
