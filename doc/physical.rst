@@ -123,8 +123,9 @@ clear of the M7 straps, which reach the die's edge, and stand at least four M7 t
 (``top_pins.tcl``); pins beside the straps were hemmed in and left 92 routing violations.
 
 The top's grid has M1 and M2 rails under the strip, spine and channel rows, M5 straps where no slice
-stands, M6 straps (0.288 um every 5.4 um) and M7 straps (0.544 um every 10.8 um) over the whole die.
-The M7 straps are the top's supply pins. The M6 straps join each slice's M5 pins where they cross.
+stands, M6 strap pairs (0.544 um, on each slice row's middle line and every 6.345 um) and M7 straps
+(0.544 um every 5.4 um) over the whole die. The M7 straps are the top's supply pins. The M6 straps
+join each slice's M5 pins where they cross.
 
 Port budgets
 ------------
@@ -245,28 +246,22 @@ The specification allows 3% of static drop on each rail. The levels add, so the 
 1.0% (7 mV at the typical 0.7 V) and the top to 2.0% (14 mV), as the locked limits state. The slice
 draws its current through its M5 straps from the top's M6 straps, which cross every slice, and the
 top is fed where the chip's grid lands on its M7 straps. Each SRAM counts at 2.0 mW. The sign-off
-check fed each level over its own supply pins (the slice's M5 straps, the top's M7 straps), not at
-the chip's bump positions, which are not known yet; ``runs/slice_signoff_2.rst`` and
-``runs/top_signoff_2.rst`` give the figures.
+check feeds each level over its own supply pins (the slice's M5 straps, the top's M7 straps), since
+the chip's bump positions are not known yet.
 
-The top's sign-off run of the routed top read 3.73% on VDD and 3.82% on VSS, against 0.36% for the
-slice alone, although it fed every M7 strap over its whole length. The drop lies inside each slice's
-pins. The analysis draws a slice's 44.2 mW at the middle of each of its 19 M5 supply pins, about
-3.4 mA each, and the M6 straps at a 5.4 um pitch crossed those pins 2.0 um and 3.4 um away from the
-middle. Those lengths of 0.12 um M5 come to 8 and 13 ohms and carry about 16 mV of the 26 mV. The
-rest lies in the M5 to M6 vias beside the middle and in the M6 to M7 vias of the two straps
-that carry the slice's current.
+The sign-off check draws a slice's 44.2 mW at the middle of each of its 19 M5 supply pins per net,
+about 3.4 mA each. With M6 straps at a plain pitch, the nearest strap crossed those pins up to 1.8 um
+from the middle, and that length of 0.12 um M5 alone carried 16 mV of the top's 27.5 mV (3.93%, run
+T7s). The rest lay in the two cuts of each M5 to M6 crossing and in the M6 and M7 straps.
 
-The M6 straps therefore run at a 6.285 um pitch, which divides the 113.13 um between the two rows
-of slices, and their offset puts a VSS and a VDD strap 0.192 um either side of each row's middle
-line. Each slice pin then meets its own net's M6 strap 0.19 um from the point where the analysis
-draws its current. The place-and-route tool's grid generator, run on the routed database, put the
-straps at 41.244 to 41.532 um (VSS) and 41.628 to 41.916 um (VDD) in the lower row, and 113.13 um
-higher in the upper row. The place-and-route tool's own drop analysis spreads a macro's current over
-its pins and reads 0.62% on VDD and 0.68% on VSS for both grids, so it cannot judge this change; only
-the sign-off check can. The top has not been rebuilt with this grid and no sign-off figure exists
-for it yet. The feed points at the chip's bumps are not yet set in the sign-off settings either, so
-the check still feeds the top over every M7 strap.
+The top's M6 straps therefore come in pairs of 0.544 um straps, VDD below and VSS above each row's
+middle line with 0.096 um between them (``TOP_M6_STRAPS``). ``top_pdn.tcl`` finds the middle lines
+from the placed slices' supply pins and picks the pitch nearest 6.4 um that divides the distance
+between the two rows exactly (6.345 um for 114.21 um), so every slice pin meets its own net's strap
+0.32 um from its middle. The M5 to M6 and M6 to M7 crossings take 14 cuts each, at a cut pitch that
+keeps the cuts 48 nm apart, and the M7 straps stand every 5.4 um. The top then reads 1.17% (VDD) and
+1.05% (VSS) (run T9), and the slice itself 0.48% (run S6s). A trial with the slice's M5 straps at
+half their pitch read 0.31%, but the top's share was met without changing the signed-off slice.
 
 Placement results
 -----------------
