@@ -177,26 +177,31 @@ with the closing checks of the model.
    * - ``stress``
      - a 40-chunk flush in slice 3 takes every return credit, drop and descriptor ports are
        stalled and ten dequeues stop at eight outstanding. Slice 2 lists 32 queues of ten chunks in
-       the scanner's order, one walking and 31 waiting, and STATUS must show 32 entries. A link to
-       the walking queue. After the release the 32 flushes must leave in that order with ten chunks
-       each. A second 40-chunk flush takes the credits again and 32 other queues fill the list.
+       the scanner's order, one walking and 31 waiting, and STATUS must show 32 entries. Every other
+       slice lists queues of the same local numbers at the same time, ten chunks in the first and
+       one in each of the rest, so that each walk waits with its return buffer full (slice 3 lists
+       31 behind its 40-chunk flush). A link to the walking queue of slice 2. After the release the
+       flushes of every slice must leave in list order with all of their chunks. A second 40-chunk
+       flush takes the credits again and 32 other queues fill the list.
        Credits take out the waiting queues at list positions with bit 2 clear and, a pass later,
        those with bit 4 clear, and the scanner lists them again behind the others, which reverses
        many pairs of entries against the first fill. Return credits then come back after 150 to
        250 cycles. Each queue gets a dequeue, which must get FLUSHING, a credit and a link once its
        first chunk returns, and the flushes must again leave in list order
-     - full list, every list entry walked, list order both ways, exhausted credits, stalled ports,
-       R3, R5
+     - full list in every slice, every list entry walked, list order both ways, exhausted credits,
+       full return buffers, stalled ports, R3, R5
    * - ``ring``
      - reset values of every register of one slice. Every register of the top and of every slice
-       written and read back, read-only registers written, unmapped targets and registers, TICK of
-       0, forwarded requests and responses with random hop counts and tags, ``ring_out_ready`` at
-       70%
+       written and read back, CTRL read back once more after it is cleared, read-only registers
+       written, unmapped targets and registers, TICK of 0, forwarded requests and responses with
+       random hop counts and tags, ``ring_out_ready`` at 70%
      - register ring
    * - ``errors``
      - links with either or both parity bits wrong and chunks of another slice, including chunks
-       queued elsewhere, mixed with good links to the same queues, then a drain and exact REJECTS
-     - rejected links
+       queued elsewhere, mixed with good links to the same queues, then a drain. In each slice in
+       turn two rejected links wait behind a stalled drop port, with nothing else to report, and
+       both reports must leave within 60 cycles of its release. Exact REJECTS
+     - rejected links, drop merge of one slice's reports
    * - ``directed_a``
      - a queue that must be reached at the reset TICK of 900. 100 queues emptied by dequeues
        while aging runs with limits of 2. One-chunk queues dequeued at every delay after they
@@ -210,9 +215,11 @@ with the closing checks of the model.
    * - ``directed_b``
      - a link to a one- and two-chunk queue at each cycle from three before to three after its
        dequeues. Queues of 100 chunks dequeued at spacings of 9 to 17 cycles while the scanner
-       flushes them. A dequeue every cycle to one slice with links to it and a flush pending. Then
-       the cases of C4, C1 and C5, and C3
-     - R5, R6, R7, C1, C3, C4, C5
+       flushes them. A dequeue every cycle to one slice with links to it and a flush pending. In
+       each slice, 120 cycles with a dequeue offered in every cycle to four queues in turn and links
+       to four other queues, in which at least 28 links must transfer. Then the cases of C4, C1 and
+       C5, and C3
+     - R5, R6, R7, C1, C3, C4, C5, the linker's three-loss rule
    * - ``directed_c``
      - with TICK 1: a queue waiting behind a stalled walk loses its entry to a dequeue and another
        to a credit, and neither is flushed after. Heads stamped up to 0x100 units ahead of our
@@ -226,8 +233,12 @@ with the closing checks of the model.
        S - 1 must leave it unflushed with the bit clear, one at S unflushed with the bit set,
        and one at S + 1 or later must find the walk started, with every chunk returned from S + 8 and
        FLUSHING for a dequeue at S + 5. The visit at S + 1024 must not flush the queue, since the
-       stored credit is inside its window, and the visit at S + 2048 must flush it from S + 2056
-     - R3, R4
+       stored credit is inside its window, and the visit at S + 2048 must flush it from S + 2056.
+       Then every queue of every slice is linked one aged chunk 600 edges before its read at S, with
+       a credit at the edge after the link, which meets the link's QB head write. The last credit
+       before it is over 1,000 units old, beyond the window, so the queue must not be flushed at S,
+       and a dequeue from S + 300 on must get the chunk with the aged bit set
+     - R3, R4, pending credits, aged bit of every queue
 
 The review findings R10 and the ``eco1`` part of R6 are not bench cases: they are covered by the
 placed slice and by the ECO's equivalence and sign-off.
@@ -293,15 +304,15 @@ S, which is the window of C1, and the sweep runs two edges further on each side.
 walk has started before the dequeue reads QA, so there the interface page's rule for a dequeue
 after the flush started applies.
 
-``directed_b`` fails in both trials of C1 and C5 at S - 1, with seeds 1 to 5, and the other 22
-trials pass. In the trial of queue 651 (slice 5, local queue 11, S = 10469) X, Y and Z were linked
-at edges 9989 to 9991 and the dequeue transferred at edge 10468. Its descriptor gave X with count 2
-at edge 10474. The queue was then flushed on its new head Y, although Y's age was far below its
-limit of 0x7FFF: Y returned at 10477 (S + 8), Z at 10478, and the drop report at 10484 named Y with
-a count of 2. The dequeues at S + 37 and S + 1124 gave EMPTY. Queue 65 (slice 0, S = 10901) failed
-in the same way. This breaks the interface page's rule that a head change between the scanner's
-read and the list insertion cancels the decision, and it is the fault of C5. The cases of C2, C3
-and C4 pass.
+``directed_b`` first failed in both trials of C1 and C5 at S - 1, with seeds 1 to 5, while the other
+22 trials passed. In the trial of queue 651 (slice 5, local queue 11, S = 10469) X, Y and Z were
+linked at edges 9989 to 9991 and the dequeue transferred at edge 10468. Its descriptor gave X with
+count 2 at edge 10474. The queue was then flushed on its new head Y, although Y's age was far below
+its limit of 0x7FFF: Y returned at 10477 (S + 8), Z at 10478, and the drop report at 10484 named Y
+with a count of 2. Queue 65 (slice 0, S = 10901) failed in the same way. This broke the interface
+page's rule that a head change between the scanner's read and the list insertion cancels the
+decision. The RTL of commit 120a934 refuses a scan decision while a dequeue of the queue reads its
+tables, and every trial of ``directed_b`` has passed since.
 
 Each passing case was seen to fail on a fault put into a copy of the RTL outside the repository.
 With the dequeue no longer waiting for an older link of its queue, the two C4 variants without a
@@ -340,6 +351,24 @@ dequeue transferred off its phase. An uncontended walk gives 41 (S + 8 to S + 39
 bank read meets the walk's costs one more, and at this phase at most four do. Seeds 1 to 12 gave
 41 to 45, seed 1 gives 43.
 
+Mutants
+-------
+
+The sign-off command's mutant check draws 30 mutants and 20 of a control group at each level. At
+the top its first draw on this bench left seven survivors. Each got a sharper check in an existing
+run, since the design check allows at most 12 runs and the ``eco1`` bench already has 12: the
+linker's forced link after three lost cycles (``directed_b``), list order and return-buffer stalls
+in every slice (``stress``), the aged bit and a credit that meets a QB write in every queue
+(``scan_window``), the drop merge's second report (``errors``) and CTRL read back after it is
+cleared (``ring``). Two mutants survive, and neither can change a port:
+
+- bank 3 also reads when the walk reads bank 1 (``voq_bank_arbiter``). Both readers use a bank's
+  data only in the cycle after their own grant, and a dequeue that reads bank 3 in that cycle gets
+  its address, so the extra read only replaces data that nobody reads. Port traces with and without
+  the mutant were identical in every run.
+- the drop merge keeps the last slice's grant while idle (control group). It changes only the
+  timing of drop reports and their order between slices, which the interface page leaves free.
+
 Running
 -------
 
@@ -356,8 +385,6 @@ timing checks, so ``make bench`` writes a behavioral latch and AND gate of the s
 What is not covered
 -------------------
 
-- ``directed_b`` fails at the C1 and C5 case for a dequeue at S - 1, as described above, and the
-  run stays in the bench with that failure until the design is mended.
 - ``scan_window`` first failed because the specification stated the credit latency one edge short:
   a credit at S - 4 was seen by the judgement, one at S - 1 cancelled it, and one at S removed the
   listed entry before the walk, each one edge later than stated, while the other 80 trials of each

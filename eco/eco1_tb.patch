@@ -3,13 +3,13 @@
 @@ -1025,6 +1025,7 @@
        "directed_b": begin max_cycles = 30000; test_directed_b(); end
        "directed_c": begin max_cycles = 90000; test_directed_c(); end
-       "scan_window": begin max_cycles = 9000; test_scan_window(); end
+       "scan_window": begin max_cycles = 16000; test_scan_window(); end
 +      "walk_losses": begin max_cycles = 6000; test_walk_losses(); end
        default: begin
          max_cycles = 10;
          model.fail({"unknown test ", test_name});
-@@ -2061,6 +2062,122 @@
-     model.final_check(1);
+@@ -2201,6 +2202,122 @@
+     if (misses > 5) model.fail($sformatf("credit sweep: %0d queues off in all", misses));
    endtask
  
 +  // A walk against a dequeue offered every cycle to the bank that it reads. The walked queue's first

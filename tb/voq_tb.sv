@@ -1024,7 +1024,7 @@ module voq_tb;
       "directed_a": begin max_cycles = 20000; test_directed_a(); end
       "directed_b": begin max_cycles = 30000; test_directed_b(); end
       "directed_c": begin max_cycles = 90000; test_directed_c(); end
-      "scan_window": begin max_cycles = 9000; test_scan_window(); end
+      "scan_window": begin max_cycles = 16000; test_scan_window(); end
       default: begin
         max_cycles = 10;
         model.fail({"unknown test ", test_name});
@@ -1390,14 +1390,18 @@ module voq_tb;
     longint release_cycle;
     int eligible[$];
     int expected[$];
+    int held[$];
+    int orders[SLICES][$];
+    int counts[SLICES][$];
     int walked_checks;
 
     start_up();
     model.start_window = 200000;
     set_time_base(4, 'h1000);
-    set_class(2, 14, 2, 2);
-    set_class(2, 15, 2, 2);
-    set_class(3, 14, 2, 2);
+    for (int s = 0; s < SLICES; s++) begin
+      set_class(s, 14, 2, 2);
+      set_class(s, 15, 2, 2);
+    end
     for (int k = 0; k < 10; k++) link_many(5 * 128 + k, 2, now_high(), 1);
     wait_links();
 
@@ -1408,8 +1412,12 @@ module voq_tb;
     set_aging(3, 1);
     take_return_credits(3 * 128 + 100);
     for (int k = 0; k < 10; k++) dequeue(5 * 128 + k);
-    set_aging(2, 1);
-    fill_list(eligible, eligible);
+    for (int s = 0; s < SLICES; s++) if (s != 3) set_aging(s, 1);
+    held.push_back(3 * 128 + 100);
+    held.push_back(3 * 128 + 101);
+    for (int k = 0; k < 10; k++) held.push_back(5 * 128 + k);
+    for (int s = 0; s < SLICES; s++) drop_order[s].delete();
+    fill_list(eligible, held, 1);
     $display("BENCH INFO %0d dequeues outstanding with the descriptor port stalled", model.outstanding.size());
 
     // A link to the queue that is being walked stays behind its flush
@@ -1419,7 +1427,18 @@ module voq_tb;
     desc_ready_percent = 100;
     drop_ready_percent = 70;
     wait_expectations(cycle + 6000);
-    check_list_order(eligible);
+    for (int s = 0; s < SLICES; s++) begin
+      if (s == 3) begin
+        orders[s].push_back(3 * 128 + 100);
+        counts[s].push_back(40);
+      end
+      foreach (eligible[p])
+        if (s == 2 || !(s == 3 && p == LIST_ENTRIES_MAX - 1)) begin
+          orders[s].push_back(s * 128 + eligible[p] % 128);
+          counts[s].push_back((s == 2 || p == 0) ? 10 : 1);
+        end
+      check_list_order(s, orders[s], counts[s]);
+    end
 
     // Second fill on other queues. Credits take waiting queues out of the list, and the scanner
     // lists them again behind the others at their next visits: first every queue at a list
@@ -1427,7 +1446,7 @@ module voq_tb;
     // entries then leave in the reverse order of their first fill.
     receiver_hold = 1;
     take_return_credits(3 * 128 + 101);
-    fill_list(expected, eligible);
+    fill_list(expected, eligible, 0);
     eligible = expected;
     for (int p = 1; p < LIST_ENTRIES_MAX; p++) if (!p[2]) credit(eligible[p], 1);
     clock_cycles(1024);
@@ -1468,7 +1487,9 @@ module voq_tb;
     join
     wait_expectations(release_cycle + 12000);
     $display("BENCH INFO %0d walks of the second fill checked with a dequeue", walked_checks);
-    check_list_order(expected);
+    counts[2].delete();
+    foreach (expected[n]) counts[2].push_back(10);
+    check_list_order(2, expected, counts[2]);
     receiver_delay_min = 1;
     receiver_delay_max = 4;
     drain(6000);
@@ -1486,15 +1507,19 @@ module voq_tb;
     if (model.return_credits.sum() > 0) model.fail($sformatf("the flush of queue %0d did not take every return credit", queue_id));
   endtask
 
-  // Slice 2 lists 32 queues of ten chunks in the order of the scanner's visits, avoiding the queues
-  // given. The first one walks and waits for return credits, the others wait behind it.
-  task automatic fill_list(ref int listed[$], input int avoided[$]);
+  // Slice 2 lists 32 queues of ten chunks in the order of the scanner's visits, avoiding the local
+  // queues given. The first one walks and waits for return credits, the others wait behind it. With
+  // every_slice set, the other slices list queues of the same local numbers, ten chunks in the first
+  // and one in each of the rest. Slice 3 lists one fewer, since its credit-taking flush holds an entry.
+  // Links start 800 edges before the first visit, after the previous visit of every listed queue.
+  task automatic fill_list(ref int listed[$], input int avoided[$], input bit every_slice);
     longint first_visit;
     int first_local;
     int entries;
+    int queue_id;
     longint request;
     bit clash;
-    first_visit = next_grid_edge(cycle + 420);
+    first_visit = next_grid_edge(cycle + 800);
     do begin
       first_local = (first_visit - scan_edge(0, 0)) / 8 % 128;
       clash = 0;
@@ -1502,19 +1527,28 @@ module voq_tb;
         if ((avoided[i] % 128 - first_local + 128) % 128 < LIST_ENTRIES_MAX) clash = 1;
       if (clash) first_visit += 8;
     end while (clash);
+    while (cycle < first_visit - 800) @(negedge clk);
     listed.delete();
     for (int p = 0; p < LIST_ENTRIES_MAX; p++) begin
       listed.push_back(2 * 128 + (first_local + p) % 128);
-      link_many(listed[p], 10, now_low() - 20, 14 + (p & 1));
-      model.expect_flush(listed[p], first_visit + 20000, "eligible queue never flushed after the stall");
+      for (int s = 0; s < SLICES; s++)
+        if (s == 2 || (every_slice && !(s == 3 && p == LIST_ENTRIES_MAX - 1))) begin
+          queue_id = s * 128 + (first_local + p) % 128;
+          link_many(queue_id, (s == 2 || p == 0) ? 10 : 1, now_low() - 20, 14 + (p & 1));
+          model.expect_flush(queue_id, first_visit + 20000, "eligible queue never flushed after the stall");
+        end
     end
     wait_links();
     if (cycle > first_visit - 20)
-      model.fail($sformatf("links to slice 2 ended at cycle %0d, too close to the first visit at %0d", cycle, first_visit));
+      model.fail($sformatf("links for the list ended at cycle %0d, too close to the first visit at %0d", cycle, first_visit));
     while (cycle < first_visit + 8 * LIST_ENTRIES_MAX + 40) @(negedge clk);
-    list_entries(2, entries, request);
-    if (entries != LIST_ENTRIES_MAX)
-      model.fail($sformatf("pending-flush list held %0d entries after 32 eligible queues were visited", entries));
+    for (int s = 0; s < SLICES; s++)
+      if (s == 2 || every_slice) begin
+        list_entries(s, entries, request);
+        if (entries != LIST_ENTRIES_MAX)
+          model.fail($sformatf("pending-flush list of slice %0d held %0d entries after 32 eligible queues were visited",
+                               s, entries));
+      end
   endtask
 
   // Every expected flush has begun, and every open flush has ended
@@ -1527,22 +1561,22 @@ module voq_tb;
     end while (open && cycle < limit);
   endtask
 
-  // Flushes of slice 2 leave in list order, each with its ten chunks
-  function automatic void check_list_order(int expected[$]);
+  // Flushes of a slice leave in list order, each with all of its chunks
+  function automatic void check_list_order(int slice, int expected[$], int chunks[$]);
     string text;
     text = "";
-    foreach (drop_order[2][n]) text = {text, $sformatf(" %0d", drop_order[2][n] % 128)};
-    $display("BENCH INFO slice 2 flushed local queues in the order%0s", text);
+    foreach (drop_order[slice][n]) text = {text, $sformatf(" %0d", drop_order[slice][n] % 128)};
+    $display("BENCH INFO slice %0d flushed local queues in the order%0s", slice, text);
     foreach (expected[n])
-      if (n >= drop_order[2].size() || drop_order[2][n] != expected[n]) begin
-        model.fail($sformatf("flush %0d of slice 2 was queue %0d, expected queue %0d in list order", n,
-                             (n < drop_order[2].size()) ? drop_order[2][n] : -1, expected[n]));
+      if (n >= drop_order[slice].size() || drop_order[slice][n] != expected[n]) begin
+        model.fail($sformatf("flush %0d of slice %0d was queue %0d, expected queue %0d in list order", n, slice,
+                             (n < drop_order[slice].size()) ? drop_order[slice][n] : -1, expected[n]));
         break;
       end
     foreach (expected[n])
-      if (model.last_flush[expected[n]] == null || model.last_flush[expected[n]].count != 10)
-        model.fail($sformatf("queue %0d was not flushed as one flush of its ten chunks", expected[n]));
-    drop_order[2].delete();
+      if (model.last_flush[expected[n]] == null || model.last_flush[expected[n]].count != chunks[n])
+        model.fail($sformatf("queue %0d was not flushed as one flush of its %0d chunks", expected[n], chunks[n]));
+    drop_order[slice].delete();
   endfunction
 
   // Every register, unmapped addresses, forwarding and tags
@@ -1583,6 +1617,7 @@ module voq_tb;
       for (int r = 'h21; r <= 'h23; r++) ring_write(s, r, $urandom());
       for (int r = 0; r <= 'h23; r++) ring_read(s, r, value);
       ring_write(s, 'h20, 0);
+      ring_read(s, 'h20, value);
     end
 
     unmapped_targets = '{9, 10, 11, 12, 13, 14, 15};
@@ -1655,8 +1690,29 @@ module voq_tb;
     wait_links();
     clock_cycles(100);
     drain(4000);
+    report_pairs();
     read_counters();
     model.final_check(1);
+  endtask
+
+  // Two rejected links of one slice wait together behind a stalled drop port, and nothing else is
+  // reported. Both reports must leave once the port is ready again.
+  task automatic report_pairs();
+    int chunk;
+    for (int s = 0; s < SLICES; s++) begin
+      drop_ready_percent = 0;
+      for (int i = 0; i < 2; i++) begin
+        chunk = take_chunk(s);
+        link_fifo.push_back(make_link(s * 128 + i, chunk, now_high(), 0, 1));
+      end
+      wait_links();
+      clock_cycles(12);
+      drop_ready_percent = 100;
+      clock_cycles(60);
+      if (model.expected_rejects[s].size() > 0)
+        model.fail($sformatf("%0d of two reports of slice %0d still held 60 cycles after the drop port was ready again",
+                             model.expected_rejects[s].size(), s));
+    end
   endtask
 
   // Drained idle queues under aging, then links across the ends of walks
@@ -1715,16 +1771,9 @@ module voq_tb;
   // slice get a credit about 400 edges before their reads. Local queue numbers take every bit pattern in bits 0 to 6.
   task automatic schedule_trials(bit credits);
     longint base;
-    longint load_cycle;
     int local_queue;
     string text;
-    set_time_base(1, 'h2000);
-    load_cycle = cycle;
-    for (int s = 0; s < SLICES; s++) begin
-      set_class(s, 9, 2, 1100);
-      set_aging(s, 1);
-    end
-    base = next_scan_edge(0, model.max2(cycle + 520, load_cycle + 1200));
+    aging_setup('h2000, 9, 1100, 520, 1200, base);
     $display("BENCH INFO scanner schedule from R = %0d, trials read from edge %0d", ready_cycle, base);
     walk_end_offsets.delete();
     for (int i = 0; i < 8; i++) begin
@@ -1780,6 +1829,19 @@ module voq_tb;
       foreach (walk_end_offsets[offset]) text = {text, $sformatf(" %0s:%0d", edge_text(offset), walk_end_offsets[offset])};
       $display("BENCH INFO links during walks, edge and trials:%0s", text);
     end
+  endtask
+
+  // TICK 1 from a loaded count, and in every slice aging on with one class of age limit 2. The base is
+  // the first read of local queue 0 from the later of two edges, after the start and after the load.
+  task automatic aging_setup(int count, int class_id, int window, int lead, int settle, output longint base);
+    longint load_cycle;
+    set_time_base(1, count);
+    load_cycle = cycle;
+    for (int s = 0; s < SLICES; s++) begin
+      set_class(s, class_id, 2, window);
+      set_aging(s, 1);
+    end
+    base = next_scan_edge(0, model.max2(cycle + lead, load_cycle + settle));
   endtask
 
   // Concurrent calls of an automatic task share its string variables in Verilator, so the trials
@@ -2058,7 +2120,85 @@ module voq_tb;
     start_up();
     schedule_trials(1);
     drain(3000);
+    credit_sweep();
+    drain(2000);
     model.final_check(1);
+  endtask
+
+  // Every queue gets one chunk past its age limit, linked 600 edges before the scanner's read at S
+  // and credited at the edge after the link, so that the credit meets the link's QB head write.
+  // The last credit before that lies over 1,000 units back, beyond the window. The read at S must
+  // therefore find the queue aged but not starved, and a dequeue from S + 300 on must get the chunk
+  // with the aged bit set. Links and credits take one edge each, dequeues seven edges in eight.
+  task automatic credit_sweep();
+    longint base;
+    longint first;
+    int queue_id;
+    int chunk;
+    int index;
+    int dequeued;
+    int misses;
+    int chunks[QUEUES];
+    int first_desc[QUEUES];
+    longint dequeue_edge[QUEUES];
+    logic [63:0] data;
+
+    aging_setup('h3000, 8, 1000, 700, 1700, base);
+    first = base - 600;
+    foreach (first_desc[q]) first_desc[q] = desc_history[q].size();
+
+    // The queue of link edge first + i is local queue i / 8 of slice i % 8. A dequeue reads QB two
+    // edges after its transfer, so it keeps off the edges two before a scanner read.
+    dequeued = 0;
+    for (longint target = first; dequeued < QUEUES; target++) begin
+      at_edge(target);
+      index = target - 1 - first;
+      if (index >= 0 && index < QUEUES) credit((index % 8) * 128 + index / 8, 1);
+      index = target - first;
+      if (index < QUEUES) begin
+        queue_id = (index % 8) * 128 + index / 8;
+        chunk = take_chunk(index % 8);
+        chunks[queue_id] = chunk;
+        link_fifo.push_back(make_link(queue_id, chunk, now_low() - 20, 8, 0));
+      end
+      if (target >= first + 900 && (target + 2 - base) % 8 != 0) begin
+        queue_id = (dequeued % 8) * 128 + dequeued / 8;
+        dequeue(queue_id);
+        dequeue_edge[queue_id] = target;
+        dequeued++;
+      end
+    end
+    wait_dequeues();
+
+    misses = 0;
+    for (int i = 0; i < QUEUES; i++) begin
+      queue_id = (i % 8) * 128 + i / 8;
+      if (model.records[queue_id].size() == 0 || model.records[queue_id][$].link_cycle != first + i
+          || model.credit_cycles[queue_id].size() == 0 || model.credit_cycles[queue_id][$] != first + i + 1
+          || deq_accepts[queue_id].size() == 0 || deq_accepts[queue_id][$] != dequeue_edge[queue_id]) begin
+        misses++;
+        if (misses <= 5) model.fail($sformatf("credit sweep: link, credit or dequeue of queue %0d off its edge", queue_id));
+        continue;
+      end
+      if (desc_history[queue_id].size() != first_desc[queue_id] + 1) begin
+        misses++;
+        if (misses <= 5)
+          model.fail($sformatf("credit sweep: %0d descriptors for queue %0d, expected one",
+                               desc_history[queue_id].size() - first_desc[queue_id], queue_id));
+        continue;
+      end
+      data = desc_history[queue_id][first_desc[queue_id]];
+      if (data[53:52] != STATUS_OK || data[11:0] != chunks[queue_id] || !data[63]) begin
+        misses++;
+        if (misses <= 5)
+          model.fail($sformatf({"credit sweep: queue %0d credited at edge %0d and read at S = %0d gave 0x%016h, ",
+                                "expected chunk %0d with the aged bit"},
+                               queue_id, first + i + 1, base + 8 * (i / 8), data, chunks[queue_id]));
+      end
+    end
+    $display("BENCH INFO credit sweep: %0d queues read from S = %0d, dequeued up to S + %0d, %0d off", QUEUES, base,
+             dequeue_edge[QUEUES - 1] - (base + 8 * 127), misses);
+    if (misses > 5) model.fail($sformatf("credit sweep: %0d queues off in all", misses));
   endtask
 
   // Same-entry collisions, dequeue against flush start, a dequeue every cycle, and the list cases
@@ -2128,6 +2268,7 @@ module voq_tb;
     if (link_stall_max > 1000) model.fail($sformatf("link_ready stayed low %0d cycles under a dequeue storm", link_stall_max));
     set_aging(5, 0);
     drain(6000);
+    link_storms();
 
     // Cases of the protocol models' counterexamples
     overtake_cases();
@@ -2137,6 +2278,53 @@ module voq_tb;
     relink_case(7 * 128 + 90, 512);
     drain(4000);
     model.final_check(1);
+  endtask
+
+  // Links to one slice against a dequeue offered there in every cycle, slice by slice. The dequeues
+  // take four queues in turn, so none waits for another and each asks for QA, and the links go to
+  // four other queues. The linker must still win QA at least once in four cycles.
+  task automatic link_storms();
+    int base;
+    int turn;
+    int links;
+    int dequeues;
+    int queue_id;
+    longint start;
+    longint stop;
+    for (int s = 0; s < SLICES; s++) begin
+      base = s * 128 + 40;
+      for (int k = 0; k < 4; k++) link_many(base + k, 40, now_high(), 0);
+      wait_links();
+      clock_cycles(10);
+      turn = 0;
+      start = cycle + 20;
+      stop = start + 120;
+      while (cycle < stop) begin
+        if (deq_fifo.size() < 2) begin
+          dequeue(base + turn % 4);
+          turn++;
+        end
+        if (link_fifo.size() < 2) void'(link_chunk(base + 8 + turn % 4, now_high(), 0));
+        @(negedge clk);
+      end
+      links = 0;
+      dequeues = 0;
+      for (int k = 0; k < 4; k++) begin
+        foreach (model.records[base + 8 + k][i])
+          if (model.records[base + 8 + k][i].link_cycle > start && model.records[base + 8 + k][i].link_cycle <= stop) links++;
+        foreach (deq_accepts[base + k][i])
+          if (deq_accepts[base + k][i] > start && deq_accepts[base + k][i] <= stop) dequeues++;
+      end
+      $display("BENCH INFO links against dequeues to slice %0d: %0d links and %0d dequeues in 120 cycles", s, links, dequeues);
+      if (dequeues < 80) model.fail($sformatf("only %0d dequeues to slice %0d in 120 cycles of its link storm", dequeues, s));
+      if (links < 28) model.fail($sformatf("only %0d links to slice %0d in 120 cycles against a dequeue every cycle", links, s));
+      wait_links();
+      for (int k = 0; k < 12; k++) begin
+        queue_id = base + k;
+        for (int i = model.present_count(queue_id) - model.outstanding_for(queue_id); i > 0; i--) dequeue(queue_id);
+      end
+      wait_dequeues();
+    end
   endtask
 
   task automatic flush_race(int queue_id, int spacing);
