@@ -38,12 +38,13 @@ place: place-slice place-top
 # Every level from RTL to GDS, the ECO included, then the sign-off command on each configuration
 # and the project's own checks. Each step runs even when an earlier one fails, and the target fails
 # at the end if any did.
-SIGNOFF_CONFIGS := voq_slice voq_top voq_slice_eco1
+SIGNOFF_CONFIGS := voq_slice voq_top voq_slice_eco1 voq_top_eco1
 OWN_CHECKS := check-targets-slice check-targets-top slvt-share-slice slvt-share-top scan-shift-slice \
-	scan-shift-top trace-compare flat-timing bench-four-state
+	scan-shift-top trace-compare flat-timing bench-four-state eco1-equiv-layout eco1-flat-timing \
+	eco1-scan-shift eco1-bench-four-state
 
 signoff:
-	$(MAKE) final-slice views-slice final-top eco1-layout
+	$(MAKE) final-slice views-slice final-top eco1-rtl eco1-tb eco1-layout eco1-views eco1-top
 	@failed=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$config || failed="$$failed $$config"; \

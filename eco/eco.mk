@@ -132,3 +132,21 @@ eco1-equiv-layout: $(ECO1_FINAL)/voq_slice.gds
 	$(call equivalence_job,$(ECO1_EQUIV_LAYOUT),voq_slice $(ECO1_EQUIV_LAYOUT)/reference \
 	  $(ECO1_DIR)/voq_slice/synth/stages $(ECO1_FINAL)/voq_slice.v scan_out $(EQUIVALENCE_LIBS) $(SRAM_LIB))
 	$(call equivalence,$(shell realpath -m $(ECO1_EQUIV_LAYOUT)))
+
+# OWN CHECKS OF THE ECO 1 REVISION
+# Flat timing of the frozen top with eight changed slices, and a scan shift through the changed
+# slice's chains, which took the new flops
+.PHONY: eco1-flat-timing eco1-scan-shift
+
+eco1-flat-timing: $(ECO1_TOP_FINAL)/voq_top.gds
+	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(abspath $(ECO1_DIR))/flat FLAT_TOP_FINAL=$(ECO1_TOP_FINAL) \
+	  FLAT_SLICE_FINAL=$(ECO1_FINAL) FLAT_SLICE_RESULTS=$(ECO1_RESULTS)
+
+eco1-scan-shift: $(ECO1_FINAL)/voq_slice.gds
+	$(call scan_shift,$(abspath $(ECO1_DIR))/scan_slice,voq_slice,$(ECO1_RESULTS)/scan_chains.txt,-,$(ECO1_FINAL)/voq_slice.v)
+
+# The four-state run of the testbench on the patched RTL and testbench
+.PHONY: eco1-bench-four-state
+eco1-bench-four-state: $(ECO1_RTL_STAMP) $(ECO1_TB_STAMP)
+	$(MAKE) --no-print-directory bench-four-state TB_DIR=$(ECO1_DIR)/bench TB_RTL_ROOT=$(ECO1_DIR) \
+	  TB_SOURCES="$(ECO1_TB_SOURCES)"

@@ -244,14 +244,18 @@ picture-top: runs/voq_top_layout.png
 # FLAT TIMING
 # The routed top and its eight routed slices timed as one, each level with its own final netlist and
 # parasitics, in both modes at the slow and the fast corner, one session each
-FLAT_DIR := $(FLOW_BUILD)/flat
+FLAT_DIR ?= $(FLOW_BUILD)/flat
+FLAT_TOP_FINAL ?= $(TOP_FINAL)
+FLAT_TOP_RESULTS ?= $(TOP_RESULTS)
+FLAT_SLICE_FINAL ?= $(SLICE_FINAL)
+FLAT_SLICE_RESULTS ?= $(SLICE_RESULTS)
 
-flat-timing: $(TOP_FINAL)/voq_top.gds $(SLICE_FINAL)/voq_slice.gds flow/scripts/flat_timing.tcl
+flat-timing: $(FLAT_TOP_FINAL)/voq_top.gds $(FLAT_SLICE_FINAL)/voq_slice.gds flow/scripts/flat_timing.tcl
 	mkdir -p $(FLAT_DIR)
 	for mode in func shift; do for corner in slow fast; do \
 		FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(PROJECT_DIR)/constraints/voq_top.sdc FLAT_OUT=$(FLAT_DIR) \
-		FLAT_SLICE_NETLIST=$(SLICE_FINAL)/voq_slice.v FLAT_SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef \
-		FLAT_TOP_NETLIST=$(TOP_FINAL)/voq_top.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
+		FLAT_SLICE_NETLIST=$(FLAT_SLICE_FINAL)/voq_slice.v FLAT_SLICE_SPEF=$(FLAT_SLICE_RESULTS)/6_final.spef \
+		FLAT_TOP_NETLIST=$(FLAT_TOP_FINAL)/voq_top.v FLAT_TOP_SPEF=$(FLAT_TOP_RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
 		$(pnr_script) flow/scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 \
 		|| { tail -20 $(FLAT_DIR)/$${mode}_$$corner.log; exit 1; }; \
 		echo "$$mode $$corner: `tr '\n' ' ' < $(FLAT_DIR)/$${mode}_$$corner.txt`"; \

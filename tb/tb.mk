@@ -41,10 +41,14 @@ bench: $(TB_DIR)/obj/Vvoq_tb
 
 # The four-state simulator's command comes from the tools include as four_state_sim
 # (file list, top, seed, plusargs, log), and exits non-zero on $error.
+# TB_RTL_ROOT holds the rtl folder of the design under test: the checkout, or a patched copy
+TB_RTL_ROOT ?= .
+
 bench-four-state: $(TB_DIR)/voq_icg_model.sv
-	@[ -n "$(value four_state_sim)" ] || { echo "four_state_sim is not defined by the tools include"; exit 1; }
+	@$(if $(value four_state_sim),true,echo "four_state_sim is not defined by the tools include"; exit 1)
 	mkdir -p $(TB_DIR)/four_state
-	{ echo $(TB_DIR)/voq_icg_model.sv; cat rtl/slice/files.f rtl/top/files.f; printf '%s\n' $(TB_SOURCES); } \
+	{ echo $(TB_DIR)/voq_icg_model.sv; sed 's#^#$(TB_RTL_ROOT)/#' rtl/slice/files.f rtl/top/files.f; \
+	  printf '%s\n' $(TB_SOURCES); } \
 	  > $(TB_DIR)/four_state/files.f
 	$(call four_state_sim,$(TB_DIR)/four_state/files.f,voq_tb,$(TB_SEED),+test=$(TB_FOUR_STATE_RUN) +period_ns=$(TB_PERIOD_NS),$(TB_DIR)/four_state/$(TB_FOUR_STATE_RUN).log); \
 	  status=$$?; tail -3 $(TB_DIR)/four_state/$(TB_FOUR_STATE_RUN).log; \
