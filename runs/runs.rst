@@ -53,6 +53,21 @@ T6s   top     sign-off: FAIL (ir 3.82%,       +116.7    0      +6.9    58       
               bench change, levels, record)
 F2    both    flat timing, func and shift     +78.6     0      +4.7    n/a       n/a      n/a               ``flat_timing.rst``
 F3    both    flat timing of T6               +78.6     0      +3.3    n/a       n/a      n/a               ``flat_timing.rst``
+S6    slice   routed on the RTL of commit     n/a       n/a    +10     27        0        n/a               ``slice_signoff_3.rst``
+              120a934, outline on placed
+              area (52.57% placed)
+S6s   slice   sign-off: PASS after stale      +43.8     0      +9.4    27        0        2,238 um2, 59%    ``slice_signoff_3.rst``
+              pending rows were removed
+T7    top     routed on S6                    n/a       n/a    +5      n/a       0        n/a               ``top_signoff_3.rst``
+T7s   top     sign-off: FAIL (ir 3.93%,       +120.9    0      +2.5    n/a       0        2,005 um2, 75%    ``top_signoff_3.rst``
+              stale pending rows)
+T8    top     trial in a scratch checkout:    n/a       n/a    n/a     n/a       0        n/a               ``top_signoff_3.rst``
+              M6 pairs, slice M5 at half
+              pitch; drop 0.32%
+T9    top     routed with M6 pairs on the     +120.9    0      +7.2    111       0        n/a               ``top_signoff_3.rst``
+              rows' middle lines; drop 1.17%
+E3    eco1    ECO layout stage closed:        +37.7     0      +9.1    n/a       0        n/a               ``doc/eco1.rst``
+              188 cells added, none moved
 ====  ======  ==============================  ========  =====  ======  ========  =======  ================  ================================
 
 The hold figures up to global routing are the repair's final slack against its 10 ps margin (slice)

@@ -15,16 +15,16 @@ voq_slice,timed_endpoints,12010
 voq_slice,wire_length_um,105472
 voq_top,bench_dequeue_latency,5
 voq_top,bench_flush_cycles,43
-voq_top,cell_area_um2,2005.3
+voq_top,cell_area_um2,1974.61
 voq_top,core_area_um2,78614.8
 voq_top,die_area_um2,78614.8
 voq_top,excepted_endpoints,1836
 voq_top,exceptions,12
-voq_top,hold_slack_ns,0.002458
+voq_top,hold_slack_ns,0.007183
 voq_top,max_delays_ns,15.1111
 voq_top,period_ns,1.1111
-voq_top,power_mw,364.918
-voq_top,setup_slack_ns,0.120873
+voq_top,power_mw,364.931
+voq_top,setup_slack_ns,0.120941
 voq_top,synth_cells,7173
 voq_top,timed_endpoints,12680
-voq_top,wire_length_um,499692
+voq_top,wire_length_um,512758
