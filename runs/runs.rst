@@ -68,6 +68,10 @@ T9    top     routed with M6 pairs on the     +120.9    0      +7.2    111      
               rows' middle lines; drop 1.17%
 E3    eco1    ECO layout stage closed:        +37.7     0      +9.1    n/a       0        n/a               ``doc/eco1.rst``
               188 cells added, none moved
+S7s   slice   sign-off: PASS on the           +43.8     0      +9.4    27        0        2,238 um2, 59%    ``slice_signoff_3.rst``
+              testbench of commit 7fa4ba5
+T9s   top     sign-off: PASS                  +120.9    0      +7.2    111       0        1,975 um2, 75%    ``top_signoff_3.rst``
+F4    both    flat timing of T9               +61.1     0      +7.4    n/a       n/a      n/a               ``top_signoff_3.rst``
 ====  ======  ==============================  ========  =====  ======  ========  =======  ================  ================================
 
 The hold figures up to global routing are the repair's final slack against its 10 ps margin (slice)

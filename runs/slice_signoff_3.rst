@@ -51,5 +51,8 @@ Mutants caught                  28 of 30, 19 of 20   28 of 30, 19 of 20
 Coverage, lines and branches    99.6%, 97.5%         99.6%, 97.5%
 ==============================  ===================  ===================
 
+A third run (S7s) followed the sharpened testbench of commit 7fa4ba5 with ``--record``, and passed
+with the same figures: ``SIGNOFF PASS voq_slice: 27 passed``.
+
 The worst setup path now runs from ``desc_ready`` to the enable of a descriptor FIFO clock gate.
 Paths through the SRAMs rest on their typical-only view and are estimates.
