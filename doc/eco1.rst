@@ -252,27 +252,26 @@ added or moved and at most 2,738 registers, the 2,726 that the base slice's sign
 equivalence checks compare the routed ``eco1`` netlist with the ``eco1`` synthesis and with the
 patched RTL.
 
-The sign-off command was run on the changed slice with ``--only lock,design,logic,timing,layout``.
-Its groups lock, size, structure, crossings, equiv, rtl, frozen, placement, grid, macros, routing,
-parasitics, electrical, slack, corners, exceptions, constrained and clocks pass. It read a setup
-slack of 43.96 ps at the slow corner and a hold slack of 9.39 ps at the fast corner, both on paths of
-the base (43.84 and 9.39 ps in the base slice's own sign-off). The worst path through the change, to
-``u_linker.read_chunk[4]``, has 56.4 ps. The frozen check counted 188 cells added, 95 removed, none
-resized or moved and 654 nets rerouted. The groups design, power and ir stop on the missing testbench
-copy, and sdc fails, as the open work below lists.
+The full sign-off of the changed slice (``signoff run signoff/voq_slice_eco1.toml -j 8 --record``,
+run EC2s in ``runs/runs.rst``) gives SIGNOFF PASS with 29 checks passed. It reads a setup slack of
++44.0 ps at the slow corner and a hold slack of +9.4 ps at the fast corner, both on paths of the base
+(+43.8 and +9.4 ps in the base slice's own sign-off). The worst path through the change, to
+``u_linker.read_chunk[4]``, has +56.4 ps in an earlier run of the timing group alone. The frozen
+check counts 188 cells added, 95 removed, none resized or moved and 654 nets rerouted, and no
+exception names a cell that did not change. The goals read 188 cells of 400 and 2,738 registers of
+2,738. The bench with ``walk_losses`` passes, mutants are caught at 28 of 30 and 19 of 20, and the
+static drop is 0.48%.
+
+The top with eight changed slices has a configuration of its own, ``signoff/voq_top_eco1.toml``.
+Its layout is the base top's, copied, and only its GDS is merged again with the changed slice's
+(``make eco1-top``). It has no ``[frozen]`` table, since that would compare the copied layout with
+itself, which the sign-off command refuses. Flat timing of the frozen top with
+eight changed slices (``make eco1-flat-timing``) reads setup +38.1 ps and hold +7.4 ps, a scan shift
+through the changed slice's four chains passes (``make eco1-scan-shift``), and so does the four-state
+run of the patched RTL (``make eco1-bench-four-state``).
 
 Open work
 ---------
 
-- When the sign-off run above was made, ``eco/eco1_tb.patch`` did not apply to the testbench, since
-  both of its hunks in ``voq_tb.sv`` failed. Without the patched copy the ``eco1`` bench could not
-  run, and sign-off's design, power and ir groups stopped on it. They must be run again once the
-  patch applies.
-- The sdc group fails on the port budgets, drivers and loads, because
-  ``signoff/voq_slice_eco1.toml`` has no ``[[timing.port]]`` table, which the base slice's
-  configuration gives.
-- The goals, bench, coverage, mutants, gatesim, drc and lvs groups have not been run on the changed
-  slice. Its figures meet both goals (188 cells of 400, 2,738 registers of 2,738).
 - The exception ``_16184_`` names a cell of the present base build and must be checked again when
   the base slice is routed anew.
-- Sign-off of the top with the ``eco1`` slice, whose pins and outline are those of ``base``.

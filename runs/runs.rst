@@ -66,7 +66,9 @@ T8    top     trial in a scratch checkout:    n/a       n/a    n/a     n/a      
               pitch; drop 0.32%
 T9    top     routed with M6 pairs on the     +120.9    0      +7.2    111       0        n/a               ``top_signoff_3.rst``
               rows' middle lines; drop 1.17%
-E3    eco1    ECO layout stage closed:        +37.7     0      +9.1    n/a       0        n/a               ``doc/eco1.rst``
+EC1   eco1    ECO layout stage stopped at     -100.7    n/a    +9.0    n/a       n/a      n/a               ``eco1_signoff.rst``
+              fill (DPL-0033)
+EC2   eco1    ECO layout stage closed:        +37.7     0      +9.1    n/a       0        n/a               ``eco1_signoff.rst``
               188 cells added, none moved
 S7s   slice   sign-off: PASS on the           +43.8     0      +9.4    27        0        2,238 um2, 59%    ``slice_signoff_3.rst``
               testbench of commit 7fa4ba5
