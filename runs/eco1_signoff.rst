@@ -52,8 +52,18 @@ Mutants 28 of 30 and 19 of 20, coverage 99.6% of lines and 98.4% of branches, st
 The routed netlist was also proved equal to the patched RTL by the equivalence checker
 (``make eco1-equiv-layout``).
 
-The top with the changed slices (T9e): see the table in ``runs.rst``. Its first run stopped on its
-``[frozen]`` table, whose start was the layout itself, since the top is copied unchanged::
+``signoff run signoff/voq_top_eco1.toml -j 8 --record`` (T9e, 22 minutes)::
+
+    SIGNOFF PASS voq_top_eco1: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's figures equal those of T9s but for power (365.1 mW against 364.9 mW), and its ``levels``
+check found the changed slice's run passing on the same GDS and RTL. Flat timing of the frozen top
+with eight changed slices (F5) reads setup +38.1 ps and hold +7.4 ps, against +61.1 and +7.4 ps for
+``base``. The flat script records the worst slack only, so the path behind the 23 ps loss against
+``base`` was not traced.
+
+The first run of this configuration stopped on its ``[frozen]`` table, whose start was the layout
+itself, since the top is copied unchanged::
 
     ERROR frozen       0 of 1 items passed, 4 s
             error run: frozen.start is the final layout itself

@@ -74,6 +74,10 @@ S7s   slice   sign-off: PASS on the           +43.8     0      +9.4    27       
               testbench of commit 7fa4ba5
 T9s   top     sign-off: PASS                  +120.9    0      +7.2    111       0        1,975 um2, 75%    ``top_signoff_3.rst``
 F4    both    flat timing of T9               +61.1     0      +7.4    n/a       n/a      n/a               ``top_signoff_3.rst``
+EC2s  eco1    slice sign-off: PASS            +44.0     0      +9.4    n/a       0        2,249 um2, 59%    ``eco1_signoff.rst``
+T9e   eco1    top sign-off with eco1 slices:  +120.9    0      +7.2    111       0        1,975 um2, 75%    ``eco1_signoff.rst``
+              PASS
+F5    eco1    flat timing of T9e              +38.1     0      +7.4    n/a       n/a      n/a               ``eco1_signoff.rst``
 ====  ======  ==============================  ========  =====  ======  ========  =======  ================  ================================
 
 The hold figures up to global routing are the repair's final slack against its 10 ps margin (slice)

@@ -28,3 +28,18 @@ voq_top,setup_slack_ns,0.120941
 voq_top,synth_cells,7173
 voq_top,timed_endpoints,12680
 voq_top,wire_length_um,512758
+voq_top_eco1,bench_dequeue_latency,5
+voq_top_eco1,bench_flush_cycles,43
+voq_top_eco1,cell_area_um2,1974.61
+voq_top_eco1,core_area_um2,78614.8
+voq_top_eco1,die_area_um2,78614.8
+voq_top_eco1,excepted_endpoints,1836
+voq_top_eco1,exceptions,12
+voq_top_eco1,hold_slack_ns,0.007183
+voq_top_eco1,max_delays_ns,15.1111
+voq_top_eco1,period_ns,1.1111
+voq_top_eco1,power_mw,365.101
+voq_top_eco1,setup_slack_ns,0.120941
+voq_top_eco1,synth_cells,7173
+voq_top_eco1,timed_endpoints,12680
+voq_top_eco1,wire_length_um,512758

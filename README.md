@@ -10,13 +10,12 @@ revisions: `base` and `eco1`, which lets a flush walk win a bank after losing fo
 
 ## Status
 
-The design is **not signed off**. Both levels of the `base` revision are routed to GDS. The slice's
-last full sign-off failed only its record, the top's fails static IR drop (3.82% against its 2.0%
-share), and the `eco1` layout runs through fill but misses setup by 38 ps and is not signed off.
-Every open item stands in `signoff/pending` with its figure. The layout figures below come from the
-RTL of commit 67f8c68, routed and signed off at commit 2230118 (runs S5s, P6s, T6s in
-`runs/runs.rst`). The later RTL fix of commit 120a934 (a scan decision racing a dequeue) and the
-aligned M6 grid of commit 532bcb6 have not been through layout yet.
+Both revisions give **SIGNOFF PASS** at every level: `voq_slice` and `voq_top` for `base` (runs S7s
+and T9s in [runs/runs.rst](runs/runs.rst)), `voq_slice_eco1` and `voq_top_eco1` for `eco1` (runs
+EC2s and T9e). The project's own checks pass on both revisions, and `signoff/pending` is empty.
+The layouts were built from the RTL of commit 120a934 with the scripts of commit 8a89cae, and the
+ECO stage with those of commit bb7d6ec. The sign-off runs behind the figures below were made on the
+testbench of commit 7fa4ba5, between that commit and commit afd9909.
 
 `PENDING_FLUSH_ENTRIES` is 32, the top of its accepted range, because at 16 the slice synthesized
 to 45% of its cell estimate. Cell counts stay well under the estimates. No logic was added to
@@ -26,22 +25,23 @@ reach them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk`, SS | 1111 ps | setup +63.2 ps (slice), +116.7 ps (top), +78.6 ps flat | P6s, T6s, F2 |
-| Hold, FF | 8 ps uncertainty | +9.2 ps (slice), +6.9 ps (top), +4.7 ps flat | P6s, T6s, F2 |
+| Clock `clk`, SS | 1111 ps | setup +43.8 ps (slice), +120.9 ps (top), +61.1 ps flat | S7s, T9s, F4 |
+| Hold, FF | 8 ps uncertainty | +9.4 ps (slice), +7.2 ps (top), +7.4 ps flat | S7s, T9s, F4 |
 | Dequeue latency | at most 6 cycles | 5 | bench `latency` |
 | 32-chunk flush, dequeue every 8 | at most 45 cycles | 43 (41 to 45 over seeds 1 to 12) | bench `workload` |
-| Slice cells | 22,000 | 12,467 | P6s |
-| Top cells of its own | 12,000 | 7,173 (synthesis) | synth-top |
-| All cells | 188,000 | 106,903 | T6s |
-| SRAMs | 48 | 48 | T6s |
-| Slice utilization | 53% | 53.85% placed, 59.8% routed | check-targets-slice, P6s |
-| Outline | 2:1, channels at most 12 um | 392.688 x 196.29 um, channels 9.936 um | check-targets-top |
-| SLVT share | at most 32% | 5.6% slice, 0.9% top (placed) | slvt-share |
-| Static IR drop | 1.0% slice, 2.0% top | 0.33% slice, 3.82% top | P6s, T6s |
-| DRC, router | no violation | 0 and 0 at both levels | P6s, T6s |
-| Coverage | 90% lines and branches | 99.6% and 97.5% (slice) | P6s |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (slice) | bench run of commit 270e04b |
-| Port trace against the prior RTL | identical | 13,287 cycles identical | trace-compare, commit 120a934 |
+| Slice cells | 22,000 | 12,481 | S7s |
+| Top cells of its own | 12,000 | 7,167 | T9s |
+| All cells | 188,000 | 107,015 | T9s |
+| SRAMs | 48 | 48 | T9s |
+| Slice utilization | 53% | 52.57% placed, 58.7% routed | check-targets-slice, S7s |
+| Outline | 2:1, channels at most 12 um | 396.144 x 198.45 um, channels 9.936 um; slice 84.672 x 84.24 um | check-targets-top |
+| SLVT share | at most 32% | 7.3% slice, 1.9% top (placed) | slvt-share |
+| Static IR drop | 1.0% slice, 2.0% top | 0.48% slice, 1.17% top | S7s, T9s |
+| DRC, router | no violation | 0 and 0 at both levels | S7s, T9s |
+| Coverage | 90% lines and branches | 99.6% and 97.5% (slice), 99.3% and 97.8% (top) | S7s, T9s |
+| Mutants | 85% caught, 70% of the control group | 28 of 30 and 19 of 20 (slice), 29 of 30 and 19 of 20 (top) | S7s, T9s |
+| Port trace against the prior RTL | identical | 13,287 cycles identical | trace-compare |
+| ECO 1 cells added or moved | at most 400 a slice | 188 added, none moved | EC2s |
 
 ## Building
 
@@ -49,7 +49,7 @@ The design builds from this checkout and the installed tools. `build/` is a scra
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: function checks of both levels, the slice through placement with its equivalence, the early constraint checks and the floorplan targets (`.ci/run` calls it) |
+| `make ci` | the test command: function checks, coverage and mutants of both levels, the slice through placement with its equivalence, the early constraint checks and the floorplan targets (`.ci/run` calls it; about 16 minutes) |
 | `make bench` | the testbench runs in the simulator |
 | `make model` | the two protocol models, outside CI |
 | `make synth place` | synthesis and placement of both levels |
