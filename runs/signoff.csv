@@ -13,6 +13,21 @@ voq_slice,setup_slack_ns,0.04384
 voq_slice,synth_cells,12496
 voq_slice,timed_endpoints,12010
 voq_slice,wire_length_um,105472
+voq_slice_eco1,bench_dequeue_latency,5
+voq_slice_eco1,bench_flush_cycles,43
+voq_slice_eco1,cell_area_um2,2248.97
+voq_slice_eco1,core_area_um2,6772.58
+voq_slice_eco1,die_area_um2,7132.77
+voq_slice_eco1,eco_cells,188
+voq_slice_eco1,excepted_endpoints,0
+voq_slice_eco1,exceptions,2
+voq_slice_eco1,hold_slack_ns,0.009392
+voq_slice_eco1,period_ns,1.1111
+voq_slice_eco1,power_mw,44.2302
+voq_slice_eco1,setup_slack_ns,0.043958
+voq_slice_eco1,synth_cells,12428
+voq_slice_eco1,timed_endpoints,12058
+voq_slice_eco1,wire_length_um,106572
 voq_top,bench_dequeue_latency,5
 voq_top,bench_flush_cycles,43
 voq_top,cell_area_um2,1974.61
