@@ -16,24 +16,29 @@ Outline
 ~~~~~~~
 
 The outline is sized in ``slice_outline.tcl`` when the floorplan starts, from the netlist as it enters
-the floorplan. Standard cells and the six SRAMs fill 53% of the slice area, and each flop counts at
-the area of its scan twin, since the swap to scan flops follows right after. The slice is made wider
-than high by (2 spine - 2 strip - 3 channel) / 4, which makes the die of two rows of four slices
-2:1. The width is then rounded up to 8 sites (0.432 um) and the height to two rows (0.54 um), which
-brings the utilization to 52.6%. The core lies 1.08 um inside the outline on every side.
+the floorplan. Standard cells and the six SRAMs fill 53% of the slice area once placed. Each flop
+counts at the area of its scan twin, since the swap to scan flops follows right after, and the cells
+count at 1.042 times that area (``SLICE_PLACE_GROWTH``), which is what placement's repair added in an
+earlier run (2,059.4 against 1,976.9 um2). The slice is made wider than high by
+(2 spine - 2 strip - 3 channel) / 4, which makes the die of two rows of four slices 2:1. The width is
+then rounded up to 8 sites (0.432 um) and the height to two rows (0.54 um). The core lies 1.08 um
+inside the outline on every side. The placed slice fills 52.57% of its outline
+(``make check-targets-slice``), inside the target's 53% +- 0.61, which is the share of one rounding
+step in each direction.
 
 =================================  ===============  ===========================================
 Figure                             Value            Run
 =================================  ===============  ===========================================
-Standard cells                     1,778.4 um2      ``make floorplan-slice``, ``slice_outline.txt``
-Same, flops as scan flops          1,977.1 um2      same
+Standard cells                     1,778.2 um2      ``make floorplan-slice``, ``slice_outline.txt``
+Same, flops as scan flops          1,976.9 um2      same
+Same, at their placed estimate     2,060.0 um2      same
 Six SRAMs                          1,685.4 um2      same
-Outline                            83.808 x 83.160  same
-Utilization of the outline         52.6%            same
-Utilization of the core            55.4%            same
+Outline                            84.672 x 84.240  same
+Utilization of the outline         52.5%            same
+Utilization of the core            55.3%            same
 =================================  ===============  ===========================================
 
-The synthesized slice has 12,482 cells, 57% of the plan's 22,000, so the outline is smaller than the
+The synthesized slice has 12,496 cells, 57% of the plan's 22,000, so the outline is smaller than the
 plan's 103 x 97 um. At 22,000 cells (about 3,500 um2) the same rule gives 99.2 x 98.7 um.
 
 SRAMs
@@ -105,8 +110,8 @@ Figure                 Value              Run
 West and east strips   13.824 um          ``make floorplan-top``, ``top_outline.txt``
 Channels               9.936 um           same
 Spine                  29.970 um          same
-Die                    392.688 x 196.290  same
-Aspect                 2.001:1            same
+Die                    396.144 x 198.450  same
+Aspect                 1.996:1            same
 =====================  =================  ===================================================
 
 The die width is 2 strips + 4 slices + 3 channels and its height 2 slices + the spine. At the plan's
