@@ -29,3 +29,7 @@ foreach bterm [$block getBTerms] {
     $buffer setPlacementStatus PLACED
     puts "Scan output [$bterm getName]: buffered, its chain's last flop [$driver getName] also drives logic"
 }
+
+# The new buffers join the supply nets here, since no later stage connects them before the
+# placement check
+global_connect
