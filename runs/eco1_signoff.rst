@@ -69,3 +69,20 @@ itself, since the top is copied unchanged::
             error run: frozen.start is the final layout itself
 
 The table was removed, as the copy is what keeps the top frozen, and the run was made again.
+
+The whole release run (R1)
+--------------------------
+
+``make signoff`` was then run once in a clean clone of commit eed0f8c with an empty build folder
+and HOME. It rebuilt both levels and the ECO from the committed files and ran the four
+configurations and the own checks in 60 minutes::
+
+    SIGNOFF PASS voq_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS voq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS voq_slice_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS voq_top_eco1: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Each run's record check held its figures to ``runs/signoff.csv``, so the rebuilt layouts repeat the
+signed-off ones. Flat timing read +61.1 ps (``base``) and +38.1 ps (``eco1``) of setup and +7.4 ps
+of hold, every chain shifted, the port trace was identical over 13,287 cycles, the floorplan and
+SLVT targets were met and the routed ``eco1`` slice was proved equal to its RTL.

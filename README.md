@@ -13,6 +13,8 @@ revisions: `base` and `eco1`, which lets a flush walk win a bank after losing fo
 Both revisions give **SIGNOFF PASS** at every level: `voq_slice` and `voq_top` for `base` (runs S7s
 and T9s in [runs/runs.rst](runs/runs.rst)), `voq_slice_eco1` and `voq_top_eco1` for `eco1` (runs
 EC2s and T9e). The project's own checks pass on both revisions, and `signoff/pending` is empty.
+`make signoff` was run once from a clean clone of commit eed0f8c and gave the same four verdicts,
+with every own check passing, in 60 minutes (run R1).
 The layouts were built from the RTL of commit 120a934 with the scripts of commit 8a89cae, and the
 ECO stage with those of commit bb7d6ec. The sign-off runs behind the figures below were made on the
 testbench of commit 7fa4ba5, between that commit and commit afd9909.
