@@ -81,6 +81,9 @@ F5    eco1    flat timing of T9e              +38.1     0      +7.4    n/a      
 R1    all     make signoff from a clean       +43.8     0      +7.2    n/a       0        n/a               ``eco1_signoff.rst``
               clone of commit eed0f8c: all
               four PASS, own checks pass
+G1    all     locked outline goals: lock,     n/a       n/a    n/a     n/a       n/a      n/a               ``outline_goals.rst``
+              placement and goals PASS at
+              both levels
 ====  ======  ==============================  ========  =====  ======  ========  =======  ================  ================================
 
 The hold figures up to global routing are the repair's final slack against its 10 ps margin (slice)

@@ -23,3 +23,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 84.672 x 84.24 um from 53% slice utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7133

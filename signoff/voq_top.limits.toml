@@ -78,3 +78,8 @@ max = 45
 [[goal]]
 figure = "bench_max_dequeue_latency"
 max = 6
+
+# Outline at RTL freeze: 396.144 x 198.45 um, two rows of four slices, 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 78615
