@@ -76,6 +76,77 @@ In the synthesized slice the walk's bank now reaches the address select, which p
 seven gate levels behind the walker's chunk select where ``base`` has two. In the routed ``eco1``
 slice the loop keeps 122.8 ps of slack against 221.2 ps in ``base`` (see Layout below).
 
+In the routed slice we count the change with ``make eco1-size`` (``scripts/eco_size.tcl``), on the
+layouts of run EC2. It compares the cell names and masters of the routed ``base`` and ``eco1`` DEFs
+and netlists, which must agree with each other, and leaves taps and fill out. A buffer counts as a
+repair buffer only if timing repair made it (``SOURCE TIMING`` in the DEF), and as a hold buffer if
+hold repair named it. Both counts must equal those that the layout stage's log reports, or the check
+fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Cells of the routed ``eco1`` slice against ``base``
+     - Count
+   * - Flops added
+     - 12
+   * - Logic gates added
+     - 142
+   * - Setup buffers added
+     - 14
+   * - Hold buffers added
+     - 20
+   * - Logic gates removed
+     - 95
+   * - Net logic gates (added less removed)
+     - 47
+   * - Net gates and buffers
+     - 81
+
+We hold the net logic gates to 80, and the flops to 12. The script replaces every changed cone
+whole, so 142 gates come in where 95 go, and only the difference is logic that the counters add.
+The synthesis comparison above counts the same way and gives 41. The 34 buffers come from timing
+repair for wire and hold, not from the function, and count against the 400 cells of the ECO budget.
+Counted with them, the change is 81 gates, one over 80. The check fails at a net of more than 80
+gates or 12 flops. We saw it fail on the routed layouts with a limit of 46 gates
+(``make eco1-size ECO1_GATE_LIMIT=46``, net gates 47), on the case in ``tests/cases/eco1_size``
+with 13 new flops, on a log that names no hold buffer, and on a DEF whose cells the netlist lacks.
+
+The sign-off command tells flops from gates only in the synthesized netlist (figure ``registers`` of
+its ``size`` group), and counts cells added and removed in the layout (``frozen`` group) without
+telling buffers from logic. ``signoff/voq_slice_eco1.toml`` therefore holds the flops and only
+records the net cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 15 15
+
+   * - Goal
+     - Value
+     - Bound
+     - Read
+   * - ``eco_cells``
+     - ``cells_added + cells_moved``
+     - 400
+     - 188
+   * - ``registers``
+     - ``registers``
+     - 2,738
+     - 2,738
+   * - ``eco_flops``
+     - ``registers - 2726``
+     - 12
+     - 12
+   * - ``eco_net_cells``
+     - ``cells_added - cells_removed - (registers - 2726)``
+     - none
+     - 81
+
+The figures were read by ``signoff run signoff/voq_slice_eco1.toml --only size,placement,frozen,goals``
+(run EC2g), which gives SIGNOFF PARTIAL with its four groups passed. Without ``size`` the goals on
+``registers`` have no figure and fail. The whole sign-off EC2s predates the two new goals.
+
 Applying the change
 -------------------
 

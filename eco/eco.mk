@@ -145,6 +145,20 @@ eco1-flat-timing: $(ECO1_TOP_FINAL)/voq_top.gds
 eco1-scan-shift: $(ECO1_FINAL)/voq_slice.gds
 	$(call scan_shift,$(abspath $(ECO1_DIR))/scan_slice,voq_slice,$(ECO1_RESULTS)/scan_chains.txt,-,$(ECO1_FINAL)/voq_slice.v)
 
+# SIZE OF THE CHANGE
+# Cells of the routed eco1 slice against the routed base, from both DEFs and netlists. The gate limit
+# applies to the logic gates added less those removed. The buffers that timing repair added are
+# counted apart and checked against the layout stage's log. The check reads the layouts as they are
+# built and builds nothing, so a missing file fails it.
+ECO1_GATE_LIMIT ?= 80
+ECO1_FLOP_LIMIT ?= 12
+
+.PHONY: eco1-size
+eco1-size:
+	tclsh scripts/eco_size.tcl $(SLICE_FINAL)/voq_slice.def $(SLICE_FINAL)/voq_slice.v \
+	  $(ECO1_FINAL)/voq_slice.def $(ECO1_FINAL)/voq_slice.v $(ECO1_LOGS)/eco1_layout.log \
+	  $(ECO1_GATE_LIMIT) $(ECO1_FLOP_LIMIT)
+
 # The four-state run of the testbench on the patched RTL and testbench
 .PHONY: eco1-bench-four-state
 eco1-bench-four-state: $(ECO1_RTL_STAMP) $(ECO1_TB_STAMP)

@@ -86,3 +86,13 @@ Each run's record check held its figures to ``runs/signoff.csv``, so the rebuilt
 signed-off ones. Flat timing read +61.1 ps (``base``) and +38.1 ps (``eco1``) of setup and +7.4 ps
 of hold, every chain shifted, the port trace was identical over 13,287 cycles, the floorplan and
 SLVT targets were met and the routed ``eco1`` slice was proved equal to its RTL.
+
+Size of the change (run EC2g)
+-----------------------------
+
+``make eco1-size`` counts the routed ``eco1`` slice against the routed ``base`` from both DEFs and
+netlists: 12 flops and 142 logic gates added, 14 setup and 20 hold buffers added, 95 logic gates
+removed, so 47 net logic gates (81 with the buffers) against the specification's 80 gates and 12
+flops. ``signoff run signoff/voq_slice_eco1.toml --only size,placement,frozen,goals`` then read the
+new goals: ``eco_flops`` 12 of at most 12, and ``eco_net_cells`` 81, which is recorded with no bound
+because the frozen check does not tell repair buffers from logic (SIGNOFF PARTIAL, 4 groups passed).

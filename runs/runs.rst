@@ -78,6 +78,10 @@ EC2s  eco1    slice sign-off: PASS            +44.0     0      +9.4    n/a      
 T9e   eco1    top sign-off with eco1 slices:  +120.9    0      +7.2    111       0        1,975 um2, 75%    ``eco1_signoff.rst``
               PASS
 F5    eco1    flat timing of T9e              +38.1     0      +7.4    n/a       n/a      n/a               ``eco1_signoff.rst``
+EC2g  eco1    sign-off size, placement,       n/a       n/a    n/a     n/a       n/a      2,249 um2, 59%    ``eco1_signoff.rst``
+              frozen, goals: PARTIAL, 4
+              passed; 12 flops added, net
+              cells 81 recorded
 R1    all     make signoff from a clean       +43.8     0      +7.2    n/a       0        n/a               ``eco1_signoff.rst``
               clone of commit eed0f8c: all
               four PASS, own checks pass

@@ -22,3 +22,16 @@ max = 400
 [[goal]]
 figure = "registers"
 max = 2738
+
+# The change's own flops, from the synthesized eco1 slice against the base's 2,726
+[[goal]]
+figure = "eco_flops"
+value = "registers - 2726"
+max = 12
+
+# Cells other than the new flops, added less removed. The figure holds the buffers of timing repair
+# too, which the frozen check does not tell from logic, so it is recorded only; make eco1-size holds
+# the logic gates alone to the limit of 80.
+[[goal]]
+figure = "eco_net_cells"
+value = "cells_added - cells_removed - (registers - 2726)"

@@ -1,0 +1,31 @@
+// Changed netlist: 13 flops and 3 gates added, 1 gate removed, one setup and one hold buffer
+module arb (clk, a, y);
+  input clk;
+  input a;
+  output y;
+  wire n1, n2, n3, n4, n5, n6, n7, n8, n9, n10, n11, n12, n13, n14, n15, n16, n17, n18, n19, n20, n21, n22, n23;
+  SDFHx1_ASAP7_75t_L \u_arb/count_0 (.CLK(clk), .D(a), .SE(a), .SI(a), .QN(n1));
+  SDFHx1_ASAP7_75t_L \u_arb/count_1 (.CLK(clk), .D(a), .SE(a), .SI(a), .QN(n2));
+  AND2x2_ASAP7_75t_L \u_arb/_10_ (.A(a), .Y(n3));
+  AO21x1_ASAP7_75t_L \u_arb/_11_ (.A(a), .Y(n4));
+  BUFx2_ASAP7_75t_L hold100 (.A(a), .Y(n5));
+  SDFHx1_ASAP7_75t_L \u_arb/losses[0] (.CLK(clk), .D(a), .SE(a), .SI(a), .QN(n6));
+  SDFHx1_ASAP7_75t_L \u_arb/losses[1] (.CLK(clk), .D(a), .SE(a), .SI(a), .QN(n7));
+  SDFHx1_ASAP7_75t_L \u_arb/losses[2] (.CLK(clk), .D(a), .SE(a), .SI(a), .QN(n8));
+  SDFHx1_ASAP7_75t_L \u_arb/losses[3] (.CLK(clk), .D(a), .SE(a), .SI(a), .QN(n9));
+  SDFHx1_ASAP7_75t_L \u_arb/losses[4] (.CLK(clk), .D(a), .SE(a), .SI(a), .QN(n10));
+  SDFHx1_ASAP7_75t_L \u_arb/losses[5] (.CLK(clk), .D(a), .SE(a), .SI(a), .QN(n11));
+  SDFHx1_ASAP7_75t_L \u_arb/losses[6] (.CLK(clk), .D(a), .SE(a), .SI(a), .QN(n12));
+  SDFHx1_ASAP7_75t_L \u_arb/losses[7] (.CLK(clk), .D(a), .SE(a), .SI(a), .QN(n13));
+  SDFHx1_ASAP7_75t_L \u_arb/losses[8] (.CLK(clk), .D(a), .SE(a), .SI(a), .QN(n14));
+  SDFHx1_ASAP7_75t_L \u_arb/losses[9] (.CLK(clk), .D(a), .SE(a), .SI(a), .QN(n15));
+  SDFHx1_ASAP7_75t_L \u_arb/losses[10] (.CLK(clk), .D(a), .SE(a), .SI(a), .QN(n16));
+  SDFHx1_ASAP7_75t_L \u_arb/losses[11] (.CLK(clk), .D(a), .SE(a), .SI(a), .QN(n17));
+  SDFHx1_ASAP7_75t_L \u_arb/losses[12] (.CLK(clk), .D(a), .SE(a), .SI(a), .QN(n18));
+  AO32x1_ASAP7_75t_L \u_arb/eco1_20_ (.A(a), .Y(n19));
+  INVx1_ASAP7_75t_L \u_arb/eco1_21_ (.A(a), .Y(n20));
+  XOR2x2_ASAP7_75t_L \u_arb/eco1_22_ (.A(a), .Y(n21));
+  BUFx3_ASAP7_75t_SL rebuffer200 (.A(a), .Y(n22));
+  BUFx2_ASAP7_75t_L hold201 (.A(a), .Y(n23));
+  assign y = n23;
+endmodule
