@@ -218,6 +218,25 @@ than one chunk, whose head's bank entry failed its parity check. The chunk is re
 next, timestamp and class of the new head are as read. A queue of one chunk has no successor entry,
 so its dequeue is never PARITY.
 
+The bank entry of a chunk holds the next pointer, the successor's timestamp and class, and two even
+parity bits, one over the next pointer and one over timestamp and class. It is written when a chunk is
+linked behind it. A PARITY descriptor is the only sign of a bad entry:
+
+- No drop report is sent, and no register counts or flags it.
+- The queue goes on from the entry as read. Its new head is the chunk that the entry names, the
+  queue's next descriptor carries the timestamp and class that the entry gave, and the count stays
+  exact, so the queue is empty after count more dequeues. A bad next pointer therefore hands out a
+  chunk that the queue does not hold, and the ingress core must not trust the chunks of that queue
+  until it is empty.
+- The entry keeps its bad parity until a link behind the same chunk writes it again. A dequeue checks
+  the entry only when a chunk follows the head, and that chunk's link has written it, so a chunk that
+  is linked again is never reported for its old entry.
+- A flush does not check parity. It follows the next pointers as read and returns and reports as
+  for good entries, so a bad next pointer returns a chunk that the queue does not hold, with no sign
+  at the ports.
+
+The queue tables have no parity.
+
 Without contention the descriptor is valid five cycles after the request's transfer edge, and at
 most six. A request is held up by a bank read of the walker only in the ``eco1`` revision, by a
 link or dequeue of the same queue in the two cycles before, by an earlier link of the same queue

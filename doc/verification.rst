@@ -9,7 +9,8 @@ whether a dequeue or a flush start reads a queue first.
 
 The bench is ``tb/voq_tb.sv`` (top module ``voq_tb``) and the model is the class ``voq_ref_model``
 in ``tb/voq_ref_model.sv``. The bench has no DPI, writes no files, sets no parameters and reads no
-signal inside the design.
+signal inside the design. Bank entries with bad parity cannot be made from the ports, so the bench
+brings its own model of the register file macro (see Bank parity below).
 
 Structure
 ---------
@@ -50,7 +51,9 @@ model knows the range of counts that a slice can hold in any cycle.
      - one per request, in request order. Chunk, timestamp and class as linked. Count and next
        follow from the chunks linked in cycles before the request's transfer, so a link in the
        same cycle comes after the dequeue. EMPTY and FLUSHING have every other field 0. PARITY
-       never appears, since no bank entry is corrupted
+       exactly where a chunk follows the head and the head's bank entry was stored with a fault
+       that one of its parity groups shows. The next descriptor of that queue carries the timestamp
+       and class that the entry gave
    * - Aged bit
      - set only if the head can have exceeded its class age limit since it became the head
    * - Queue order
@@ -200,8 +203,11 @@ with the closing checks of the model.
      - links with either or both parity bits wrong and chunks of another slice, including chunks
        queued elsewhere, mixed with good links to the same queues, then a drain. In each slice in
        turn two rejected links wait behind a stalled drop port, with nothing else to report, and
-       both reports must leave within 60 cycles of its release. Exact REJECTS
-     - rejected links, drop merge of one slice's reports
+       both reports must leave within 60 cycles of its release. In each slice a queue with links
+       of bit 42, bit 43 and both wrong between two good links. Then the bank parity cases below
+       in every slice. Exact REJECTS
+     - rejected links, link parity bits, drop merge of one slice's reports, PARITY status, a flush
+       over a bad entry
    * - ``directed_a``
      - a queue that must be reached at the reset TICK of 900. 100 queues emptied by dequeues
        while aging runs with limits of 2. One-chunk queues dequeued at every delay after they
@@ -320,6 +326,59 @@ dequeue between gave EMPTY. With links no longer held from the walk's end read t
 the eight C2 trials with Z linked at r - 3 to r lost Z, and A's dequeue gave EMPTY. With the
 linker's count wrapping at 512, the C3 case of 512 chunks returned 1,024 chunks in one flush.
 
+Bank parity
+~~~~~~~~~~~
+
+The bench brings ``tb/voq_sram_model.sv`` as the model of the register file macro, in place of the
+one in ``rtl/models``, to ``make bench``, to the four-state run and to the sign-off command's bench,
+coverage, mutant and netlist runs, whose configurations name it as the macro's model. Only the port
+trace comparison keeps the model in ``rtl/models``, for ``workload`` alone. The bench's model behaves
+as the other until the bench arms a write fault in the package ``voq_sram_fault``, with a row, a write
+mask, the data and the bits to invert. The one write that matches all three is stored with those bits
+inverted, and the model disarms and counts it. The match needs no instance name, so it holds in the
+RTL and in both netlists, and the enabled bank alone can match because the four banks of a slice
+share their write address and data. The bench arms the fault for the entry of a queue's tail, which
+the next link to the queue writes, and fails when the fault has not been applied exactly once. A build
+with the model in ``rtl/models`` therefore fails ``errors`` and does not skip the cases.
+
+The cases run in ``errors``, in every slice, with aging off until the last one. Each bank holds a bad
+entry in some slice, and slice 0 is the netlist in the slice's gate-level runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Case
+     - Expected outcome at the ports
+   * - Head entry with its next pointer parity bit inverted, queue of three chunks
+     - PARITY with the head chunk, count 2, next and the head's timestamp and class as linked. Then
+       the other two chunks OK with their fields as linked, then EMPTY. No drop report
+   * - Head entry with one bit of the successor's timestamp or class inverted, at random
+     - PARITY as above. The next descriptor gives the successor with that bit inverted in its
+       timestamp or class, and the third chunk is as linked
+   * - Head entry with both parity bits inverted
+     - PARITY as in the first case
+   * - The chunk of the first case, whose entry is still bad, linked alone to another queue and
+       dequeued, then linked again with a successor
+     - OK with count 0 and next 0, then OK with count 1 and next the successor
+   * - FLUSHES, REJECTS and STATUS of every slice after these cases
+     - FLUSHES and REJECTS unchanged, STATUS 0x1
+   * - An aged queue of three chunks whose head entry has one parity bit inverted (bit 29 in even
+       slices, bit 30 in odd ones), class limit and window 0, aging on
+     - one flush that returns all three chunks in list order, and one drop report (queue, head, 3)
+
+The reference model is told of each applied fault, expects PARITY where a parity group of the entry
+holds an odd number of inverted bits and a chunk follows the head, and gives the successor the
+timestamp and class as read. A link behind the chunk clears the fault from its entry.
+
+The cases were seen to fail on faults put into a copy of the RTL outside the repository: the first
+three with the dequeue's parity check removed, the first with the next pointer's group left out of
+it, the second with the other group left out, the fourth with the check applied to a queue of one
+chunk, and the register case with PARITY descriptors counted in REJECTS. The link case fails when
+the linker checks only one of bits 42 and 43. ``errors`` also fails at every armed fault with the
+model in ``rtl/models`` in place of the bench's. The flush case has not been seen to fail, since the
+walker has no parity input that a fault could use.
+
 Figures
 -------
 
@@ -375,7 +434,8 @@ Running
 ``make bench`` builds the bench with Verilator into ``build/tb/obj`` and runs every run with seed 1,
 writing one log per run into ``build/tb`` and a line per run with its verdict, time and figures. It
 exits with an error while any run fails.
-``make bench-four-state`` runs ``latency`` in the four-state simulator into ``build/tb/four_state``.
+``make bench-four-state`` runs ``latency`` in the four-state simulator into ``build/tb/four_state``,
+and ``TB_FOUR_STATE_RUN=errors`` runs the parity cases there.
 The plusarg ``+trace=Q`` prints every event of queue Q as the model sees it.
 
 The RTL instantiates the kit's clock gate cell, whose model drives its function only through its
@@ -395,7 +455,11 @@ What is not covered
   sign is not used.
 - ``flush_cycles`` counts from four edges before the list entry that the schedule states, since
   the entry itself is not visible at the ports.
-- PARITY status and corrupted bank entries cannot be made from the ports.
+- Bank entries with bad parity are made by the bench's SRAM model, not from the ports. Its faults
+  invert bits of one write, so a bad entry is always a written one. No fault goes into the next
+  pointer itself, since the reference model does not follow a bad pointer, so the interface page's
+  outcome of a bad next pointer (chunks that the queue does not hold) is not simulated. The queue
+  tables have no parity and get no fault.
 - The ``eco1`` revision is simulated only by ``make eco1-bench``, which adds the run ``walk_losses``
   from the ECO's patch of the bench.
 - Scan shift is covered by the scan shift simulation, not by this bench.

@@ -1,6 +1,6 @@
 --- a/tb/voq_tb.sv
 +++ b/tb/voq_tb.sv
-@@ -1025,6 +1025,7 @@
+@@ -1033,6 +1033,7 @@
        "directed_b": begin max_cycles = 30000; test_directed_b(); end
        "directed_c": begin max_cycles = 90000; test_directed_c(); end
        "scan_window": begin max_cycles = 16000; test_scan_window(); end
@@ -8,7 +8,7 @@
        default: begin
          max_cycles = 10;
          model.fail({"unknown test ", test_name});
-@@ -2201,6 +2202,122 @@
+@@ -2466,6 +2467,109 @@
      if (misses > 5) model.fail($sformatf("credit sweep: %0d queues off in all", misses));
    endtask
  
@@ -107,19 +107,6 @@
 +    drain(4000);
 +    model.final_check(1);
 +  endtask
-+
-+  // A free chunk of one bank of a slice
-+  function automatic int take_bank_chunk(int slice, int bank);
-+    int chunk;
-+    for (int row = 0; row < 128; row++) begin
-+      chunk = slice * 512 + row * 4 + bank;
-+      if (model.owner[chunk] == null && !reserved[chunk]) begin
-+        reserved[chunk] = 1;
-+        return chunk;
-+      end
-+    end
-+    return -1;
-+  endfunction
 +
 +  function automatic int waiting_dequeues(int queue_id);
 +    int count;

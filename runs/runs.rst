@@ -82,6 +82,10 @@ EC2g  eco1    sign-off size, placement,       n/a       n/a    n/a     n/a      
               frozen, goals: PARTIAL, 4
               passed; 12 flops added, net
               cells 81 recorded
+B1    both    function checks with the bank   n/a       n/a    n/a     n/a       n/a      n/a               ``bank_parity.rst``
+              parity cases: design, bench,
+              coverage, mutants, gatesim
+              pass at both levels
 R1    all     make signoff from a clean       +43.8     0      +7.2    n/a       0        n/a               ``eco1_signoff.rst``
               clone of commit eed0f8c: all
               four PASS, own checks pass

@@ -28,7 +28,7 @@ Each run rebuilt the slice from its floorplan and was routed in full. Only the c
 Run   Change                                             Overflow  Router violations
 ====  =================================================  ========  ===============================
 P0    none (``slice_signoff_1.rst``)                     72        0; 24 deck markers in the top
-P1    bank columns moved by whole sites to keep their   107       30, at QB and the moved banks;
+P1    bank columns moved by whole sites to keep their    107       30, at QB and the moved banks;
       pin edges 0.3 um from any strap pair                          extraction refused 2 shorts
 P2    straps offset by 1.62 um instead of 1.08, SRAMs    75        9, at QB
       in place

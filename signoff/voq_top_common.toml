@@ -6,9 +6,11 @@ sdc = ["constraints/voq_top.sdc"]
 name = "shift"
 sdc = ["constraints/voq_top.sdc"]
 
+# The testbench's model of the register file, which can store one write with a fault that the
+# bench arms for its bank parity cases
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["rtl/models/fakeregfile_128x64.sv"]
+model = ["tb/voq_sram_model.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

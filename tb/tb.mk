@@ -1,6 +1,8 @@
 # TESTBENCH
 TB_DIR = $(BUILD)/tb
-TB_RTL = $(shell cat rtl/slice/files.f rtl/top/files.f)
+# The bench brings its own SRAM model, which can store one write with a fault that the bench arms
+TB_SRAM_MODEL = tb/voq_sram_model.sv
+TB_RTL = $(TB_SRAM_MODEL) $(filter-out rtl/models/%,$(shell cat rtl/slice/files.f rtl/top/files.f))
 TB_SOURCES = tb/voq_ref_model.sv tb/voq_tb.sv
 TB_RUNS = workload latency reset_clk reset_ring stress ring errors directed_a directed_b directed_c scan_window
 TB_PERIOD_NS ?= 1.1111
@@ -21,7 +23,7 @@ $(TB_DIR)/voq_icg_model.sv:
 	  '  assign GCLK = CLK & enable_latch;' \
 	  'endmodule' > $@
 
-$(TB_DIR)/obj/Vvoq_tb: $(TB_DIR)/voq_icg_model.sv $(TB_RTL) $(TB_SOURCES) rtl/slice/files.f rtl/top/files.f
+$(TB_DIR)/obj/Vvoq_tb: $(TB_DIR)/voq_icg_model.sv $(TB_RTL) $(TB_SOURCES) tb/voq_sram_fault.svh rtl/slice/files.f rtl/top/files.f
 	verilator --binary --timing -O2 -j 8 $(TB_WARNINGS) --top-module voq_tb --Mdir $(TB_DIR)/obj \
 	  $(TB_DIR)/voq_icg_model.sv $(TB_RTL) $(TB_SOURCES) > $(TB_DIR)/build.log 2>&1 \
 	  || { grep -A4 '%Error' $(TB_DIR)/build.log | head -40; exit 1; }
@@ -47,7 +49,8 @@ TB_RTL_ROOT ?= .
 bench-four-state: $(TB_DIR)/voq_icg_model.sv
 	@$(if $(value four_state_sim),true,echo "four_state_sim is not defined by the tools include"; exit 1)
 	mkdir -p $(TB_DIR)/four_state
-	{ echo $(TB_DIR)/voq_icg_model.sv; sed 's#^#$(TB_RTL_ROOT)/#' rtl/slice/files.f rtl/top/files.f; \
+	{ echo $(TB_DIR)/voq_icg_model.sv; echo $(TB_RTL_ROOT)/$(TB_SRAM_MODEL); \
+	  grep -hv '^rtl/models/' rtl/slice/files.f rtl/top/files.f | sed 's#^#$(TB_RTL_ROOT)/#'; \
 	  printf '%s\n' $(TB_SOURCES); } \
 	  > $(TB_DIR)/four_state/files.f
 	$(call four_state_sim,$(TB_DIR)/four_state/files.f,voq_tb,$(TB_SEED),+test=$(TB_FOUR_STATE_RUN) +period_ns=$(TB_PERIOD_NS),$(TB_DIR)/four_state/$(TB_FOUR_STATE_RUN).log); \

@@ -1,3 +1,5 @@
+`include "tb/voq_sram_fault.svh"
+
 package voq_ref_model_pkg;
 
   localparam int QUEUES = 1024;
@@ -163,6 +165,11 @@ package voq_ref_model_pkg;
     int return_credits[RETURN_PORTS];
     longint return_activity;
 
+    // BANK ENTRIES WRITTEN WITH A FAULT
+    // Kept across rst_n, as the SRAMs keep their data.
+    bit entry_corrupt[CHUNKS];
+    int entry_flip[CHUNKS];
+
     function new();
       errors = 0;
       error_limit = 30;
@@ -174,7 +181,11 @@ package voq_ref_model_pkg;
       dequeue_sequence = 0;
       flush_total = 0;
       return_activity = 0;
-      foreach (owner[c]) owner[c] = null;
+      foreach (owner[c]) begin
+        owner[c] = null;
+        entry_corrupt[c] = 0;
+        entry_flip[c] = 0;
+      end
       foreach (open_flush[q]) begin
         open_flush[q] = null;
         last_flush[q] = null;
@@ -520,6 +531,27 @@ package voq_ref_model_pkg;
       records[queue_id].push_back(record);
       owner[chunk] = record;
       trace(queue_id, $sformatf("link chunk %0d index %0d", chunk, record.index));
+
+      // The link writes the bank entry of the chunk that it follows
+      if (record.index > 0 && records[queue_id][record.index - 1].state == PRESENT)
+        entry_corrupt[records[queue_id][record.index - 1].chunk] = 0;
+    endfunction
+
+    // The bank entry of a chunk was written with the bits of flip inverted. A dequeue that reads it
+    // gets PARITY where a parity group holds an odd number of them, and the new head takes its
+    // timestamp and class as read.
+    function void corrupt_entry(int chunk, int flip);
+      if (flip[8:0] != 0) begin
+        fail($sformatf("entry of chunk %0d: the model follows no corrupted next pointer", chunk));
+        return;
+      end
+      entry_corrupt[chunk] = 1;
+      entry_flip[chunk] = flip;
+      if (owner[chunk] != null) trace(owner[chunk].queue_id, $sformatf("entry of chunk %0d written with flip 0x%08h", chunk, flip));
+    endfunction
+
+    static function bit parity_fails(int flip);
+      return (^flip[8:0] ^ flip[29]) || (^flip[28:9] ^ flip[30]);
     endfunction
 
     function void credit(longint now_cycle, bit [15:0] data);
@@ -557,6 +589,8 @@ package voq_ref_model_pkg;
       int status;
       int linked;
       int expected_next;
+      int expected_status;
+      bit more;
       longint since;
       string text;
       if (outstanding.size() == 0) begin
@@ -574,7 +608,6 @@ package voq_ref_model_pkg;
       slice_activity[queue_id >> 7] = now_cycle;
 
       if (status == STATUS_OK || status == STATUS_PARITY) begin
-        if (status == STATUS_PARITY) fail($sformatf("%s: PARITY status with no corrupted entry", text));
         record = owner[chunk];
         if (record == null || record.queue_id != queue_id || record.index >= linked || record.must_flush) begin
           fail($sformatf("%s: chunk %0d is not a chunk of the queue at the request (%0d linked before it)",
@@ -582,6 +615,14 @@ package voq_ref_model_pkg;
           check_start_waits(request.order_number);
           return;
         end
+
+        // A queue of one chunk has no successor entry to check
+        more = (record.index + 1 < linked);
+        expected_status = (more && entry_corrupt[chunk] && parity_fails(entry_flip[chunk])) ? STATUS_PARITY : STATUS_OK;
+        if (status != expected_status)
+          fail($sformatf("%s: status %0d, expected %0d (%0s)", text, status, expected_status,
+                         !entry_corrupt[chunk] ? "entry written without a fault"
+                         : (more ? "entry written with a fault" : "queue of one chunk")));
         for (int j = 0; j < record.index; j++)
           if (records[queue_id][j].state == PRESENT) records[queue_id][j].must_flush = 1;
         if (data[51:42] != linked - record.index - 1)
@@ -600,6 +641,10 @@ package voq_ref_model_pkg;
         record.state = DEQUEUED;
         record.depart_cycle = request.accept;
         owner[chunk] = null;
+        if (more && entry_corrupt[chunk]) begin
+          records[queue_id][record.index + 1].timestamp ^= entry_flip[chunk][24:9];
+          records[queue_id][record.index + 1].class_id ^= entry_flip[chunk][28:25];
+        end
       end
       else begin
         if (data[11:0] != 0 || data[51:22] != 0 || data[63:54] != 0)

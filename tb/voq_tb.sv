@@ -743,17 +743,25 @@ module voq_tb;
     return data;
   endfunction
 
+  // Reserves a chunk that is in no queue and not yet on its way
+  function automatic bit claim_chunk(int chunk);
+    if (model.owner[chunk] != null || reserved[chunk]) return 0;
+    reserved[chunk] = 1;
+    return 1;
+  endfunction
+
   function automatic int take_chunk(int slice);
     int start;
-    int chunk;
     start = $urandom_range(511);
-    for (int i = 0; i < 512; i++) begin
-      chunk = slice * 512 + ((start + i) % 512);
-      if (model.owner[chunk] == null && !reserved[chunk]) begin
-        reserved[chunk] = 1;
-        return chunk;
-      end
-    end
+    for (int i = 0; i < 512; i++)
+      if (claim_chunk(slice * 512 + ((start + i) % 512))) return slice * 512 + ((start + i) % 512);
+    return -1;
+  endfunction
+
+  // A free chunk of one bank of a slice
+  function automatic int take_bank_chunk(int slice, int bank);
+    for (int row = 0; row < 128; row++)
+      if (claim_chunk(slice * 512 + row * 4 + bank)) return slice * 512 + row * 4 + bank;
     return -1;
   endfunction
 
@@ -1020,7 +1028,7 @@ module voq_tb;
       "reset_ring": begin max_cycles = 12000; test_reset_ring(); end
       "stress": begin max_cycles = 20000; test_stress(); end
       "ring": begin max_cycles = 40000; test_ring(); end
-      "errors": begin max_cycles = 8000; test_errors(); end
+      "errors": begin max_cycles = 20000; test_errors(); end
       "directed_a": begin max_cycles = 20000; test_directed_a(); end
       "directed_b": begin max_cycles = 30000; test_directed_b(); end
       "directed_c": begin max_cycles = 90000; test_directed_c(); end
@@ -1653,7 +1661,7 @@ module voq_tb;
     model.final_check(0);
   endtask
 
-  // Parity errors and misrouted chunks
+  // Parity errors, misrouted chunks and bank entries with bad parity
   task automatic test_errors();
     int queue_id;
     int chunk;
@@ -1691,6 +1699,9 @@ module voq_tb;
     clock_cycles(100);
     drain(4000);
     report_pairs();
+    link_parity_cases();
+    bank_parity_cases();
+    walk_parity_cases();
     read_counters();
     model.final_check(1);
   endtask
@@ -1712,6 +1723,260 @@ module voq_tb;
       if (model.expected_rejects[s].size() > 0)
         model.fail($sformatf("%0d of two reports of slice %0d still held 60 cycles after the drop port was ready again",
                              model.expected_rejects[s].size(), s));
+    end
+  endtask
+
+  // In every slice, links with bit 42, bit 43 or both wrong between two good links of one queue.
+  // Each gives its own report, the queue keeps the good chunks alone, and REJECTS counts three.
+  task automatic link_parity_cases();
+    int queue_id;
+    int good[2];
+    int bad[3];
+    int first_drop;
+    int first_desc;
+    logic [31:0] counted[SLICES];
+    logic [31:0] value;
+    logic [31:0] report;
+    logic [63:0] data;
+
+    for (int s = 0; s < SLICES; s++) ring_read(s, REG_REJECTS, counted[s]);
+    for (int s = 0; s < SLICES; s++) begin
+      queue_id = s * 128 + 10;
+      first_drop = drop_history[queue_id].size();
+      first_desc = desc_history[queue_id].size();
+      good[0] = link_chunk(queue_id, now_high(), 3);
+      for (int flip = 1; flip <= 3; flip++) begin
+        bad[flip - 1] = take_chunk(s);
+        link_fifo.push_back(make_link(queue_id, bad[flip - 1], now_high(), 5, flip));
+      end
+      good[1] = link_chunk(queue_id, now_high(), 7);
+      wait_links();
+      for (int i = 0; i < 3; i++) dequeue(queue_id);
+      wait_dequeues();
+      clock_cycles(20);
+
+      if (drop_history[queue_id].size() != first_drop + 3)
+        model.fail($sformatf("links to queue %0d with bad parity gave %0d reports, expected 3", queue_id,
+                             drop_history[queue_id].size() - first_drop));
+      else
+        for (int i = 0; i < 3; i++) begin
+          report = drop_history[queue_id][first_drop + i];
+          if (report[21:10] != bad[i] || report[31:22] != 0)
+            model.fail($sformatf("link of chunk %0d to queue %0d with parity flip %0d: report 0x%08h", bad[i],
+                                 queue_id, i + 1, report));
+        end
+      if (desc_history[queue_id].size() != first_desc + 3) begin
+        model.fail($sformatf("queue %0d: %0d descriptors, expected 3", queue_id, desc_history[queue_id].size() - first_desc));
+        continue;
+      end
+      data = desc_history[queue_id][first_desc];
+      if (data[53:52] != STATUS_OK || data[11:0] != good[0] || data[51:42] != 1 || data[62:54] != good[1][8:0])
+        model.fail($sformatf("queue %0d after rejected links: descriptor 0x%016h, expected chunk %0d count 1 next %0d",
+                             queue_id, data, good[0], good[1][8:0]));
+      data = desc_history[queue_id][first_desc + 1];
+      if (data[53:52] != STATUS_OK || data[11:0] != good[1] || data[51:42] != 0)
+        model.fail($sformatf("queue %0d after rejected links: descriptor 0x%016h, expected chunk %0d count 0",
+                             queue_id, data, good[1]));
+      if (desc_history[queue_id][first_desc + 2][53:52] != STATUS_EMPTY)
+        model.fail($sformatf("queue %0d after rejected links: third descriptor 0x%016h, expected EMPTY", queue_id,
+                             desc_history[queue_id][first_desc + 2]));
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      ring_read(s, REG_REJECTS, value);
+      if (value[15:0] != 16'(counted[s] + 3))
+        model.fail($sformatf("REJECTS of slice %0d went from %0d to %0d, expected three more", s, counted[s], value));
+    end
+  endtask
+
+  // Links the chunk behind the tail of its queue while the SRAM model's write fault is armed for the
+  // tail's bank entry, which the link writes, and returns whether the fault was applied.
+  task automatic link_faulty(input int queue_id, input int tail, input int chunk, input int timestamp, input int class_id,
+                             input int flip, output bit applied);
+    int count;
+    logic [30:0] entry;
+    entry = {^{4'(class_id), 16'(timestamp)}, ^9'(chunk), 4'(class_id), 16'(timestamp), 9'(chunk)};
+    wait_links();
+    count = voq_sram_fault::applied;
+    voq_sram_fault::row = tail[8:2];
+    voq_sram_fault::mask = 64'h7FFF_FFFF;
+    voq_sram_fault::data = 64'(entry);
+    voq_sram_fault::flip = 64'(flip);
+    voq_sram_fault::armed = 1;
+    link_fifo.push_back(make_link(queue_id, chunk, timestamp, class_id, 0));
+    wait_links();
+    for (int i = 0; i < 30 && voq_sram_fault::applied == count; i++) @(negedge clk);
+    voq_sram_fault::armed = 0;
+    applied = (voq_sram_fault::applied == count + 1);
+    if (applied) model.corrupt_entry(tail, flip);
+    else
+      model.fail($sformatf("write fault on the bank entry of chunk %0d (queue %0d) applied %0d times, not once (0 without the bench's SRAM model)",
+                           tail, queue_id, voq_sram_fault::applied - count));
+  endtask
+
+  // Three-chunk queues in every slice whose head entry holds bad parity: in the next pointer group,
+  // in the timestamp and class group by one data bit, and in both. Each dequeue of the head gives
+  // PARITY and the queue goes on as read. The head chunk is then linked alone, and dequeued as OK
+  // with its entry still bad, then linked with a successor, which rewrites the entry.
+  task automatic bank_parity_cases();
+    int queue_id;
+    int chunks[3][3];
+    int stamps[3][3];
+    int classes[3];
+    int flips[3];
+    int first_desc[3];
+    int first_drop[3];
+    int single;
+    int successor;
+    bit applied;
+    logic [31:0] counted[SLICES][2];
+    logic [31:0] value;
+    logic [63:0] data;
+    logic [63:0] expected;
+
+    for (int s = 0; s < SLICES; s++) begin
+      ring_read(s, REG_FLUSHES, counted[s][0]);
+      ring_read(s, REG_REJECTS, counted[s][1]);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      flips[0] = 1 << 29;
+      flips[1] = 1 << (9 + $urandom_range(19));
+      flips[2] = (1 << 29) | (1 << 30);
+      classes = '{2, 4, 6};
+      for (int k = 0; k < 3; k++) begin
+        queue_id = s * 128 + 20 + k;
+        first_desc[k] = desc_history[queue_id].size();
+        first_drop[k] = drop_history[queue_id].size();
+        for (int i = 0; i < 3; i++) begin
+          chunks[k][i] = take_bank_chunk(s, (s + k + i) % 4);
+          stamps[k][i] = (now_high() - 1 - i) & 'hFFFF;
+        end
+        link_fifo.push_back(make_link(queue_id, chunks[k][0], stamps[k][0], classes[k], 0));
+        link_faulty(queue_id, chunks[k][0], chunks[k][1], stamps[k][1], classes[k] + 1, flips[k], applied);
+        link_fifo.push_back(make_link(queue_id, chunks[k][2], stamps[k][2], classes[k] + 1, 0));
+        wait_links();
+        if (!applied) continue;
+        for (int i = 0; i < 4; i++) dequeue(queue_id);
+      end
+      wait_dequeues();
+      clock_cycles(20);
+
+      // PARITY on the head, then the successors as the entry gave them
+      for (int k = 0; k < 3; k++) begin
+        queue_id = s * 128 + 20 + k;
+        if (desc_history[queue_id].size() != first_desc[k] + 4) begin
+          model.fail($sformatf("queue %0d with a bad entry: %0d descriptors, expected 4", queue_id,
+                               desc_history[queue_id].size() - first_desc[k]));
+          continue;
+        end
+        for (int i = 0; i < 4; i++) begin
+          data = desc_history[queue_id][first_desc[k] + i];
+          expected = '0;
+          expected[21:12] = queue_id;
+          if (i < 3) begin
+            expected[11:0] = chunks[k][i];
+            expected[37:22] = stamps[k][i];
+            expected[41:38] = classes[k] + ((i > 0) ? 1 : 0);
+            if (i == 1) begin
+              expected[37:22] ^= flips[k][24:9];
+              expected[41:38] ^= flips[k][28:25];
+            end
+            expected[51:42] = 2 - i;
+            expected[53:52] = (i == 0) ? STATUS_PARITY : STATUS_OK;
+            expected[62:54] = (i < 2) ? chunks[k][i + 1][8:0] : 0;
+          end
+          else expected[53:52] = STATUS_EMPTY;
+          if (data != expected)
+            model.fail($sformatf("queue %0d, entry of chunk %0d written with flip 0x%08h: descriptor %0d 0x%016h, expected 0x%016h",
+                                 queue_id, chunks[k][0], flips[k], i, data, expected));
+        end
+        if (drop_history[queue_id].size() != first_drop[k])
+          model.fail($sformatf("queue %0d: drop report 0x%08h after a PARITY dequeue", queue_id,
+                               drop_history[queue_id][first_drop[k]]));
+      end
+
+      // The bad entry is not checked for a queue of one chunk, and a successor's link rewrites it
+      queue_id = s * 128 + 23;
+      single = chunks[0][0];
+      first_desc[0] = desc_history[queue_id].size();
+      reserved[single] = 1;
+      link_fifo.push_back(make_link(queue_id, single, stamps[0][0], 9, 0));
+      wait_links();
+      dequeue(queue_id);
+      wait_dequeues();
+      reserved[single] = 1;
+      link_fifo.push_back(make_link(queue_id, single, stamps[0][0], 9, 0));
+      successor = link_chunk(queue_id, stamps[0][1], 10);
+      wait_links();
+      dequeue(queue_id);
+      dequeue(queue_id);
+      wait_dequeues();
+      if (desc_history[queue_id].size() != first_desc[0] + 3)
+        model.fail($sformatf("queue %0d: %0d descriptors, expected 3", queue_id, desc_history[queue_id].size() - first_desc[0]));
+      else begin
+        data = desc_history[queue_id][first_desc[0]];
+        if (data[53:52] != STATUS_OK || data[11:0] != single || data[51:42] != 0 || data[62:54] != 0)
+          model.fail($sformatf("queue %0d of chunk %0d alone, with a bad entry: descriptor 0x%016h, expected OK count 0",
+                               queue_id, single, data));
+        data = desc_history[queue_id][first_desc[0] + 1];
+        if (data[53:52] != STATUS_OK || data[11:0] != single || data[51:42] != 1 || data[62:54] != successor[8:0])
+          model.fail($sformatf("queue %0d, entry of chunk %0d written again: descriptor 0x%016h, expected OK count 1 next %0d",
+                               queue_id, single, data, successor[8:0]));
+      end
+    end
+
+    // No register counts a PARITY dequeue
+    clock_cycles(30);
+    for (int s = 0; s < SLICES; s++) begin
+      ring_read(s, REG_FLUSHES, value);
+      if (value != counted[s][0]) model.fail($sformatf("FLUSHES of slice %0d went from %0d to %0d", s, counted[s][0], value));
+      ring_read(s, REG_REJECTS, value);
+      if (value != counted[s][1]) model.fail($sformatf("REJECTS of slice %0d went from %0d to %0d", s, counted[s][1], value));
+      ring_read(s, REG_STATUS, value);
+      if (value != 1) model.fail($sformatf("STATUS of slice %0d reads 0x%0h, expected the sweep bit alone", s, value));
+    end
+  endtask
+
+  // The walker does not check parity. In every slice an aged queue of three chunks, whose head entry
+  // holds bad parity, is flushed as any other: all three in list order and one report.
+  task automatic walk_parity_cases();
+    int queue_id;
+    int chunks[SLICES][3];
+    int first_drop[SLICES];
+    bit applied;
+    longint started;
+    logic [31:0] report;
+
+    started = cycle;
+    for (int s = 0; s < SLICES; s++) begin
+      queue_id = s * 128 + 24;
+      first_drop[s] = drop_history[queue_id].size();
+      for (int i = 0; i < 3; i++) chunks[s][i] = take_bank_chunk(s, (s + i) % 4);
+      link_fifo.push_back(make_link(queue_id, chunks[s][0], now_low() - 20, 12, 0));
+      link_faulty(queue_id, chunks[s][0], chunks[s][1], now_low() - 20, 12, (s % 2 == 0) ? (1 << 29) : (1 << 30), applied);
+      link_fifo.push_back(make_link(queue_id, chunks[s][2], now_low() - 20, 12, 0));
+    end
+    wait_links();
+    for (int s = 0; s < SLICES; s++)
+      model.expect_flush(s * 128 + 24, cycle + 3000, "aged queue whose head entry has bad parity was not flushed");
+    for (int s = 0; s < SLICES; s++) begin
+      set_class(s, 12, 0, 0);
+      set_aging(s, 1);
+    end
+    wait_expectations(cycle + 3100);
+    wait_flushes();
+    for (int s = 0; s < SLICES; s++) set_aging(s, 0);
+
+    for (int s = 0; s < SLICES; s++) begin
+      queue_id = s * 128 + 24;
+      if (returns_between(queue_id, started, cycle) != 3 || drop_history[queue_id].size() != first_drop[s] + 1)
+        model.fail($sformatf("queue %0d with a bad head entry: %0d returns and %0d reports, expected 3 and 1", queue_id,
+                             returns_between(queue_id, started, cycle), drop_history[queue_id].size() - first_drop[s]));
+      else begin
+        report = drop_history[queue_id][first_drop[s]];
+        if (report[21:10] != chunks[s][0] || report[31:22] != 3)
+          model.fail($sformatf("queue %0d with a bad head entry: drop report 0x%08h, expected chunk %0d count 3", queue_id,
+                               report, chunks[s][0]));
+      end
     end
   endtask
 
