@@ -21,6 +21,10 @@ if {$sdc_mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
     # and bypasses the reset synchronizers
     set_case_analysis 1 [get_ports test_mode]
+    # The tester holds both resets high while it shifts. With scan_en high every scan register takes
+    # its scan input, and test_mode takes the resets past the synchronizers, so nothing that shifts
+    # reads them.
+    set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 } else {
     # Functional mode, and the flow, keep the reset synchronizers in use
     set_case_analysis 0 [get_ports test_mode]
@@ -92,24 +96,57 @@ input_budget $ring_outside 300 [get_ports "scan_in\[$ring_chain\]"]
 output_budget $ring_outside 300 [get_ports "scan_out\[$ring_chain\]"]
 
 # RESETS
-# Both resets assert asynchronously and are released through their synchronizers.
-# The clk reset reaches the synchronizers' clear pins within one clk period
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
-# The clk reset has no hold relation to the clock it is released into
-set_false_path -hold -from [get_ports rst_n]
-# The ring reset reaches the synchronizers' clear pins within one ring_clk period
-set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] $ring_period
-# The ring reset has no hold relation to the clock it is released into
-set_false_path -hold -from [get_ports ring_rst_n]
+# Both resets assert asynchronously and are released through their synchronizers. Shift mode holds
+# them by case analysis above.
+if {$sdc_mode ne "shift"} {
+    # Every path from rst_n is its assertion: into the synchronizers' clear pins, and on into the
+    # synchronously reset clk registers and the port readies. The timer does not trace the clear
+    # arc, but it traces the test bypass's own input from rst_n, which shares the route from the
+    # bypass on. One clk period makes every register take the assertion at one of two adjacent edges.
+    set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
+    # Assertion of rst_n has no hold or removal relation to clk
+    set_false_path -hold -from [get_ports rst_n]
+    # Every path from ring_rst_n is its assertion into the ring synchronizers' clear pins, the
+    # synchronously reset ring_clk registers and ring_in_ready, by the same two routes, bounded by one
+    # ring_clk period for the same reason
+    set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] $ring_period
+    # Assertion of ring_rst_n has no hold or removal relation to ring_clk
+    set_false_path -hold -from [get_ports ring_rst_n]
+}
 
 # CLOCK CROSSINGS
-# Requests and acknowledges between clk and ring_clk pass through two-flop synchronizers, and the data
-# beside them is held until the synchronized request is seen.
-# Paths into ring_clk are bounded by the clk period, so held data settles before its request is seen
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $clk_period
-# The two clocks are asynchronous, so a crossing has no hold relation
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-# Paths into clk are bounded by the clk period, so held data settles before its request is seen
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $clk_period
-# The two clocks are asynchronous, so a crossing has no hold relation
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# The register access handshake is the only crossing between clk and ring_clk. Its request and
+# acknowledge pass through two-flop synchronizers, and the address, write data and response beside
+# them are held until the synchronized request or acknowledge is seen. Sign-off names these
+# registers alone, so that a new path between the two clocks is not excepted with them.
+if {$sdc_mode eq "flow"} {
+    # The flow swaps the flops for their scan twins after the floorplan, which drops an exception
+    # that names them, so it bounds each direction by clock. Into ring_clk that also takes scan_en,
+    # which the flow leaves free and times at clk, to the scan enables and clock gates of the
+    # ring_clk flops.
+    set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $clk_period
+    # The two clocks are asynchronous, so a path into ring_clk has no hold relation
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+    # The handshake into clk is bounded by clock in the flow for the same reason
+    set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $clk_period
+    # The two clocks are asynchronous, so a path into clk has no hold relation
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+} else {
+    set to_ring_from [get_cells {u_reg_bus.ack* u_reg_bus.rdata* u_reg_bus.error*}]
+    set to_ring_to [get_cells {u_ring_node.u_acknowledge_sync.first_stage* u_ring_node.data*
+                               u_ring_node.header*}]
+    set to_clk_from [get_cells {u_ring_node.request_held* u_ring_node.header* u_ring_node.data*}]
+    set to_clk_to [get_cells {u_reg_bus.u_request_sync.first_stage* u_reg_bus.address*
+                              u_reg_bus.wdata* u_reg_bus.write*}]
+
+    # The acknowledge and the response into ring_clk are bounded by the clk period. The response
+    # is loaded a clk cycle or more before the acknowledge rises, so it settles before that is seen.
+    set_max_delay -ignore_clock_latency -from $to_ring_from -to $to_ring_to $clk_period
+    # The two clocks are asynchronous, so the handshake into ring_clk has no hold relation
+    set_false_path -hold -from $to_ring_from -to $to_ring_to
+    # The request and its held address and data into clk are bounded by the clk period. They are
+    # loaded a ring_clk cycle before the request rises, so they settle before the request is seen.
+    set_max_delay -ignore_clock_latency -from $to_clk_from -to $to_clk_to $clk_period
+    # The two clocks are asynchronous, so the handshake into clk has no hold relation
+    set_false_path -hold -from $to_clk_from -to $to_clk_to
+}
