@@ -30,9 +30,9 @@ in cycles that the dequeue stream leaves free.
 Size
 ----
 
-The patched arbiter and the frozen one were synthesized alone by the project's synthesis call with
-a 1111.1 ps clock, and again as part of the slice by the frozen design's call. Gates are the cells
-other than flops.
+The patched arbiter and the frozen one were synthesized alone by the project's synthesis script with
+a 1111.1 ps clock and no port budgets, and again as part of the slice by the frozen design's call
+(the netlists of runs S6 and EC2). Gates are the cells other than flops.
 
 .. list-table::
    :header-rows: 1
@@ -44,19 +44,19 @@ other than flops.
      - Gates
      - Area (um2)
    * - Arbiter alone, ``base``
-     - 213
+     - 215
      - 4
-     - 209
-     - 26.6
+     - 211
+     - 26.7
    * - Arbiter alone, ``eco1``
-     - 269
+     - 264
      - 16
-     - 253
+     - 248
      - 34.1
    * - Arbiter in the slice, ``base``
-     - 230
+     - 229
      - 4
-     - 226
+     - 225
      -
    * - Arbiter in the slice, ``eco1``
      - 283
@@ -64,17 +64,20 @@ other than flops.
      - 267
      -
 
-The change adds 12 flops and 44 gates alone, and 12 flops and 41 gates in the slice, against the
-specification's limits of 12 flops and 80 gates. The whole slice grew from 9,900 to 10,068 cells,
-because synthesis also mapped other logic differently. The layout script takes only the arbiter's
-changed cones, so that growth does not reach the routed slice.
+The change adds 12 flops and 37 gates alone, and 12 flops and 42 gates in the slice, against the
+specification's limits of 12 flops and 80 gates. The whole slice went from 12,496 to 12,428 cells
+(figure ``synth_cells`` of S7s and EC2s), because synthesis also mapped other logic differently. The
+layout script takes only the arbiter's changed cones, so that difference does not reach the routed
+slice.
 
-The walk loop from a bank's read data to the banks' address pins arrives at 450 ps in the ``base``
-slice netlist and at 654 ps in the ``eco1`` one, with ideal clocks and no wires, against 1026 ps
-required (372 ps of slack). The specification keeps 60 ps on this loop for one added gate level.
-In the synthesized slice the walk's bank now reaches the address select, which puts
-seven gate levels behind the walker's chunk select where ``base`` has two. In the routed ``eco1``
-slice the loop keeps 122.8 ps of slack against 221.2 ps in ``base`` (see Layout below).
+The walk loop from a bank's read clock to the banks' read enable and address pins arrives at 616 ps
+in the ``base`` slice netlist and at 698 ps in the ``eco1`` one, against 1,026 ps required (328 ps of
+slack). Both were timed with the slice's functional constraints, ideal clocks and no wires, and both
+worst paths end at ``u_bank2.u_macro/ren_in``. The specification keeps 60 ps on this loop for one
+added gate level. In the synthesized slice the walk's bank now reaches the address select, which
+puts seven gate levels behind the walker's chunk select where ``base`` has two. In the routed ``eco1``
+slice the loop keeps 122.8 ps of slack against 221.2 ps in ``base`` (runs EC2 and S6, see Layout
+below).
 
 In the routed slice we count the change with ``make eco1-size`` (``scripts/eco_size.tcl``), on the
 layouts of run EC2. It compares the cell names and masters of the routed ``base`` and ``eco1`` DEFs
@@ -106,7 +109,7 @@ fails.
 
 We hold the net logic gates to 80, and the flops to 12. The script replaces every changed cone
 whole, so 142 gates come in where 95 go, and only the difference is logic that the counters add.
-The synthesis comparison above counts the same way and gives 41. The 34 buffers come from timing
+The synthesis comparison above counts the same way and gives 42. The 34 buffers come from timing
 repair for wire and hold, not from the function, and count against the 400 cells of the ECO budget.
 Counted with them, the change is 81 gates, one over 80. The check fails at a net of more than 80
 gates or 12 flops. We saw it fail on the routed layouts with a limit of 46 gates
@@ -264,11 +267,11 @@ constraints, at the slow corner for setup and the fast corner for hold.
      - 1.7 um
 
 The first script's timing is that of its routed layout before repair, since the script stopped at
-the fill. The worst path of the changed slice runs from ``u_walker.start_occupied`` through the
-copied ``deq_grant`` to ``u_linker.read_chunk[4]``. Of the 188 added cells, 154 are copies, 14 are
-setup buffers and 20 are hold buffers. Nine flops of the base changed chains, and each change
-shortened the chains' wire. 193 fill cells gave way to new cells and 222 new ones fill the gaps,
-which the frozen check does not count.
+the fill. In the script's own timing the worst path of the changed slice runs from
+``u_walker.start_occupied`` through the copied ``deq_grant`` to ``u_linker.read_chunk[4]``. Of the
+188 added cells, 154 are copies, 14 are setup buffers and 20 are hold buffers. Nine flops of the
+base changed chains, and each change shortened the chains' wire. 193 fill cells gave way to new
+cells and 222 new ones fill the gaps, which the frozen check does not count.
 
 Verification
 ------------
@@ -319,15 +322,15 @@ excepted, since the change replaces its gates and its new flops are new sinks on
 leaves. The frozen check names those sinks by their flops. ``_16184_`` is excepted as well: it is an
 inverter between the arbiter's gates ``_138_`` and ``_278_`` that carries a top-level name in the
 routed base, and it is removed with them. The configuration's own targets are at most 400 cells
-added or moved and at most 2,738 registers, the 2,726 that the base slice's sign-off counts and the twelve counts. The
-equivalence checks compare the routed ``eco1`` netlist with the ``eco1`` synthesis and with the
-patched RTL.
+added or moved and at most 2,738 registers, the 2,726 that the base slice's sign-off counts and the
+twelve flops of the loss counts. The equivalence checks compare the routed ``eco1`` netlist with the
+``eco1`` synthesis and with the patched RTL.
 
 The full sign-off of the changed slice (``signoff run signoff/voq_slice_eco1.toml -j 8 --record``,
 run EC2s in ``runs/runs.rst``) gives SIGNOFF PASS with 29 checks passed. It reads a setup slack of
 +44.0 ps at the slow corner and a hold slack of +9.4 ps at the fast corner, both on paths of the base
-(+43.8 and +9.4 ps in the base slice's own sign-off). The worst path through the change, to
-``u_linker.read_chunk[4]``, has +56.4 ps in an earlier run of the timing group alone. The frozen
+(+43.8 and +9.4 ps in the base slice's own sign-off, S7s). The worst path through the change, from
+``u_walker.state[2]`` to ``u_linker.read_chunk[4]``, is the run's third worst at +56.4 ps. The frozen
 check counts 188 cells added, 95 removed, none resized or moved and 654 nets rerouted, and no
 exception names a cell that did not change. The goals read 188 cells of 400 and 2,738 registers of
 2,738. The bench with ``walk_losses`` passes, mutants are caught at 28 of 30 and 19 of 20, and the
@@ -337,9 +340,12 @@ The top with eight changed slices has a configuration of its own, ``signoff/voq_
 Its layout is the base top's, copied, and only its GDS is merged again with the changed slice's
 (``make eco1-top``). It has no ``[frozen]`` table, since that would compare the copied layout with
 itself, which the sign-off command refuses. Flat timing of the frozen top with
-eight changed slices (``make eco1-flat-timing``) reads setup +38.1 ps and hold +7.4 ps, a scan shift
-through the changed slice's four chains passes (``make eco1-scan-shift``), and so does the four-state
-run of the patched RTL (``make eco1-bench-four-state``).
+eight changed slices (``make eco1-flat-timing``, run F5) reads setup +38.1 ps, on the path from
+``u_walker.start_occupied`` through the copied ``deq_grant`` to ``u_linker.read_chunk[4]`` in every
+slice, and hold +7.4 ps in the top. The physical design notes (Timing margins) trace the 18 ps that
+the path loses against the slice alone. A scan shift through the changed slice's four chains passes
+(``make eco1-scan-shift``), and so does the four-state run of the patched RTL
+(``make eco1-bench-four-state``).
 
 Open work
 ---------

@@ -4,10 +4,11 @@ Physical design
 The slice is hardened once and placed eight times in the top. Both levels run the stock
 OpenROAD-flow-scripts stages with our own scripts for the outline, pins, macros, power grid and scan
 (``flow/scripts``), and the constraints in ``constraints/`` serve synthesis, the flow and sign-off.
-Every figure below names the make target that produced it and the report it was read from. The
-figures come from the RTL with 32 pending-flush entries, and a new run of the same target replaces
-them. Timing at placement uses ideal clocks and estimated wires, and every path through an SRAM uses
-its typical-only view, so all slack figures here are estimates.
+Every figure below names the make target that produced it, the report it was read from and the run
+of ``runs/runs.rst`` whose layout it describes. The released layouts are the slice of run S6 (signed
+off as S7s), the top of run T9 (T9s) and the ``eco1`` slice of run EC2 (EC2s, and T9e for the top with
+eight of them), with flat timing F4 and F5. Timing at placement uses ideal clocks and estimated wires,
+and every path through an SRAM uses its typical-only view, so all slack figures here are estimates.
 
 Slice floorplan
 ---------------
@@ -15,19 +16,19 @@ Slice floorplan
 Outline
 ~~~~~~~
 
-The outline is sized in ``slice_outline.tcl`` when the floorplan starts, from the netlist as it enters
-the floorplan. Standard cells and the six SRAMs fill 53% of the slice area once placed. Each flop
-counts at the area of its scan twin, since the swap to scan flops follows right after, and the cells
-count at 1.042 times that area (``SLICE_PLACE_GROWTH``), which is what placement's repair added in an
-earlier run (2,059.4 against 1,976.9 um2). The slice is made wider than high by
-(2 spine - 2 strip - 3 channel) / 4, which makes the die of two rows of four slices 2:1. The width is
-then rounded up to 8 sites (0.432 um) and the height to two rows (0.54 um). The core lies 1.08 um
-inside the outline on every side. The placed slice fills 52.57% of its outline
-(``make check-targets-slice``), inside the target's 53% +- 0.61, which is the share of one rounding
-step in each direction.
+The outline is sized in ``slice_outline.tcl`` when the floorplan starts, from the netlist as it
+enters the floorplan. Standard cells and the six SRAMs fill 53% of the slice area once placed. Each
+flop counts at the area of its scan twin, since the swap to scan flops follows right after, and the
+cells count at 1.042 times that area (``SLICE_PLACE_GROWTH``), which is what placement's repair
+added in the run before S6 (2,059.4 against 1,976.9 um2, ``runs/slice_signoff_3.rst``). The slice is
+made wider than high by (2 spine - 2 strip - 3 channel) / 4, which makes the die of two rows of four
+slices 2:1. The width is then rounded up to 8 sites (0.432 um) and the height to two rows (0.54 um).
+The core lies 1.08 um inside the outline on every side. The placed slice of S6 fills 52.57% of its
+outline (``make check-targets-slice``), inside the target's 53% +- 0.61, which is the share of one
+rounding step in each direction.
 
 =================================  ===============  ===========================================
-Figure                             Value            Run
+Figure (S6)                        Value            Run
 =================================  ===============  ===========================================
 Standard cells                     1,778.2 um2      ``make floorplan-slice``, ``slice_outline.txt``
 Same, flops as scan flops          1,976.9 um2      same
@@ -38,8 +39,8 @@ Utilization of the outline         52.5%            same
 Utilization of the core            55.3%            same
 =================================  ===============  ===========================================
 
-The synthesized slice has 12,496 cells, 57% of the plan's 22,000, so the outline is smaller than the
-plan's 103 x 97 um. At 22,000 cells (about 3,500 um2) the same rule gives 99.2 x 98.7 um.
+The synthesized slice of S6 has 12,496 cells, 57% of the plan's 22,000, so the outline is smaller
+than the plan's 103 x 97 um. At 22,000 cells (about 3,500 um2) the same rule gives 99.2 x 98.7 um.
 
 SRAMs
 ~~~~~
@@ -58,7 +59,8 @@ site in from the core's edges.
 - The banks of a pair stand 9 um apart (``SLICE_BANK_GAP``). The two bank columns span most of the
   core's height and wall the sides of the slice off from the channel. Without the gap every wire
   between a side and the channel passed under the lower bank, and global routing overflowed on
-  3,659 tracks; with it, on 72 (``runs/slice_first_route.rst``).
+  3,659 tracks (run S3, ``runs/slice_first_route.rst``). With it, the released slice overflows on 27
+  (S6, see Routing).
 - QA stands in the north-west corner in MY and QB in the north-east corner in R0, so that both face
   the control logic between them and the banks.
 - The macros are fixed before the stock macro placer runs, which then leaves them alone.
@@ -66,12 +68,13 @@ site in from the core's edges.
   After the grid is built, ``slice_sram_edges.tcl`` removes the supply vias onto the bars within
   0.3 um of a pin edge and closes M3 and M5 over a strip along each pin edge, so that the router
   reaches the pins along M4. A via there put an M4 pad 32 nm from a pin's wire, which broke the
-  deck's end spacing in the top (``runs/slice_pin_edges.rst``).
+  deck's end spacing in the top (run T4s, ``runs/slice_pin_edges.rst``).
 
-In the routed slice, with extracted wires at the slow corner, the walk loop (bank read data to the
-read enable of the next bank) arrives at 978.6 ps against a required 1,230.4 ps, a slack of 251.8 ps,
-which leaves the ECO's extra gate level far more than the 60 ps it needs (``report_checks -from``
-the banks' read clocks ``-to`` their read address and enable pins, on ``6_final.odb`` with its SPEF).
+In the routed slice of S6, with the flow's extracted wires at the slow corner, the walk loop (bank
+read data to the read enable and address of the next bank) keeps 221.2 ps of slack, worst at
+``u_bank2.u_macro/ren_in``. That leaves the ECO's extra gate level far more than the 60 ps it needs,
+and the routed ``eco1`` slice of EC2 keeps 122.8 ps. Both figures come from the ECO stage's record
+(``make eco1-layout``, ``eco1_layout.txt``), which times the loop before and after the change.
 
 Pins
 ~~~~
@@ -125,7 +128,7 @@ credits and the returns. The south edge takes the drop report, the ring, clocks,
 ports, within 65 um of the centre, from where they reach the spine through the centre channel and over
 the south row on M7. Both clock pins sit at the centre of the south edge. The south pins keep 0.5 um
 clear of the M7 straps, which reach the die's edge, and stand at least four M7 tracks apart
-(``top_pins.tcl``); pins beside the straps were hemmed in and left 92 routing violations.
+(``top_pins.tcl``). Pins beside the straps were hemmed in and left 92 routing violations (run T3).
 
 The top's grid has M1 and M2 rails under the strip, spine and channel rows, M5 straps where no slice
 stands, M6 strap pairs (0.544 um, on each slice row's middle line and every 6.345 um) and M7 straps
@@ -166,55 +169,125 @@ room. The last scan chain of the top holds the ring_clk flops, so ``scan_in[35]`
 ``scan_out[35]`` count on ring_clk. ``test_mode`` is held by case analysis in every mode and has no
 budget.
 
-Both resets assert asynchronously. Their paths to the synchronizers' clear pins are bounded by one
-period of the receiving clock (``set_max_delay -ignore_clock_latency``) and have no hold check. The
-requests, acknowledges and held data between clk and ring_clk are bounded by the clk period in both
-directions, so held data settles before the synchronized request that announces it can be seen, and
-have no hold check between the two asynchronous clocks. No other exception is written.
+Resets and clock crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both resets assert asynchronously and are released through a two-flop synchronizer with an
+asynchronous clear (``u_clk_reset_sync``, ``u_ring_reset_sync``). The register access handshake is
+the only crossing between clk and ring_clk. Every bound below is a ``set_max_delay
+-ignore_clock_latency`` with a ``set_false_path -hold`` over the same paths.
+
+- In func mode, every path from each reset port, one period of its clock. These are the
+  synchronizer's two clear pins and the assertion into the domain's synchronously reset registers,
+  its clock gate enables and the port readies (``link_ready``, ``deq_req_ready``, ``ring_in_ready``).
+  The timer does not trace the flop's clear to its output. It reaches these registers through the
+  reset's own input to the test bypass behind the synchronizer, which cannot change the bypass output
+  while ``test_mode`` is low and shares the route from the bypass on.
+- In shift mode both resets are held high by case analysis, as the tester holds them while it
+  shifts. With ``scan_en`` high every scan register takes its scan input, and ``test_mode`` takes the
+  resets past the synchronizers, so nothing that shifts reads them.
+- The handshake, bounded by the clk period in both directions: from the register bus's ``ack``,
+  ``rdata`` and ``error`` to the ring node's acknowledge synchronizer, ``data`` and ``header``, and
+  from the ring node's ``request_held``, ``header`` and ``data`` to the register bus's request
+  synchronizer, ``address``, ``wdata`` and ``write``. The response is loaded a clk cycle or more
+  before ``ack`` rises, and the address and data a ring_clk cycle before ``request_held`` rises, so
+  held data settles before the synchronized request or acknowledge is seen.
+
+The flow reads the file without ``SIGNOFF_MODE`` and keeps the bounds that it had before, so that it
+builds the same top. It bounds the handshake by clock, since the flops named above are swapped for
+their scan twins after the floorplan and an exception that names them is then dropped. Into ring_clk
+that bound also takes ``scan_en``, which the flow leaves free and times at clk, to the scan enables of
+the 70 ring_clk flops and their 2 clock gates.
+
+Until run X3 every path from a reset port was bounded in both modes, and each direction of the
+handshake was bounded by clock. The table gives the endpoints that each bound reaches on the routed
+top of run T9 (``make exceptions-top``, which lists them by unit and register). Sign-off's counts are
+the same. The hold exceptions reach the same endpoints as their bounds.
+
+================================  =============  =============  ===============================================
+Bound                             func           shift          Endpoints
+                                  before/after   before/after
+================================  =============  =============  ===============================================
+Every path from ``rst_n``         384 / 384      383 / none     369 data pins and 10 clock gate enables of
+                                                                synchronously reset registers in 11 units,
+                                                                ``link_ready``, ``deq_req_ready``, the 2
+                                                                clear pins of ``u_clk_reset_sync``; in func
+                                                                mode one bypass input at which case analysis
+                                                                ends the path
+Every path from ``ring_rst_n``    12 / 12        11 / none      8 ring node registers, ``ring_in_ready``, the
+                                                                2 clear pins of ``u_ring_reset_sync``; in
+                                                                func mode one bypass input
+Handshake into ring_clk           34 / 34        34 / 34        ``data`` (32), ``header[12]`` and the
+                                                                acknowledge synchronizer's first stage, from
+                                                                ``rdata``, ``error`` and ``ack``
+Handshake into clk                30 / 30        30 / 30        ``address`` (12), ``wdata`` (16), ``write``
+                                                                and the request synchronizer's first stage,
+                                                                from ``header``, ``data`` and ``request_held``
+================================  =============  =============  ===============================================
+
+Sign-off counted 12 exceptions and 1,836 excepted endpoints before (run X0, func 920, shift 916) and
+13 and 1,048 after (run X3, func 920, shift 128), with every slack figure unchanged. Its count of
+exceptions includes the case analysis statements. Two other ways to take the resets out of the shift
+mode's exceptions were tried (runs X1 and X2 in ``runs/top_exceptions.rst``). Timing them as ports
+missed removal at the clear pins by up to 30.2 ps. With a bound at the clear pins as well, timing
+passed, but the top's port models, written with ``test_mode`` low, carry no path through the bypass
+and read the resets' hold 501.3 ps more optimistic than flat timing.
 
 Slice
 ~~~~~
 
-A slice port's budget is the time that the top takes on its side of the pin. We read it from the
-placed top (``make place-top``) as the arrival at the farthest slice's pin for inputs, and as the
-time from the slice's pin to the capturing register for outputs, then added the register's setup
-(about 25 ps) and rounded up with room for the full-size die. Successive placements of the top moved
-single figures by up to 120 ps, since the top's flow times these paths whole through the slice's
-view and has no reason to keep its own share short. The figures below come from the last placement
-and are a guide only.
+A slice port's budget is the time that the top takes on its side of the pin. The budgets were set
+from an early placement of the top, as the arrival at the farthest slice's pin for inputs and the
+time from the slice's pin to the capturing register for outputs, with the register's setup added and
+room for the full-size die. The last column gives what the routed top takes, measured on the layouts
+of F4 (S6 and T9) in a flat timing session of our own at the slow corner in the functional mode: for
+an input the latest arrival at the slice pin, for an output the latest arrival that the top allows at
+the pin less the 30 ps of uncertainty, both counted from the mean clock arrival of that slice's
+registers, worst over the eight slices and the port's bits. The session script is a scratch copy of
+the flat timing setup and is not part of the repository.
 
 =====================================  ===========  ===========  ===========================
-Ports                                  Input (ps)   Output (ps)  Top side at placement (ps)
+Ports                                  Input (ps)   Output (ps)  Top side, routed (ps)
 =====================================  ===========  ===========  ===========================
-``link_*`` in, ``deq_valid``,          500                       480 (slice 3)
-``deq_queue``
-``link_ready``, ``deq_ready``                       550          479 (slice 3)
-``desc_valid``                                      750          654 (slice 3)
-``desc_data``                                       450          347 (slice 7)
-``desc_ready``                         650                       485 (slice 3)
-``reg_valid``, ``reg_write``,          400                       340 (slice 3)
+``link_valid``, ``link_data``,         500                       591 (slice 3), over
+``deq_valid``, ``deq_queue``
+``link_ready``, ``deq_ready``                       550          553 (slice 7), over
+``desc_valid``                                      750          689 (slice 7)
+``desc_data``                                       450          606 (slice 7), over
+``desc_ready``                         650                       468 (slice 3)
+``reg_valid``, ``reg_write``,          400                       407 (slice 3), over
 ``reg_addr``, ``reg_wdata``
-``reg_ack``                                         450          377 (slice 3)
-``reg_rdata``                                       350          265 (slice 4)
-``time_now``, ``time_load``            250                       106 (slice 0)
-``rst_n``, ``slice_id``                250                       105 (slice 0)
-``init_done``                                       650          602 (slice 0)
-``scan_en``, ``scan_in``               700                       658 (slice 0)
-``scan_out``                                        350          285 (slice 3)
-``credit_valid``, ``credit_queue``     400                       294 (slice 0)
-``ret_valid``, ``ret_chunk``                        450          330 (slice 0)
-``ret_ready``                          500                       218 (slice 0)
-``drop_valid``                                      800          763 (slice 3)
-``drop_data``                                       500          361 (slice 3)
-``drop_ready``                         450                       320 (slice 4)
+``reg_ack``                                         450          552 (slice 3), over
+``reg_rdata``                                       350          377 (slice 4), over
+``time_now``, ``time_load``            250                       189 (slice 0)
+``rst_n``, ``slice_id``                250                       124 (slice 3), ``slice_id`` tied
+``init_done``                                       650          541 (slice 0)
+``scan_en``, ``scan_in``               700                       549 (slice 2), ``scan_en`` held
+``scan_out``                                        350          676 (slice 4), over
+``credit_valid``, ``credit_queue``     400                       369 (slice 4)
+``ret_valid``, ``ret_chunk``                        450          486 (slice 0), over
+``ret_ready``                          500                       320 (slice 4)
+``drop_valid``                                      800          738 (slice 7)
+``drop_data``                                       500          557 (slice 7), over
+``drop_ready``                         450                       335 (slice 0)
 =====================================  ===========  ===========  ===========================
 
-Two paths cross the boundary with most of their time in the top: ``desc_valid`` and ``drop_valid``
-feed the descriptor merge and the drop merge without a register on the top's side, and take 654 and
-763 ps there. The slice launches both within 230 ps, so the whole path fits the period, but the split
-leaves the slice only 281 ps for ``drop_valid`` and the top 12 ps of room. ``scan_en`` and
-``scan_in`` spread from the south edge over the whole die. They matter in shift mode only, at 10 ns,
-and the flow times them at the functional clock because it leaves ``scan_en`` free.
+The routed top takes more than the budget on nine groups of ports, by up to 156 ps (``desc_data``)
+among the functional ones and by 326 ps on ``scan_out``, which counts in shift mode only.
+Its repair buffers the long nets across the die and pads them for hold, which the placement that set
+the budgets did not show (``desc_data`` of slice 7 passes three repeaters and three hold buffers on
+its way to the west strip). The slice's own sign-off therefore does not bound these paths, and flat
+timing is what covers them: in F4 every path across a slice pin keeps at least +61.1 ps, since the
+five worst endpoints of ``clk`` all lie inside the slices, and the paths through ``link_valid`` and
+``desc_data`` keep +236.0 and +246.9 ps. ``desc_ready`` goes the other way. Its budget is 182 ps
+larger than the routed top needs, and it sets the slice's worst setup path (see Timing margins).
+
+``desc_valid`` and ``drop_valid`` feed the descriptor merge and the drop merge without a register on
+the top's side, so the top takes most of the period on them and the budget leaves the slice 331 and
+281 ps for ``desc_valid`` and ``drop_valid``, after the 30 ps of uncertainty. ``scan_en`` and
+``scan_in`` spread from the south edge over the whole die, and ``scan_out`` returns across it. They
+matter in shift mode only, at 10 ns, and the flow times them at the functional clock because it
+leaves ``scan_en`` free.
 
 Scan
 ----
@@ -230,19 +303,24 @@ lists each chain in order.
 =======  ==============================  =========================  =======================
 Level    Chains                          Flops per chain            Run
 =======  ==============================  =========================  =======================
-Slice    ``scan_in[0]`` to ``[3]``, clk  551 to 552                 ``make place-slice``
-Top      ``scan_in[32]`` to ``[34]``,    747 to 748 (clk), 70       ``make place-top``
-         clk; ``scan_in[35]``, ring_clk  (ring_clk)
+Slice    ``scan_in[0]`` to ``[3]``, clk  681 to 682                 S6, ``make place-slice``
+Top      ``scan_in[32]`` to ``[34]``,    750 (clk), 70 (ring_clk)   T9, ``make place-top``
+         clk; ``scan_in[35]``, ring_clk
 =======  ==============================  =========================  =======================
+
+The ``eco1`` slice adds its twelve new flops to these chains, which then hold 684 to 685 flops
+(EC2, ``eco1_layout.txt``).
 
 Hold buffers
 ------------
 
 The SRAMs need 50 ps of hold, 55 ps with the derate of their typical-only view, plus 8 ps of
-uncertainty. The routed slice has 1,257 hold buffers, 947 inserted after the tree and 310 after global
-routing, against the plan's estimate of about 1,000 (three on each flop-driven SRAM input). Its worst
-hold slack inside the slice at the fast corner is +9.5 ps in flat timing of the top, just under the
-10 ps that its repair aims for (``HOLD_SLACK_MARGIN``).
+uncertainty. The routed slice of S6 has 1,403 hold buffers, 1,107 inserted after the tree and 296
+after global routing (``4_1_cts.log`` and ``5_1_grt.log`` of ``make route-slice``), against the plan's
+estimate of about 1,000 (three on each flop-driven SRAM input). The top of T9 has 1,179, 402 after
+the tree and 777 after global routing. The slice's worst hold slack at the fast corner is +9.4 ps in
+its sign-off (S7s), just under the 10 ps that its repair aims for (``HOLD_SLACK_MARGIN``), and the
+top's is +7.2 ps (T9s) against its 5 ps.
 
 IR drop
 -------
@@ -265,31 +343,37 @@ from the placed slices' supply pins and picks the pitch nearest 6.4 um that divi
 between the two rows exactly (6.345 um for 114.21 um), so every slice pin meets its own net's strap
 0.32 um from its middle. The M5 to M6 and M6 to M7 crossings take 14 cuts each, at a cut pitch that
 keeps the cuts 48 nm apart, and the M7 straps stand every 5.4 um. The top then reads 1.17% (VDD) and
-1.05% (VSS) (run T9), and the slice itself 0.48% (run S6s). A trial with the slice's M5 straps at
-half their pitch read 0.31%, but the top's share was met without changing the signed-off slice.
+1.05% (VSS) (run T9s, 1.17% in T9e), and the slice itself 0.48% (VSS, runs S7s and EC2s). A trial
+with the slice's M5 straps at half their pitch read 0.31% (run T8), but the top's share was met
+without changing the signed-off slice.
 
 Placement results
 -----------------
 
-===========================  =======  =======  ==========================================================
-Figure                       Slice    Top      Run
-===========================  =======  =======  ==========================================================
-Cells after synthesis        12,482   7,173    ``make synth-slice``, ``synth-top``, ``counts.txt``
-Plan's estimate              22,000   12,000   same
-Flops after synthesis        2,726    2,328    same
-SLVT share after synthesis   4.7%     1.3%     same
-Setup slack by the estimate  -27 ps   +1 ps    ``synth.log`` (FLOW-040)
-Cells after placement        13,964   13,797   ``make place-slice``, ``place-top``, ``check/figures.rpt``
-SLVT share after placement   4.0%     1.2%     same
-Core utilization             57.8%    75.0%    same, the top counting the slices
-Worst setup slack            +108 ps  +22 ps   ``check/timing.rpt``
-Total negative setup slack   0        0        same
-Worst hold slack             -8.5 ps  +5.2 ps  same, before hold repair
-Flow time to placement       18 s     37 s     stage logs, 8 and 4 threads
-===========================  =======  =======  ==========================================================
+The figures come from the synthesis and placement of the released layouts, S6 for the slice and T9
+for the top.
+
+===========================  ========  ========  ==========================================================
+Figure                       Slice     Top       Run
+===========================  ========  ========  ==========================================================
+Cells after synthesis        12,496    7,173     ``make synth-slice``, ``synth-top``, ``counts.txt``
+Plan's estimate              22,000    12,000    same
+Flops after synthesis        2,726     2,328     same
+SLVT share after synthesis   5.1%      1.3%      same
+Setup slack by the estimate  -31 ps    +1 ps     ``synth.log``, layout estimate
+Cells after placement        13,946    13,520    ``make place-slice``, ``place-top``, ``check/figures.rpt``
+SLVT share after placement   7.3%      1.9%      same
+Core utilization             56.4%     75.2%     same, the top counting the slices
+Worst setup slack            +42.7 ps  +61.2 ps  ``check/timing.rpt``
+Total negative setup slack   0         0         same
+Worst hold slack             -8.6 ps   +4.7 ps   same, before hold repair
+===========================  ========  ========  ==========================================================
 
 The top reads the slice through the routed slice's timing views (``make views-slice``). Both levels
-use ideal clocks at placement.
+use ideal clocks at placement. The slice's worst path at placement runs from the request buffer's
+dequeue slot to the walker's queue register (``u_walker.queue[5]``), and the top's ends at the cell
+bus output (``cell_out[59]``). Synthesis estimated the slice's worst path, from the drop FIFO's count
+to ``drop_valid``, 31 ps short of the period.
 
 Clock trees
 -----------
@@ -299,8 +383,8 @@ that the tree builder does not give them a macro tree of their own, which clocks
 the registers. After the tree, each SRAM gets a BUFx12 leaf buffer of its own, fed from the net that
 feeds the nearest register leaf (``post_cts.tcl``). Its two clock pins load 50 fF, about twice a
 register leaf, and on a shared leaf an SRAM was clocked up to 114 ps after the registers that launch
-into it, which took 1,122 hold buffers
-at 16 pending-flush entries against 774 with their own buffers. The constraints are then read again
+into it, which took 1,122 hold buffers at 16 pending-flush entries against 774 with their own buffers
+(run S1, ``runs/slice_first_route.rst``). The constraints are then read again
 with the tree built, so that the port budgets count from the registers' mean arrival, and setup and
 hold are repaired.
 
@@ -311,34 +395,137 @@ writes the registers' mean arrival and each macro clock pin's arrival to ``4_cts
 ==========================================  ===============  ==================================
 Figure                                      Value            Run
 ==========================================  ===============  ==================================
-Slice insertion delay, slow / typ / fast    173.1 / 128.3 /  ``make views-slice``,
-                                            102.6 ps         ``views/voq_slice_CORNER.clock``
-Slice clock pins at the top, late (slow)    167.8 to 179.1   ``make cts-top``, ``4_cts_clock.txt``
-                                            ps
-Registers' mean arrival, top / slices,      316.0 / 329.4    ``make flat-timing`` session,
-slow                                        ps               ``runs/flat_timing.rst``
-Same, fast                                  185.8 / 194.5    same
-                                            ps
+Slice insertion delay, slow / typ / fast    166.2 / 123.0 /  S6, ``make views-slice``,
+                                            98.3 ps          ``views/voq_slice_CORNER.clock``
+SRAM clock pins in the slice, late (slow)   211.5 to 217.8   S6, ``make cts-slice``,
+                                            ps               ``4_cts_clock.txt``
+Slice clock pins at the top, late (slow)    166.8 to 176.6   T9, ``make cts-top``,
+                                            ps               ``4_cts_clock.txt``
+Same, early (fast)                          85.3 to 95.8 ps  same
+Registers' mean arrival in the top alone,   315.8 / 185.4    T9s, figure ``clock_arrival``
+slow / fast                                 ps
+Registers' mean arrival, flat, slow: top /  310.6 / 319.8    layouts of F4, flat timing session
+slices                                      to 325.4 ps      of our own, midway between early
+                                                             and late
+Same, fast                                  181.5 / 186.6    same
+                                            to 193.2 ps
 ==========================================  ===============  ==================================
+
+In the flat design the slices' registers are clocked 9 to 15 ps after the top's own on average at
+the slow corner. The top's mean leaves out its ring_clk registers, which arrive near 101 ps.
 
 Routing
 -------
 
 Both levels route from M2 upward, the slice to M5 and the top to M7, with fill cells in every row.
-The hold buffers of the slice (947 after the tree and 310 after global routing) are close to the
-plan's estimate of three on each flop-driven SRAM input. The repair on global routes may also buffer
-nets into and over the slices against switching neighbours, which no limit asks for: at the top that
-took 11,563 buffers and the routes overflowed, so the setting in ``tools/`` leaves it out.
+The repair on global routes may also buffer nets into and over the slices against switching
+neighbours, which no limit asks for. At the top that took 11,563 buffers and the routes overflowed on
+21,963 tracks (run T1), so the setting in ``tools/`` leaves it out.
 
-==============================  ===============  ===============  ===============================
+==============================  ===============  ===============  ======================================
 Figure                          Slice            Top              Run
-==============================  ===============  ===============  ===============================
-Global routing overflow         108 tracks       58 tracks        ``make grt-slice``, ``grt-top``
-Router violations               0                0                ``make route-slice``,
-                                                                  ``route-top``
-Flat setup / hold slack         +78.6 / +4.7 ps                   ``make flat-timing``
-Flow time, tree to GDS          34 s             85 s             stage logs, 8 and 4 threads
-==============================  ===============  ===============  ===============================
+==============================  ===============  ===============  ======================================
+Global routing overflow         27 tracks        111 tracks       S6 and T9, ``make grt-slice``,
+                                                                  ``grt-top``, ``5_1_grt.log``
+Router violations               0                0                S7s and T9s, check ``routing``
+Hold buffers, tree and routes   1,107 and 296    402 and 777      S6 and T9, ``4_1_cts.log``,
+                                                                  ``5_1_grt.log``
+==============================  ===============  ===============  ======================================
 
-The sign-off figures of both levels are in ``runs/slice_signoff_2.rst`` and
-``runs/top_signoff_2.rst``.
+The overflow is the global router's last figure before repair in ``5_1_grt.log``. Both levels then
+routed in detail with no violation. The sign-off records of the released layouts are
+``runs/slice_signoff_3.rst`` (S6s, S7s), ``runs/top_signoff_3.rst`` (T9s, F4) and
+``runs/eco1_signoff.rst`` (EC2s, T9e, F5), and their timing is summed up below.
+
+Timing margins
+--------------
+
+Both revisions meet setup and hold at every level, in both modes, at SS and FF. The table gives the
+slack left, in ps. The sign-off runs time each level alone (the top with the slices' timing views)
+on their own extraction, and flat timing times the routed top with its eight routed slices on the
+flow's extraction. ``make path-excerpts`` reads the same reports and writes the three worst setup and
+hold paths of each level and revision to ``runs/worst_paths.rst``. It stops on a missing report, a
+path that ends before its slack, or a worst slack that disagrees with the run's own figure.
+
+=========  ========  =====  ========  =======  ========  =======  =====
+Level      Revision  Mode   Setup SS  Hold SS  Setup FF  Hold FF  Run
+=========  ========  =====  ========  =======  ========  =======  =====
+voq_slice  base      func   +43.8     +28.9    +184.8    +9.4     S7s
+voq_slice  base      shift  +8,932.7  +28.9    +9,073.7  +9.4     S7s
+voq_slice  eco1      func   +44.0     +29.7    +183.5    +9.4     EC2s
+voq_slice  eco1      shift  +8,932.9  +29.7    +9,072.4  +9.4     EC2s
+voq_top    base      func   +120.9    +23.6    +280.7    +7.2     T9s
+voq_top    base      shift  +7,911.3  +23.6    +8,118.1  +7.2     T9s
+voq_top    eco1      func   +120.9    +23.6    +280.7    +7.2     T9e
+voq_top    eco1      shift  +7,911.3  +23.6    +8,118.1  +7.2     T9e
+flat       base      func   +61.1     +24.0    +274.1    +7.4     F4
+flat       base      shift  +7,904.6  +24.0    +8,114.8  +7.4     F4
+flat       eco1      func   +38.1     +24.0    +273.3    +7.4     F5
+flat       eco1      shift  +7,904.6  +24.0    +8,114.8  +7.4     F5
+=========  ========  =====  ========  =======  ========  =======  =====
+
+The shift mode runs at 10 ns, so its setup margins are wide. Its hold margins equal the functional
+ones, because the scan inputs are timed in both modes and set the worst hold paths. The ``eco1`` top
+is the ``base`` top with the changed slices in it, read through their views, so its margins are those
+of ``base``. Paths through the SRAMs rest on their typical-only view, so all of these are estimates.
+
+Setup
+~~~~~
+
+- Slice, both revisions (+43.8 and +44.0 ps). The input ``desc_ready`` feeds the enables of the
+  descriptor FIFO's clock gates in dequeue fetch (``u_dequeue.u_desc_fifo.g_word[0].u_gate``). Its
+  budget gives the top 650 ps, which leaves 461 ps, and the enable passes seven gates, one of them an
+  AND2x6 with 56 loads, before the clock gate's setup of 45 ps. The routed top needs only 468 ps on
+  this port (see Port budgets), and in flat timing the path is not among the five worst, so this
+  margin is set by the budget split. We would next take the budget down towards 500 ps. That gives
+  the path up to 150 ps, after which the credit tracker's path below (+69.1 ps alone) limits the
+  slice.
+- Slice, ``eco1``, through the change (+56.4 ps, third worst). From the walker's state
+  (``u_walker.state[2]``) through the copied ``deq_grant`` of the bank arbiter to the linker's read
+  register (``u_linker.read_chunk[4]``), the compare of the walk's bank with the dequeue's that the
+  ECO adds (``doc/eco1.rst``).
+- Top, both revisions (+120.9 ps). The input ``deq_desc_ready`` (450 ps, the specification's) runs
+  through the descriptor merge's count of outstanding requests, four full adders, and its room check
+  into the dequeue steering's ready register (``u_deq_steer.ready``). Next come ``drop_ready`` into
+  the drop merge (+132.4 ps) and the return merge's choice of a credited port
+  (``u_return_merge.pointer[2]`` to ``credit[6]``, +133.2 ps). The port budget is fixed, so widening
+  this margin would take a faster form of the count from synthesis, or a repair that aims above
+  0 ps of setup, which is what the flow asks for now.
+- Flat, ``base`` (+61.1 ps). Inside every slice alike, the credit tracker drains its pending credits
+  lowest queue first, from ``u_credit.pending[124]`` to ``u_credit.pending[116]``. The search over
+  the 128 pending bits is mapped as a ripple of 22 OA331, OA211 and OA332 cells, most of them about
+  31 ps, which take 724 ps of the 991 ps path. The slice alone reads +69.1 ps on the same path. The
+  clock skew between the two flops is the same 13 ps in both, and the flat data path is 8.5 ps
+  slower on the flow's extraction. We would next have synthesis build the search as a tree, since
+  the RTL is frozen, and then repair with a setup margin.
+- Flat, ``eco1`` (+38.1 ps). Inside every slice, from ``u_walker.start_occupied`` through the copied
+  ``deq_grant`` (``u_bank_arbiter/eco1_216_`` and ``eco1_217_``) to ``u_linker.read_chunk[4]``, the
+  same endpoint as the changed slice's own third worst path but another startpoint. It reads 18 ps
+  less than the slice alone. The launching flop is clocked 36 ps after the capturing one, against 29
+  ps on the slice's own worst path through the change, and on the flow's extraction the walker's
+  ``start_occupied`` output and the inverter behind it take 106 and 88 ps at 95 and 133 ps of slew.
+  The path also crosses a hold buffer of the base (``hold3062``, 38 ps) that pads a short path
+  through the same net. Under the ECO's rules (new cells only, every base cell locked) the next step
+  would be a buffer on ``start_occupied`` for the copies, as the ECO already places on the walker's
+  bank nets. Moving the hold buffer takes a rebuild of the base.
+
+Hold
+~~~~
+
+- Slice, both revisions (+9.4 ps at FF). A scan path in the pending-flush list, from
+  ``u_flush_list.first_of_pair[197]`` straight into the scan input of ``first_of_pair[152]``. Both
+  flops sit behind one clock gate on different leaves, and the capturing one is clocked 15 ps later.
+  The repair pads hold to 10 ps on the global routes (``HOLD_SLACK_MARGIN``), and the detailed routes
+  took 0.6 ps of it. The next paths (+9.8 and +9.9 ps) are scan inputs too, so the margin is the
+  repair's target. Widening it means a larger target, paid in hold buffers (1,403 now), or chains
+  stitched so that neighbours share a clock leaf.
+- Top, both revisions (+7.2 ps at FF). A scan path from ``u_top_regs.init_done[7]`` into the scan
+  input of ``u_time_base.time_count[11]``, which sits behind the time base's clock gate and is clocked
+  28 ps after the launching flop. The top's repair aims at 5 ps, and the same two remedies apply.
+- Flat, both revisions (+7.4 ps at FF). The same path of the top, then the ring node's header
+  register from ``ring_in_data[0]`` (+7.7 ps on ring_clk, with the port's ``-min 0``) and a scan input
+  of the return merge (+7.8 ps). Every hold endpoint inside the slices keeps more than +9.0 ps, since
+  the five worst endpoints of ``clk`` lie in the top.
+
+At SS every hold margin is at least +23.6 ps, and at FF every setup margin at least +183.5 ps, so
+neither limits anything.

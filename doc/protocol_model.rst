@@ -325,7 +325,10 @@ without a verdict, so the pipeline model's liveness check has not been seen to f
 Runs
 ----
 
-Figures from ``make model`` with eight verifier threads, on a machine shared with other jobs.
+Figures from ``make model`` with eight verifier threads, on a machine shared with other jobs, at
+commit 6e46fa3, which added the models. Neither model has changed since. Both were run again with
+four threads after the sign-off of both revisions (``make model MODEL_THREADS=4``) and gave the same
+state bits, states and rules fired, reached every cover point and passed, in 51 and 209 seconds.
 
 .. list-table::
    :header-rows: 1

@@ -380,7 +380,8 @@ Sizes
      - 48
    * - PENDING_FLUSH_ENTRIES
      - 16 (8 to 32 accepted)
-     - 32, the top of the range, because the slice synthesizes to under half of its estimate
+     - 32, the top of the range, because at 16 the slice synthesized to under half of its estimate.
+       At 32 it has 12,496 cells (run S6)
 
 Flop-driven SRAM inputs need about 33 ps of hold at FF (50 ps with derate, plus 8 ps uncertainty,
 less about 30 ps of clock to output), about three buffers each, about 1,000 cells per slice.

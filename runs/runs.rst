@@ -86,6 +86,33 @@ B1    both    function checks with the bank   n/a       n/a    n/a     n/a      
               parity cases: design, bench,
               coverage, mutants, gatesim
               pass at both levels
+X0    top     timing and crossings on T9      +120.9    0      +7.2    n/a       n/a      n/a               ``top_exceptions.rst``
+              with the old constraints:
+              PARTIAL, 12 exceptions, 1,836
+              endpoints
+X1    top     trial, resets timed as ports    +120.9    0      -30.2   n/a       n/a      n/a               ``top_exceptions.rst``
+              in shift mode: FAIL (removal
+              at the clear pins)
+X2    top     trial, clear-pin bounds and     +120.9    0      +7.2    n/a       n/a      n/a               ``top_exceptions.rst``
+              reset budgets in shift:
+              PARTIAL, 9 passed, 1,064
+              endpoints
+H1    both    hand-off views of base and      n/a       n/a    n/a     n/a       n/a      n/a               ``handoff_views.rst``
+              eco1 on the old constraints:
+              models within 6.64 ps of flat
+              timing, LEF pins as routed:
+              PASS
+H2    both    hand-off check on X2: FAIL,     n/a       n/a    n/a     n/a       n/a      n/a               ``handoff_views.rst``
+              reset hold in shift (model
+              +501.3 ps)
+X3    top     resets held in shift mode,      +120.9    0      +7.2    n/a       n/a      n/a               ``top_exceptions.rst``
+              crossings named: PARTIAL, 9
+              passed; 13 exceptions, 1,048
+              endpoints
+X3e   eco1    X3 on T9e: PARTIAL, 9 passed    +120.9    0      +7.2    n/a       n/a      n/a               ``top_exceptions.rst``
+H3    both    hand-off check on X3: PASS,     n/a       n/a    n/a     n/a       n/a      n/a               ``handoff_views.rst``
+              shift mode bounded on the
+              optimistic side only
 R1    all     make signoff from a clean       +43.8     0      +7.2    n/a       0        n/a               ``eco1_signoff.rst``
               clone of commit eed0f8c: all
               four PASS, own checks pass

@@ -96,3 +96,33 @@ scan-shift-slice: $(SLICE_PLACED).def
 scan-shift-top: $(TOP_PLACED).def $(SLICE_PLACED).def
 	$(call scan_shift,$(CHECKS_DIR)/scan_top,voq_top,$(TOP_RESULTS)/scan_chains.txt,\
 		$(SLICE_RESULTS)/scan_chains.txt,$(TOP_PLACED).v $(SLICE_PLACED).v)
+
+# TIMING EXCEPTIONS OF THE TOP
+# Each exception of the top's constraints with the endpoints that it reaches on the routed top, in
+# both modes at the slow corner with the flow's parasitics; fails where one reaches nothing.
+EXCEPTIONS_DIR ?= $(CHECKS_DIR)/exceptions_top
+EXCEPTIONS_SDC ?= $(PROJECT_DIR)/constraints/voq_top.sdc
+EXCEPTIONS_TOP_FINAL ?= $(TOP_FINAL)
+EXCEPTIONS_TOP_RESULTS ?= $(TOP_RESULTS)
+EXCEPTIONS_SLICE_VIEWS ?= $(SLICE_VIEWS)
+
+.PHONY: exceptions-top
+exceptions-top: flow/scripts/top_exceptions.tcl
+	mkdir -p $(EXCEPTIONS_DIR)
+	for mode in func shift; do \
+		EXCEPTIONS_MODE=$$mode EXCEPTIONS_SDC=$(EXCEPTIONS_SDC) \
+		EXCEPTIONS_DEF=$(EXCEPTIONS_TOP_FINAL)/voq_top.def EXCEPTIONS_SPEF=$(EXCEPTIONS_TOP_RESULTS)/6_final.spef \
+		EXCEPTIONS_SLICE_VIEWS=$(EXCEPTIONS_SLICE_VIEWS) EXCEPTIONS_OUT=$(EXCEPTIONS_DIR)/$$mode.txt \
+		FLOW_HOME=$(FLOW_HOME) $(pnr_script) flow/scripts/top_exceptions.tcl > $(EXCEPTIONS_DIR)/$$mode.log 2>&1 \
+		|| { tail -20 $(EXCEPTIONS_DIR)/$$mode.log; exit 1; }; \
+		grep -E "^$$mode[ :]" $(EXCEPTIONS_DIR)/$$mode.log; \
+	done
+
+# WORST PATHS ON RECORD
+# The three worst setup and hold paths of each level and revision, from the last sign-off runs and
+# flat timing. The reports are read as they stand, and nothing is built.
+PATH_EXCERPTS ?= runs/worst_paths.rst
+
+.PHONY: path-excerpts
+path-excerpts:
+	tclsh scripts/path_excerpts.tcl $(PATH_EXCERPTS) $(BUILD)/signoff $(BUILD)/flat $(BUILD)/eco1/flat

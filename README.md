@@ -40,7 +40,7 @@ reach them.
 | SLVT share | at most 32% | 7.3% slice, 1.9% top (placed) | slvt-share |
 | Static IR drop | 1.0% slice, 2.0% top | 0.48% slice, 1.17% top | S7s, T9s |
 | DRC, router | no violation | 0 and 0 at both levels | S7s, T9s |
-| Coverage | 90% lines and branches | 99.6% and 97.5% (slice), 99.3% and 97.8% (top) | S7s, T9s |
+| Coverage | 90% lines and branches | 99.6% and 97.9% (slice), 99.3% and 97.8% (top) | S7s, T9s |
 | Mutants | 85% caught, 70% of the control group | 28 of 30 and 19 of 20 (slice), 29 of 30 and 19 of 20 (top) | S7s, T9s |
 | Port trace against the prior RTL | identical | 13,287 cycles identical | trace-compare |
 | ECO 1 cells added or moved | at most 400 a slice | 188 added, none moved | EC2s |
