@@ -13,6 +13,7 @@ include flow/flow.mk
 -include tb/tb.mk
 -include scripts/checks.mk
 -include eco/eco.mk
+include flow/handoff.mk
 
 clean:
 	rm -rf $(BUILD)/*
@@ -41,13 +42,18 @@ place: place-slice place-top
 SIGNOFF_CONFIGS := voq_slice voq_top voq_slice_eco1 voq_top_eco1
 OWN_CHECKS := check-targets-slice check-targets-top slvt-share-slice slvt-share-top scan-shift-slice \
 	scan-shift-top trace-compare flat-timing bench-four-state eco1-equiv-layout eco1-flat-timing \
-	eco1-scan-shift eco1-bench-four-state
+	eco1-scan-shift eco1-bench-four-state eco1-size check-handoff exceptions-top path-excerpts
+
+# A release applies the release bars and writes the figures to runs/signoff.csv; SIGNOFF_FLAGS= runs
+# the plain sign-off.
+SIGNOFF_FLAGS ?= --release --record
 
 signoff:
-	$(MAKE) final-slice views-slice final-top eco1-rtl eco1-tb eco1-layout eco1-views eco1-top
+	$(MAKE) final-slice views-slice final-top eco1-rtl eco1-tb eco1-layout eco1-views eco1-top handoff
 	@failed=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$config || failed="$$failed $$config"; \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config \
+	    || failed="$$failed $$config"; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \

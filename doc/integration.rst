@@ -2,8 +2,245 @@ Integration notes
 =================
 
 Benguela-VOQ sits beside one ingress core. The chip carries four of them. The block is hardened as
-``voq_top`` with eight ``voq_slice`` partitions inside, and is delivered as GDS, a LEF abstract,
-Liberty timing views and a netlist for each level.
+``voq_top`` (396.144 x 198.45 um) with eight ``voq_slice`` partitions inside, in two revisions,
+``base`` and ``eco1``. Both revisions have the same outline, pins and abstract, so the chip's
+floorplan does not depend on which one ships.
+
+Figures below name their run in ``runs/runs.rst``. S7s and T9s are the sign-off runs of the ``base``
+slice and top, EC2s and T9e those of ``eco1``, and F4 and F5 the flat timing of each revision. The
+sign-off reports are ``build/signoff/NAME/report.json``. Positions are in um from the die's
+south-west corner.
+
+Hand-off views
+--------------
+
+``make handoff`` writes each revision's views to ``build/handoff/base`` and ``build/handoff/eco1``,
+with the same file names in both. ``make signoff`` builds them too, and ``make check-handoff`` holds
+the top's abstract and models to the routed layout (``runs/handoff_views.rst``).
+
+===============================================  ==========================================================
+File                                             Source
+===============================================  ==========================================================
+``voq_top.gds``                                  the top's final GDS with the slices' GDS merged
+``voq_top.lef``                                  the routed top database; outline, 1,529 signal pins, VDD
+                                                 and VSS as 73 M7 straps each, obstructions on M1 to M7
+``voq_top_{slow,fast,typical}.lib``              the routed top with its parasitics and that revision's
+                                                 slice views, one session a corner, constraints without
+                                                 drivers
+``voq_top_{slow,fast,typical}.clock``            the mean clock arrival at the top's registers, per clock
+``voq_top.v``, ``voq_slice.v``                   each level's routed netlist
+``voq_top.spef``, ``voq_slice.spef``             each level's extraction; one set serves every corner
+``voq_top.sdc``, ``voq_slice.sdc``               the constraint files; ``SIGNOFF_MODE`` set to ``func`` or
+                                                 ``shift`` selects the mode, and without it the flow's
+                                                 mode
+``voq_slice.lef``, ``voq_slice_*.lib``,          the slice's own abstract and timing views, as the top
+``voq_slice_*.clock``                            reads them
+===============================================  ==========================================================
+
+For ``base`` the top comes from ``build/voq_top`` and the slice from ``build/voq_slice``. For
+``eco1`` the top is the ``base`` top's database copied to ``build/eco1/voq_top`` with the changed
+slices' GDS and views, and the slice comes from ``build/eco1/voq_slice``.
+
+The timing models are written in the flow's mode: functional periods, ``test_mode`` low and
+``scan_en`` free, so they hold the scan ports' arcs too. A Liberty arc carries no period, so the shift
+mode is timed through the same models with the shift constraints (both clocks at 10 ns, ``scan_en``,
+``test_mode`` and both resets held high). In that mode the models are slower than the netlist at
+``link_ready``, ``deq_req_ready`` and ``ring_in_ready`` (by up to 201 ps at SS), whose paths from the
+reset synchronizers the held resets close, and within 8 ps elsewhere.
+
+Supply
+------
+
+The block has one supply, ``VDD`` and ``VSS``, which sign-off analyses at 0.7 V (typical). Its supply
+pins are the top's M7 straps, and the chip's grid must land on them from M8. The straps run
+north-south over the whole die height, in pairs with ``VSS`` to the west (``top_pdn.tcl``, settings
+``TOP_M7_STRAPS`` in ``flow/voq_top/config.mk``). The figures below were read from the routed top's
+DEF (T9).
+
+========================  ==================  ==================
+M7 strap                  ``VDD``             ``VSS``
+========================  ==================  ==================
+Count                     73                  73
+Width                     0.544               0.544
+Pitch                     5.4                 5.4
+First centre (x)          3.404               2.700
+Last centre (x)           392.204             391.500
+Extent (y)                -0.009 to 198.459   -0.009 to 198.459
+========================  ==================  ==================
+
+The gap inside a pair is 0.16 um. Below M7 the top has M6 strap pairs (0.544 um, one pair on each
+slice row's middle line and every 6.345 um), M5 straps where no slice stands, and M1 and M2 rails.
+Each slice's own supply pins are 19 M5 straps per net (0.12 um, every 4.32 um, ``slice_pdn.tcl``),
+which the top's M6 straps join. The DEF also lists the ends of the M6 straps and of the rails on the
+west and east edges as pin shapes. The chip connects on M7 only.
+
+The current per rail is the sign-off power figure (sustained workload, typical corner) over 0.7 V.
+
+=======================  ==========  ================  =====
+Level                    Power       Current per rail  Run
+=======================  ==========  ================  =====
+``voq_slice``, base      44.21 mW    63.2 mA           S7s
+``voq_slice``, eco1      44.23 mW    63.2 mA           EC2s
+``voq_top``, base        364.93 mW   521.3 mA          T9s
+``voq_top``, eco1        365.10 mW   521.6 mA          T9e
+=======================  ==========  ================  =====
+
+The top's figure includes its eight slices. The specification allows 3% of static drop on each rail
+(21 mV). The levels add, so the slice is held to 1.0% and the top to 2.0%, each measured from its
+own supply pins. The chip's grid down to our M7 straps is not part of this budget.
+
+=====  ============  ============  ============  ===========
+Rail   Slice (S7s)   Top (T9s)     Sum           Limit
+=====  ============  ============  ============  ===========
+VDD    0.35%         1.17%         1.52%         3.0%
+VSS    0.48%         1.05%         1.54%         3.0%
+=====  ============  ============  ============  ===========
+
+The ``eco1`` runs read the same to 0.01% (EC2s 0.35% and 0.48%, T9e 1.17% and 1.05%). The top's worst
+points lie over the north row, in slice 1 for ``VDD`` (149.664, 156.33) and slice 2 for ``VSS``
+(244.08, 156.326).
+
+Clocks
+------
+
+Both clock pins are on M7 at the middle of the south edge: ``clk`` at x = 198.864 and ``ring_clk`` at
+x = 198.928, each 0.032 um wide. ``ring_clk`` is asynchronous to ``clk``. In the shift mode both pins
+carry the 10 ns test clock.
+
+The insertion delay below is the mean clock arrival at the top's registers (figures
+``clock_arrival_*``), and the skew is the latest less the earliest arrival at those registers, from
+the arrivals that the T9s timing run lists for each corner (``timing/func/CORNER/sta.tsv``). The
+sign-off figure ``clock_skew_ns`` is the slow one. T9e reads the same, as its top is the copied
+``base`` top.
+
+==========  ======  ================  ========  =========================
+Clock       Corner  Insertion (ps)    Skew      Run
+==========  ======  ================  ========  =========================
+``clk``     SS      315.8             30.5 ps   T9s
+``clk``     TT      232.7             22.0 ps   T9s
+``clk``     FF      185.4             19.6 ps   T9s
+ring_clk    SS      100.4             1.5 ps    T9s
+ring_clk    TT      73.3              2.2 ps    T9s
+ring_clk    FF      57.7              2.8 ps    T9s
+==========  ======  ================  ========  =========================
+
+The slices stay on the top's tree. Inside a slice the registers are clocked 175.9, 129.8 and 103.4 ps
+after its clock pin at SS, TT and FF (S7s, skew 25.2, 19.3 and 17.1 ps), and 176.2, 130.0 and 103.5
+ps in ``eco1`` (EC2s). The slice's Liberty states this as the clock pin's clock tree path (at SS and
+a sharp edge, 150.2 ps at the shortest and 186.9 ps at the longest), and the top's tree
+drives each slice's pin early by it.
+
+Our port budgets count from the mean clock arrival at our registers. The chip's tree must therefore
+drive our ``clk`` pin early by the block's insertion delay at each corner, so that our registers are
+clocked together with the chip's registers at the other end of each port path, as the top does for
+its slices. The ``voq_top`` Liberty states it as each clock pin's clock tree path. For ``clk`` at
+SS and a sharp edge this is 269.2 ps at the shortest and 324.3 ps at the longest, and the ``.clock``
+file gives the mean, 286.8 ps (172.1 ps at FF, 213.8 ps at TT). These are timed on the flow's
+extraction, so they lie below the sign-off's figures above. ``ring_clk``, whose ports have a budget
+of 1.6 ns, reads 82.2, 50.0 and 61.9 ps.
+
+Ports
+-----
+
+A budget is the time outside the block, counted from the mean clock arrival at our registers. For an
+input it is the latest arrival at our pin, and for an output the time that the chip takes from our
+pin to its register, setup included. Every port has 0 as its shortest delay (hold), is driven by a
+``BUFx4_ASAP7_75t_L`` and loaded with 5 fF in our timing (``constraints/voq_top.sdc``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 28 8 10 6 6
+
+   * - Interface
+     - Inputs
+     - Outputs
+     - Edge
+     - Clock
+     - In (ps)
+     - Out (ps)
+   * - Cell bus
+     - ``cell_in[575:0]``
+     - ``cell_out[575:0]``
+     - W in, E out
+     - clk
+     - 600
+     - 600
+   * - Chunk link
+     - ``link_valid``, ``link_data[43:0]``
+     - ``link_ready``
+     - W
+     - clk
+     - 400
+     - 400
+   * - Dequeue
+     - ``deq_req_valid``, ``deq_req_queue[9:0]``, ``deq_desc_ready``
+     - ``deq_req_ready``, ``deq_desc_valid``, ``deq_desc_data[63:0]``
+     - W
+     - clk
+     - 450
+     - 450
+   * - Credits
+     - ``credit_valid``, ``credit_data[15:0]``
+     -
+     - E
+     - clk
+     - 500
+     -
+   * - Chunk returns
+     - ``ret_credit[3:0]``
+     - ``ret_valid[3:0]``, ``ret_chunk[47:0]``
+     - E
+     - clk
+     - 550
+     - 550
+   * - Drop report
+     - ``drop_ready``
+     - ``drop_valid``, ``drop_data[31:0]``
+     - S
+     - clk
+     - 400
+     - 400
+   * - Register ring
+     - ``ring_in_valid``, ``ring_in_data[31:0]``, ``ring_out_ready``
+     - ``ring_in_ready``, ``ring_out_valid``, ``ring_out_data[31:0]``
+     - S
+     - ring_clk
+     - 1,600
+     - 1,600
+   * - Scan
+     - ``scan_en``, ``scan_in[35:0]``
+     - ``scan_out[35:0]``
+     - S
+     - clk, ring_clk for chain 35
+     - 300
+     - 300
+
+The west and east pins are on M4 and M6, the south pins on M7. The cell bus spans y = 61.788 to
+139.728 on both edges, the link and dequeue pins y = 28.092 to 44.752 on the west edge, and the
+credit and return pins y = 29.904 to 39.632 on the east edge. The south pins lie between x = 134.096
+and 261.328.
+
+In the routed top's netlist (T9) every output leaves a flop through buffers and an inverter only,
+but for three that the RTL gates with a reset. ``link_ready`` and
+``deq_req_ready`` are the AND of the steering unit's ready register and the ``clk`` reset
+synchronizer. ``ring_in_ready`` is the AND of the ring node's ready register and the ``ring_rst_n``
+pin, so it is the one path from an input pin to an output pin. ``rst_n`` and ``ring_rst_n`` assert
+asynchronously and reach their synchronizers within one period of their clock. ``test_mode`` is 0 in
+the functional mode and 1 in the shift mode, and has no budget.
+
+Cell bus
+--------
+
+The neighbor's 576-bit cell bus enters at the west edge and leaves at the east edge two ``clk``
+cycles later, through our flops. It has no reset, no enable and no clock gate. In the routed top (T9)
+the two stages were placed near the middle of the die (mean x 197.2 and 226.1), and the bus from
+``cell_in`` through both stages to ``cell_out`` takes 101.2 mm of M6 and 15.0 mm of M7, of the
+top's 147.8 and 35.4 mm, with the rest on M2 to M5 where no slice stands.
+
+The top routes signals and supply on M1 to M7 over the whole die. ``top_views.tcl`` writes the
+abstract with every layer that the top uses blocked over the whole outline, as the slice's LEF blocks
+M1 to M5. The chip keeps its own signals over the block to M8 and M9, and reaches the cell bus only
+at the pins.
 
 Time base
 ---------
@@ -53,8 +290,63 @@ by one. Software addresses the manager of ingress core n with a hop count equal 
 ring nodes ahead of it. A ``ring_rst_n`` while a request is held drops it with no response, so
 software repeats an access that times out.
 
-Cell bus
---------
+Scan
+----
 
-The neighbor's 576-bit cell bus enters at the west edge and leaves at the east edge two cycles
-later, through our flops. It has no reset and no enable. Its wires run on M6 and M7 over the block.
+Every flop but those of the synchronizers is a scan flop, on 36 chains. The shift mode holds
+``scan_en`` and ``test_mode`` at 1, which bypasses the synchronizers, and clocks both clock pins at
+100 MHz. The longest chain takes 750 shift cycles, 7.5 us. The scan flop has only an inverted
+output, so each stage inverts the shifted value. Each level's chain order is its flow's
+``scan_chains.txt``.
+
+=====================  ===============  ========  ====================  ====================
+Chains                 Ports            Clock     Length, ``base``      Length, ``eco1``
+=====================  ===============  ========  ====================  ====================
+4k to 4k+3, slice k    ``[4k+3:4k]``    clk       681, 682, 681, 682    684, 685, 685, 684
+32 to 34, top          ``[34:32]``      clk       750 each              750 each
+35, top                ``[35]``         ring_clk  70                    70
+=====================  ===============  ========  ====================  ====================
+
+The shift mode's setup slack is +7,911 ps at SS and its hold slack +7.2 ps at FF (T9s). A shift
+through all 36 chains of the ``base`` netlists passed on T9 (``make scan-shift-top``), and one through
+the changed slice's four chains on ``eco1`` (``make eco1-scan-shift``).
+
+Revisions
+---------
+
+``eco1`` changes the bank arbiter inside each slice (``doc/eco1.rst``), and only the views that
+contain the slice's layout or timing differ. At the ports, a dequeue in ``eco1`` can wait one cycle
+for its bank when a flush walk wins it (``doc/interface.rst``).
+
+========================  ================================================================
+View                      ``eco1`` against ``base``
+========================  ================================================================
+``voq_top`` netlist       same file
+``voq_top`` SPEF          same file
+``voq_top`` LEF           same, written from the same database
+``voq_top`` GDS           differs inside the slices only (top database copied)
+``voq_top`` Liberty       differs, through the slices' timing
+``voq_slice`` netlist     188 cells added and 95 removed in and beside the bank arbiter
+``voq_slice`` SPEF        differs on the 654 rerouted nets
+``voq_slice`` LEF         same file
+``voq_slice`` Liberty     differs (insertion delay 166.4 against 166.2 ps at SS)
+SDC                       same constraints
+Scan chains               slice chains three flops longer (see Scan)
+========================  ================================================================
+
+The ``voq_top`` and ``voq_slice`` netlists, the top's SPEF and the slice's LEF were compared as
+files on the present builds. The top's LEF and Liberty of both revisions come from ``make
+handoff``, and the model check gave the same worst figures for both to 0.01 ps.
+
+Estimates
+---------
+
+- The SRAMs (``fakeregfile_128x64``) have one Liberty view, typical only, which every corner uses
+  with a 10% derate. Every path through an SRAM is an estimate, and so is their power.
+- The SRAMs have no layout in the kit. The GDS holds an empty cell of that name at each of the 48
+  places.
+- The static drop is fed over the whole length of all 73 M7 straps of each net, because the chip's
+  bump map and the points where its grid lands are not known. Landings at a few points will give a
+  larger drop in the top than 1.17%.
+- Power comes from a simulation without cell delays, so glitch power is left out.
+- Both corners use the flow's one set of extraction rules.

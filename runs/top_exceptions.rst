@@ -76,8 +76,9 @@ keep the old bounds to build the same top:
 
 - With clear-pin bounds written beside the wider reset bounds, at the same value, the flow built a
   different layout (94,054 DEF components against 93,449).
-- With the crossing bounds naming registers, the floorplan's scan swap dropped all four
-  (``STA-3294 ... instance u_reg_bus.rdata[9]$_DFF_P_ is gone``) and placement ran without them.
+- With the crossing bounds naming registers, the floorplan's scan swap replaced the named flops,
+  the timer dropped all four bounds with a warning for each (``tools/log_excerpts.rst``), and
+  placement ran without them.
 
 The flow's branch of the final file gives the same commands in the same order as before. With X2's
 file, whose flow branch was the same, the flow from synthesis to the final report in a scratch folder

@@ -1,0 +1,124 @@
+# HAND-OFF VIEWS
+# Each revision's views come from the routed databases that its sign-off judged, one folder each.
+# base: the top of build/voq_top and the slice of build/voq_slice. eco1: the frozen top copied under
+# build/eco1/voq_top and the changed slice of build/eco1/voq_slice.
+HANDOFF_DIR ?= $(FLOW_BUILD)/handoff
+HANDOFF_BASE := $(HANDOFF_DIR)/base
+HANDOFF_ECO1 := $(HANDOFF_DIR)/eco1
+HANDOFF_CORNERS := slow fast typical
+
+.PHONY: handoff handoff-base handoff-eco1 check-handoff check-handoff-base check-handoff-eco1 \
+	check-handoff-faults
+
+handoff: handoff-base handoff-eco1
+
+# $(call handoff_copies,TOP_FINAL,TOP_RESULTS,SLICE_FINAL,SLICE_RESULTS,SLICE_VIEWS,OUT_DIR) copies the
+# merged GDS, both levels' netlists and parasitics, the slice's own LEF and timing views as they stand,
+# and both levels' constraints as the sign-off reads them, one file for both modes
+handoff_copies = mkdir -p $(6) && cp constraints/voq_top.sdc constraints/voq_slice.sdc $(6)/ && \
+	cp $(1)/voq_top.v $(3)/voq_slice.v $(6)/ && cp $(2)/6_final.spef $(6)/voq_top.spef && \
+	cp $(4)/6_final.spef $(6)/voq_slice.spef && cp $(5)/voq_slice.lef $(5)/voq_slice_*.lib $(5)/voq_slice_*.clock $(6)/ && \
+	cp $(1)/voq_top.gds $(6)/
+
+# $(call top_views,TOP_RESULTS,SLICE_VIEWS,OUT_DIR) writes the top's LEF abstract and its timing model at
+# each corner, one session a corner
+top_views = mkdir -p $(3)/logs && for corner in $(HANDOFF_CORNERS); do \
+	VIEWS_CORNER=$$corner VIEWS_DB=$(1)/6_final.odb VIEWS_SPEF=$(1)/6_final.spef VIEWS_SLICE=$(2) \
+	VIEWS_SDC=$(PROJECT_DIR)/constraints/voq_top.sdc VIEWS_OUT=$(3) FLOW_HOME=$(FLOW_HOME) \
+	$(pnr_script) flow/scripts/top_views.tcl > $(3)/logs/views_$$corner.log 2>&1 \
+	|| { tail -20 $(3)/logs/views_$$corner.log; exit 1; }; \
+	done
+
+# BASE
+$(HANDOFF_BASE)/voq_top.gds: $(TOP_FINAL)/voq_top.gds $(SLICE_FINAL)/voq_slice.gds $(SLICE_FINAL_VIEWS)/voq_slice.lef \
+		constraints/voq_top.sdc constraints/voq_slice.sdc
+	$(call handoff_copies,$(TOP_FINAL),$(TOP_RESULTS),$(SLICE_FINAL),$(SLICE_RESULTS),$(SLICE_FINAL_VIEWS),$(@D))
+
+$(HANDOFF_BASE)/voq_top_typical.lib: $(TOP_FINAL)/voq_top.gds $(SLICE_FINAL_VIEWS)/voq_slice.lef \
+		flow/scripts/top_views.tcl flow/scripts/corner_libraries.tcl constraints/voq_top.sdc
+	$(call top_views,$(TOP_RESULTS),$(SLICE_FINAL_VIEWS),$(@D))
+
+handoff-base: $(HANDOFF_BASE)/voq_top.gds $(HANDOFF_BASE)/voq_top_typical.lib
+
+# ECO 1
+$(HANDOFF_ECO1)/voq_top.gds: $(ECO1_TOP_FINAL)/voq_top.gds $(ECO1_FINAL)/voq_slice.gds $(ECO1_VIEWS)/voq_slice.lef \
+		constraints/voq_top.sdc constraints/voq_slice.sdc
+	$(call handoff_copies,$(ECO1_TOP_FINAL),$(ECO1_TOP_RESULTS),$(ECO1_FINAL),$(ECO1_RESULTS),$(ECO1_VIEWS),$(@D))
+
+$(HANDOFF_ECO1)/voq_top_typical.lib: $(ECO1_TOP_FINAL)/voq_top.gds $(ECO1_VIEWS)/voq_slice.lef \
+		flow/scripts/top_views.tcl flow/scripts/corner_libraries.tcl constraints/voq_top.sdc
+	$(call top_views,$(ECO1_TOP_RESULTS),$(ECO1_VIEWS),$(@D))
+
+handoff-eco1: $(HANDOFF_ECO1)/voq_top.gds $(HANDOFF_ECO1)/voq_top_typical.lib
+
+# CHECKS OF THE VIEWS
+# Both LEF abstracts against their routed DEF. The top's timing model at each corner, in each sign-off
+# mode and in the flow's mode that it is written from, against flat timing of the routed hierarchy.
+# A model figure may differ from flat timing by at most the hold uncertainty of the constraints, 8 ps,
+# either way: more on the optimistic side could hide a hold miss at the chip's receiving register, and
+# more on the pessimistic side would have the chip close timing that is not there.
+# In shift mode only the optimistic side is bounded. The models carry the functional arcs, which the
+# flow's mode checks both ways, and shift mode's case analysis cuts some of them in flat timing (the
+# readies that the held resets gate), so the model may only be slower there.
+HANDOFF_CHECKS := $(HANDOFF_DIR)/checks
+HANDOFF_TOLERANCE_PS := 8
+
+# $(call check_pins,VIEWS_DIR,TOP_DEF,SLICE_DEF)
+check_pins = tclsh scripts/check_lef_pins.tcl $(1)/voq_top.lef $(2) M7 M7 && \
+	tclsh scripts/check_lef_pins.tcl $(1)/voq_slice.lef $(3) M5 M5
+
+# $(call port_figures,DESIGN,CORNER,MODE,OUT,MODEL_LIB,TOP_FINAL,TOP_RESULTS,SLICE_FINAL,SLICE_RESULTS) times
+# the top's ports flat or through its model, which has the top's LEF beside it
+port_figures = PORT_DESIGN=$(1) PORT_CORNER=$(2) PORT_MODE=$(3) PORT_OUT=$(4) PORT_SDC=$(PROJECT_DIR)/constraints/voq_top.sdc \
+	PORT_MODEL_LIB=$(5) PORT_MODEL_LEF=$$(dirname $(5))/voq_top.lef PORT_TOP_NETLIST=$(6)/voq_top.v \
+	PORT_TOP_SPEF=$(7)/6_final.spef PORT_SLICE_NETLIST=$(8)/voq_slice.v PORT_SLICE_SPEF=$(9)/6_final.spef \
+	FLOW_HOME=$(FLOW_HOME) $(pnr_script) scripts/port_timing.tcl > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
+
+# $(call check_models,REVISION,TOP_FINAL,TOP_RESULTS,SLICE_FINAL,SLICE_RESULTS); every case runs, and the
+# target fails at the end if any did
+check_models = mkdir -p $(HANDOFF_CHECKS)/$(1) && failed=""; \
+	for corner in $(HANDOFF_CORNERS); do for mode in func shift flow; do \
+	  figures=$(HANDOFF_CHECKS)/$(1)/$${corner}_$$mode; \
+	  model=$(HANDOFF_DIR)/$(1)/voq_top_$$corner.lib; \
+	  $(call port_figures,flat,$$corner,$$mode,$$figures.flat,$$model,$(2),$(3),$(4),$(5)); \
+	  $(call port_figures,model,$$corner,$$mode,$$figures.model,$$model,$(2),$(3),$(4),$(5)); \
+	  pessimism=$(HANDOFF_TOLERANCE_PS); [ $$mode = shift ] && pessimism=none; \
+	  tclsh scripts/compare_port_timing.tcl $$figures.flat $$figures.model $(HANDOFF_TOLERANCE_PS) $$pessimism \
+	    || failed="$$failed $${corner}_$$mode"; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "check_models: failed:$$failed"; exit 1; fi
+
+check-handoff: check-handoff-base check-handoff-eco1
+
+check-handoff-base: handoff-base
+	$(call check_pins,$(HANDOFF_BASE),$(TOP_FINAL)/voq_top.def,$(SLICE_FINAL)/voq_slice.def)
+	$(call check_models,base,$(TOP_FINAL),$(TOP_RESULTS),$(SLICE_FINAL),$(SLICE_RESULTS))
+
+check-handoff-eco1: handoff-eco1
+	$(call check_pins,$(HANDOFF_ECO1),$(ECO1_TOP_FINAL)/voq_top.def,$(ECO1_FINAL)/voq_slice.def)
+	$(call check_models,eco1,$(ECO1_TOP_FINAL),$(ECO1_TOP_RESULTS),$(ECO1_FINAL),$(ECO1_RESULTS))
+
+# FAULTS THE CHECKS MUST FIND
+# The pin check on small abstracts with one pin moved and one strap left out, which must fail, and on
+# their correct form, which must pass. The model check on a copy of the base model at the slow corner
+# whose setup arc at link_valid is 12 ps longer, which must fail at that port alone.
+HANDOFF_PIN_CASES := tests/cases/handoff_pins
+HANDOFF_FAULTS := $(HANDOFF_CHECKS)/faults
+
+check-handoff-faults: handoff-base
+	tclsh scripts/check_lef_pins.tcl $(HANDOFF_PIN_CASES)/block.lef $(HANDOFF_PIN_CASES)/block.def M7 M7
+	for fault in moved_pin missing_strap; do \
+	  ! tclsh scripts/check_lef_pins.tcl $(HANDOFF_PIN_CASES)/$$fault.lef $(HANDOFF_PIN_CASES)/block.def M7 M7 \
+	    || { echo "check-handoff-faults: $$fault.lef passed"; exit 1; }; \
+	done
+	mkdir -p $(HANDOFF_FAULTS)
+	cp $(HANDOFF_BASE)/voq_top.lef $(HANDOFF_FAULTS)/
+	tclsh tests/cases/handoff_model/lengthen_arc.tcl $(HANDOFF_BASE)/voq_top_slow.lib $(HANDOFF_FAULTS)/voq_top_slow.lib \
+		link_valid setup_rising 12
+	$(call port_figures,flat,slow,func,$(HANDOFF_FAULTS)/slow_func.flat,-,$(TOP_FINAL),$(TOP_RESULTS),$(SLICE_FINAL),$(SLICE_RESULTS))
+	$(call port_figures,model,slow,func,$(HANDOFF_FAULTS)/slow_func.model,$(HANDOFF_FAULTS)/voq_top_slow.lib,$(TOP_FINAL))
+	! tclsh scripts/compare_port_timing.tcl $(HANDOFF_FAULTS)/slow_func.flat $(HANDOFF_FAULTS)/slow_func.model \
+		$(HANDOFF_TOLERANCE_PS) > $(HANDOFF_FAULTS)/compare.log
+	cat $(HANDOFF_FAULTS)/compare.log
+	grep -q '^MISS slow func link_valid setup' $(HANDOFF_FAULTS)/compare.log
+	[ `grep -c '^MISS' $(HANDOFF_FAULTS)/compare.log` -eq 1 ]
