@@ -97,7 +97,7 @@ eco1-layout: $(ECO1_FINAL)/voq_slice.gds
 # Views of the changed slice, from its database and parasitics, as the base's are written
 ECO1_VIEWS = $(ECO1_SLICE_DIR)/views
 
-$(ECO1_VIEWS)/voq_slice.lef: $(ECO1_RESULTS)/6_final.gds flow/scripts/slice_abstract.tcl
+$(ECO1_VIEWS)/voq_slice.lef: $(ECO1_RESULTS)/6_final.gds flow/scripts/slice_abstract.tcl flow/scripts/corner_libraries.tcl
 	$(call slice_views,$(ECO1_RESULTS)/6_final.odb,$(ECO1_VIEWS),$(ECO1_RESULTS)/6_final.spef)
 
 eco1-views: $(ECO1_VIEWS)/voq_slice.lef

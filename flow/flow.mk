@@ -150,10 +150,10 @@ SLICE_ABSTRACT := $(SLICE_DIR)/abstract
 SLICE_FINAL_VIEWS := $(SLICE_DIR)/views
 SLICE_VIEWS ?= $(SLICE_FINAL_VIEWS)
 
-$(SLICE_ABSTRACT)/voq_slice.lef: $(SLICE_RESULTS)/3_place.odb flow/scripts/slice_abstract.tcl
+$(SLICE_ABSTRACT)/voq_slice.lef: $(SLICE_RESULTS)/3_place.odb flow/scripts/slice_abstract.tcl flow/scripts/corner_libraries.tcl
 	$(call slice_views,$<,$(SLICE_ABSTRACT),)
 
-$(SLICE_FINAL_VIEWS)/voq_slice.lef: $(SLICE_RESULTS)/6_final.odb flow/scripts/slice_abstract.tcl
+$(SLICE_FINAL_VIEWS)/voq_slice.lef: $(SLICE_RESULTS)/6_final.odb flow/scripts/slice_abstract.tcl flow/scripts/corner_libraries.tcl
 	$(call slice_views,$<,$(SLICE_FINAL_VIEWS),$(SLICE_RESULTS)/6_final.spef)
 
 abstract-slice: $(SLICE_ABSTRACT)/voq_slice.lef
@@ -250,7 +250,7 @@ FLAT_TOP_RESULTS ?= $(TOP_RESULTS)
 FLAT_SLICE_FINAL ?= $(SLICE_FINAL)
 FLAT_SLICE_RESULTS ?= $(SLICE_RESULTS)
 
-flat-timing: $(FLAT_TOP_FINAL)/voq_top.gds $(FLAT_SLICE_FINAL)/voq_slice.gds flow/scripts/flat_timing.tcl
+flat-timing: $(FLAT_TOP_FINAL)/voq_top.gds $(FLAT_SLICE_FINAL)/voq_slice.gds flow/scripts/flat_timing.tcl flow/scripts/corner_libraries.tcl
 	mkdir -p $(FLAT_DIR)
 	for mode in func shift; do for corner in slow fast; do \
 		FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(PROJECT_DIR)/constraints/voq_top.sdc FLAT_OUT=$(FLAT_DIR) \

@@ -2,21 +2,8 @@
 # Each corner's view is written in a session of its own: with several corners loaded, the fast view
 # takes the slow clock-to-output. The SDC is read without its driving cells, which the model would
 # otherwise count into every arc.
-set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(ABSTRACT_CORNER)
-set tag [dict get {slow SS fast FF typical TT} $corner]
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $platform/lef/fakeregfile_128x64.lef
-foreach vt {L SL} {
-    foreach group [list AO_${vt}VT_${tag}_nldm_211120.lib.gz INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz \
-                       OA_${vt}VT_${tag}_nldm_211120.lib.gz SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz \
-                       SEQ_${vt}VT_${tag}_nldm_220123.lib] {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_$group
-    }
-}
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+source [file dirname [file normalize [info script]]]/corner_libraries.tcl
 read_db $::env(ABSTRACT_DB)
 
 # TIMING
