@@ -44,9 +44,9 @@ OWN_CHECKS := check-targets-slice check-targets-top slvt-share-slice slvt-share-
 	scan-shift-top trace-compare flat-timing bench-four-state eco1-equiv-layout eco1-flat-timing \
 	eco1-scan-shift eco1-bench-four-state eco1-size check-handoff exceptions-top path-excerpts
 
-# A release applies the release bars and writes the figures to runs/signoff.csv; SIGNOFF_FLAGS= runs
-# the plain sign-off.
-SIGNOFF_FLAGS ?= --release --record
+# A release applies the release bars and compares its figures with runs/signoff.csv, which a run of
+# our own writes beforehand (--record); SIGNOFF_FLAGS= runs the plain sign-off.
+SIGNOFF_FLAGS ?= --release
 
 signoff:
 	$(MAKE) final-slice views-slice final-top eco1-rtl eco1-tb eco1-layout eco1-views eco1-top handoff

@@ -113,6 +113,12 @@ X3e   eco1    X3 on T9e: PARTIAL, 9 passed    +120.9    0      +7.2    n/a      
 H3    both    hand-off check on X3: PASS,     n/a       n/a    n/a     n/a       n/a      n/a               ``handoff_views.rst``
               shift mode bounded on the
               optimistic side only
+G2    both    figures recorded for the        +120.9    0      +7.2    n/a       n/a      n/a               ``release_1_0.rst``
+              narrowed exceptions and the
+              eco1 goals: timing of both
+              tops and size, placement,
+              frozen, goals of the eco1
+              slice, --record
 R1    all     make signoff from a clean       +43.8     0      +7.2    n/a       0        n/a               ``eco1_signoff.rst``
               clone of commit eed0f8c: all
               four PASS, own checks pass
