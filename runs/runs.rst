@@ -125,6 +125,10 @@ R1    all     make signoff from a clean       +43.8     0      +7.2    n/a      
 G1    all     locked outline goals: lock,     n/a       n/a    n/a     n/a       n/a      n/a               ``outline_goals.rst``
               placement and goals PASS at
               both levels
+R2    all     release 1.0: make signoff       +43.8     0      +7.2    27, 111   0        n/a               ``release_1_0.rst``
+              --release from a clean clone
+              of commit fcc9d46: all four
+              PASS, own checks pass, 84 min
 ====  ======  ==============================  ========  =====  ======  ========  =======  ================  ================================
 
 The hold figures up to global routing are the repair's final slack against its 10 ps margin (slice)
