@@ -28,3 +28,10 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "die_area_um2"
 max = 7133
+
+# Power on the sustained workload at the typical corner: at most half of the 44.2 mW of the first
+# signed-off slice, whose six SRAMs took 29 mW of clock energy while their ports were enabled in
+# fewer than one cycle in six
+[[goal]]
+figure = "power_mw"
+max = 22.0

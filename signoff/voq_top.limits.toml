@@ -83,3 +83,9 @@ max = 6
 [[goal]]
 figure = "die_area_um2"
 max = 78615
+
+# Power on the sustained workload, the eight slices counted: eight slices at their 22 mW and the
+# top's own 11.3 mW, with room
+[[goal]]
+figure = "power_mw"
+max = 190.0
