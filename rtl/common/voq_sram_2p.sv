@@ -1,8 +1,9 @@
-// Two-port 128-row SRAM with bit write mask, on one clock.
+// Two-port 128-row SRAM with bit write mask, on one clock gated per port.
 module voq_sram_2p #(
   parameter int WIDTH = 64
 ) (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             read_enable,
   input  logic [6:0]       read_address,
   output logic [WIDTH-1:0] read_data,
@@ -11,6 +12,9 @@ module voq_sram_2p #(
   input  logic [WIDTH-1:0] write_data,
   input  logic [WIDTH-1:0] write_mask
 );
+
+  logic read_clk;
+  logic write_clk;
 
   // Columns above WIDTH are never written, so their data and mask pins are tied low.
   logic [63:0] macro_write_data;
@@ -23,9 +27,26 @@ module voq_sram_2p #(
   assign macro_write_mask = 64'(write_mask);
   assign read_data = macro_read_data[WIDTH-1:0];
 
+  // PORT CLOCK GATES
+  // The macro charges clock energy on every edge of a port's clock, enabled or not, so each port's
+  // clock runs only in the cycles that its enable is high.
+  voq_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_enable),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  voq_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_enable),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clk),
+    .wclk      (write_clk),
     .ren_in    (read_enable),
     .wen_in    (write_enable),
     .raddr_in  (read_address),

@@ -518,6 +518,7 @@ module voq_slice #(
     .WIDTH (28)
   ) u_qa (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (qa_read),
     .read_address  (qa_read_address),
     .read_data     (qa_read_data),
@@ -531,6 +532,7 @@ module voq_slice #(
     .WIDTH (36)
   ) u_qb (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (qb_read),
     .read_address  (qb_read_address),
     .read_data     (qb_read_data),
@@ -563,6 +565,7 @@ module voq_slice #(
     .WIDTH (31)
   ) u_bank0 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (bank_read[0]),
     .read_address  (bank_address[6:0]),
     .read_data     (bank_data[30:0]),
@@ -576,6 +579,7 @@ module voq_slice #(
     .WIDTH (31)
   ) u_bank1 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (bank_read[1]),
     .read_address  (bank_address[13:7]),
     .read_data     (bank_data[61:31]),
@@ -589,6 +593,7 @@ module voq_slice #(
     .WIDTH (31)
   ) u_bank2 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (bank_read[2]),
     .read_address  (bank_address[20:14]),
     .read_data     (bank_data[92:62]),
@@ -602,6 +607,7 @@ module voq_slice #(
     .WIDTH (31)
   ) u_bank3 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (bank_read[3]),
     .read_address  (bank_address[27:21]),
     .read_data     (bank_data[123:93]),
