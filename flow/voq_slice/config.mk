@@ -55,16 +55,21 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export SCAN_CLOCK_CHAINS = clk 4
 export SCAN_EXCLUDE =
+# Once the clock tree stands, each chain is walked again by its registers' clock arrival (post_cts.tcl)
+export SCAN_ORDER_BY_CLOCK = 1
 
 # CLOCK TREE
 # Hold inside the slice reads a few ps worse in flat timing of the top than alone, so the slice keeps
 # 10 ps of hold margin (ps, the libraries' unit).
 export HOLD_SLACK_MARGIN = 10
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-# The SRAMs' clock pins stay off the tree while it is built and then get leaf buffers of their own on
-# the register tree (pre_cts.tcl, post_cts.tcl).
-export CTS_DETACHED_MACROS = fakeregfile_128x64
-export CTS_MACRO_BUFFER = BUFx12_ASAP7_75t_L
+# The SRAM ports' clock gates join the tree once it stands, through a buffer for each SRAM fed from
+# the tree net at which its clock pins arrive CTS_MACRO_LEAD ps ahead of the registers (pre_cts.tcl,
+# post_cts.tcl). A gate drives the macro's 25 fF clock pin alone, hence the strong cell.
+export CTS_GATED_MACROS = fakeregfile_128x64
+export CTS_MACRO_GATE = ICGx8DC_ASAP7_75t_L
+export CTS_MACRO_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_MACRO_LEAD = 0
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
