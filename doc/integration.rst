@@ -48,6 +48,50 @@ mode is timed through the same models with the shift constraints (both clocks at
 ``link_ready``, ``deq_req_ready`` and ``ring_in_ready`` (by up to 201 ps at SS), whose paths from the
 reset synchronizers the held resets close, and within 8 ps elsewhere.
 
+Abstracts
+---------
+
+Each LEF abstract blocks every layer that its level uses over the whole outline (``SIZE``), and
+holds the level's pins. The top's supply pins are its M7 straps, which run from y = 0 to 198.45,
+with the pieces that the grid also marks as pins at the die's edges (the straps' last 0.032 um at the
+south and north edges, and the ends of the M6 straps and of the M1 and M2 rails at the west and east
+edges). ``top_views.tcl`` cuts each obstruction back to the outline, and on M1 to M5 to as far as
+the top's own metal reaches past it. In release 1.0 the M7 straps reached 9 nm, and every obstruction
+23 nm, past the south and north edges.
+
+The slice's abstract lies inside its outline, since its rows stand 1.08 um inside its die. The top's
+rows cover its whole die, so the rails of its south and north rows are centred on the die's edge, as
+the cells' own rail pins in those rows are. These rails and their vias up to M5 are the only shapes
+of either abstract outside its outline:
+
+===========  ========  =====================  =================================  ================================
+Abstract     Layers    Shapes                 Extent (um)                        Reason
+===========  ========  =====================  =================================  ================================
+``voq_top``  M1, M2    ``VDD``, ``VSS`` pins  (0, -0.009) to (396.144, 198.459)  Corner ends of the south row's
+                                                                                 ``VSS`` rail and the north row's
+                                                                                 ``VDD`` rail
+``voq_top``  M1, M2    obstructions           (0, -0.009) to (396.144, 198.459)  The same two rails, 0.018 um
+                                                                                 wide
+``voq_top``  M3        obstructions           (0, -0.017) to (396.144, 198.467)  The vias from those rails to
+                                                                                 the M5 straps, whose cuts are
+                                                                                 centred on the edge
+``voq_top``  M4        obstructions           (0, -0.012) to (396.144, 198.462)  The same vias
+``voq_top``  M5        obstructions           (0, -0.023) to (396.144, 198.473)  The same vias, on which the M5
+                                                                                 straps end
+===========  ========  =====================  =================================  ================================
+
+These shapes must stay. A rail cut back to the outline would be 9 nm wide, under the 18 nm minimum
+width of M1 and M2, and a rail without its vias would leave the cells of its row unfed. The chip must
+keep its own shapes on M1 to M5 clear of these extents as it would of any obstruction. The via cuts
+of V1 to V4 stand within the same extents, and M6, M7 and the threshold-voltage layers end at the
+outline.
+
+``make check-handoff`` reads the table above and fails when an abstract has a shape outside its
+outline that the table does not list, or when a row's layers and extent are not what the abstract
+holds (``scripts/check_lef_outline.tcl``). The extents were read from an abstract that
+``top_views.tcl`` wrote from the release 1.0 routed top, with its grid rebuilt by the present
+``top_pdn.tcl``.
+
 Supply
 ------
 

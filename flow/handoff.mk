@@ -8,7 +8,7 @@ HANDOFF_ECO1 := $(HANDOFF_DIR)/eco1
 HANDOFF_CORNERS := slow fast typical
 
 .PHONY: handoff handoff-base handoff-eco1 check-handoff check-handoff-base check-handoff-eco1 \
-	check-handoff-faults
+	check-handoff-faults check-handoff-outline-faults
 
 handoff: handoff-base handoff-eco1
 
@@ -52,7 +52,8 @@ $(HANDOFF_ECO1)/voq_top_typical.lib: $(ECO1_TOP_FINAL)/voq_top.gds $(ECO1_VIEWS)
 handoff-eco1: $(HANDOFF_ECO1)/voq_top.gds $(HANDOFF_ECO1)/voq_top_typical.lib
 
 # CHECKS OF THE VIEWS
-# Both LEF abstracts against their routed DEF. The top's timing model at each corner, in each sign-off
+# Both LEF abstracts against their routed DEF, and their shapes outside the outline against the table
+# of them in the integration notes. The top's timing model at each corner, in each sign-off
 # mode and in the flow's mode that it is written from, against flat timing of the routed hierarchy.
 # A model figure may differ from flat timing by at most the hold uncertainty of the constraints, 8 ps,
 # either way: more on the optimistic side could hide a hold miss at the chip's receiving register, and
@@ -66,6 +67,12 @@ HANDOFF_TOLERANCE_PS := 8
 # $(call check_pins,VIEWS_DIR,TOP_DEF,SLICE_DEF)
 check_pins = tclsh scripts/check_lef_pins.tcl $(1)/voq_top.lef $(2) M7 M7 && \
 	tclsh scripts/check_lef_pins.tcl $(1)/voq_slice.lef $(3) M5 M5
+
+# $(call check_outline,VIEWS_DIR) checks both abstracts, and fails after both if either did
+HANDOFF_NOTES := doc/integration.rst
+check_outline = status=0; for view in voq_top voq_slice; do \
+	tclsh scripts/check_lef_outline.tcl $(1)/$$view.lef $(HANDOFF_NOTES) || status=1; \
+	done; exit $$status
 
 # $(call port_figures,DESIGN,CORNER,MODE,OUT,MODEL_LIB,TOP_FINAL,TOP_RESULTS,SLICE_FINAL,SLICE_RESULTS) times
 # the top's ports flat or through its model, which has the top's LEF beside it
@@ -92,10 +99,12 @@ check-handoff: check-handoff-base check-handoff-eco1
 
 check-handoff-base: handoff-base
 	$(call check_pins,$(HANDOFF_BASE),$(TOP_FINAL)/voq_top.def,$(SLICE_FINAL)/voq_slice.def)
+	$(call check_outline,$(HANDOFF_BASE))
 	$(call check_models,base,$(TOP_FINAL),$(TOP_RESULTS),$(SLICE_FINAL),$(SLICE_RESULTS))
 
 check-handoff-eco1: handoff-eco1
 	$(call check_pins,$(HANDOFF_ECO1),$(ECO1_TOP_FINAL)/voq_top.def,$(ECO1_FINAL)/voq_slice.def)
+	$(call check_outline,$(HANDOFF_ECO1))
 	$(call check_models,eco1,$(ECO1_TOP_FINAL),$(ECO1_TOP_RESULTS),$(ECO1_FINAL),$(ECO1_RESULTS))
 
 # FAULTS THE CHECKS MUST FIND
@@ -105,7 +114,7 @@ check-handoff-eco1: handoff-eco1
 HANDOFF_PIN_CASES := tests/cases/handoff_pins
 HANDOFF_FAULTS := $(HANDOFF_CHECKS)/faults
 
-check-handoff-faults: handoff-base
+check-handoff-faults: handoff-base check-handoff-outline-faults
 	tclsh scripts/check_lef_pins.tcl $(HANDOFF_PIN_CASES)/block.lef $(HANDOFF_PIN_CASES)/block.def M7 M7
 	for fault in moved_pin missing_strap; do \
 	  ! tclsh scripts/check_lef_pins.tcl $(HANDOFF_PIN_CASES)/$$fault.lef $(HANDOFF_PIN_CASES)/block.def M7 M7 \
@@ -122,3 +131,20 @@ check-handoff-faults: handoff-base
 	cat $(HANDOFF_FAULTS)/compare.log
 	grep -q '^MISS slow func link_valid setup' $(HANDOFF_FAULTS)/compare.log
 	[ `grep -c '^MISS' $(HANDOFF_FAULTS)/compare.log` -eq 1 ]
+
+# The outline check on a small abstract whose overhang its own notes list, which must pass, and on
+# copies with an M7 strap running past the outline and an obstruction past its listed extent, each of
+# which must fail on that shape
+HANDOFF_OUTLINE_CASES := tests/cases/handoff_outline
+
+check-handoff-outline-faults:
+	mkdir -p $(HANDOFF_FAULTS)
+	tclsh scripts/check_lef_outline.tcl $(HANDOFF_OUTLINE_CASES)/block.lef $(HANDOFF_OUTLINE_CASES)/notes.rst
+	! tclsh scripts/check_lef_outline.tcl $(HANDOFF_OUTLINE_CASES)/strap_outside.lef $(HANDOFF_OUTLINE_CASES)/notes.rst \
+		> $(HANDOFF_FAULTS)/strap_outside.log
+	cat $(HANDOFF_FAULTS)/strap_outside.log
+	grep -q '^MISS pin VDD on M7 at 15.528 -0.009 16.072 10.009 ' $(HANDOFF_FAULTS)/strap_outside.log
+	! tclsh scripts/check_lef_outline.tcl $(HANDOFF_OUTLINE_CASES)/obstruction_beyond.lef $(HANDOFF_OUTLINE_CASES)/notes.rst \
+		> $(HANDOFF_FAULTS)/obstruction_beyond.log
+	cat $(HANDOFF_FAULTS)/obstruction_beyond.log
+	grep -q '^MISS obstruction on M1 at 0.0 -0.023 20.0 10.0 ' $(HANDOFF_FAULTS)/obstruction_beyond.log

@@ -54,9 +54,12 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset \
     -starts_with POWER
+# The M7 straps run to the die's edge and no further. Left to span the grid, they would reach 9 nm
+# past the south and north edges, as far as the half width of the rails that the core's outermost
+# rows centre on those edges.
 lassign $::env(TOP_M7_STRAPS) strap_width strap_spacing strap_pitch strap_offset
 add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
-    -offset $strap_offset
+    -offset $strap_offset -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 # V5 and V6 cuts stand 48 nm apart, over the deck's 45 nm, where the default pitch puts fewer cuts in

@@ -28,5 +28,79 @@ close $record
 # VIEWS
 write_timing_model -library_name voq_top_$corner -cell_name voq_top $::env(VIEWS_OUT)/voq_top_$corner.lib
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEWS_OUT)/voq_top.lef
+    set lef $::env(VIEWS_OUT)/voq_top.lef
+    write_abstract_lef -bloat_occupied_layers $lef
+
+    # OBSTRUCTIONS BY LAYER
+    # The abstract blocks every layer over the block's bounding box, which the supply vias on the south
+    # and north rails stretch past the outline. Each layer's obstruction is cut back to the die and to
+    # what the supply grid holds on that layer beyond it. This is sound only while signal wires, signal
+    # pins and cells lie inside the die, so any that does not stops the script. The cells' own rail
+    # pins lie under the grid's rails.
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    set outside {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        set box [[$net getWire] getBBox]
+        if {![$die contains $box]} {
+            lappend outside "net [$net getName]"
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![$die contains [[$inst getBBox] getBox]]} {
+            lappend outside "cell [$inst getName]"
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && ![$die contains [$bterm getBBox]]} {
+            lappend outside "pin [$bterm getName]"
+        }
+    }
+    if {[llength $outside]} {
+        error "top_views: [llength $outside] objects off the supply grid reach outside the die: [lrange $outside 0 4]"
+    }
+
+    set reach [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                foreach shape [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}] {
+                    set layer [[$shape getTechLayer] getName]
+                    if {![dict exists $reach $layer]} {
+                        dict set reach $layer $outline
+                    }
+                    lassign [dict get $reach $layer] x1 y1 x2 y2
+                    dict set reach $layer [list [expr {min($x1, [$shape xMin])}] [expr {min($y1, [$shape yMin])}] \
+                        [expr {max($x2, [$shape xMax])}] [expr {max($y2, [$shape yMax])}]]
+                }
+            }
+        }
+    }
+
+    set file [open $lef]
+    set lines [split [string trimright [read $file] \n] \n]
+    close $file
+    set file [open $lef w]
+    set section ""
+    foreach line $lines {
+        set words [regexp -all -inline {[^\s;]+} $line]
+        set head [lindex $words 0]
+        if {$head eq "OBS"} {
+            set section obs
+        } elseif {$section eq "obs" && $head eq "END"} {
+            set section ""
+        } elseif {$section eq "obs" && $head eq "LAYER"} {
+            set layer [lindex $words 1]
+        } elseif {$section eq "obs" && $head eq "RECT"} {
+            set rect [expr {[dict exists $reach $layer] ? [dict get $reach $layer] : $outline}]
+            set line "     RECT  [join [lmap value $rect {format %.3f [expr {double($value) / $dbu}]}]] ;"
+        }
+        puts $file $line
+    }
+    close $file
+    puts "Top abstract obstructions: [join [lmap {layer rect} $reach {format {%s %s} $layer $rect}] {, }] (DBU)"
 }
