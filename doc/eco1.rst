@@ -194,8 +194,9 @@ run. The script works in these steps:
 
 - An output or register input of the arbiter is changed if its cone in the ``eco1`` netlist reads
   other inputs or registers or has another truth table. The cones of the 50 changed endpoints and the
-  12 new flops are copied from that netlist (154 cells), and the 95 old gates that no longer drive
-  anything are removed.
+  12 new flops are copied from that netlist (154 cells), and the old gates of the arbiter that no
+  longer drive anything are removed. No cell outside the arbiter is removed (see Cells outside the
+  arbiter below).
 - The copies are placed at the mean of the pins that they reach and legalized. Each new flop joins
   the nearest register leaf of the tree, at most three to a leaf, which takes five leaves.
 - Each new flop goes into the chain and the place that add the least wire. The chains are then
@@ -226,8 +227,8 @@ its place. In trials, repair and the legalization after it also shifted two old 
 and three sites, although dont_touch held them. The base cells are therefore locked throughout, and
 the script stops if any of them is moved or resized.
 
-The figures below come from the record of ``make eco1-layout``. They are timed with the flow's
-constraints, at the slow corner for setup and the fast corner for hold.
+The figures below come from the record of ``make eco1-layout`` in runs EC1 and EC2. They are timed
+with the flow's constraints, at the slow corner for setup and the fast corner for hold.
 
 .. list-table::
    :header-rows: 1
@@ -235,8 +236,8 @@ constraints, at the slow corner for setup and the fast corner for hold.
 
    * - Figure
      - ``base``
-     - First script
-     - ``eco1-layout``
+     - First script (EC1)
+     - EC2
    * - Setup slack (ps)
      - 42.3
      - -100.7
@@ -272,6 +273,87 @@ the fill. In the script's own timing the worst path of the changed slice runs fr
 188 added cells, 154 are copies, 14 are setup buffers and 20 are hold buffers. Nine flops of the
 base changed chains, and each change shortened the chains' wire. 193 fill cells gave way to new
 cells and 222 new ones fill the gaps, which the frozen check does not count.
+
+Cells outside the arbiter
+-------------------------
+
+Synthesis keeps the arbiter as a module with its own ports, but the layout is flat, and global
+placement moves loads between nets of like function across the module's boundary. In the synthesized
+base slice the inverter ``_16184_`` belongs to the slice and feeds the linker's gate ``_16185_``. In
+the routed base of release 1.0 it is fed by the arbiter's ``_138_`` and drives only input B1 of the
+arbiter's ``_278_``, which carries ``link_chunk[0]``, since global placement gave ``_16185_`` another
+net of the same function. The change replaces ``_278_``, and the script of EC2 removed ``_16184_``
+with it. The frozen check therefore needed ``_16184_`` as an exception, a name that the layout
+chose and that a rebuilt base does not keep.
+
+The layout stage now removes no cell outside the arbiter:
+
+- The sweep of dead gates stops at a base cell outside the arbiter. If that cell drives nothing, its
+  output function is traced in the layout back to the nets that carry the arbiter's inputs into its
+  old gates and to the arbiter's registers, and compared by truth table with the nets that the
+  copies read. The copies' pins on the matching net move to the cell's output, and a copy left
+  without a load is dropped.
+- A changed register input is cut ahead of any buffers outside the arbiter in front of the register,
+  so that the copy drives them.
+- The stage stops where no copy reads the function of such a cell. Before writing the database it
+  also stops if a cell outside the arbiter is gone or if a base cell that drove a load drives none,
+  so no dead logic is left.
+
+In run EC3, on release 1.0's routed base and with its ``eco1`` netlist, ``_16184_`` now drives
+the three pins of the copies that read ``link_chunk[0]`` (the copies of ``_196_``, ``_197_`` and
+``_337_``). ``_138_`` stays, because it feeds ``_16184_``, so the arbiter loses 93 old gates instead
+of 95. The copy of ``_196_`` inverts ``link_chunk[0]`` as ``_138_`` does, and we left that one
+duplicate in place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - EC2
+     - EC3
+   * - Setup slack (ps)
+     - 37.7
+     - 38.0
+   * - Walk loop slack (ps)
+     - 122.8
+     - 119.7
+   * - Hold slack (ps)
+     - 9.1
+     - 8.9
+   * - Cells added / removed
+     - 188 / 95
+     - 190 / 93
+   * - Cells outside the arbiter removed
+     - 1
+     - 0
+   * - Net logic gates (``make eco1-size``)
+     - 47
+     - 49
+   * - Hold buffers added
+     - 20
+     - 22
+   * - Net gates and buffers
+     - 81
+     - 85
+
+The worst hold path of EC3 is a scan shift path of the base, from ``u_walker.snapshot[7]`` to
+``u_dequeue.write_busy``, whose clock leaf took three of the new flops (two in EC2, where the path
+keeps 10.3 ps).
+
+In EC3 the frozen check with ``u_bank_arbiter/*`` as its only exception passes all seven items, with
+190 cells added, 93 removed, none resized or moved and 690 nets rerouted
+(``signoff run signoff/voq_slice_eco1.toml --only frozen``). The same table fails on the ``eco1``
+layout of release 1.0 (run R2) with ``fail placement: 1 changes: _16184_ (removed)``. The routed
+``eco1`` netlist of EC3 was proved equivalent to the patched RTL (``make eco1-equiv-layout``), and a
+scan shift through its four chains passes (``make eco1-scan-shift``).
+
+``make eco1-layout-fault`` adds a buffer outside the arbiter in front of input B of the old gate
+``_286_``, as repair would, and runs the stage on that base. No copy reads that function, and the
+stage stops, where the script of EC2 removed the buffer without notice. We also ran the stage on two
+other altered bases. A buffer in front of input A1 of ``_278_`` was reused for the copies' inverse
+of ``link_chunk[0]``, and the copy of ``_196_`` was dropped. A buffer in front of the D input of
+``deq_last_bank[0]`` stayed in place, driven by the copy.
 
 Verification
 ------------
@@ -319,11 +401,10 @@ slice's locked limits unchanged, names the patched RTL and testbench copies, and
 ``walk_losses`` to the bench. Its ``[frozen]`` table starts from the routed ``base`` slice and keeps
 ports, pin shapes and order, outline, placement and the clock tree. Cells of ``u_bank_arbiter`` are
 excepted, since the change replaces its gates and its new flops are new sinks on existing clock
-leaves. The frozen check names those sinks by their flops. ``_16184_`` is excepted as well: it is an
-inverter between the arbiter's gates ``_138_`` and ``_278_`` that carries a top-level name in the
-routed base, and it is removed with them. The configuration's own targets are at most 400 cells
-added or moved and at most 2,738 registers, the 2,726 that the base slice's sign-off counts and the
-twelve flops of the loss counts. The equivalence checks compare the routed ``eco1`` netlist with the
+leaves. The frozen check names those sinks by their flops. No other cell is excepted, because the
+layout stage removes no cell outside the arbiter. The configuration's own targets are at most 400
+cells added or moved and at most 2,738 registers, the 2,726 that the base slice's sign-off counts
+and the twelve flops of the loss counts. The equivalence checks compare the routed ``eco1`` netlist with the
 ``eco1`` synthesis and with the patched RTL.
 
 The full sign-off of the changed slice (``signoff run signoff/voq_slice_eco1.toml -j 8 --record``,
@@ -346,9 +427,3 @@ slice, and hold +7.4 ps in the top. The physical design notes (Timing margins) t
 the path loses against the slice alone. A scan shift through the changed slice's four chains passes
 (``make eco1-scan-shift``), and so does the four-state run of the patched RTL
 (``make eco1-bench-four-state``).
-
-Open work
----------
-
-- The exception ``_16184_`` names a cell of the present base build and must be checked again when
-  the base slice is routed anew.

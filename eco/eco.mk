@@ -75,16 +75,19 @@ eco1_orfs = $(orfs) DESIGN_CONFIG=$(PROJECT_DIR)/$(SLICE_CONFIG) WORK_HOME=$(ECO
 
 .PHONY: eco1-layout eco1-views eco1-top eco1-equiv-layout
 
+# $(call eco1_layout,BASE_DATABASE,RESULTS,REPORTS) runs the layout stage on a routed base slice
+eco1_layout = ECO_BASE_DB=$(1) ECO_BASE_SPEF=$(ECO1_BASE_RESULTS)/6_final.spef \
+	ECO_BASE_CHAINS=$(ECO1_BASE_RESULTS)/scan_chains.txt ECO_BASE_NETLIST=$(ECO1_BASE_NETLIST) \
+	ECO_NETLIST=$(ECO1_SLICE_NETLIST) ECO_MODULE=voq_bank_arbiter ECO_INSTANCE=u_bank_arbiter \
+	ECO_SDC=$(PROJECT_DIR)/constraints/voq_slice.sdc ECO_RESULTS=$(2) ECO_REPORTS=$(3) \
+	ECO_DONT_USE="$(FLOW_DONT_USE)" FLOW_HOME=$(FLOW_HOME) $(pnr_script) eco/eco1_layout.tcl
+
 $(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_BASE_RESULTS)/6_final.odb $(ECO1_BASE_NETLIST) $(ECO1_SLICE_NETLIST) \
 		eco/eco1_layout.tcl constraints/voq_slice.sdc
 	mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS) $(ECO1_LOGS)
 	cp $(ECO1_BASE_RESULTS)/5_route.sdc $(ECO1_BASE_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/
-	ECO_BASE_DB=$(ECO1_BASE_RESULTS)/6_final.odb ECO_BASE_SPEF=$(ECO1_BASE_RESULTS)/6_final.spef \
-	ECO_BASE_CHAINS=$(ECO1_BASE_RESULTS)/scan_chains.txt ECO_BASE_NETLIST=$(ECO1_BASE_NETLIST) \
-	ECO_NETLIST=$(ECO1_SLICE_NETLIST) ECO_MODULE=voq_bank_arbiter ECO_INSTANCE=u_bank_arbiter \
-	ECO_SDC=$(PROJECT_DIR)/constraints/voq_slice.sdc ECO_RESULTS=$(ECO1_RESULTS) ECO_REPORTS=$(ECO1_REPORTS) \
-	ECO_DONT_USE="$(FLOW_DONT_USE)" FLOW_HOME=$(FLOW_HOME) $(pnr_script) eco/eco1_layout.tcl > $(ECO1_LOGS)/eco1_layout.log 2>&1 \
-	|| { tail -30 $(ECO1_LOGS)/eco1_layout.log; exit 1; }
+	$(call eco1_layout,$(ECO1_BASE_RESULTS)/6_final.odb,$(ECO1_RESULTS),$(ECO1_REPORTS)) \
+	  > $(ECO1_LOGS)/eco1_layout.log 2>&1 || { tail -30 $(ECO1_LOGS)/eco1_layout.log; exit 1; }
 
 $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_1_fill.odb
 	$(eco1_orfs) do-6_final.sdc do-6_report do-gds
@@ -93,6 +96,24 @@ $(ECO1_FINAL)/voq_slice.gds: $(ECO1_RESULTS)/6_final.gds
 	$(call final_copy,$(ECO1_RESULTS),$(ECO1_FINAL),voq_slice)
 
 eco1-layout: $(ECO1_FINAL)/voq_slice.gds
+
+# A base in which the old arbiter gate _286_ reads its input B through a buffer outside the arbiter, as
+# repair leaves them. The gate goes, and no copy reads that function, so the buffer would be left
+# driving nothing. This target passes only when the layout stage stops on it.
+ECO1_FAULT_DIR = $(abspath $(ECO1_DIR))/fault_split_buffer
+
+.PHONY: eco1-layout-fault
+eco1-layout-fault: $(ECO1_BASE_RESULTS)/6_final.odb $(ECO1_BASE_NETLIST) $(ECO1_SLICE_NETLIST) \
+		tests/cases/eco1_layout/split_buffer.tcl
+	rm -rf $(ECO1_FAULT_DIR)
+	mkdir -p $(ECO1_FAULT_DIR)/base $(ECO1_FAULT_DIR)/results $(ECO1_FAULT_DIR)/reports
+	CASE_BASE_DB=$(ECO1_BASE_RESULTS)/6_final.odb CASE_PIN="u_bank_arbiter/_286_ B split_buffer" \
+	CASE_RESULTS=$(ECO1_FAULT_DIR)/base FLOW_HOME=$(FLOW_HOME) \
+	$(pnr_script) tests/cases/eco1_layout/split_buffer.tcl > $(ECO1_FAULT_DIR)/split_buffer.log 2>&1
+	! $(call eco1_layout,$(ECO1_FAULT_DIR)/base/6_final.odb,$(ECO1_FAULT_DIR)/results,$(ECO1_FAULT_DIR)/reports) \
+	  > $(ECO1_FAULT_DIR)/eco1_layout.log 2>&1
+	grep 'split_buffer, outside the arbiter, fed only old gates of it, and no copy reads its function' \
+	  $(ECO1_FAULT_DIR)/eco1_layout.log
 
 # Views of the changed slice, from its database and parasitics, as the base's are written
 ECO1_VIEWS = $(ECO1_SLICE_DIR)/views

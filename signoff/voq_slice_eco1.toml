@@ -9,8 +9,8 @@ gds = "build/eco1/voq_slice/final/voq_slice.gds"
 [frozen]
 start = "build/voq_slice/final/voq_slice.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_bank_arbiter/*", "_16184_"]
-reason = "the change is confined to the bank arbiter, whose old gates are replaced and whose twelve new loss-count flops join existing clock leaves; _16184_ is an inverter between the arbiter's gates _138_ and _278_ that carries a top-level name in the routed base, and it goes with them"
+except = ["u_bank_arbiter/*"]
+reason = "The change is confined to the bank arbiter. Its old gates are replaced, and its twelve new loss-count flops join existing clock leaves. The layout stage removes no cell outside the arbiter and reuses any that fed only the arbiter's old gates."
 
 [[goal]]
 figure = "eco_cells"
