@@ -236,58 +236,128 @@ and read the resets' hold 501.3 ps more optimistic than flat timing.
 Slice
 ~~~~~
 
-A slice port's budget is the time that the top takes on its side of the pin. The budgets were set
-from an early placement of the top, as the arrival at the farthest slice's pin for inputs and the
-time from the slice's pin to the capturing register for outputs, with the register's setup added and
-room for the full-size die. The last column gives what the routed top takes, measured on the layouts
-of F4 (S6 and T9) in a flat timing session of our own at the slow corner in the functional mode: for
-an input the latest arrival at the slice pin, for an output the latest arrival that the top allows at
-the pin less the 30 ps of uncertainty, both counted from the mean clock arrival of that slice's
-registers, worst over the eight slices and the port's bits. The session script is a scratch copy of
-the flat timing setup and is not part of the repository.
+A slice port's budget is the time that the top takes on its side of the pin. ``make port-budgets``
+measures it on the routed hierarchy, timed as flat timing times it: the top's final netlist and
+parasitics, each slice's own under its instance path, and the top's constraints in the functional
+mode, at the slow and at the fast corner. Once the tree is built, the slice's constraints count a
+port delay from the mean clock arrival at the slice's registers, midway between early and late, with
+macros and clock gates left out. The measurement takes that mean for each of the eight slices, on the
+top's tree and the slice's own, and counts from it:
 
-=====================================  ===========  ===========  ===========================
-Ports                                  Input (ps)   Output (ps)  Top side, routed (ps)
-=====================================  ===========  ===========  ===========================
-``link_valid``, ``link_data``,         500                       591 (slice 3), over
-``deq_valid``, ``deq_queue``
-``link_ready``, ``deq_ready``                       550          553 (slice 7), over
-``desc_valid``                                      750          689 (slice 7)
-``desc_data``                                       450          606 (slice 7), over
-``desc_ready``                         650                       468 (slice 3)
-``reg_valid``, ``reg_write``,          400                       407 (slice 3), over
-``reg_addr``, ``reg_wdata``
-``reg_ack``                                         450          552 (slice 3), over
-``reg_rdata``                                       350          377 (slice 4), over
-``time_now``, ``time_load``            250                       189 (slice 0)
-``rst_n``, ``slice_id``                250                       124 (slice 3), ``slice_id`` tied
-``init_done``                                       650          541 (slice 0)
-``scan_en``, ``scan_in``               700                       549 (slice 2), ``scan_en`` held
-``scan_out``                                        350          676 (slice 4), over
-``credit_valid``, ``credit_queue``     400                       369 (slice 4)
-``ret_valid``, ``ret_chunk``                        450          486 (slice 0), over
-``ret_ready``                          500                       320 (slice 4)
-``drop_valid``                                      800          738 (slice 7)
-``drop_data``                                       500          557 (slice 7), over
-``drop_ready``                         450                       335 (slice 0)
-=====================================  ===========  ===========  ===========================
+- for an input, the latest arrival at the pin;
+- for an output, the period less the setup uncertainty less the earliest required time at the pin.
 
-The routed top takes more than the budget on nine groups of ports, by up to 156 ps (``desc_data``)
-among the functional ones and by 326 ps on ``scan_out``, which counts in shift mode only.
-Its repair buffers the long nets across the die and pads them for hold, which the placement that set
-the budgets did not show (``desc_data`` of slice 7 passes three repeaters and three hold buffers on
-its way to the west strip). The slice's own sign-off therefore does not bound these paths, and flat
-timing is what covers them: in F4 every path across a slice pin keeps at least +61.1 ps, since the
-five worst endpoints of ``clk`` all lie inside the slices, and the paths through ``link_valid`` and
-``desc_data`` keep +236.0 and +246.9 ps. ``desc_ready`` goes the other way. Its budget is 182 ps
-larger than the routed top needs, and it sets the slice's worst setup path (see Timing margins).
+Either figure is the delay that the slice's constraints would have to give the port to match the
+routed top. A group's figure is the worst over the eight slices, the group's pins and both corners.
+Pins that are held constant in the functional mode have no path and no figure: ``slice_id`` (tied),
+``scan_en`` (case analysis) and the bits of ``desc_data``, ``ret_chunk`` and ``drop_data`` that carry
+the slice's number.
+
+``make check-port-budgets`` fails where a group's figure exceeds its budget. Before it judges, it
+fails where the constraints and the sign-off configuration give a pin different budgets, and where a
+budget reaches no measured pin. ``make check-port-budgets-faults`` shows these three failures on the
+cases in ``tests/cases/port_budgets``, and ``make eco1-check-port-budgets`` checks the ``eco1``
+hierarchy. The table is the output of ``make port-budgets`` on the release 1.0 layouts of run R2 (S6
+and T9, the same as F4), run PB1.
+
+===========================================================  ===  ===========  =============  ==============================  ===========  ==========  ================================
+Ports                                                        Dir  Budget (ps)  Top side (ps)  Worst pin                       Early (ps)   Slack (ps)  Notes
+===========================================================  ===  ===========  =============  ==============================  ===========  ==========  ================================
+``link_valid``, ``link_data``, ``deq_valid``, ``deq_queue``  in   660          590.8          u_slice_3/link_valid (slow)     26.1 (fast)  231.6
+``link_ready``, ``deq_ready``                                out  620          553.2          u_slice_7/link_ready (slow)     37.9 (fast)  178.1
+``desc_valid``                                               out  750          689.2          u_slice_7/desc_valid (slow)     65.8 (fast)  227.9
+``desc_data``                                                out  670          605.9          u_slice_7/desc_data[29] (slow)  38.4 (fast)  246.9       ``desc_data`` 36 of 512 constant
+``desc_ready``                                               in   530          467.8          u_slice_3/desc_ready (slow)     25.8 (fast)  215.4
+``reg_valid``, ``reg_write``, ``reg_addr``, ``reg_wdata``    in   470          407.4          u_slice_3/reg_wdata[9] (slow)   20.5 (fast)  182.8
+``reg_ack``                                                  out  620          551.6          u_slice_3/reg_ack (slow)        58.6 (fast)  395.1
+``reg_rdata``                                                out  440          377.4          u_slice_4/reg_rdata[3] (slow)   45.4 (fast)  477.0
+``time_now``, ``time_load``                                  in   250          188.7          u_slice_0/time_now[0] (slow)    8.9 (fast)   735.7
+``rst_n``, ``slice_id``                                      in   190          124.2          u_slice_3/rst_n (slow)          10.3 (fast)  391.6       ``slice_id`` constant
+``init_done``                                                out  610          540.6          u_slice_0/init_done (slow)      9.2 (fast)   210.7
+``scan_en``, ``scan_in``                                     in   610          548.9          u_slice_2/scan_in[0] (slow)     12.7 (fast)  362.4       ``scan_en`` constant
+``scan_out``                                                 out  750          675.6          u_slice_4/scan_out[0] (slow)    59.7 (fast)  237.7
+``credit_valid``, ``credit_queue``                           in   430          369.2          u_slice_4/credit_valid (slow)   6.5 (fast)   549.2
+``ret_valid``, ``ret_chunk``                                 out  550          486.1          u_slice_0/ret_valid (slow)      1.0 (fast)   261.9       ``ret_chunk`` 24 of 96 constant
+``ret_ready``                                                in   390          320.2          u_slice_4/ret_ready (slow)      26.5 (fast)  257.5
+``drop_valid``                                               out  800          738.0          u_slice_7/drop_valid (slow)     64.5 (fast)  162.4
+``drop_data``                                                out  620          556.5          u_slice_7/drop_data[23] (slow)  39.4 (fast)  358.7       ``drop_data`` 24 of 256 constant
+``drop_ready``                                               in   400          334.7          u_slice_0/drop_ready (slow)     65.7 (fast)  324.9
+===========================================================  ===  ===========  =============  ==============================  ===========  ==========  ================================
+
+The early column gives the other side in the same terms, with its corner: for an input the earliest
+arrival, for an output the hold uncertainty less the latest hold required time. Every port has an
+early budget of 0. The early side is not judged, because flat timing checks hold on these paths. The
+closest group is ``ret_valid`` and ``ret_chunk``, at 1.0 ps. The slack column is the least setup slack
+of flat timing through the group's pins.
+
+The figures agree, slice for slice and to the rounding, with the table that this section gave before,
+which was taken in the same way at the slow corner from the same layouts in a session outside the
+repository. On the ``eco1`` hierarchy (PB1e) the top side differs by less than 1 ps on every group
+but ``scan_out``, which rises to 686.6 ps. ``scan_in`` and ``scan_out`` pass straight to the top's scan ports, so their
+figures hold the top's own port budget of 300 ps, counted in flat timing from the register nearest
+the mean of the whole hierarchy. The ``eco1`` slices' new flops move that register.
+
+Each budget is the larger of the two revisions' figures plus a margin of 60 ps, rounded up to 10 ps,
+and the constraints and the sign-off configuration give the same figures. ``time_now`` and
+``time_load``, and ``rst_n`` and ``slice_id``, have separate tables in the configuration now, as they
+have separate lines in the constraints. The margin is for the top, which is rebuilt around new slice
+views and whose placement and repair then move. We rebuilt the top from the floorplan of T9 three
+times against the release 1.0 slice views. Without a change (PB2) it gave T9's table and flat timing
+again. With the changes at the descriptor merge below (PB3 and PB4), the figures of the groups that
+the change does not touch moved by -47 to +58 ps, and 60 ps covers that. The margin takes the same
+time from the slice, which must be closed again against the new budgets. Those of ``scan_out``,
+``desc_data``, ``reg_ack`` and the link group grow by 160 to 400 ps. That of ``desc_ready`` falls by
+120 ps, which the slice's worst setup path (see Timing margins) gains. The slice's own timing counts
+from its reference register's late arrival and takes no credit for a clock path shared with the top,
+while flat timing does both, so the two differ somewhat on the same path. Flat timing stays the check
+of these paths.
 
 ``desc_valid`` and ``drop_valid`` feed the descriptor merge and the drop merge without a register on
-the top's side, so the top takes most of the period on them and the budget leaves the slice 331 and
-281 ps for ``desc_valid`` and ``drop_valid``, after the 30 ps of uncertainty. ``scan_en`` and
-``scan_in`` spread from the south edge over the whole die, and ``scan_out`` returns across it. They
-matter in shift mode only, at 10 ns, and the flow times them at the functional clock because it
-leaves ``scan_en`` free.
+the top's side, so the top takes most of the period on them. ``scan_en`` and ``scan_in`` spread from
+the south edge over the whole die, and ``scan_out`` returns across it. They matter in shift mode only,
+at 10 ns, but the flow times them at the functional clock because it leaves ``scan_en`` free.
+
+Descriptor merge
+~~~~~~~~~~~~~~~~
+
+``desc_data`` of slice 7 has the largest figure of the output groups that the top registers. On T9
+the merge's output and skid registers stand at x = 70 to 105 um, near the dequeue pins on the west
+edge, and its select logic at 105 to 133 um, while slice 7's descriptor pins lie near x = 300 um. The
+worst bit (29) passes three repeaters over the 170 um to the select logic and two more on the way
+back to its register, 555 ps from the pin to the register at the slow corner. Other bits, such as
+bit 63, pass three hold buffers after the merge's last gate instead. They pad the path from the skid
+register through one gate to the output register, whose gated clock arrives 59 ps later at the slow
+corner.
+Since they sit on the net that every slice's bit shares, all eight slices pay for them. The output
+register's own path to the port keeps 281.6 ps.
+
+``top_post_place.tcl`` therefore holds the 128 registers in a region across the spine, centred on the
+slices' descriptor pins (x = 171.5 to 176.2 um), and goes on with an incremental global placement,
+which draws the select logic after them. Against the rebuild without it (PB2), the top with the
+region (PB3) gave:
+
+========================================  ==================  ==================
+Figure                                    PB2                 PB3
+========================================  ==================  ==================
+``desc_data`` top side, slice 7 (ps)      605.9               535.8
+``desc_data`` top side, slice 0 (ps)      405.3               343.5
+Slack to ``deq_desc_data``, slow (ps)     281.6               159.1
+Slack from ``deq_desc_ready``, slow (ps)  108.1               197.5
+Hold buffers of the top, all              1,179               575
+Hold buffers before the merge             122                 9
+Flat setup, func, slow and fast (ps)      +61.1, +274.1       +61.1, +285.8
+Flat hold, func, slow and fast (ps)       +24.0, +7.4         +4.5, +1.1
+Flat setup, shift, slow and fast (ps)     +7,904.6, +8,114.8  +7,898.9, +8,114.7
+Router violations                         0                   0
+========================================  ==================  ==================
+
+The hold buffers before the merge are gone, and every slice's ``desc_data`` is 60 to 100 ps shorter.
+The other groups stay within the budgets above. The lower hold margins lie at ``u_link_steer``, and
+at ``u_cell_bus`` at the slow corner, away from the merge. A rebuild in which the registers were only
+moved into the region, without placing again (PB4), kept ``desc_data`` at 609.9 ps because the select
+logic stayed behind, and its hold margins fell as far (+7.5 and +4.5 ps), so we take them as the
+spread of a rebuild. The top's own sign-off was not run on PB3, nor flat timing with the ``eco1``
+slices, and the budgets above are set from T9, not from PB3.
 
 Scan
 ----

@@ -78,7 +78,7 @@ trace-run:
 	$(call trace_run,$(TRACE_FOLDER),$(TRACE_ROOT))
 
 # SCAN SHIFT SIMULATION
-# Every chain of the placed netlist shifts a pattern with scan_en high, on the kit's cell models and
+# Every chain of the placed top and the routed slice shifts a pattern with scan_en high, on the kit's cell models and
 # the project's SRAM model.
 SCAN_MODELS := rtl/models/fakeregfile_128x64.sv
 
@@ -89,13 +89,14 @@ scan_shift = rm -rf $(1) && SCAN_MODELS="$(SCAN_MODELS)" FLOW_HOME=$(FLOW_HOME) 
 	  grep -iE '^SCAN|error' $(1)/shift.log | head -60; \
 	  grep -q '^SCAN SHIFT PASS' $(1)/shift.log && [ $$status -eq 0 ]; }
 
-# Each netlist is written beside its DEF
-scan-shift-slice: $(SLICE_PLACED).def
-	$(call scan_shift,$(CHECKS_DIR)/scan_slice,voq_slice,$(SLICE_RESULTS)/scan_chains.txt,-,$(SLICE_PLACED).v)
+# Each netlist is written beside its DEF. The slice's chains are walked again after its clock tree,
+# so the routed slice is simulated with the record of that stage.
+scan-shift-slice: $(SLICE_FINAL)/voq_slice.gds
+	$(call scan_shift,$(CHECKS_DIR)/scan_slice,voq_slice,$(SLICE_RESULTS)/scan_chains.txt,-,$(SLICE_FINAL)/voq_slice.v)
 
-scan-shift-top: $(TOP_PLACED).def $(SLICE_PLACED).def
+scan-shift-top: $(TOP_PLACED).def $(SLICE_FINAL)/voq_slice.gds
 	$(call scan_shift,$(CHECKS_DIR)/scan_top,voq_top,$(TOP_RESULTS)/scan_chains.txt,\
-		$(SLICE_RESULTS)/scan_chains.txt,$(TOP_PLACED).v $(SLICE_PLACED).v)
+		$(SLICE_RESULTS)/scan_chains.txt,$(TOP_PLACED).v $(SLICE_FINAL)/voq_slice.v)
 
 # TIMING EXCEPTIONS OF THE TOP
 # Each exception of the top's constraints with the endpoints that it reaches on the routed top, in
@@ -126,3 +127,157 @@ PATH_EXCERPTS ?= runs/worst_paths.rst
 .PHONY: path-excerpts
 path-excerpts:
 	tclsh scripts/path_excerpts.tcl $(PATH_EXCERPTS) $(BUILD)/signoff $(BUILD)/flat $(BUILD)/eco1/flat
+
+# HOLD BUFFERS OF THE ROUTED SLICE
+# Hold repair's buffers in the routed base slice, by what they feed, at most 700. The stage logs of the
+# same build must name at least as many as the layout holds; HOLD_BUFFERS_LOGS= leaves them out.
+HOLD_BUFFERS_DEF ?= $(SLICE_FINAL)/voq_slice.def
+HOLD_BUFFERS_LIMIT ?= 700
+HOLD_BUFFERS_LOGS ?= $(abspath $(dir $(HOLD_BUFFERS_DEF))../logs/asap7/voq_slice/base)
+
+.PHONY: hold-buffers-slice hold-buffers-faults sram-clock-energy sram-clock-energy-faults clock-arrivals-slice
+hold-buffers-slice:
+	tclsh scripts/hold_buffers.tcl $(HOLD_BUFFERS_DEF) $(HOLD_BUFFERS_LIMIT) $(HOLD_BUFFERS_LOGS)
+
+# The case layout holds six hold buffers, one chain of two among them. It passes at a limit of six with
+# the breakdown on record, and fails at five, cut short inside its nets, and beside a stage log that
+# names only four.
+HOLD_BUFFER_CASES := tests/cases/hold_buffers
+HOLD_BUFFER_FAULTS := $(CHECKS_DIR)/hold_buffer_faults
+
+hold-buffers-faults:
+	mkdir -p $(HOLD_BUFFER_FAULTS)
+	tclsh scripts/hold_buffers.tcl $(HOLD_BUFFER_CASES)/too_many.def 6 > $(HOLD_BUFFER_FAULTS)/at_6.log
+	diff $(HOLD_BUFFER_CASES)/too_many_at_6.txt $(HOLD_BUFFER_FAULTS)/at_6.log
+	! tclsh scripts/hold_buffers.tcl $(HOLD_BUFFER_CASES)/too_many.def 5 > $(HOLD_BUFFER_FAULTS)/at_5.log
+	grep -x 'hold_buffers: MISS (6 over 5)' $(HOLD_BUFFER_FAULTS)/at_5.log
+	! tclsh scripts/hold_buffers.tcl $(HOLD_BUFFER_CASES)/truncated.def 100 > $(HOLD_BUFFER_FAULTS)/truncated.log
+	grep 'no complete NETS section' $(HOLD_BUFFER_FAULTS)/truncated.log
+	! tclsh scripts/hold_buffers.tcl $(HOLD_BUFFER_CASES)/too_many.def 100 $(HOLD_BUFFER_CASES)/short.log \
+		> $(HOLD_BUFFER_FAULTS)/short_log.log
+	grep 'the stage logs name only 4' $(HOLD_BUFFER_FAULTS)/short_log.log
+
+# SRAM CLOCK ENERGY
+# Each SRAM's power and the slice's, and the top's own power and its slices', from the instance tables
+# of the sign-off power check of one revision (base or eco1)
+SRAM_POWER_RUNS ?= $(BUILD)/signoff
+SRAM_POWER_REVISION ?= base
+SRAM_POWER_DIR := $(CHECKS_DIR)/sram_power
+sram_power_suffix = $(if $(filter eco1,$(SRAM_POWER_REVISION)),_eco1)
+
+# $(call sram_power,LEVEL,RUN_FOLDERS) writes the table of the first run folder into SRAM_POWER_DIR and shows it
+sram_power = tclsh scripts/sram_power.tcl $(1) $(2) > $(SRAM_POWER_DIR)/$(notdir $(firstword $(2))).txt \
+	|| { cat $(SRAM_POWER_DIR)/$(notdir $(firstword $(2))).txt; exit 1; }; \
+	cat $(SRAM_POWER_DIR)/$(notdir $(firstword $(2))).txt
+
+sram-clock-energy:
+	@case "$(SRAM_POWER_REVISION)" in base|eco1) ;; *) echo "sram-clock-energy: no revision $(SRAM_POWER_REVISION)"; exit 1;; esac
+	mkdir -p $(SRAM_POWER_DIR)
+	$(call sram_power,slice,$(SRAM_POWER_RUNS)/voq_slice$(sram_power_suffix))
+	$(call sram_power,top,$(SRAM_POWER_RUNS)/voq_top$(sram_power_suffix) $(SRAM_POWER_RUNS)/voq_slice$(sram_power_suffix))
+
+# A run folder whose table lacks the total column, and one without a table, must fail
+SRAM_POWER_FAULTS := $(SRAM_POWER_DIR)/faults
+
+sram-clock-energy-faults:
+	rm -rf $(SRAM_POWER_FAULTS) && mkdir -p $(SRAM_POWER_FAULTS)/column/power $(SRAM_POWER_FAULTS)/missing
+	printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\nu_qa.u_macro\tfakeregfile_128x64\t0.0048\t0.0\t0.0001\n' \
+		> $(SRAM_POWER_FAULTS)/column/power/instances.tsv
+	! tclsh scripts/sram_power.tcl slice $(SRAM_POWER_FAULTS)/column > $(SRAM_POWER_FAULTS)/column.log
+	grep 'has no column total_w' $(SRAM_POWER_FAULTS)/column.log
+	! tclsh scripts/sram_power.tcl slice $(SRAM_POWER_FAULTS)/missing > $(SRAM_POWER_FAULTS)/missing.log
+	grep 'cannot read' $(SRAM_POWER_FAULTS)/missing.log
+
+# SRAM CLOCK ARRIVALS
+# The clock arrival at each SRAM clock pin of the routed slice, with its path from the clock port and
+# any clock gate on it, against the registers' mean, at the slow and the fast corner
+CLOCK_ARRIVALS_RESULTS ?= $(SLICE_RESULTS)
+CLOCK_ARRIVALS_MODE ?= func
+CLOCK_ARRIVALS_DIR := $(CHECKS_DIR)/clock_arrivals
+
+clock-arrivals-slice:
+	mkdir -p $(CLOCK_ARRIVALS_DIR)
+	for corner in slow fast; do \
+		ARRIVALS_CORNER=$$corner ARRIVALS_MODE=$(CLOCK_ARRIVALS_MODE) ARRIVALS_DB=$(CLOCK_ARRIVALS_RESULTS)/6_final.odb \
+		ARRIVALS_SPEF=$(CLOCK_ARRIVALS_RESULTS)/6_final.spef ARRIVALS_SDC=$(PROJECT_DIR)/constraints/voq_slice.sdc \
+		ARRIVALS_OUT=$(CLOCK_ARRIVALS_DIR)/$$corner.txt FLOW_HOME=$(FLOW_HOME) \
+		$(pnr_script) scripts/clock_arrivals.tcl > $(CLOCK_ARRIVALS_DIR)/$$corner.log 2>&1 \
+		|| { tail -20 $(CLOCK_ARRIVALS_DIR)/$$corner.log; exit 1; }; \
+		grep -v '^  path' $(CLOCK_ARRIVALS_DIR)/$$corner.txt; \
+	done
+
+# WALK LOOP
+# The setup slack of the walk loop at the slow corner on the routed slice: bank read data to the next
+# bank's read address, read enable and read clock gate
+WALK_LOOP_RESULTS ?= $(SLICE_RESULTS)
+WALK_LOOP_DIR := $(CHECKS_DIR)/walk_loop
+
+.PHONY: walk-loop
+walk-loop:
+	mkdir -p $(WALK_LOOP_DIR)
+	WALK_DB=$(WALK_LOOP_RESULTS)/6_final.odb WALK_SPEF=$(WALK_LOOP_RESULTS)/6_final.spef \
+		WALK_SDC=$(PROJECT_DIR)/constraints/voq_slice.sdc FLOW_HOME=$(FLOW_HOME) \
+		$(pnr_script) scripts/walk_loop.tcl > $(WALK_LOOP_DIR)/walk_loop.log 2>&1 \
+		|| { tail -20 $(WALK_LOOP_DIR)/walk_loop.log; exit 1; }
+	grep '^walk_loop' $(WALK_LOOP_DIR)/walk_loop.log
+
+# SLICE PORT BUDGETS
+# The top's side of every slice pin on the routed hierarchy, timed flat as flat timing times it, in the
+# functional mode at the slow and the fast corner, group by group against the slice's budgets in its
+# constraints and its sign-off configuration, which must agree. port-budgets writes the table with the
+# figures that PORT_BUDGET_MARGIN_PS above the top's side gives; check-port-budgets fails where the top
+# takes more than a budget.
+PORT_BUDGET_DIR ?= $(CHECKS_DIR)/port_budgets
+PORT_BUDGET_TOP_FINAL ?= $(TOP_FINAL)
+PORT_BUDGET_TOP_RESULTS ?= $(TOP_RESULTS)
+PORT_BUDGET_SLICE_FINAL ?= $(SLICE_FINAL)
+PORT_BUDGET_SLICE_RESULTS ?= $(SLICE_RESULTS)
+PORT_BUDGET_MARGIN_PS ?= 60
+PORT_BUDGET_CORNERS := slow fast
+PORT_BUDGET_FILES = constraints/voq_slice.sdc signoff/voq_slice_common.toml $(PORT_BUDGET_MARGIN_PS) \
+	$(PORT_BUDGET_DIR)/table.rst
+
+# $(call port_budget_measure,OUT_DIR) times the hierarchy at each corner, one session each
+port_budget_measure = mkdir -p $(1) && for corner in $(PORT_BUDGET_CORNERS); do \
+	PORT_BUDGET_CORNER=$$corner PORT_BUDGET_MODE=func PORT_BUDGET_SDC=$(PROJECT_DIR)/constraints/voq_top.sdc \
+	PORT_BUDGET_SLICE_NETLIST=$(PORT_BUDGET_SLICE_FINAL)/voq_slice.v PORT_BUDGET_SLICE_SPEF=$(PORT_BUDGET_SLICE_RESULTS)/6_final.spef \
+	PORT_BUDGET_TOP_NETLIST=$(PORT_BUDGET_TOP_FINAL)/voq_top.v PORT_BUDGET_TOP_SPEF=$(PORT_BUDGET_TOP_RESULTS)/6_final.spef \
+	PORT_BUDGET_OUT=$(1)/$$corner.txt FLOW_HOME=$(FLOW_HOME) \
+	$(pnr_script) scripts/port_budgets.tcl > $(1)/$$corner.log 2>&1 || { tail -20 $(1)/$$corner.log; exit 1; }; \
+	done
+
+.PHONY: port-budgets check-port-budgets check-port-budgets-faults eco1-check-port-budgets
+
+port-budgets: $(PORT_BUDGET_TOP_FINAL)/voq_top.gds $(PORT_BUDGET_SLICE_FINAL)/voq_slice.gds scripts/port_budgets.tcl
+	$(call port_budget_measure,$(PORT_BUDGET_DIR))
+	tclsh scripts/check_port_budgets.tcl $(PORT_BUDGET_FILES) table $(foreach corner,$(PORT_BUDGET_CORNERS),$(PORT_BUDGET_DIR)/$(corner).txt)
+
+check-port-budgets: $(PORT_BUDGET_TOP_FINAL)/voq_top.gds $(PORT_BUDGET_SLICE_FINAL)/voq_slice.gds scripts/port_budgets.tcl
+	$(call port_budget_measure,$(PORT_BUDGET_DIR))
+	tclsh scripts/check_port_budgets.tcl $(PORT_BUDGET_FILES) check $(foreach corner,$(PORT_BUDGET_CORNERS),$(PORT_BUDGET_DIR)/$(corner).txt)
+
+# The eco1 top is the frozen top with eight eco1 slices
+eco1-check-port-budgets:
+	$(MAKE) --no-print-directory check-port-budgets PORT_BUDGET_DIR=$(abspath $(ECO1_DIR))/port_budgets \
+	  PORT_BUDGET_TOP_FINAL=$(ECO1_TOP_FINAL) PORT_BUDGET_TOP_RESULTS=$(ECO1_TOP_RESULTS) \
+	  PORT_BUDGET_SLICE_FINAL=$(ECO1_FINAL) PORT_BUDGET_SLICE_RESULTS=$(ECO1_RESULTS)
+
+# The case budgets and measurements have one pin of each port, on one slice at one corner. Within
+# budget they pass; with desc_data over its budget the check fails on that group alone, and with the
+# two budget files apart, or a group unmeasured, it fails before it judges.
+PORT_BUDGET_CASES := tests/cases/port_budgets
+PORT_BUDGET_FAULTS := $(CHECKS_DIR)/port_budget_faults
+port_budget_case = tclsh scripts/check_port_budgets.tcl $(PORT_BUDGET_CASES)/$(1) $(PORT_BUDGET_CASES)/$(2) 60 \
+	$(PORT_BUDGET_FAULTS)/table.rst check $(PORT_BUDGET_CASES)/$(3) > $(PORT_BUDGET_FAULTS)/$(4).log 2>&1
+
+check-port-budgets-faults:
+	mkdir -p $(PORT_BUDGET_FAULTS)
+	$(call port_budget_case,budgets.sdc,budgets.toml,within.txt,within) || { cat $(PORT_BUDGET_FAULTS)/within.log; exit 1; }
+	! $(call port_budget_case,budgets.sdc,budgets.toml,desc_data_over.txt,over)
+	grep '^OVER ``desc_data``: top side 702.0 ps' $(PORT_BUDGET_FAULTS)/over.log
+	[ `grep -c '^OVER' $(PORT_BUDGET_FAULTS)/over.log` -eq 1 ]
+	! $(call port_budget_case,budgets.sdc,apart.toml,within.txt,apart)
+	grep 'reg_ack: tests/cases/port_budgets/budgets.sdc gives 620 ps, tests/cases/port_budgets/apart.toml gives 560.0 ps' \
+		$(PORT_BUDGET_FAULTS)/apart.log
+	! $(call port_budget_case,budgets.sdc,budgets.toml,no_drop_ready.txt,unmeasured)
+	grep 'the budget of ``drop_ready`` matches no measured pin' $(PORT_BUDGET_FAULTS)/unmeasured.log

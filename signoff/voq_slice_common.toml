@@ -19,15 +19,16 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after placement"
 
 # PORT BUDGETS
-# The slice's budgets are the time that the top leaves on its side of each pin, as the constraints
-# give them; the same figures serve the shift mode, where they are far inside the 10 ns period.
+# The slice's budgets are the time that the top takes on its side of each pin, as the constraints
+# give them, group by group; the same figures serve the shift mode, where they are far inside the
+# 10 ns period.
 [[timing.port]]
 name = ["link_valid", "link_data*", "deq_valid", "deq_queue*"]
-input_ns = [0.0, 0.500]
+input_ns = [0.0, 0.660]
 
 [[timing.port]]
 name = ["link_ready", "deq_ready"]
-output_ns = [0.0, 0.550]
+output_ns = [0.0, 0.620]
 
 [[timing.port]]
 name = ["desc_valid"]
@@ -35,51 +36,55 @@ output_ns = [0.0, 0.750]
 
 [[timing.port]]
 name = ["desc_data*"]
-output_ns = [0.0, 0.450]
+output_ns = [0.0, 0.670]
 
 [[timing.port]]
 name = ["desc_ready"]
-input_ns = [0.0, 0.650]
+input_ns = [0.0, 0.530]
 
 [[timing.port]]
 name = ["reg_valid", "reg_write", "reg_addr*", "reg_wdata*"]
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.470]
 
 [[timing.port]]
 name = ["reg_ack"]
-output_ns = [0.0, 0.450]
+output_ns = [0.0, 0.620]
 
 [[timing.port]]
 name = ["reg_rdata*"]
-output_ns = [0.0, 0.350]
+output_ns = [0.0, 0.440]
 
 [[timing.port]]
-name = ["time_now*", "time_load", "rst_n", "slice_id*"]
+name = ["time_now*", "time_load"]
 input_ns = [0.0, 0.250]
 
 [[timing.port]]
+name = ["rst_n", "slice_id*"]
+input_ns = [0.0, 0.190]
+
+[[timing.port]]
 name = ["init_done"]
-output_ns = [0.0, 0.650]
+output_ns = [0.0, 0.610]
 
 [[timing.port]]
 name = ["scan_en", "scan_in*"]
-input_ns = [0.0, 0.700]
+input_ns = [0.0, 0.610]
 
 [[timing.port]]
 name = ["scan_out*"]
-output_ns = [0.0, 0.350]
+output_ns = [0.0, 0.750]
 
 [[timing.port]]
 name = ["credit_valid", "credit_queue*"]
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.430]
 
 [[timing.port]]
 name = ["ret_valid", "ret_chunk*"]
-output_ns = [0.0, 0.450]
+output_ns = [0.0, 0.550]
 
 [[timing.port]]
 name = ["ret_ready"]
-input_ns = [0.0, 0.500]
+input_ns = [0.0, 0.390]
 
 [[timing.port]]
 name = ["drop_valid"]
@@ -87,11 +92,11 @@ output_ns = [0.0, 0.800]
 
 [[timing.port]]
 name = ["drop_data*"]
-output_ns = [0.0, 0.500]
+output_ns = [0.0, 0.620]
 
 [[timing.port]]
 name = ["drop_ready"]
-input_ns = [0.0, 0.450]
+input_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = ["*"]
