@@ -5,6 +5,7 @@ module voq_sram_2p #(
   input  logic             clk,
   input  logic             scan_en,
   input  logic             read_enable,
+  input  logic             read_clock_enable,  // read_enable or more
   input  logic [6:0]       read_address,
   output logic [WIDTH-1:0] read_data,
   input  logic             write_enable,
@@ -29,10 +30,11 @@ module voq_sram_2p #(
 
   // PORT CLOCK GATES
   // The macro charges clock energy on every edge of a port's clock, enabled or not, so each port's
-  // clock runs only in the cycles that its enable is high.
+  // clock runs only in the cycles that the port can be enabled. The read gate may take a request
+  // that arrives ahead of the read enable and covers it.
   voq_clock_gate u_read_gate (
     .clk       (clk),
-    .enable    (read_enable),
+    .enable    (read_clock_enable),
     .scan_en   (scan_en),
     .gated_clk (read_clk)
   );

@@ -168,6 +168,7 @@ module voq_slice #(
   logic [6:0]  change_queue;
 
   logic        qa_read;
+  logic        qa_read_request;
   logic [6:0]  qa_read_address;
   logic [27:0] qa_read_data;
   logic        qa_write;
@@ -175,6 +176,7 @@ module voq_slice #(
   logic [27:0] qa_write_data;
   logic [27:0] qa_write_mask;
   logic        qb_read;
+  logic        qb_read_request;
   logic [6:0]  qb_read_address;
   logic [35:0] qb_read_data;
   logic        qb_write;
@@ -183,6 +185,7 @@ module voq_slice #(
   logic [35:0] qb_write_mask;
 
   logic [3:0]   bank_read;
+  logic [3:0]   bank_read_request;
   logic [27:0]  bank_address;
   logic [123:0] bank_data;
 
@@ -501,12 +504,14 @@ module voq_slice #(
     .occupied_clear   (occupied_clear),
     .change_queue     (change_queue),
     .qa_read          (qa_read),
+    .qa_read_request  (qa_read_request),
     .qa_read_address  (qa_read_address),
     .qa_write         (qa_write),
     .qa_write_address (qa_write_address),
     .qa_write_data    (qa_write_data),
     .qa_write_mask    (qa_write_mask),
     .qb_read          (qb_read),
+    .qb_read_request  (qb_read_request),
     .qb_read_address  (qb_read_address),
     .qb_write         (qb_write),
     .qb_write_address (qb_write_address),
@@ -517,29 +522,31 @@ module voq_slice #(
   voq_sram_2p #(
     .WIDTH (28)
   ) u_qa (
-    .clk           (clk),
-    .scan_en       (scan_en),
-    .read_enable   (qa_read),
-    .read_address  (qa_read_address),
-    .read_data     (qa_read_data),
-    .write_enable  (qa_write),
-    .write_address (qa_write_address),
-    .write_data    (qa_write_data),
-    .write_mask    (qa_write_mask)
+    .clk               (clk),
+    .scan_en           (scan_en),
+    .read_enable       (qa_read),
+    .read_clock_enable (qa_read_request),
+    .read_address      (qa_read_address),
+    .read_data         (qa_read_data),
+    .write_enable      (qa_write),
+    .write_address     (qa_write_address),
+    .write_data        (qa_write_data),
+    .write_mask        (qa_write_mask)
   );
 
   voq_sram_2p #(
     .WIDTH (36)
   ) u_qb (
-    .clk           (clk),
-    .scan_en       (scan_en),
-    .read_enable   (qb_read),
-    .read_address  (qb_read_address),
-    .read_data     (qb_read_data),
-    .write_enable  (qb_write),
-    .write_address (qb_write_address),
-    .write_data    (qb_write_data),
-    .write_mask    (qb_write_mask)
+    .clk               (clk),
+    .scan_en           (scan_en),
+    .read_enable       (qb_read),
+    .read_clock_enable (qb_read_request),
+    .read_address      (qb_read_address),
+    .read_data         (qb_read_data),
+    .write_enable      (qb_write),
+    .write_address     (qb_write_address),
+    .write_data        (qb_write_data),
+    .write_mask        (qb_write_mask)
   );
 
   // CHUNK BANKS
@@ -561,60 +568,74 @@ module voq_slice #(
     .bank_data    (bank_data)
   );
 
+  // BANK READ CLOCKS
+  // A bank's read clock runs whenever the dequeue or the walk asks for that bank, whether or not the
+  // arbiter grants it, so that the gate's enable leaves out the grant.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_read_request[b] = (deq_bank_request && deq_bank_chunk[1:0] == 2'(b))
+                          || (walk_bank_request && walk_bank_chunk[1:0] == 2'(b));
+    end
+  end
+
   voq_sram_2p #(
     .WIDTH (31)
   ) u_bank0 (
-    .clk           (clk),
-    .scan_en       (scan_en),
-    .read_enable   (bank_read[0]),
-    .read_address  (bank_address[6:0]),
-    .read_data     (bank_data[30:0]),
-    .write_enable  (link_bank_write && link_bank_chunk[1:0] == 2'd0),
-    .write_address (link_bank_chunk[8:2]),
-    .write_data    (link_bank_entry),
-    .write_mask    ({31{1'b1}})
+    .clk               (clk),
+    .scan_en           (scan_en),
+    .read_enable       (bank_read[0]),
+    .read_clock_enable (bank_read_request[0]),
+    .read_address      (bank_address[6:0]),
+    .read_data         (bank_data[30:0]),
+    .write_enable      (link_bank_write && link_bank_chunk[1:0] == 2'd0),
+    .write_address     (link_bank_chunk[8:2]),
+    .write_data        (link_bank_entry),
+    .write_mask        ({31{1'b1}})
   );
 
   voq_sram_2p #(
     .WIDTH (31)
   ) u_bank1 (
-    .clk           (clk),
-    .scan_en       (scan_en),
-    .read_enable   (bank_read[1]),
-    .read_address  (bank_address[13:7]),
-    .read_data     (bank_data[61:31]),
-    .write_enable  (link_bank_write && link_bank_chunk[1:0] == 2'd1),
-    .write_address (link_bank_chunk[8:2]),
-    .write_data    (link_bank_entry),
-    .write_mask    ({31{1'b1}})
+    .clk               (clk),
+    .scan_en           (scan_en),
+    .read_enable       (bank_read[1]),
+    .read_clock_enable (bank_read_request[1]),
+    .read_address      (bank_address[13:7]),
+    .read_data         (bank_data[61:31]),
+    .write_enable      (link_bank_write && link_bank_chunk[1:0] == 2'd1),
+    .write_address     (link_bank_chunk[8:2]),
+    .write_data        (link_bank_entry),
+    .write_mask        ({31{1'b1}})
   );
 
   voq_sram_2p #(
     .WIDTH (31)
   ) u_bank2 (
-    .clk           (clk),
-    .scan_en       (scan_en),
-    .read_enable   (bank_read[2]),
-    .read_address  (bank_address[20:14]),
-    .read_data     (bank_data[92:62]),
-    .write_enable  (link_bank_write && link_bank_chunk[1:0] == 2'd2),
-    .write_address (link_bank_chunk[8:2]),
-    .write_data    (link_bank_entry),
-    .write_mask    ({31{1'b1}})
+    .clk               (clk),
+    .scan_en           (scan_en),
+    .read_enable       (bank_read[2]),
+    .read_clock_enable (bank_read_request[2]),
+    .read_address      (bank_address[20:14]),
+    .read_data         (bank_data[92:62]),
+    .write_enable      (link_bank_write && link_bank_chunk[1:0] == 2'd2),
+    .write_address     (link_bank_chunk[8:2]),
+    .write_data        (link_bank_entry),
+    .write_mask        ({31{1'b1}})
   );
 
   voq_sram_2p #(
     .WIDTH (31)
   ) u_bank3 (
-    .clk           (clk),
-    .scan_en       (scan_en),
-    .read_enable   (bank_read[3]),
-    .read_address  (bank_address[27:21]),
-    .read_data     (bank_data[123:93]),
-    .write_enable  (link_bank_write && link_bank_chunk[1:0] == 2'd3),
-    .write_address (link_bank_chunk[8:2]),
-    .write_data    (link_bank_entry),
-    .write_mask    ({31{1'b1}})
+    .clk               (clk),
+    .scan_en           (scan_en),
+    .read_enable       (bank_read[3]),
+    .read_clock_enable (bank_read_request[3]),
+    .read_address      (bank_address[27:21]),
+    .read_data         (bank_data[123:93]),
+    .write_enable      (link_bank_write && link_bank_chunk[1:0] == 2'd3),
+    .write_address     (link_bank_chunk[8:2]),
+    .write_data        (link_bank_entry),
+    .write_mask        ({31{1'b1}})
   );
 
   // RETURN FIFO

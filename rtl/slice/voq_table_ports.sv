@@ -51,6 +51,7 @@ module voq_table_ports (
   output logic [6:0]  change_queue,
   // QA pins
   output logic        qa_read,
+  output logic        qa_read_request,
   output logic [6:0]  qa_read_address,
   output logic        qa_write,
   output logic [6:0]  qa_write_address,
@@ -58,6 +59,7 @@ module voq_table_ports (
   output logic [27:0] qa_write_mask,
   // QB pins
   output logic        qb_read,
+  output logic        qb_read_request,
   output logic [6:0]  qb_read_address,
   output logic        qb_write,
   output logic [6:0]  qb_write_address,
@@ -71,6 +73,8 @@ module voq_table_ports (
   logic       link_forced;
   logic       walk_forced;
   logic       scan_forced;
+  logic       deq_first;
+  logic       link_first;
 
   logic [8:0]  head;
   logic [8:0]  tail;
@@ -114,10 +118,18 @@ module voq_table_ports (
     end
   end
 
+  // TABLE READ PORTS
+  // A held dequeue keeps both read ports idle, so the address selects leave out the hold, which
+  // arrives late from the bank grant. The read clock gates take the requests, without the hold and
+  // the arbitration; the macros' own read enables decide the access.
+  assign deq_first = deq_request && !link_forced && !walk_forced && !scan_forced;
+  assign link_first = link_request && (link_forced || !walk_forced);
   assign qa_read = deq_issue || link_issue || walk_issue;
-  assign qa_read_address = deq_issue ? deq_queue : (link_issue ? link_queue : walk_queue);
+  assign qa_read_request = deq_request || link_request || walk_request;
+  assign qa_read_address = deq_first ? deq_queue : (link_first ? link_queue : walk_queue);
   assign qb_read = deq_issue || scan_issue;
-  assign qb_read_address = deq_issue ? deq_queue : scan_queue;
+  assign qb_read_request = deq_request || scan_request;
+  assign qb_read_address = deq_first ? deq_queue : scan_queue;
 
   // WRITE SELECT
   // Every unit writes two edges after its QA read, and a held dequeue keeps the read port idle, so at
