@@ -17,11 +17,8 @@ export FLOOR_SPINE ?= 30
 
 # Cells that no stage may use: the platform's own list, flops without a scan twin, and sequential
 # cells other than LVT. The platform overwrites this variable unless make's command line sets it.
-# The platform bars every cell named *xp*; the hold buffers HB1xp67 to HB4xp67 are freed for hold
-# repair, where one of them replaces two or three plain buffers.
-FLOW_DONT_USE := *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* \
-	MAJIxp*_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* O2A1O1*xp*_ASAP7* OAI*xp*_ASAP7* XNOR*xp*_ASAP7* \
-	XOR*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* \
+	DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
 
 .PHONY: synth-slice synth-top place-slice place-top floorplan-slice floorplan-top abstract-slice \
 	check-slice check-top cts-slice grt-slice route-slice final-slice views-slice cts-top grt-top \

@@ -140,6 +140,9 @@ if {[info exists ::detached_clock_pins] && [llength $::detached_clock_pins]} {
         }
         puts [format "Clock tree: %s fed from %s, %d levels above the leaf buffer %s, arrives at %.1f ps against %.1f" \
             $name [$feed getName] $level [[lindex $best 1] getName] $arrival $target]
+        if {$arrival > $target} {
+            error "post_cts: $name arrives at $arrival ps even from the clock port, later than $target"
+        }
     }
     detailed_placement
     estimate_parasitics -placement
@@ -149,8 +152,9 @@ if {[info exists ::detached_clock_pins] && [llength $::detached_clock_pins]} {
 # Chained by place, a shift runs between registers on different leaves of the tree, and wherever the
 # capturing register is clocked later than the launching one by more than its clock-to-output, the
 # hop needs hold buffers. Each chain keeps its registers and ports and is walked again leaf by leaf,
-# latest leaf first, so that every hop between leaves runs towards an earlier clock; within a leaf
-# the walk goes to the nearest register next. The chain record is written again for the ECO and the
+# latest leaf first by the early arrival of the fast corner, where hold is closed, so that every hop
+# between leaves runs towards an earlier clock; within a leaf the walk goes to the nearest register
+# next. The chain record is written again for the ECO and the
 # shift simulation.
 if {[info exists ::env(SCAN_ORDER_BY_CLOCK)] && $::env(SCAN_ORDER_BY_CLOCK)} {
     set record_path $::env(RESULTS_DIR)/scan_chains.txt
@@ -184,7 +188,7 @@ if {[info exists ::env(SCAN_ORDER_BY_CLOCK)] && $::env(SCAN_ORDER_BY_CLOCK)} {
         dict for {leaf insts} $leaves {
             set arrival 0.0
             foreach inst $insts {
-                set arrival [expr {$arrival + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+                set arrival [expr {$arrival + [get_property [get_pins [$inst getName]/CLK] arrival_min_rise]}]
             }
             lappend ranked [list [expr {$arrival / [llength $insts]}] $leaf]
         }
