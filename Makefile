@@ -20,7 +20,8 @@ clean:
 
 # CONTINUOUS INTEGRATION
 # Function checks, coverage and mutants at both levels, the slice through global placement with its
-# equivalence and floorplan targets, and the early constraint checks of both levels.
+# equivalence and floorplan targets, the own checks' fault cases, and the early constraint checks of
+# both levels.
 SIGNOFF_CI := $(BUILD)/signoff-ci
 SIGNOFF_JOBS ?= 8
 
@@ -29,6 +30,7 @@ ci:
 	signoff run signoff/voq_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/voq_slice
 	signoff run signoff/voq_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/voq_top
 	$(MAKE) place-slice equiv-place-slice check-targets-slice synth-top
+	$(MAKE) hold-buffers-faults sram-clock-energy-faults check-port-budgets-faults check-handoff-outline-faults
 	signoff run signoff/voq_slice.toml --early $(SLICE_RESULTS)/3_place.def --out $(SIGNOFF_CI)/voq_slice.early
 	signoff run signoff/voq_top.toml --early $(TOP_NETLIST) --out $(SIGNOFF_CI)/voq_top.early
 
@@ -42,7 +44,9 @@ place: place-slice place-top
 SIGNOFF_CONFIGS := voq_slice voq_top voq_slice_eco1 voq_top_eco1
 OWN_CHECKS := check-targets-slice check-targets-top slvt-share-slice slvt-share-top scan-shift-slice \
 	scan-shift-top trace-compare flat-timing bench-four-state eco1-equiv-layout eco1-flat-timing \
-	eco1-scan-shift eco1-bench-four-state eco1-size check-handoff exceptions-top path-excerpts
+	eco1-scan-shift eco1-bench-four-state eco1-size check-handoff exceptions-top hold-buffers-slice \
+	check-port-budgets eco1-check-port-budgets walk-loop clock-arrivals-slice sram-clock-energy \
+	sram-clock-energy-eco1 path-excerpts
 
 # A release applies the release bars and compares its figures with runs/signoff.csv, which a run of
 # our own writes beforehand (--record); SIGNOFF_FLAGS= runs the plain sign-off.

@@ -135,7 +135,8 @@ HOLD_BUFFERS_DEF ?= $(SLICE_FINAL)/voq_slice.def
 HOLD_BUFFERS_LIMIT ?= 700
 HOLD_BUFFERS_LOGS ?= $(abspath $(dir $(HOLD_BUFFERS_DEF))../logs/asap7/voq_slice/base)
 
-.PHONY: hold-buffers-slice hold-buffers-faults sram-clock-energy sram-clock-energy-faults clock-arrivals-slice
+.PHONY: hold-buffers-slice hold-buffers-faults sram-clock-energy sram-clock-energy-eco1 sram-clock-energy-faults \
+	clock-arrivals-slice
 hold-buffers-slice:
 	tclsh scripts/hold_buffers.tcl $(HOLD_BUFFERS_DEF) $(HOLD_BUFFERS_LIMIT) $(HOLD_BUFFERS_LOGS)
 
@@ -175,6 +176,9 @@ sram-clock-energy:
 	mkdir -p $(SRAM_POWER_DIR)
 	$(call sram_power,slice,$(SRAM_POWER_RUNS)/voq_slice$(sram_power_suffix))
 	$(call sram_power,top,$(SRAM_POWER_RUNS)/voq_top$(sram_power_suffix) $(SRAM_POWER_RUNS)/voq_slice$(sram_power_suffix))
+
+sram-clock-energy-eco1:
+	$(MAKE) --no-print-directory sram-clock-energy SRAM_POWER_REVISION=eco1
 
 # A run folder whose table lacks the total column, and one without a table, must fail
 SRAM_POWER_FAULTS := $(SRAM_POWER_DIR)/faults
