@@ -39,6 +39,18 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
 
+# ECO 1 HEADROOM
+# ECO 1 puts the walk's bank request ahead of the dequeue's grant, whose paths the change can neither
+# move nor resize. The base flow times the walker's paths to the banks' read pins SLICE_ECO_HEADROOM
+# ps short, so that the walker's request decode, which the base alone leaves slow, is fast enough
+# for the change. It applies from the clock tree on, once the scan flops stand. Sign-off, synthesis and
+# the ECO stage leave the variable unset and time the period.
+if {$sdc_mode eq "flow" && [info exists ::env(SLICE_ECO_HEADROOM)] && [info exists ::clock_tree_built]
+        && $::clock_tree_built} {
+    set_max_delay [expr {$clk_period - $::env(SLICE_ECO_HEADROOM)}] -from [get_cells {u_walker.*}] \
+        -to [get_pins {u_bank*.u_macro/ren_in u_bank*.u_macro/raddr_in* u_bank*.u_read_gate.u_cell/ENA}]
+}
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -53,30 +65,30 @@ proc output_budget {clock_words budget ports} {
     set_output_delay {*}$clock_words -min 0 $ports
 }
 
-# Each figure is the routed top's side of the group with 60 ps added, rounded up to 10 ps; the
-# physical design notes (Port budgets) give the measurement.
+# Each figure is the largest top's side of the group that a routed hierarchy has shown, with 60 ps
+# added and rounded up to 10 ps; the physical design notes (Port budgets) give the measurements.
 
 # Link and dequeue, west group
-input_budget $outside 660 [get_ports {link_valid link_data[*] deq_valid deq_queue[*]}]
-output_budget $outside 620 [get_ports {link_ready deq_ready}]
-output_budget $outside 750 [get_ports desc_valid]
+input_budget $outside 770 [get_ports {link_valid link_data[*] deq_valid deq_queue[*]}]
+output_budget $outside 750 [get_ports {link_ready deq_ready}]
+output_budget $outside 790 [get_ports desc_valid]
 output_budget $outside 670 [get_ports {desc_data[*]}]
 input_budget $outside 530 [get_ports desc_ready]
 
 # Register bus, time base, reset and test, middle group
-input_budget $outside 470 [get_ports {reg_valid reg_write reg_addr[*] reg_wdata[*]}]
+input_budget $outside 500 [get_ports {reg_valid reg_write reg_addr[*] reg_wdata[*]}]
 output_budget $outside 620 [get_ports reg_ack]
-output_budget $outside 440 [get_ports {reg_rdata[*]}]
-input_budget $outside 250 [get_ports {time_now[*] time_load}]
-input_budget $outside 190 [get_ports {rst_n slice_id[*]}]
-output_budget $outside 610 [get_ports init_done]
-input_budget $outside 610 [get_ports {scan_en scan_in[*]}]
+output_budget $outside 530 [get_ports {reg_rdata[*]}]
+input_budget $outside 260 [get_ports {time_now[*] time_load}]
+input_budget $outside 250 [get_ports {rst_n slice_id[*]}]
+output_budget $outside 660 [get_ports init_done]
+input_budget $outside 710 [get_ports {scan_en scan_in[*]}]
 output_budget $outside 750 [get_ports {scan_out[*]}]
 
 # Credits, returns and drop reports, east group
 input_budget $outside 430 [get_ports {credit_valid credit_queue[*]}]
 output_budget $outside 550 [get_ports {ret_valid ret_chunk[*]}]
-input_budget $outside 390 [get_ports ret_ready]
-output_budget $outside 800 [get_ports drop_valid]
-output_budget $outside 620 [get_ports {drop_data[*]}]
-input_budget $outside 400 [get_ports drop_ready]
+input_budget $outside 470 [get_ports ret_ready]
+output_budget $outside 820 [get_ports drop_valid]
+output_budget $outside 680 [get_ports {drop_data[*]}]
+input_budget $outside 430 [get_ports drop_ready]

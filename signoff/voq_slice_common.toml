@@ -24,15 +24,15 @@ reason = "scan flops are swapped in after the floorplan and chained after placem
 # 10 ns period.
 [[timing.port]]
 name = ["link_valid", "link_data*", "deq_valid", "deq_queue*"]
-input_ns = [0.0, 0.660]
+input_ns = [0.0, 0.770]
 
 [[timing.port]]
 name = ["link_ready", "deq_ready"]
-output_ns = [0.0, 0.620]
+output_ns = [0.0, 0.750]
 
 [[timing.port]]
 name = ["desc_valid"]
-output_ns = [0.0, 0.750]
+output_ns = [0.0, 0.790]
 
 [[timing.port]]
 name = ["desc_data*"]
@@ -44,7 +44,7 @@ input_ns = [0.0, 0.530]
 
 [[timing.port]]
 name = ["reg_valid", "reg_write", "reg_addr*", "reg_wdata*"]
-input_ns = [0.0, 0.470]
+input_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = ["reg_ack"]
@@ -52,23 +52,23 @@ output_ns = [0.0, 0.620]
 
 [[timing.port]]
 name = ["reg_rdata*"]
-output_ns = [0.0, 0.440]
+output_ns = [0.0, 0.530]
 
 [[timing.port]]
 name = ["time_now*", "time_load"]
-input_ns = [0.0, 0.250]
+input_ns = [0.0, 0.260]
 
 [[timing.port]]
 name = ["rst_n", "slice_id*"]
-input_ns = [0.0, 0.190]
+input_ns = [0.0, 0.250]
 
 [[timing.port]]
 name = ["init_done"]
-output_ns = [0.0, 0.610]
+output_ns = [0.0, 0.660]
 
 [[timing.port]]
 name = ["scan_en", "scan_in*"]
-input_ns = [0.0, 0.610]
+input_ns = [0.0, 0.710]
 
 [[timing.port]]
 name = ["scan_out*"]
@@ -84,19 +84,19 @@ output_ns = [0.0, 0.550]
 
 [[timing.port]]
 name = ["ret_ready"]
-input_ns = [0.0, 0.390]
+input_ns = [0.0, 0.470]
 
 [[timing.port]]
 name = ["drop_valid"]
-output_ns = [0.0, 0.800]
+output_ns = [0.0, 0.820]
 
 [[timing.port]]
 name = ["drop_data*"]
-output_ns = [0.0, 0.620]
+output_ns = [0.0, 0.680]
 
 [[timing.port]]
 name = ["drop_ready"]
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.430]
 
 [[timing.port]]
 name = ["*"]
