@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed before design work by readers who had only the requirements and the plan.
 Each worked concrete cases through it and reported faults with a failing case. A second reading of
-the plan added cases S1 to S6. The table keeps each finding, its fix and the test or run that
-covers it. Test names are runs of the testbench (``+test=NAME``) described in the verification
+the plan added cases S1 to S6. Release 1.1 changed the architecture (clock gates on the SRAM
+ports, their clock tree, the scan order, the slice budgets), and a reading of that change by a
+reader who had no part in it added cases G1 to G6. The table keeps each finding, its fix and the
+test or run that covers it. Test names are runs of the testbench (``+test=NAME``) described in the verification
 notes.
 
 .. list-table::
@@ -113,3 +115,48 @@ notes.
      - The credit age wraps unseen while a queue is empty, so its next flush is late.
      - The scanner visits empty queues too and keeps the old-credit record.
      - ``directed_c``
+   * - G1
+     - high
+     - ``eco1`` on the 1.1 base misses setup at SS. The change puts the walk's request ahead of the
+       dequeue's grant, and the grant's refusal holds every QA and QB read in the same cycle. With
+       the read clock gates on the exact read enables, those enables end at a gate clocked a gate
+       delay ahead of the macro, with 95 ps of setup against the macro's 55. The ECO stage ended
+       at -91.4 ps (``u_walker.state[3]`` to the QA read gate), and it cannot resize the old path.
+     - Each read gate opens on its port's requests, which cover the read enable and leave out the
+       arbitration, and the QA and QB address selects leave out the hold, under which no read
+       issues. The base flow keeps 200 ps of setup in hand on the walker's paths to the banks'
+       read pins. The ECO stage then closes at +19.2 ps.
+     - ``eco1`` slice sign-off at SS, ``make eco1-layout`` record, trace comparison
+   * - G2
+     - medium
+     - The scan walk ranked leaves by their late arrival at the slow corner, but hold is closed at
+       the fast one. 80 of 215 hops between leaves ran towards a later clock, the worst by 20.9 ps.
+     - Leaves are ranked by the early arrival at the fast corner. Hops within the spread that is
+       left are covered by hold repair to its 10 ps margin.
+     - slice hold at FF in sign-off, flat timing at FF, ``make hold-buffers-slice``
+   * - G3
+     - low
+     - Freeing the hold buffer cells HB1xp67 to HB4xp67 let port buffering take them too. 225 of
+       240 port buffers became HB1xp67, 30 ps longer on every slice output.
+     - The cells are barred again. The scan walk alone brings the hold buffers under the limit.
+     - masters of the port buffers in the routed netlist, slice output setup at SS
+   * - G4
+     - low
+     - A same-row read and write of QA or QB at one edge now reaches the macro on two gated
+       clocks, 0.4 ps (QA) and 4.0 ps (QB) apart at SS. The design relies on the old data, and no
+       view bounds the order of the two edges.
+     - None in the RTL. Both gates of a macro share one buffer by its clock pins, so their edges
+       stay within a few ps, and the kit's model and the bench's return the old data, as in
+       release 1.0. The rule is stated in the specification.
+     - ``workload`` (104 QA and 5 QB collisions), ``make clock-arrivals-slice`` (each pin's arrival)
+   * - G5
+     - low
+     - The walk loop's budget in the plan no longer holds, since the loop also ends at the read
+       clock gate's enable.
+     - The budget is restated for the gate's delay and setup.
+     - ``make walk-loop``
+   * - G6
+     - low
+     - The climb up the tree stopped at the clock port without checking the SRAM's target.
+     - The flow stops with an error when even the clock port's net leaves an SRAM late.
+     - flow log of the clock tree stage

@@ -60,6 +60,32 @@ Each slice has six ``fakeregfile_128x64`` macros (one read port, one write port,
 behind the wrapper ``voq_sram_2p``. Read data appears 218 ps after the read clock edge. The SRAMs
 are not reset and keep their data across a reset.
 
+The macro's Liberty charges clock energy on every edge of ``rclk`` and ``wclk``, whether or not the
+port is enabled, and the ports are enabled in few cycles. So each port's clock passes a clock gate
+in the wrapper (``u_read_gate``, ``u_write_gate``). A write clock opens in the cycles in which its
+write enable is high. A read clock opens in the cycles in which its port is requested, which covers
+every cycle with the read enable high and leaves the arbitration out of the gate's enable:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Read clock
+     - Open when
+   * - CB0 to CB3
+     - the dequeue fetch or the walker asks for a chunk of that bank, granted or not
+   * - QA
+     - the dequeue, the linker or the walker asks for a QA read
+   * - QB
+     - the dequeue or the scanner asks for a QB read
+
+The macro's own read and write enables still decide each access. A read of a row that is written at
+the same edge returns the old data. The design relies on this for QA and QB, whose read and write
+clocks leave their gates a few ps apart (see the physical design notes).
+
+This clock gating came after the RTL freeze, for the power figure of the sustained workload. The
+ports stay cycle-identical, which the trace comparison against the frozen RTL shows.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 22 60
@@ -227,7 +253,7 @@ wait. A unit's QB head write lands no later than its QA write. When a dequeue or
 queue empty, only the QA count is written.
 
 A dequeue whose bank read is refused holds for the cycle, and no QA or QB read is made in that
-cycle. In ``base`` a refused bank read happens only when the linker writes the entry being read, that
+cycle. The QA and QB read addresses are selected without the hold, since no read issues under it. In ``base`` a refused bank read happens only when the linker writes the entry being read, that
 is when a chunk is linked behind a tail that another unit is reading as a head.
 
 Each slice holds two link and two dequeue requests in input buffers that keep the arrival order per
@@ -263,11 +289,14 @@ address pins. At SS the budget for logic and wire is
      - -240
    * - SRAM address setup, with 10% derate
      - -55
-   * - Left for logic and wire
+   * - Left for logic and wire to the address
      - 786
 
-The path runs from macro to macro and needs no hold buffers. We keep at least 60 ps of slack on it
-for the gate level that the ``eco1`` counter adds.
+The next bank's read request also opens that bank's read clock gate, which is clocked a gate delay
+(about 40 ps at SS) ahead of the bank and has 73 to 96 ps of enable setup, depending on the
+enable's slew. That leaves 705 to 728 ps for logic and wire to the gate's enable. The path runs from
+macro to macro and needs no hold buffers. We keep at least 60 ps of slack on it for the gate level
+that the ``eco1`` counter adds.
 
 Dequeue
 ~~~~~~~
@@ -345,6 +374,9 @@ Resets, test and clock gating
   synchronizers.
 - Clock gates (ICG with its test enable on ``scan_en``) sit behind ``voq_clock_gate`` on register
   groups with an enable: configuration, the pending-flush list and FIFOs. The cell bus is not gated.
+- Each SRAM port's clock passes such a gate too. In the ``shift`` mode ``scan_en`` opens all twelve
+  gates of a slice, so the SRAMs are clocked as they were ungated and their enables, driven by the
+  shifting flops, decide what they read and write. The SRAMs are in no chain.
 
 ECO 1
 -----

@@ -428,6 +428,14 @@ cleared (``ring``). Two mutants survive, and neither can change a port:
 - the drop merge keeps the last slice's grant while idle (control group). It changes only the
   timing of drop reports and their order between slices, which the interface page leaves free.
 
+Release 1.1 changed the slice's RTL, so the slice's draw changed with it. In run R3r it caught 28 of
+30 and 19 of 20 of the control group. The survivors are a walker queue bit stuck at 1 while a pick
+is valid (``voq_walker``), an inverted bit of the scanner's pace counter (``voq_scanner``) and, in the
+control group, the descriptor FIFO's push held high for one word's load (``voq_fifo``). The bench is
+locked in this release, so they got no sharper checks, and they stay listed here. A mutant that holds
+an SRAM port gate's enable high, or opens a read gate on every request, changes only the power: the
+macro's own enable still decides each access, so no bench run can see it. None was drawn in R3r.
+
 Running
 -------
 
