@@ -6,130 +6,173 @@ in ps, from the flow's own timing up to global routing and from the sign-off com
 Overflow is the global router's, in tracks. DRC counts the router's violations, or the deck's where
 the sign-off command ran. Area is the standard cells' area and the core's utilization.
 
-====  ======  ==============================  ========  =====  ======  ========  =======  ================  ================================
-Run   Level   Stage reached                   WNS       TNS    Hold    Overflow  DRC      Area              Record
-====  ======  ==============================  ========  =====  ======  ========  =======  ================  ================================
-E1    both    early checks, placed slice      n/a       n/a    n/a     n/a       n/a      n/a               ``ci_early_checks.rst``
-              and synthesized top: FAIL
-E2    both    early checks: PARTIAL           n/a       n/a    n/a     n/a       n/a      n/a               ``ci_early_checks.rst``
-S1    slice   global routing stopped, SRAM    +62       0      -9.7    n/a       n/a      1,739 um2, 58%    ``slice_first_route.rst``
-              pins off the M4 tracks (16
-              pending-flush entries)
-S2    slice   global routing (16 entries)     +55.2     0      +10     892       n/a      n/a               ``slice_first_route.rst``
-S3    slice   global routing (32 entries),    n/a       n/a    +10     3,659     n/a      2,168 um2, 58%    ``slice_first_route.rst``
-              no bank gap
-S4    slice   global routing, bank gap 6 um   n/a       n/a    +10     931       n/a      n/a               ``slice_first_route.rst``
-S5    slice   routed, GDS, views              +20.7     0      +10     72        0        n/a               ``slice_first_route.rst``
-S5s   slice   sign-off: FAIL (gatesim,        +63.4     0      +9.7    72        0        2,234 um2, 60%    ``slice_signoff_1.rst``
-              mutants, record)
-T1    top     global routing, 11,563          n/a       n/a    n/a     21,963    n/a      n/a               ``top_first_route.rst``
-              buffers against crosstalk
-T2    top     detailed routing stopped,       +108      0      +6.7    10        n/a      n/a               ``top_first_route.rst``
-              slice pins off the M5 tracks
-T3    top     routed with violations at       n/a       n/a    n/a     n/a       92       n/a               ``top_first_route.rst``
-              the south pins
-T4    top     routed, GDS merged              +79.3     0      +6.1    38        0        n/a               ``top_first_route.rst``
-T4s   top     sign-off: FAIL (drc M4.S.2,     +134.1    0      +6.3    38        24       1,986 um2, 75%    ``top_signoff_1.rst``
-              crossings, rtl, mutants,
-              gatesim, levels, record)
-F1    both    flat timing, func and shift     +62.4     0      +5.9    n/a       n/a      n/a               ``flat_timing.rst``
-P1    slice   routed, bank columns moved      n/a       n/a    +10     107       30       n/a               ``slice_pin_edges.rst``
-              off the straps
-P2    slice   routed, straps offset 1.62 um   n/a       n/a    +10     75        9        n/a               ``slice_pin_edges.rst``
-P3    slice   routed, as P2 with QA and QB    n/a       n/a    +10     68        8        n/a               ``slice_pin_edges.rst``
-              on M3 tracks
-P4    slice   routed, vias at the pin edges   n/a       n/a    +10     173       2        n/a               ``slice_pin_edges.rst``
-              removed
-P5    slice   routed, as P4 with QA and QB    n/a       n/a    +10     63        9        n/a               ``slice_pin_edges.rst``
-              on M3 tracks
-P6    slice   routed, GDS, views; pin edges   n/a       n/a    +10     108       0        n/a               ``slice_pin_edges.rst``
-              closed on M3 and M5
-P6s   slice   sign-off: FAIL (record only)    +63.2     0      +9.2    108       0        2,223 um2, 60%    ``slice_signoff_2.rst``
-T5    top     routed on the P6 slices, GDS    +89.5     0      +5.1    58        0        n/a               ``top_signoff_2.rst``
-              merged; sign-off stopped,
-              scan_out[35] unbuffered
-T6    top     routed, scan outputs buffered   +87.6     0      +6.9    58        0        n/a               ``top_signoff_2.rst``
-T6s   top     sign-off: FAIL (ir 3.82%,       +116.7    0      +6.9    58        0        2,000 um2, 75%    ``top_signoff_2.rst``
-              bench change, levels, record)
-F2    both    flat timing, func and shift     +78.6     0      +4.7    n/a       n/a      n/a               ``flat_timing.rst``
-F3    both    flat timing of T6               +78.6     0      +3.3    n/a       n/a      n/a               ``flat_timing.rst``
-S6    slice   routed on the RTL of commit     n/a       n/a    +10     27        0        n/a               ``slice_signoff_3.rst``
-              120a934, outline on placed
-              area (52.57% placed)
-S6s   slice   sign-off: PASS after stale      +43.8     0      +9.4    27        0        2,238 um2, 59%    ``slice_signoff_3.rst``
-              pending rows were removed
-T7    top     routed on S6                    n/a       n/a    +5      n/a       0        n/a               ``top_signoff_3.rst``
-T7s   top     sign-off: FAIL (ir 3.93%,       +120.9    0      +2.5    n/a       0        2,005 um2, 75%    ``top_signoff_3.rst``
-              stale pending rows)
-T8    top     trial in a scratch checkout:    n/a       n/a    n/a     n/a       0        n/a               ``top_signoff_3.rst``
-              M6 pairs, slice M5 at half
-              pitch; drop 0.32%
-T9    top     routed with M6 pairs on the     +120.9    0      +7.2    111       0        n/a               ``top_signoff_3.rst``
-              rows' middle lines; drop 1.17%
-EC1   eco1    ECO layout stage stopped at     -100.7    n/a    +9.0    n/a       n/a      n/a               ``eco1_signoff.rst``
-              fill (DPL-0033)
-EC2   eco1    ECO layout stage closed:        +37.7     0      +9.1    n/a       0        n/a               ``eco1_signoff.rst``
-              188 cells added, none moved
-S7s   slice   sign-off: PASS on the           +43.8     0      +9.4    27        0        2,238 um2, 59%    ``slice_signoff_3.rst``
-              testbench of commit 7fa4ba5
-T9s   top     sign-off: PASS                  +120.9    0      +7.2    111       0        1,975 um2, 75%    ``top_signoff_3.rst``
-F4    both    flat timing of T9               +61.1     0      +7.4    n/a       n/a      n/a               ``top_signoff_3.rst``
-EC2s  eco1    slice sign-off: PASS            +44.0     0      +9.4    n/a       0        2,249 um2, 59%    ``eco1_signoff.rst``
-T9e   eco1    top sign-off with eco1 slices:  +120.9    0      +7.2    111       0        1,975 um2, 75%    ``eco1_signoff.rst``
-              PASS
-F5    eco1    flat timing of T9e              +38.1     0      +7.4    n/a       n/a      n/a               ``eco1_signoff.rst``
-EC2g  eco1    sign-off size, placement,       n/a       n/a    n/a     n/a       n/a      2,249 um2, 59%    ``eco1_signoff.rst``
-              frozen, goals: PARTIAL, 4
-              passed; 12 flops added, net
-              cells 81 recorded
-B1    both    function checks with the bank   n/a       n/a    n/a     n/a       n/a      n/a               ``bank_parity.rst``
-              parity cases: design, bench,
-              coverage, mutants, gatesim
-              pass at both levels
-X0    top     timing and crossings on T9      +120.9    0      +7.2    n/a       n/a      n/a               ``top_exceptions.rst``
-              with the old constraints:
-              PARTIAL, 12 exceptions, 1,836
-              endpoints
-X1    top     trial, resets timed as ports    +120.9    0      -30.2   n/a       n/a      n/a               ``top_exceptions.rst``
-              in shift mode: FAIL (removal
-              at the clear pins)
-X2    top     trial, clear-pin bounds and     +120.9    0      +7.2    n/a       n/a      n/a               ``top_exceptions.rst``
-              reset budgets in shift:
-              PARTIAL, 9 passed, 1,064
-              endpoints
-H1    both    hand-off views of base and      n/a       n/a    n/a     n/a       n/a      n/a               ``handoff_views.rst``
-              eco1 on the old constraints:
-              models within 6.64 ps of flat
-              timing, LEF pins as routed:
-              PASS
-H2    both    hand-off check on X2: FAIL,     n/a       n/a    n/a     n/a       n/a      n/a               ``handoff_views.rst``
-              reset hold in shift (model
-              +501.3 ps)
-X3    top     resets held in shift mode,      +120.9    0      +7.2    n/a       n/a      n/a               ``top_exceptions.rst``
-              crossings named: PARTIAL, 9
-              passed; 13 exceptions, 1,048
-              endpoints
-X3e   eco1    X3 on T9e: PARTIAL, 9 passed    +120.9    0      +7.2    n/a       n/a      n/a               ``top_exceptions.rst``
-H3    both    hand-off check on X3: PASS,     n/a       n/a    n/a     n/a       n/a      n/a               ``handoff_views.rst``
-              shift mode bounded on the
-              optimistic side only
-G2    both    figures recorded for the        +120.9    0      +7.2    n/a       n/a      n/a               ``release_1_0.rst``
-              narrowed exceptions and the
-              eco1 goals: timing of both
-              tops and size, placement,
-              frozen, goals of the eco1
-              slice, --record
-R1    all     make signoff from a clean       +43.8     0      +7.2    n/a       0        n/a               ``eco1_signoff.rst``
-              clone of commit eed0f8c: all
-              four PASS, own checks pass
-G1    all     locked outline goals: lock,     n/a       n/a    n/a     n/a       n/a      n/a               ``outline_goals.rst``
-              placement and goals PASS at
-              both levels
-R2    all     release 1.0: make signoff       +43.8     0      +7.2    27, 111   0        n/a               ``release_1_0.rst``
-              --release from a clean clone
-              of commit fcc9d46: all four
-              PASS, own checks pass, 84 min
-====  ======  ==============================  ========  =====  ======  ========  =======  ================  ================================
+=======  ======  ==============================  =========  =====  ======  ========  =======  ================  ================================
+Run      Level   Stage reached                   WNS        TNS    Hold    Overflow  DRC      Area              Record
+=======  ======  ==============================  =========  =====  ======  ========  =======  ================  ================================
+E1       both    early checks, placed slice      n/a        n/a    n/a     n/a       n/a      n/a               ``ci_early_checks.rst``
+                 and synthesized top: FAIL
+E2       both    early checks: PARTIAL           n/a        n/a    n/a     n/a       n/a      n/a               ``ci_early_checks.rst``
+S1       slice   global routing stopped, SRAM    +62        0      -9.7    n/a       n/a      1,739 um2, 58%    ``slice_first_route.rst``
+                 pins off the M4 tracks (16
+                 pending-flush entries)
+S2       slice   global routing (16 entries)     +55.2      0      +10     892       n/a      n/a               ``slice_first_route.rst``
+S3       slice   global routing (32 entries),    n/a        n/a    +10     3,659     n/a      2,168 um2, 58%    ``slice_first_route.rst``
+                 no bank gap
+S4       slice   global routing, bank gap 6 um   n/a        n/a    +10     931       n/a      n/a               ``slice_first_route.rst``
+S5       slice   routed, GDS, views              +20.7      0      +10     72        0        n/a               ``slice_first_route.rst``
+S5s      slice   sign-off: FAIL (gatesim,        +63.4      0      +9.7    72        0        2,234 um2, 60%    ``slice_signoff_1.rst``
+                 mutants, record)
+T1       top     global routing, 11,563          n/a        n/a    n/a     21,963    n/a      n/a               ``top_first_route.rst``
+                 buffers against crosstalk
+T2       top     detailed routing stopped,       +108       0      +6.7    10        n/a      n/a               ``top_first_route.rst``
+                 slice pins off the M5 tracks
+T3       top     routed with violations at       n/a        n/a    n/a     n/a       92       n/a               ``top_first_route.rst``
+                 the south pins
+T4       top     routed, GDS merged              +79.3      0      +6.1    38        0        n/a               ``top_first_route.rst``
+T4s      top     sign-off: FAIL (drc M4.S.2,     +134.1     0      +6.3    38        24       1,986 um2, 75%    ``top_signoff_1.rst``
+                 crossings, rtl, mutants,
+                 gatesim, levels, record)
+F1       both    flat timing, func and shift     +62.4      0      +5.9    n/a       n/a      n/a               ``flat_timing.rst``
+P1       slice   routed, bank columns moved      n/a        n/a    +10     107       30       n/a               ``slice_pin_edges.rst``
+                 off the straps
+P2       slice   routed, straps offset 1.62 um   n/a        n/a    +10     75        9        n/a               ``slice_pin_edges.rst``
+P3       slice   routed, as P2 with QA and QB    n/a        n/a    +10     68        8        n/a               ``slice_pin_edges.rst``
+                 on M3 tracks
+P4       slice   routed, vias at the pin edges   n/a        n/a    +10     173       2        n/a               ``slice_pin_edges.rst``
+                 removed
+P5       slice   routed, as P4 with QA and QB    n/a        n/a    +10     63        9        n/a               ``slice_pin_edges.rst``
+                 on M3 tracks
+P6       slice   routed, GDS, views; pin edges   n/a        n/a    +10     108       0        n/a               ``slice_pin_edges.rst``
+                 closed on M3 and M5
+P6s      slice   sign-off: FAIL (record only)    +63.2      0      +9.2    108       0        2,223 um2, 60%    ``slice_signoff_2.rst``
+T5       top     routed on the P6 slices, GDS    +89.5      0      +5.1    58        0        n/a               ``top_signoff_2.rst``
+                 merged; sign-off stopped,
+                 scan_out[35] unbuffered
+T6       top     routed, scan outputs buffered   +87.6      0      +6.9    58        0        n/a               ``top_signoff_2.rst``
+T6s      top     sign-off: FAIL (ir 3.82%,       +116.7     0      +6.9    58        0        2,000 um2, 75%    ``top_signoff_2.rst``
+                 bench change, levels, record)
+F2       both    flat timing, func and shift     +78.6      0      +4.7    n/a       n/a      n/a               ``flat_timing.rst``
+F3       both    flat timing of T6               +78.6      0      +3.3    n/a       n/a      n/a               ``flat_timing.rst``
+S6       slice   routed on the RTL of commit     n/a        n/a    +10     27        0        n/a               ``slice_signoff_3.rst``
+                 120a934, outline on placed
+                 area (52.57% placed)
+S6s      slice   sign-off: PASS after stale      +43.8      0      +9.4    27        0        2,238 um2, 59%    ``slice_signoff_3.rst``
+                 pending rows were removed
+T7       top     routed on S6                    n/a        n/a    +5      n/a       0        n/a               ``top_signoff_3.rst``
+T7s      top     sign-off: FAIL (ir 3.93%,       +120.9     0      +2.5    n/a       0        2,005 um2, 75%    ``top_signoff_3.rst``
+                 stale pending rows)
+T8       top     trial in a scratch checkout:    n/a        n/a    n/a     n/a       0        n/a               ``top_signoff_3.rst``
+                 M6 pairs, slice M5 at half
+                 pitch; drop 0.32%
+T9       top     routed with M6 pairs on the     +120.9     0      +7.2    111       0        n/a               ``top_signoff_3.rst``
+                 rows' middle lines; drop 1.17%
+EC1      eco1    ECO layout stage stopped at     -100.7     n/a    +9.0    n/a       n/a      n/a               ``eco1_signoff.rst``
+                 fill (DPL-0033)
+EC2      eco1    ECO layout stage closed:        +37.7      0      +9.1    n/a       0        n/a               ``eco1_signoff.rst``
+                 188 cells added, none moved
+S7s      slice   sign-off: PASS on the           +43.8      0      +9.4    27        0        2,238 um2, 59%    ``slice_signoff_3.rst``
+                 testbench of commit 7fa4ba5
+T9s      top     sign-off: PASS                  +120.9     0      +7.2    111       0        1,975 um2, 75%    ``top_signoff_3.rst``
+F4       both    flat timing of T9               +61.1      0      +7.4    n/a       n/a      n/a               ``top_signoff_3.rst``
+EC2s     eco1    slice sign-off: PASS            +44.0      0      +9.4    n/a       0        2,249 um2, 59%    ``eco1_signoff.rst``
+T9e      eco1    top sign-off with eco1 slices:  +120.9     0      +7.2    111       0        1,975 um2, 75%    ``eco1_signoff.rst``
+                 PASS
+F5       eco1    flat timing of T9e              +38.1      0      +7.4    n/a       n/a      n/a               ``eco1_signoff.rst``
+EC2g     eco1    sign-off size, placement,       n/a        n/a    n/a     n/a       n/a      2,249 um2, 59%    ``eco1_signoff.rst``
+                 frozen, goals: PARTIAL, 4
+                 passed; 12 flops added, net
+                 cells 81 recorded
+B1       both    function checks with the bank   n/a        n/a    n/a     n/a       n/a      n/a               ``bank_parity.rst``
+                 parity cases: design, bench,
+                 coverage, mutants, gatesim
+                 pass at both levels
+X0       top     timing and crossings on T9      +120.9     0      +7.2    n/a       n/a      n/a               ``top_exceptions.rst``
+                 with the old constraints:
+                 PARTIAL, 12 exceptions, 1,836
+                 endpoints
+X1       top     trial, resets timed as ports    +120.9     0      -30.2   n/a       n/a      n/a               ``top_exceptions.rst``
+                 in shift mode: FAIL (removal
+                 at the clear pins)
+X2       top     trial, clear-pin bounds and     +120.9     0      +7.2    n/a       n/a      n/a               ``top_exceptions.rst``
+                 reset budgets in shift:
+                 PARTIAL, 9 passed, 1,064
+                 endpoints
+H1       both    hand-off views of base and      n/a        n/a    n/a     n/a       n/a      n/a               ``handoff_views.rst``
+                 eco1 on the old constraints:
+                 models within 6.64 ps of flat
+                 timing, LEF pins as routed:
+                 PASS
+H2       both    hand-off check on X2: FAIL,     n/a        n/a    n/a     n/a       n/a      n/a               ``handoff_views.rst``
+                 reset hold in shift (model
+                 +501.3 ps)
+X3       top     resets held in shift mode,      +120.9     0      +7.2    n/a       n/a      n/a               ``top_exceptions.rst``
+                 crossings named: PARTIAL, 9
+                 passed; 13 exceptions, 1,048
+                 endpoints
+X3e      eco1    X3 on T9e: PARTIAL, 9 passed    +120.9     0      +7.2    n/a       n/a      n/a               ``top_exceptions.rst``
+H3       both    hand-off check on X3: PASS,     n/a        n/a    n/a     n/a       n/a      n/a               ``handoff_views.rst``
+                 shift mode bounded on the
+                 optimistic side only
+G2       both    figures recorded for the        +120.9     0      +7.2    n/a       n/a      n/a               ``release_1_0.rst``
+                 narrowed exceptions and the
+                 eco1 goals: timing of both
+                 tops and size, placement,
+                 frozen, goals of the eco1
+                 slice, --record
+R1       all     make signoff from a clean       +43.8      0      +7.2    n/a       0        n/a               ``eco1_signoff.rst``
+                 clone of commit eed0f8c: all
+                 four PASS, own checks pass
+G1       all     locked outline goals: lock,     n/a        n/a    n/a     n/a       n/a      n/a               ``outline_goals.rst``
+                 placement and goals PASS at
+                 both levels
+R2       all     release 1.0: make signoff       +43.8      0      +7.2    27, 111   0        n/a               ``release_1_0.rst``
+                 --release from a clean clone
+                 of commit fcc9d46: all four
+                 PASS, own checks pass, 84 min
+C1       slice   tree, gates two levels above    n/a        n/a    +10     n/a       n/a      n/a               ``sram_clock_gating.rst``
+                 the nearest leaf: SRAMs up to
+                 25 ps late, 864 hold buffers
+C2       slice   tree, gates on upper nets by    n/a        n/a    +10     n/a       n/a      n/a               ``sram_clock_gating.rst``
+                 arrival: tree 12 ps later, 951
+                 hold buffers
+C3       slice   tree, gates left on the net:    n/a        n/a    +10     n/a       n/a      n/a               ``sram_clock_gating.rst``
+                 a buffer after each gate,
+                 skew 65 ps
+C4       slice   tree, gates one level up by     n/a        n/a    +10     n/a       n/a      n/a               ``sram_clock_gating.rst``
+                 their pins: SRAMs 62 ps late
+C5       slice   routed, a buffer per SRAM:      n/a        n/a    +10     n/a       0        n/a               ``sram_clock_gating.rst``
+                 SRAMs 32 to 71 ps early, 873
+                 hold buffers
+C6       slice   routed, chains walked by        +62.6      0      +11.2   n/a       0        n/a               ``sram_clock_gating.rst``
+                 clock arrival: 298 hold
+                 buffers
+EC3      eco1    ECO stage on release 1.0's      +38.0      n/a    +8.9    n/a       n/a      n/a               ``eco1_signoff.rst``
+                 base, no cell outside the
+                 arbiter removed; frozen PASS
+EC4      eco1    ECO stage on C6: -91.4 ps at    -91.4      n/a    +1.5    n/a       n/a      n/a               ``sram_clock_gating.rst``
+                 the QA read gate
+EC5-11   eco1    seven bases (gate cell, Vt,     -131.3 to  n/a    n/a     n/a       n/a      n/a               ``sram_clock_gating.rst``
+                 margins, walker timing, stage   +59.8
+                 freedom): six short
+EC12     eco1    read gates on requests,         +13.0      n/a    +10.0   n/a       n/a      n/a               ``sram_clock_gating.rst``
+                 address selects without hold
+EC13-14  eco1    on raised budgets: +36.1, then  -134.4     n/a    n/a     n/a       n/a      n/a               ``sram_clock_gating.rst``
+                 -134.4 ps
+EC15-16  eco1    walker headroom of 200 ps from  +19.2      n/a    +0.4    n/a       0        n/a               ``sram_clock_gating.rst``
+                 the floorplan (dropped) and
+                 from the tree: +26.4, +19.2
+PB1      both    port budgets of release 1.0:    n/a        n/a    n/a     n/a       n/a      n/a               ``port_budgets.rst``
+                 nine groups over
+PB2-4    top     top rebuilt on 1.0 slices, the  +61.1      0      +1.1    n/a       0        n/a               ``port_budgets.rst``
+                 descriptor merge in the
+                 spine (PB3)
+PB5-8    both    1.1 hierarchies: 3, 1, 0, 0     n/a        n/a    n/a     n/a       n/a      n/a               ``port_budgets.rst``
+                 groups over
+R3r      all     release 1.1 figures: make       +53.7      0      +5.1    627, 779  0        2,189 um2, 58%    ``release_1_1.rst``
+                 signoff --record on the code
+                 of 631ce9b: all four PASS,
+                 own checks pass, 68 min
+=======  ======  ==============================  =========  =====  ======  ========  =======  ================  ================================
 
 The hold figures up to global routing are the repair's final slack against its 10 ps margin (slice)
 and 5 ps margin (top). Run S1's figures are those of the placement check, before hold repair.
