@@ -32,7 +32,9 @@ Size
 
 The patched arbiter and the frozen one were synthesized alone by the project's synthesis script with
 a 1111.1 ps clock and no port budgets, and again as part of the slice by the frozen design's call
-(the netlists of runs S6 and EC2). Gates are the cells other than flops.
+(the netlists of release 1.0's runs S6 and EC2, and those of R3r). Gates are the cells other than
+flops. The arbiter's RTL and the patch did not change in release 1.1, so the synthesis alone was not
+run again.
 
 .. list-table::
    :header-rows: 1
@@ -63,56 +65,77 @@ a 1111.1 ps clock and no port budgets, and again as part of the slice by the fro
      - 16
      - 267
      -
+   * - Arbiter in the slice, ``base``, R3r
+     - 234
+     - 4
+     - 230
+     -
+   * - Arbiter in the slice, ``eco1``, R3r
+     - 280
+     - 16
+     - 264
+     -
 
-The change adds 12 flops and 37 gates alone, and 12 flops and 42 gates in the slice, against the
-specification's limits of 12 flops and 80 gates. The whole slice went from 12,496 to 12,428 cells
-(figure ``synth_cells`` of S7s and EC2s), because synthesis also mapped other logic differently. The
-layout script takes only the arbiter's changed cones, so that difference does not reach the routed
-slice.
+The change adds 12 flops and 37 gates alone, 12 flops and 42 gates in release 1.0's slice and 12
+flops and 34 gates in that of R3r, against the specification's limits of 12 flops and 80 gates. The
+whole slice went from 12,549 to 12,590 cells in R3r (figure ``synth_cells`` of the two slice
+sign-offs, 12,496 to 12,428 in S7s and EC2s), because synthesis also mapped other logic differently.
+The layout script takes only the arbiter's changed cones, so that difference does not reach the
+routed slice.
 
-The walk loop from a bank's read clock to the banks' read enable and address pins arrives at 616 ps
-in the ``base`` slice netlist and at 698 ps in the ``eco1`` one, against 1,026 ps required (328 ps of
-slack). Both were timed with the slice's functional constraints, ideal clocks and no wires, and both
-worst paths end at ``u_bank2.u_macro/ren_in``. The specification keeps 60 ps on this loop for one
-added gate level. In the synthesized slice the walk's bank now reaches the address select, which
-puts seven gate levels behind the walker's chunk select where ``base`` has two. In the routed ``eco1``
-slice the loop keeps 122.8 ps of slack against 221.2 ps in ``base`` (runs EC2 and S6, see Layout
-below).
+On release 1.0's synthesized netlists the walk loop from a bank's read clock to the banks' read
+enable and address pins arrived at 616 ps in the ``base`` slice and at 698 ps in the ``eco1`` one,
+against 1,026 ps required (328 ps of slack). Both were timed with the slice's functional
+constraints, ideal clocks and no wires, and both worst paths ended at ``u_bank2.u_macro/ren_in``.
+The specification keeps 60 ps on this loop for one added gate level. In the synthesized slice the
+walk's bank now reaches the address select, which puts seven gate levels behind the walker's chunk
+select where ``base`` has two. In the routed ``eco1`` slice of R3r the loop keeps 153.9 ps of slack
+against 290.3 ps in ``base`` (run EC16, see Layout below), and in release 1.0 it kept 122.8 against
+221.2 ps (EC2 and S6).
 
-In the routed slice we count the change with ``make eco1-size`` (``scripts/eco_size.tcl``), on the
-layouts of run EC2. It compares the cell names and masters of the routed ``base`` and ``eco1`` DEFs
-and netlists, which must agree with each other, and leaves taps and fill out. A buffer counts as a
-repair buffer only if timing repair made it (``SOURCE TIMING`` in the DEF), and as a hold buffer if
-hold repair named it. Both counts must equal those that the layout stage's log reports, or the check
-fails.
+In the routed slice we count the change with ``make eco1-size`` (``scripts/eco_size.tcl``), here on
+the layouts of R3r, whose ECO stage is run EC16. It compares the cell names and masters of the
+routed ``base`` and ``eco1`` DEFs and netlists, which must agree with each other, and leaves taps
+and fill out. A buffer counts as a repair buffer only if timing repair made it (``SOURCE TIMING`` in
+the DEF), and as a hold buffer if hold repair named it. Both counts must equal those that the layout
+stage's log reports, or the check fails.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20
+   :widths: 60 20 20
 
    * - Cells of the routed ``eco1`` slice against ``base``
-     - Count
+     - R3r
+     - EC2
    * - Flops added
      - 12
+     - 12
    * - Logic gates added
+     - 137
      - 142
    * - Setup buffers added
+     - 0
      - 14
    * - Hold buffers added
+     - 10
      - 20
    * - Logic gates removed
+     - 89
      - 95
    * - Net logic gates (added less removed)
+     - 48
      - 47
    * - Net gates and buffers
+     - 58
      - 81
 
 We hold the net logic gates to 80, and the flops to 12. The script replaces every changed cone
-whole, so 142 gates come in where 95 go, and only the difference is logic that the counters add.
-The synthesis comparison above counts the same way and gives 42. The 34 buffers come from timing
-repair for wire and hold, not from the function, and count against the 400 cells of the ECO budget.
-Counted with them, the change is 81 gates, one over 80. The check fails at a net of more than 80
-gates or 12 flops. We saw it fail on the routed layouts with a limit of 46 gates
+whole, so in R3r 137 gates come in where 89 go, and only the difference is logic that the counters
+add. The synthesis comparison above counts the same way and gives 34 on R3r's netlists. The 10
+buffers come from hold repair, not from the function, and count against the 400 cells of the ECO
+budget. Counted with them, the change is 58 gates in R3r. In release 1.0 it was 81 (EC2), one over
+80, with 14 setup buffers that R3r does not need. The check fails at a net of more than 80 gates or
+12 flops. We saw it fail on release 1.0's routed layouts with a limit of 46 gates
 (``make eco1-size ECO1_GATE_LIMIT=46``, net gates 47), on the case in ``tests/cases/eco1_size``
 with 13 new flops, on a log that names no hold buffer, and on a DEF whose cells the netlist lacks.
 
@@ -132,7 +155,7 @@ records the net cells:
    * - ``eco_cells``
      - ``cells_added + cells_moved``
      - 400
-     - 188
+     - 159
    * - ``registers``
      - ``registers``
      - 2,738
@@ -144,11 +167,13 @@ records the net cells:
    * - ``eco_net_cells``
      - ``cells_added - cells_removed - (registers - 2726)``
      - none
-     - 81
+     - 58
 
-The figures were read by ``signoff run signoff/voq_slice_eco1.toml --only size,placement,frozen,goals``
-(run EC2g), which gives SIGNOFF PARTIAL with its four groups passed. Without ``size`` the goals on
-``registers`` have no figure and fail. The whole sign-off EC2s predates the two new goals.
+The figures were read by the full sign-off of ``voq_slice_eco1`` in R3r, whose goals all pass. In
+release 1.0 they were read by
+``signoff run signoff/voq_slice_eco1.toml --only size,placement,frozen,goals`` (run EC2g, 188 cells
+and a net of 81), since the whole sign-off EC2s predated the two new goals. Without ``size`` the
+goals on ``registers`` have no figure and fail.
 
 Applying the change
 -------------------
@@ -194,11 +219,12 @@ run. The script works in these steps:
 
 - An output or register input of the arbiter is changed if its cone in the ``eco1`` netlist reads
   other inputs or registers or has another truth table. The cones of the 50 changed endpoints and the
-  12 new flops are copied from that netlist (154 cells), and the old gates of the arbiter that no
-  longer drive anything are removed. No cell outside the arbiter is removed (see Cells outside the
-  arbiter below).
+  12 new flops are copied from that netlist (150 cells in EC16, 154 in EC2), and the old gates of
+  the arbiter that no longer drive anything are removed. No cell outside the arbiter is removed (see
+  Cells outside the arbiter below).
 - The copies are placed at the mean of the pins that they reach and legalized. Each new flop joins
-  the nearest register leaf of the tree, at most three to a leaf, which takes five leaves.
+  the nearest register leaf of the tree, at most three to a leaf, which took four leaves in EC16
+  and five in EC2.
 - Each new flop goes into the chain and the place that add the least wire. The chains are then
   evened out to within one flop: where two chains' bands meet, flops change over to the neighbour
   at the least added wire.
@@ -227,52 +253,83 @@ its place. In trials, repair and the legalization after it also shifted two old 
 and three sites, although dont_touch held them. The base cells are therefore locked throughout, and
 the script stops if any of them is moved or resized.
 
-The figures below come from the record of ``make eco1-layout`` in runs EC1 and EC2. They are timed
-with the flow's constraints, at the slow corner for setup and the fast corner for hold.
+The figures below come from the record of ``make eco1-layout`` (``eco1_layout.txt``) in runs EC1
+and EC2 on release 1.0's base, and in run EC16, the stage inside R3r, on the base of release 1.1.
+They are timed with the flow's constraints, at the slow corner for setup and the fast corner for
+hold.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 14 14 14 14 16
 
    * - Figure
-     - ``base``
+     - 1.0 ``base``
      - First script (EC1)
      - EC2
+     - 1.1 ``base``
+     - EC16
    * - Setup slack (ps)
      - 42.3
      - -100.7
      - 37.7
+     - 38.3
+     - 19.2
    * - Walk loop slack (ps)
      - 221.2
      - 59.2
      - 122.8
+     - 290.3
+     - 153.9
    * - Hold slack (ps)
      - 9.1
      - 9.0
      - 9.1
+     - 0.2
+     - 0.4
    * - Cells added / removed
      -
      - 268 / 95
      - 188 / 95
+     -
+     - 159 / 89
    * - Base cells resized / moved
      -
      - not counted
+     - 0 / 0
+     -
      - 0 / 0
    * - Chain lengths
      - 681, 682, 681, 682
      - 685, 685, 685, 683
      - 684, 685, 685, 684
+     - 681, 682, 681, 682
+     - 685, 685, 684, 684
    * - Most wire that one new flop adds to a chain
      -
      - 83.4 um
      - 1.7 um
+     -
+     - 2.5 um
 
 The first script's timing is that of its routed layout before repair, since the script stopped at
-the fill. In the script's own timing the worst path of the changed slice runs from
+the fill. In EC2 the worst path of the changed slice in the script's own timing ran from
 ``u_walker.start_occupied`` through the copied ``deq_grant`` to ``u_linker.read_chunk[4]``. Of the
-188 added cells, 154 are copies, 14 are setup buffers and 20 are hold buffers. Nine flops of the
-base changed chains, and each change shortened the chains' wire. 193 fill cells gave way to new
-cells and 222 new ones fill the gaps, which the frozen check does not count.
+188 added cells, 154 were copies, 14 setup buffers and 20 hold buffers. Nine flops of the base
+changed chains, and each change shortened the chains' wire. 193 fill cells gave way to new cells and
+222 new ones filled the gaps, which the frozen check does not count.
+
+In EC16 the worst setup path ends at QB's read enable (``u_qb.u_macro/ren_in``), from the arbiter's
+``walk_last_bank[0]`` through three of the change's copied gates. The stage's repair on the global
+routes resized one cell on it, and the routed layout reads +19.2 ps. Of the 159 added cells, 149 are
+copies and 10 are hold buffers, with no setup buffer. The stage reused four cells outside the
+arbiter's old gates and dropped one copy (see below). 13 flops of the base changed chains when they
+were evened out. 193 fill cells gave way to new cells and 186 new ones fill the gaps. The hold slack
+of 0.2 ps is that of the base before the change, worst at
+``u_request_buffer.g_slot[1].link_word[6]``, an input path that the stage may not change. Its hold
+repair reports that it could not bring every endpoint to its margin, and the sign-off of the same
+layout reads +5.1 ps of hold (see Verification). How the base came to this stage, with 200 ps of
+headroom on the walker's paths from the tree on, is in ``runs/sram_clock_gating.rst`` (runs EC4 to
+EC16).
 
 Cells outside the arbiter
 -------------------------
@@ -348,12 +405,26 @@ layout of release 1.0 (run R2) with ``fail placement: 1 changes: _16184_ (remove
 ``eco1`` netlist of EC3 was proved equivalent to the patched RTL (``make eco1-equiv-layout``), and a
 scan shift through its four chains passes (``make eco1-scan-shift``).
 
+On the base of release 1.1 (EC16) the stage removed 89 gates of the arbiter and none outside it, and
+left no base cell that drove a load driving none. The copies read four cells outside the arbiter's
+old gates whose functions they need, three inverters that repair had put on the walker's chunk bits
+(``rebuffer1225``, ``rebuffer1228`` and ``rebuffer1236``, for ``walk_chunk[4]``, ``[8]`` and
+``[5]``) and the inverter ``_16912_``. One copy left without a load was dropped (``eco1_201_``). The
+frozen check of R3r, with the same single exception, passes all seven items with 159 cells added, 89
+removed, none resized or moved and 534 nets rerouted, and no exception names a cell that did not
+change.
+
 ``make eco1-layout-fault`` adds a buffer outside the arbiter in front of input B of the old gate
 ``_286_``, as repair would, and runs the stage on that base. No copy reads that function, and the
 stage stops, where the script of EC2 removed the buffer without notice. We also ran the stage on two
 other altered bases. A buffer in front of input A1 of ``_278_`` was reused for the copies' inverse
 of ``link_chunk[0]``, and the copy of ``_196_`` was dropped. A buffer in front of the D input of
-``deq_last_bank[0]`` stayed in place, driven by the copy.
+``deq_last_bank[0]`` stayed in place, driven by the copy. These three runs were made on release
+1.0's base. On the base of release 1.1, whose gate of the same name is another cell, the copies
+still read the function behind the buffer, and the stage ran to its end (setup +27.1 ps), so
+``make eco1-layout-fault`` fails there. The case names a generated cell of release 1.0's base and
+has not been rewritten for the new base, so the stage's stop on a buffer that no copy can reuse is
+shown on release 1.0's base only.
 
 Verification
 ------------
@@ -388,13 +459,17 @@ Seeds 1 to 5 gave the same figures. The run also failed on three altered arbiter
 losses (longest gap 4), a win after five (gap 6), and a count that is not cleared when the walk wins
 (11 reads in 22 cycles). The ten runs of the frozen testbench give the same verdicts and figures on
 both revisions. At the time of these runs ``directed_b`` failed on both with the same errors, which
-the change does not alter.
+the change does not alter. In R3r, on the gated SRAM clocks of release 1.1, the sign-off's bench of
+the ``eco1`` slice read the same ``eco1`` figures (11 reads over 46 cycles, longest gap 5), and
+every run passed on both revisions, ``directed_b`` included. The ``base`` row was not run again in
+R3r.
 
 The ``eco1`` slice netlist from synthesis was proved equivalent to the patched RTL. The same check
 with the ``base`` netlist in its place reports a difference at the banks' read enables, so it does
 see the change.
 
-The routed ``eco1`` netlist was proved equivalent to the patched RTL by ``make eco1-equiv-layout``.
+The routed ``eco1`` netlist was proved equivalent to the patched RTL by ``make eco1-equiv-layout``,
+in R3r too.
 
 Sign-off uses ``signoff/voq_slice_eco1.toml`` with ``designs/voq_slice_eco1.json``. It includes the
 slice's locked limits unchanged, names the patched RTL and testbench copies, and adds the run
@@ -407,23 +482,27 @@ cells added or moved and at most 2,738 registers, the 2,726 that the base slice'
 and the twelve flops of the loss counts. The equivalence checks compare the routed ``eco1`` netlist with the
 ``eco1`` synthesis and with the patched RTL.
 
-The full sign-off of the changed slice (``signoff run signoff/voq_slice_eco1.toml -j 8 --record``,
-run EC2s in ``runs/runs.rst``) gives SIGNOFF PASS with 29 checks passed. It reads a setup slack of
-+44.0 ps at the slow corner and a hold slack of +9.4 ps at the fast corner, both on paths of the base
-(+43.8 and +9.4 ps in the base slice's own sign-off, S7s). The worst path through the change, from
-``u_walker.state[2]`` to ``u_linker.read_chunk[4]``, is the run's third worst at +56.4 ps. The frozen
-check counts 188 cells added, 95 removed, none resized or moved and 654 nets rerouted, and no
-exception names a cell that did not change. The goals read 188 cells of 400 and 2,738 registers of
-2,738. The bench with ``walk_losses`` passes, mutants are caught at 28 of 30 and 19 of 20, and the
-static drop is 0.48%.
+The full sign-off of the changed slice in R3r
+(``signoff run signoff/voq_slice_eco1.toml -j 8 --record``) gives SIGNOFF PASS with 29 checks
+passed. It reads a setup slack of +53.4 ps at the slow corner, on the path through the change from
+``u_bank_arbiter/walk_last_bank[0]`` to QB's read enable (``u_qb.u_macro/ren_in``), and a hold slack
+of +5.1 ps at the fast corner, on an input path of the base (+53.7 and +5.1 ps in the base slice's
+own sign-off). The frozen check counts 159 cells added, 89 removed, none resized or moved and 534
+nets rerouted, and no exception names a cell that did not change. The goals read 159 cells of 400,
+2,738 registers of 2,738, 12 new flops of 12 and 16.04 mW of 22.0. The bench with ``walk_losses``
+passes, mutants are caught at 28 of 30 and 19 of 20, and the static drop is 0.18%. In release 1.0
+(EC2s) the same sign-off read +44.0 and +9.4 ps, both on paths of the base, with the change's worst
+path third at +56.4 ps, and 188 cells added, 95 removed and 654 nets rerouted.
 
-The top with eight changed slices has a configuration of its own, ``signoff/voq_top_eco1.toml``.
-Its layout is the base top's, copied, and only its GDS is merged again with the changed slice's
+The top with eight changed slices has a configuration of its own, ``signoff/voq_top_eco1.toml``. Its
+layout is the base top's, copied, and only its GDS is merged again with the changed slice's
 (``make eco1-top``). It has no ``[frozen]`` table, since that would compare the copied layout with
-itself, which the sign-off command refuses. Flat timing of the frozen top with
-eight changed slices (``make eco1-flat-timing``, run F5) reads setup +38.1 ps, on the path from
-``u_walker.start_occupied`` through the copied ``deq_grant`` to ``u_linker.read_chunk[4]`` in every
-slice, and hold +7.4 ps in the top. The physical design notes (Timing margins) trace the 18 ps that
-the path loses against the slice alone. A scan shift through the changed slice's four chains passes
-(``make eco1-scan-shift``), and so does the four-state run of the patched RTL
+itself, which the sign-off command refuses. In R3r it gives SIGNOFF PASS with 29 checks passed. Flat
+timing of the frozen top with eight changed slices (``make eco1-flat-timing`` in R3r) reads setup
++19.2 ps, on the same path to QB's read enable in every slice, and hold +7.2 ps in the top. In
+release 1.0 it read +38.1 ps on the path from ``u_walker.start_occupied`` through the copied
+``deq_grant`` to ``u_linker.read_chunk[4]`` and +7.4 ps (run F5). The physical design notes (Timing
+margins) trace the 34.2 ps that the path loses against the slice alone, and the fall of 18.9 ps
+against release 1.0, with what was tried. In R3r a scan shift through the changed slice's four
+chains passes (``make eco1-scan-shift``), and so does the four-state run of the patched RTL
 (``make eco1-bench-four-state``).

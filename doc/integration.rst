@@ -6,10 +6,12 @@ Benguela-VOQ sits beside one ingress core. The chip carries four of them. The bl
 ``base`` and ``eco1``. Both revisions have the same outline, pins and abstract, so the chip's
 floorplan does not depend on which one ships.
 
-Figures below name their run in ``runs/runs.rst``. S7s and T9s are the sign-off runs of the ``base``
-slice and top, EC2s and T9e those of ``eco1``, and F4 and F5 the flat timing of each revision. The
-sign-off reports are ``build/signoff/NAME/report.json``. Positions are in um from the die's
-south-west corner.
+Figures below name their run in ``runs/runs.rst``. They describe release 1.1, whose ``base`` and
+``eco1`` slice and top were signed off in run R3r (``make signoff`` on commit 631ce9b), with the
+flat timing of each revision and the hand-off checks in the same run. Release 1.0's runs (S7s and
+T9s for ``base``, EC2s and T9e for ``eco1``, flat timing F4 and F5) are named where a figure of
+theirs is kept for comparison. The sign-off reports are ``build/signoff/NAME/report.json``.
+Positions are in um from the die's south-west corner.
 
 Hand-off views
 --------------
@@ -45,8 +47,10 @@ The timing models are written in the flow's mode: functional periods, ``test_mod
 ``scan_en`` free, so they hold the scan ports' arcs too. A Liberty arc carries no period, so the shift
 mode is timed through the same models with the shift constraints (both clocks at 10 ns, ``scan_en``,
 ``test_mode`` and both resets held high). In that mode the models are slower than the netlist at
-``link_ready``, ``deq_req_ready`` and ``ring_in_ready`` (by up to 201 ps at SS), whose paths from the
-reset synchronizers the held resets close, and within 8 ps elsewhere.
+``link_ready``, ``deq_req_ready`` and ``ring_in_ready`` (by up to 144.2 ps at SS in R3r, 201 ps in
+release 1.0), whose paths from the reset synchronizers the held resets close, and within 8 ps
+elsewhere. Apart from those three, ``make check-handoff`` found the models within 6.6 ps of flat
+timing in every mode and corner of R3r, in both revisions.
 
 Abstracts
 ---------
@@ -88,9 +92,9 @@ outline.
 
 ``make check-handoff`` reads the table above and fails when an abstract has a shape outside its
 outline that the table does not list, or when a row's layers and extent are not what the abstract
-holds (``scripts/check_lef_outline.tcl``). The extents were read from an abstract that
-``top_views.tcl`` wrote from the release 1.0 routed top, with its grid rebuilt by the present
-``top_pdn.tcl``.
+holds (``scripts/check_lef_outline.tcl``). The extents are those of the release 1.1 abstracts
+(run R3r, ``make handoff``), where the check found 13 shapes of the top's abstract outside its
+outline, all within these rows, and none of the slice's.
 
 Supply
 ------
@@ -98,8 +102,8 @@ Supply
 The block has one supply, ``VDD`` and ``VSS``, which sign-off analyses at 0.7 V (typical). Its supply
 pins are the top's M7 straps, and the chip's grid must land on them from M8. The straps run
 north-south over the whole die height, in pairs with ``VSS`` to the west (``top_pdn.tcl``, settings
-``TOP_M7_STRAPS`` in ``flow/voq_top/config.mk``). The figures below were read from the routed top's
-DEF (T9).
+``TOP_M7_STRAPS`` in ``flow/voq_top/config.mk``). The figures below were read from the top's
+abstract of R3r (``voq_top.lef``). Release 1.0's straps were the same but for their extent (T9).
 
 ========================  ==================  ==================
 M7 strap                  ``VDD``             ``VSS``
@@ -109,7 +113,7 @@ Width                     0.544               0.544
 Pitch                     5.4                 5.4
 First centre (x)          3.404               2.700
 Last centre (x)           392.204             391.500
-Extent (y)                -0.009 to 198.459   -0.009 to 198.459
+Extent (y)                0 to 198.45         0 to 198.45
 ========================  ==================  ==================
 
 The gap inside a pair is 0.16 um. Below M7 the top has M6 strap pairs (0.544 um, one pair on each
@@ -123,26 +127,30 @@ The current per rail is the sign-off power figure (sustained workload, typical c
 =======================  ==========  ================  =====
 Level                    Power       Current per rail  Run
 =======================  ==========  ================  =====
-``voq_slice``, base      44.21 mW    63.2 mA           S7s
-``voq_slice``, eco1      44.23 mW    63.2 mA           EC2s
-``voq_top``, base        364.93 mW   521.3 mA          T9s
-``voq_top``, eco1        365.10 mW   521.6 mA          T9e
+``voq_slice``, base      16.02 mW    22.9 mA           R3r
+``voq_slice``, eco1      16.04 mW    22.9 mA           R3r
+``voq_top``, base        139.69 mW   199.6 mA          R3r
+``voq_top``, eco1        139.84 mW   199.8 mA          R3r
 =======================  ==========  ================  =====
 
-The top's figure includes its eight slices. The specification allows 3% of static drop on each rail
-(21 mV). The levels add, so the slice is held to 1.0% and the top to 2.0%, each measured from its
-own supply pins. The chip's grid down to our M7 straps is not part of this budget.
+The top's figure includes its eight slices. Release 1.0 drew 44.21 mW a slice and 364.93 mW in all
+(S7s, T9s, 521.3 mA per rail), before the SRAM port clocks were gated (physical design notes,
+Power).
+
+The specification allows 3% of static drop on each rail (21 mV). The levels add, so the slice is
+held to 1.0% and the top to 2.0%, each measured from its own supply pins. The chip's grid down to
+our M7 straps is not part of this budget.
 
 =====  ============  ============  ============  ===========
-Rail   Slice (S7s)   Top (T9s)     Sum           Limit
+Rail   Slice (R3r)   Top (R3r)     Sum           Limit
 =====  ============  ============  ============  ===========
-VDD    0.35%         1.17%         1.52%         3.0%
-VSS    0.48%         1.05%         1.54%         3.0%
+VDD    0.17%         0.42%         0.59%         3.0%
+VSS    0.18%         0.38%         0.56%         3.0%
 =====  ============  ============  ============  ===========
 
-The ``eco1`` runs read the same to 0.01% (EC2s 0.35% and 0.48%, T9e 1.17% and 1.05%). The top's worst
-points lie over the north row, in slice 1 for ``VDD`` (149.664, 156.33) and slice 2 for ``VSS``
-(244.08, 156.326).
+The ``eco1`` runs of R3r read the same to 0.01%. The top's worst points lie over the north row, in
+slice 1 for ``VDD`` (149.664, 156.33) and slice 2 for ``VSS`` (244.08, 156.326), as in release 1.0,
+whose sums were 1.52% and 1.54% (S7s and T9s).
 
 Clocks
 ------
@@ -153,35 +161,38 @@ carry the 10 ns test clock.
 
 The insertion delay below is the mean clock arrival at the top's registers (figures
 ``clock_arrival_*``), and the skew is the latest less the earliest arrival at those registers, from
-the arrivals that the T9s timing run lists for each corner (``timing/func/CORNER/sta.tsv``). The
-sign-off figure ``clock_skew_ns`` is the slow one. T9e reads the same, as its top is the copied
-``base`` top.
+the arrivals that the top's sign-off timing of R3r lists for each corner
+(``timing/func/CORNER/sta.tsv``). The sign-off figure ``clock_skew_ns`` is the slow one. The
+``eco1`` top reads the same, as it is the copied ``base`` top.
 
-==========  ======  ================  ========  =========================
-Clock       Corner  Insertion (ps)    Skew      Run
-==========  ======  ================  ========  =========================
-``clk``     SS      315.8             30.5 ps   T9s
-``clk``     TT      232.7             22.0 ps   T9s
-``clk``     FF      185.4             19.6 ps   T9s
-ring_clk    SS      100.4             1.5 ps    T9s
-ring_clk    TT      73.3              2.2 ps    T9s
-ring_clk    FF      57.7              2.8 ps    T9s
-==========  ======  ================  ========  =========================
+==========  ======  =============  ========  =============  ========
+Clock       Corner  Insertion      Skew      Insertion      Skew
+                    R3r (ps)       R3r (ps)  T9s (ps)       T9s (ps)
+==========  ======  =============  ========  =============  ========
+``clk``     SS      333.2          30.0      315.8          30.5
+``clk``     TT      245.9          23.6      232.7          22.0
+``clk``     FF      195.7          22.8      185.4          19.6
+ring_clk    SS      101.3          3.8       100.4          1.5
+ring_clk    TT      74.0           4.3       73.3           2.2
+ring_clk    FF      58.4           5.0       57.7           2.8
+==========  ======  =============  ========  =============  ========
 
-The slices stay on the top's tree. Inside a slice the registers are clocked 175.9, 129.8 and 103.4 ps
-after its clock pin at SS, TT and FF (S7s, skew 25.2, 19.3 and 17.1 ps), and 176.2, 130.0 and 103.5
-ps in ``eco1`` (EC2s). The slice's Liberty states this as the clock pin's clock tree path (at SS and
-a sharp edge, 150.2 ps at the shortest and 186.9 ps at the longest), and the top's tree
-drives each slice's pin early by it.
+The slices stay on the top's tree. Inside a slice the registers are clocked 191.1, 140.3 and
+111.3 ps after its clock pin at SS, TT and FF (R3r, skew 35.4, 27.6 and 23.5 ps), and 191.3, 140.5
+and 111.5 ps in ``eco1``. Release 1.0's slice read 175.9, 129.8 and 103.4 ps (S7s). The slice's
+Liberty states this as the clock pin's clock tree path (at SS and a sharp edge, 123.8 ps at the
+shortest and 206.8 ps at the longest in R3r), and the top's tree drives each slice's pin early by
+it.
 
 Our port budgets count from the mean clock arrival at our registers. The chip's tree must therefore
 drive our ``clk`` pin early by the block's insertion delay at each corner, so that our registers are
 clocked together with the chip's registers at the other end of each port path, as the top does for
 its slices. The ``voq_top`` Liberty states it as each clock pin's clock tree path. For ``clk`` at
-SS and a sharp edge this is 269.2 ps at the shortest and 324.3 ps at the longest, and the ``.clock``
-file gives the mean, 286.8 ps (172.1 ps at FF, 213.8 ps at TT). These are timed on the flow's
-extraction, so they lie below the sign-off's figures above. ``ring_clk``, whose ports have a budget
-of 1.6 ns, reads 82.2, 50.0 and 61.9 ps.
+SS and a sharp edge this is 248.7 ps at the shortest and 343.2 ps at the longest, and the ``.clock``
+file gives the mean, 305.8 ps (182.7 ps at FF, 227.8 ps at TT), in the hand-off views of R3r (286.8,
+172.1 and 213.8 ps in release 1.0). These are timed on the flow's extraction, so they lie below the
+sign-off's figures above. ``ring_clk``, whose ports have a budget of 1.6 ns, reads 83.5, 50.6 and
+62.7 ps. The ``eco1`` views give the same means.
 
 Ports
 -----
@@ -264,9 +275,9 @@ The west and east pins are on M4 and M6, the south pins on M7. The cell bus span
 credit and return pins y = 29.904 to 39.632 on the east edge. The south pins lie between x = 134.096
 and 261.328.
 
-In the routed top's netlist (T9) every output leaves a flop through buffers and an inverter only,
-but for three that the RTL gates with a reset. ``link_ready`` and
-``deq_req_ready`` are the AND of the steering unit's ready register and the ``clk`` reset
+In the routed top's netlist (R3r, as in T9) every output leaves a flop, in the top or in a slice,
+through buffers and an inverter only, but for three that the RTL gates with a reset. ``link_ready``
+and ``deq_req_ready`` are the AND of the steering unit's ready register and the ``clk`` reset
 synchronizer. ``ring_in_ready`` is the AND of the ring node's ready register and the ``ring_rst_n``
 pin, so it is the one path from an input pin to an output pin. ``rst_n`` and ``ring_rst_n`` assert
 asynchronously and reach their synchronizers within one period of their clock. ``test_mode`` is 0 in
@@ -276,15 +287,15 @@ Cell bus
 --------
 
 The neighbor's 576-bit cell bus enters at the west edge and leaves at the east edge two ``clk``
-cycles later, through our flops. It has no reset, no enable and no clock gate. In the routed top (T9)
-the two stages were placed near the middle of the die (mean x 197.2 and 226.1), and the bus from
-``cell_in`` through both stages to ``cell_out`` takes 101.2 mm of M6 and 15.0 mm of M7, of the
-top's 147.8 and 35.4 mm, with the rest on M2 to M5 where no slice stands.
+cycles later, through our flops. It has no reset, no enable and no clock gate. In the routed top of
+R3r the two stages were placed near the middle of the die (mean x 211.6 for the west stage and 258.8
+for the east stage, 197.2 and 226.1 in T9), not in the west and east strips of the plan. Summed from
+the routed DEF of R3r, the bus from ``cell_in`` through both stages to ``cell_out`` takes 97.6 mm of
+M6 and 15.1 mm of M7, of the top's 143.2 and 36.4 mm, with the rest on M2 to M5 where no slice
+stands (101.2 and 15.0 mm of 147.8 and 35.4 mm in T9).
 
-The top routes signals and supply on M1 to M7 over the whole die. ``top_views.tcl`` writes the
-abstract with every layer that the top uses blocked over the whole outline, as the slice's LEF blocks
-M1 to M5. The chip keeps its own signals over the block to M8 and M9, and reaches the cell bus only
-at the pins.
+The top routes signals and supply on M1 to M7 over the whole die, and the chip reaches the cell bus
+only at the pins (see Abstracts).
 
 Time base
 ---------
@@ -346,14 +357,15 @@ output, so each stage inverts the shifted value. Each level's chain order is its
 =====================  ===============  ========  ====================  ====================
 Chains                 Ports            Clock     Length, ``base``      Length, ``eco1``
 =====================  ===============  ========  ====================  ====================
-4k to 4k+3, slice k    ``[4k+3:4k]``    clk       681, 682, 681, 682    684, 685, 685, 684
+4k to 4k+3, slice k    ``[4k+3:4k]``    clk       681, 682, 681, 682    685, 685, 684, 684
 32 to 34, top          ``[34:32]``      clk       750 each              750 each
 35, top                ``[35]``         ring_clk  70                    70
 =====================  ===============  ========  ====================  ====================
 
-The shift mode's setup slack is +7,911 ps at SS and its hold slack +7.2 ps at FF (T9s). A shift
-through all 36 chains of the ``base`` netlists passed on T9 (``make scan-shift-top``), and one through
-the changed slice's four chains on ``eco1`` (``make eco1-scan-shift``).
+The lengths are those of R3r. In the top's sign-off of R3r the shift mode keeps +7,917 ps of setup
+at SS and +6.6 ps of hold at FF, and in flat timing +7,911 ps and +7.2 ps. In R3r a shift
+through all 36 chains of the ``base`` netlists passed (``make scan-shift-top``), and one through the
+changed slice's four chains on ``eco1`` (``make eco1-scan-shift``).
 
 Revisions
 ---------
@@ -370,17 +382,19 @@ View                      ``eco1`` against ``base``
 ``voq_top`` LEF           same, written from the same database
 ``voq_top`` GDS           differs inside the slices only (top database copied)
 ``voq_top`` Liberty       differs, through the slices' timing
-``voq_slice`` netlist     188 cells added and 95 removed in and beside the bank arbiter
-``voq_slice`` SPEF        differs on the 654 rerouted nets
+``voq_slice`` netlist     159 cells added and 89 removed in and beside the bank arbiter
+``voq_slice`` SPEF        differs on the 534 rerouted nets
 ``voq_slice`` LEF         same file
-``voq_slice`` Liberty     differs (insertion delay 166.4 against 166.2 ps at SS)
+``voq_slice`` Liberty     differs (insertion delay 183.8 against 183.6 ps at SS)
 SDC                       same constraints
-Scan chains               slice chains three flops longer (see Scan)
+Scan chains               the slice's chains hold 12 flops more in all (see Scan)
 ========================  ================================================================
 
-The ``voq_top`` and ``voq_slice`` netlists, the top's SPEF and the slice's LEF were compared as
-files on the present builds. The top's LEF and Liberty of both revisions come from ``make
-handoff``, and the model check gave the same worst figures for both to 0.01 ps.
+The figures are those of R3r (the frozen check of ``voq_slice_eco1`` and the views of
+``make handoff``). Compared as files, the ``voq_top`` netlist, SPEF and LEF, the slice's LEF and
+both constraint files of R3r's hand-off views are the same in both revisions, and the top's GDS and
+Liberty and the slice's netlist, SPEF and Liberty differ. The model check gave the same worst
+figures for both revisions to 0.01 ps.
 
 Estimates
 ---------
@@ -391,6 +405,6 @@ Estimates
   places.
 - The static drop is fed over the whole length of all 73 M7 straps of each net, because the chip's
   bump map and the points where its grid lands are not known. Landings at a few points will give a
-  larger drop in the top than 1.17%.
+  larger drop in the top than the 0.42% of R3r.
 - Power comes from a simulation without cell delays, so glitch power is left out.
 - Both corners use the flow's one set of extraction rules.

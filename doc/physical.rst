@@ -5,10 +5,14 @@ The slice is hardened once and placed eight times in the top. Both levels run th
 OpenROAD-flow-scripts stages with our own scripts for the outline, pins, macros, power grid and scan
 (``flow/scripts``), and the constraints in ``constraints/`` serve synthesis, the flow and sign-off.
 Every figure below names the make target that produced it, the report it was read from and the run
-of ``runs/runs.rst`` whose layout it describes. The released layouts are the slice of run S6 (signed
-off as S7s), the top of run T9 (T9s) and the ``eco1`` slice of run EC2 (EC2s, and T9e for the top with
-eight of them), with flat timing F4 and F5. Timing at placement uses ideal clocks and estimated wires,
-and every path through an SRAM uses its typical-only view, so all slack figures here are estimates.
+of ``runs/runs.rst`` whose layout it describes. The layouts of release 1.1 are those of run R3r,
+``make signoff`` on commit 631ce9b, which signs off the ``base`` and ``eco1`` slice and top and runs
+the own checks on them. Its ECO layout stage is run EC16 and its port budget measurement run PB8.
+Release 1.0's layouts were the slice of run S6 (signed off as S7s), the top of run T9 (T9s) and the
+``eco1`` slice of run EC2 (EC2s, and T9e for the top with eight of them), with flat timing F4 and
+F5, and their figures below are marked as release 1.0's. Timing at placement uses ideal clocks and
+estimated wires, and every path through an SRAM uses its typical-only view, so all slack figures
+here are estimates.
 
 Slice floorplan
 ---------------
@@ -23,24 +27,25 @@ cells count at 1.042 times that area (``SLICE_PLACE_GROWTH``), which is what pla
 added in the run before S6 (2,059.4 against 1,976.9 um2, ``runs/slice_signoff_3.rst``). The slice is
 made wider than high by (2 spine - 2 strip - 3 channel) / 4, which makes the die of two rows of four
 slices 2:1. The width is then rounded up to 8 sites (0.432 um) and the height to two rows (0.54 um).
-The core lies 1.08 um inside the outline on every side. The placed slice of S6 fills 52.57% of its
-outline (``make check-targets-slice``), inside the target's 53% +- 0.61, which is the share of one
-rounding step in each direction.
+The core lies 1.08 um inside the outline on every side. The placed slice of R3r fills 52.59% of its
+outline (``make check-targets-slice``, 52.57% in S6), inside the target's 53% +- 0.61, which is the
+share of one rounding step in each direction.
 
-=================================  ===============  ===========================================
-Figure (S6)                        Value            Run
-=================================  ===============  ===========================================
-Standard cells                     1,778.2 um2      ``make floorplan-slice``, ``slice_outline.txt``
-Same, flops as scan flops          1,976.9 um2      same
-Same, at their placed estimate     2,060.0 um2      same
-Six SRAMs                          1,685.4 um2      same
-Outline                            84.672 x 84.240  same
-Utilization of the outline         52.5%            same
-Utilization of the core            55.3%            same
-=================================  ===============  ===========================================
+=================================  ===============  ===============  ===========================================
+Figure                             R3r              S6 (1.0)         Source
+=================================  ===============  ===============  ===========================================
+Standard cells                     1,784.7 um2      1,778.2 um2      ``make floorplan-slice``, ``slice_outline.txt``
+Same, flops as scan flops          1,983.4 um2      1,976.9 um2      same
+Same, at their placed estimate     2,066.7 um2      2,060.0 um2      same
+Six SRAMs                          1,685.4 um2      1,685.4 um2      same
+Outline                            84.672 x 84.240  84.672 x 84.240  same
+Utilization of the outline         52.6%            52.5%            same
+Utilization of the core            55.4%            55.3%            same
+=================================  ===============  ===============  ===========================================
 
-The synthesized slice of S6 has 12,496 cells, 57% of the plan's 22,000, so the outline is smaller
-than the plan's 103 x 97 um. At 22,000 cells (about 3,500 um2) the same rule gives 99.2 x 98.7 um.
+The outline is the same in both releases. The synthesized slice of R3r has 12,549 cells (12,496 in
+S6), 57% of the plan's 22,000, so the outline is smaller than the plan's 103 x 97 um. At 22,000
+cells (about 3,500 um2) the same rule gives 99.2 x 98.7 um.
 
 SRAMs
 ~~~~~
@@ -59,8 +64,8 @@ site in from the core's edges.
 - The banks of a pair stand 9 um apart (``SLICE_BANK_GAP``). The two bank columns span most of the
   core's height and wall the sides of the slice off from the channel. Without the gap every wire
   between a side and the channel passed under the lower bank, and global routing overflowed on
-  3,659 tracks (run S3, ``runs/slice_first_route.rst``). With it, the released slice overflows on 27
-  (S6, see Routing).
+  3,659 tracks (run S3, ``runs/slice_first_route.rst``). With it, release 1.0's slice overflowed on
+  27 (S6), and release 1.1's overflows on 627 (R3r, see Routing).
 - QA stands in the north-west corner in MY and QB in the north-east corner in R0, so that both face
   the control logic between them and the banks.
 - The macros are fixed before the stock macro placer runs, which then leaves them alone.
@@ -70,11 +75,14 @@ site in from the core's edges.
   reaches the pins along M4. A via there put an M4 pad 32 nm from a pin's wire, which broke the
   deck's end spacing in the top (run T4s, ``runs/slice_pin_edges.rst``).
 
-In the routed slice of S6, with the flow's extracted wires at the slow corner, the walk loop (bank
-read data to the read enable and address of the next bank) keeps 221.2 ps of slack, worst at
-``u_bank2.u_macro/ren_in``. That leaves the ECO's extra gate level far more than the 60 ps it needs,
-and the routed ``eco1`` slice of EC2 keeps 122.8 ps. Both figures come from the ECO stage's record
-(``make eco1-layout``, ``eco1_layout.txt``), which times the loop before and after the change.
+In the routed slice of R3r, with the flow's extracted wires at the slow corner, the walk loop (bank
+read data to the read enable, read address and read clock gate enable of the next bank) keeps
+290.3 ps of slack, worst at ``u_bank2.u_macro/ren_in`` (``make walk-loop``). The read address keeps
+396.5 ps and the read gate's enable 383.3 ps. That leaves the ECO's extra gate level far more than
+the 60 ps it needs, and the routed ``eco1`` slice of EC16 keeps 153.9 ps. The ECO stage's record
+(``make eco1-layout``, ``eco1_layout.txt``) times the loop before and after the change and reads the
+same 290.3 ps on the base. In release 1.0 the loop kept 221.2 ps in S6 and 122.8 ps in the ``eco1``
+slice of EC2.
 
 Pins
 ~~~~
@@ -86,11 +94,14 @@ All pins are on M5 along the south edge, which faces the spine, four tracks (0.1
 Group   Ports                                                                               Pins  Start (x, um)
 ======  ==================================================================================  ====  =============
 West    ``link_*``, ``deq_*``, ``desc_*``                                                   121   1.08
-Middle  ``scan_*``, ``rst_n``, ``slice_id``, ``time_*``, ``clk``, ``reg_*``, ``init_done``  72    32.62
-East    ``credit_*``, ``ret_*``, ``drop_*``                                                 56    67.22
+Middle  ``scan_*``, ``rst_n``, ``slice_id``, ``time_*``, ``clk``, ``reg_*``, ``init_done``  72    35.424
+East    ``credit_*``, ``ret_*``, ``drop_*``                                                 56    72.84
 ======  ==================================================================================  ====  =============
 
-A port that belongs to no group, or groups that overlap on the edge, stop the floorplan.
+The starts are those that the floorplan log gives (``Slice pins``), the same in S6 and R3r, and each
+pin then takes the next M5 track. The middle group is centred on the edge, and the east group ends
+at the core's corner. A port that belongs to no group, or groups that overlap on the edge, stop the
+floorplan.
 
 Layers and grid
 ~~~~~~~~~~~~~~~
@@ -202,7 +213,8 @@ the 70 ring_clk flops and their 2 clock gates.
 Until run X3 every path from a reset port was bounded in both modes, and each direction of the
 handshake was bounded by clock. The table gives the endpoints that each bound reaches on the routed
 top of run T9 (``make exceptions-top``, which lists them by unit and register). Sign-off's counts are
-the same. The hold exceptions reach the same endpoints as their bounds.
+the same, and the routed top of R3r gives the same counts as the column after. The hold exceptions
+reach the same endpoints as their bounds.
 
 ================================  =============  =============  ===============================================
 Bound                             func           shift          Endpoints
@@ -226,7 +238,8 @@ Handshake into clk                30 / 30        30 / 30        ``address`` (12)
 ================================  =============  =============  ===============================================
 
 Sign-off counted 12 exceptions and 1,836 excepted endpoints before (run X0, func 920, shift 916) and
-13 and 1,048 after (run X3, func 920, shift 128), with every slack figure unchanged. Its count of
+13 and 1,048 after (run X3, func 920, shift 128), with every slack figure unchanged, and 13 and
+1,048 again in R3r. Its count of
 exceptions includes the case analysis statements. Two other ways to take the resets out of the shift
 mode's exceptions were tried (runs X1 and X2 in ``runs/top_exceptions.rst``). Timing them as ports
 missed removal at the clear pins by up to 30.2 ps. With a bound at the clear pins as well, timing
@@ -257,60 +270,72 @@ the slice's number.
 fails where the constraints and the sign-off configuration give a pin different budgets, and where a
 budget reaches no measured pin. ``make check-port-budgets-faults`` shows these three failures on the
 cases in ``tests/cases/port_budgets``, and ``make eco1-check-port-budgets`` checks the ``eco1``
-hierarchy. The table is the output of ``make port-budgets`` on the release 1.0 layouts of run R2 (S6
-and T9, the same as F4), run PB1.
+hierarchy. The table below is the one that ``make check-port-budgets`` writes (``table.rst`` in its
+output folder), here from run PB8 on the ``base`` layouts of R3r. Its budget column is that of the
+constraints of commit 631ce9b.
 
 ===========================================================  ===  ===========  =============  ==============================  ===========  ==========  ================================
 Ports                                                        Dir  Budget (ps)  Top side (ps)  Worst pin                       Early (ps)   Slack (ps)  Notes
 ===========================================================  ===  ===========  =============  ==============================  ===========  ==========  ================================
-``link_valid``, ``link_data``, ``deq_valid``, ``deq_queue``  in   660          590.8          u_slice_3/link_valid (slow)     26.1 (fast)  231.6
-``link_ready``, ``deq_ready``                                out  620          553.2          u_slice_7/link_ready (slow)     37.9 (fast)  178.1
-``desc_valid``                                               out  750          689.2          u_slice_7/desc_valid (slow)     65.8 (fast)  227.9
-``desc_data``                                                out  670          605.9          u_slice_7/desc_data[29] (slow)  38.4 (fast)  246.9       ``desc_data`` 36 of 512 constant
-``desc_ready``                                               in   530          467.8          u_slice_3/desc_ready (slow)     25.8 (fast)  215.4
-``reg_valid``, ``reg_write``, ``reg_addr``, ``reg_wdata``    in   470          407.4          u_slice_3/reg_wdata[9] (slow)   20.5 (fast)  182.8
-``reg_ack``                                                  out  620          551.6          u_slice_3/reg_ack (slow)        58.6 (fast)  395.1
-``reg_rdata``                                                out  440          377.4          u_slice_4/reg_rdata[3] (slow)   45.4 (fast)  477.0
-``time_now``, ``time_load``                                  in   250          188.7          u_slice_0/time_now[0] (slow)    8.9 (fast)   735.7
-``rst_n``, ``slice_id``                                      in   190          124.2          u_slice_3/rst_n (slow)          10.3 (fast)  391.6       ``slice_id`` constant
-``init_done``                                                out  610          540.6          u_slice_0/init_done (slow)      9.2 (fast)   210.7
-``scan_en``, ``scan_in``                                     in   610          548.9          u_slice_2/scan_in[0] (slow)     12.7 (fast)  362.4       ``scan_en`` constant
-``scan_out``                                                 out  750          675.6          u_slice_4/scan_out[0] (slow)    59.7 (fast)  237.7
-``credit_valid``, ``credit_queue``                           in   430          369.2          u_slice_4/credit_valid (slow)   6.5 (fast)   549.2
-``ret_valid``, ``ret_chunk``                                 out  550          486.1          u_slice_0/ret_valid (slow)      1.0 (fast)   261.9       ``ret_chunk`` 24 of 96 constant
-``ret_ready``                                                in   390          320.2          u_slice_4/ret_ready (slow)      26.5 (fast)  257.5
-``drop_valid``                                               out  800          738.0          u_slice_7/drop_valid (slow)     64.5 (fast)  162.4
-``drop_data``                                                out  620          556.5          u_slice_7/drop_data[23] (slow)  39.4 (fast)  358.7       ``drop_data`` 24 of 256 constant
-``drop_ready``                                               in   400          334.7          u_slice_0/drop_ready (slow)     65.7 (fast)  324.9
+``link_valid``, ``link_data``, ``deq_valid``, ``deq_queue``  in   770          692.6          u_slice_3/link_data[38] (slow)  33.6 (fast)  233.3
+``link_ready``, ``deq_ready``                                out  750          659.8          u_slice_7/deq_ready (slow)      33.4 (fast)  177.8
+``desc_valid``                                               out  790          679.1          u_slice_7/desc_valid (slow)     49.5 (fast)  222.7
+``desc_data``                                                out  670          565.0          u_slice_7/desc_data[7] (slow)   45.3 (fast)  352.4       ``desc_data`` 36 of 512 constant
+``desc_ready``                                               in   530          402.8          u_slice_7/desc_ready (slow)     38.7 (fast)  224.6
+``reg_valid``, ``reg_write``, ``reg_addr``, ``reg_wdata``    in   500          437.3          u_slice_3/reg_wdata[13] (slow)  26.1 (fast)  203.6
+``reg_ack``                                                  out  620          532.9          u_slice_0/reg_ack (slow)        38.0 (fast)  374.6
+``reg_rdata``                                                out  530          339.6          u_slice_4/reg_rdata[6] (slow)   26.4 (fast)  533.8
+``time_now``, ``time_load``                                  in   260          179.1          u_slice_0/time_now[10] (slow)   13.3 (fast)  732.3
+``rst_n``, ``slice_id``                                      in   250          182.4          u_slice_1/rst_n (slow)          19.2 (fast)  282.6       ``slice_id`` constant
+``init_done``                                                out  660          587.3          u_slice_4/init_done (slow)      17.5 (fast)  238.4
+``scan_en``, ``scan_in``                                     in   710          630.7          u_slice_2/scan_in[3] (slow)     33.3 (fast)  333.3       ``scan_en`` constant
+``scan_out``                                                 out  750          593.9          u_slice_4/scan_out[2] (slow)    40.2 (fast)  289.9
+``credit_valid``, ``credit_queue``                           in   430          316.1          u_slice_4/credit_valid (slow)   11.2 (fast)  614.7
+``ret_valid``, ``ret_chunk``                                 out  550          509.9          u_slice_4/ret_valid (slow)      6.9 (fast)   305.8       ``ret_chunk`` 24 of 96 constant
+``ret_ready``                                                in   470          446.9          u_slice_4/ret_ready (slow)      32.4 (fast)  225.8
+``drop_valid``                                               out  820          723.0          u_slice_7/drop_valid (slow)     64.6 (fast)  173.5
+``drop_data``                                                out  680          579.9          u_slice_7/drop_data[10] (slow)  35.6 (fast)  337.2       ``drop_data`` 24 of 256 constant
+``drop_ready``                                               in   430          313.6          u_slice_0/drop_ready (slow)     60.1 (fast)  276.9
 ===========================================================  ===  ===========  =============  ==============================  ===========  ==========  ================================
 
 The early column gives the other side in the same terms, with its corner: for an input the earliest
 arrival, for an output the hold uncertainty less the latest hold required time. Every port has an
 early budget of 0. The early side is not judged, because flat timing checks hold on these paths. The
-closest group is ``ret_valid`` and ``ret_chunk``, at 1.0 ps. The slack column is the least setup slack
-of flat timing through the group's pins.
+closest group is ``ret_valid`` and ``ret_chunk``, at 6.9 ps. The slack column is the least setup
+slack of flat timing through the group's pins.
 
-The figures agree, slice for slice and to the rounding, with the table that this section gave before,
-which was taken in the same way at the slow corner from the same layouts in a session outside the
-repository. On the ``eco1`` hierarchy (PB1e) the top side differs by less than 1 ps on every group
-but ``scan_out``, which rises to 686.6 ps. ``scan_in`` and ``scan_out`` pass straight to the top's scan ports, so their
-figures hold the top's own port budget of 300 ps, counted in flat timing from the register nearest
-the mean of the whole hierarchy. The ``eco1`` slices' new flops move that register.
+On the ``eco1`` hierarchy of R3r (``make eco1-check-port-budgets``) no group is over its budget
+either, and the top side differs from the table by less than 0.5 ps on every group. ``scan_in`` and
+``scan_out`` pass straight to the top's scan ports, so their figures hold the top's own port budget
+of 300 ps, counted in flat timing from the register nearest the mean of the whole hierarchy.
 
-Each budget is the larger of the two revisions' figures plus a margin of 60 ps, rounded up to 10 ps,
-and the constraints and the sign-off configuration give the same figures. ``time_now`` and
-``time_load``, and ``rst_n`` and ``slice_id``, have separate tables in the configuration now, as they
-have separate lines in the constraints. The margin is for the top, which is rebuilt around new slice
-views and whose placement and repair then move. We rebuilt the top from the floorplan of T9 three
-times against the release 1.0 slice views. Without a change (PB2) it gave T9's table and flat timing
-again. With the changes at the descriptor merge below (PB3 and PB4), the figures of the groups that
-the change does not touch moved by -47 to +58 ps, and 60 ps covers that. The margin takes the same
-time from the slice, which must be closed again against the new budgets. Those of ``scan_out``,
-``desc_data``, ``reg_ack`` and the link group grow by 160 to 400 ps. That of ``desc_ready`` falls by
-120 ps, which the slice's worst setup path (see Timing margins) gains. The slice's own timing counts
-from its reference register's late arrival and takes no credit for a clock path shared with the top,
-while flat timing does both, so the two differ somewhat on the same path. Flat timing stays the check
-of these paths.
+A budget is set to the top side that a routed hierarchy has shown for its group, plus a margin of
+60 ps, rounded up to 10 ps, when it is first set and whenever a later hierarchy exceeds it, and it
+is never lowered (``runs/port_budgets.rst``). The constraints and the sign-off configuration give
+the same figures, and ``time_now`` and ``time_load``, and ``rst_n`` and ``slice_id``, have separate
+tables in the configuration, as they have separate lines in the constraints. The first budgets came
+from release 1.0's hierarchy (PB1, S6 and T9 of run R2, and PB1e with the ``eco1`` slices), which
+had nine groups over release 1.0's budgets, by up to 156 ps on ``desc_data`` and 326 ps on
+``scan_out``. The margin is for the top, which is rebuilt around new slice views and whose placement
+and repair then move. Three rebuilds of the top from the floorplan of T9 against the release 1.0
+slice views (PB2 to PB4) moved the groups that the descriptor merge change below does not touch by
+-47 to +58 ps. The rebuilds around the 1.1 slices moved some groups further. PB5 had three groups
+over and PB6 one, and each time the budgets of those groups were raised to the new figure plus
+60 ps, until PB7 and PB8 had none over in either revision. The check's own proposal, top side plus
+60 ps, lies below the budget on most groups for that reason, for example 400 ps against 530 ps on
+``reg_rdata``. Two groups keep less than the margin in PB8 without exceeding their budgets,
+``ret_valid`` and ``ret_chunk`` (40.1 ps, proposal 570 ps against 550 ps) and ``ret_ready``
+(23.1 ps, 510 ps against 470 ps), so for them the budget lies below the largest top side yet shown
+plus 60 ps. A rebuild of the top that moves them by the spread of PB2 to PB4 would exceed them.
+
+The margin takes the same time from the slice, which was closed again against the new budgets.
+Against release 1.0's budgets, ``scan_out`` grows by 400 ps, the link group by 270 ps, ``desc_data``
+by 220 ps, the link and dequeue readies by 200 ps and ``drop_data`` and ``reg_rdata`` by 180 ps,
+while ``desc_ready`` falls by 120 ps and ``ret_ready`` and ``drop_ready`` by 30 and 20 ps. The
+slice's worst setup path now starts at ``link_valid`` (see Timing margins). The slice's own timing
+counts from its reference register's late arrival and takes no credit for a clock path shared with
+the top, while flat timing does both, so the two differ somewhat on the same path. Flat timing stays
+the check of these paths.
 
 ``desc_valid`` and ``drop_valid`` feed the descriptor merge and the drop merge without a register on
 the top's side, so the top takes most of the period on them. ``scan_en`` and ``scan_in`` spread from
@@ -320,44 +345,54 @@ at 10 ns, but the flow times them at the functional clock because it leaves ``sc
 Descriptor merge
 ~~~~~~~~~~~~~~~~
 
-``desc_data`` of slice 7 has the largest figure of the output groups that the top registers. On T9
-the merge's output and skid registers stand at x = 70 to 105 um, near the dequeue pins on the west
-edge, and its select logic at 105 to 133 um, while slice 7's descriptor pins lie near x = 300 um. The
-worst bit (29) passes three repeaters over the 170 um to the select logic and two more on the way
-back to its register, 555 ps from the pin to the register at the slow corner. Other bits, such as
-bit 63, pass three hold buffers after the merge's last gate instead. They pad the path from the skid
-register through one gate to the output register, whose gated clock arrives 59 ps later at the slow
-corner.
-Since they sit on the net that every slice's bit shares, all eight slices pay for them. The output
-register's own path to the port keeps 281.6 ps.
+``desc_data`` of slice 7 had the largest figure of the output groups that the top registers. On T9
+of release 1.0 the merge's output and skid registers stood at x = 70 to 105 um, near the dequeue
+pins on the west edge, and its select logic at 105 to 133 um, while slice 7's descriptor pins lie
+near x = 300 um. The worst bit (29) passed three repeaters over the 170 um to the select logic and
+two more on the way back to its register, 555 ps from the pin to the register at the slow corner.
+Other bits, such as bit 63, passed three hold buffers after the merge's last gate instead. They
+padded the path from the skid register through one gate to the output register, whose gated clock
+arrived 59 ps later at the slow corner. Since they sat on the net that every slice's bit shares, all
+eight slices paid for them.
 
-``top_post_place.tcl`` therefore holds the 128 registers in a region across the spine, centred on the
-slices' descriptor pins (x = 171.5 to 176.2 um), and goes on with an incremental global placement,
-which draws the select logic after them. Against the rebuild without it (PB2), the top with the
-region (PB3) gave:
+``top_post_place.tcl`` therefore holds the 128 registers in a region across the spine, centred on
+the slices' descriptor pins (x = 171.5 to 176.2 um), and goes on with an incremental global
+placement, which draws the select logic after them. In the routed top of R3r the 128 registers stand
+at x = 171.6 to 174.8 um. Against the rebuild without it on the release 1.0 slices (PB2), the top
+with the region (PB3) gave the figures below, and the top of release 1.1 (R3r, on the 1.1 slices)
+those of the last column.
 
-========================================  ==================  ==================
-Figure                                    PB2                 PB3
-========================================  ==================  ==================
-``desc_data`` top side, slice 7 (ps)      605.9               535.8
-``desc_data`` top side, slice 0 (ps)      405.3               343.5
-Slack to ``deq_desc_data``, slow (ps)     281.6               159.1
-Slack from ``deq_desc_ready``, slow (ps)  108.1               197.5
-Hold buffers of the top, all              1,179               575
-Hold buffers before the merge             122                 9
-Flat setup, func, slow and fast (ps)      +61.1, +274.1       +61.1, +285.8
-Flat hold, func, slow and fast (ps)       +24.0, +7.4         +4.5, +1.1
-Flat setup, shift, slow and fast (ps)     +7,904.6, +8,114.8  +7,898.9, +8,114.7
-Router violations                         0                   0
-========================================  ==================  ==================
+========================================  ==================  ==================  ==================
+Figure                                    PB2                 PB3                 R3r
+========================================  ==================  ==================  ==================
+``desc_data`` top side, slice 7 (ps)      605.9               535.8               565.0
+``desc_data`` top side, slice 0 (ps)      405.3               343.5               350.7
+Slack to ``deq_desc_data``, slow (ps)     281.6               159.1               not measured
+Slack from ``deq_desc_ready``, slow (ps)  108.1               197.5               not measured
+Hold buffers of the top, all              1,179               575                 818
+Hold buffers before the merge             122                 9                   not counted
+Flat setup, func, slow and fast (ps)      +61.1, +274.1       +61.1, +285.8       +100.3, +283.6
+Flat hold, func, slow and fast (ps)       +24.0, +7.4         +4.5, +1.1          +20.7, +7.2
+Flat setup, shift, slow and fast (ps)     +7,904.6, +8,114.8  +7,898.9, +8,114.7  +7,911.3, +8,119.5
+Router violations                         0                   0                   0
+========================================  ==================  ==================  ==================
 
-The hold buffers before the merge are gone, and every slice's ``desc_data`` is 60 to 100 ps shorter.
-The other groups stay within the budgets above. The lower hold margins lie at ``u_link_steer``, and
-at ``u_cell_bus`` at the slow corner, away from the merge. A rebuild in which the registers were only
-moved into the region, without placing again (PB4), kept ``desc_data`` at 609.9 ps because the select
-logic stayed behind, and its hold margins fell as far (+7.5 and +4.5 ps), so we take them as the
-spread of a rebuild. The top's own sign-off was not run on PB3, nor flat timing with the ``eco1``
-slices, and the budgets above are set from T9, not from PB3.
+In PB3 the hold buffers before the merge were gone, and every slice's ``desc_data`` was 60 to 100 ps
+shorter. The other groups stayed within the budgets above. The lower hold margins lay at
+``u_link_steer``, and at ``u_cell_bus`` at the slow corner, away from the merge. A rebuild in which
+the registers were only moved into the region, without placing again (PB4), kept ``desc_data`` at
+609.9 ps because the select logic stayed behind, and its hold margins fell as far (+7.5 and
++4.5 ps), so we take them as the spread of a rebuild.
+
+In R3r the worst ``desc_data`` pin of slice 7 is bit 7, 565.0 ps on the top's side (PB8), and slice
+0's worst is 350.7 ps (bit 33). The R3r column's port figures come from ``make check-port-budgets``,
+its hold buffers from the top's stage logs and its flat figures from ``make flat-timing``. The two
+slacks at the top's dequeue ports were taken on PB2 and PB3 in a way that the repository does not
+hold. In the top's own sign-off of R3r, at SS, ``deq_desc_data`` keeps 207.5 ps and the path from
+``deq_desc_ready`` into the merge's ready registers 201.1 ps (312.5 and 120.9 ps in release 1.0's
+top sign-off T9s, where ``deq_desc_ready`` ended in the dequeue steering instead). The flat hold
+margins of R3r, +20.7 ps at the slow corner and +7.2 ps at the fast one, lie at ``u_cell_bus`` and
+in the return merge's scan inputs, not at the merge.
 
 Scan
 ----
@@ -370,27 +405,107 @@ clock's flops into vertical bands of equal count and walks each band in rows of 
 row end. SDFH has only QN, so each stage inverts the shifted value. ``results/.../scan_chains.txt``
 lists each chain in order.
 
-=======  ==============================  =========================  =======================
-Level    Chains                          Flops per chain            Run
-=======  ==============================  =========================  =======================
-Slice    ``scan_in[0]`` to ``[3]``, clk  681 to 682                 S6, ``make place-slice``
-Top      ``scan_in[32]`` to ``[34]``,    750 (clk), 70 (ring_clk)   T9, ``make place-top``
-         clk; ``scan_in[35]``, ring_clk
-=======  ==============================  =========================  =======================
+Chained by place, a shift often runs between registers on different leaves of the clock tree, and a
+capturing register clocked later than the launching one by more than its clock-to-output needs hold
+buffers. In the slice, ``post_cts.tcl`` therefore walks each chain again once the tree stands
+(``SCAN_ORDER_BY_CLOCK``). A chain keeps its registers and its ports, and its leaves are taken in
+the order of their early arrival at the fast corner, where hold is closed, latest first, so that
+every hop between leaves runs towards an earlier clock. Within a leaf the walk goes to the nearest
+register next. The chain record is written again, and the ECO stage and the scan shift simulation of
+the routed slice read it. The top's chains keep their order.
 
-The ``eco1`` slice adds its twelve new flops to these chains, which then hold 684 to 685 flops
-(EC2, ``eco1_layout.txt``).
+=======  ==============================  =========================  ========================================
+Level    Chains                          Flops per chain            Run
+=======  ==============================  =========================  ========================================
+Slice    ``scan_in[0]`` to ``[3]``, clk  681, 682, 681, 682         R3r, ``scan_chains.txt`` of the routed
+                                                                    slice, ``make check-targets-slice``
+Top      ``scan_in[32]`` to ``[34]``,    750 (clk), 70 (ring_clk)   R3r, ``make check-targets-top``
+         clk; ``scan_in[35]``, ring_clk
+=======  ==============================  =========================  ========================================
+
+The lengths are those of release 1.0 (S6 and T9) too. The ``eco1`` slice adds its twelve new flops
+to these chains, which then hold 685, 685, 684 and 684 flops (EC16, ``eco1_layout.txt``, 684 to 685
+in EC2). In R3r a shift through every chain passes on the routed netlists, the slice's four alone
+(``make scan-shift-slice``), all 36 in the top (``make scan-shift-top``) and the ``eco1`` slice's
+four (``make eco1-scan-shift``).
 
 Hold buffers
 ------------
 
 The SRAMs need 50 ps of hold, 55 ps with the derate of their typical-only view, plus 8 ps of
-uncertainty. The routed slice of S6 has 1,403 hold buffers, 1,107 inserted after the tree and 296
-after global routing (``4_1_cts.log`` and ``5_1_grt.log`` of ``make route-slice``), against the plan's
-estimate of about 1,000 (three on each flop-driven SRAM input). The top of T9 has 1,179, 402 after
-the tree and 777 after global routing. The slice's worst hold slack at the fast corner is +9.4 ps in
-its sign-off (S7s), just under the 10 ps that its repair aims for (``HOLD_SLACK_MARGIN``), and the
-top's is +7.2 ps (T9s) against its 5 ps.
+uncertainty. Release 1.0's routed slice had 1,403 hold buffers (S6, 1,107 after the tree and 296
+after global routing), against the plan's estimate of about 1,000. 611 of the paths that they padded
+ended at scan inputs, and 174 at SRAM inputs, whose clocks arrived 28 to 30 ps after the registers'.
+
+``make hold-buffers-slice`` counts the buffers that hold repair inserted (named ``hold`` and a
+number) in the routed DEF, by what they feed, and fails over 700. ``make hold-buffers-faults`` shows
+it failing on a case layout, on a DEF cut short and beside a log that names fewer buffers than the
+layout holds. The release 1.1 slice (R3r) has 241:
+
+==============================  =======  =======
+Feeding                         Buffers  Pins
+==============================  =======  =======
+Scan inputs of flops            36       29
+Data inputs of flops            83       56
+SRAM inputs                     23       19
+Ports                           62       58
+Logic gates, and several kinds  37       39
+==============================  =======  =======
+
+The early SRAM clocks take most of the SRAM inputs' buffers away, and the scan walk by clock arrival
+most of the scan inputs' (runs C5 and C6). The hold buffer cells HB1xp67 to HB4xp67 stay barred:
+freed, they also served as port buffers, 30 ps longer on each slice output. The top of R3r has 818
+hold buffers, 433 after the tree and 385 after global routing (1,179 in T9 of release 1.0), fewer
+since the descriptor merge's registers stand by the slices' pins. Each level's repair aims at a hold
+margin (``HOLD_SLACK_MARGIN``), 10 ps in the slice and 5 ps in the top.
+
+Power
+-----
+
+The sign-off's power check runs the sustained workload at the typical corner, on activity from a
+simulation without cell delays, and adds 2.0 mW for each SRAM beyond its Liberty. The top counts
+each slice at the figure of the slice's own run. The specification allows 22.0 mW a slice and
+190.0 mW for the top, and the locked limits hold both as goals (``power_mw``), which pass in all
+four configurations of R3r. Figures in mW:
+
+=============  ========  ======  ========  =========  =======  ===================  =====
+Level          Revision  Total   Internal  Switching  Leakage  Beyond the cells     Run
+=============  ========  ======  ========  =========  =======  ===================  =====
+``voq_slice``  base      16.02   2.57      0.63       0.81     12.00 (six SRAMs)    R3r
+``voq_slice``  eco1      16.04   2.59      0.64       0.81     12.00                R3r
+``voq_top``    base      139.69  4.90      6.64       0.02     128.13 (8 slices)    R3r
+``voq_top``    eco1      139.84  4.90      6.64       0.02     128.28               R3r
+``voq_slice``  base      44.21   30.67     0.74       0.80     12.00                R2
+``voq_top``    base      364.93  4.72      6.52       0.02     353.67               R2
+=============  ========  ======  ========  =========  =======  ===================  =====
+
+The internal, switching and leakage columns are the level's own cells and SRAMs, and the top's own
+cells take 11.56 mW in both revisions. By group the ``base`` slice of R3r spends 0.83 mW in its
+clock tree, 1.20 mW in its registers, 0.19 mW in its logic and 13.79 mW in its SRAMs, the fixed
+12.0 mW included (44.21 mW with 41.82 mW in the SRAMs in R2).
+
+Each SRAM's internal power is the clock energy that its Liberty charges on every edge of ``rclk``
+and ``wclk``. Behind the port clock gates it is charged only in the cycles in which the port is
+enabled. ``make sram-clock-energy`` tabulates it from the sign-off's power table by instance
+(``scripts/sram_power.tcl``), and the same script gave release 1.0's figures from the instance table
+of that release's ``voq_slice`` sign-off. Internal power in mW:
+
+=================================  =============  ==========  ==========
+SRAM                               1.0 (R2)       R3r, base   R3r, eco1
+=================================  =============  ==========  ==========
+``u_qa`` (queue table A)           4.841          0.332       0.332
+``u_qb`` (queue table B)           4.842          0.534       0.534
+``u_bank0``                        4.838          0.040       0.040
+``u_bank1``                        4.838          0.040       0.040
+``u_bank2``                        4.838          0.032       0.032
+``u_bank3``                        4.838          0.033       0.033
+Six SRAMs                          29.036         1.011       1.011
+Their 12 clock gates, all power    none           0.015       0.015
+=================================  =============  ==========  ==========
+
+The banks keep under 1% of their clock energy, since the walk and the dequeue read them in few
+cycles, and the queue tables 7% (QA) and 11% (QB). The SRAM figures are estimates, because the
+SRAMs' power is only what their typical-only Liberty and the fixed 2.0 mW state.
 
 IR drop
 -------
@@ -402,61 +517,93 @@ top is fed where the chip's grid lands on its M7 straps. Each SRAM counts at 2.0
 check feeds each level over its own supply pins (the slice's M5 straps, the top's M7 straps), since
 the chip's bump positions are not known yet.
 
-The sign-off check draws a slice's 44.2 mW at the middle of each of its 19 M5 supply pins per net,
-about 3.4 mA each. With M6 straps at a plain pitch, the nearest strap crossed those pins up to 1.8 um
-from the middle, and that length of 0.12 um M5 alone carried 16 mV of the top's 27.5 mV (3.93%, run
-T7s). The rest lay in the two cuts of each M5 to M6 crossing and in the M6 and M7 straps.
+In release 1.0 the sign-off check drew a slice's 44.2 mW at the middle of each of its 19 M5 supply
+pins per net, about 3.4 mA each. With M6 straps at a plain pitch, the nearest strap crossed those
+pins up to 1.8 um from the middle, and that length of 0.12 um M5 alone carried 16 mV of the top's
+27.5 mV (3.93%, run T7s). The rest lay in the two cuts of each M5 to M6 crossing and in the M6 and
+M7 straps.
 
 The top's M6 straps therefore come in pairs of 0.544 um straps, VDD below and VSS above each row's
 middle line with 0.096 um between them (``TOP_M6_STRAPS``). ``top_pdn.tcl`` finds the middle lines
 from the placed slices' supply pins and picks the pitch nearest 6.4 um that divides the distance
 between the two rows exactly (6.345 um for 114.21 um), so every slice pin meets its own net's strap
 0.32 um from its middle. The M5 to M6 and M6 to M7 crossings take 14 cuts each, at a cut pitch that
-keeps the cuts 48 nm apart, and the M7 straps stand every 5.4 um. The top then reads 1.17% (VDD) and
-1.05% (VSS) (run T9s, 1.17% in T9e), and the slice itself 0.48% (VSS, runs S7s and EC2s). A trial
-with the slice's M5 straps at half their pitch read 0.31% (run T8), but the top's share was met
-without changing the signed-off slice.
+keeps the cuts 48 nm apart, and the M7 straps stand every 5.4 um. With that grid release 1.0's top
+read 1.17% (VDD) and 1.05% (VSS) (run T9s, 1.17% in T9e), and its slice 0.48% (VSS, runs S7s and
+EC2s). A trial with the slice's M5 straps at half their pitch read 0.31% (run T8), but the top's
+share was met without changing the signed-off slice.
+
+The grid of release 1.1 is the same, but for the top's M7 straps, which now end at the die's edge.
+The SRAMs' clock gates take the slice from 44.2 to 16.0 mW (see Power), so the drop falls with the
+current. The sign-off check of R3r reads:
+
+=============  ========  ===========  ===========  =====================================  =============
+Level          Revision  VDD          VSS          Worst point                            Limit
+=============  ========  ===========  ===========  =====================================  =============
+``voq_slice``  base      0.17%        0.18%        ``clkbuf_leaf_7_clk`` (64.368, 49.41)  1.0%
+``voq_slice``  eco1      0.17%        0.18%        same                                   1.0%
+``voq_top``    base      0.42%        0.38%        slice 1 (VDD), slice 2 (VSS)           2.0%
+``voq_top``    eco1      0.42%        0.38%        same                                   2.0%
+=============  ========  ===========  ===========  =====================================  =============
+
+Release 1.0's slice read 0.35% and 0.48% and its top 1.17% and 1.05% (S7s, T9s). The top's check now
+counts 219 supply pin shapes per net on M7, the 73 straps and the short pieces at their ends that
+the grid marks as pins (see the integration notes, Abstracts), where release 1.0 counted 73.
 
 Placement results
 -----------------
 
-The figures come from the synthesis and placement of the released layouts, S6 for the slice and T9
-for the top.
+The figures come from the synthesis and placement of the layouts of R3r. ``make signoff`` does not
+run the placement check, and R3r's build holds no check of the top, so we ran its scripts
+(``report_place.tcl`` and ``check_place.tcl``, as ``make check-slice`` and ``make check-top`` call
+them) on R3r's placed databases, with the output in a scratch folder. The SLVT shares agree with
+``make slvt-share-slice`` and ``slvt-share-top`` in R3r (8.13% and 0.25%). Release 1.0's figures (S6
+and T9) stand beside them.
 
-===========================  ========  ========  ==========================================================
-Figure                       Slice     Top       Run
-===========================  ========  ========  ==========================================================
-Cells after synthesis        12,496    7,173     ``make synth-slice``, ``synth-top``, ``counts.txt``
-Plan's estimate              22,000    12,000    same
-Flops after synthesis        2,726     2,328     same
-SLVT share after synthesis   5.1%      1.3%      same
-Setup slack by the estimate  -31 ps    +1 ps     ``synth.log``, layout estimate
-Cells after placement        13,946    13,520    ``make place-slice``, ``place-top``, ``check/figures.rpt``
-SLVT share after placement   7.3%      1.9%      same
-Core utilization             56.4%     75.2%     same, the top counting the slices
-Worst setup slack            +42.7 ps  +61.2 ps  ``check/timing.rpt``
-Total negative setup slack   0         0         same
-Worst hold slack             -8.6 ps   +4.7 ps   same, before hold repair
-===========================  ========  ========  ==========================================================
+===========================  ========  ========  ========  ========  ==========================================================
+Figure                       Slice     Top       Slice     Top       Source
+                             R3r       R3r       S6        T9
+===========================  ========  ========  ========  ========  ==========================================================
+Cells after synthesis        12,549    7,173     12,496    7,173     ``make synth-slice``, ``synth-top``, ``counts.txt``
+Plan's estimate              22,000    12,000    22,000    12,000    same
+Flops after synthesis        2,726     2,328     2,726     2,328     same
+SLVT share after synthesis   4.7%      1.3%      5.1%      1.3%      same
+Setup slack by the estimate  -36 ps    +1 ps     -31 ps    +1 ps     ``synth.log``, layout estimate
+Cells after placement        14,040    14,279    13,946    13,520    ``make check-slice``, ``check-top``, ``check/figures.rpt``
+SLVT share after placement   8.1%      0.2%      7.3%      1.9%      same
+Core utilization             56.5%     75.3%     56.4%     75.2%     same, the top counting the slices
+Worst setup slack            +69.7 ps  +38.8 ps  +42.7 ps  +61.2 ps  ``check/timing.rpt``
+Total negative setup slack   0         0         0         0         same
+Worst hold slack             -8.9 ps   +4.6 ps   -8.6 ps   +4.7 ps   same, before hold repair
+===========================  ========  ========  ========  ========  ==========================================================
 
 The top reads the slice through the routed slice's timing views (``make views-slice``). Both levels
-use ideal clocks at placement. The slice's worst path at placement runs from the request buffer's
-dequeue slot to the walker's queue register (``u_walker.queue[5]``), and the top's ends at the cell
-bus output (``cell_out[59]``). Synthesis estimated the slice's worst path, from the drop FIFO's count
-to ``drop_valid``, 31 ps short of the period.
+use ideal clocks at placement. In R3r the slice's worst path at placement runs from ``slice_id`` to
+``desc_data[11]`` (see Timing margins for that path) and the worst register path ends at the
+walker's queue register (``u_walker.queue[0]``), as in S6. The top's worst path ends at the cell bus
+output (``cell_out[491]``, ``cell_out[59]`` in T9). Synthesis estimated the slice's worst path, from
+the descriptor FIFO's count to ``desc_valid``, 36 ps short of the period (in release 1.0 the drop
+FIFO's count to ``drop_valid``, 31 ps), and the top's, in the return merge, 1 ps inside it.
 
 Clock trees
 -----------
 
-The slice's tree is built with the SRAMs' clock pins taken off the clock net (``pre_cts.tcl``), so
-that the tree builder does not give them a macro tree of their own, which clocks them apart from
-the registers. After the tree, each SRAM gets a BUFx12 leaf buffer of its own, fed from the net that
-feeds the nearest register leaf (``post_cts.tcl``). Its two clock pins load 50 fF, about twice a
-register leaf, and on a shared leaf an SRAM was clocked up to 114 ps after the registers that launch
-into it, which took 1,122 hold buffers at 16 pending-flush entries against 774 with their own buffers
-(run S1, ``runs/slice_first_route.rst``). The constraints are then read again
-with the tree built, so that the port budgets count from the registers' mean arrival, and setup and
-hold are repaired.
+Each SRAM port's clock passes its own clock gate (see the specification). Left on the clock net,
+the gates would be clocked with the registers and the tree builder would buffer each gate's output,
+so that the SRAMs capture two cell delays behind the registers and their 55 ps of hold comes on top
+(run C3, ``runs/sram_clock_gating.rst``). The slice's tree is therefore built with the gates' clock
+pins taken off the net (``pre_cts.tcl``), each gate sized to ICGx8DC, since it alone drives the
+macro's 25 fF pin. After the tree (``post_cts.tcl``) each SRAM's two gates stand by its clock pins
+and share a BUFx4, which is fed from the tree net at which both pins arrive no later than the
+registers' mean at the slow corner. The search starts at the net that feeds the register leaf
+nearest to the buffer and climbs one level at a time, and the flow stops if even the clock port's
+net leaves an SRAM late. Gates joined straight to the upper nets were tried first (C1, C2): their
+load there made the whole tree later. The constraints are then read again with the tree built, so
+that the port budgets count from the registers' mean arrival, and setup and hold are repaired.
+
+The early SRAM clock costs the SRAMs' input paths setup, and a read clock gate's enable is captured
+a gate delay ahead of its SRAM, with 73 to 96 ps of setup. The read gates therefore open on their
+port's requests (see the specification), which leave the arbitration out of their enables.
 
 The slices stay on the top's tree. Each slice's timing view states its insertion delay as the clock
 pin's clock tree path, and the tree builder drives the slice pins early by as much. The tree stage
@@ -465,24 +612,21 @@ writes the registers' mean arrival and each macro clock pin's arrival to ``4_cts
 ==========================================  ===============  ==================================
 Figure                                      Value            Run
 ==========================================  ===============  ==================================
-Slice insertion delay, slow / typ / fast    166.2 / 123.0 /  S6, ``make views-slice``,
-                                            98.3 ps          ``views/voq_slice_CORNER.clock``
-SRAM clock pins in the slice, late (slow)   211.5 to 217.8   S6, ``make cts-slice``,
+Slice insertion delay, slow / typ / fast    183.6 / 135.2 /  R3r, ``make views-slice``,
+                                            107.6 ps         ``views/voq_slice_CORNER.clock``
+SRAM clock pins in the slice, slow, ahead   20.2 to 54.8 ps  R3r, ``make clock-arrivals-slice``
+of the registers' mean (183.6 ps)
+Same, fast, ahead of 107.6 ps               10.6 to 29.1 ps  same
+Read and write clock of one SRAM, apart     0.6 ps at most   same
+Slice clock pins at the top, late (slow)    166.4 to 176.1   R3r, ``make cts-top``,
                                             ps               ``4_cts_clock.txt``
-Slice clock pins at the top, late (slow)    166.8 to 176.6   T9, ``make cts-top``,
-                                            ps               ``4_cts_clock.txt``
-Same, early (fast)                          85.3 to 95.8 ps  same
-Registers' mean arrival in the top alone,   315.8 / 185.4    T9s, figure ``clock_arrival``
-slow / fast                                 ps
-Registers' mean arrival, flat, slow: top /  310.6 / 319.8    layouts of F4, flat timing session
-slices                                      to 325.4 ps      of our own, midway between early
-                                                             and late
-Same, fast                                  181.5 / 186.6    same
-                                            to 193.2 ps
+Same, early (fast)                          86.7 to 95.6 ps  same
 ==========================================  ===============  ==================================
 
-In the flat design the slices' registers are clocked 9 to 15 ps after the top's own on average at
-the slow corner. The top's mean leaves out its ring_clk registers, which arrive near 101 ps.
+Release 1.0's SRAM pins arrived 27.6 to 30.1 ps after the registers' mean at the slow corner and
+6.4 to 11.0 ps at the fast one (same target on the layout of S6). The queue tables' buffers are fed
+from the tree's root buffer, four levels above their nearest leaves, and the banks' three levels
+above theirs, since one level further down their pins arrived after the mean.
 
 Routing
 -------
@@ -495,27 +639,57 @@ neighbours, which no limit asks for. At the top that took 11,563 buffers and the
 ==============================  ===============  ===============  ======================================
 Figure                          Slice            Top              Run
 ==============================  ===============  ===============  ======================================
-Global routing overflow         27 tracks        111 tracks       S6 and T9, ``make grt-slice``,
-                                                                  ``grt-top``, ``5_1_grt.log``
-Router violations               0                0                S7s and T9s, check ``routing``
-Hold buffers, tree and routes   1,107 and 296    402 and 777      S6 and T9, ``4_1_cts.log``,
+Global routing overflow         627 tracks       779 tracks       R3r, ``make grt-slice``, ``grt-top``,
+                                                                  ``5_1_grt.log``
+Same, release 1.0               27 tracks        111 tracks       S6 and T9
+Router violations               0                0                R3r, check ``routing``
+Hold buffers, tree and routes   90 and 151       433 and 385      R3r, ``4_1_cts.log``,
                                                                   ``5_1_grt.log``
 ==============================  ===============  ===============  ======================================
 
-The overflow is the global router's last figure before repair in ``5_1_grt.log``. Both levels then
-routed in detail with no violation. The sign-off records of the released layouts are
-``runs/slice_signoff_3.rst`` (S6s, S7s), ``runs/top_signoff_3.rst`` (T9s, F4) and
-``runs/eco1_signoff.rst`` (EC2s, T9e, F5), and their timing is summed up below.
+The overflow is the global router's last figure before repair in ``5_1_grt.log``, tracks over the
+adjusted capacity on edges that all have free tracks left. Both grew against release 1.0, and we
+have not traced how much of it each change of release 1.1 takes. Both levels then routed in detail
+with no violation, and the sign-off's routing check of R3r found none at either level. Release
+1.0's sign-off records are ``runs/slice_signoff_3.rst`` (S6s, S7s), ``runs/top_signoff_3.rst`` (T9s,
+F4) and ``runs/eco1_signoff.rst`` (EC2s, T9e, F5). The timing of R3r is summed up below, beside
+theirs.
 
 Timing margins
 --------------
 
 Both revisions meet setup and hold at every level, in both modes, at SS and FF. The table gives the
-slack left, in ps. The sign-off runs time each level alone (the top with the slices' timing views)
-on their own extraction, and flat timing times the routed top with its eight routed slices on the
-flow's extraction. ``make path-excerpts`` reads the same reports and writes the three worst setup and
-hold paths of each level and revision to ``runs/worst_paths.rst``. It stops on a missing report, a
-path that ends before its slack, or a worst slack that disagrees with the run's own figure.
+slack left in R3r, in ps. The sign-off runs time each level alone (the top with the slices' timing
+views) on their own extraction, and flat timing (``make flat-timing`` and ``make eco1-flat-timing``)
+times the routed top with its eight routed slices on the flow's extraction. ``make path-excerpts``
+reads the same reports and writes the three worst setup and hold paths of each level and revision to
+``runs/worst_paths.rst``, which R3r wrote again. It stops on a missing report, a path that ends
+before its slack, or a worst slack that disagrees with the run's own figure.
+
+=========  ========  =====  ========  =======  ========  =======  =====
+Level      Revision  Mode   Setup SS  Hold SS  Setup FF  Hold FF  Run
+=========  ========  =====  ========  =======  ========  =======  =====
+voq_slice  base      func   +53.7     +14.3    +92.8     +5.1     R3r
+voq_slice  base      shift  +8,942.6  +14.3    +8,981.7  +5.1     R3r
+voq_slice  eco1      func   +53.4     +14.4    +92.9     +5.1     R3r
+voq_slice  eco1      shift  +8,942.3  +14.4    +8,981.8  +5.1     R3r
+voq_top    base      func   +155.8    +17.8    +296.5    +6.6     R3r
+voq_top    base      shift  +7,917.2  +17.8    +8,122.2  +6.6     R3r
+voq_top    eco1      func   +155.8    +17.8    +296.5    +6.6     R3r
+voq_top    eco1      shift  +7,917.2  +17.8    +8,122.2  +6.6     R3r
+flat       base      func   +100.3    +20.7    +283.6    +7.2     R3r
+flat       base      shift  +7,911.3  +20.7    +8,119.5  +7.2     R3r
+flat       eco1      func   +19.2     +20.8    +285.2    +7.2     R3r
+flat       eco1      shift  +7,911.3  +20.8    +8,119.5  +7.2     R3r
+=========  ========  =====  ========  =======  ========  =======  =====
+
+The shift mode runs at 10 ns, so its setup margins are wide. Its hold margins equal the functional
+ones, because the same paths are timed in both modes and set the worst hold paths. The ``eco1`` top
+is the ``base`` top with the changed slices in it, read through their views, so its margins are
+those of ``base``. Paths through the SRAMs rest on their typical-only view, so all of these are
+estimates.
+
+Release 1.0 gave the table below (S7s, EC2s, T9s, T9e, F4 and F5, the same figures in R2).
 
 =========  ========  =====  ========  =======  ========  =======  =====
 Level      Revision  Mode   Setup SS  Hold SS  Setup FF  Hold FF  Run
@@ -534,68 +708,99 @@ flat       eco1      func   +38.1     +24.0    +273.3    +7.4     F5
 flat       eco1      shift  +7,904.6  +24.0    +8,114.8  +7.4     F5
 =========  ========  =====  ========  =======  ========  =======  =====
 
-The shift mode runs at 10 ns, so its setup margins are wide. Its hold margins equal the functional
-ones, because the scan inputs are timed in both modes and set the worst hold paths. The ``eco1`` top
-is the ``base`` top with the changed slices in it, read through their views, so its margins are those
-of ``base``. Paths through the SRAMs rest on their typical-only view, so all of these are estimates.
+Margins that fell
+~~~~~~~~~~~~~~~~~
+
+No margin may fall by more than 10 ps against release 1.0 unless the notes say which, why and what
+was tried. Five margins fell by more, counting each shift mode figure with its functional twin,
+which lies on the same path. Every other margin held within 10 ps or rose.
+
+=========  ========  ============================  ===========  ==========  ========
+Level      Revision  Margin                        Release 1.0  R3r         Change
+=========  ========  ============================  ===========  ==========  ========
+voq_slice  base      setup FF, func (shift)        +184.8       +92.8       -92.0
+                                                   (+9,073.7)   (+8,981.7)
+voq_slice  eco1      setup FF, func (shift)        +183.5       +92.9       -90.6
+                                                   (+9,072.4)   (+8,981.8)
+voq_slice  base      hold SS, func and shift       +28.9        +14.3       -14.6
+voq_slice  eco1      hold SS, func and shift       +29.7        +14.4       -15.3
+flat       eco1      setup SS, func                +38.1        +19.2       -18.9
+=========  ========  ============================  ===========  ==========  ========
+
+- Slice setup at FF, both revisions and modes. The paths run from ``slice_id`` to the bits of
+  ``drop_data`` and ``desc_data`` that carry the slice's number, through an input buffer and an
+  output buffer only (worst ``slice_id[1]`` to ``drop_data[8]``, 58 ps inside the slice). They are
+  timed port to port, so they get the period less the input budget of ``slice_id`` (250 ps) and the
+  output budget of ``drop_data`` (680 ps) or ``desc_data`` (670 ps). Those two output budgets were
+  500 and 450 ps in release 1.0 and were raised from the routed top's measurement (see Port
+  budgets), which takes 180 and 220 ps from these paths. At SS the same paths keep +65.2 ps and are
+  not the worst. In the chip they do not exist, since every slice instance ties ``slice_id``, so
+  these bits are constant, and neither flat timing nor the port budget measurement has a path there.
+  We tried nothing on them. The path that set release 1.0's margin, the drop FIFO's count to
+  ``drop_valid``, keeps +175.4 ps at FF.
+- Slice hold at SS, both revisions and modes. The path runs from ``time_now[7]`` through the input
+  buffer and the AND2 of the synchronous reset to ``now[7]``, 45.7 ps at SS, and the capturing
+  register's late clock (191.2 ps) stands 15.4 ps after the reference register's early one
+  (175.8 ps). In release 1.0 hold repair had put two buffers on it (``hold2533`` and ``hold3107``),
+  and in R3r it has none. Hold is repaired at the fast corner, where the path now keeps +6.8 ps, and
+  release 1.1 took the slice's hold buffers from 1,403 to 241 on purpose (see Hold buffers), so
+  paths lose at SS the padding that hold repair at FF no longer asks for. We tried nothing on these
+  paths.
+- Flat setup at SS, ``eco1``. In every slice the path runs from the arbiter's ``walk_last_bank[0]``
+  through the base's old arbiter gates, three of the change's copied gates (``eco1_221_``,
+  ``eco1_222_``, ``eco1_227_``) and the base logic of QB's read enable to ``u_qb.u_macro/ren_in``.
+  It is the ``eco1`` slice's own worst path too, at +53.4 ps. QB's read clock passes its clock gate,
+  fed near the tree's root (see Clock trees), and arrives 105.9 ps before the launching register's
+  clock in flat timing, less 21.0 ps of common path, against 86.2 ps less 4.7 ps in the slice alone.
+  The data path takes 30.8 ps more on the flow's extraction (922 ps against 891 ps). Release 1.0's
+  path through the change ended at a register (``u_linker.read_chunk[4]``, +38.1 ps), which keeps
+  +128.7 ps in R3r's ``eco1`` slice alone. The ECO puts the walk's request ahead of the dequeue's
+  grant, which holds every QA and QB read, and the stage may only add and size its own cells. What
+  was tried is in ``runs/sram_clock_gating.rst`` (runs EC4 to EC16): other gate cells and Vt, setup
+  margins in the base flow, the walker timed short, a stage free to buffer old nets, read gates that
+  open on their port's requests with address selects that leave the dequeue's hold out (EC12), and
+  200 ps of headroom on the walker's paths in the base flow from the tree on (EC16, the released
+  base). The stage's own timing of this layout also ends at +19.2 ps. More headroom in the base flow
+  is what remains to try, and we have not tried more than 200 ps.
 
 Setup
 ~~~~~
 
-- Slice, both revisions (+43.8 and +44.0 ps). The input ``desc_ready`` feeds the enables of the
-  descriptor FIFO's clock gates in dequeue fetch (``u_dequeue.u_desc_fifo.g_word[0].u_gate``). Its
-  budget gives the top 650 ps, which leaves 461 ps, and the enable passes seven gates, one of them an
-  AND2x6 with 56 loads, before the clock gate's setup of 45 ps. The routed top needs only 468 ps on
-  this port (see Port budgets), and in flat timing the path is not among the five worst, so this
-  margin is set by the budget split. We would next take the budget down towards 500 ps. That gives
-  the path up to 150 ps, after which the credit tracker's path below (+69.1 ps alone) limits the
-  slice.
-- Slice, ``eco1``, through the change (+56.4 ps, third worst). From the walker's state
-  (``u_walker.state[2]``) through the copied ``deq_grant`` of the bank arbiter to the linker's read
-  register (``u_linker.read_chunk[4]``), the compare of the walk's bank with the dequeue's that the
-  ECO adds (``doc/eco1.rst``).
-- Top, both revisions (+120.9 ps). The input ``deq_desc_ready`` (450 ps, the specification's) runs
-  through the descriptor merge's count of outstanding requests, four full adders, and its room check
-  into the dequeue steering's ready register (``u_deq_steer.ready``). Next come ``drop_ready`` into
-  the drop merge (+132.4 ps) and the return merge's choice of a credited port
-  (``u_return_merge.pointer[2]`` to ``credit[6]``, +133.2 ps). The port budget is fixed, so widening
-  this margin would take a faster form of the count from synthesis, or a repair that aims above
-  0 ps of setup, which is what the flow asks for now.
-- Flat, ``base`` (+61.1 ps). Inside every slice alike, the credit tracker drains its pending credits
-  lowest queue first, from ``u_credit.pending[124]`` to ``u_credit.pending[116]``. The search over
-  the 128 pending bits is mapped as a ripple of 22 OA331, OA211 and OA332 cells, most of them about
-  31 ps, which take 724 ps of the 991 ps path. The slice alone reads +69.1 ps on the same path. The
-  clock skew between the two flops is the same 13 ps in both, and the flat data path is 8.5 ps
-  slower on the flow's extraction. We would next have synthesis build the search as a tree, since
-  the RTL is frozen, and then repair with a setup margin.
-- Flat, ``eco1`` (+38.1 ps). Inside every slice, from ``u_walker.start_occupied`` through the copied
-  ``deq_grant`` (``u_bank_arbiter/eco1_216_`` and ``eco1_217_``) to ``u_linker.read_chunk[4]``, the
-  same endpoint as the changed slice's own third worst path but another startpoint. It reads 18 ps
-  less than the slice alone. The launching flop is clocked 36 ps after the capturing one, against 29
-  ps on the slice's own worst path through the change, and on the flow's extraction the walker's
-  ``start_occupied`` output and the inverter behind it take 106 and 88 ps at 95 and 133 ps of slew.
-  The path also crosses a hold buffer of the base (``hold3062``, 38 ps) that pads a short path
-  through the same net. Under the ECO's rules (new cells only, every base cell locked) the next step
-  would be a buffer on ``start_occupied`` for the copies, as the ECO already places on the walker's
-  bank nets. Moving the hold buffer takes a rebuild of the base.
+- Slice, ``base`` (+53.7 ps). The input ``link_valid`` passes its input buffer, an OA211 and an AO21
+  (110 ps) into the enable of the link slot's clock gate
+  (``u_request_buffer.g_slot[1].u_link_gate``), whose setup is 39.7 ps. The link group's budget
+  gives the top 770 ps, of which the routed top takes 692.6 ps (PB8), so the margin is set by the
+  budget split. Release 1.0's worst path, ``desc_ready`` into the descriptor FIFO's clock gates,
+  keeps +192.5 ps with the budget 120 ps smaller.
+- Slice, ``eco1`` (+53.4 ps). The path through the change to QB's read enable described above. The
+  link path follows at +53.7 ps, as in ``base``.
+- Top, both revisions (+155.8 ps). The return merge's choice of a credited port, from
+  ``u_return_merge.pointer[2]`` to ``credit[9]``. Release 1.0's third worst path was the same choice
+  (to ``credit[6]``, +133.2 ps). The paths of release 1.0's worst endpoint, ``deq_desc_ready``, now
+  end in the descriptor merge's ready registers and keep +201.1 ps.
+- Flat, ``base`` (+100.3 ps). Inside every slice alike, from the credit tracker's pending bits
+  (``u_credit.pending[121]``) through the search over the 128 pending bits, a ripple of OA331 cells
+  of about 31 ps each, to QB's write address (``u_qb.u_macro/waddr_in[1]``), whose clock is early.
+  The slice alone reads +114.4 ps on the same path. Release 1.0's flat worst path ran through the
+  same search to ``u_credit.pending[116]``, which now keeps +154.2 ps in the slice alone.
+- Flat, ``eco1`` (+19.2 ps). See Margins that fell above.
 
 Hold
 ~~~~
 
-- Slice, both revisions (+9.4 ps at FF). A scan path in the pending-flush list, from
-  ``u_flush_list.first_of_pair[197]`` straight into the scan input of ``first_of_pair[152]``. Both
-  flops sit behind one clock gate on different leaves, and the capturing one is clocked 15 ps later.
-  The repair pads hold to 10 ps on the global routes (``HOLD_SLACK_MARGIN``), and the detailed routes
-  took 0.6 ps of it. The next paths (+9.8 and +9.9 ps) are scan inputs too, so the margin is the
-  repair's target. Widening it means a larger target, paid in hold buffers (1,403 now), or chains
-  stitched so that neighbours share a clock leaf.
-- Top, both revisions (+7.2 ps at FF). A scan path from ``u_top_regs.init_done[7]`` into the scan
-  input of ``u_time_base.time_count[11]``, which sits behind the time base's clock gate and is clocked
-  28 ps after the launching flop. The top's repair aims at 5 ps, and the same two remedies apply.
-- Flat, both revisions (+7.4 ps at FF). The same path of the top, then the ring node's header
-  register from ``ring_in_data[0]`` (+7.7 ps on ring_clk, with the port's ``-min 0``) and a scan input
-  of the return merge (+7.8 ps). Every hold endpoint inside the slices keeps more than +9.0 ps, since
-  the five worst endpoints of ``clk`` lie in the top.
+- Slice, both revisions (+5.1 ps at FF). The input ``link_data[6]`` passes its input buffer and an
+  AND2 (27.4 ps) into ``u_request_buffer.g_slot[1].link_word[6]``, which sits behind the link slot's
+  clock gate and is clocked 9.4 ps after the reference register that the port budgets count from.
+  The slice's repair aims at 10 ps on the flow's timing. The ECO stage's own timing, on the flow's
+  extraction, reads +0.2 ps of hold on the base before its change and names this endpoint as the
+  worst in its hold repair, which may not change base cells. The margin fell by 4.3 ps against
+  release 1.0's +9.4 ps, on a scan path of the flush list.
+- Top, both revisions (+6.6 ps at FF). A scan path from ``u_cell_bus.east_stage[538]`` straight into
+  the scan input of the return merge's ``gen_buffer[4].u_buffer.chunk[20]``, which sits behind the
+  buffer's clock gate and is clocked 30.6 ps after the launching flop, less 19.7 ps of common path.
+  The top's repair aims at 5 ps.
+- Flat, both revisions (+7.2 ps at FF). The same path of the top, then the time base's
+  ``slice_count[14]`` scan input (+7.9 ps) and another scan input of the return merge (+8.5 ps).
 
-At SS every hold margin is at least +23.6 ps, and at FF every setup margin at least +183.5 ps, so
+At SS every hold margin is at least +14.3 ps, and at FF every setup margin at least +92.8 ps, so
 neither limits anything.
