@@ -49,3 +49,21 @@ setup at FF in both modes (+184.8 to +92.8 ps, +9,073.7 to +8,981.7 ps) and flat
 (+38.1 to +19.2 ps). The physical design notes (Timing margins) say why and what was tried.
 
 Not run in R3r: the clean-clone release run with the release bars, which is R3 below.
+
+Release run (R3)
+----------------
+
+R3 ran ``make signoff`` with the release bars (``signoff run --release``) in a fresh clone of commit
+007cde8 beside the locked files, with an empty ``build/`` and HOME, and took 75 minutes. It rebuilt
+both revisions from RTL to GDS, wrote the hand-off views and ran every own check::
+
+    SIGNOFF PASS voq_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS voq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS voq_slice_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS voq_top_eco1: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every report says ``"release": true``, and the lock and record checks passed, so every main figure
+lies within 2% of R3r's in ``runs/signoff.csv``. The slice's, the ``eco1`` slice's and the top's
+routed DEFs and the top's routed netlist equal R3r's byte for byte, and ``make path-excerpts`` wrote
+``runs/worst_paths.rst`` unchanged. ``.ci/run`` passed on a fresh clone of the same commit with an
+empty HOME in 12 minutes 53 seconds.

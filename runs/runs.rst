@@ -172,6 +172,10 @@ R3r      all     release 1.1 figures: make       +53.7      0      +5.1    627, 
                  signoff --record on the code
                  of 631ce9b: all four PASS,
                  own checks pass, 68 min
+R3       all     release 1.1: make signoff       +53.7      0      +5.1    627, 779  0        2,189 um2, 58%    ``release_1_1.rst``
+                 --release from a clean clone
+                 of commit 007cde8: all four
+                 PASS, own checks pass, 75 min
 =======  ======  ==============================  =========  =====  ======  ========  =======  ================  ================================
 
 The hold figures up to global routing are the repair's final slack against its 10 ps margin (slice)

@@ -8,19 +8,25 @@ revisions: `base` and `eco1`, which lets a flush walk win a bank after losing fo
 
 ![Routed top level with its eight slices](runs/voq_top_layout.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit fcc9d46. `make signoff` from a clean clone of that commit, with an empty
+Release 1.1 gates each SRAM port's clock, which takes the slice from 44.2 to 16.0 mW on the
+sustained workload, clocks the SRAMs ahead of the registers and walks the scan chains by clock
+arrival, which takes the slice's hold buffers from 1,403 to 241, and sets the slice's port budgets
+from the routed top. Both revisions were rebuilt, `eco1` by its scripted stage on the new base.
+Release 1.1 is commit 007cde8. `make signoff` from a clean clone of that commit, with an empty
 `build/` and HOME, rebuilt both revisions from RTL to GDS and gave **SIGNOFF PASS** on all four
 configurations under the release bars (`signoff run --release`), with every own check passing, in
-84 minutes (run R2, [runs/release_1_0.rst](runs/release_1_0.rst)). `signoff/pending` is empty.
+75 minutes (run R3, [runs/release_1_1.rst](runs/release_1_1.rst)). Its figures lie within 2% of those
+that run R3r recorded on the same code, and its layouts equal R3r's byte for byte. `signoff/pending`
+is empty. Later commits change documents only.
 
 | Configuration | Revision | Verdict | Run |
 |---|---|---|---|
-| `voq_slice` | `base` | SIGNOFF PASS (release) | R2 |
-| `voq_top` | `base` | SIGNOFF PASS (release) | R2 |
-| `voq_slice_eco1` | `eco1` | SIGNOFF PASS (release) | R2 |
-| `voq_top_eco1` | `eco1` | SIGNOFF PASS (release) | R2 |
+| `voq_slice` | `base` | SIGNOFF PASS (release) | R3 |
+| `voq_top` | `base` | SIGNOFF PASS (release) | R3 |
+| `voq_slice_eco1` | `eco1` | SIGNOFF PASS (release) | R3 |
+| `voq_top_eco1` | `eco1` | SIGNOFF PASS (release) | R3 |
 
 Each revision is delivered as the views that `make handoff` writes to `build/handoff/base` and
 `build/handoff/eco1` (`make signoff` builds them too):
@@ -33,66 +39,96 @@ Each revision is delivered as the views that `make handoff` writes to `build/han
 
 The two revisions share outline, pins, abstracts, constraints and the top's netlist. They differ in
 the slice's netlist, parasitics and timing views, and so in the top's GDS and models. The port
-trace comparison of the sustained workload against the prior RTL is `make trace-compare`.
+trace comparison of the sustained workload against the prior RTL is `make trace-compare`
+(`PRIOR_RTL=fcc9d46` compares with release 1.0's RTL).
 [doc/integration.rst](doc/integration.rst) is the integration guide.
+
+Release 1.0 is commit fcc9d46 (run R2, [runs/release_1_0.rst](runs/release_1_0.rst)), and
+`git checkout fcc9d46 && make signoff` rebuilds it as R2 did. Compared with the present locked
+limits its sign-off would fail their power goal of 22.0 mW a slice, since release 1.0 draws 44.2 mW;
+we have not run it so.
 
 What rests on estimates, or is open:
 
 - The SRAMs have a typical-only timing view, which every corner takes with a 10% derate, and no
   layout in the kit. Every path through them, and their power, is an estimate.
 - The static drop is fed over the top's whole M7 straps, since the chip's bump map is not known.
-- The ECO's frozen check names one cell of the present base build (`_16184_`), so a rebuilt base
-  with other cell names needs that entry renewed.
+- A same-row read and write of a queue table at one edge comes on two gated clocks, 0.6 ps apart at
+  most. The design relies on the old data, as the macro's model returns, and no view bounds the
+  order of the two edges (design review G4).
+- ECO 1 needs 200 ps of setup in hand on the walker's paths to the banks' read pins in the base
+  flow, since its stage cannot resize the old path behind the walk's request. Its stage closed at
+  +19.2 ps, flat `eco1` timing at +19.2 ps.
+- The slice's hold margin at FF is +5.1 ps in its own sign-off, under the 10 ps that its repair aims
+  at (+9.4 ps in R2). Flat timing of the hierarchy reads +7.2 ps.
+- Three mutants of the slice's new draw survive (a walker queue bit, the scanner's pace counter and,
+  in the control group, a FIFO push). The bench is locked in this release, so they got no sharper
+  checks.
 - The credit sweep and link storm checks of the testbench depend on internal timing, and a fault in
   a bank entry's next pointer (a chunk that the queue does not hold) is specified but not simulated.
 - In the routed top the two cell bus stages lie near the middle of the die, not in the west and east
   strips of the plan. Timing passes with them there.
-- The routed top takes more than the slice's port budget on nine groups of slice ports. Flat timing
-  covers those paths (every one keeps at least +61.1 ps), and the slice's own sign-off does not.
+- `make eco1-layout-fault` names a gate of release 1.0's base. On the 1.1 base the copies still
+  read the function behind its buffer, the stage runs to its end, and the target fails, so the
+  stage's stop on a buffer that no copy can reuse is shown on release 1.0's base only.
+- The comment in the slice's constraints says that each port budget is the largest top's side
+  seen plus 60 ps. The budgets were raised to that only where a rebuild exceeded them, and on the
+  released hierarchy `ret_ready` keeps 23.1 ps and `ret_valid` and `ret_chunk` 40.1 ps of the 60
+  (see Port budgets in the physical design notes).
+- Global routing overflow before repair grew to 627 tracks in the slice and 779 in the top (27 and
+  111 in release 1.0), all on edges with free tracks. Both levels routed with no violation, and the
+  cause is not traced.
 
 ## Targets and results
 
-Figures come from the release run R2 on commit fcc9d46 (the sign-off reports of all four
+Figures come from run R3r on the code of commit 007cde8 (the sign-off reports of all four
 configurations, flat timing and the own checks that `make signoff` runs), unless another run is
 named. The `eco1` figures equal `base` where only one is given.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `clk`, SS, 0.63 V, 100 C | 900 MHz (1111.1 ps) | setup +43.8 ps slice (`eco1` +44.0), +120.9 ps top, +61.1 ps flat (`eco1` +38.1) | R2 |
-| `ring_clk`, SS | 250 MHz, asynchronous | setup +1,911.3 ps at the ring node; the handshake bounded by one `clk` period, +891.9 ps | R2 |
-| Hold, FF | no violation | +9.4 ps slice, +7.2 ps top, +7.4 ps flat, both revisions | R2 |
-| Uncertainty | setup 30 ps, hold 8 ps | 30 and 8 ps on both clocks, in both modes | R2 (`sdc`) |
-| Scan shift | 100 MHz, full scan | shift mode setup +8,932.7 ps slice, +7,911.3 ps top, hold as above; every chain shifts in simulation | R2, `scan-shift-*` |
-| Modes | functional and shift | both timed at SS, TT and FF | R2 |
-| Cell bus | 600 ps in and out | as specified, met | R2 (`sdc`, `slack`) |
-| Chunk link | 400 ps in | as specified, met | R2 |
-| Dequeue | 450 ps in and out | as specified, met; worst setup of the top at `deq_desc_ready`, +120.9 ps | R2 |
-| Credits | 500 ps in | as specified, met | R2 |
-| Chunk return | 550 ps out | as specified, met | R2 |
-| Drop report | 400 ps out | as specified, met | R2 |
-| Register ring | 1.6 ns | as specified on `ring_clk`, met | R2 |
-| SLVT share | at most 32% of cells | 7.3% slice, 1.9% top | `slvt-share-*`, R2 |
-| Outline | 2:1, two rows of four slices | 396.144 x 198.45 um (1.996:1), 78,614.8 um2 against 78,615 | `check-targets-top`, R2 (`goals`) |
-| Slice outline | 53% utilization | 84.672 x 84.24 um, 52.57% placed | `check-targets-slice`, R2 (`goals`) |
+| `clk`, SS, 0.63 V, 100 C | 900 MHz (1111.1 ps) | setup +53.7 ps slice (`eco1` +53.4), +155.8 ps top, +100.3 ps flat (`eco1` +19.2) | R3r |
+| `ring_clk`, SS | 250 MHz, asynchronous | setup +1,917.2 ps at the ring node | R3r |
+| Hold, FF | no violation | +5.1 ps slice, +6.6 ps top, +7.2 ps flat, both revisions | R3r |
+| Uncertainty | setup 30 ps, hold 8 ps | 30 and 8 ps on both clocks, in both modes | R3r (`sdc`) |
+| Scan shift | 100 MHz, full scan | shift mode setup +8,942.6 ps slice, +7,917.2 ps top, hold as above; every chain shifts in simulation | R3r, `scan-shift-*` |
+| Modes | functional and shift | both timed at SS, TT and FF | R3r |
+| Cell bus | 600 ps in and out | as specified, met | R3r (`sdc`, `slack`) |
+| Chunk link | 400 ps in | as specified, met | R3r |
+| Dequeue | 450 ps in and out | as specified, met | R3r |
+| Credits | 500 ps in | as specified, met | R3r |
+| Chunk return | 550 ps out | as specified, met | R3r |
+| Drop report | 400 ps out | as specified, met | R3r |
+| Register ring | 1.6 ns | as specified on `ring_clk`, met | R3r |
+| Power, sustained workload | at most 22.0 mW a slice, 190.0 mW top | 16.02 mW slice (`eco1` 16.04), 139.69 mW top (`eco1` 139.84); 44.21 and 364.93 mW in R2 | R3r (`power`, `goals`) |
+| SRAM clock energy | (gated, this release) | the six SRAMs' internal power 1.01 mW, 29.04 mW in R2 | `sram-clock-energy`, R3r |
+| Hold buffers, routed slice | at most 700 (this release) | 241, 1,403 in R2 | `hold-buffers-slice` |
+| SRAM clocks | no longer late (this release) | 20.2 to 54.8 ps ahead of the registers' mean at SS, 10.6 to 29.1 ps at FF | `clock-arrivals-slice` |
+| Walk loop | one cycle | +290.3 ps at SS (read enable), +221.2 ps in R2 | `walk-loop` |
+| Slice port budgets | from the routed top, with a margin | every group within its budget, both revisions | `check-port-budgets` (PB8) |
+| SLVT share | at most 32% of cells | 8.1% slice, 0.3% top | `slvt-share-*`, R3r |
+| Outline | 2:1, two rows of four slices | 396.144 x 198.45 um (1.996:1), 78,614.8 um2 against 78,615 | `check-targets-top`, R3r (`goals`) |
+| Slice outline | 53% utilization | 84.672 x 84.24 um, 52.59% placed | `check-targets-slice`, R3r (`goals`) |
 | Channels | plain, at most 12 um | 9.936 um | `check-targets-top` |
 | Pin edges | west, east and south groups | every group on its edge | `check-targets-*` |
-| Layers | slices M1-M5, top M1-M7 | as specified | `check-targets-*`, R2 (`routing`) |
-| Static drop, slice | 1.0% per rail | VDD 0.35%, VSS 0.48% | R2 |
-| Static drop, top | 2.0% per rail | VDD 1.17%, VSS 1.05% | R2 |
-| Dequeue latency | at most 6 cycles | 5 | R2 (bench `latency`) |
-| 32-chunk flush, dequeue every 8 | at most 45 cycles | 43 | R2 (bench `workload`) |
-| Slice cells | 22,000 (estimate) | 12,481 | R2 |
-| Top cells of its own | 12,000 (estimate) | 7,167 | R2 |
-| All cells | 188,000 (estimate) | 107,015 | R2 |
-| SRAMs | 48 | 48 | R2 |
-| DRC, LVS | no class of error beyond a stock block's | none at either level | R2 |
-| Coverage | 90% of lines and branches | 99.6% and 98.3% slice, 99.3% and 98.1% top | R2 |
-| Mutants | 85%, and 70% of the control group | 28 of 30 and 19 of 20 slice, 29 of 30 and 19 of 20 top | R2 |
-| Port trace against the prior RTL | identical | identical over the sustained workload | `trace-compare` |
-| ECO 1 cells added or moved | at most 400 a slice | 188 added, none moved | R2 |
-| ECO 1 size | under 80 gates and 12 flops a slice | 12 flops, 47 net gates (81 with 34 repair buffers) | `eco1-size`, R2 (`goals`) |
-| ECO 1 frozen | macros, clock tree, top | unchanged; new flops on existing leaves and chains | R2 (`frozen`), `eco1-scan-shift` |
-| Hand-off models | port timing models of the top | within 8 ps of flat timing (shift mode: not more optimistic) | `check-handoff`, R2 |
+| Layers | slices M1-M5, top M1-M7 | as specified | `check-targets-*`, R3r (`routing`) |
+| Abstracts | inside their outline | only the listed rail shapes outside it | `check-handoff` |
+| Static drop, slice | 1.0% per rail | 0.18% on the worse rail | R3r |
+| Static drop, top | 2.0% per rail | 0.42% on the worse rail | R3r |
+| Dequeue latency | at most 6 cycles | 5 | R3r (bench `latency`) |
+| 32-chunk flush, dequeue every 8 | at most 45 cycles | 43 | R3r (bench `workload`) |
+| Slice cells | 22,000 (estimate) | 12,534 | R3r |
+| Top cells of its own | 12,000 (estimate) | 7,167 | R3r |
+| All cells | 188,000 (estimate) | 107,439 | R3r |
+| SRAMs | 48 | 48 | R3r |
+| DRC, LVS | no class of error beyond a stock block's | none at either level | R3r |
+| Coverage | 90% of lines and branches | 99.6% and 98.3% slice, 99.3% and 98.1% top | R3r |
+| Mutants | 85%, and 70% of the control group | 28 of 30 and 19 of 20 slice, 29 of 30 and 19 of 20 top | R3r |
+| Port trace against the prior RTL | identical | identical over the sustained workload, against fcc9d46 and against the first RTL | `trace-compare` |
+| ECO 1 cells added or moved | at most 400 a slice | 159 added, none moved | R3r |
+| ECO 1 size | under 80 gates and 12 flops a slice | 12 flops, 48 net gates (58 with 10 repair buffers) | `eco1-size`, R3r (`goals`) |
+| ECO 1 frozen | macros, clock tree, top | unchanged; new flops on existing leaves and chains | R3r (`frozen`), `eco1-scan-shift` |
+| Hand-off models | port timing models of the top | within 8 ps of flat timing (shift mode: not more optimistic) | `check-handoff`, R3r |
 
 `PENDING_FLUSH_ENTRIES` is 32, the top of its accepted range, because at 16 the slice synthesized
 to 45% of its cell estimate. Cell counts stay well under the estimates. No logic was added to
@@ -104,13 +140,15 @@ The design builds from this checkout and the installed tools. `build/` is a scra
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: function checks, coverage and mutants of both levels, the slice through placement with its equivalence, the early constraint checks and the floorplan targets (`.ci/run` calls it; about 16 minutes) |
+| `make ci` | the test command: function checks, coverage and mutants of both levels, the slice through placement with its equivalence, the early constraint checks, the floorplan targets and the own checks' fault cases (`.ci/run` calls it; 13 minutes on a fresh clone of 007cde8 with an empty HOME) |
 | `make bench` | the testbench runs in the simulator |
 | `make model` | the two protocol models, outside CI |
 | `make synth place` | synthesis and placement of both levels |
 | `make signoff` | every level from RTL to GDS, `eco1` included, the hand-off views, then the sign-off command with the release bars and the project's own checks |
 | `make handoff` | the hand-off views of both revisions in `build/handoff/base` and `build/handoff/eco1` |
-| `make check-handoff` | the top's port models against flat timing and both abstracts against the routed layouts |
+| `make check-handoff` | the top's port models against flat timing and both abstracts against the routed layouts and their listed overhangs |
+| `make port-budgets`, `make check-port-budgets` | the top's side of every slice port on the routed hierarchy, and the check against the slice's budgets |
+| `make hold-buffers-slice`, `make walk-loop`, `make clock-arrivals-slice`, `make sram-clock-energy` | the routed slice's hold buffers, walk loop slack, SRAM clock arrivals and SRAM power |
 
 The project needs the `signoff` command of this machine, which is the design's sign-off; only its
 verdict SIGNOFF PASS counts as signed off. Synthesis, place and route, the four-state simulation and
@@ -129,4 +167,5 @@ repair scripts in `flow/`. The testbench also runs in Verilator, and `make model
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
 - [doc/eco1.rst](doc/eco1.rst): the ECO and its verification
 - [runs/runs.rst](runs/runs.rst): every run that decided something
-- [runs/release_1_0.rst](runs/release_1_0.rst): the release run
+- [runs/release_1_1.rst](runs/release_1_1.rst) and [runs/release_1_0.rst](runs/release_1_0.rst): the release runs
+- [runs/sram_clock_gating.rst](runs/sram_clock_gating.rst) and [runs/port_budgets.rst](runs/port_budgets.rst): how release 1.1 was closed
