@@ -605,6 +605,25 @@ The early SRAM clock costs the SRAMs' input paths setup, and a read clock gate's
 a gate delay ahead of its SRAM, with 73 to 96 ps of setup. The read gates therefore open on their
 port's requests (see the specification), which leave the arbitration out of their enables.
 
+The cost in setup on the SRAM paths, worst over each macro's pins at SS, in ps. We timed the routed
+slices of S6 and R3r in a session of our own with the sign-off's constraints in the functional mode
+and the flow's extraction (``6_final.spef``), so the figures are near, not equal, to the sign-off's.
+
+========  ===================  ===================  =================  ==================
+Macro     Inputs, S6           Inputs, R3r          Read gate, R3r     Read data, S6/R3r
+========  ===================  ===================  =================  ==================
+CB0       +249.8               +248.0               +329.5             +184.6 / +243.8
+CB1       +271.0               +246.0               +369.6             +183.8 / +238.2
+CB2       +219.2               +219.4               +313.7             +185.3 / +240.9
+CB3       +230.8               +222.9               +344.9             +208.7 / +282.6
+QA        +121.9               +186.9               +312.7             +140.7 / +235.1
+QB        +102.8               +100.3               +230.8             +95.4 / +122.4
+========  ===================  ===================  =================  ==================
+
+The inputs lose at most 25 ps (CB1), and QA gains, since its address selects no longer wait for the
+dequeue's hold. The read data, launched earlier, gains 27 to 95 ps. At FF the inputs' hold keeps
++15.7 to +34.3 ps in R3r (+21.0 to +31.6 ps in S6) with 23 hold buffers on them instead of 321.
+
 The slices stay on the top's tree. Each slice's timing view states its insertion delay as the clock
 pin's clock tree path, and the tree builder drives the slice pins early by as much. The tree stage
 writes the registers' mean arrival and each macro clock pin's arrival to ``4_cts_clock.txt``.
