@@ -253,8 +253,9 @@ wait. A unit's QB head write lands no later than its QA write. When a dequeue or
 queue empty, only the QA count is written.
 
 A dequeue whose bank read is refused holds for the cycle, and no QA or QB read is made in that
-cycle. The QA and QB read addresses are selected without the hold, since no read issues under it. In ``base`` a refused bank read happens only when the linker writes the entry being read, that
-is when a chunk is linked behind a tail that another unit is reading as a head.
+cycle. The QA and QB read addresses are selected without the hold, since no read issues under it.
+In ``base`` a refused bank read happens only when the linker writes the entry being read, that is
+when a chunk is linked behind a tail that another unit is reading as a head.
 
 Each slice holds two link and two dequeue requests in input buffers that keep the arrival order per
 queue, and takes a dequeue request while fewer than five of its requests wait for their descriptor
