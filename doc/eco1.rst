@@ -414,17 +414,22 @@ frozen check of R3r, with the same single exception, passes all seven items with
 removed, none resized or moved and 534 nets rerouted, and no exception names a cell that did not
 change.
 
-``make eco1-layout-fault`` adds a buffer outside the arbiter in front of input B of the old gate
-``_286_``, as repair would, and runs the stage on that base. No copy reads that function, and the
-stage stops, where the script of EC2 removed the buffer without notice. We also ran the stage on two
-other altered bases. A buffer in front of input A1 of ``_278_`` was reused for the copies' inverse
-of ``link_chunk[0]``, and the copy of ``_196_`` was dropped. A buffer in front of the D input of
-``deq_last_bank[0]`` stayed in place, driven by the copy. These three runs were made on release
-1.0's base. On the base of release 1.1, whose gate of the same name is another cell, the copies
-still read the function behind the buffer, and the stage ran to its end (setup +27.1 ps), so
-``make eco1-layout-fault`` fails there. The case names a generated cell of release 1.0's base and
-has not been rewritten for the new base, so the stage's stop on a buffer that no copy can reuse is
-shown on release 1.0's base only.
+``make eco1-layout-fault`` adds a buffer outside the arbiter in front of one input of an old gate,
+as repair would, and runs the stage on that base. Where no copy reads the buffer's function, the
+stage must stop rather than leave the buffer driving nothing. The pins tried are the inputs of gates
+that the stage removed from the present base, on nets that another removed gate drives, in the order
+of the stage's report. Where a copy does read the function, the stage reuses the buffer and
+completes, and the next pin is tried. The target passes only if the stage stops with its message on
+one of the first four, and fails on any other error. On release 1.1's base (run EC17) the first pin,
+input A of ``u_bank_arbiter/_161_``, stopped the stage. With input A of ``_294_`` tried first, the
+stage reused that buffer for the copies' net ``_021_`` and completed (setup +14.0 ps), and the next
+pin stopped it.
+
+On release 1.0's base the case named input B of ``_286_``, and the stage stopped there, where the
+script of EC2 had removed the buffer without notice. We also ran the stage there on two other
+altered bases. A buffer in front of input A1 of ``_278_`` was reused for the copies' inverse of
+``link_chunk[0]``, and the copy of ``_196_`` was dropped. A buffer in front of the D input of
+``deq_last_bank[0]`` stayed in place, driven by the copy.
 
 Verification
 ------------

@@ -97,23 +97,42 @@ $(ECO1_FINAL)/voq_slice.gds: $(ECO1_RESULTS)/6_final.gds
 
 eco1-layout: $(ECO1_FINAL)/voq_slice.gds
 
-# A base in which the old arbiter gate _286_ reads its input B through a buffer outside the arbiter, as
-# repair leaves them. The gate goes, and no copy reads that function, so the buffer would be left
-# driving nothing. This target passes only when the layout stage stops on it.
+# A base in which an old arbiter gate reads one input through a buffer outside the arbiter, as repair
+# leaves them. The gate goes, and where no copy reads that function the buffer would be left driving
+# nothing: the layout stage must stop on it. The pins tried are the inputs of the gates that the stage
+# removed from this base, where another removed gate drives the net, in the order of its report (a
+# buffer there reads the old arbiter's inner logic). Where a copy does read the function, the stage
+# rightly reuses the buffer and completes, and the next pin is tried. This target passes only when the
+# stage stops with its message on one of the first ECO1_FAULT_TRIES pins, and fails on any other error.
 ECO1_FAULT_DIR = $(abspath $(ECO1_DIR))/fault_split_buffer
+ECO1_FAULT_TRIES = 4
 
 .PHONY: eco1-layout-fault
-eco1-layout-fault: $(ECO1_BASE_RESULTS)/6_final.odb $(ECO1_BASE_NETLIST) $(ECO1_SLICE_NETLIST) \
-		tests/cases/eco1_layout/split_buffer.tcl
+eco1-layout-fault: $(ECO1_RESULTS)/6_1_fill.odb $(ECO1_BASE_RESULTS)/6_final.odb $(ECO1_BASE_NETLIST) \
+		$(ECO1_SLICE_NETLIST) $(wildcard tests/cases/eco1_layout/*.tcl)
 	rm -rf $(ECO1_FAULT_DIR)
-	mkdir -p $(ECO1_FAULT_DIR)/base $(ECO1_FAULT_DIR)/results $(ECO1_FAULT_DIR)/reports
-	CASE_BASE_DB=$(ECO1_BASE_RESULTS)/6_final.odb CASE_PIN="u_bank_arbiter/_286_ B split_buffer" \
-	CASE_RESULTS=$(ECO1_FAULT_DIR)/base FLOW_HOME=$(FLOW_HOME) \
-	$(pnr_script) tests/cases/eco1_layout/split_buffer.tcl > $(ECO1_FAULT_DIR)/split_buffer.log 2>&1
-	! $(call eco1_layout,$(ECO1_FAULT_DIR)/base/6_final.odb,$(ECO1_FAULT_DIR)/results,$(ECO1_FAULT_DIR)/reports) \
-	  > $(ECO1_FAULT_DIR)/eco1_layout.log 2>&1
-	grep 'split_buffer, outside the arbiter, fed only old gates of it, and no copy reads its function' \
-	  $(ECO1_FAULT_DIR)/eco1_layout.log
+	mkdir -p $(ECO1_FAULT_DIR)
+	CASE_BASE_DB=$(ECO1_BASE_RESULTS)/6_final.odb CASE_REPORT=$(ECO1_REPORTS)/eco1_layout.txt \
+	CASE_OUT=$(ECO1_FAULT_DIR)/candidates.txt FLOW_HOME=$(FLOW_HOME) \
+	$(pnr_script) tests/cases/eco1_layout/split_candidates.tcl > $(ECO1_FAULT_DIR)/candidates.log 2>&1 \
+	  || { tail -5 $(ECO1_FAULT_DIR)/candidates.log; exit 1; }
+	head -$(ECO1_FAULT_TRIES) $(ECO1_FAULT_DIR)/candidates.txt > $(ECO1_FAULT_DIR)/tried.txt
+	try=0; while read cell pin; do try=$$((try + 1)); dir=$(ECO1_FAULT_DIR)/try$$try; \
+	  mkdir -p $$dir/base $$dir/results $$dir/reports; \
+	  CASE_BASE_DB=$(ECO1_BASE_RESULTS)/6_final.odb CASE_PIN="$$cell $$pin split_buffer" \
+	  CASE_RESULTS=$$dir/base FLOW_HOME=$(FLOW_HOME) \
+	  $(pnr_script) tests/cases/eco1_layout/split_buffer.tcl > $$dir/split_buffer.log 2>&1 \
+	    || { echo "eco1-layout-fault: the case failed on $$cell $$pin"; tail -5 $$dir/split_buffer.log; exit 1; }; \
+	  if $(call eco1_layout,$$dir/base/6_final.odb,$$dir/results,$$dir/reports) > $$dir/eco1_layout.log 2>&1; then \
+	    echo "eco1-layout-fault: $$cell $$pin: the stage completed, a copy reads the function"; \
+	  elif grep 'split_buffer, outside the arbiter, fed only old gates of it, and no copy reads its function' \
+	      $$dir/eco1_layout.log; then \
+	    echo "eco1-layout-fault: $$cell $$pin: the stage stopped on the buffer ($$dir)"; exit 0; \
+	  else \
+	    echo "eco1-layout-fault: $$cell $$pin: the stage failed otherwise"; tail -5 $$dir/eco1_layout.log; exit 1; \
+	  fi; \
+	done < $(ECO1_FAULT_DIR)/tried.txt; \
+	echo "eco1-layout-fault: the stage stopped on none of the $$try pins tried"; exit 1
 
 # Views of the changed slice, from its database and parasitics, as the base's are written
 ECO1_VIEWS = $(ECO1_SLICE_DIR)/views

@@ -161,6 +161,8 @@ EC13-14  eco1    on raised budgets: +36.1, then  -134.4     n/a    n/a     n/a  
 EC15-16  eco1    walker headroom of 200 ps from  +19.2      n/a    +0.4    n/a       0        n/a               ``sram_clock_gating.rst``
                  the floorplan (dropped) and
                  from the tree: +26.4, +19.2
+EC17     eco1    layout stage stopped on a       n/a        n/a    n/a     n/a       n/a      n/a               ``eco1_layout_fault.rst``
+                 split buffer in R3r's base
 PB1      both    port budgets of release 1.0:    n/a        n/a    n/a     n/a       n/a      n/a               ``port_budgets.rst``
                  nine groups over
 PB2-4    top     top rebuilt on 1.0 slices, the  +61.1      0      +1.1    n/a       0        n/a               ``port_budgets.rst``
