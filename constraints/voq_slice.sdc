@@ -65,8 +65,10 @@ proc output_budget {clock_words budget ports} {
     set_output_delay {*}$clock_words -min 0 $ports
 }
 
-# Each figure is the largest top's side of the group that a routed hierarchy has shown, with 60 ps
-# added and rounded up to 10 ps; the physical design notes (Port budgets) give the measurements.
+# Each figure is a routed top's side of the group plus 60 ps, rounded up to 10 ps, and is raised the
+# same way only where a later top exceeds it. Tops moved a group by over 100 ps between rebuilds, so
+# the released hierarchy leaves ret_ready 23 ps and ret_valid and ret_chunk 40 ps (Port budgets in the
+# physical design notes).
 
 # Link and dequeue, west group
 input_budget $outside 770 [get_ports {link_valid link_data[*] deq_valid deq_queue[*]}]

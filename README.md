@@ -68,13 +68,10 @@ What rests on estimates, or is open:
   a bank entry's next pointer (a chunk that the queue does not hold) is specified but not simulated.
 - In the routed top the two cell bus stages lie near the middle of the die, not in the west and east
   strips of the plan. Timing passes with them there.
-- `make eco1-layout-fault` names a gate of release 1.0's base. On the 1.1 base the copies still
-  read the function behind its buffer, the stage runs to its end, and the target fails, so the
-  stage's stop on a buffer that no copy can reuse is shown on release 1.0's base only.
-- The comment in the slice's constraints says that each port budget is the largest top's side
-  seen plus 60 ps. The budgets were raised to that only where a rebuild exceeded them, and on the
-  released hierarchy `ret_ready` keeps 23.1 ps and `ret_valid` and `ret_chunk` 40.1 ps of the 60
-  (see Port budgets in the physical design notes).
+- Each slice port budget was set to a routed top's side plus 60 ps and raised only where a later top
+  exceeded it, while rebuilds of the top moved some groups by over 100 ps. On the released hierarchy
+  `ret_ready` keeps 23.1 ps and `ret_valid` and `ret_chunk` 40.1 ps of margin, so a rebuild of the
+  top can exceed them (see Port budgets in the physical design notes).
 - Global routing overflow before repair grew to 627 tracks in the slice and 779 in the top (27 and
   111 in release 1.0), all on edges with free tracks. Both levels routed with no violation, and the
   cause is not traced.
