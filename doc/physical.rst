@@ -374,6 +374,7 @@ Hold buffers before the merge             122                 9                 
 Flat setup, func, slow and fast (ps)      +61.1, +274.1       +61.1, +285.8       +100.3, +283.6
 Flat hold, func, slow and fast (ps)       +24.0, +7.4         +4.5, +1.1          +20.7, +7.2
 Flat setup, shift, slow and fast (ps)     +7,904.6, +8,114.8  +7,898.9, +8,114.7  +7,911.3, +8,119.5
+Global routing overflow (tracks)          111                 944                 779
 Router violations                         0                   0                   0
 ========================================  ==================  ==================  ==================
 
@@ -667,9 +668,14 @@ Hold buffers, tree and routes   90 and 151       433 and 385      R3r, ``4_1_cts
 ==============================  ===============  ===============  ======================================
 
 The overflow is the global router's last figure before repair in ``5_1_grt.log``, tracks over the
-adjusted capacity on edges that all have free tracks left. Both grew against release 1.0, and we
-have not traced how much of it each change of release 1.1 takes. Both levels then routed in detail
-with no violation, and the sign-off's routing check of R3r found none at either level. Release
+adjusted capacity on edges that all have free tracks left. Both levels grew against release 1.0
+(``runs/routing_overflow.rst``). In the slice, 399 of the 627 tracks lie along the south edge between
+the register bus pins and the east group's pins, where the register block's 480 class registers now
+stand. The same code with release 1.0's port budgets overflowed on 45 tracks, none of them there
+(GR1), so the raised budgets, which draw registers to the pins, take the growth. In the top, 603 of
+the 779 tracks lie in the spine around the descriptor merge's region, and the rebuilds on release
+1.0's slices went from 111 tracks without the region (PB2) to 944 with it (PB3). Both levels then
+routed in detail with no violation, and the sign-off's routing check of R3r found none at either level. Release
 1.0's sign-off records are ``runs/slice_signoff_3.rst`` (S6s, S7s), ``runs/top_signoff_3.rst`` (T9s,
 F4) and ``runs/eco1_signoff.rst`` (EC2s, T9e, F5). The timing of R3r is summed up below, beside
 theirs.

@@ -170,6 +170,9 @@ PB2-4    top     top rebuilt on 1.0 slices, the  +61.1      0      +1.1    n/a  
                  spine (PB3)
 PB5-8    both    1.1 hierarchies: 3, 1, 0, 0     n/a        n/a    n/a     n/a       n/a      n/a               ``port_budgets.rst``
                  groups over
+GR1      slice   global routing of R3r's code    n/a        n/a    n/a     45        n/a      n/a               ``routing_overflow.rst``
+                 with release 1.0's port
+                 budgets
 R3r      all     release 1.1 figures: make       +53.7      0      +5.1    627, 779  0        2,189 um2, 58%    ``release_1_1.rst``
                  signoff --record on the code
                  of 631ce9b: all four PASS,

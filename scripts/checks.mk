@@ -158,6 +158,16 @@ hold-buffers-faults:
 		> $(HOLD_BUFFER_FAULTS)/short_log.log
 	grep 'the stage logs name only 4' $(HOLD_BUFFER_FAULTS)/short_log.log
 
+# REGISTER PLACES
+# The flops of a routed layout by unit and register: count, mean place and how many lie in the strip
+# along the south edge, where the slice's pins are
+REGISTER_PLACES_DEF ?= $(SLICE_FINAL)/voq_slice.def
+REGISTER_PLACES_STRIP ?= 8
+
+.PHONY: register-places
+register-places:
+	tclsh scripts/register_places.tcl $(REGISTER_PLACES_DEF) $(REGISTER_PLACES_STRIP)
+
 # SRAM CLOCK ENERGY
 # Each SRAM's power and the slice's, and the top's own power and its slices', from the instance tables
 # of the sign-off power check of one revision (base or eco1)

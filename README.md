@@ -73,8 +73,9 @@ What rests on estimates, or is open:
   `ret_ready` keeps 23.1 ps and `ret_valid` and `ret_chunk` 40.1 ps of margin, so a rebuild of the
   top can exceed them (see Port budgets in the physical design notes).
 - Global routing overflow before repair grew to 627 tracks in the slice and 779 in the top (27 and
-  111 in release 1.0), all on edges with free tracks. Both levels routed with no violation, and the
-  cause is not traced.
+  111 in release 1.0), all on edges with free tracks. In the slice it follows the raised port
+  budgets (45 tracks with release 1.0's, run GR1), and in the top the descriptor merge's region
+  ([runs/routing_overflow.rst](runs/routing_overflow.rst)). Both levels routed with no violation.
 
 ## Targets and results
 
@@ -145,7 +146,7 @@ The design builds from this checkout and the installed tools. `build/` is a scra
 | `make handoff` | the hand-off views of both revisions in `build/handoff/base` and `build/handoff/eco1` |
 | `make check-handoff` | the top's port models against flat timing and both abstracts against the routed layouts and their listed overhangs |
 | `make port-budgets`, `make check-port-budgets` | the top's side of every slice port on the routed hierarchy, and the check against the slice's budgets |
-| `make hold-buffers-slice`, `make walk-loop`, `make clock-arrivals-slice`, `make sram-clock-energy` | the routed slice's hold buffers, walk loop slack, SRAM clock arrivals and SRAM power |
+| `make hold-buffers-slice`, `make walk-loop`, `make clock-arrivals-slice`, `make sram-clock-energy`, `make register-places` | the routed slice's hold buffers, walk loop slack, SRAM clock arrivals, SRAM power and registers' places |
 
 The project needs the `signoff` command of this machine, which is the design's sign-off; only its
 verdict SIGNOFF PASS counts as signed off. Synthesis, place and route, the four-state simulation and
