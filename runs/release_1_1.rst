@@ -67,3 +67,23 @@ lies within 2% of R3r's in ``runs/signoff.csv``. The slice's, the ``eco1`` slice
 routed DEFs and the top's routed netlist equal R3r's byte for byte, and ``make path-excerpts`` wrote
 ``runs/worst_paths.rst`` unchanged. ``.ci/run`` passed on a fresh clone of the same commit with an
 empty HOME in 12 minutes 53 seconds.
+
+Later commits (R3b)
+-------------------
+
+After the release, commits changed documents, the comment on the port budgets in the slice's
+constraints, the pins that ``make eco1-layout-fault`` tries (EC17) and the report target ``make
+register-places``. R3b ran ``make signoff`` with the release bars in a fresh clone of commit de78e70,
+which holds the first three of these, beside the locked files with an empty ``build/`` and HOME, in
+74 minutes::
+
+    SIGNOFF PASS voq_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS voq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS voq_slice_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS voq_top_eco1: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every report says ``"release": true``, the lock and record checks passed and every own check passed.
+The routed DEFs of both slices and of the top, and the top's routed netlist, equal R3r's byte for
+byte, and ``runs/worst_paths.rst`` was written unchanged. ``.ci/run`` passed on a fresh clone of
+commit e6e626c with an empty HOME in 13 minutes 45 seconds.
+

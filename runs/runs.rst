@@ -181,6 +181,8 @@ R3       all     release 1.1: make signoff       +53.7      0      +5.1    627, 
                  --release from a clean clone
                  of commit 007cde8: all four
                  PASS, own checks pass, 75 min
+R3b      all     make signoff on de78e70: all    +53.7      0      +5.1    627, 779  0        2,189 um2, 58%    ``release_1_1.rst``
+                 four PASS, layouts equal R3r's
 =======  ======  ==============================  =========  =====  ======  ========  =======  ================  ================================
 
 The hold figures up to global routing are the repair's final slack against its 10 ps margin (slice)

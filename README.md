@@ -19,7 +19,9 @@ Release 1.1 is commit 007cde8. `make signoff` from a clean clone of that commit,
 configurations under the release bars (`signoff run --release`), with every own check passing, in
 75 minutes (run R3, [runs/release_1_1.rst](runs/release_1_1.rst)). Its figures lie within 2% of those
 that run R3r recorded on the same code, and its layouts equal R3r's byte for byte. `signoff/pending`
-is empty. Later commits change documents only.
+is empty. Later commits change documents, a comment in the slice's constraints and two make targets
+(`eco1-layout-fault` and `register-places`); `make signoff` with the release bars from a clean clone
+of de78e70 gave the same four verdicts and layouts (run R3b).
 
 | Configuration | Revision | Verdict | Run |
 |---|---|---|---|
@@ -138,7 +140,7 @@ The design builds from this checkout and the installed tools. `build/` is a scra
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: function checks, coverage and mutants of both levels, the slice through placement with its equivalence, the early constraint checks, the floorplan targets and the own checks' fault cases (`.ci/run` calls it; 13 minutes on a fresh clone of 007cde8 with an empty HOME) |
+| `make ci` | the test command: function checks, coverage and mutants of both levels, the slice through placement with its equivalence, the early constraint checks, the floorplan targets and the own checks' fault cases (`.ci/run` calls it; 14 minutes on a fresh clone of e6e626c with an empty HOME) |
 | `make bench` | the testbench runs in the simulator |
 | `make model` | the two protocol models, outside CI |
 | `make synth place` | synthesis and placement of both levels |
