@@ -398,7 +398,8 @@ Slice registers (target 0 to 7)
      - CTRL
      - rw
      - 0
-     - [0] aging enable
+     - [0] aging enable, [1] flush hold (``eco2`` only, which reads back [1:0]; ``base`` and
+       ``eco1`` read [1] as 0 and ignore its write)
    * - 0x21
      - STATUS
      - ro
@@ -438,6 +439,23 @@ queues in turn and reaches each one at least once every 4096 cycles under any tr
 Entries wait in list order. A credit to a waiting queue removes it from the list, and so does a
 dequeue. A credit or a head change between the scanner's read and the list insertion cancels the
 decision. Once its flush has started, a queue is flushed to the end.
+
+Flush hold (``eco2``)
+---------------------
+
+In ``eco2``, CTRL bit 1 holds the slice's flushes. It is written and read on the register bus like
+bit 0 and is cleared by a clk reset.
+
+- While it is 1, no flush starts. The list offers no entry to the walker and marks none walking.
+  Waiting entries keep their order, a credit or a dequeue of a waiting queue still removes it, and
+  the scanner still inserts queues until the list is full.
+- A flush that has started before the bit is set runs to its end, with its returns and its drop
+  report.
+- A write that sets the bit at edge t holds every flush that would start at edge t+1 or later. A
+  flush can start at edge t itself, since the write lands at that edge.
+- When the bit returns to 0, the oldest waiting entry is offered again, so flushes resume from the
+  head of the list in list order.
+- With the bit at 0, every port of ``eco2`` behaves cycle for cycle as in ``eco1``.
 
 The flush takes the chunks that the queue held when the flush started (the snapshot count), in list
 order, and returns them without reading any packet. Chunks linked during the flush stay in the queue

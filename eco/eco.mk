@@ -48,7 +48,7 @@ eco1-bench-base: $(ECO1_TB_STAMP)
 ECO1_SLICE_NETLIST = $(ECO1_DIR)/voq_slice/synth/voq_slice.v
 
 $(ECO1_SLICE_NETLIST): $(ECO1_RTL_STAMP) constraints/voq_slice.sdc tools/synth.tcl
-	$(call synthesize,voq_slice,$(ECO1_DIR)/voq_slice/synth,constraints/voq_slice.sdc,$(addprefix $(ECO1_DIR)/,$(SLICE_RTL)),,voq_bank_arbiter,0,$(SRAM_LIB),$(SRAM_LEF))
+	$(call synthesize,voq_slice,$(ECO1_DIR)/voq_slice/synth,constraints/voq_slice.sdc,$(addprefix $(ECO1_DIR)/,$(SLICE_RTL)),,$(SLICE_KEPT_MODULES),0,$(SRAM_LIB),$(SRAM_LEF))
 
 eco1-synth: $(ECO1_SLICE_NETLIST)
 

@@ -31,9 +31,13 @@ TOP_NETLIST := $(TOP_DIR)/synth/voq_top.v
 synth-slice: $(SLICE_NETLIST)
 synth-top: $(TOP_NETLIST)
 
+# The bank arbiter, the register block and the pending-flush list keep their boundaries, so that a
+# change of any of them finds its nets by name in the layout
+SLICE_KEPT_MODULES := voq_bank_arbiter voq_slice_regs voq_flush_list
+
 # Cells are counted against the plan's estimates of 22,000 a slice and 12,000 in the top's own logic
 $(SLICE_NETLIST): $(SLICE_RTL) constraints/voq_slice.sdc tools/synth.tcl flow/scripts/count_cells.tcl
-	$(call synthesize,voq_slice,$(SLICE_DIR)/synth,constraints/voq_slice.sdc,$(SLICE_RTL),,voq_bank_arbiter,0,$(SRAM_LIB),$(SRAM_LEF))
+	$(call synthesize,voq_slice,$(SLICE_DIR)/synth,constraints/voq_slice.sdc,$(SLICE_RTL),,$(SLICE_KEPT_MODULES),0,$(SRAM_LIB),$(SRAM_LEF))
 	tclsh flow/scripts/count_cells.tcl $@ voq_slice 22000 $(PLATFORM_DIR)/lef | tee $(SLICE_DIR)/synth/counts.txt
 
 $(TOP_NETLIST): $(TOP_RTL) constraints/voq_top.sdc tools/synth.tcl flow/scripts/count_cells.tcl
