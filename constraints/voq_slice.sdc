@@ -51,6 +51,18 @@ if {$sdc_mode eq "flow" && [info exists ::env(SLICE_ECO_HEADROOM)] && [info exis
         -to [get_pins {u_bank*.u_macro/ren_in u_bank*.u_macro/raddr_in* u_bank*.u_read_gate.u_cell/ENA}]
 }
 
+# ECO 2 HEADROOM
+# A metal change adds a spare gate to a path and can neither resize nor buffer around it. ECO 2 puts
+# one gate after the pending-flush list's offer, whose paths end at the list's walking bits and at the
+# walker's registers that a start loads, and one before the register block's read data register. The
+# base flow times the paths into those registers SLICE_ECO2_HEADROOM ps short, once the tree stands.
+if {$sdc_mode eq "flow" && [info exists ::env(SLICE_ECO2_HEADROOM)] && [info exists ::clock_tree_built]
+        && $::clock_tree_built} {
+    set_max_delay [expr {$clk_period - $::env(SLICE_ECO2_HEADROOM)}] \
+        -to [get_pins {u_flush_list/walking*/D u_walker.state*/D u_walker.queue*/D u_walker.entry_index*/D
+                       u_regs/reg_rdata*/D}]
+}
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

@@ -129,13 +129,13 @@ stage's log reports, or the check fails.
      - 58
      - 81
 
-We hold the net logic gates to 80, and the flops to 12. The script replaces every changed cone
+We hold the net logic gates under 80, and the flops to 12. The script replaces every changed cone
 whole, so in R3r 137 gates come in where 89 go, and only the difference is logic that the counters
 add. The synthesis comparison above counts the same way and gives 34 on R3r's netlists. The 10
 buffers come from hold repair, not from the function, and count against the 400 cells of the ECO
 budget. Counted with them, the change is 58 gates in R3r. In release 1.0 it was 81 (EC2), one over
-80, with 14 setup buffers that R3r does not need. The check fails at a net of more than 80 gates or
-12 flops. We saw it fail on release 1.0's routed layouts with a limit of 46 gates
+80, with 14 setup buffers that R3r does not need. The check fails at a net of 80 gates or more, or of more than 12 flops (until release 1.2 it passed at
+exactly 80 gates, where the specification asks for fewer). We saw it fail on release 1.0's routed layouts with a limit of 46 gates
 (``make eco1-size ECO1_GATE_LIMIT=46``, net gates 47), on the case in ``tests/cases/eco1_size``
 with 13 new flops, on a log that names no hold buffer, and on a DEF whose cells the netlist lacks.
 

@@ -83,7 +83,7 @@ eco1_layout = ECO_BASE_DB=$(1) ECO_BASE_SPEF=$(ECO1_BASE_RESULTS)/6_final.spef \
 	ECO_DONT_USE="$(FLOW_DONT_USE)" FLOW_HOME=$(FLOW_HOME) $(pnr_script) eco/eco1_layout.tcl
 
 $(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_BASE_RESULTS)/6_final.odb $(ECO1_BASE_NETLIST) $(ECO1_SLICE_NETLIST) \
-		eco/eco1_layout.tcl constraints/voq_slice.sdc
+		eco/eco1_layout.tcl flow/scripts/slow_fast_libraries.tcl constraints/voq_slice.sdc
 	mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS) $(ECO1_LOGS)
 	cp $(ECO1_BASE_RESULTS)/5_route.sdc $(ECO1_BASE_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/
 	$(call eco1_layout,$(ECO1_BASE_RESULTS)/6_final.odb,$(ECO1_RESULTS),$(ECO1_REPORTS)) \
@@ -186,8 +186,8 @@ eco1-scan-shift: $(ECO1_FINAL)/voq_slice.gds
 	$(call scan_shift,$(abspath $(ECO1_DIR))/scan_slice,voq_slice,$(ECO1_RESULTS)/scan_chains.txt,-,$(ECO1_FINAL)/voq_slice.v)
 
 # SIZE OF THE CHANGE
-# Cells of the routed eco1 slice against the routed base, from both DEFs and netlists. The gate limit
-# applies to the logic gates added less those removed. The buffers that timing repair added are
+# Cells of the routed eco1 slice against the routed base, from both DEFs and netlists. The logic gates
+# added less those removed must stay under the gate limit, so a net of exactly 80 fails. The buffers that timing repair added are
 # counted apart and checked against the layout stage's log. The check reads the layouts as they are
 # built and builds nothing, so a missing file fails it.
 ECO1_GATE_LIMIT ?= 80

@@ -1,16 +1,18 @@
 # HAND-OFF VIEWS
 # Each revision's views come from the routed databases that its sign-off judged, one folder each.
-# base: the top of build/voq_top and the slice of build/voq_slice. eco1: the frozen top copied under
-# build/eco1/voq_top and the changed slice of build/eco1/voq_slice.
+# base: the top of build/voq_top and the slice of build/voq_slice. eco1 and eco2: the frozen top copied
+# under build/eco1/voq_top or build/eco2/voq_top, and the changed slice beside it.
 HANDOFF_DIR ?= $(FLOW_BUILD)/handoff
 HANDOFF_BASE := $(HANDOFF_DIR)/base
 HANDOFF_ECO1 := $(HANDOFF_DIR)/eco1
+HANDOFF_ECO2 := $(HANDOFF_DIR)/eco2
 HANDOFF_CORNERS := slow fast typical
 
-.PHONY: handoff handoff-base handoff-eco1 check-handoff check-handoff-base check-handoff-eco1 \
+.PHONY: handoff handoff-base handoff-eco1 handoff-eco2 check-handoff check-handoff-base check-handoff-eco1 \
+	check-handoff-eco2 \
 	check-handoff-faults check-handoff-outline-faults
 
-handoff: handoff-base handoff-eco1
+handoff: handoff-base handoff-eco1 handoff-eco2
 
 # $(call handoff_copies,TOP_FINAL,TOP_RESULTS,SLICE_FINAL,SLICE_RESULTS,SLICE_VIEWS,OUT_DIR) copies the
 # merged GDS, both levels' netlists and parasitics, the slice's own LEF and timing views as they stand,
@@ -50,6 +52,17 @@ $(HANDOFF_ECO1)/voq_top_typical.lib: $(ECO1_TOP_FINAL)/voq_top.gds $(ECO1_VIEWS)
 	$(call top_views,$(ECO1_TOP_RESULTS),$(ECO1_VIEWS),$(@D))
 
 handoff-eco1: $(HANDOFF_ECO1)/voq_top.gds $(HANDOFF_ECO1)/voq_top_typical.lib
+
+# ECO 2
+$(HANDOFF_ECO2)/voq_top.gds: $(ECO2_TOP_FINAL)/voq_top.gds $(ECO2_FINAL)/voq_slice.gds $(ECO2_VIEWS)/voq_slice.lef \
+		constraints/voq_top.sdc constraints/voq_slice.sdc
+	$(call handoff_copies,$(ECO2_TOP_FINAL),$(ECO2_TOP_RESULTS),$(ECO2_FINAL),$(ECO2_RESULTS),$(ECO2_VIEWS),$(@D))
+
+$(HANDOFF_ECO2)/voq_top_typical.lib: $(ECO2_TOP_FINAL)/voq_top.gds $(ECO2_VIEWS)/voq_slice.lef \
+		flow/scripts/top_views.tcl flow/scripts/corner_libraries.tcl constraints/voq_top.sdc
+	$(call top_views,$(ECO2_TOP_RESULTS),$(ECO2_VIEWS),$(@D))
+
+handoff-eco2: $(HANDOFF_ECO2)/voq_top.gds $(HANDOFF_ECO2)/voq_top_typical.lib
 
 # CHECKS OF THE VIEWS
 # Both LEF abstracts against their routed DEF, and their shapes outside the outline against the table
@@ -95,7 +108,7 @@ check_models = mkdir -p $(HANDOFF_CHECKS)/$(1) && failed=""; \
 	done; done; \
 	if [ -n "$$failed" ]; then echo "check_models: failed:$$failed"; exit 1; fi
 
-check-handoff: check-handoff-base check-handoff-eco1
+check-handoff: check-handoff-base check-handoff-eco1 check-handoff-eco2
 
 check-handoff-base: handoff-base
 	$(call check_pins,$(HANDOFF_BASE),$(TOP_FINAL)/voq_top.def,$(SLICE_FINAL)/voq_slice.def)
@@ -106,6 +119,11 @@ check-handoff-eco1: handoff-eco1
 	$(call check_pins,$(HANDOFF_ECO1),$(ECO1_TOP_FINAL)/voq_top.def,$(ECO1_FINAL)/voq_slice.def)
 	$(call check_outline,$(HANDOFF_ECO1))
 	$(call check_models,eco1,$(ECO1_TOP_FINAL),$(ECO1_TOP_RESULTS),$(ECO1_FINAL),$(ECO1_RESULTS))
+
+check-handoff-eco2: handoff-eco2
+	$(call check_pins,$(HANDOFF_ECO2),$(ECO2_TOP_FINAL)/voq_top.def,$(ECO2_FINAL)/voq_slice.def)
+	$(call check_outline,$(HANDOFF_ECO2))
+	$(call check_models,eco2,$(ECO2_TOP_FINAL),$(ECO2_TOP_RESULTS),$(ECO2_FINAL),$(ECO2_RESULTS))
 
 # FAULTS THE CHECKS MUST FIND
 # The pin check on small abstracts with one pin moved and one strap left out, which must fail, and on

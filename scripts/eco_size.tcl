@@ -209,11 +209,11 @@ foreach {figure value} [list \
         net_gates_and_buffers [expr {$net_gates + $net_buffers}]] {
     puts [format "eco_size %-22s %6d" $figure $value]
 }
-puts "eco_size limits: net_gates $gate_limit, net_flops $flop_limit"
+puts "eco_size limits: net_gates under $gate_limit, net_flops at most $flop_limit"
 
 set misses {}
-if {$net_gates > $gate_limit} {
-    lappend misses "net_gates $net_gates over $gate_limit"
+if {$net_gates >= $gate_limit} {
+    lappend misses "net_gates $net_gates not under $gate_limit"
 }
 if {$net_flops > $flop_limit} {
     lappend misses "net_flops $net_flops over $flop_limit"

@@ -31,7 +31,7 @@ max = 12
 
 # Cells other than the new flops, added less removed. The figure holds the buffers of timing repair
 # too, which the frozen check does not tell from logic, so it is recorded only; make eco1-size holds
-# the logic gates alone to the limit of 80.
+# the logic gates alone under 80.
 [[goal]]
 figure = "eco_net_cells"
 value = "cells_added - cells_removed - (registers - 2726)"

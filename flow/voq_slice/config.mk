@@ -64,6 +64,8 @@ export SCAN_ORDER_BY_CLOCK = 1
 export HOLD_SLACK_MARGIN = 10
 # Setup kept in hand on the walker's paths to the banks' read pins for ECO 1 (ps, constraints/voq_slice.sdc)
 export SLICE_ECO_HEADROOM = 200
+# Setup kept in hand on the paths that ECO 2's spare gates join (ps, constraints/voq_slice.sdc)
+export SLICE_ECO2_HEADROOM = 60
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # The SRAM ports' clock gates join the tree once it stands, through a buffer for each SRAM fed from
 # the tree net at which its clock pins arrive CTS_MACRO_LEAD ps ahead of the registers (pre_cts.tcl,
