@@ -52,11 +52,28 @@ export SLICE_VIA_KEEPOUT = 0.3
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/spare_place.tcl
 export SCAN_CLOCK_CHAINS = clk 4
 export SCAN_EXCLUDE =
 # Once the clock tree stands, each chain is walked again by its registers' clock arrival (post_cts.tcl)
 export SCAN_ORDER_BY_CLOCK = 1
+
+# SPARE CELLS
+# Inserted after global placement, ahead of the stitching (spare_place.tcl, spare_cells.tcl). Every
+# island holds SPARE_MIX, which carries the kinds and counts that ECO 2 needs, and the second drive
+# strengths and the other kinds of ECO 1's logic are dealt over the islands. The islands keep out of the
+# congested strip along the south edge (um, x0 y0 x1 y1) and lie SPARE_SPACING um apart at least.
+export SPARE_NEXT_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export SPARE_ISLANDS = 6
+export SPARE_SPACING = 12
+export SPARE_KEEPOUT = 0 0 84.672 10
+export SPARE_FLAVOR = ASAP7_75t_L
+export SPARE_MIX = SDFHx1 1 SDFHx2 1 INVx1 2 INVx2 1 AND2x2 1 OR2x2 1 AND5x1 2 OR5x1 1 AO32x1 1 BUFx2 2 BUFx4 1
+export SPARE_SPREAD = NAND2x1 NAND2x2 AND2x4 AND3x1 AND3x2 AND5x2 OR2x4 OR3x1 OR3x2 OR5x2 AO21x1 AO21x2 AO32x2 AO33x2 AO33x2 AO221x1 AO221x2 AO331x1 AO331x2 AO332x1 AO332x2 OA21x2 OA21x2 OA211x2 OA211x2 XOR2x1 XOR2x2 XNOR2x1 XNOR2x2
+export SPARE_TIE = TIELOx1
+export SPARE_TIE_FANOUT = 16
+export SPARE_CLOCK = clk
+export SPARE_UNITS = u_regs u_flush_list u_bank_arbiter
 
 # CLOCK TREE
 # Hold inside the slice reads a few ps worse in flat timing of the top than alone, so the slice keeps
