@@ -30,7 +30,7 @@ ci:
 	signoff run signoff/voq_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/voq_slice
 	signoff run signoff/voq_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/voq_top
 	$(MAKE) place-slice equiv-place-slice check-targets-slice synth-top
-	$(MAKE) hold-buffers-faults sram-clock-energy-faults check-port-budgets-faults check-handoff-outline-faults
+	$(MAKE) hold-buffers-faults sram-clock-energy-faults check-port-budgets-faults check-handoff-outline-faults spare-cells-faults
 	signoff run signoff/voq_slice.toml --early $(SLICE_RESULTS)/3_place.def --out $(SIGNOFF_CI)/voq_slice.early
 	signoff run signoff/voq_top.toml --early $(TOP_NETLIST) --out $(SIGNOFF_CI)/voq_top.early
 

@@ -295,3 +295,53 @@ check-port-budgets-faults:
 		$(PORT_BUDGET_FAULTS)/apart.log
 	! $(call port_budget_case,budgets.sdc,budgets.toml,no_drop_ready.txt,unmeasured)
 	grep 'the budget of ``drop_ready`` matches no measured pin' $(PORT_BUDGET_FAULTS)/unmeasured.log
+
+# SPARE CELLS
+# Each revision's spares of the slice by kind, island and place, and which are used, from its routed
+# DEF. The check fails on a floating spare input, on fewer islands or kinds than the configuration's
+# rule, on a spare that a later revision moved, resized or removed, and on a used spare in a revision
+# of SPARE_FREE. A revision written NAME?=DEF is listed only where its DEF exists.
+SPARE_DIR := $(CHECKS_DIR)/spare_cells
+SPARE_REVISIONS ?= base=$(SLICE_FINAL)/voq_slice.def eco1=$(ECO1_FINAL)/voq_slice.def \
+	eco2?=$(BUILD)/eco2/voq_slice/final/voq_slice.def
+SPARE_FREE ?= base eco1
+SPARE_TOP_REVISIONS ?= base=$(TOP_FINAL)/voq_top.def
+
+# $(call spare_cells,CONFIG,FREE_REVISIONS,REVISIONS,LOG)
+spare_cells = mkdir -p $(dir $(4)) && tclsh scripts/spare_cells.tcl $(1) "$(CELL_LEFS)" "$(2)" $(3) > $(4); \
+	status=$$?; grep -vE '^    ' $(4); exit $$status
+
+.PHONY: spare-cells spare-cells-top spare-cells-faults
+spare-cells:
+	$(call spare_cells,$(SLICE_CONFIG),$(SPARE_FREE),$(SPARE_REVISIONS),$(SPARE_DIR)/slice.txt)
+
+spare-cells-top:
+	$(call spare_cells,$(TOP_CONFIG),base,$(SPARE_TOP_REVISIONS),$(SPARE_DIR)/top.txt)
+
+# The placed slice passes. Copies of it with one spare input taken off its tie, with island 3 removed,
+# as a later revision with one spare moved, with one spare input on the clock net, and cut short in its
+# nets must each fail with its message, and so must a revision whose DEF is missing.
+SPARE_CASES := tests/cases/spare_cells
+SPARE_FAULTS := $(SPARE_DIR)/faults
+spare_case = tclsh scripts/spare_cells.tcl $(SLICE_CONFIG) "$(CELL_LEFS)" base $(1) > $(SPARE_FAULTS)/$(2).log 2>&1
+
+spare-cells-faults: $(SLICE_PLACED).def
+	mkdir -p $(SPARE_FAULTS)
+	$(call spare_case,base=$<,placed) || { tail -20 $(SPARE_FAULTS)/placed.log; exit 1; }
+	tclsh $(SPARE_CASES)/edit_def.tcl float spare_1_AND5x1_0 C $< $(SPARE_FAULTS)/float.def
+	! $(call spare_case,base=$(SPARE_FAULTS)/float.def,float)
+	grep -x 'FAULT base: spare_1_AND5x1_0 input C on no net' $(SPARE_FAULTS)/float.log
+	tclsh $(SPARE_CASES)/edit_def.tcl drop 3 $< $(SPARE_FAULTS)/drop.def
+	! $(call spare_case,base=$(SPARE_FAULTS)/drop.def,drop)
+	grep -x 'FAULT base: island 3 has no spare, 6 islands are set' $(SPARE_FAULTS)/drop.log
+	tclsh $(SPARE_CASES)/edit_def.tcl move spare_4_OR5x1_0 $< $(SPARE_FAULTS)/move.def
+	! $(call spare_case,base=$< later=$(SPARE_FAULTS)/move.def,move)
+	grep '^FAULT later: spare_4_OR5x1_0 moved' $(SPARE_FAULTS)/move.log
+	tclsh $(SPARE_CASES)/edit_def.tcl join spare_2_INVx1_0 A clk $< $(SPARE_FAULTS)/join.def
+	! $(call spare_case,base=$(SPARE_FAULTS)/join.def,join)
+	grep -x 'FAULT base: spare_2_INVx1_0 is used (used, A on clk), where every spare must be free' $(SPARE_FAULTS)/join.log
+	tclsh $(SPARE_CASES)/edit_def.tcl cut $< $(SPARE_FAULTS)/cut.def
+	! $(call spare_case,base=$(SPARE_FAULTS)/cut.def,cut)
+	grep -x 'spare_cells: base: no complete NETS section in $(SPARE_FAULTS)/cut.def' $(SPARE_FAULTS)/cut.log
+	! $(call spare_case,base=$(SPARE_FAULTS)/absent.def,absent)
+	grep -x 'spare_cells: base: cannot read $(SPARE_FAULTS)/absent.def' $(SPARE_FAULTS)/absent.log
