@@ -39,11 +39,28 @@ export TOP_V6_CUT_PITCH = 0.34 0.08
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_post_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/spare_place.tcl
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export SCAN_FIRST_PORT = 32
 export SCAN_CLOCK_CHAINS = clk 3 ring_clk 1
 export SCAN_EXCLUDE = _sync\.
+
+# SPARE CELLS
+# As in the slice, ahead of the top's own step after global placement (top_post_place.tcl), which
+# places again around them and stitches the chains. The top's logic lies in the spine and its ends, and
+# its mix follows the kinds that the top's own logic uses most. The spine's congested middle is counted,
+# not kept out, since most of the logic lies there.
+export SPARE_NEXT_TCL = $(PROJECT_DIR)/flow/scripts/top_post_place.tcl
+export SPARE_ISLANDS = 8
+export SPARE_SPACING = 20
+export SPARE_KEEPOUT =
+export SPARE_FLAVOR = ASAP7_75t_L
+export SPARE_MIX = SDFHx1 1 SDFHx2 1 INVx1 2 INVx2 1 AND2x2 1 OR2x2 1 NOR2x1 1 AO21x1 1 AO32x1 1 BUFx2 2 BUFx4 1
+export SPARE_SPREAD = NAND2x1 NAND2x2 NOR2x2 AND2x4 OR2x4 AND3x1 AND3x2 OR3x1 OR3x2 AO21x2 AO32x2 AO221x1 AO221x2 AO222x2 AO222x2 AO332x1 AO332x2 OA211x2 OA211x2 OA332x1 OA332x2 XOR2x1 XOR2x2
+export SPARE_TIE = TIELOx1
+export SPARE_TIE_FANOUT = 16
+export SPARE_CLOCK = clk
+export SPARE_UNITS =
 
 # CLOCK TREE
 # The slices stay on the tree: their views carry each slice's insertion delay as its clock pin's
