@@ -176,6 +176,12 @@ foreach argument $revisions {
         }
         set state free
         set flop [string match SDF* $kind]
+
+        # Repair may resize a spare flop, which is left free for the tree builder, but no other spare
+        regsub {_ASAP7_75t_[A-Z]+$} $master {} cell
+        if {$cell ne $kind && !$flop} {
+            fault $revision "$name was resized to $master"
+        }
         foreach pin [dict get $inputs $master] {
             if {![dict exists $pin_nets $name/$pin]} {
                 fault $revision "$name input $pin on no net"
@@ -200,12 +206,12 @@ foreach argument $revisions {
                 fault $revision "$name is used ($state), where every spare must be free"
             }
         }
-        puts [format "    %-24s %-10s %6d %9.3f %9.3f  %s" $name $kind $island \
+        puts [format "    %-24s %-10s %6d %9.3f %9.3f  %s" $name $cell $island \
             [expr {double($x) / $units}] [expr {double($y) / $units}] $state]
         dict lappend island_places $island [list $x $y]
-        dict incr kinds [kind_of $kind]
-        dict set island_kinds $island [kind_of $kind] \
-            [expr {[dict exists $island_kinds $island [kind_of $kind]] ? [dict get $island_kinds $island [kind_of $kind]] + 1 : 1}]
+        dict incr kinds [kind_of $cell]
+        dict set island_kinds $island [kind_of $cell] \
+            [expr {[dict exists $island_kinds $island [kind_of $cell]] ? [dict get $island_kinds $island [kind_of $cell]] + 1 : 1}]
     }
 
     # Islands and kinds against the rule

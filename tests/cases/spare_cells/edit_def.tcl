@@ -1,5 +1,5 @@
 if {[llength $argv] < 3} {
-    puts "usage: tclsh edit_def.tcl float SPARE PIN|join SPARE PIN NET|drop ISLAND|move SPARE|cut IN.def OUT.def"
+    puts "usage: tclsh edit_def.tcl float SPARE PIN|join SPARE PIN NET|drop ISLAND|move SPARE|resize SPARE MASTER|cut IN.def OUT.def"
     exit 1
 }
 set mode [lindex $argv 0]
@@ -49,6 +49,12 @@ while {[gets $in line] >= 0} {
             set spare [lindex $argv 1]
             if {$section eq "COMPONENTS" && [regexp "^\\s*- $spare .*\\( (-?\\d+) (-?\\d+) \\)" $line -> x y]} {
                 set line [string map [list "( $x $y )" "( [expr {$x + 54}] $y )"] $line]
+                incr edits
+            }
+        }
+        resize {
+            lassign $argv - spare master
+            if {$section eq "COMPONENTS" && [regsub "^(\\s*- $spare )\\S+" $line "\\1$master" line]} {
                 incr edits
             }
         }
