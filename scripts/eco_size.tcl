@@ -154,11 +154,15 @@ foreach line [split [read_file $eco_log] \n] {
 }
 
 # CLASSES
-# A buffer counts as a repair buffer only if timing repair made it; hold repair names its own.
+# A buffer counts as a repair buffer only if timing repair made it; hold repair names its own. Setup
+# repair may also rebuffer with a pair of inverters, which it names and counts as buffers.
 proc kind {name cell} {
     lassign $cell master timing
     if {[is_flop $master]} {
         return flop
+    }
+    if {[regexp {^INV} $master] && $timing && [regexp {(^|/)rebuffer[0-9]+$} $name]} {
+        return setup_buffer
     }
     if {[is_buffer $master] && $timing} {
         if {[regexp {(^|/)hold[0-9]+$} $name]} {
