@@ -430,6 +430,124 @@ in EC2). In R3r a shift through every chain passes on the routed netlists, the s
 (``make scan-shift-slice``), all 36 in the top (``make scan-shift-top``) and the ``eco1`` slice's
 four (``make eco1-scan-shift``).
 
+Spare cells
+-----------
+
+Both levels carry islands of spare cells for later metal-only changes. None is in the RTL. The flow
+inserts them after global placement (``spare_place.tcl``, the hook after global placement), once
+the outline has been sized from the netlist, and then runs the level's own step, ``scan_stitch.tcl``
+in the slice and ``top_post_place.tcl`` at the top, so the spare flops join the scan chains and the
+clock tree is built after them. The outlines do not change: the slice stays 84.672 x 84.24 um and the
+top 396.144 x 198.45 um.
+
+``spare_cells.tcl`` places every island and connects its cells:
+
+- Gates and buffers have every input on a TIELOx1 of their island, at most 16 loads a tie. They and
+  the ties are dont_touch, so repair, resizing and buffer removal leave them.
+- Flops are left free, because the tree builder stops on a dont_touch sink. D is tied low, SE joins the
+  scan enable net of the nearest design flop, and CLK the clock port's own net, so each spare flop
+  becomes a sink on an ungated leaf of ``clk``. The stitching puts it on a chain. With ``scan_en`` low
+  it loads 0 and its QN reaches only the next stage's SI, so it has no function.
+- Names mark them: ``spare_<island>_<cell>_<n>`` (``spare_4_OR5x1_0``), ties included, and the tie
+  nets ``spare_<island>_tie_<n>``.
+
+The islands follow the logic of the global placement. Its standard-cell area is counted in bins of
+2 um. A bin is closed if it touches a macro with its 1 um halo or has its centre in ``SPARE_KEEPOUT``.
+The islands start on the fullest open bins that lie ``SPARE_SPACING`` apart (Manhattan distance) and
+then move, for 30 rounds, to the area-weighted centre of the open bins nearest to them, so that each
+serves an equal share of the logic. Each lands on the nearest open bin that is at least half as full
+as the mean, and the flow stops if two islands end closer than the spacing. An island's cells stand
+in rows of at most 4 um about its centre until detailed placement legalizes them. The top's own step
+places again around the spares, so the hook holds them locked through it.
+
+Every island holds ``SPARE_MIX``, and the cells of ``SPARE_SPREAD`` are dealt over the islands one at a
+time. The rule, in ``flow/voq_slice/config.mk`` and ``flow/voq_top/config.mk``:
+
+=================  ==========================================  ==========================================
+Setting            Slice                                       Top
+=================  ==========================================  ==========================================
+Islands            6, at least 12 um apart                     8, at least 20 um apart
+Kept out           the strip along the south edge, y < 10 um   nothing
+Every island       SDFHx1, SDFHx2, 2 INVx1, INVx2, AND2x2,     SDFHx1, SDFHx2, 2 INVx1, INVx2, AND2x2,
+                   OR2x2, 2 AND5x1, OR5x1, AO32x1, 2 BUFx2,    OR2x2, NOR2x1, AO21x1, AO32x1, 2 BUFx2,
+                   BUFx4                                       BUFx4
+Dealt once         NAND2x1, NAND2x2, AND2x4, AND3x1, AND3x2,   NAND2x1, NAND2x2, NOR2x2, AND2x4, OR2x4,
+                   AND5x2, OR2x4, OR3x1, OR3x2, OR5x2,         AND3x1, AND3x2, OR3x1, OR3x2, AO21x2,
+                   AO21x1, AO21x2, AO32x2, 2 AO33x2, AO221x1,  AO32x2, AO221x1, AO221x2, 2 AO222x2,
+                   AO221x2, AO331x1, AO331x2, AO332x1,         AO332x1, AO332x2, 2 OA211x2, OA332x1,
+                   AO332x2, 2 OA21x2, 2 OA211x2, XOR2x1,       OA332x2, XOR2x1, XOR2x2
+                   XOR2x2, XNOR2x1, XNOR2x2
+Whole set          12 flops, 83 gates, 18 buffers, 24 ties     16 flops, 95 gates, 24 buffers, 24 ties
+Area               15.69 um2, 14.64 um2 without the ties       17.03 um2, 15.98 um2 without the ties
+=================  ==========================================  ==========================================
+
+All cells are LVT masters that the flow may use. The slice's set carries one change of ECO 1's size,
+12 flops and 48 gates of the kinds that its arbiter uses, with the buffers that its repair needs, and
+every kind comes in two drive strengths. Every island also holds what ECO 2 needs (one flop, three
+INV, two AND5, one OR5, one AO32, one OR2 and one AND2), so that the island nearest the register
+block or the pending-flush list can take that change alone, which brings the gates to 83. AO33,
+OA21 and OA211 exist in one allowed strength only (x2, their smaller cells are barred), so the set
+holds two of each. The top's mix follows the kinds that its own logic uses most (INV, AO32, AO332,
+AO21, OR3, AO222, NOR2, AND2).
+
+The islands of run SP2, from the flow's log at insertion and ``make spare-cells``, ``spare-cells-top``
+(each island's mean place once legalized):
+
+======  ==============================================  ==========================================
+Island  Slice, place (um)                               Top, place (um)
+======  ==============================================  ==========================================
+0       (12.3, 22.0)                                    (24.8, 87.3), west end of the spine
+1       (20.0, 45.9)                                    (110.8, 93.1)
+2       (42.2, 25.9), 12.5 um from ``u_regs``           (196.9, 97.0), the spine's crowded middle
+3       (42.0, 66.1)                                    (198.9, 10.9), centre channel by the pins
+4       (66.2, 48.2)                                    (250.8, 97.0)
+5       (73.9, 24.2), 15.3 um from ``u_flush_list``     (295.1, 94.9)
+6                                                       (332.9, 89.1)
+7                                                       (368.7, 91.2), east end of the spine
+======  ==============================================  ==========================================
+
+The distances are from each unit's mean cell place at global placement (``u_regs`` at (39.7, 15.9)
+um, ``u_flush_list`` at (69.8, 35.0) um), as the flow logs them for ``SPARE_UNITS``. No slice island
+lies in the south strip. In SP2 the global router's congestion report has none of its overflow
+there, and none on a spare's net. Islands 1 and 4 lie within 5 um of 23 and 21 overflowing tracks,
+where the slice built without spares (SP1) has 22 and 32. At the top, island 2 lies in the spine's
+crowded middle (x = 160 to 240 um, y = 80 to 120 um), which holds most of the top's logic.
+
+Cells, cell area and utilization with and without spares, counted by the floorplan check's rule
+(standard cells of the core class, which leaves taps, ties and fill out, and macros over the die).
+SP1 built the same code with the hook after global placement set back to the level's own step on
+make's command line, the slice on its own and the top on SP2's slice views, so that only the top's
+spares differ.
+
+=========================  ===========  ===========  ===========  ===========
+Figure                     Slice, SP1   Slice, SP2   Top, SP1     Top, SP2
+=========================  ===========  ===========  ===========  ===========
+Cells, placed              13,142       13,255       14,110       14,410
+Cell area, placed          2,057.9 um2  2,072.5 um2  1,854.3 um2  1,894.1 um2
+Utilization, placed        52.48%       52.68%       74.94%       74.99%
+Cells, routed              13,625       13,765       14,794       14,627
+Cell area, routed          2,121.6 um2  2,136.5 um2  2,030.1 um2  2,036.3 um2
+Utilization, routed        53.37%       53.58%       75.17%       75.17%
+Spares and ties            none         137          none         151
+=========================  ===========  ===========  ===========  ===========
+
+The slice's placed utilization rises by the spares' 14.64 um2 and stays inside the floorplan check's
+53% +- 0.61 (``make check-targets-slice``). The top's utilization counts its slices, and its own
+cells differ between the builds by more than the spares, since the top places again after them and
+repair then buffers differently. Both levels meet every floorplan and scan target with the spares
+(``make check-targets-slice``, ``check-targets-top``). The slice's chains hold 684, 685, 684 and 685
+flops and the top's clk chains 755, 755 and 756.
+
+``make spare-cells`` lists the spares of each revision of the slice by cell, island and place, and
+which are used: a flop once its D leaves the tie, since its QN always feeds the chain, and any other
+spare once an input leaves the tie or its output drives a load. It reads the routed DEFs of ``base``
+and ``eco1``, and of ``eco2`` where one exists (``SPARE_REVISIONS``). It fails on a spare input on no
+net, on fewer islands or fewer cells of a kind than the rule, on a resized spare gate, on a spare
+that a later revision moved, resized or removed, and on a used spare in ``base`` or ``eco1``
+(``SPARE_FREE``). ``make spare-cells-top`` lists the top. ``make spare-cells-faults``, in CI, shows
+the check failing with its message on edits of the placed slice's DEF (``tests/cases/spare_cells``)
+and on a missing DEF.
+
 Hold buffers
 ------------
 

@@ -183,6 +183,20 @@ R3       all     release 1.1: make signoff       +53.7      0      +5.1    627, 
                  PASS, own checks pass, 75 min
 R3b      all     make signoff on de78e70: all    +53.7      0      +5.1    627, 779  0        2,189 um2, 58%    ``release_1_1.rst``
                  four PASS, layouts equal R3r's
+SP1      both    routed without spares, the      +26.9      0      +10.3   228, 852  0        2,122 um2, 56%    ``spare_cells.rst``
+                 hook after global placement
+                 set back on make's command
+                 line, the top on SP2's slice
+                 views
+SP2      both    routed with spare islands,      +35.4      0      +10.6   342, 834  0        2,137 um2, 56%    ``spare_cells.rst``
+                 six in the slice and eight in
+                 the top; slice sign-off slack
+                 PASS, electrical FAIL
+                 (``scan_out[0]`` meets logic)
+SP3      slice   ECO 1 stage on SP2: no spare    +27.5      0      +8.7    n/a       0        n/a               ``spare_cells.rst``
+                 used or moved, eco1-size
+                 PASS, equivalence FAIL (also
+                 on SP1's slice)
 =======  ======  ==============================  =========  =====  ======  ========  =======  ================  ================================
 
 The hold figures up to global routing are the repair's final slack against its 10 ps margin (slice)
