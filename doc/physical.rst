@@ -543,6 +543,7 @@ which are used: a flop once its D leaves the tie, since its QN always feeds the 
 spare once an input leaves the tie or its output drives a load. It reads the routed DEFs of ``base``
 and ``eco1``, and of ``eco2`` where one exists (``SPARE_REVISIONS``). It fails on a spare input on no
 net, on fewer islands or fewer cells of a kind than the rule, on a resized spare gate, on a spare
+flop whose clock reaches the port through anything but the tree's buffers and inverters, on a spare
 that a later revision moved, resized or removed, and on a used spare in ``base`` or ``eco1``
 (``SPARE_FREE``). ``make spare-cells-top`` lists the top. ``make spare-cells-faults``, in CI, shows
 the check failing with its message on edits of the placed slice's DEF (``tests/cases/spare_cells``)

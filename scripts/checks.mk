@@ -299,9 +299,9 @@ check-port-budgets-faults:
 # SPARE CELLS
 # Each revision's spares of the slice by kind, island and place, and which are used, from its routed
 # DEF. The check fails on a floating spare input, on fewer islands or kinds than the configuration's
-# rule, on a resized spare gate, on a spare that a later revision moved, resized or removed, and on a
-# used spare in a revision of SPARE_FREE. A revision written NAME?=DEF is listed only where its DEF
-# exists.
+# rule, on a resized spare gate, on a spare flop off the clock port's ungated leaves, on a spare that a
+# later revision moved, resized or removed, and on a used spare in a revision of SPARE_FREE. A revision
+# written NAME?=DEF is listed only where its DEF exists.
 SPARE_DIR := $(CHECKS_DIR)/spare_cells
 SPARE_REVISIONS ?= base=$(SLICE_FINAL)/voq_slice.def eco1=$(ECO1_FINAL)/voq_slice.def \
 	eco2?=$(BUILD)/eco2/voq_slice/final/voq_slice.def
@@ -320,9 +320,9 @@ spare-cells-top:
 	$(call spare_cells,$(TOP_CONFIG),base,$(SPARE_TOP_REVISIONS),$(SPARE_DIR)/top.txt)
 
 # The placed slice passes. Copies of it with one spare input taken off its tie, with island 3 removed,
-# as a later revision with one spare moved, with one spare input on the clock net, with one spare gate
-# resized, and cut short in its nets must each fail with its message, and so must a revision whose DEF
-# is missing.
+# as a later revision with one spare moved, with one spare input on the clock net, with a spare flop's
+# clock on scan_en, with one spare gate resized, and cut short in its nets must each fail with its
+# message, and so must a revision whose DEF is missing.
 SPARE_CASES := tests/cases/spare_cells
 SPARE_FAULTS := $(SPARE_DIR)/faults
 spare_case = tclsh scripts/spare_cells.tcl $(SLICE_CONFIG) "$(CELL_LEFS)" base $(1) > $(SPARE_FAULTS)/$(2).log 2>&1
@@ -342,6 +342,10 @@ spare-cells-faults: $(SLICE_PLACED).def
 	tclsh $(SPARE_CASES)/edit_def.tcl join spare_2_INVx1_0 A clk $< $(SPARE_FAULTS)/join.def
 	! $(call spare_case,base=$(SPARE_FAULTS)/join.def,join)
 	grep -x 'FAULT base: spare_2_INVx1_0 is used (used, A on clk), where every spare must be free' $(SPARE_FAULTS)/join.log
+	tclsh $(SPARE_CASES)/edit_def.tcl join spare_0_SDFHx1_0 CLK scan_en $< $(SPARE_FAULTS)/clock.def
+	! $(call spare_case,base=$(SPARE_FAULTS)/clock.def,clock)
+	grep -x 'FAULT base: spare_0_SDFHx1_0 takes its clock from port scan_en, not from the port clk ungated' \
+		$(SPARE_FAULTS)/clock.log
 	tclsh $(SPARE_CASES)/edit_def.tcl resize spare_0_OR2x2_0 OR2x4_ASAP7_75t_L $< $(SPARE_FAULTS)/resize.def
 	! $(call spare_case,base=$(SPARE_FAULTS)/resize.def,resize)
 	grep -x 'FAULT base: spare_0_OR2x2_0 was resized to OR2x4_ASAP7_75t_L' $(SPARE_FAULTS)/resize.log

@@ -27,7 +27,7 @@ while {[gets $file line] >= 0} {
     }
 }
 close $file
-foreach name {SPARE_ISLANDS SPARE_MIX SPARE_SPREAD SPARE_FLAVOR SPARE_TIE} {
+foreach name {SPARE_ISLANDS SPARE_MIX SPARE_SPREAD SPARE_FLAVOR SPARE_TIE SPARE_CLOCK} {
     if {![dict exists $settings $name]} {
         fail "$config_path sets no $name"
     }
@@ -35,6 +35,7 @@ foreach name {SPARE_ISLANDS SPARE_MIX SPARE_SPREAD SPARE_FLAVOR SPARE_TIE} {
 set island_count [dict get $settings SPARE_ISLANDS]
 set flavor [dict get $settings SPARE_FLAVOR]
 set tie_name [dict get $settings SPARE_TIE]
+set clock_name [dict get $settings SPARE_CLOCK]
 
 # A kind is a cell's function, its name without the drive strength
 proc kind_of {name} {
@@ -79,7 +80,8 @@ foreach path $lef_paths {
 }
 
 # LAYOUT
-# The spares of a DEF by their names, spare_ISLAND_KIND_N, with their masters, places and nets
+# The spares of a DEF by their names, spare_ISLAND_KIND_N, with their places, and every cell's master
+# and nets
 proc read_layout {revision path} {
     if {[catch {open $path} file]} {
         fail "$revision: cannot read $path"
@@ -88,6 +90,7 @@ proc read_layout {revision path} {
     set section ""
     set statement ""
     set spares {}
+    set masters {}
     set pin_nets {}
     set net_pins {}
     set complete {}
@@ -107,6 +110,9 @@ proc read_layout {revision path} {
         append statement " " [string trim $line]
         if {![string match *\; $statement]} continue
         if {$section eq "COMPONENTS"} {
+            if {[regexp {^\s*- (\S+) (\S+)} $statement -> name master]} {
+                dict set masters $name $master
+            }
             if {[regexp {^\s*- (spare_(\d+)_([A-Za-z0-9]+)_\d+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)} \
                     $statement -> name island kind master x y]} {
                 dict set spares $name [list $island $kind $master $x $y]
@@ -115,9 +121,7 @@ proc read_layout {revision path} {
             set connections [lindex [split $rest +] 0]
             foreach {- inst pin} [regexp -all -inline {\( (\S+) (\S+) \)} $connections] {
                 dict lappend net_pins $net [list $inst $pin]
-                if {[string match spare_* $inst]} {
-                    dict set pin_nets $inst/$pin $net
-                }
+                dict set pin_nets $inst/$pin $net
             }
         }
         set statement ""
@@ -131,13 +135,41 @@ proc read_layout {revision path} {
     if {!$units} {
         fail "$revision: no UNITS DISTANCE in $path"
     }
-    return [list $units $spares $pin_nets $net_pins]
+    return [list $units $spares $masters $pin_nets $net_pins]
+}
+
+# The source of a spare flop's clock: the port reached through the tree's buffers and inverters, or
+# the first other cell on the way
+proc clock_source {net} {
+    global masters pin_nets net_pins outputs
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver {}
+        foreach member [dict get $net_pins $net] {
+            lassign $member inst pin
+            if {$inst eq "PIN"} {
+                return "port $pin"
+            }
+            if {[dict exists $masters $inst] && [dict exists $outputs [dict get $masters $inst]]
+                    && $pin in [dict get $outputs [dict get $masters $inst]]} {
+                set driver $inst
+            }
+        }
+        if {$driver eq ""} {
+            return "no driver on $net"
+        }
+        set master [dict get $masters $driver]
+        if {![regexp {^(BUF|INV)} $master] || ![dict exists $pin_nets $driver/A]} {
+            return "$driver ($master)"
+        }
+        set net [dict get $pin_nets $driver/A]
+    }
+    return "no port within 64 stages"
 }
 
 # REVISIONS
 # Each spare with its island, place and state. A flop counts as used once its D leaves the tie, since
 # its QN always feeds the next stage of its chain; any other spare counts as used once an input leaves
-# the tie or its output drives a load.
+# the tie or its output drives a load. A spare flop must stay on an ungated leaf of the clock port.
 set reference ""
 foreach argument $revisions {
     if {![regexp {^([A-Za-z0-9_]+)(\??)=(.+)$} $argument -> revision optional path]} {
@@ -147,7 +179,7 @@ foreach argument $revisions {
         puts "$revision: no layout at $path, not listed"
         continue
     }
-    lassign [read_layout $revision $path] units spares pin_nets net_pins
+    lassign [read_layout $revision $path] units spares masters pin_nets net_pins
     set tie_nets {}
     dict for {name spare} $spares {
         lassign $spare island kind master
@@ -191,6 +223,12 @@ foreach argument $revisions {
             set net [dict get $pin_nets $name/$pin]
             if {(!$flop || $pin eq "D") && ![dict exists $tie_nets $net] && $state eq "free"} {
                 set state "used, $pin on $net"
+            }
+        }
+        if {$flop && [dict exists $pin_nets $name/CLK]} {
+            set source [clock_source [dict get $pin_nets $name/CLK]]
+            if {$source ne "port $clock_name"} {
+                fault $revision "$name takes its clock from $source, not from the port $clock_name ungated"
             }
         }
         if {!$flop && $state eq "free"} {
