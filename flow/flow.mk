@@ -74,7 +74,8 @@ $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/2_3_floorplan_tapcell.odb flo
 		flow/scripts/slice_sram_edges.tcl
 	$(slice_orfs) do-2_4_floorplan_pdn do-2_floorplan
 
-$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl \
+		flow/scripts/spare_place.tcl flow/scripts/spare_cells.tcl
 	$(slice_orfs) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
@@ -188,7 +189,8 @@ $(TOP_RESULTS)/2_3_floorplan_tapcell.odb: $(TOP_RESULTS)/2_2_floorplan_macro.odb
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/2_3_floorplan_tapcell.odb flow/scripts/top_pdn.tcl
 	$(top_orfs) do-2_4_floorplan_pdn do-2_floorplan
 
-$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl flow/scripts/top_post_place.tcl
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl flow/scripts/top_post_place.tcl \
+		flow/scripts/spare_place.tcl flow/scripts/spare_cells.tcl
 	$(top_orfs) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb

@@ -211,7 +211,7 @@ foreach argument $revisions {
 
         # Repair may resize a spare flop, which is left free for the tree builder, but no other spare
         regsub {_ASAP7_75t_[A-Z]+$} $master {} cell
-        if {$cell ne $kind && !$flop} {
+        if {$master ne "${kind}_$flavor" && !$flop} {
             fault $revision "$name was resized to $master"
         }
         foreach pin [dict get $inputs $master] {

@@ -6,9 +6,7 @@
 # of the nearest flop and CLK the clock port's own net, so that the stitching and the tree that follow
 # take them in.
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set flavor $::env(SPARE_FLAVOR)
 set island_count $::env(SPARE_ISLANDS)
 set spacing [expr {$::env(SPARE_SPACING) * $dbu}]
 
