@@ -477,7 +477,7 @@ Dealt once         NAND2x1, NAND2x2, AND2x4, AND3x1, AND3x2,   NAND2x1, NAND2x2,
                    AO221x2, AO331x1, AO331x2, AO332x1,         AO332x1, AO332x2, 2 OA211x2, OA332x1,
                    AO332x2, 2 OA21x2, 2 OA211x2, XOR2x1,       OA332x2, XOR2x1, XOR2x2
                    XOR2x2, XNOR2x1, XNOR2x2
-Whole set          12 flops, 83 gates, 18 buffers, 24 ties     16 flops, 95 gates, 24 buffers, 24 ties
+Whole set          12 flops, 83 gates, 18 buffers, 24 ties     16 flops, 87 gates, 24 buffers, 24 ties
 Area               15.69 um2, 14.64 um2 without the ties       17.03 um2, 15.98 um2 without the ties
 =================  ==========================================  ==========================================
 
@@ -488,7 +488,7 @@ INV, two AND5, one OR5, one AO32, one OR2 and one AND2), so that the island near
 block or the pending-flush list can take that change alone, which brings the gates to 83. AO33,
 OA21 and OA211 exist in one allowed strength only (x2, their smaller cells are barred), so the set
 holds two of each. The top's mix follows the kinds that its own logic uses most (INV, AO32, AO332,
-AO21, OR3, AO222, NOR2, AND2).
+AO21, OR3, AO222, NOR2, AND2), with AO222 and OA211 likewise in x2 only.
 
 The islands of run SP2, from the flow's log at insertion and ``make spare-cells``, ``spare-cells-top``
 (each island's mean place once legalized):

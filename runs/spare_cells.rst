@@ -43,12 +43,13 @@ counts it. Timing and overflow are the repair's final figures and the router's l
 repair in ``5_1_grt.log``. The slice's placed utilization stays inside the check's 53% +- 0.61.
 
 The slice with spares reads 10 ps less setup and 114 more overflowing tracks at global routing.
-Neither comes from the spares' own nets: the router's congestion report of SP2 names no spare net,
-and around islands 1 and 4, the two that lie near overflow, SP1 has 22 and 32 overflowing tracks
+Neither comes from a spare. The worst path ends at ``desc_data[9]``, which no spare can reach, since
+spare gates have tied inputs and a spare flop's QN feeds only the next SI. The router's congestion
+report of SP2 names no spare net, and around islands 1 and 4, the two that lie near overflow, SP1 has 22 and 32 overflowing tracks
 where SP2 has 23 and 21. The flow's repair of SP1 resized 614 gates at global routing against SP2's
-none, and the layouts part from there. Neither level's overflow lies in the slice's south strip in
-either run. The routed slice of SP2 keeps +35.4 ps of setup and +10.6 ps of hold at sign-off
-(``--only slack``, passed), and 344 hold buffers (``make hold-buffers-slice``, limit 700).
+none, and the layouts part from there. Neither run has overflow in the slice's south strip. The
+routed slice of SP2 keeps +35.4 ps of setup and +10.6 ps of hold at sign-off (``--only slack``,
+passed), and 344 hold buffers (``make hold-buffers-slice``, limit 700).
 
 Equivalence and scan
 --------------------
