@@ -197,6 +197,9 @@ SP3      slice   ECO 1 stage on SP2: no spare    +27.5      0      +8.7    n/a  
                  used or moved, eco1-size
                  PASS, equivalence FAIL (also
                  on SP1's slice)
+SP4      slice   ECO 1 stage on 23bb2e9, before  +19.2      0      +0.4    627       0        n/a               ``spare_cells.rst``
+                 the kept register block and
+                 flush list: equivalence PASS
 =======  ======  ==============================  =========  =====  ======  ========  =======  ================  ================================
 
 The hold figures up to global routing are the repair's final slack against its 10 ps margin (slice)

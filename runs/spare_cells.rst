@@ -2,8 +2,9 @@ Spare cells in the base layout
 ==============================
 
 The base layouts of release 1.2 carry spare cells, which the flow inserts after global placement
-(Spare cells in the physical design notes). Three runs on the code of this change, all with 4
-threads, decided the set and checked what the spares cost and what they leave unchanged.
+(Spare cells in the physical design notes). Three runs on the code of this change and one on an
+earlier commit, all with 4 threads, decided the set and checked what the spares cost and what they
+leave unchanged.
 
 - SP1 built the slice and the top without spares, with ``POST_GLOBAL_PLACE_TCL`` set back on make's
   command line to ``scan_stitch.tcl`` (slice) and ``top_post_place.tcl`` (top), each in a build
@@ -14,6 +15,8 @@ threads, decided the set and checked what the spares cost and what they leave un
   run --early``) and ``signoff run signoff/voq_slice.toml --only slack,electrical``.
 - SP3 is ``make eco1-layout eco1-size eco1-equiv-layout spare-cells`` on SP2's base, and the same
   ECO stage on SP1's slice for comparison.
+- SP4 is ``make final-slice eco1-layout eco1-equiv-layout`` on the code before this release's
+  synthesis change (commit 23bb2e9), without spares.
 
 Cost
 ----
@@ -45,11 +48,14 @@ repair in ``5_1_grt.log``. The slice's placed utilization stays inside the check
 The slice with spares reads 10 ps less setup and 114 more overflowing tracks at global routing.
 Neither comes from a spare. The worst path ends at ``desc_data[9]``, which no spare can reach, since
 spare gates have tied inputs and a spare flop's QN feeds only the next SI. The router's congestion
-report of SP2 names no spare net, and around islands 1 and 4, the two that lie near overflow, SP1 has 22 and 32 overflowing tracks
-where SP2 has 23 and 21. The flow's repair of SP1 resized 614 gates at global routing against SP2's
-none, and the layouts part from there. Neither run has overflow in the slice's south strip. The
-routed slice of SP2 keeps +35.4 ps of setup and +10.6 ps of hold at sign-off (``--only slack``,
-passed), and 344 hold buffers (``make hold-buffers-slice``, limit 700).
+report of SP2 names no spare net, and around islands 1 and 4, the two that lie near overflow, SP1
+has 22 and 32 overflowing tracks where SP2 has 23 and 21. The flow's repair of SP1 resized 614 gates
+at global routing against SP2's none, and the layouts part from there. Neither run has overflow in
+the slice's south strip (y < 10 um), where release 1.1's slice had most of its 627 tracks. SP4, on
+the code before the register block and the flush list were kept as modules, overflows on 627 tracks
+again, 383 of the 611 in its congestion report in that strip, so the change of synthesis moved the
+congestion, not the spares. The routed slice of SP2 keeps +35.4 ps of setup and +10.6 ps of hold at
+sign-off (``--only slack``, passed), and 344 hold buffers (``make hold-buffers-slice``, limit 700).
 
 Equivalence and scan
 --------------------
@@ -93,9 +99,12 @@ setup and 14 hold buffers, the log 26 and 14". It now counts a timing repair's i
 
 ``make eco1-equiv-layout`` failed (NOT-EQUIVALENT, first at ``u_bank1.u_macro.ren_in``), and it
 fails in the same way on SP1's base, without spares, at ``u_bank3.u_macro.ren_in``. ``make
-eco1-equiv`` of the synthesized ``eco1`` slice passes. The miss therefore lies in the ECO stage on
-the code of this change, whose synthesis keeps the register block and the flush list as modules, and
-not in the spares. It was not pursued here and stays open.
+eco1-equiv`` of the synthesized ``eco1`` slice passes. Run SP4 built the slice and the ECO stage
+from the commit before the one that keeps the register block and the flush list as modules in
+synthesis (23bb2e9, unpacked into a scratch folder, ``make final-slice eco1-layout
+eco1-equiv-layout``), and there the equivalence passes. The miss therefore comes with the kept
+modules and lies in the ECO stage or its comparison, not in the spares. It was not pursued here and
+stays open.
 
 Not run or open
 ---------------
