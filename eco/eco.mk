@@ -78,7 +78,7 @@ eco1_orfs = $(orfs) DESIGN_CONFIG=$(PROJECT_DIR)/$(SLICE_CONFIG) WORK_HOME=$(ECO
 # $(call eco1_layout,BASE_DATABASE,RESULTS,REPORTS) runs the layout stage on a routed base slice
 eco1_layout = ECO_BASE_DB=$(1) ECO_BASE_SPEF=$(ECO1_BASE_RESULTS)/6_final.spef \
 	ECO_BASE_CHAINS=$(ECO1_BASE_RESULTS)/scan_chains.txt ECO_BASE_NETLIST=$(ECO1_BASE_NETLIST) \
-	ECO_NETLIST=$(ECO1_SLICE_NETLIST) ECO_MODULE=voq_bank_arbiter ECO_INSTANCE=u_bank_arbiter \
+	ECO_NETLIST=$(ECO1_SLICE_NETLIST) ECO_MODULE=voq_bank_arbiter ECO_INSTANCE=u_bank_arbiter ECO_PARENT=voq_slice \
 	ECO_SDC=$(PROJECT_DIR)/constraints/voq_slice.sdc ECO_RESULTS=$(2) ECO_REPORTS=$(3) \
 	ECO_DONT_USE="$(FLOW_DONT_USE)" FLOW_HOME=$(FLOW_HOME) $(pnr_script) eco/eco1_layout.tcl
 

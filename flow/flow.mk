@@ -107,7 +107,8 @@ check_placement = mkdir -p $(1)/check && cd $(1)/check && CHECK_DB=$(2) \
 	cd $(PROJECT_DIR) && tclsh flow/scripts/check_place.tcl $(1)/check $(1)/synth/synth.log
 
 # SLICE CLOCK TREE, ROUTING AND FILL
-$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl \
+		flow/scripts/scan_port_buffers.tcl
 	$(slice_orfs) do-4_1_cts do-4_cts
 
 $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb tools/pre_global_route.tcl

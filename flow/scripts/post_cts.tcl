@@ -235,6 +235,8 @@ if {[info exists ::env(SCAN_ORDER_BY_CLOCK)] && $::env(SCAN_ORDER_BY_CLOCK)} {
         puts "Scan chain $chain walked again over [dict size $leaves] leaves"
     }
     close $handle
+    source [file dirname [file normalize [info script]]]/scan_port_buffers.tcl
+    buffer_scan_outputs $::env(SCAN_PORT_BUFFER)
     estimate_parasitics -placement
 }
 

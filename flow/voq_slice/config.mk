@@ -57,6 +57,8 @@ export SCAN_CLOCK_CHAINS = clk 4
 export SCAN_EXCLUDE =
 # Once the clock tree stands, each chain is walked again by its registers' clock arrival (post_cts.tcl)
 export SCAN_ORDER_BY_CLOCK = 1
+# A scan output whose chain ends on a flop that also drives logic gets a buffer of its own (post_cts.tcl)
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 # SPARE CELLS
 # Inserted after global placement, ahead of the stitching (spare_place.tcl, spare_cells.tcl). Every
