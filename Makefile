@@ -13,6 +13,7 @@ include flow/flow.mk
 -include tb/tb.mk
 -include scripts/checks.mk
 -include eco/eco.mk
+-include eco/eco2.mk
 include flow/handoff.mk
 
 clean:
