@@ -160,3 +160,25 @@ notes.
      - The climb up the tree stopped at the clock port without checking the SRAM's target.
      - The flow stops with an error when even the clock port's net leaves an SRAM late.
      - flow log of the clock tree stage
+   * - H2
+     - high
+     - The locked bench's run ``ring`` writes a random word to every slice's CTRL and reads it back
+       through a mask of one bit, so in ``eco2`` half the reads of bit 1 mismatch, and the random bit
+       holds flushes that the reference model does not know of.
+     - ``eco/eco2_tb.patch`` also changes the model: CTRL reads back [1:0], and a walk is refused
+       where the hold is certain over its start window, judged over the same window of writes as the
+       aging enable. The port trace stays on ``workload``, which leaves bit 1 at 0.
+     - ``eco2`` bench at slice and top (``ring``, ``workload``, ``flush_hold``),
+       ``make eco2-trace-compare``
+   * - H3
+     - high
+     - Gating only the walker's step from idle to start lets the list mark an entry walking while
+       the walker stays idle. A walking entry cannot be removed by a credit or a dequeue, and once
+       every entry is marked the list is full for good. In the flat netlist the list's and the
+       walker's terms need not share a net that a metal change can cut.
+     - The hold gates the list's offer at its source, so that no entry is marked walking while held.
+       The register block and the flush list keep their module boundaries through synthesis, as the
+       bank arbiter does.
+     - ``flush_hold``: a held list filled to 32 entries, dequeues of its head and of another entry
+       that must get their chunks, credits to two more, the list filled again, and the release in
+       list order

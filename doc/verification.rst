@@ -470,4 +470,8 @@ What is not covered
   tables have no parity and get no fault.
 - The ``eco1`` revision is simulated only by ``make eco1-bench``, which adds the run ``walk_losses``
   from the ECO's patch of the bench.
+- The ``eco2`` revision is simulated only by ``make eco2-bench``, whose patch of the bench adds the
+  run ``flush_hold`` and teaches the reference model the flush hold (see the ECO 2 notes,
+  Verification). It runs ``walk_losses`` and ``flush_hold`` in one simulation, since the design
+  check allows twelve runs.
 - Scan shift is covered by the scan shift simulation, not by this bench.

@@ -1,0 +1,203 @@
+ECO 2: flush hold
+=================
+
+Verification
+------------
+
+The testbench of ``eco2`` is the locked bench with ECO 1's patch and then ECO 2's
+(``eco/eco2_tb.patch``), which ``make eco2-tb`` applies to a copy under ``build/eco2/tb``. The patch
+changes the reference model in two places and adds the run ``flush_hold``.
+
+- CTRL reads back bits [1:0]. The run ``ring`` writes a random word to the CTRL of every slice and
+  reads it back, so with the old mask of one bit half of those reads would not match in ``eco2``.
+- A walk may not start while the flush hold is set. The model keeps CTRL writes with the cycles of
+  their request and response, and judges the hold over the same window of writes as the aging
+  enable. A flush first seen at a port is refused when every value that CTRL can have held, from
+  the later of its last certain credit or head change and ``start_window`` cycles before that sign,
+  up to the sign itself, has bit 1 set. A flush seen within ``start_window`` cycles (300) of the
+  write that set the hold is therefore not refused by the model, and ``flush_hold`` checks the hold
+  at the ports.
+
+The sign-off's design check allows twelve runs of the bench, and the ``eco1`` bench has twelve. The
+patch therefore lets ``+test=`` name several runs separated by commas, which run one after another
+in one simulation, each from its own start-up and with its own watchdog. ``eco2`` runs ``walk_losses``
+and ``flush_hold`` in this way as its twelfth run, in ``make eco2-bench`` as in the sign-off.
+
+``flush_hold`` runs the cases below in this order, with TICK 1 and an age limit and a starvation
+window of 2 for the listed queues. Each write of CTRL writes both bits. A case judges the hold at the
+ports from the response of the write that set it to the request of the write that cleared it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Case
+     - Stimulus
+     - Checked at the ports
+   * - A started flush runs to its end
+     - slice 5: a queue of 60 chunks and two of 3 and 2 chunks behind it, all aged. The receiver
+       holds its return credits, so the first walk stops with every credit taken and the other two
+       waiting (STATUS shows 3 entries). The hold is set, then the credits come back
+     - the first flush returns its 60 chunks with one drop report while held. 600 cycles after it,
+       STATUS shows the 2 waiting entries, and neither queue has returned a chunk or been reported
+   * - Release
+     - slice 5: the hold is cleared
+     - the list's head returns its first chunk after the clearing write's request and at most 16
+       cycles after its response, and the three flushes leave in list order with all their chunks
+   * - A held list filled to its size
+     - slice 2, held before any link: 40 aged queues of one chunk at local numbers L to L + 39,
+       linked after their previous visit of the scanner and 700 edges before the first, so that each
+       pass visits them at S + 8k
+     - after the first pass STATUS shows 32 entries. No chunk of the 40 queues returns and no drop
+       report comes while held
+   * - Credits and dequeues to held entries
+     - slice 2, the list full and held: dequeues of L (the list's head) and L + 20, credits to L + 3
+       and L + 10
+     - both dequeues are served and give their chunk with status OK. STATUS shows 28 entries, so
+       all four left the list, and none was marked walking, which a credit or a dequeue cannot
+       remove
+   * - The scanner fills the held list again
+     - slice 2, second pass
+     - STATUS shows 32 entries again, with L + 3, L + 10, L + 32 and L + 33 added
+   * - Release of the full list
+     - slice 2: the hold is cleared
+     - first return within 16 cycles of the clearing write's response. 38 flushes of one chunk in
+       list order: L + 1 to L + 31 without L + 3, L + 10 and L + 20, then L + 3, L + 10, L + 32 and
+       L + 33, then L + 34 to L + 39 from the third pass. L and L + 20 are never flushed
+   * - Another slice
+     - slice 6, not held, aging on, while slice 2 is held: a queue of two aged chunks
+     - flushed
+   * - Register
+     - CTRL of every slice set to 3, then ``rst_n``. In every slice each value of bits [1:0] with
+       random upper bits, each read back, then 0
+     - CTRL reads 0 after the reset, and each read gives exactly the two written bits
+   * - Model
+     - every case above
+     - every descriptor, return and report against the reference model, with the hold rule above,
+       and the closing drain
+
+The interface page states that the hold holds a flush from the edge after the write lands, but the
+bench sees only the cycles of a write's request and response on the ring, so the exact edge is not
+checked. The bound of 16 cycles from the clearing write's response to the head's first return is the
+bench's own. Both releases gave the first return 22 cycles after the write's request and 14 cycles
+before its response, with seeds 1 to 8.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Command
+     - RTL
+     - Result
+   * - ``make eco2-bench``
+     - ``eco2``
+     - all 12 runs pass, ``walk_losses,flush_hold`` in 1.1 s. ``flush_cycles`` 43,
+       ``dequeue_latency`` 5
+   * - ``make eco2-bench-base``
+     - ``eco1``
+     - ``flush_hold`` fails with 208 errors. The first are both waiting queues of slice 5 flushed
+       while held. The target passes, since it expects that failure
+   * - ``make eco2-trace-compare``
+     - ``eco1`` and ``eco2``
+     - the sustained workload (bit 1 left at 0) gives 13,287 cycles identical at every port
+   * - ``make eco2-bench-four-state``
+     - ``eco2``
+     - ``latency`` passes in the four-state simulator
+   * - ``ring`` of the ``eco1`` bench
+     - ``eco2``
+     - fails with seed 1: three of the eight slices' CTRL read back with bit 1 set (0x3, 0x3, 0x2
+       where the old model expects 0x1, 0x1, 0x0). This is the failure of finding H2, which the
+       patched model removes
+
+``make eco2-trace-compare`` builds the bench of ``eco2`` on the ``eco1`` RTL and on the ``eco2``
+RTL, each with the register file model of ``rtl/models`` as ``make trace-compare`` does, runs
+``workload`` with ``+port_trace`` on both and compares the traces with
+``scripts/trace_compare.tcl``. Seeds 1 to 8 of ``walk_losses,flush_hold`` passed on ``eco2``.
+
+Sign-off of the function
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/voq_slice_eco2.toml`` and ``signoff/voq_top_eco2.toml`` name the patched RTL and bench
+copies through ``designs/voq_slice_eco2.json`` and ``designs/voq_top_eco2.json``, whose run lists
+are those of ``eco1`` with ``walk_losses,flush_hold`` in place of ``walk_losses``. They include the
+locked limits unchanged. So far they hold the function part: the ``[frozen]`` table and the goals
+of the change come with the layout of ECO 2, and a whole run of either configuration needs them.
+We ran the function groups on both
+(``signoff run signoff/voq_slice_eco2.toml --only lock,design,bench,coverage,mutants -j 4 --out
+build/signoff-eco2/voq_slice``, and the same for the top).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Configuration
+     - Lines
+     - Branches
+     - Mutants
+     - Control group
+   * - ``voq_slice_eco2``
+     - 99.6% (542 of 544)
+     - 98.8% (240 of 243)
+     - 28 of 30
+     - 19 of 20
+   * - ``voq_top_eco2``
+     - 99.4% (927 of 933)
+     - 98.3% (414 of 421)
+     - 29 of 30
+     - 19 of 20
+
+Lock, design and bench passed on both, every run of the bench on the RTL. No mutant of either draw
+fell on the lines that ECO 2 adds, so we put faults into copies of the ``eco2`` RTL outside the
+repository and ran ``flush_hold`` on each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Fault
+     - ``flush_hold``
+   * - ``eco1`` RTL (``make eco2-bench-base``), where bit 1 holds nothing
+     - fails with 205 errors, the first the two waiting queues of slice 5 flushed while held. The
+       model's own rule refuses 11 flushes of slice 2 that were seen more than 300 cycles after the
+       hold was set
+   * - the list marks its oldest waiting entry walking while held, as with the hold on the
+       walker's start alone (finding H3)
+     - fails with 85 errors: no flush after the release in slice 5, and 32 entries instead of 28
+       after the credits and dequeues in slice 2
+   * - the entry of a flush that ends while held is not freed
+     - fails: slice 5 lists 3 queues after the started flush has ended, where 2 are expected
+
+The faults were run with ``make bench`` on the patched copies and the ``eco2`` bench, ``TB_RUNS=
+flush_hold``.
+
+The survivors are in code that ECO 2 does not touch, and each one changes nothing at the ports,
+or only what the interface page leaves free, so no sharper test of the ports can catch it:
+
+- ``voq_walker``: bit 3 of the walker's queue number stuck at 1 in the path that holds it while the
+  walker is idle with no entry offered. Every use of that number is gated by a walker state other
+  than idle, and the number is loaded from the offered entry when the walker leaves idle.
+- ``voq_scanner``: bit 2 of the pace counter inverted at its output. The counter then runs 4, 1, 6,
+  3, 0, 5, 2, 7, so it reads 7 in the same cycles as the true count, and 7 is the only value used.
+- ``voq_fifo`` (control group): the descriptor FIFO's last word loads without a push when the push
+  slot points at it. That word is loaded only while it holds no descriptor, and a push into it
+  writes it again.
+- ``voq_bank_arbiter`` (top): bank 3 also reads when the walk reads bank 1, which the verification
+  notes (Mutants) list for the base. No unit uses that read's data.
+- ``voq_drop_merge`` (top, control group): one term of the search for a valid slice stuck at 1, so
+  that a grant can go to a slice with no report. The grant takes nothing and the pointer moves on,
+  which changes only the timing of drop reports and their order between slices.
+
+The first three are the slice's survivors of the ``eco1`` draw in release 1.1. The sign-off's
+proof step left all five undecided.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- The gate-level runs (``gatesim``) and every layout check of ``eco2``: the layout of ECO 2 and its
+  ``[frozen]`` table and goals are not part of these configurations yet.
+- The exact edge at which a write of the hold takes effect, which the ports do not show.
+- The hold under random traffic: ``workload`` leaves bit 1 at 0 for the trace comparison, and
+  ``ring`` sets it only on slices that hold no queue.
