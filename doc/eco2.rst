@@ -105,7 +105,15 @@ Results
      - the sustained workload (bit 1 left at 0) gives 13,287 cycles identical at every port
    * - ``make eco2-bench-four-state``
      - ``eco2``
-     - ``latency`` passes in the four-state simulator
+     - ``latency`` passes in the four-state simulator, and so does ``flush_hold``
+       (``TB_FOUR_STATE_RUN=flush_hold``)
+   * - ``make eco2-synth``
+     - ``eco2``
+     - 12,566 cells, 2,739 of them registers (``eco1`` by the same call: 12,400 and 2,738)
+   * - ``make eco2-equiv``
+     - ``eco2``
+     - the synthesized slice is equivalent to the patched RTL. With the ``eco1`` netlist in its place
+       the check reports a difference at ``reg_rdata[1]``
    * - ``ring`` of the ``eco1`` bench
      - ``eco2``
      - fails with seed 1: three of the eight slices' CTRL read back with bit 1 set (0x3, 0x3, 0x2
