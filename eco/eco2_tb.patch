@@ -111,7 +111,7 @@
        "directed_c": begin max_cycles = 90000; test_directed_c(); end
        "scan_window": begin max_cycles = 16000; test_scan_window(); end
        "walk_losses": begin max_cycles = 6000; test_walk_losses(); end
-+      "flush_hold": begin max_cycles = 20000; test_flush_hold(); end
++      "flush_hold": begin max_cycles = 30000; test_flush_hold(); end
        default: begin
          max_cycles = 10;
 -        model.fail({"unknown test ", test_name});
@@ -129,7 +129,7 @@
          model.fail($sformatf("watchdog: run %s passed %0d cycles", test_name, max_cycles));
          finish_run();
        end
-@@ -2570,6 +2595,230 @@
+@@ -2570,6 +2595,261 @@
      return count;
    endfunction
  
@@ -142,6 +142,7 @@
 +    set_time_base(1, 'h3000);
 +    hold_started_case(5);
 +    hold_full_list_case(2, 6);
++    hold_traffic_case();
 +    drain(4000);
 +    read_counters();
 +    hold_register_cases();
@@ -158,6 +159,36 @@
 +    request = cycle;
 +    ring_write(slice, 'h20, {hold, enable});
 +    response = cycle;
++  endtask
++
++  // Random traffic with flush-prone queues in every slice, while the hold of one slice after another
++  // is set or cleared at random and kept for 100 to 700 cycles. The reference model judges every
++  // flush against the writes of the hold.
++  task automatic hold_traffic_case();
++    int slice;
++    int holds;
++    longint request;
++    longint response;
++    for (int s = 0; s < SLICES; s++) begin
++      set_class(s, 14, 6, 10);
++      set_class(s, 15, 6, 10);
++      set_control(s, 0, 1, request, response);
++    end
++    fork
++      traffic();
++    join_none
++    prone_limit = 6;
++    traffic_on = 1;
++    holds = 0;
++    for (int i = 0; i < 16; i++) begin
++      slice = $urandom_range(SLICES - 1);
++      set_control(slice, i[0], 1, request, response);
++      holds += i[0];
++      clock_cycles($urandom_range(700, 100));
++    end
++    for (int s = 0; s < SLICES; s++) set_control(s, 0, 1, request, response);
++    traffic_on = 0;
++    $display("BENCH INFO %0d holds set under traffic, %0d flushes in all", holds, model.flush_total);
 +  endtask
 +
 +  // A clk reset that clears both bits in every slice, then every value of both bits in every slice,
