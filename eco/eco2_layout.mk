@@ -29,9 +29,8 @@ $(ECO2_RESULTS)/6_1_fill.odb: $(ECO1_RESULTS)/6_final.odb $(ECO1_SLICE_NETLIST) 
 	rm -rf $(ECO2_RESULTS) $(ECO2_REPORTS)
 	mkdir -p $(ECO2_RESULTS) $(ECO2_REPORTS) $(ECO2_LOGS)
 	cp $(ECO1_RESULTS)/5_route.sdc $(ECO1_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/
-	$(call eco2_layout,$(ECO1_RESULTS)/6_final.odb,eco/eco2_change.tcl,$(ECO2_RESULTS),$(ECO2_REPORTS),\
-	  $(ECO2_MIN_SETUP_PS),$(ECO2_MIN_HOLD_PS)) > $(ECO2_LOGS)/eco2_layout.log 2>&1 \
-	  || { tail -30 $(ECO2_LOGS)/eco2_layout.log; exit 1; }
+	$(call eco2_layout,$(ECO1_RESULTS)/6_final.odb,eco/eco2_change.tcl,$(ECO2_RESULTS),$(ECO2_REPORTS),$(ECO2_MIN_SETUP_PS),$(ECO2_MIN_HOLD_PS)) \
+	  > $(ECO2_LOGS)/eco2_layout.log 2>&1 || { tail -30 $(ECO2_LOGS)/eco2_layout.log; exit 1; }
 
 $(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_1_fill.odb $(ECO2_SLICE_NETLIST)
 	$(eco2_orfs) do-6_final.sdc do-6_report do-gds
@@ -80,12 +79,11 @@ eco2-layout-faults: $(ECO1_RESULTS)/6_final.odb $(ECO1_SLICE_NETLIST) eco/eco2_l
 		tests/cases/eco2_layout/missing_kind.tcl
 	rm -rf $(ECO2_FAULT_DIR)
 	mkdir -p $(ECO2_FAULT_DIR)/kind $(ECO2_FAULT_DIR)/floor
-	! $(call eco2_layout,$(ECO1_RESULTS)/6_final.odb,tests/cases/eco2_layout/missing_kind.tcl,\
-	  $(ECO2_FAULT_DIR)/kind,$(ECO2_FAULT_DIR)/kind,$(ECO2_MIN_SETUP_PS),$(ECO2_MIN_HOLD_PS)) \
+	! $(call eco2_layout,$(ECO1_RESULTS)/6_final.odb,tests/cases/eco2_layout/missing_kind.tcl,$(ECO2_FAULT_DIR)/kind,$(ECO2_FAULT_DIR)/kind,$(ECO2_MIN_SETUP_PS),$(ECO2_MIN_HOLD_PS)) \
 	  > $(ECO2_FAULT_DIR)/kind.log 2>&1
 	grep 'cell majority needs a spare of kind MAJ, and none is free' $(ECO2_FAULT_DIR)/kind.log
-	! $(call eco2_layout,$(ECO1_RESULTS)/6_final.odb,eco/eco2_change.tcl,\
-	  $(ECO2_FAULT_DIR)/floor,$(ECO2_FAULT_DIR)/floor,$(ECO2_MIN_SETUP_PS),500) > $(ECO2_FAULT_DIR)/floor.log 2>&1
+	! $(call eco2_layout,$(ECO1_RESULTS)/6_final.odb,eco/eco2_change.tcl,$(ECO2_FAULT_DIR)/floor,$(ECO2_FAULT_DIR)/floor,$(ECO2_MIN_SETUP_PS),500) \
+	  > $(ECO2_FAULT_DIR)/floor.log 2>&1
 	grep 'a path through the change keeps .* under the floors' $(ECO2_FAULT_DIR)/floor.log
 
 # EQUIVALENCE OF THE CHANGED LAYOUT
