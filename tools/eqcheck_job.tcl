@@ -60,6 +60,12 @@ puts $job "golden_x: $golden_x"
 puts $job "coarse_cells: true"
 puts $job "clock: \['clk'\]"
 puts $job "constants: {scan_en: 0}"
+# A netlist whose register takes a spare flop under another name can only be related to the RTL from
+# a reset: EQUIVALENCE_RESET names the active-low reset, held for one clock tick
+if {[info exists ::env(EQUIVALENCE_RESET)] && $::env(EQUIVALENCE_RESET) ne ""} {
+    puts $job "reset: {$::env(EQUIVALENCE_RESET): 0}"
+    puts $job "reset_cycles: 1"
+}
 puts $job "hints: \['in/stages'\]"
 puts $job "report_json: 'report.json'"
 puts $job "threads: 8"
