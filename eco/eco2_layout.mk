@@ -87,14 +87,16 @@ eco2-layout-faults: $(ECO1_RESULTS)/6_final.odb $(ECO1_SLICE_NETLIST) eco/eco2_l
 	grep 'a path through the change keeps .* under the floors' $(ECO2_FAULT_DIR)/floor.log
 
 # EQUIVALENCE OF THE CHANGED LAYOUT
-# The routed eco2 slice against the patched RTL, with scan_en held low and the scan outputs taken off
+# The routed eco2 slice against the patched RTL, with scan_en held low and the scan outputs taken off.
+# The hold bit is a spare flop under its own name, which only a reset relates to the RTL's register,
+# so the proof starts from one clock of rst_n low.
 ECO2_EQUIV_LAYOUT = $(ECO2_DIR)/voq_slice/equivalence_layout
 
 .PHONY: eco2-equiv-layout eco2-flat-timing eco2-scan-shift eco2-check-port-budgets
 
 eco2-equiv-layout: $(ECO2_FINAL)/voq_slice.gds $(ECO2_SLICE_NETLIST)
 	$(call scan_reference,$(ECO2_EQUIV_LAYOUT)/reference,$(addprefix $(ECO2_DIR)/,$(SLICE_RTL)))
-	$(call equivalence_job,$(ECO2_EQUIV_LAYOUT),voq_slice $(ECO2_EQUIV_LAYOUT)/reference \
+	EQUIVALENCE_RESET=rst_n $(call equivalence_job,$(ECO2_EQUIV_LAYOUT),voq_slice $(ECO2_EQUIV_LAYOUT)/reference \
 	  $(ECO2_DIR)/voq_slice/synth/stages $(ECO2_FINAL)/voq_slice.v scan_out $(EQUIVALENCE_LIBS) $(SRAM_LIB))
 	$(call equivalence,$(shell realpath -m $(ECO2_EQUIV_LAYOUT)))
 

@@ -367,30 +367,43 @@ foreach {signal iterm} $cut_pins {
     move_pin $iterm [signal_net $signal {0 0}]
 }
 
-foreach {cell spare} $chosen {
-    foreach {pin signal} [lindex [dict get $eco_cells $cell] 1] {
-        set iterm [$spare findITerm $pin]
-        if {$iterm eq "NULL"} {
-            stop "spare [$spare getName] has no pin $pin"
+# Outputs first: a spare flop's output keeps its scan net, which becomes the signal's net, and every
+# other output takes its signal's net. Inputs follow.
+foreach direction {output input} {
+    foreach {cell spare} $chosen {
+        foreach {pin signal} [lindex [dict get $eco_cells $cell] 1] {
+            set iterm [$spare findITerm $pin]
+            if {$iterm eq "NULL"} {
+                stop "spare [$spare getName] has no pin $pin"
+            }
+            if {[$iterm isOutputSignal] != ($direction eq "output")} continue
+            if {$direction eq "output" && [$iterm getNet] ne "NULL"} {
+                if {[dict exists $signal_nets $signal]} {
+                    stop "signal $signal has a net already, and spare [$spare getName] drives [[$iterm getNet] getName]"
+                }
+                dict set signal_nets $signal [$iterm getNet]
+                lappend touched [[$iterm getNet] getName]
+                continue
+            }
+            move_pin $iterm [signal_net $signal [location $spare]]
         }
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![dict exists $signal_nets $signal]} {
-            dict set signal_nets $signal [$iterm getNet]
-            lappend touched [[$iterm getNet] getName]
-            continue
-        }
-        move_pin $iterm [signal_net $signal [location $spare]]
     }
 }
 
-foreach {signal net} $signal_nets {
-    set drivers 0
+# Every net that the edit touched has one driver, or a port, wherever it has a load
+foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    set drivers [llength [$net getBTerms]]
+    set loads 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             incr drivers
+        } else {
+            incr loads
         }
     }
-    if {$drivers != 1} {
-        stop "signal $signal on net [$net getName] has $drivers drivers"
+    if {$drivers > 1 || ($loads && !$drivers)} {
+        stop "net $name has $drivers drivers and $loads loads after the edit"
     }
 }
 
