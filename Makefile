@@ -40,22 +40,25 @@ synth: synth-slice synth-top
 place: place-slice place-top
 
 # SIGN-OFF
-# Every level from RTL to GDS, the ECO included, then the sign-off command on each configuration
+# Every level from RTL to GDS, both ECOs included, then the sign-off command on each configuration
 # and the project's own checks. Each step runs even when an earlier one fails, and the target fails
 # at the end if any did.
-SIGNOFF_CONFIGS := voq_slice voq_top voq_slice_eco1 voq_top_eco1
+SIGNOFF_CONFIGS := voq_slice voq_top voq_slice_eco1 voq_top_eco1 voq_slice_eco2 voq_top_eco2
 OWN_CHECKS := check-targets-slice check-targets-top slvt-share-slice slvt-share-top scan-shift-slice \
 	scan-shift-top trace-compare flat-timing bench-four-state eco1-equiv-layout eco1-flat-timing \
 	eco1-scan-shift eco1-bench-four-state eco1-size check-handoff exceptions-top hold-buffers-slice \
 	check-port-budgets eco1-check-port-budgets walk-loop clock-arrivals-slice sram-clock-energy \
-	sram-clock-energy-eco1 path-excerpts
+	sram-clock-energy-eco1 path-excerpts spare-cells spare-cells-top eco2-equiv-layout eco2-flat-timing \
+	eco2-scan-shift eco2-bench-four-state eco2-trace-compare eco2-check-port-budgets eco2-route-changes \
+	eco2-layout-faults
 
 # A release applies the release bars and compares its figures with runs/signoff.csv, which a run of
 # our own writes beforehand (--record); SIGNOFF_FLAGS= runs the plain sign-off.
 SIGNOFF_FLAGS ?= --release
 
 signoff:
-	$(MAKE) final-slice views-slice final-top eco1-rtl eco1-tb eco1-layout eco1-views eco1-top handoff
+	$(MAKE) final-slice views-slice final-top eco1-rtl eco1-tb eco1-layout eco1-views eco1-top eco2-rtl eco2-tb \
+	  eco2-layout eco2-views eco2-top handoff
 	@failed=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config \

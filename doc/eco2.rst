@@ -1,6 +1,76 @@
 ECO 2: flush hold
 =================
 
+ECO 2 lets software hold a slice's flushes. In ``eco2`` bit 1 of the slice's CTRL register holds
+the pending-flush list: while it is set, no flush starts, and queues wait on the list in order. It
+is taken as a late change in metal only, on ``eco1``'s routed slice, whose cells and places are
+taken as released. The change is built from spare cells that the base layout carries for this
+purpose, and only the wiring on M1 to M5 changes. The top level stays as it is.
+
+The change
+----------
+
+The register block gains one flop, ``flush_hold``, written and read at CTRL bit 1 like the aging
+enable at bit 0 and cleared by a clk reset. The pending-flush list gates its offer to the walker
+with it, at the source: ``pick_valid`` is the list's oldest waiting entry, and while the bit is set
+it stays low. The walker starts a flush only on ``pick_valid``, and the list marks an entry walking
+only as the walker starts, so no entry is marked walking while held. Waiting entries can therefore
+still be removed by a credit or a dequeue, and the scanner fills the list as before. A flush that
+has started is not affected. The interface notes give the behaviour at the ports (Flush hold).
+
+``eco/eco2.patch`` applies to ``eco1``'s RTL and touches three files: the register block, the list
+and the slice, which wires the bit from one to the other. With the bit at 0 the list offers what it
+offered in ``eco1``, so every port is cycle for cycle as in ``eco1``.
+
+The change in gates
+-------------------
+
+A metal change cannot take its netlist from synthesis, since only spare cells can be used and only
+by the kinds that they come in. The change is written as ten gates and one flop in
+``eco/eco2_change.tcl``, using the kinds of the spare islands. The layout stage builds them, and
+equivalence against the resynthesized ``eco2`` RTL proves them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Gate
+     - Kind
+     - Function
+   * - ``hold_flop``
+     - SDFH
+     - the bit, from ``hold_next``; QN gives its complement ``hold_n``
+   * - ``hold_true``
+     - INV
+     - ``hold`` from ``hold_n``
+   * - ``address_low``, ``address_zero``
+     - OR5, INV
+     - address bits [4:0] all 0
+   * - ``control_write``
+     - AND5
+     - a write of word 0x20 out of reset (``write_hit``)
+   * - ``control_keep``
+     - INV
+     - no such write (``keep``)
+   * - ``hold_next_gate``
+     - AO32
+     - ``hold_next`` = (reset released, ``keep`` and ``hold``) or (``write_hit`` and write data bit 1)
+   * - ``control_read``
+     - AND5
+     - a read of word 0x20 out of reset while the bit is set
+   * - ``read_merge``
+     - OR2
+     - bit 1 of the read data register's input, which reads 0 at word 0x20 in ``eco1``
+   * - ``offer_gate``
+     - AND2
+     - ``pick_valid`` = the list's offer and ``hold_n``
+
+The inputs are taken where the register block's own gates read the register bus and the reset,
+behind the input buffers and the hold buffers that repair put ahead of them, so that the new flop's
+input path has at least the hold delay of the flops beside it. Two nets are cut: the output of the
+gate that drives the list's ``pick_valid`` port, which then drives ``offer_gate``, and the input of
+the register of read data bit 1, which ``read_merge`` then drives.
+
 Verification
 ------------
 

@@ -2,8 +2,7 @@ include = ["signoff/voq_top.limits.toml", "signoff/voq_top_common.toml"]
 design = "designs/voq_top_eco2.json"
 
 # The top level is frozen, as for ECO 1: its routed database is the base top's, and only its GDS is
-# merged again with the changed slice's, so this configuration has no [frozen] table. The layout
-# targets that write these files follow with the layout of ECO 2.
+# merged again with the changed slice's (make eco2-top), so this configuration has no [frozen] table.
 [files]
 synth = "build/voq_top/synth/voq_top.v"
 def = "build/eco2/voq_top/final/voq_top.def"
