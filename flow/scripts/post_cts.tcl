@@ -175,6 +175,7 @@ if {[info exists ::env(SCAN_ORDER_BY_CLOCK)] && $::env(SCAN_ORDER_BY_CLOCK)} {
     close $handle
 
     set handle [open $record_path w]
+    set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
     dict for {chain entry} $chains {
         set leaves {}
         foreach name [dict get $entry members] {
@@ -229,12 +230,45 @@ if {[info exists ::env(SCAN_ORDER_BY_CLOCK)] && $::env(SCAN_ORDER_BY_CLOCK)} {
             set net [[$inst findITerm QN] getNet]
             puts $handle "  [$inst getName]"
         }
-        $scan_out disconnect
-        $scan_out connect $net
+
+        # The last flop's QN also feeds logic, so the port keeps a buffer of its own. Placement put one
+        # before each scan_out, which now takes the new last flop's QN. Moving the port instead left
+        # that buffer driving nothing and the port on the flop's net.
+        set port_net [$scan_out getNet]
+        set port_buffer NULL
+        if {$port_net ne "NULL" && [llength [$port_net getITerms]] == 1} {
+            set driver [[lindex [$port_net getITerms] 0] getInst]
+            if {[string match BUF* [[$driver getMaster] getName]]} {
+                set port_buffer $driver
+            }
+        }
+        if {$port_buffer eq "NULL"} {
+            set port_buffer [odb::dbInst_create $block $port_master "scan_out_buffer_$chain"]
+            set port_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+            [$port_buffer findITerm Y] connect $port_net
+            $scan_out disconnect
+            $scan_out connect $port_net
+            $port_buffer setLocation [[$scan_out getBBox] xMin] [[$block getCoreArea] yMin]
+            $port_buffer setPlacementStatus PLACED
+        }
+        [$port_buffer findITerm A] disconnect
+        [$port_buffer findITerm A] connect $net
         puts $handle "to scan_out\[$chain\]"
         puts "Scan chain $chain walked again over [dict size $leaves] leaves"
     }
     close $handle
+    estimate_parasitics -placement
+}
+
+# PORT BUDGETS ON THE FINISHED TREE
+# The register that the port budgets count from is chosen when the constraints are read, on the
+# parasitics loaded then. Read at the top of this hook, they chose it from the tree before the SRAM
+# gates joined it and before its wires were estimated, and in the slice port hold at FF read 2 ps
+# better on average in the repair than in sign-off (runs HM2 and HM3). With REFERENCE_AFTER_TREE
+# they are read again on the finished tree.
+if {[info exists ::env(REFERENCE_AFTER_TREE)] && $::env(REFERENCE_AFTER_TREE)} {
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
     estimate_parasitics -placement
 }
 

@@ -32,7 +32,10 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/slice_macros.tcl
 export SLICE_WALK_CHANNEL = 24
 # The stacked banks wall off the two sides of the slice from the walk channel. A gap between them (um)
 # gives the upper half a way through, where all of its wires would otherwise crowd under the lower bank.
-export SLICE_BANK_GAP = 9
+# M2 and M4, the horizontal layers, cannot cross a bank, so every wire between a side and the channel
+# passes the gap or the strip below the lower bank. At 9 um the gaps overflowed on 228 tracks once the
+# pending-flush list kept its boundary and stood east of the banks (runs SC2 to SC10).
+export SLICE_BANK_GAP = 11
 export SLICE_BANK_PATTERN = u_bank([0-3])
 export SLICE_QA_PATTERN = u_qa
 export SLICE_QB_PATTERN = u_qb
@@ -59,9 +62,15 @@ export SCAN_EXCLUDE =
 export SCAN_ORDER_BY_CLOCK = 1
 
 # CLOCK TREE
-# Hold inside the slice reads a few ps worse in flat timing of the top than alone, so the slice keeps
-# 10 ps of hold margin (ps, the libraries' unit).
-export HOLD_SLACK_MARGIN = 10
+# Sign-off reads hold at FF up to 4.3 ps worse than the repair on global routes, and flat timing of
+# the top reads it a few ps worse than the slice alone, so the repair aims at 15 ps (ps, the
+# libraries' unit; runs HM1 to HM9).
+export HOLD_SLACK_MARGIN = 15
+# Hold buffers at that margin also land on port inputs that feed clock gate enables, which took the
+# worst setup at SS to +30.6 ps in sign-off (HM6). The repair keeps 30 ps of setup on every path.
+export SETUP_SLACK_MARGIN = 30
+# The port budgets' reference register is chosen again on the finished tree (post_cts.tcl)
+export REFERENCE_AFTER_TREE = 1
 # Setup kept in hand on the walker's paths to the banks' read pins for ECO 1 (ps, constraints/voq_slice.sdc)
 export SLICE_ECO_HEADROOM = 200
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
