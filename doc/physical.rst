@@ -61,11 +61,12 @@ site in from the core's edges.
   the middle of the slice: CB0 over CB1 in MY with their pins to the east, CB2 over CB3 in R0 with
   their pins to the west. The channel holds the walk loop (read data, bank select, arbiter and read
   address of all four banks) and the hold buffers of the bank inputs.
-- The banks of a pair stand 9 um apart (``SLICE_BANK_GAP``). The two bank columns span most of the
-  core's height and wall the sides of the slice off from the channel. Without the gap every wire
-  between a side and the channel passed under the lower bank, and global routing overflowed on
-  3,659 tracks (run S3, ``runs/slice_first_route.rst``). With it, release 1.0's slice overflowed on
-  27 (S6), and release 1.1's overflows on 627 (R3r, see Routing).
+- The banks of a pair stand 11 um apart (``SLICE_BANK_GAP``, 9 um up to release 1.1). The two bank
+  columns span most of the core's height and wall the sides of the slice off from the channel.
+  Without the gap every wire between a side and the channel passed under the lower bank, and global
+  routing overflowed on 3,659 tracks (run S3, ``runs/slice_first_route.rst``). At 9 um release 1.0's
+  slice overflowed on 27 (S6), release 1.1's on 627 (R3r) and the release 1.2 base on 228 (SC2), all
+  of them in the gaps; at 11 um it overflows on 19 (HM9, see Routing).
 - QA stands in the north-west corner in MY and QB in the north-east corner in R0, so that both face
   the control logic between them and the banks.
 - The macros are fixed before the stock macro placer runs, which then leaves them alone.
@@ -458,7 +459,55 @@ most of the scan inputs' (runs C5 and C6). The hold buffer cells HB1xp67 to HB4x
 freed, they also served as port buffers, 30 ps longer on each slice output. The top of R3r has 818
 hold buffers, 433 after the tree and 385 after global routing (1,179 in T9 of release 1.0), fewer
 since the descriptor merge's registers stand by the slices' pins. Each level's repair aims at a hold
-margin (``HOLD_SLACK_MARGIN``), 10 ps in the slice and 5 ps in the top.
+margin (``HOLD_SLACK_MARGIN``), 15 ps in the slice and 5 ps in the top.
+
+Hold margin
+-----------
+
+With a repair margin of 10 ps the slice kept only +5.1 ps of hold at FF in its sign-off (R3r), and
++8.7 ps on the release 1.2 base, whose synthesis keeps the register block and the flush list as
+modules (HM1, ``runs/slice_hold_margin.rst``). On the same routed layout the flow's timing and the
+sign-off's agree within 0.3 ps on paths between registers. They part on paths from and to ports,
+because the port budgets count from a reference register that the constraints choose when they are
+read, on the parasitics loaded then. The repair took its register from the tree before the SRAM
+gates joined it, and sign-off reads hold on port inputs up to 4.3 ps worse than the repair on
+global routes. The slice's flow therefore
+
+- reads its constraints again in ``post_cts.tcl`` once the tree, the SRAM gates and the scan walk
+  stand (``REFERENCE_AFTER_TREE``), which took the mean of that loss on port inputs from 2.0 to
+  0.3 ps;
+- repairs hold to 15 ps, so that 10 ps remain after the largest loss seen;
+- keeps 30 ps of setup in every repair (``SETUP_SLACK_MARGIN``), because hold buffers on port inputs
+  that also feed clock gate enables had taken the worst setup at SS to +30.6 ps (HM6).
+
+The routed slice of HM9 then keeps +11.9 ps of hold at FF in its sign-off, +30.4 ps at SS, and
++48.1 ps of setup at SS, with 385 hold buffers. Its worst hold paths at FF start at ``time_now`` and
+``credit_queue``.
+
+The gap between the flow's timing of the routed slice (its own extraction, both corners in one
+session, the constraints read before the SPEF, as the ECO stage reads them) and the sign-off's, in
+ps, from ``flow/scripts/slice_timing.tcl`` and ``signoff run signoff/voq_slice.toml --only timing``
+on the same layout. The gap is the largest amount by which the flow's slack exceeded the sign-off's
+on the sign-off's five worst endpoints of a check, in HM1 to HM3 and HM9; the worst figures are
+HM9's.
+
+======  =====  ============  ================  =====
+Corner  Check  Flow, worst   Sign-off, worst   Gap
+======  =====  ============  ================  =====
+FF      hold   +6.5          +11.9             +0.9
+SS      hold   +20.9         +30.4             +1.8
+SS      setup  +41.3         +48.1             +4.4
+FF      setup  +91.2         +106.9            -15.3
+======  =====  ============  ================  =====
+
+A stage that closes on the flow's timing of this base, as the ECO 2 layout stage does, must keep at
+least 1.8 ps of hold and 4.4 ps of setup beyond its targets. The flow's worst figures read lower
+than the sign-off's because of port paths: read before the SPEF, the constraints choose their
+register on a timing without wires, and the flow's timer derates the reference register's clock on
+paths from one port to another (``slice_id`` to ``desc_data`` and ``drop_data``, 15 to 30 ps), where
+sign-off does not. Read after the SPEF, the flow's worst hold at FF was +11.6 ps, 0.3 ps from the
+sign-off's. Reading the SPEF once for both corners or once for each gave the same figures, since
+ASAP7 has one set of RC rules.
 
 Power
 -----
@@ -659,23 +708,33 @@ neighbours, which no limit asks for. At the top that took 11,563 buffers and the
 ==============================  ===============  ===============  ======================================
 Figure                          Slice            Top              Run
 ==============================  ===============  ===============  ======================================
-Global routing overflow         627 tracks       779 tracks       R3r, ``make grt-slice``, ``grt-top``,
-                                                                  ``5_1_grt.log``
+Global routing overflow         19 tracks        779 tracks       HM9 and R3r, ``make grt-slice``,
+                                                                  ``grt-top``, ``5_1_grt.log``
+Same, release 1.1               627 tracks       779 tracks       R3r
 Same, release 1.0               27 tracks        111 tracks       S6 and T9
-Router violations               0                0                R3r, check ``routing``
-Hold buffers, tree and routes   90 and 151       433 and 385      R3r, ``4_1_cts.log``,
+Router violations               0                0                HM9 (``5_route_drc.rpt``), R3r
+                                                                  (check ``routing``)
+Hold buffers, tree and routes   264 and 121      433 and 385      HM9 and R3r, ``4_1_cts.log``,
                                                                   ``5_1_grt.log``
+Same, release 1.1               90 and 151       433 and 385      R3r
 ==============================  ===============  ===============  ======================================
 
 The overflow is the global router's last figure before repair in ``5_1_grt.log``, tracks over the
-adjusted capacity on edges that all have free tracks left. Both levels grew against release 1.0
-(``runs/routing_overflow.rst``). In the slice, 399 of the 627 tracks lie along the south edge between
-the register bus pins and the east group's pins, where the register block's 480 class registers now
-stand. The same code with release 1.0's port budgets overflowed on 45 tracks, none of them there
-(GR1), so the raised budgets, which draw registers to the pins, take the growth. In the top, 603 of
-the 779 tracks lie in the spine around the descriptor merge's region, and the rebuilds on release
-1.0's slices went from 111 tracks without the region (PB2) to 944 with it (PB3). Both levels then
-routed in detail with no violation, and the sign-off's routing check of R3r found none at either level. Release
+adjusted capacity on edges that all have free tracks left. Both levels grew in release 1.1
+(``runs/routing_overflow.rst``). In its slice, 399 of the 627 tracks lay along the south edge between
+the register bus pins and the east group's pins, where the register block's 480 class registers
+stood. The same code with release 1.0's port budgets overflowed on 45 tracks, none of them there
+(GR1). The release 1.2 base keeps the register block and the flush list as modules in synthesis.
+With them the class registers stand 19 um further west, clear of that strip, and the south edge
+carries no overflow (SC2, ``runs/slice_congestion.rst``). Its 228 tracks lay in the gaps between the
+banks of each column, the only way for an M2 or M4 wire between a side and the walk channel, since
+the SRAMs block M1 to M4. The flush list, 28% of the slice's cell area, now stands east of the east
+column and is searched from the west and the channel. A gap of 11 um instead of 9 took the overflow
+to 19 tracks, and the picture ``runs/slice_south_congestion.png`` shows the three layouts from the
+south edge up to 50 um. In the top, 603 of the 779 tracks lie in the spine around the descriptor
+merge's region, and the rebuilds on release 1.0's slices went from 111 tracks without the region
+(PB2) to 944 with it (PB3). Both levels routed in detail with no violation, the sign-off's routing
+check of R3r found none at either level, and HM9's slice was not put to that check. Release
 1.0's sign-off records are ``runs/slice_signoff_3.rst`` (S6s, S7s), ``runs/top_signoff_3.rst`` (T9s,
 F4) and ``runs/eco1_signoff.rst`` (EC2s, T9e, F5). The timing of R3r is summed up below, beside
 theirs.

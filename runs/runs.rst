@@ -183,6 +183,24 @@ R3       all     release 1.1: make signoff       +53.7      0      +5.1    627, 
                  PASS, own checks pass, 75 min
 R3b      all     make signoff on de78e70: all    +53.7      0      +5.1    627, 779  0        2,189 um2, 58%    ``release_1_1.rst``
                  four PASS, layouts equal R3r's
+SC1      slice   global routing of release       n/a        n/a    n/a     627       n/a      n/a               ``slice_congestion.rst``
+                 1.1's code with 4 threads
+HM1      slice   sign-off timing of the base     +55.3      0      +8.7    228       0        2,145 um2, 58%    ``slice_hold_margin.rst``
+                 with the register block and
+                 flush list kept: PARTIAL
+SC2-10   slice   global routing, bank gap 9 to   n/a        n/a    n/a     18 to     n/a      n/a               ``slice_congestion.rst``
+                 15 um, placement density 0.55                             537
+                 and 0.70; 15 um stopped
+HM2-3    slice   sign-off timing, hold margin    +51.1,     0      +11.2,  214, 289  0        n/a               ``slice_hold_margin.rst``
+                 15 ps; reference register       +46.5             +14.5
+                 chosen again on the tree
+HM4-8    slice   sign-off timing, bank gap 11    +30.6 to   0      +11.3   9 to 17   0        n/a               ``slice_hold_margin.rst``
+                 and 13 um, setup margins 50     +63.0             to
+                 and 30 ps: four FAIL                              +13.0
+                 (scan_out unbuffered)
+HM9      slice   sign-off timing and power:      +48.1      0      +11.9   19        0        2,172 um2, 58%    ``slice_hold_margin.rst``
+                 PARTIAL, all run passed;
+                 16.08 mW, 385 hold buffers
 =======  ======  ==============================  =========  =====  ======  ========  =======  ================  ================================
 
 The hold figures up to global routing are the repair's final slack against its 10 ps margin (slice)
