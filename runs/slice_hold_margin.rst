@@ -181,11 +181,15 @@ setup beyond its targets. The flow's worst figures read lower than the sign-off'
 more pessimistic. Where the stage reads the SPEF before the constraints, its worst hold at FF lies
 0.3 ps from the sign-off's. The view with the SPEF first was timed on HM1 and HM9 only.
 
-Not run
--------
+Other checks, and what was not run
+----------------------------------
 
 - ``make check-port-budgets`` needs a routed top; no top was built on these slices. The slice's own
   sign-off times every port against its budget and passed in every run.
 - Flat timing of the top was not run on HM9, so the slice's hold inside the hierarchy is not
   measured.
-- The ECO 1 layout stage was not run on HM9's base.
+- The ECO 1 layout stage ran on HM9's base (``make eco1-layout``) and completed: 163 cells added,
+  none moved, and on its own timing +30.8 ps of setup, +6.4 ps of hold and +120.7 ps on the walk
+  loop after routing (EC16 on R3r's base: 159 added, +19.2 ps of setup, +0.4 ps of hold). Its hold
+  figure is the flow's view of the table above, which reads port inputs 5.4 ps worse than the
+  sign-off on this base. The ``eco1`` slice was not signed off.
