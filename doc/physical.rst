@@ -66,7 +66,7 @@ site in from the core's edges.
   Without the gap every wire between a side and the channel passed under the lower bank, and global
   routing overflowed on 3,659 tracks (run S3, ``runs/slice_first_route.rst``). At 9 um release 1.0's
   slice overflowed on 27 (S6), release 1.1's on 627 (R3r) and the release 1.2 base on 228 (SC2), all
-  of them in the gaps; at 11 um it overflows on 19 (HM9, see Routing).
+  of them in the gaps. At 11 um it overflows on 19 (HM9, see Routing).
 - QA stands in the north-west corner in MY and QB in the north-east corner in R0, so that both face
   the control logic between them and the banks.
 - The macros are fixed before the stock macro placer runs, which then leaves them alone.
@@ -475,8 +475,8 @@ global routes. The slice's flow therefore
 
 - reads its constraints again in ``post_cts.tcl`` once the tree, the SRAM gates and the scan walk
   stand (``REFERENCE_AFTER_TREE``), which took the mean of that loss on port inputs from 2.0 to
-  0.3 ps;
-- repairs hold to 15 ps, so that 10 ps remain after the largest loss seen;
+  0.3 ps,
+- repairs hold to 15 ps, so that 10 ps remain after the largest loss seen,
 - keeps 30 ps of setup in every repair (``SETUP_SLACK_MARGIN``), because hold buffers on port inputs
   that also feed clock gate enables had taken the worst setup at SS to +30.6 ps (HM6).
 
@@ -484,12 +484,12 @@ The routed slice of HM9 then keeps +11.9 ps of hold at FF in its sign-off, +30.4
 +48.1 ps of setup at SS, with 385 hold buffers. Its worst hold paths at FF start at ``time_now`` and
 ``credit_queue``.
 
-The gap between the flow's timing of the routed slice (its own extraction, both corners in one
-session, the constraints read before the SPEF, as the ECO stage reads them) and the sign-off's, in
-ps, from ``flow/scripts/slice_timing.tcl`` and ``signoff run signoff/voq_slice.toml --only timing``
-on the same layout. The gap is the largest amount by which the flow's slack exceeded the sign-off's
-on the sign-off's five worst endpoints of a check, in HM1 to HM3 and HM9; the worst figures are
-HM9's.
+The table sets the flow's timing of the routed slice beside the sign-off's on the same layout, in
+ps. The flow's timing (``flow/scripts/slice_timing.tcl``) uses its own extraction, both corners in
+one session and the constraints read before the SPEF, as the ECO stage does, and the sign-off's is
+``signoff run signoff/voq_slice.toml --only timing``. The gap is the largest amount by which the
+flow's slack exceeded the sign-off's on the sign-off's five worst endpoints of a check, in HM1 to
+HM3 and HM9. The worst figures are HM9's.
 
 ======  =====  ============  ================  =====
 Corner  Check  Flow, worst   Sign-off, worst   Gap
@@ -502,8 +502,8 @@ FF      setup  +91.2         +106.9            -15.3
 
 A stage that closes on the flow's timing of this base, as the ECO 2 layout stage does, must keep at
 least 1.8 ps of hold and 4.4 ps of setup beyond its targets. The flow's worst figures read lower
-than the sign-off's because of port paths: read before the SPEF, the constraints choose their
-register on a timing without wires, and the flow's timer derates the reference register's clock on
+than the sign-off's on port paths. Read before the SPEF, the constraints choose their register on a
+timing without wires, and the flow's timer derates the reference register's clock on
 paths from one port to another (``slice_id`` to ``desc_data`` and ``drop_data``, 15 to 30 ps), where
 sign-off does not. Read after the SPEF, the flow's worst hold at FF was +11.6 ps, 0.3 ps from the
 sign-off's. Reading the SPEF once for both corners or once for each gave the same figures, since

@@ -58,8 +58,8 @@ M2 and M4 are the slice's horizontal layers, and the SRAMs block M1 to M4. The t
 62.7 um) therefore let a horizontal wire between a side and the walk channel pass only through the
 gap between the banks of a column (``SLICE_BANK_GAP``, 9 um, y = 40.5 to 49.5 um) or through the
 strip below the lower bank (y = 1.1 to 6.9 um). In SC2 all 228 tracks lie in the two gaps, 222 of
-them horizontal; nets of the flush list appear in 993 of the report's net listings and nets of QB in
-426. In SC1 the same gaps already overflowed on 221 tracks, behind the 399 of the south strip.
+them horizontal. The report lists nets with pins in the flush list 993 times and nets with pins on
+QB 426 times. In SC1 the same gaps already overflowed on 221 tracks, behind the 399 of the south strip.
 
 Trials
 ------

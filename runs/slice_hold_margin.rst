@@ -69,7 +69,7 @@ optimistic. What we found:
   little, and the derates and the SRAMs' views are the same.
 - Paths from and to ports differ with the register that the port budgets count from. The
   constraints choose it when they are read, from the parasitics loaded then. Read before the SPEF,
-  as the ECO stage and this view read them, the choice rests on a timing without wires; sign-off
+  as the ECO stage and this view read them, the choice rests on a timing without wires. Sign-off
   reads its SPEF first and chooses at each corner alone. On HM1 the flow's register
   (``link_word[0]``) arrived 1 ps before the sign-off's at FF, and the repair's (``g_class[10]
   .age_word[1]``, chosen after the tree at placement) 3.1 ps after it.
@@ -128,13 +128,13 @@ HM9    HM8, each scan_out keeps its port buffer        +48.1   +106.9  +30.4   +
   input (``hold2063`` in HM4) also delays the enable: +40.6 ps in HM4 and +30.6 ps in HM6, 13 and
   23 ps below R3r. The repair had no reason to keep more, since it aimed at 0 ps of setup.
 - HM7 and HM8 keep setup in hand in every repair, which also stops hold repair from spending it. At
-  50 ps the slice's routed SLVT share rose from 8.9% (HM1) to 11.6%, at 30 ps to 10.7%; 30 ps kept
+  50 ps the slice's routed SLVT share rose from 8.9% (HM1) to 11.6%, at 30 ps to 10.7%, and 30 ps kept
   release 1.1's setup figure.
 - HM4, HM6, HM7 and HM8 failed the sign-off's electrical group: ``port_buffers: 2 ports meet logic
   with no buffer or pad between: scan_out[0], scan_out[1]``. Placement buffers each scan output
   (``load_slew1514`` to ``1517``), but the scan walk after the tree moved each ``scan_out`` onto the
   new last flop's QN net, which also feeds logic, and left those buffers driving nothing. Earlier
-  layouts passed only where hold repair happened to put a buffer there; HM1's layout holds three
+  layouts passed only where hold repair happened to put a buffer there. HM1's layout holds three
   such dead buffers, and R3r's was built by the same script. In HM9 the walk hands the new QN net to
   the port's own buffer instead.
 - HM5 and HM6 were left for HM4's gap and the second choice of the register (see the congestion
@@ -173,7 +173,7 @@ FF      setup  worst                       +91.2   +90.9             +106.9
 FF      setup  gap, HM9                    -15.3   -15.6             n/a
 ======  =====  ==========================  ======  ================  ========
 
-The measured gap is therefore 1.8 ps of hold and 4.4 ps of setup: the flow's own timing has read
+The measured gap is therefore 1.8 ps of hold and 4.4 ps of setup. The flow's own timing has read
 up to that much more slack than the sign-off on the same path. A stage that closes on the flow's
 timing of this base, as the ECO 2 layout stage will, keeps at least 1.8 ps of hold and 4.4 ps of
 setup beyond its targets. The flow's worst figures read lower than the sign-off's (hold at FF
@@ -184,7 +184,7 @@ more pessimistic. Where the stage reads the SPEF before the constraints, its wor
 Other checks, and what was not run
 ----------------------------------
 
-- ``make check-port-budgets`` needs a routed top; no top was built on these slices. The slice's own
+- ``make check-port-budgets`` needs a routed top, and no top was built on these slices. The slice's own
   sign-off times every port against its budget and passed in every run.
 - Flat timing of the top was not run on HM9, so the slice's hold inside the hierarchy is not
   measured.
