@@ -1,8 +1,3 @@
-# Usage: tclsh slice_congestion_map.tcl OUT.ppm TOP_UM LABEL DEF CONGESTION_RPT [LABEL DEF CONGESTION_RPT ...]
-# Draws the slice from its south edge up to TOP_UM, one panel per layout side by side: SRAMs in grey,
-# the class registers of the register block in blue, the pending-flush list's registers in green,
-# pins as black marks and each gcell edge over its routing capacity in red, darker with more tracks
-# over. ImageMagick makes the PNG.
 proc fail {message} {
     puts "slice_congestion_map: $message"
     exit 1
@@ -92,7 +87,9 @@ proc read_congestion {path} {
 }
 
 # PICTURE
-# One byte triple per pixel, rows from the top
+# One panel per layout, side by side, from the south edge up to TOP_UM: SRAMs grey, class registers
+# blue, flush-list registers green, pins black, and each gcell edge over capacity red, darker with
+# more tracks over. One byte triple per pixel, rows from the top; ImageMagick makes the PNG.
 set panels {}
 foreach {label def_path report_path} [lrange $argv 2 end] {
     lappend panels [list $label [read_layout $def_path] [read_congestion $report_path]]
