@@ -32,7 +32,10 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/slice_macros.tcl
 export SLICE_WALK_CHANNEL = 24
 # The stacked banks wall off the two sides of the slice from the walk channel. A gap between them (um)
 # gives the upper half a way through, where all of its wires would otherwise crowd under the lower bank.
-export SLICE_BANK_GAP = 9
+# M2 and M4, the horizontal layers, cannot cross a bank, so every wire between a side and the channel
+# passes the gap or the strip below the lower bank. At 9 um the gaps overflowed on 228 tracks once the
+# pending-flush list kept its boundary and stood east of the banks (runs SC2 to SC10).
+export SLICE_BANK_GAP = 11
 export SLICE_BANK_PATTERN = u_bank([0-3])
 export SLICE_QA_PATTERN = u_qa
 export SLICE_QB_PATTERN = u_qb
@@ -57,7 +60,7 @@ export SCAN_CLOCK_CHAINS = clk 4
 export SCAN_EXCLUDE =
 # Once the clock tree stands, each chain is walked again by its registers' clock arrival (post_cts.tcl)
 export SCAN_ORDER_BY_CLOCK = 1
-# A scan output whose chain ends on a flop that also drives logic gets a buffer of its own (post_cts.tcl)
+# Each scan output keeps a buffer of its own once the chains are walked again (post_cts.tcl)
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 # SPARE CELLS
@@ -78,9 +81,15 @@ export SPARE_CLOCK = clk
 export SPARE_UNITS = u_regs u_flush_list u_bank_arbiter
 
 # CLOCK TREE
-# Hold inside the slice reads a few ps worse in flat timing of the top than alone, so the slice keeps
-# 10 ps of hold margin (ps, the libraries' unit).
-export HOLD_SLACK_MARGIN = 10
+# Sign-off reads hold at FF up to 4.3 ps worse than the repair on global routes, and flat timing of
+# the top reads it a few ps worse than the slice alone, so the repair aims at 15 ps (ps, the
+# libraries' unit; runs HM1 to HM9).
+export HOLD_SLACK_MARGIN = 15
+# Hold buffers at that margin also land on port inputs that feed clock gate enables, which took the
+# worst setup at SS to +30.6 ps in sign-off (HM6). The repair keeps 30 ps of setup on every path.
+export SETUP_SLACK_MARGIN = 30
+# The port budgets' reference register is chosen again on the finished tree (post_cts.tcl)
+export REFERENCE_AFTER_TREE = 1
 # Setup kept in hand on the walker's paths to the banks' read pins for ECO 1 (ps, constraints/voq_slice.sdc)
 export SLICE_ECO_HEADROOM = 200
 # Setup kept in hand on the paths that ECO 2's spare gates join (ps, constraints/voq_slice.sdc)
