@@ -1,12 +1,14 @@
-if {[llength $argv] < 6 || [lindex $argv 4] ni {table check}} {
-    puts stderr "usage: tclsh scripts/check_port_budgets.tcl SLICE_SDC SIGNOFF_CONFIG MARGIN_PS TABLE table|check MEASURED..."
+if {[llength $argv] < 7 || [lindex $argv 5] ni {table check}} {
+    puts stderr "usage: tclsh scripts/check_port_budgets.tcl SLICE_SDC SIGNOFF_CONFIG MARGIN_PS KEPT_MARGIN_PS TABLE table|check MEASURED..."
     exit 2
 }
-lassign $argv sdc_file config_file margin table_file mode
-set measured_files [lrange $argv 5 end]
-if {![string is double -strict $margin] || $margin < 0} {
-    puts stderr "check_port_budgets: the margin $margin is not a number of ps"
-    exit 2
+lassign $argv sdc_file config_file margin kept_margin table_file mode
+set measured_files [lrange $argv 6 end]
+foreach value [list $margin $kept_margin] {
+    if {![string is double -strict $value] || $value < 0} {
+        puts stderr "check_port_budgets: the margin $value is not a number of ps"
+        exit 2
+    }
 }
 
 proc fail {message} {
@@ -200,6 +202,7 @@ for {set index 0} {$index < [llength $entries]} {incr index} {
 # holds the early side. Pins held constant have no figure and are counted apart.
 set rows {}
 set over {}
+set thin {}
 set early_misses {}
 set suggestions {}
 for {set index 0} {$index < [llength $groups]} {incr index} {
@@ -260,6 +263,10 @@ for {set index 0} {$index < [llength $groups]} {incr index} {
     if {[lindex $late 0] > $budget} {
         lappend notes [format "over by %.1f" [expr {[lindex $late 0] - $budget}]]
         lappend over [format "%s: top side %.1f ps at %s, budget %s ps" $label {*}$late $budget]
+    } elseif {$budget - [lindex $late 0] < $kept_margin} {
+        lappend notes [format "keeps %.1f" [expr {$budget - [lindex $late 0]}]]
+        lappend thin [format "%s: top side %.1f ps at %s keeps %.1f ps of budget %s ps, less than %s ps" \
+                          $label {*}$late [expr {$budget - [lindex $late 0]}] $budget $kept_margin]
     }
     if {$early eq ""} {
         lappend notes "no early path"
@@ -312,11 +319,14 @@ puts [join $suggestions \n]
 foreach line $over {
     puts "OVER $line"
 }
+foreach line $thin {
+    puts "THIN $line"
+}
 foreach line $early_misses {
     puts "EARLY $line"
 }
 puts "port budgets: [llength $rows] groups, [llength $over] over budget,\
-    [llength $early_misses] under the early budget"
-if {$mode eq "check" && [llength $over]} {
+    [llength $thin] within it by less than $kept_margin ps, [llength $early_misses] under the early budget"
+if {$mode eq "check" && ([llength $over] || [llength $thin])} {
     exit 1
 }

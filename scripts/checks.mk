@@ -240,16 +240,18 @@ walk-loop:
 # functional mode at the slow and the fast corner, group by group against the slice's budgets in its
 # constraints and its sign-off configuration, which must agree. port-budgets writes the table with the
 # figures that PORT_BUDGET_MARGIN_PS above the top's side gives; check-port-budgets fails where the top
-# takes more than a budget.
+# takes more than a budget, or leaves less than PORT_BUDGET_KEPT_MARGIN_PS of it, which a rebuild of
+# the top could take.
 PORT_BUDGET_DIR ?= $(CHECKS_DIR)/port_budgets
 PORT_BUDGET_TOP_FINAL ?= $(TOP_FINAL)
 PORT_BUDGET_TOP_RESULTS ?= $(TOP_RESULTS)
 PORT_BUDGET_SLICE_FINAL ?= $(SLICE_FINAL)
 PORT_BUDGET_SLICE_RESULTS ?= $(SLICE_RESULTS)
 PORT_BUDGET_MARGIN_PS ?= 60
+PORT_BUDGET_KEPT_MARGIN_PS ?= 40
 PORT_BUDGET_CORNERS := slow fast
 PORT_BUDGET_FILES = constraints/voq_slice.sdc signoff/voq_slice_common.toml $(PORT_BUDGET_MARGIN_PS) \
-	$(PORT_BUDGET_DIR)/table.rst
+	$(PORT_BUDGET_KEPT_MARGIN_PS) $(PORT_BUDGET_DIR)/table.rst
 
 # $(call port_budget_measure,OUT_DIR) times the hierarchy at each corner, one session each
 port_budget_measure = mkdir -p $(1) && for corner in $(PORT_BUDGET_CORNERS); do \
@@ -277,11 +279,12 @@ eco1-check-port-budgets:
 	  PORT_BUDGET_SLICE_FINAL=$(ECO1_FINAL) PORT_BUDGET_SLICE_RESULTS=$(ECO1_RESULTS)
 
 # The case budgets and measurements have one pin of each port, on one slice at one corner. Within
-# budget they pass; with desc_data over its budget the check fails on that group alone, and with the
-# two budget files apart, or a group unmeasured, it fails before it judges.
+# budget they pass; with desc_data over its budget, or ret_ready within it by 30 ps, the check fails on
+# that group alone, and with the two budget files apart, or a group unmeasured, it fails before it
+# judges.
 PORT_BUDGET_CASES := tests/cases/port_budgets
 PORT_BUDGET_FAULTS := $(CHECKS_DIR)/port_budget_faults
-port_budget_case = tclsh scripts/check_port_budgets.tcl $(PORT_BUDGET_CASES)/$(1) $(PORT_BUDGET_CASES)/$(2) 60 \
+port_budget_case = tclsh scripts/check_port_budgets.tcl $(PORT_BUDGET_CASES)/$(1) $(PORT_BUDGET_CASES)/$(2) 60 40 \
 	$(PORT_BUDGET_FAULTS)/table.rst check $(PORT_BUDGET_CASES)/$(3) > $(PORT_BUDGET_FAULTS)/$(4).log 2>&1
 
 check-port-budgets-faults:
@@ -290,6 +293,9 @@ check-port-budgets-faults:
 	! $(call port_budget_case,budgets.sdc,budgets.toml,desc_data_over.txt,over)
 	grep '^OVER ``desc_data``: top side 702.0 ps' $(PORT_BUDGET_FAULTS)/over.log
 	[ `grep -c '^OVER' $(PORT_BUDGET_FAULTS)/over.log` -eq 1 ]
+	! $(call port_budget_case,budgets.sdc,budgets.toml,ret_ready_thin.txt,thin)
+	grep '^THIN ``ret_ready``: top side 360.0 ps at u_slice_0/ret_ready slow keeps 30.0 ps' $(PORT_BUDGET_FAULTS)/thin.log
+	[ `grep -c '^THIN\|^OVER' $(PORT_BUDGET_FAULTS)/thin.log` -eq 1 ]
 	! $(call port_budget_case,budgets.sdc,apart.toml,within.txt,apart)
 	grep 'reg_ack: tests/cases/port_budgets/budgets.sdc gives 620 ps, tests/cases/port_budgets/apart.toml gives 560.0 ps' \
 		$(PORT_BUDGET_FAULTS)/apart.log
