@@ -355,7 +355,7 @@ padded the path from the skid register through one gate to the output register, 
 arrived 59 ps later at the slow corner. Since they sat on the net that every slice's bit shares, all
 eight slices paid for them.
 
-``top_post_place.tcl`` therefore holds the 128 registers in a region across the spine, centred on
+Release 1.1's ``top_post_place.tcl`` therefore held the 128 registers in a region across the spine, centred on
 the slices' descriptor pins (x = 171.5 to 176.2 um), and goes on with an incremental global
 placement, which draws the select logic after them. In the routed top of R3r the 128 registers stand
 at x = 171.6 to 174.8 um. Against the rebuild without it on the release 1.0 slices (PB2), the top
@@ -394,6 +394,47 @@ hold. In the top's own sign-off of R3r, at SS, ``deq_desc_data`` keeps 207.5 ps 
 top sign-off T9s, where ``deq_desc_ready`` ended in the dequeue steering instead). The flat hold
 margins of R3r, +20.7 ps at the slow corner and +7.2 ps at the fast one, lie at ``u_cell_bus`` and
 in the return merge's scan inputs, not at the merge.
+
+The region was taken out again in run TP6 (``runs/top_placement.rst``). With the cell bus stages in
+their strips, 440 of the 604 tracks of overflow lay at x = 160 to 180 um around it (TP7), and without
+it ``desc_data`` keeps 64.8 ps or more over three rebuilds of the top.
+
+Port path placement
+~~~~~~~~~~~~~~~~~~~
+
+The top's side of a slice port is set by where the top places the first register behind the pin and
+the logic in between. ``top_post_place.tcl`` finds these registers by query after the first global
+placement: every register that a slice pin reaches through at most ``TOP_PORT_PATH_DEPTH`` (5) cells
+of the top, forward from an output of the slice or back from an input, clock and scan pins left out.
+Each is held in a region of the spine, and placement then goes on from where the cells stand:
+
+- A register that serves one slice stands in the half of the spine before that slice, centred on the
+  pins it serves there. Such registers are grouped by the third of the slice's edge where their pins
+  lie: the return buffers and the credit registers by the east group, the register bus strobe, the
+  time base copies and the reset copies by the middle group.
+- A register that serves several slices stands across the spine, centred on the same pins of all
+  eight slices. A register of one slice that shares a path with such a register joins it, since it
+  also drives or reads the shared logic (a merge's grant or ready to one slice).
+- Units whose registers also serve the top's own ports are left to placement: the link and dequeue
+  steering at the west edge, the descriptor merge and the drop merge. Held in the spine by the
+  slices' pins they gathered the routes of the spine's middle and took the overflow to between 478
+  and 1,727 tracks (TP3, TP4, TP7).
+
+A region takes its registers at ``TOP_PORT_PATH_FILL`` (0.2) of its area and is at least 5 um wide.
+Regions that would overlap become one, centred on their areas' mean. The cell bus stages stand in
+their strips, as the floorplan plans them, each register in a 10 um band level with its bit's edge
+pin, so that each bit runs straight east over the slices on M6. Together these took the top's
+overflow before repair from 923 to 140 tracks (TP1, TP6). The top then has 11,868 repair buffers
+against 6,684, since each cell bus bit crosses the whole die in one stage and its buffers can stand
+only in the channels and the spine, and its standard cells grow from 1,935 to 2,432 um2.
+
+Over three rebuilds of the top (TP6: the flow as committed, another placement density, and a slice
+rebuilt with another hold margin) the groups behind registers of one slice moved by 13 to 46 ps and
+kept 56 ps or more. The groups behind the units left to placement, ``reg_rdata`` and the scan ports
+moved by up to 160 ps, so the aim of 30 ps is not met on every group. ``make check-port-budgets``
+fails where a group keeps less than ``PORT_BUDGET_KEPT_MARGIN_PS`` (40 ps) of its budget: it passes
+on TP6's first rebuild and fails on the other two, on ``desc_ready`` (32.5 ps), ``drop_valid``
+(39.8 ps) and ``drop_ready`` (37.8 ps).
 
 Scan
 ----

@@ -183,6 +183,25 @@ R3       all     release 1.1: make signoff       +53.7      0      +5.1    627, 
                  PASS, own checks pass, 75 min
 R3b      all     make signoff on de78e70: all    +53.7      0      +5.1    627, 779  0        2,189 um2, 58%    ``release_1_1.rst``
                  four PASS, layouts equal R3r's
+TP1      top     release top code rebuilt three  +50.8      0      +3.6    923,      0        1,935 um2, 75%    ``top_placement.rst``
+                 ways: 3 groups under 40 ps of   (a)               (a)     834, 960
+                 margin, 1 over budget
+TP2      top     cell bus in its strips, by pin  n/a        n/a    n/a     1,006,    n/a      n/a               ``top_placement.rst``
+                 bands (global routing)                                    463
+TP3      top     port path regions, shared ones  n/a        n/a    n/a     1,727     n/a      n/a               ``top_placement.rst``
+                 in the middle (global routing)
+TP4      top     shared regions toward the       n/a        n/a    n/a     478, 694  0        n/a               ``top_placement.rst``
+                 top's ports: spreads up to 74
+                 ps, 18.8 ps margin
+TP5      top     cell bus bands alone: register  +79.0      0      +5.1    63, 69    0        n/a               ``top_placement.rst``
+                 bus group over budget
+TP6      top     committed rule, three           +135.5     0      +8.0    140,      0        2,432 um2, 76%    ``top_placement.rst``
+                 rebuilds: spreads 13 to 161     (a)               (a)     140, 135
+                 ps, least margin 32.5 ps;
+                 sign-off slack, power and
+                 electrical pass on TP6a
+TP7      top     TP6 with the descriptor merge   n/a        n/a    n/a     604       n/a      n/a               ``top_placement.rst``
+                 region (global routing)
 =======  ======  ==============================  =========  =====  ======  ========  =======  ================  ================================
 
 The hold figures up to global routing are the repair's final slack against its 10 ps margin (slice)
