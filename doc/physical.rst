@@ -431,7 +431,8 @@ only in the channels and the spine, and its standard cells grow from 1,935 to 2,
 Over three rebuilds of the top (TP6: the flow as committed, another placement density, and a slice
 rebuilt with another hold margin) the groups behind registers of one slice moved by 13 to 46 ps and
 kept 56 ps or more. The groups behind the units left to placement, ``reg_rdata`` and the scan ports
-moved by up to 160 ps, so the aim of 30 ps is not met on every group. ``make check-port-budgets``
+moved by up to 160 ps, so the aim of 30 ps is not met on every group. Held paths move too where
+repair buffers them differently, hold buffers included (TP8). ``make check-port-budgets``
 fails where a group keeps less than ``PORT_BUDGET_KEPT_MARGIN_PS`` (40 ps) of its budget: it passes
 on TP6's first rebuild and fails on the other two, on ``desc_ready`` (32.5 ps), ``drop_valid``
 (39.8 ps) and ``drop_ready`` (37.8 ps).

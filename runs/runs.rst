@@ -202,6 +202,9 @@ TP6      top     committed rule, three           +135.5     0      +8.0    140, 
                  electrical pass on TP6a
 TP7      top     TP6 with the descriptor merge   n/a        n/a    n/a     604       n/a      n/a               ``top_placement.rst``
                  region (global routing)
+TP8      top     TP6 without joining: spreads    n/a        n/a    n/a     103, 87   0        n/a               ``top_placement.rst``
+                 up to 86 ps, hold buffers on
+                 held paths
 =======  ======  ==============================  =========  =====  ======  ========  =======  ================  ================================
 
 The hold figures up to global routing are the repair's final slack against its 10 ps margin (slice)

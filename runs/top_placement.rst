@@ -82,6 +82,14 @@ TP7
     routing only. Once the cell bus has left, the merge's region is what holds the overflow in the
     middle of the spine.
 
+TP8
+    TP6 without the joining rule of TP4 (``a`` and ``b``): 103 and 87 tracks. The groups still moved
+    by up to 86 ps between the two, ``ret_ready`` by 82.8 ps although its registers stood in the
+    same regions. In ``a`` slice 4's ready register reached the slice's pin through a hold buffer,
+    an inverter and two repair buffers, 202.6 ps from its clock pin to the slice's pin at the slow
+    corner. In ``b`` the worst, slice 5's, passed one inverter, 122.0 ps. The clock reached the two
+    registers at 372.8 and 366.4 ps.
+
 Port budgets
 ------------
 
@@ -157,7 +165,8 @@ What failed or was not reached
   199.6 to 160.5 ps. Between ``a`` and ``b`` alone 12 groups are within it (TP1: 11). The clock
   arrivals at held registers moved by less than 17 ps between two rebuilds under TP4's rule (two
   reset copies and a grant register, in path reports), so what still moves is the data path: the
-  sizes and buffers that repair chooses, and the logic of the units left to placement.
+  sizes and buffers that repair chooses, hold buffers included (TP8), and the logic of the units
+  left to placement. Holding the registers does not hold these.
 - Holding the units that serve the top's own ports in the spine, where their slice side is shortest,
   brings the overflow back (TP3, TP4, TP7), so the overflow and those groups' spreads pull against
   each other in this floorplan.
