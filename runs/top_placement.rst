@@ -74,7 +74,9 @@ TP6
     also serve the top's own ports (link and dequeue steering, descriptor merge, drop merge) left to
     placement. 18 regions besides the cell bus's 16: 16 of one slice and side, the register bus with
     the top's registers, and the port order. Overflow 140, 140 and 135 tracks (``a``, ``b``,
-    ``c``), the tightest gcells at 102 to 103%.
+    ``c``), the tightest gcells at 102 to 103%. A picture of TP6a, drawn as ``make picture-top``
+    draws it but not committed, shows the cell bus on M6 straight over both rows of slices, in the
+    band of its edge pins at y = 62 to 140 um.
 
 TP7
     TP6 with the descriptor merge held again across the spine at the middle of the slices'
