@@ -39,15 +39,11 @@ export TOP_V6_CUT_PITCH = 0.34 0.08
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-<<<<<<< HEAD
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/spare_place.tcl
-=======
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_post_place.tcl
 # Registers within this many cells of a slice pin are held by the pins they serve, in regions that
-# they fill to this share
+# they fill to this share (top_post_place.tcl, which the spare step runs after it)
 export TOP_PORT_PATH_DEPTH = 5
 export TOP_PORT_PATH_FILL = 0.2
->>>>>>> top
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export SCAN_FIRST_PORT = 32
 export SCAN_CLOCK_CHAINS = clk 3 ring_clk 1
