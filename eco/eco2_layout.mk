@@ -12,9 +12,11 @@ eco2_orfs = $(orfs) DESIGN_CONFIG=$(PROJECT_DIR)/$(SLICE_CONFIG) WORK_HOME=$(ECO
 	SYNTH_NETLIST_FILES=$(abspath $(ECO2_SLICE_NETLIST))
 
 # The stage's own timing must keep at least the gap between the flow's timing and the sign-off's
-# that the base showed at each corner, since a metal change can neither resize nor buffer (ps)
-ECO2_MIN_SETUP_PS ?= 10
-ECO2_MIN_HOLD_PS ?= 10
+# that the base showed: the most by which the flow's slack exceeded the sign-off's on its worst
+# endpoints, setup at SS and hold at SS and FF (ps, runs HM1 to HM9). A metal change can neither
+# resize nor buffer, so a path under it stops the stage.
+ECO2_MIN_SETUP_PS ?= 4.4
+ECO2_MIN_HOLD_PS ?= 1.8
 
 .PHONY: eco2-layout eco2-views eco2-top eco2-layout-faults
 

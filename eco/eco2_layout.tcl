@@ -51,14 +51,16 @@ foreach inst [$block getInsts] {
 }
 
 # TIMING OF THE START
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
+# The parasitics come before the constraints, whose port budgets take their reference register from
+# the clock arrivals as they are read; read the other way, port paths time up to 5 ps off sign-off.
 if {$::env(ECO_BASE_SPEF) ne "-"} {
     read_spef -corner slow $::env(ECO_BASE_SPEF)
     read_spef -corner fast $::env(ECO_BASE_SPEF)
 }
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 note [format "start setup_wns_ps %.1f" [sta::worst_slack -max]]
 note [format "start hold_wns_ps %.1f" [sta::worst_slack -min]]
 
@@ -466,6 +468,8 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/eco2_layout.spef
 read_spef -corner slow $results/eco2_layout.spef
 read_spef -corner fast $results/eco2_layout.spef
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 note [format "after setup_wns_ps %.1f" [sta::worst_slack -max]]
 note [format "after hold_wns_ps %.1f" [sta::worst_slack -min]]
 
