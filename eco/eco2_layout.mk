@@ -21,12 +21,12 @@ ECO2_MIN_HOLD_PS ?= 1.8
 .PHONY: eco2-layout eco2-views eco2-top eco2-layout-faults
 
 # $(call eco2_layout,START_DATABASE,CHANGE,RESULTS,REPORTS,SETUP_FLOOR,HOLD_FLOOR)
-eco2_layout = ECO_BASE_DB=$(1) ECO_BASE_SPEF=$(ECO1_RESULTS)/6_final.spef ECO_BASE_NETLIST=$(ECO1_SLICE_NETLIST) \
+eco2_layout = ECO_BASE_DB=$(1) ECO_BASE_SPEF=$(ECO1_RESULTS)/6_final.spef ECO_BASE_NETLIST=$(SLICE_NETLIST) \
 	ECO_CHANGE=$(PROJECT_DIR)/$(2) ECO_SDC=$(PROJECT_DIR)/constraints/voq_slice.sdc ECO_RESULTS=$(3) \
 	ECO_REPORTS=$(4) ECO_MIN_SETUP_PS=$(5) ECO_MIN_HOLD_PS=$(6) FLOW_HOME=$(FLOW_HOME) \
 	$(pnr_script) eco/eco2_layout.tcl
 
-$(ECO2_RESULTS)/6_1_fill.odb: $(ECO1_RESULTS)/6_final.odb $(ECO1_SLICE_NETLIST) eco/eco2_layout.tcl \
+$(ECO2_RESULTS)/6_1_fill.odb: $(ECO1_RESULTS)/6_final.odb $(SLICE_NETLIST) eco/eco2_layout.tcl \
 		eco/eco2_change.tcl flow/scripts/slow_fast_libraries.tcl constraints/voq_slice.sdc
 	rm -rf $(ECO2_RESULTS) $(ECO2_REPORTS)
 	mkdir -p $(ECO2_RESULTS) $(ECO2_REPORTS) $(ECO2_LOGS)

@@ -179,47 +179,35 @@ foreach {signal reference} $eco_inputs {
 }
 
 # CUT POINTS
-# The gate that drives an output port of a kept module is found in the start's synthesized netlist,
-# where the module's cells keep their names.
-proc port_driver_cell {netlist module port} {
+# The net of a kept module's output port is the one that the slice's synthesized netlist connects to
+# the port, kept whole through repair by the base flow. Its driver is cut.
+proc port_net_name {netlist instance port} {
     set handle [open $netlist]
     set text [read $handle]
     close $handle
-    set start [string first "module $module\(" $text]
-    if {$start < 0} {
-        stop "no module $module in $netlist"
+    if {![regexp "\\s$instance \\((\[^;\]*)\\);" $text -> connections]
+            || ![regexp "\\.$port\\((\[^()\]*)\\)" $connections -> name]} {
+        stop "no connection of $instance.$port in $netlist"
     }
-    set body [string range $text $start [string first endmodule $text $start]]
-    set found {}
-    foreach {- name pins} [regexp -all -inline {\n\s+[A-Za-z0-9_]+\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(([^;]*)\);} $body] {
-        if {[regexp "\\.(Y|QN)\\(\\s*[string map {[ \\\\[ ] \\\\]} $port]\\s*\\)" $pins]} {
-            lappend found [string trimleft $name \\]
-        }
-    }
-    if {[llength $found] != 1} {
-        stop "port $port of $module has [llength $found] driving cells in $netlist"
-    }
-    return [lindex $found 0]
+    return [string trim $name]
 }
 
 set signal_nets {}
 set cut_pins {}
 foreach cut $eco_driver_cuts {
     lassign $cut instance module port new_signal old_signal
-    set cell [port_driver_cell $::env(ECO_BASE_NETLIST) $module $port]
-    set inst [$block findInst $instance/$cell]
-    if {$inst eq "NULL"} {
-        stop "the layout has no cell $instance/$cell, which drives $port"
+    set name [port_net_name $::env(ECO_BASE_NETLIST) $instance $port]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        stop "the layout has no net $name, which carries $instance.$port"
     }
-    set output NULL
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set output $iterm
-        }
+    set output [driver_of $net]
+    if {$output eq "NULL" || ![string match $instance/* [[$output getInst] getName]]} {
+        stop "net $name of $instance.$port has no driver inside $instance"
     }
-    dict set signal_nets $old_signal [$output getNet]
+    dict set signal_nets $old_signal $net
     dict set cut_pins $new_signal $output
-    note "cut driver $instance/$cell [[$output getMTerm] getName] of [[$output getNet] getName]"
+    note "cut driver [[$output getInst] getName] [[$output getMTerm] getName] of $name"
 }
 
 foreach cut $eco_load_cuts {

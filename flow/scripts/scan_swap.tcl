@@ -48,3 +48,27 @@ puts "Scan swap: $swapped flops now scan flops, [llength $kept] kept"
 foreach name $kept {
     puts "Scan swap: kept $name"
 }
+
+# NETS KEPT FOR A METAL CHANGE
+# Timing repair can merge the gates on both sides of a kept module's port into one, and then no net
+# carries the port's value. Each port named in KEPT_PORT_NETS (instance.port) keeps its net whole,
+# found by the instance's connection in the synthesized netlist, so that a later change in metal can
+# cut it.
+if {[info exists ::env(KEPT_PORT_NETS)] && $::env(KEPT_PORT_NETS) ne ""} {
+    set handle [open $::env(RESULTS_DIR)/1_2_yosys.v]
+    set netlist [read $handle]
+    close $handle
+    foreach kept $::env(KEPT_PORT_NETS) {
+        lassign [split $kept .] instance port
+        if {![regexp "\\s$instance \\((\[^;\]*)\\);" $netlist -> connections]
+                || ![regexp "\\.$port\\((\[^()\]*)\\)" $connections -> net_name]} {
+            error "scan_swap: no connection of $kept in the synthesized netlist"
+        }
+        set net [$block findNet [string trim $net_name]]
+        if {$net eq "NULL"} {
+            error "scan_swap: no net [string trim $net_name] for $kept"
+        }
+        $net setDoNotTouch 1
+        puts "Kept net [$net getName] of $kept"
+    }
+}

@@ -24,6 +24,8 @@ export SLICE_CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/slice_outline.tcl
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/scripts/slice_pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
+# The pending-flush list's offer keeps its own net, which ECO 2 cuts in metal (scan_swap.tcl)
+export KEPT_PORT_NETS = u_flush_list.pick_valid
 export SLICE_PIN_LAYER = M5
 export SLICE_PIN_PITCH = 0.192
 

@@ -56,7 +56,7 @@ export SCAN_EXCLUDE = _sync\.
 # not kept out, since most of the logic lies there.
 export SPARE_NEXT_TCL = $(PROJECT_DIR)/flow/scripts/top_post_place.tcl
 export SPARE_ISLANDS = 8
-export SPARE_SPACING = 20
+export SPARE_SPACING = 15
 export SPARE_KEEPOUT =
 export SPARE_FLAVOR = ASAP7_75t_L
 export SPARE_MIX = SDFHx1 1 SDFHx2 1 INVx1 2 INVx2 1 AND2x2 1 OR2x2 1 NOR2x1 1 AO21x1 1 AO32x1 1 BUFx2 2 BUFx4 1
