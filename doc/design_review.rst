@@ -5,7 +5,9 @@ The plan was reviewed before design work by readers who had only the requirement
 Each worked concrete cases through it and reported faults with a failing case. A second reading of
 the plan added cases S1 to S6. Release 1.1 changed the architecture (clock gates on the SRAM
 ports, their clock tree, the scan order, the slice budgets), and a reading of that change by a
-reader who had no part in it added cases G1 to G6. The table keeps each finding, its fix and the
+reader who had no part in it added cases G1 to G6. Release 1.2 adds spare cells to the base and ECO 2
+as a change in metal only, and a reading of that plan against the landed release 1.1 added cases H1
+to H5. The table keeps each finding, its fix and the
 test or run that covers it. Test names are runs of the testbench (``+test=NAME``) described in the verification
 notes.
 
@@ -160,6 +162,17 @@ notes.
      - The climb up the tree stopped at the clock port without checking the SRAM's target.
      - The flow stops with an error when even the clock port's net leaves an SRAM late.
      - flow log of the clock tree stage
+   * - H1
+     - high
+     - The slice's outline is sized from every cell of the netlist at floorplan, so spares present
+       there grow it by a step and the top's outline with it. Placed later, they must fit the
+       floorplan check's band around 53%, about 70 um2, and one set of ECO 1's size in every island
+       does not fit.
+     - Spares are placed by the flow after global placement, ahead of the scan stitching and the
+       clock tree, 15.7 um2 in the slice in six islands spread over the logic, sized so that the whole
+       set carries one change of ECO 1's size with its buffers.
+     - ``check-targets-slice`` and the outline goal on the rebuilt base, ``make spare-cells`` and
+       its fault cases (runs SP1 to SP3)
    * - H2
      - high
      - The locked bench's run ``ring`` writes a random word to every slice's CTRL and reads it back
@@ -182,3 +195,21 @@ notes.
      - ``flush_hold``: a held list filled to 32 entries, dequeues of its head and of another entry
        that must get their chunks, credits to two more, the list filled again, and the release in
        list order
+   * - H4
+     - high
+     - A change built from spares can be neither resized nor buffered, while ECO 1 needed resizing and
+       buffers to close, and a new flop on the register bus takes an input of the kind that sets the
+       slice's worst hold.
+     - The spares hold buffers and two drive strengths of each kind. The change takes its inputs
+       behind the hold buffers, and the stage stops unless every path through it keeps the gap
+       between the flow's timing and the sign-off's measured on the base (4.4 ps setup, 1.8 ps hold).
+       The base flow keeps 60 ps on the paths that the change joins.
+     - ECO 2 stage report, ``make eco2-layout-faults``, ``voq_slice_eco2`` sign-off, flat ``eco2``
+       timing
+   * - H5
+     - high
+     - Spares written in the RTL never toggle, so toggle coverage fails on them, synthesis removes
+       them unless kept, and in ``eco2``'s resynthesized RTL a used spare would stand under the name
+       of the layout's hold flop, so equivalence compares unlike next states.
+     - Spares are physical only, placed by the flow, and none is in the RTL.
+     - coverage and equivalence of all six configurations, ``eco2-equiv-layout``

@@ -71,6 +71,77 @@ input path has at least the hold delay of the flops beside it. Two nets are cut:
 gate that drives the list's ``pick_valid`` port, which then drives ``offer_gate``, and the input of
 the register of read data bit 1, which ``read_merge`` then drives.
 
+The layout stage
+----------------
+
+``make eco2-layout`` runs ``eco/eco2_layout.tcl`` on ``eco1``'s routed slice and writes its result
+as the flow's filled database, from which the flow's last steps write the DEF, netlist, parasitics
+and GDS, as for ``eco1``. The stage:
+
+- lists the free spares, those whose inputs other than clock and scan sit on tie nets and whose
+  outputs drive nothing but a scan chain;
+- finds each input net where the register block's own gates read the bus and the reset, behind the
+  input buffers and hold buffers, and the two nets to cut. The list's offer is the net that the
+  synthesized slice connects to the list's ``pick_valid`` port, which the base flow keeps whole
+  through repair (``KEPT_PORT_NETS``), since repair had otherwise merged the gates on both sides
+  of the port;
+- takes the gates one at a time and gives each the free spare of its kind nearest its signals.
+  ``offer_gate`` and ``read_merge`` are chosen by the places of the paths they join, whose setup is
+  shortest, and take the stronger drive where one lies within 3 um. A kind that has run out stops the
+  stage;
+- connects the spares' outputs and then their inputs, and stops if a net is left with loads and no
+  driver, or two drivers;
+- takes out the wires of every touched net and routes them again, and stops on an antenna fault,
+  since a metal change can add no diode, and on any cell that differs from the start;
+- extracts the parasitics and times every path through each used spare at SS and FF, and stops if
+  one keeps less setup or hold than the floors ``ECO2_MIN_SETUP_PS`` (4.4 ps) and
+  ``ECO2_MIN_HOLD_PS`` (1.8 ps). The floors are the most by which the flow's timing read better
+  than the sign-off's on the base's worst endpoints (runs HM1 to HM9 in the physical design notes).
+
+The base flow keeps 60 ps of setup (``SLICE_ECO2_HEADROOM``) on the paths into the list's walking
+bits, the walker's registers that a start loads and the read data registers, which the change's
+gates join. Without it, on the first base with spares, the offer gate left 2.7 ps on the path to the
+list's walking bits and the read merge 12.5 ps on the path to the read data register (run M0).
+
+``make eco2-layout-faults`` shows both stops: a change with one more gate of a kind that no island
+holds (``tests/cases/eco2_layout/missing_kind.tcl``) stops on that gate, and the real change with a
+hold floor of 500 ps stops on its paths.
+
+Results
+~~~~~~~
+
+Figures from run M1, the build of commit 2ba26c5 (``make eco2-layout``, ``make eco2-route-changes``,
+``make spare-cells``, ``make eco2-equiv-layout``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Spares used
+     - 11 of 137: island 3 OR5x2, AND5x1 (2), AO32x1, INVx1, INVx2, OR2x2, BUFx4; island 4
+       SDFHx1, INVx1, AND2x2
+   * - Cells added, moved or removed
+     - none. The layout has 2,750 flops, 12 of them spares, as ``eco1``'s has (``make
+       spare-cells``), while the synthesized ``eco2`` slice counts 2,739 registers against
+       ``eco1``'s 2,738
+   * - Nets rerouted by the stage
+     - 27, of which 80 nets changed their wiring, the rest moved by the router
+   * - Wire, M2 to M5
+     - +20.0, +75.4, +69.8 and +189.6 um, +354.7 um in all; no layer above M5
+   * - Worst path through the change, SS setup
+     - +99.3 ps, offer gate to the list's walking bit 5
+   * - Worst path through the change, FF hold
+     - +16.4 ps, read merge to the read data register
+   * - Read data register
+     - setup +112.9 ps, hold +16.4 ps
+   * - Slice, stage's own timing
+     - setup +15.7 ps, hold +10.2 ps, the same as at the start (+15.6 and +10.1)
+   * - Equivalence
+     - the routed ``eco2`` slice equals the ``eco2`` RTL from one clock of reset
+       (``eco2-equiv-layout``), since the hold bit is a spare flop under its own name
+
 Verification
 ------------
 

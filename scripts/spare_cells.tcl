@@ -302,6 +302,19 @@ foreach argument $revisions {
         }
     }
     puts "$revision: [expr {[dict size $spares]}] spares with their ties, $used used, islands [lsort -integer [dict keys $island_places]]"
+
+    # Flops of the layout, spares among them, against which a change in metal adds none
+    set flops 0
+    set spare_flops 0
+    dict for {name master} $masters {
+        if {[regexp {^(SDF|DFF)} $master]} {
+            incr flops
+            if {[dict exists $spares $name]} {
+                incr spare_flops
+            }
+        }
+    }
+    puts "$revision: $flops flops, $spare_flops of them spares"
 }
 if {$reference eq ""} {
     fail "no revision to list"
