@@ -2,8 +2,8 @@ Integration notes
 =================
 
 Benguela-VOQ sits beside one ingress core. The chip carries four of them. The block is hardened as
-``voq_top`` (396.144 x 198.45 um) with eight ``voq_slice`` partitions inside, in two revisions,
-``base`` and ``eco1``. Both revisions have the same outline, pins and abstract, so the chip's
+``voq_top`` (396.144 x 198.45 um) with eight ``voq_slice`` partitions inside, in three revisions,
+``base``, ``eco1`` and ``eco2``. All three have the same outline, pins and abstract, so the chip's
 floorplan does not depend on which one ships.
 
 Figures below name their run in ``runs/runs.rst``. They describe release 1.1, whose ``base`` and
@@ -16,8 +16,8 @@ Positions are in um from the die's south-west corner.
 Hand-off views
 --------------
 
-``make handoff`` writes each revision's views to ``build/handoff/base`` and ``build/handoff/eco1``,
-with the same file names in both. ``make signoff`` builds them too, and ``make check-handoff`` holds
+``make handoff`` writes each revision's views to ``build/handoff/base``, ``build/handoff/eco1`` and
+``build/handoff/eco2``, with the same file names in each. ``make signoff`` builds them too, and ``make check-handoff`` holds
 the top's abstract and models to the routed layout (``runs/handoff_views.rst``).
 
 ===============================================  ==========================================================
@@ -42,6 +42,43 @@ File                                             Source
 For ``base`` the top comes from ``build/voq_top`` and the slice from ``build/voq_slice``. For
 ``eco1`` the top is the ``base`` top's database copied to ``build/eco1/voq_top`` with the changed
 slices' GDS and views, and the slice comes from ``build/eco1/voq_slice``.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - View
+     - ``base``
+     - ``eco1``
+     - ``eco2``
+   * - Function
+     - as specified
+     - a walk that has lost its bank four cycles in a row wins the fifth
+     - as ``eco1``, and CTRL bit 1 holds the slice's flushes (interface notes, Flush hold)
+   * - Slice cells and places
+     - with 137 spare cells and ties in six islands
+     - ``base``'s, with the arbiter's gates replaced and 12 flops added
+     - ``eco1``'s unchanged; 11 spares are wired into the change
+   * - Slice wiring
+     - own
+     - rerouted around the arbiter
+     - ``eco1``'s, with 80 nets changed on M2 to M5
+   * - Top database, abstract, pins, outline
+     - own
+     - ``base``'s
+     - ``base``'s
+   * - Top GDS and timing models
+     - own
+     - merged and written again with ``eco1``'s slices
+     - merged and written again with ``eco2``'s slices
+
+A chip that has taken ``eco1``'s slice masks below M1 can take ``eco2`` by its metal and via masks
+alone, since ``eco2`` keeps every cell of ``eco1`` in its place. The spare cells that ``eco2`` leaves
+unused stay available for a later change in metal. Their inputs are tied low, and their flops sit on
+the scan chains of ungated ``clk`` leaves, so a scan pattern set must expect them in the chains.
 
 The timing models are written in the flow's mode: functional periods, ``test_mode`` low and
 ``scan_en`` free, so they hold the scan ports' arcs too. A Liberty arc carries no period, so the shift

@@ -240,6 +240,20 @@ TP7      top     TP6 with the descriptor merge   n/a        n/a    n/a     604  
 TP8      top     TP6 without joining: spreads    n/a        n/a    n/a     103, 87   0        n/a               ``top_placement.rst``
                  up to 86 ps, hold buffers on
                  held paths
+M0       slice   ECO 2 stage on SP2's eco1:      +2.7       0      +15.9   n/a       0        n/a               ``eco2_layout.rst``
+                 offer gate +2.7 ps, read merge
+                 +12.5 ps; 60 ps headroom
+                 follows
+EC18     slice   ECO 1 stage on the kept         n/a        n/a    n/a     n/a       0        n/a               ``eco2_layout.rst``
+                 modules: two inputs read
+                 inverted, equivalence FAIL;
+                 polarity check fixes it
+M0b      slice   ECO 2 stage stopped: no net     n/a        n/a    n/a     n/a       n/a      n/a               ``eco2_layout.rst``
+                 carried the list's offer;
+                 the base keeps it
+M1       slice   ECO 2 stage on 2ba26c5: 11      +99.3      0      +16.4   n/a       0        n/a               ``eco2_layout.rst``
+                 spares, 27 nets rerouted,
+                 +354.7 um, equivalence PASS
 =======  ======  ==============================  =========  =====  ======  ========  =======  ================  ================================
 
 The hold figures up to global routing are the repair's final slack against its 10 ps margin (slice)
