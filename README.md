@@ -3,10 +3,34 @@
 Benguela-VOQ is the virtual output queue aging manager of a fabric-access chip. It keeps the linked
 chunk lists of 1024 queues for one ingress core, hands out queue heads on request, and returns the
 chunks of queues that have aged out without fabric credit. It is built in ASAP7 at 900 MHz as eight
-hardened slices (`voq_slice`, 128 queues and six SRAMs each) under a shared top (`voq_top`), in two
-revisions: `base` and `eco1`, which lets a flush walk win a bank after losing four reads in a row.
+hardened slices (`voq_slice`, 128 queues and six SRAMs each) under a shared top (`voq_top`), in three
+revisions: `base`; `eco1`, which lets a flush walk win a bank after losing four reads in a row; and
+`eco2`, which adds a flush hold bit to the slice's CTRL register as a change in metal only.
 
 ![Routed top level with its eight slices](runs/voq_top_layout.png)
+
+## Release 1.2 (in progress)
+
+Release 1.2 designs spare cells into the base of both levels and takes ECO 2 as a change of the
+slice in metal only, on `eco1`'s routed slice, whose cells and places stand as released. It is not
+declared yet: its record run R4r (`make signoff SIGNOFF_FLAGS=--record` from a clean clone) is
+described in [runs/release_1_2.rst](runs/release_1_2.rst), and the release run with the release
+bars has not been made. Release 1.1 below stays the released design.
+
+- Spare cells: 137 cells in six islands of the slice (12 scan flops, 83 gates of ECO 1's kinds in
+  two drive strengths, 18 buffers, 24 ties, 15.7 um2) and 151 in eight islands of the top, placed by
+  the flow after global placement and ahead of the scan stitching and the clock tree, none in the
+  RTL. `make spare-cells` lists them by island and kind, and which are used (runs SP1 to SP3).
+- Base: synthesis keeps the register block and the pending-flush list as modules, as it keeps the
+  bank arbiter. Hold repair aims at 15 ps, setup repair at 30 ps, and the banks stand 11 um apart,
+  which took the slice's routing overflow before repair from 627 to 19 tracks (HM9). The top holds
+  the registers on each slice's port paths by the pins they serve and the cell bus stages in their
+  strips, which took its overflow from 923 to 140 tracks (TP6).
+- ECO 2: CTRL bit 1 holds the slice's flushes ([doc/eco2.rst](doc/eco2.rst)). `eco/eco2.patch` and
+  `eco/eco2_tb.patch` change the RTL and the locked bench on `eco1`'s, and `make eco2-layout` builds
+  the change from 11 spare cells of `eco1`'s routed slice and routes 27 nets on M2 to M5 (run M1).
+- ECO 1's stage had read two arbiter inputs with the wrong polarity on the new base, which the
+  equivalence checks caught; it now checks each input's polarity (EC18).
 
 ## Release 1.1
 
