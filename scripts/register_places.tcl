@@ -26,7 +26,8 @@ while {[gets $def line] >= 0} {
     if {!$in_components} continue
     if {![regexp {^\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)} $line -> name master x y]} continue
     if {![regexp {^(SDF|DFF)} $master]} continue
-    if {![regexp {^([A-Za-z0-9_]+\.[a-z_]+)} $name -> group]} {
+    # A kept module's registers read UNIT/NAME, the others UNIT.NAME
+    if {![regexp {^([A-Za-z0-9_]+[./][a-z_]+)} $name -> group]} {
         set group (slice)
     }
     dict lappend places $group [list $x $y]
