@@ -168,8 +168,11 @@ The design builds from this checkout and the installed tools. `build/` is a scra
 | `make bench` | the testbench runs in the simulator |
 | `make model` | the two protocol models, outside CI |
 | `make synth place` | synthesis and placement of both levels |
-| `make signoff` | every level from RTL to GDS, `eco1` included, the hand-off views, then the sign-off command with the release bars and the project's own checks |
-| `make handoff` | the hand-off views of both revisions in `build/handoff/base` and `build/handoff/eco1` |
+| `make signoff` | every level from RTL to GDS, `eco1` and `eco2` included, the hand-off views, then the sign-off command on all six configurations with the release bars and the project's own checks |
+| `make handoff` | the hand-off views of each revision in `build/handoff/base`, `build/handoff/eco1` and `build/handoff/eco2` |
+| `make eco2-bench`, `make eco2-trace-compare` | ECO 2's testbench on the patched RTL, and its port trace against `eco1` over the sustained workload |
+| `make eco2-layout`, `make eco2-route-changes`, `make eco2-layout-faults` | ECO 2 built from spare cells in metal, its wiring against `eco1`'s, and the stage's two stops |
+| `make spare-cells`, `make spare-cells-top` | each revision's spare cells by island and kind, which are used, and the layout's flops |
 | `make check-handoff` | the top's port models against flat timing and both abstracts against the routed layouts and their listed overhangs |
 | `make port-budgets`, `make check-port-budgets` | the top's side of every slice port on the routed hierarchy, and the check against the slice's budgets |
 | `make hold-buffers-slice`, `make walk-loop`, `make clock-arrivals-slice`, `make sram-clock-energy`, `make register-places` | the routed slice's hold buffers, walk loop slack, SRAM clock arrivals, SRAM power and registers' places |
@@ -189,7 +192,8 @@ repair scripts in `flow/`. The testbench also runs in Verilator, and `make model
 - [doc/verification.rst](doc/verification.rst): testbench runs and what they cover
 - [doc/protocol_model.rst](doc/protocol_model.rst): the list protocol's model check
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
-- [doc/eco1.rst](doc/eco1.rst): the ECO and its verification
+- [doc/eco1.rst](doc/eco1.rst) and [doc/eco2.rst](doc/eco2.rst): the ECOs and their verification
 - [runs/runs.rst](runs/runs.rst): every run that decided something
 - [runs/release_1_1.rst](runs/release_1_1.rst) and [runs/release_1_0.rst](runs/release_1_0.rst): the release runs
 - [runs/sram_clock_gating.rst](runs/sram_clock_gating.rst) and [runs/port_budgets.rst](runs/port_budgets.rst): how release 1.1 was closed
+- [runs/spare_cells.rst](runs/spare_cells.rst), [runs/slice_hold_margin.rst](runs/slice_hold_margin.rst), [runs/slice_congestion.rst](runs/slice_congestion.rst), [runs/top_placement.rst](runs/top_placement.rst) and [runs/eco2_layout.rst](runs/eco2_layout.rst): the work of release 1.2
