@@ -164,7 +164,7 @@ The design builds from this checkout and the installed tools. `build/` is a scra
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: function checks, coverage and mutants of both levels, the slice through placement with its equivalence, the early constraint checks, the floorplan targets and the own checks' fault cases (`.ci/run` calls it; 14 minutes on a fresh clone of e6e626c with an empty HOME) |
+| `make ci` | the test command: function checks, coverage and mutants of both levels, the slice through placement with its equivalence, the early constraint checks, the floorplan targets and the own checks' fault cases (`.ci/run` calls it; 13 minutes on a fresh clone of 2ba26c5 with an empty HOME) |
 | `make bench` | the testbench runs in the simulator |
 | `make model` | the two protocol models, outside CI |
 | `make synth place` | synthesis and placement of both levels |
