@@ -254,6 +254,11 @@ M0b      slice   ECO 2 stage stopped: no net     n/a        n/a    n/a     n/a  
 M1       slice   ECO 2 stage on 2ba26c5: 11      +99.3      0      +16.4   n/a       0        n/a               ``eco2_layout.rst``
                  spares, 27 nets rerouted,
                  +354.7 um, equivalence PASS
+R4r      all     record run: make signoff        +53.5      0      +12.8   69, 69    0        2,190 um2, 57%    ``release_1_2.rst``
+                 --record from a clean clone
+                 of 2ba26c5: all six PASS,
+                 port budget checks FAIL
+                 (drop_valid 34.5 ps), 91 min
 =======  ======  ==============================  =========  =====  ======  ========  =======  ================  ================================
 
 The hold figures up to global routing are the repair's final slack against its 10 ps margin (slice)

@@ -1,0 +1,80 @@
+Release 1.2: record run R4r
+===========================
+
+Run R4r is ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=12 SYNTH_THREADS=12`` from a fresh clone
+of commit 2ba26c5 beside the locked files, with an empty ``build/`` and HOME. It rebuilt the three
+revisions from RTL to GDS, ran the sign-off command on all six configurations with ``--record``,
+which wrote ``runs/signoff.csv``, and ran every own check. It took 91 minutes. The release run with
+the release bars has not been made, so release 1.2 is not declared.
+
+.. code-block:: text
+
+   SIGNOFF PASS voq_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS voq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS voq_slice_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS voq_top_eco1: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS voq_slice_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS voq_top_eco2: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   failed: check-port-budgets eco1-check-port-budgets eco2-check-port-budgets
+
+Every own check passed but the three port budget checks, which fail on one group:
+
+.. code-block:: text
+
+   THIN ``drop_valid``: top side 785.5 ps at u_slice_7/drop_valid slow keeps 34.5 ps of budget 820 ps, less than 40 ps
+   port budgets: 19 groups, 0 over budget, 1 within it by less than 40 ps, 0 under the early budget
+
+No group is over its budget. ``drop_valid`` keeps 34.5 ps, 34.4 ps and 34.3 ps on the three
+hierarchies, under the 40 ps that release 1.2 asks. Its path runs through the drop merge, which the
+top's placement rule leaves free, since holding it in the spine overflowed (runs TP3, TP4, TP7). It
+stands in ``signoff/pending``. ``ret_ready``, which kept 23.1 ps in release 1.1, keeps 252.4 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - ``base``
+     - ``eco1``
+     - ``eco2``
+   * - Slice setup SS, hold FF (ps)
+     - +53.5, +12.8
+     - +47.7, +12.9
+     - +47.7, +12.9
+   * - Top setup SS, hold FF (ps)
+     - +111.8, +6.1
+     - +111.8, +6.1
+     - +111.8, +6.1
+   * - Flat setup SS, hold FF (ps)
+     - +80.6, +6.0
+     - +15.3, +6.0
+     - +15.3, +6.0
+   * - Slice power, top power (mW)
+     - 16.14, 143.42
+     - 16.16, 143.58
+     - 16.16, 143.58
+   * - Static drop, slice and top (%)
+     - 0.24, 0.44
+     - 0.24, 0.44
+     - 0.24, 0.44
+   * - Cells added, moved, removed in the slice
+     - n/a
+     - 176, 0, 95
+     - 0, 0, 0
+   * - Mutants, slice and top (%)
+     - 93.3, 96.7
+     - 93.3, 96.7
+     - 93.3, 96.7
+
+Own checks of note: 405 hold buffers in the routed slice (limit 700); walk loop +437.5 ps (address),
++319.8 ps (read enable) and +421.7 ps (read gate) at SS; ``eco1-size`` 49 net gates and 12 flops
+(limit under 80 and at most 12), with 20 hold buffers; the port traces of ``base`` against release
+1.1's RTL and of ``eco2`` against ``eco1`` identical over 13,287 cycles; both ECO layouts equivalent
+to their RTL; ``eco2-route-changes`` +354.7 um of wire on M2 to M5; ``eco2-layout-faults`` stopped on
+the missing kind and on the 500 ps floor; every scan chain shifts in the three revisions.
+
+The flat setup of ``eco1`` and ``eco2`` at SS is +15.3 ps, against +19.2 ps in release 1.1 (R3r).
+The worst path runs in slice 1 from the arbiter's ``walk_last_bank`` register, which ECO 1's stage
+placed, through the table ports' arbitration to the scanner's ``read_queue`` register, and its
+capture clock arrives 49 ps before its launch clock (``build/eco1/flat/func_slow_paths.rpt``). The slice's setup in its own sign-off fell from +53.7 to +53.5 ps (``base``) and from
++53.4 to +47.7 ps (``eco1``), within 10 ps of release 1.1.

@@ -13,9 +13,14 @@ revisions: `base`; `eco1`, which lets a flush walk win a bank after losing four 
 
 Release 1.2 designs spare cells into the base of both levels and takes ECO 2 as a change of the
 slice in metal only, on `eco1`'s routed slice, whose cells and places stand as released. It is not
-declared yet: its record run R4r (`make signoff SIGNOFF_FLAGS=--record` from a clean clone) is
-described in [runs/release_1_2.rst](runs/release_1_2.rst), and the release run with the release
-bars has not been made. Release 1.1 below stays the released design.
+declared yet. Its record run R4r, `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit
+2ba26c5 ([runs/release_1_2.rst](runs/release_1_2.rst)), gave SIGNOFF PASS on all six configurations
+(`voq_slice`, `voq_top` and their `eco1` and `eco2` forms) and wrote `runs/signoff.csv`. Every own
+check passed but the port budget checks of the three hierarchies, on which `drop_valid` keeps
+34.5 ps of its budget, under the 40 ps that this release asks. That miss, and the 30 ps aim for the
+top side's movement between rebuilds of the top, stand in `signoff/pending`, so the release run with
+the release bars has not been made. Release 1.1 below stays the released design. The layout pictures
+are those of R4r.
 
 - Spare cells: 137 cells in six islands of the slice (12 scan flops, 83 gates of ECO 1's kinds in
   two drive strengths, 18 buffers, 24 ties, 15.7 um2) and 151 in eight islands of the top, placed by
@@ -23,14 +28,32 @@ bars has not been made. Release 1.1 below stays the released design.
   RTL. `make spare-cells` lists them by island and kind, and which are used (runs SP1 to SP3).
 - Base: synthesis keeps the register block and the pending-flush list as modules, as it keeps the
   bank arbiter. Hold repair aims at 15 ps, setup repair at 30 ps, and the banks stand 11 um apart,
-  which took the slice's routing overflow before repair from 627 to 19 tracks (HM9). The top holds
+  which took the slice's routing overflow before repair from 627 to 19 tracks (HM9; 69 in R4r). The top holds
   the registers on each slice's port paths by the pins they serve and the cell bus stages in their
-  strips, which took its overflow from 923 to 140 tracks (TP6).
+  strips, which took its overflow from 923 to 140 tracks (TP6; 69 in R4r).
 - ECO 2: CTRL bit 1 holds the slice's flushes ([doc/eco2.rst](doc/eco2.rst)). `eco/eco2.patch` and
   `eco/eco2_tb.patch` change the RTL and the locked bench on `eco1`'s, and `make eco2-layout` builds
   the change from 11 spare cells of `eco1`'s routed slice and routes 27 nets on M2 to M5 (run M1).
 - ECO 1's stage had read two arbiter inputs with the wrong polarity on the new base, which the
-  equivalence checks caught; it now checks each input's polarity (EC18).
+  equivalence checks caught. It now checks each input's polarity (EC18).
+
+| Target (release 1.2) | Specification or aim | R4r |
+|---|---|---|
+| Sign-off of every configuration | SIGNOFF PASS | PASS on all six, with `--record` |
+| Slice hold at FF | at least 10 ps in sign-off | +12.8 ps (`base`), +12.9 ps (`eco1`, `eco2`) |
+| Setup at SS | 900 MHz | slice +53.5 ps (`eco1` and `eco2` +47.7), top +111.8 ps, flat +80.6 ps (`eco1` and `eco2` +15.3) |
+| Flat hold at FF | no violation | +6.0 ps, all three revisions |
+| Power | at most 22.0 mW a slice, 190.0 mW top | 16.14 and 143.42 mW (`eco2` 16.16 and 143.58) |
+| Hold buffers, routed slice | at most 700 | 405 |
+| Walk loop | one cycle | +319.8 ps at SS (read enable) |
+| Port trace | identical | `base` against release 1.1's RTL, and `eco2` with bit 1 at 0 against `eco1`: 13,287 cycles identical |
+| Port budget margin | at least 40 ps on every group | 34.5 ps on `drop_valid`, no group over its budget (pending) |
+| Top side between rebuilds | moves at most 30 ps | up to 160.5 ps on the groups through the merges (TP6, pending) |
+| Routing overflow before repair | under 150 tracks | slice 69, top 69 (19 in HM9 and 140 in TP6, built apart) |
+| ECO 1 | at most 400 cells, under 80 gates, 12 flops | 176 added, none moved; 49 net gates, 12 flops |
+| ECO 2 | metal only, no flop added | no cell added, moved or removed; 11 spares used; +354.7 um of wire on M2 to M5 |
+| ECO 2 paths | at least the flow-to-sign-off gap (4.4 ps setup, 1.8 ps hold) | +99.3 ps setup, +16.4 ps hold (M1, equal in R4r) |
+| Mutants | 85%, control group 70% | 93.3% and 95% slice, 96.7% and 95% top, every revision |
 
 ## Release 1.1
 
