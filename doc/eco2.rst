@@ -67,6 +67,11 @@ ports from the response of the write that set it to the request of the write tha
    * - Another slice
      - slice 6, not held, aging on, while slice 2 is held: a queue of two aged chunks
      - flushed
+   * - Hold under traffic
+     - links, dequeues and credits on every slice with flush-prone queues (age limit 6, window 10),
+       while the hold of one random slice after another is set or cleared 16 times, each for 100 to
+       700 cycles, then cleared everywhere
+     - every flush against the model's hold rule, then the closing drain
    * - Register
      - CTRL of every slice set to 3, then ``rst_n``. In every slice each value of bits [1:0] with
        random upper bits, each read back, then 0
@@ -80,7 +85,7 @@ The interface page states that the hold holds a flush from the edge after the wr
 bench sees only the cycles of a write's request and response on the ring, so the exact edge is not
 checked. The bound of 16 cycles from the clearing write's response to the head's first return is the
 bench's own. Both releases gave the first return 22 cycles after the write's request and 14 cycles
-before its response, with seeds 1 to 8.
+before its response, with seeds 1 to 12.
 
 Results
 ~~~~~~~
@@ -94,11 +99,11 @@ Results
      - Result
    * - ``make eco2-bench``
      - ``eco2``
-     - all 12 runs pass, ``walk_losses,flush_hold`` in 1.1 s. ``flush_cycles`` 43,
-       ``dequeue_latency`` 5
+     - all 12 runs pass in 20.3 s together, ``walk_losses,flush_hold`` in 2.2 s.
+       ``flush_cycles`` 43, ``dequeue_latency`` 5
    * - ``make eco2-bench-base``
      - ``eco1``
-     - ``flush_hold`` fails with 208 errors. The first are both waiting queues of slice 5 flushed
+     - ``flush_hold`` fails with 239 errors. The first are both waiting queues of slice 5 flushed
        while held. The target passes, since it expects that failure
    * - ``make eco2-trace-compare``
      - ``eco1`` and ``eco2``
@@ -123,7 +128,7 @@ Results
 ``make eco2-trace-compare`` builds the bench of ``eco2`` on the ``eco1`` RTL and on the ``eco2``
 RTL, each with the register file model of ``rtl/models`` as ``make trace-compare`` does, runs
 ``workload`` with ``+port_trace`` on both and compares the traces with
-``scripts/trace_compare.tcl``. Seeds 1 to 8 of ``walk_losses,flush_hold`` passed on ``eco2``.
+``scripts/trace_compare.tcl``. Seeds 1 to 12 of ``walk_losses,flush_hold`` passed on ``eco2``.
 
 Sign-off of the function
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -168,9 +173,9 @@ repository and ran ``flush_hold`` on each.
    * - Fault
      - ``flush_hold``
    * - ``eco1`` RTL (``make eco2-bench-base``), where bit 1 holds nothing
-     - fails with 205 errors, the first the two waiting queues of slice 5 flushed while held. The
-       model's own rule refuses 11 flushes of slice 2 that were seen more than 300 cycles after the
-       hold was set
+     - fails with 239 errors, the first the two waiting queues of slice 5 flushed while held. With
+       ``+error_limit=2000`` the log shows that the model's own rule refuses 11 flushes of slice 2
+       seen more than 300 cycles after the hold was set, and 34 flushes in the case under traffic
    * - the list marks its oldest waiting entry walking while held, as with the hold on the
        walker's start alone (finding H3)
      - fails with 85 errors: no flush after the release in slice 5, and 32 entries instead of 28
@@ -207,5 +212,5 @@ What was not run
 - The gate-level runs (``gatesim``) and every layout check of ``eco2``: the layout of ECO 2 and its
   ``[frozen]`` table and goals are not part of these configurations yet.
 - The exact edge at which a write of the hold takes effect, which the ports do not show.
-- The hold under random traffic: ``workload`` leaves bit 1 at 0 for the trace comparison, and
-  ``ring`` sets it only on slices that hold no queue.
+- The hold in ``workload``, which leaves bit 1 at 0 for the trace comparison. Under traffic the hold
+  is judged by the model alone, in the last case of ``flush_hold``.
