@@ -277,9 +277,8 @@ Sign-off of the function
 ``signoff/voq_slice_eco2.toml`` and ``signoff/voq_top_eco2.toml`` name the patched RTL and bench
 copies through ``designs/voq_slice_eco2.json`` and ``designs/voq_top_eco2.json``, whose run lists
 are those of ``eco1`` with ``walk_losses,flush_hold`` in place of ``walk_losses``. They include the
-locked limits unchanged. So far they hold the function part: the ``[frozen]`` table and the goals
-of the change come with the layout of ECO 2, and a whole run of either configuration needs them.
-We ran the function groups on both
+locked limits unchanged, and the slice's configuration adds the ``[frozen]`` table and the goals
+of the change in metal. Before the layout existed we ran the function groups on both
 (``signoff run signoff/voq_slice_eco2.toml --only lock,design,bench,coverage,mutants -j 4 --out
 build/signoff-eco2/voq_slice``, and the same for the top).
 
@@ -350,8 +349,8 @@ proof step left all five undecided.
 What was not run
 ~~~~~~~~~~~~~~~~
 
-- The gate-level runs (``gatesim``) and every layout check of ``eco2``: the layout of ECO 2 and its
-  ``[frozen]`` table and goals are not part of these configurations yet.
+- The gate-level runs (``gatesim``) and the layout checks of ``eco2`` were not part of the function
+  runs above. The whole sign-off of both configurations, those included, passed in run R4r.
 - The exact edge at which a write of the hold takes effect, which the ports do not show.
 - The hold in ``workload``, which leaves bit 1 at 0 for the trace comparison. Under traffic the hold
   is judged by the model alone, in the last case of ``flush_hold``.
