@@ -869,8 +869,9 @@ neighbours, which no limit asks for. At the top that took 11,563 buffers and the
 ==============================  ===============  ===============  ======================================
 Figure                          Slice            Top              Run
 ==============================  ===============  ===============  ======================================
-Global routing overflow         19 tracks        779 tracks       HM9 and R3r, ``make grt-slice``,
-                                                                  ``grt-top``, ``5_1_grt.log``
+Global routing overflow         69 tracks        69 tracks        R4r, ``5_1_grt.log``
+Same, built apart               19 tracks        140 tracks       HM9 and TP6, ``make grt-slice``,
+                                                                  ``grt-top``
 Same, release 1.1               627 tracks       779 tracks       R3r
 Same, release 1.0               27 tracks        111 tracks       S6 and T9
 Router violations               0                0                HM9 (``5_route_drc.rpt``), R3r
@@ -892,9 +893,11 @@ banks of each column, the only way for an M2 or M4 wire between a side and the w
 the SRAMs block M1 to M4. The flush list, 28% of the slice's cell area, now stands east of the east
 column and is searched from the west and the channel. A gap of 11 um instead of 9 took the overflow
 to 19 tracks, and the picture ``runs/slice_south_congestion.png`` shows the three layouts from the
-south edge up to 50 um. In the top, 603 of the 779 tracks lie in the spine around the descriptor
-merge's region, and the rebuilds on release 1.0's slices went from 111 tracks without the region
-(PB2) to 944 with it (PB3). Both levels routed in detail with no violation, the sign-off's routing
+south edge up to 50 um. In release 1.1's top, 603 of the 779 tracks lay in the spine around the
+descriptor merge's region, and the rebuilds on release 1.0's slices went from 111 tracks without the
+region (PB2) to 944 with it (PB3). Release 1.2 drops that region and places the cell bus stages in
+their strips (Port path placement), which took the top to 140 tracks (TP6), and the record run R4r
+read 69 at each level. Both levels routed in detail with no violation, the sign-off's routing
 check of R3r found none at either level, and HM9's slice was not put to that check. Release
 1.0's sign-off records are ``runs/slice_signoff_3.rst`` (S6s, S7s), ``runs/top_signoff_3.rst`` (T9s,
 F4) and ``runs/eco1_signoff.rst`` (EC2s, T9e, F5). The timing of R3r is summed up below, beside
