@@ -351,7 +351,9 @@ Top
   strip. Each cycle the waiting slices are taken in round-robin order and the r-th goes to the r-th
   port that holds a credit. A chunk leaves at the earliest two cycles after its hand-over, and a
   slice sends at most one chunk per cycle.
-- Drop merge, spine centre. Eight streams onto one port, round robin.
+- Drop merge, spine centre. Eight streams onto one port, round robin. The next slice is found by a
+  prefix OR over the requests from the pointer on, and each slice's ready comes from a copy of the
+  grant register that nothing else loads.
 - Time base, spine centre. A 16-bit count that advances once every TICK cycles, loadable through
   the ring, sent to every slice through the same number of registers.
 - Ring node, spine centre, ``ring_clk``. Forwards frames not addressed to it and turns its own into

@@ -53,6 +53,41 @@ TRACE_CURRENT ?= $(CURDIR)
 TRACE_DIR := $(FLOW_BUILD)/trace
 TRACE_RUN ?= workload
 
+# DROP MERGE AGAINST THE PRIOR RTL
+# scripts/drop_merge_compare.sv runs the drop merge of the checkout beside that of PRIOR_RTL on the
+# same random inputs and compares every output in every cycle. drop-merge-compare-faults applies each
+# sed script of tests/cases/drop_merge to a copy of the checkout's merge and must see the compare fail.
+DROP_MERGE_DIR := $(CHECKS_DIR)/drop_merge
+
+# $(call drop_merge_compare,FOLDER,MERGE_RTL): FOLDER/prior.sv must already hold the prior merge
+drop_merge_compare = verilator --binary --timing -O2 -j 4 $(TB_WARNINGS) --top-module drop_merge_compare \
+	  --Mdir $(1)/obj $(TB_DIR)/voq_icg_model.sv rtl/common/voq_clock_gate.sv $(2) $(1)/prior.sv \
+	  scripts/drop_merge_compare.sv > $(1)/build.log 2>&1 || { grep -A4 '%Error' $(1)/build.log | head -40; exit 1; }; \
+	$(1)/obj/Vdrop_merge_compare > $(1)/run.log 2>&1; \
+	grep '^DROP MERGE COMPARE' $(1)/run.log || { tail -5 $(1)/run.log; echo "drop-merge-compare: no verdict"; exit 1; }
+
+$(DROP_MERGE_DIR)/prior.sv:
+	@[ -n "$(PRIOR_RTL)" ] || { echo "drop-merge-compare: PRIOR_RTL names no commit"; exit 1; }
+	mkdir -p $(@D)
+	git show $(PRIOR_RTL):rtl/top/voq_drop_merge.sv | sed 's/^module voq_drop_merge\b/module voq_drop_merge_prior/' > $@
+	grep -q '^module voq_drop_merge_prior\b' $@ || { rm -f $@; echo "drop-merge-compare: no merge module in $(PRIOR_RTL)"; exit 1; }
+
+.PHONY: drop-merge-compare drop-merge-compare-faults
+drop-merge-compare: $(TB_DIR)/voq_icg_model.sv $(DROP_MERGE_DIR)/prior.sv
+	$(call drop_merge_compare,$(DROP_MERGE_DIR),rtl/top/voq_drop_merge.sv)
+	grep -q '^DROP MERGE COMPARE PASS' $(DROP_MERGE_DIR)/run.log
+
+drop-merge-compare-faults: $(TB_DIR)/voq_icg_model.sv $(DROP_MERGE_DIR)/prior.sv
+	@for case in tests/cases/drop_merge/*.sed; do \
+	  name=$$(basename $$case .sed); folder=$(DROP_MERGE_DIR)/fault_$$name; \
+	  rm -rf $$folder; mkdir -p $$folder; cp $(DROP_MERGE_DIR)/prior.sv $$folder/; \
+	  sed -f $$case rtl/top/voq_drop_merge.sv > $$folder/merge.sv; \
+	  if cmp -s $$folder/merge.sv rtl/top/voq_drop_merge.sv; then echo "$$name: the case changes nothing"; exit 1; fi; \
+	  ( $(call drop_merge_compare,$$folder,$$folder/merge.sv) ) > $$folder/verdict.txt 2>&1; \
+	  if grep -q '^DROP MERGE COMPARE FAIL' $$folder/run.log; then echo "$$name: fails as it should"; \
+	  else echo "$$name: the compare did not fail"; cat $$folder/verdict.txt; exit 1; fi; \
+	done
+
 # $(call trace_run,FOLDER,RTL_ROOT). A run that fails the bench still leaves a trace to compare, so its
 # exit status is not used; trace_compare.tcl refuses a log without a bench verdict.
 trace_run = mkdir -p $(1) && \

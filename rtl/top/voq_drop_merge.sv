@@ -11,7 +11,8 @@ module voq_drop_merge (
   output logic [31:0]      port_data
 );
 
-  logic [7:0]       grant;          // registered, so each slice sees ready from a flop
+  logic [7:0]       grant;          // steers the transfer
+  logic [7:0]       ready;          // a copy of grant that only the slices' ready pins load
   logic [2:0]       pointer;
   logic [2:0]       valid;          // entry 0 is the port register
   logic [2:0][31:0] data;
@@ -25,7 +26,10 @@ module voq_drop_merge (
   logic [7:0]       grant_next;
   logic [2:0]       pointer_next;
   logic             found;
-  logic [2:0]       index;
+  logic [7:0]       upper;
+  logic [7:0]       requests;
+  logic [7:0]       below;
+  logic [7:0]       first;
   logic             data_clk;
 
   // TRANSFER FROM THE GRANTED SLICE
@@ -53,26 +57,38 @@ module voq_drop_merge (
   // costs a cycle and nothing else.
   assign room = !valid[2] && !(valid[1] && |grant);
 
+  // The first valid slice from the pointer on, wrapping round: the lowest valid slice at or above the
+  // pointer if there is one, else the lowest valid slice. Each slice's turn is found from a prefix OR
+  // of the requests below it, so the search is a tree of gates rather than a chain of eight.
   always_comb begin
-    found = 1'b0;
-    index = pointer;
-    for (int k = 7; k >= 0; k--) begin
-      if (slice_valid[pointer + 3'(k)]) begin
-        found = 1'b1;
-        index = pointer + 3'(k);
+    for (int s = 0; s < 8; s++) begin
+      upper[s] = 3'(s) >= pointer;
+    end
+    requests = (|(slice_valid & upper)) ? (slice_valid & upper) : slice_valid;
+    found = |slice_valid;
+    for (int s = 0; s < 8; s++) begin
+      below[s] = |(requests & 8'((1 << s) - 1));
+    end
+    first = requests & ~below;
+    grant_next = (room && found) ? first : 8'b0;
+    pointer_next = pointer;
+    if (room && found) begin
+      pointer_next = 3'd0;
+      for (int s = 0; s < 8; s++) begin
+        pointer_next = pointer_next | (first[s] ? 3'(s + 1) : 3'd0);
       end
     end
-    grant_next = (room && found) ? (8'b1 << index) : 8'b0;
-    pointer_next = (room && found) ? index + 3'd1 : pointer;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant <= '0;
+      ready <= '0;
       pointer <= '0;
       valid <= '0;
     end else begin
       grant <= grant_next;
+      ready <= grant_next;
       pointer <= pointer_next;
       valid <= shifted | write;
     end
@@ -102,7 +118,7 @@ module voq_drop_merge (
     end
   end
 
-  assign slice_ready = grant;
+  assign slice_ready = ready;
   assign port_valid = valid[0];
   assign port_data = data[0];
 
