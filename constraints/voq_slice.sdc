@@ -78,19 +78,20 @@ proc output_budget {clock_words budget ports} {
 }
 
 # Each figure is a routed top's side of the group plus 60 ps, rounded up to 10 ps, and is raised the
-# same way only where a later top exceeds it. Tops moved a group by over 100 ps between rebuilds, so
-# the released hierarchy leaves ret_ready 23 ps and ret_valid and ret_chunk 40 ps (Port budgets in the
-# physical design notes).
+# same way where a later top exceeds it or leaves it less than the 40 ps margin that the port budget
+# check asks. Tops moved a group by over 100 ps between rebuilds; desc_ready, drop_ready and
+# drop_valid were raised so from the tops of runs TP6 and R4r, and the register bus group from that
+# of run PB11 (Port budgets in the physical design notes).
 
 # Link and dequeue, west group
 input_budget $outside 770 [get_ports {link_valid link_data[*] deq_valid deq_queue[*]}]
 output_budget $outside 750 [get_ports {link_ready deq_ready}]
 output_budget $outside 790 [get_ports desc_valid]
 output_budget $outside 670 [get_ports {desc_data[*]}]
-input_budget $outside 530 [get_ports desc_ready]
+input_budget $outside 560 [get_ports desc_ready]
 
 # Register bus, time base, reset and test, middle group
-input_budget $outside 500 [get_ports {reg_valid reg_write reg_addr[*] reg_wdata[*]}]
+input_budget $outside 530 [get_ports {reg_valid reg_write reg_addr[*] reg_wdata[*]}]
 output_budget $outside 620 [get_ports reg_ack]
 output_budget $outside 530 [get_ports {reg_rdata[*]}]
 input_budget $outside 260 [get_ports {time_now[*] time_load}]
@@ -103,6 +104,6 @@ output_budget $outside 750 [get_ports {scan_out[*]}]
 input_budget $outside 430 [get_ports {credit_valid credit_queue[*]}]
 output_budget $outside 550 [get_ports {ret_valid ret_chunk[*]}]
 input_budget $outside 470 [get_ports ret_ready]
-output_budget $outside 820 [get_ports drop_valid]
+output_budget $outside 850 [get_ports drop_valid]
 output_budget $outside 680 [get_ports {drop_data[*]}]
-input_budget $outside 430 [get_ports drop_ready]
+input_budget $outside 460 [get_ports drop_ready]

@@ -40,11 +40,11 @@ output_ns = [0.0, 0.670]
 
 [[timing.port]]
 name = ["desc_ready"]
-input_ns = [0.0, 0.530]
+input_ns = [0.0, 0.560]
 
 [[timing.port]]
 name = ["reg_valid", "reg_write", "reg_addr*", "reg_wdata*"]
-input_ns = [0.0, 0.500]
+input_ns = [0.0, 0.530]
 
 [[timing.port]]
 name = ["reg_ack"]
@@ -88,7 +88,7 @@ input_ns = [0.0, 0.470]
 
 [[timing.port]]
 name = ["drop_valid"]
-output_ns = [0.0, 0.820]
+output_ns = [0.0, 0.850]
 
 [[timing.port]]
 name = ["drop_data*"]
@@ -96,7 +96,7 @@ output_ns = [0.0, 0.680]
 
 [[timing.port]]
 name = ["drop_ready"]
-input_ns = [0.0, 0.430]
+input_ns = [0.0, 0.460]
 
 [[timing.port]]
 name = ["*"]
