@@ -110,8 +110,10 @@ hold floor of 500 ps stops on its paths.
 Results
 ~~~~~~~
 
-Figures from run M1, the build of commit 2ba26c5 (``make eco2-layout``, ``make eco2-route-changes``,
-``make spare-cells``, ``make eco2-equiv-layout``).
+Figures from the record run R5r, the build of commit 4d7410c (``make eco2-layout``, ``make
+eco2-route-changes``, ``make spare-cells``, ``make eco2-equiv-layout``). Run M1, the build of commit
+2ba26c5, used the same 11 kinds, 8 of them in island 3, and read +99.3 ps of setup and +16.4 ps of
+hold through the change, with 27 nets rerouted and +354.7 um of wire.
 
 .. list-table::
    :header-rows: 1
@@ -120,24 +122,25 @@ Figures from run M1, the build of commit 2ba26c5 (``make eco2-layout``, ``make e
    * - Figure
      - Value
    * - Spares used
-     - 11 of 137: island 3 OR5x2, AND5x1 (2), AO32x1, INVx1, INVx2, OR2x2, BUFx4; island 4
-       SDFHx1, INVx1, AND2x2
+     - 11 of 137: island 3 OR5x2, AND5x1 (2), AO32x1, INVx1, INVx2, OR2x2, BUFx2; island 4
+       AND2x2; island 1 SDFHx2, INVx2
    * - Cells added, moved or removed
      - none. The layout has 2,750 flops, 12 of them spares, as ``eco1``'s has (``make
        spare-cells``), while the synthesized ``eco2`` slice counts 2,739 registers against
        ``eco1``'s 2,738
    * - Nets rerouted by the stage
-     - 27, of which 80 nets changed their wiring, the rest moved by the router
+     - 28; ``make eco2-route-changes`` finds 38 nets whose wiring changed
    * - Wire, M2 to M5
-     - +20.0, +75.4, +69.8 and +189.6 um, +354.7 um in all; no layer above M5
+     - +20.9, +59.8, +56.2 and +144.8 um, +281.6 um in all; no layer above M5
    * - Worst path through the change, SS setup
-     - +99.3 ps, offer gate to the list's walking bit 5
+     - +89.0 ps, read merge to the read data register (bit 1); the offer gate keeps +90.5 ps to
+       the walker's ``entry_index[3]``
    * - Worst path through the change, FF hold
-     - +16.4 ps, read merge to the read data register
+     - +16.1 ps, the hold flop's next-state gate to the hold flop
    * - Read data register
-     - setup +112.9 ps, hold +16.4 ps
+     - setup +89.0 ps, hold +27.5 ps
    * - Slice, stage's own timing
-     - setup +15.7 ps, hold +10.2 ps, the same as at the start (+15.6 and +10.1)
+     - setup +41.2 ps, hold +10.9 ps, the same as at the start
    * - Equivalence
      - the routed ``eco2`` slice equals the ``eco2`` RTL from one clock of reset
        (``eco2-equiv-layout``), since the hold bit is a spare flop under its own name
@@ -302,6 +305,9 @@ build/signoff-eco2/voq_slice``, and the same for the top).
      - 29 of 30
      - 19 of 20
 
+In the record run R5r, after the top's drop merge was rewritten, ``voq_top_eco2`` caught 29 of 30
+and all 20 of its control group, and ``voq_slice_eco2`` 28 of 30 and 19 of 20 as above.
+
 Lock, design and bench passed on both, every run of the bench on the RTL. No mutant of either draw
 fell on the lines that ECO 2 adds, so we put faults into copies of the ``eco2`` RTL outside the
 repository and ran ``flush_hold`` on each.
@@ -339,18 +345,20 @@ or only what the interface page leaves free, so no sharper test of the ports can
   writes it again.
 - ``voq_bank_arbiter`` (top): bank 3 also reads when the walk reads bank 1, which the verification
   notes (Mutants) list for the base. No unit uses that read's data.
-- ``voq_drop_merge`` (top, control group): one term of the search for a valid slice stuck at 1, so
-  that a grant can go to a slice with no report. The grant takes nothing and the pointer moves on,
-  which changes only the timing of drop reports and their order between slices.
+- ``voq_drop_merge`` (top, control group, in R4r): one term of the search for a valid slice stuck
+  at 1, so that a grant can go to a slice with no report. The grant takes nothing and the pointer
+  moves on, which changes only the timing of drop reports and their order between slices. The merge
+  was rewritten after R4r (Port budgets in the physical design notes), and in R5r the top's draw
+  caught all 20 of its control group, so this survivor is gone and four remain.
 
 The first three are the slice's survivors of the ``eco1`` draw in release 1.1. The sign-off's
-proof step left all five undecided.
+proof step left all five undecided in R4r.
 
 What was not run
 ~~~~~~~~~~~~~~~~
 
 - The gate-level runs (``gatesim``) and the layout checks of ``eco2`` were not part of the function
-  runs above. The whole sign-off of both configurations, those included, passed in run R4r.
+  runs above. The whole sign-off of both configurations, those included, passed in runs R4r and R5r.
 - The exact edge at which a write of the hold takes effect, which the ports do not show.
 - The hold in ``workload``, which leaves bit 1 at 0 for the trace comparison. Under traffic the hold
   is judged by the model alone, in the last case of ``flush_hold``.

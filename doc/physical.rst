@@ -311,8 +311,9 @@ either, and the top side differs from the table by less than 0.5 ps on every gro
 of 300 ps, counted in flat timing from the register nearest the mean of the whole hierarchy.
 
 A budget is set to the top side that a routed hierarchy has shown for its group, plus a margin of
-60 ps, rounded up to 10 ps, when it is first set and whenever a later hierarchy exceeds it, and it
-is never lowered (``runs/port_budgets.rst``). The constraints and the sign-off configuration give
+60 ps, rounded up to 10 ps, when it is first set and whenever a later hierarchy exceeds it, and since
+release 1.2 also whenever a later hierarchy leaves it less than the 40 ps that the check asks. It is
+never lowered (``runs/port_budgets.rst``). The constraints and the sign-off configuration give
 the same figures, and ``time_now`` and ``time_load``, and ``rst_n`` and ``slice_id``, have separate
 tables in the configuration, as they have separate lines in the constraints. The first budgets came
 from release 1.0's hierarchy (PB1, S6 and T9 of run R2, and PB1e with the ``eco1`` slices), which
@@ -437,6 +438,46 @@ repair buffers them differently, hold buffers included (TP8). ``make check-port-
 fails where a group keeps less than ``PORT_BUDGET_KEPT_MARGIN_PS`` (40 ps) of its budget: it passes
 on TP6's first rebuild and fails on the other two, on ``desc_ready`` (32.5 ps), ``drop_valid``
 (39.8 ps) and ``drop_ready`` (37.8 ps).
+
+The record run R4r failed it on ``drop_valid`` (34.5 ps kept, run PB9). That path crossed the drop
+merge's round-robin search, 17 gate levels that chained eight priority steps to the pointer
+register, and ``drop_ready`` left the grant register, which also selects the merge's 32 data bits,
+through seven repair buffers. The budgets of ``desc_ready``, ``drop_ready`` and ``drop_valid`` were
+raised by the rule above from TP6 and R4r, and the top rebuilt (PB10): ``drop_ready`` then kept
+6.2 ps. The merge now finds the next slice by a prefix OR over the requests from the pointer on,
+and the slices' ready pins have a copy of the grant register that nothing else loads; ``make
+drop-merge-compare`` finds it equal to the prior merge at every output. The next rebuild (PB11) took
+``drop_valid``'s top side from 810.8 to 644.2 ps and ``drop_ready``'s from 453.8 to 264.3 ps, and
+left the register bus group 39.8 ps, whose budget was raised to 530 ps. On the hierarchy of PB12,
+commit 4d7410c, every group keeps at least 82.7 ps in all three revisions.
+
+The table below is ``make check-port-budgets``'s on the ``base`` hierarchy of the record run R5r,
+the build of commit 4d7410c, equal to PB12's. The ``eco1`` and ``eco2`` hierarchies keep at least
+83.0 ps, on ``time_now``.
+
+===========================================================  ===  ===========  =============  ==============================  ===========  ==========  ================================
+Ports                                                        Dir  Budget (ps)  Top side (ps)  Worst pin                       Early (ps)   Slack (ps)  Notes
+===========================================================  ===  ===========  =============  ==============================  ===========  ==========  ================================
+``link_valid``, ``link_data``, ``deq_valid``, ``deq_queue``  in   770          635.9          u_slice_7/link_data[22] (slow)  27.7 (fast)  236.9
+``link_ready``, ``deq_ready``                                out  750          617.8          u_slice_3/deq_ready (slow)      50.3 (fast)  218.2
+``desc_valid``                                               out  790          670.6          u_slice_3/desc_valid (slow)     64.1 (fast)  243.2
+``desc_data``                                                out  670          537.6          u_slice_7/desc_data[16] (slow)  33.2 (fast)  376.3       ``desc_data`` 36 of 512 constant
+``desc_ready``                                               in   560          402.0          u_slice_6/desc_ready (slow)     54.5 (fast)  243.5
+``reg_valid``, ``reg_write``, ``reg_addr``, ``reg_wdata``    in   530          444.7          u_slice_3/reg_addr[0] (slow)    43.5 (fast)  227.9
+``reg_ack``                                                  out  620          510.2          u_slice_3/reg_ack (slow)        42.6 (fast)  437.0
+``reg_rdata``                                                out  530          338.8          u_slice_4/reg_rdata[5] (slow)   32.7 (fast)  549.3
+``time_now``, ``time_load``                                  in   260          177.3          u_slice_2/time_now[12] (slow)   23.4 (fast)  762.6
+``rst_n``, ``slice_id``                                      in   250          150.2          u_slice_0/rst_n (slow)          20.6 (fast)  384.4       ``slice_id`` constant
+``init_done``                                                out  660          405.8          u_slice_4/init_done (slow)      15.5 (fast)  431.0
+``scan_en``, ``scan_in``                                     in   710          611.7          u_slice_7/scan_in[2] (slow)     46.4 (fast)  284.3       ``scan_en`` constant
+``scan_out``                                                 out  750          645.7          u_slice_7/scan_out[2] (slow)    37.3 (fast)  230.7
+``credit_valid``, ``credit_queue``                           in   430          152.4          u_slice_0/credit_valid (slow)   12.1 (fast)  802.1
+``ret_valid``, ``ret_chunk``                                 out  550          249.1          u_slice_3/ret_valid (slow)      9.4 (fast)   545.7       ``ret_chunk`` 24 of 96 constant
+``ret_ready``                                                in   470          197.2          u_slice_0/ret_ready (slow)      23.8 (fast)  381.7
+``drop_valid``                                               out  850          667.0          u_slice_7/drop_valid (slow)     64.1 (fast)  270.6
+``drop_data``                                                out  680          506.5          u_slice_7/drop_data[23] (slow)  45.1 (fast)  421.4       ``drop_data`` 24 of 256 constant
+``drop_ready``                                               in   460          276.3          u_slice_7/drop_ready (slow)     27.4 (fast)  415.0
+===========================================================  ===  ===========  =============  ==============================  ===========  ==========  ================================
 
 Scan
 ----
@@ -869,7 +910,8 @@ neighbours, which no limit asks for. At the top that took 11,563 buffers and the
 ==============================  ===============  ===============  ======================================
 Figure                          Slice            Top              Run
 ==============================  ===============  ===============  ======================================
-Global routing overflow         69 tracks        69 tracks        R4r, ``5_1_grt.log``
+Global routing overflow         46 tracks        155 tracks       R5r, ``5_1_grt.log``
+Same, R4r                       69 tracks        69 tracks        R4r
 Same, built apart               19 tracks        140 tracks       HM9 and TP6, ``make grt-slice``,
                                                                   ``grt-top``
 Same, release 1.1               627 tracks       779 tracks       R3r
@@ -897,7 +939,12 @@ south edge up to 50 um. In release 1.1's top, 603 of the 779 tracks lay in the s
 descriptor merge's region, and the rebuilds on release 1.0's slices went from 111 tracks without the
 region (PB2) to 944 with it (PB3). Release 1.2 drops that region and places the cell bus stages in
 their strips (Port path placement), which took the top to 140 tracks (TP6), and the record run R4r
-read 69 at each level. Both levels routed in detail with no violation, the sign-off's routing
+read 69 at each level. The record run R5r, after the drop merge's change (Port budgets), reads 46
+tracks in the slice and 155 in the top, over the 150 that this release aims at. The top's tightest
+gcell, at (213.2, 85.5) um, lies in the spine's centre, where 50 of the drop merge's cells and 196
+repair buffers stand within 11 um; the merge's eight new ready registers each drive a net from
+there to a slice's pin. Every overflowing edge has free tracks left, and the top routed in detail
+with no violation. Nothing further was tried on it in this release. Both levels routed in detail with no violation, the sign-off's routing
 check of R3r found none at either level, and HM9's slice was not put to that check. Release
 1.0's sign-off records are ``runs/slice_signoff_3.rst`` (S6s, S7s), ``runs/top_signoff_3.rst`` (T9s,
 F4) and ``runs/eco1_signoff.rst`` (EC2s, T9e, F5). The timing of R3r is summed up below, beside
@@ -907,7 +954,7 @@ Timing margins
 --------------
 
 Both revisions meet setup and hold at every level, in both modes, at SS and FF. The table gives the
-slack left in R3r, in ps. The sign-off runs time each level alone (the top with the slices' timing
+slack left in R3r, in ps; release 1.2's figures are under Margins of release 1.2 below. The sign-off runs time each level alone (the top with the slices' timing
 views) on their own extraction, and flat timing (``make flat-timing`` and ``make eco1-flat-timing``)
 times the routed top with its eight routed slices on the flow's extraction. ``make path-excerpts``
 reads the same reports and writes the three worst setup and hold paths of each level and revision to
@@ -1010,6 +1057,62 @@ flat       eco1      setup SS, func                +38.1        +19.2       -18.
   200 ps of headroom on the walker's paths in the base flow from the tree on (EC16, the released
   base). The stage's own timing of this layout also ends at +19.2 ps. More headroom in the base flow
   is what remains to try, and we have not tried more than 200 ps.
+
+Margins of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The record run R5r (commit 4d7410c) gave the margins below, in ps (``runs/worst_paths.rst``, which
+it wrote). The ``eco2`` slice reads +50.3 ps of setup at SS and +14.0 ps of hold at FF in its own
+sign-off, and its top and flat figures equal ``eco1``'s.
+
+=========  ========  =====  ========  =======  ========  =======  =====
+Level      Revision  Mode   Setup SS  Hold SS  Setup FF  Hold FF  Run
+=========  ========  =====  ========  =======  ========  =======  =====
+voq_slice  base      func   +51.6     +27.2    +109.0    +13.8    R5r
+voq_slice  base      shift  +8,940.5  +27.2    +8,997.9  +13.8    R5r
+voq_slice  eco1      func   +50.0     +26.1    +109.0    +14.0    R5r
+voq_slice  eco1      shift  +8,938.9  +26.1    +8,997.9  +14.0    R5r
+voq_top    base      func   +178.5    +21.5    +350.0    +3.6     R5r
+voq_top    base      shift  +7,891.5  +21.5    +8,110.8  +3.6     R5r
+voq_top    eco1      func   +178.5    +21.5    +350.0    +3.6     R5r
+voq_top    eco1      shift  +7,891.5  +21.5    +8,110.8  +3.6     R5r
+flat       base      func   +68.8     +20.2    +344.7    +4.3     R5r
+flat       base      shift  +7,887.1  +20.2    +8,108.9  +4.3     R5r
+flat       eco1      func   +41.1     +20.2    +342.2    +4.3     R5r
+flat       eco1      shift  +7,887.1  +20.2    +8,108.9  +4.3     R5r
+=========  ========  =====  ========  =======  ========  =======  =====
+
+Against release 1.1 (R3r), five margins fell by more than 10 ps; every other margin held within
+10 ps or rose.
+
+=========  ========  ==================  ==========  ==========  ========
+Level      Revision  Margin              R3r         R5r         Change
+=========  ========  ==================  ==========  ==========  ========
+flat       base      setup SS, func      +100.3      +68.8       -31.5
+voq_top    both      setup SS, shift     +7,917.2    +7,891.5    -25.7
+voq_top    both      setup FF, shift     +8,122.2    +8,110.8    -11.4
+flat       both      setup SS, shift     +7,911.3    +7,887.1    -24.2
+flat       both      setup FF, shift     +8,119.5    +8,108.9    -10.6
+=========  ========  ==================  ==========  ==========  ========
+
+- Flat setup at SS, ``base``. The path is release 1.1's: in every slice alike, from the credit
+  tracker's pending bits (``u_credit.pending[125]`` in the slice alone) through the search over the
+  128 pending bits to QB's write address (``u_qb.u_macro/waddr_in[1]``). The slice alone reads
+  +75.0 ps on it, against +114.4 ps in R3r, and its worst path is an input, ``deq_valid`` into the
+  dequeue's ``pending[2]`` (+51.6 ps). Release 1.2 rebuilt the slice with spare cells, three kept modules and repair margins
+  of 30 ps for setup and 15 ps for hold, and setup repair leaves every path above its margin as
+  placement gives it, so this path moved with the new placement. Nothing was tried on it; it keeps
+  38 ps more than the slice's worst.
+- Top and flat setup in the shift mode, both corners. The worst shift path is ``ring_in_valid``
+  into the enable of the ring node's header clock gate (``u_ring_node.u_header_gate``), with about
+  7.9 ns to spare at SS. The ring node is left to placement, and each rebuild of the top moves it.
+  Nothing was tried on it.
+
+The top's hold at FF fell from +6.6 to +3.6 ps, on ``cell_in[245]`` into its cell bus register, and
+flat hold at FF from +7.2 to +4.3 ps, within the 10 ps allowed. Flat ``eco1`` setup at SS rose from
++19.2 to +41.1 ps, and the top's setup at SS from +155.8 to +178.5 ps. In R4r the top's worst setup
+path ran from the return merge's pointer to a return buffer (+111.8 ps); in R5r it is the return
+merge's choice of a credited port again.
 
 Setup
 ~~~~~

@@ -436,6 +436,24 @@ locked in this release, so they got no sharper checks, and they stay listed here
 an SRAM port gate's enable high, or opens a read gate on every request, changes only the power: the
 macro's own enable still decides each access, so no bench run can see it. None was drawn in R3r.
 
+Release 1.2 changed the top's drop merge, so the top's draw changed with it. On the hierarchy of
+commit 4d7410c it caught 29 of 30 and all 20 of the control group (two proved equivalent). The
+survivor is the bank arbiter's first one above, now drawn in slice 3. R4r's control group had left
+one survivor in the old merge's search (a request read as always valid); the new draw puts one
+mutant in the merge, an inverted grant condition, which ``reset_ring`` caught.
+
+Drop merge against its prior RTL
+--------------------------------
+
+``make drop-merge-compare`` runs the top's drop merge beside that of ``PRIOR_RTL`` on the same
+random inputs for 400,000 cycles and compares every output in every cycle. The inputs are free,
+not held to the slices' handshake, and the request density and the port's readiness change every
+1,000 cycles. It fails on the first mismatch, and where some pair of pointer and request set was
+never arbitrated with room in the queue. ``make drop-merge-compare-faults`` applies each sed script
+of ``tests/cases/drop_merge`` to a copy of the merge (one ignores the pointer, one delays the ready
+copy) and must see the compare fail; both fail within the first three cycles. Both are own checks of ``make
+signoff``, and not of CI, since they read the prior RTL from the repository's history.
+
 Running
 -------
 

@@ -1,5 +1,89 @@
-Release 1.2: record run R4r
-===========================
+Release 1.2: record and release runs
+====================================
+
+Record run R5r
+--------------
+
+Run R5r is ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=12 SYNTH_THREADS=12`` from a fresh
+clone of commit 4d7410c beside the locked files, with an empty ``build/`` and HOME. It rebuilt the
+three revisions from RTL to GDS, ran the sign-off command on all six configurations with
+``--record``, which wrote ``runs/signoff.csv`` and, through ``make path-excerpts``,
+``runs/worst_paths.rst``, and ran every own check. All passed. It took 106 minutes, 15 of them
+beside a CI run.
+
+.. code-block:: text
+
+   SIGNOFF PASS voq_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS voq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS voq_slice_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS voq_top_eco1: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS voq_slice_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS voq_top_eco2: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Against R4r, the code differs in the top's drop merge, whose search for the next slice is a prefix
+OR and whose ready pins have a grant register of their own, and in four of the slice's port budgets
+(``desc_ready`` 560, ``drop_ready`` 460, ``drop_valid`` 850 and the register bus group 530 ps), as
+``runs/port_budgets.rst`` records (PB9 to PB12). The port budget checks pass on all three
+hierarchies, the least margin kept being 82.7 ps (``time_now``, ``base``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - ``base``
+     - ``eco1``
+     - ``eco2``
+   * - Slice setup SS, hold FF (ps)
+     - +51.6, +13.8
+     - +50.0, +14.0
+     - +50.3, +14.0
+   * - Top setup SS, hold FF (ps)
+     - +178.5, +3.6
+     - +178.5, +3.6
+     - +178.5, +3.6
+   * - Flat setup SS, hold FF (ps)
+     - +68.8, +4.3
+     - +41.1, +4.3
+     - +41.1, +4.3
+   * - Slice power, top power (mW)
+     - 16.13, 143.46
+     - 16.15, 143.63
+     - 16.15, 143.64
+   * - Static drop, slice and top (%)
+     - 0.22, 0.60
+     - 0.22, 0.60
+     - 0.22, 0.60
+   * - Cells added, moved, removed in the slice
+     - n/a
+     - 197, 0, 92
+     - 0, 0, 0
+   * - Mutants, slice and top (%)
+     - 93.3, 96.7
+     - 93.3, 96.7
+     - 93.3, 96.7
+   * - Control group, slice and top (%)
+     - 95, 100
+     - 95, 100
+     - 95, 100
+
+Own checks of note: 555 hold buffers in the routed slice (limit 700); walk loop +463.0 ps (address),
++255.5 ps (read enable) and +369.4 ps (read gate) at SS; ``eco1-size`` 51 net gates and 12 flops
+(limit under 80 and at most 12), with 42 buffers; the port traces of ``base`` against release 1.1's
+RTL and of ``eco2`` against ``eco1`` identical over 13,287 cycles; ``drop-merge-compare`` equal over
+400,000 cycles with all 2,048 pointer and request pairs, and its two faults seen to fail; both ECO
+layouts equivalent to their RTL; ECO 2 built from 11 spares (8 in island 3, 1 in island 4, 2 in
+island 1), 28 nets rerouted by its stage, 38 nets changed and +281.6 um of wire on M2 to M5, its
+worst paths +89.0 ps of setup and +16.1 ps of hold; every scan chain shifts in the three
+revisions. Global routing overflow before repair is 46 tracks in the slice and 155 in the top (Routing
+in the physical design notes).
+
+Margins against release 1.1 are in Margins of release 1.2 in the physical design notes: flat
+``base`` setup at SS fell from +100.3 to +68.8 ps, on the slice's credit search, and the shift mode's
+setup at the top by 10.6 to 25.7 ps, on the ring input; the rest held within 10 ps or rose.
+
+Record run R4r
+--------------
 
 Run R4r is ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=12 SYNTH_THREADS=12`` from a fresh clone
 of commit 2ba26c5 beside the locked files, with an empty ``build/`` and HOME. It rebuilt the three

@@ -259,6 +259,16 @@ R4r      all     record run: make signoff        +53.5      0      +12.8   69, 6
                  of 2ba26c5: all six PASS,
                  port budget checks FAIL
                  (drop_valid 34.5 ps), 91 min
+PB9-12   both    1.2 hierarchies: drop_valid     n/a        n/a    n/a     n/a       n/a      n/a               ``port_budgets.rst``
+                 34.5 ps, drop_ready 6.2 ps,
+                 register bus 39.8 ps kept;
+                 PB12 (drop merge rewritten,
+                 four budgets raised) passes
+R5r      all     record run: make signoff        +51.6      0      +13.8   46, 155   0        2,202 um2, 58%    ``release_1_2.rst``
+                 --record from a clean clone
+                 of 4d7410c: all six PASS,
+                 every own check passes,
+                 106 min
 =======  ======  ==============================  =========  =====  ======  ========  =======  ================  ================================
 
 The hold figures up to global routing are the repair's final slack against its 10 ps margin (slice)
