@@ -1,6 +1,30 @@
 Release 1.2: record and release runs
 ====================================
 
+Release run R5
+--------------
+
+Run R5 is ``make signoff`` (the release bars, ``signoff run --release``) with ``PNR_THREADS=12
+SYNTH_THREADS=12`` from a fresh clone of commit 4baba00 beside the locked files, with an empty
+``build/`` and HOME. It rebuilt the three revisions from RTL to GDS, ran the sign-off command on all
+six configurations and every own check, and exited 0 in 101 minutes. Release 1.2 is commit 4baba00.
+
+.. code-block:: text
+
+   SIGNOFF PASS voq_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS voq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS voq_slice_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS voq_top_eco1: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS voq_slice_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS voq_top_eco2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Each configuration's ``record`` check passed: its main figures lie within 2% of R5r's in
+``runs/signoff.csv``. Commit 4baba00 differs from R5r's 4d7410c only in ``runs/signoff.csv``,
+``runs/worst_paths.rst`` and ``signoff/pending``, and the final DEFs of the slice, the top and the
+``eco2`` slice equal R5r's byte for byte. ``make path-excerpts`` wrote ``runs/worst_paths.rst``
+unchanged. The one row of ``signoff/pending``, the project's own key ``port-budget-spread``, names
+no sign-off check.
+
 Record run R5r
 --------------
 
@@ -88,8 +112,8 @@ Record run R4r
 Run R4r is ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=12 SYNTH_THREADS=12`` from a fresh clone
 of commit 2ba26c5 beside the locked files, with an empty ``build/`` and HOME. It rebuilt the three
 revisions from RTL to GDS, ran the sign-off command on all six configurations with ``--record``,
-which wrote ``runs/signoff.csv``, and ran every own check. It took 91 minutes. The release run with
-the release bars has not been made, so release 1.2 is not declared.
+which wrote ``runs/signoff.csv``, and ran every own check. It took 91 minutes. Its port budget
+checks failed (below), so no release run was made on that code; R5r and R5 above followed.
 
 .. code-block:: text
 

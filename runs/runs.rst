@@ -269,6 +269,11 @@ R5r      all     record run: make signoff        +51.6      0      +13.8   46, 1
                  of 4d7410c: all six PASS,
                  every own check passes,
                  106 min
+R5       all     release run: make signoff       +51.6      0      +13.8   46, 155   0        2,202 um2, 58%    ``release_1_2.rst``
+                 from a clean clone of 4baba00:
+                 all six PASS under the release
+                 bars, every own check passes,
+                 layouts equal R5r's, 101 min
 =======  ======  ==============================  =========  =====  ======  ========  =======  ================  ================================
 
 The hold figures up to global routing are the repair's final slack against its 10 ps margin (slice)

@@ -9,18 +9,29 @@ revisions: `base`; `eco1`, which lets a flush walk win a bank after losing four 
 
 ![Routed top level with its eight slices](runs/voq_top_layout.png)
 
-## Release 1.2 (in progress)
+## Release 1.2
 
 Release 1.2 designs spare cells into the base of both levels and takes ECO 2 as a change of the
-slice in metal only, on `eco1`'s routed slice, whose cells and places stand as released. It is not
-declared yet. Its record run R4r, `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit
-2ba26c5 ([runs/release_1_2.rst](runs/release_1_2.rst)), gave SIGNOFF PASS on all six configurations
-(`voq_slice`, `voq_top` and their `eco1` and `eco2` forms) and wrote `runs/signoff.csv`. Every own
-check passed but the port budget checks of the three hierarchies, on which `drop_valid` keeps
-34.5 ps of its budget, under the 40 ps that this release asks. That miss, and the 30 ps aim for the
-top side's movement between rebuilds of the top, stand in `signoff/pending`, so the release run with
-the release bars has not been made. Release 1.1 below stays the released design. The layout pictures
-are those of R4r.
+slice in metal only, on `eco1`'s routed slice, whose cells and places stand as released. Release 1.2
+is commit 4baba00. `make signoff` from a clean clone of that commit, with an empty `build/` and
+HOME, rebuilt the three revisions from RTL to GDS and gave **SIGNOFF PASS** on all six
+configurations (`voq_slice`, `voq_top` and their `eco1` and `eco2` forms) under the release bars
+(`signoff run --release`), with every own check passing, in 101 minutes (run R5,
+[runs/release_1_2.rst](runs/release_1_2.rst)). Its figures lie within 2% of those that the record
+run R5r wrote to `runs/signoff.csv` from commit 4d7410c, whose design files 4baba00 holds unchanged;
+its layouts equal R5r's byte for byte, and the figures and layout pictures below are R5r's. Later
+commits change documents and run records only; `git checkout 4baba00 && make signoff` rebuilds it.
+`signoff/pending` holds one row of our own: the 30 ps aim for the top side's movement between
+rebuilds of the top, which three attempts missed (below).
+
+| Configuration | Revision | Verdict | Run |
+|---|---|---|---|
+| `voq_slice` | `base` | SIGNOFF PASS (release) | R5 |
+| `voq_top` | `base` | SIGNOFF PASS (release) | R5 |
+| `voq_slice_eco1` | `eco1` | SIGNOFF PASS (release) | R5 |
+| `voq_top_eco1` | `eco1` | SIGNOFF PASS (release) | R5 |
+| `voq_slice_eco2` | `eco2` | SIGNOFF PASS (release) | R5 |
+| `voq_top_eco2` | `eco2` | SIGNOFF PASS (release) | R5 |
 
 - Spare cells: 137 cells in six islands of the slice (12 scan flops, 83 gates of ECO 1's kinds in
   two drive strengths, 18 buffers, 24 ties, 15.7 um2) and 151 in eight islands of the top, placed by
@@ -28,32 +39,54 @@ are those of R4r.
   RTL. `make spare-cells` lists them by island and kind, and which are used (runs SP1 to SP3).
 - Base: synthesis keeps the register block and the pending-flush list as modules, as it keeps the
   bank arbiter. Hold repair aims at 15 ps, setup repair at 30 ps, and the banks stand 11 um apart,
-  which took the slice's routing overflow before repair from 627 to 19 tracks (HM9; 69 in R4r). The top holds
-  the registers on each slice's port paths by the pins they serve and the cell bus stages in their
-  strips, which took its overflow from 923 to 140 tracks (TP6; 69 in R4r).
+  which took the slice's routing overflow before repair from 627 to 19 tracks (HM9; 46 in R5r). The
+  top holds the registers on each slice's port paths by the pins they serve and the cell bus stages
+  in their strips, which took its overflow from 923 to 140 tracks (TP6; 155 in R5r, see below).
+- The top's drop merge finds the next slice by a prefix OR and gives the slices' ready pins a grant
+  register of their own, and four slice port budgets were raised by their rule, after `drop_valid`
+  kept only 34.5 ps of its budget in R4r ([runs/port_budgets.rst](runs/port_budgets.rst), PB9 to
+  PB12). `make drop-merge-compare` finds the new merge equal to the old at every output.
 - ECO 2: CTRL bit 1 holds the slice's flushes ([doc/eco2.rst](doc/eco2.rst)). `eco/eco2.patch` and
   `eco/eco2_tb.patch` change the RTL and the locked bench on `eco1`'s, and `make eco2-layout` builds
-  the change from 11 spare cells of `eco1`'s routed slice and routes 27 nets on M2 to M5 (run M1).
+  the change from 11 spare cells of `eco1`'s routed slice and reroutes 28 nets on M2 to M5.
 - ECO 1's stage had read two arbiter inputs with the wrong polarity on the new base, which the
   equivalence checks caught. It now checks each input's polarity (EC18).
 
-| Target (release 1.2) | Specification or aim | R4r |
+| Target (release 1.2) | Specification or aim | R5r |
 |---|---|---|
-| Sign-off of every configuration | SIGNOFF PASS | PASS on all six, with `--record` |
-| Slice hold at FF | at least 10 ps in sign-off | +12.8 ps (`base`), +12.9 ps (`eco1`, `eco2`) |
-| Setup at SS | 900 MHz | slice +53.5 ps (`eco1` and `eco2` +47.7), top +111.8 ps, flat +80.6 ps (`eco1` and `eco2` +15.3) |
-| Flat hold at FF | no violation | +6.0 ps, all three revisions |
-| Power | at most 22.0 mW a slice, 190.0 mW top | 16.14 and 143.42 mW (`eco2` 16.16 and 143.58) |
-| Hold buffers, routed slice | at most 700 | 405 |
-| Walk loop | one cycle | +319.8 ps at SS (read enable) |
+| Sign-off of every configuration | SIGNOFF PASS | PASS on all six, with `--record` (R5r) and with the release bars (R5) |
+| Slice hold at FF | at least 10 ps in sign-off | +13.8 ps (`base`), +14.0 ps (`eco1`, `eco2`) |
+| Setup at SS | 900 MHz | slice +51.6 ps (`eco1` +50.0, `eco2` +50.3), top +178.5 ps, flat +68.8 ps (`eco1` and `eco2` +41.1) |
+| Hold at FF, top and flat | no violation | top +3.6 ps, flat +4.3 ps, all three revisions |
+| Power | at most 22.0 mW a slice, 190.0 mW top | 16.13 and 143.46 mW (`eco1` 16.15 and 143.63, `eco2` 16.15 and 143.64) |
+| Static drop | 1.0% slice, 2.0% top, per rail | 0.22% and 0.60% |
+| Hold buffers, routed slice | at most 700 | 555 |
+| Walk loop | one cycle | +255.5 ps at SS (read enable) |
 | Port trace | identical | `base` against release 1.1's RTL, and `eco2` with bit 1 at 0 against `eco1`: 13,287 cycles identical |
-| Port budget margin | at least 40 ps on every group | 34.5 ps on `drop_valid`, no group over its budget (pending) |
+| Port budget margin | at least 40 ps on every group | at least 82.7 ps (`time_now`), all three revisions |
 | Top side between rebuilds | moves at most 30 ps | up to 160.5 ps on the groups through the merges (TP6, pending) |
-| Routing overflow before repair | under 150 tracks | slice 69, top 69 (19 in HM9 and 140 in TP6, built apart) |
-| ECO 1 | at most 400 cells, under 80 gates, 12 flops | 176 added, none moved; 49 net gates, 12 flops |
-| ECO 2 | metal only, no flop added | no cell added, moved or removed; 11 spares used; +354.7 um of wire on M2 to M5 |
-| ECO 2 paths | at least the flow-to-sign-off gap (4.4 ps setup, 1.8 ps hold) | +99.3 ps setup, +16.4 ps hold (M1, equal in R4r) |
-| Mutants | 85%, control group 70% | 93.3% and 95% slice, 96.7% and 95% top, every revision |
+| Routing overflow before repair | under 150 tracks | slice 46, top 155 (over; all edges with free tracks, routed with no violation) |
+| ECO 1 | at most 400 cells, under 80 gates, 12 flops | 197 added, none moved; 51 net gates, 12 flops |
+| ECO 2 | metal only, no flop added | no cell added, moved or removed; 11 spares used; +281.6 um of wire on M2 to M5 |
+| ECO 2 paths | at least the flow-to-sign-off gap (4.4 ps setup, 1.8 ps hold) | +89.0 ps setup, +16.1 ps hold |
+| Mutants | 85%, control group 70% | 93.3% and 95% slice, 96.7% and 100% top, every revision |
+| Margins against release 1.1 | none falls by more than 10 ps, or the notes say why | five fell: flat `base` setup at SS by 31.5 ps (the slice's credit search) and four shift mode setups at the top by 10.6 to 25.7 ps (the ring input), see Margins of release 1.2 in [doc/physical.rst](doc/physical.rst) |
+
+What is open in release 1.2:
+
+- The top side of a slice port group moved by up to 160.5 ps between rebuilds of the top (TP6)
+  where the aim is 30 ps. The groups whose registers the placement rule holds moved by 13 to 46 ps;
+  the merges and steering are left to placement, since holding them in the spine overflowed (TP3,
+  TP4, TP7). The budgets keep at least 82.7 ps on the released hierarchy. It stays in
+  `signoff/pending`.
+- The top's routing overflow before repair is 155 tracks in R5r, over the 150 aimed at (140 in TP6,
+  69 in R4r). Its tightest spot lies among the drop merge's cells in the spine's centre. Every
+  overflowing edge has free tracks, and the top routed with no violation.
+- The top's hold at FF keeps +3.6 ps in its sign-off and +4.3 ps in flat timing (+6.6 and +7.2 ps in
+  release 1.1), on the west cell bus stage's input and scan paths.
+- Four mutants survive in the slice's and top's draws (listed in [doc/eco2.rst](doc/eco2.rst) and
+  [doc/verification.rst](doc/verification.rst)); the bench is locked, so they got no sharper checks.
+- The exact edge at which a write of the flush hold takes effect is not checked at the ports.
 
 ## Release 1.1
 
@@ -126,11 +159,14 @@ What rests on estimates, or is open:
   budgets (45 tracks with release 1.0's, run GR1), and in the top the descriptor merge's region
   ([runs/routing_overflow.rst](runs/routing_overflow.rst)). Both levels routed with no violation.
 
-## Targets and results
+## Targets and results of release 1.1
 
-Figures come from run R3r on the code of commit 007cde8 (the sign-off reports of all four
-configurations, flat timing and the own checks that `make signoff` runs), unless another run is
-named. The `eco1` figures equal `base` where only one is given.
+This table is release 1.1's. Release 1.2's figures for its own targets are in its table above, and
+all of R5r's in [runs/release_1_2.rst](runs/release_1_2.rst), `runs/signoff.csv` and
+[runs/worst_paths.rst](runs/worst_paths.rst). Figures come from run R3r on the code of commit
+007cde8 (the sign-off reports of all four configurations, flat timing and the own checks that `make
+signoff` runs), unless another run is named. The `eco1` figures equal `base` where only one is
+given.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -187,7 +223,7 @@ The design builds from this checkout and the installed tools. `build/` is a scra
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: function checks, coverage and mutants of both levels, the slice through placement with its equivalence, the early constraint checks, the floorplan targets and the own checks' fault cases (`.ci/run` calls it; 13 minutes on a fresh clone of 2ba26c5 with an empty HOME) |
+| `make ci` | the test command: function checks, coverage and mutants of both levels, the slice through placement with its equivalence, the early constraint checks, the floorplan targets and the own checks' fault cases (`.ci/run` calls it; 16 minutes on a fresh clone of 4d7410c with an empty HOME, beside the record run R5r) |
 | `make bench` | the testbench runs in the simulator |
 | `make model` | the two protocol models, outside CI |
 | `make synth place` | synthesis and placement of both levels |
@@ -197,6 +233,7 @@ The design builds from this checkout and the installed tools. `build/` is a scra
 | `make eco2-layout`, `make eco2-route-changes`, `make eco2-layout-faults` | ECO 2 built from spare cells in metal, its wiring against `eco1`'s, and the stage's two stops |
 | `make spare-cells`, `make spare-cells-top` | each revision's spare cells by island and kind, which are used, and the layout's flops |
 | `make check-handoff` | the top's port models against flat timing and both abstracts against the routed layouts and their listed overhangs |
+| `make drop-merge-compare`, `make drop-merge-compare-faults` | the top's drop merge against that of the prior RTL on random inputs, and the two altered copies that must fail it |
 | `make port-budgets`, `make check-port-budgets` | the top's side of every slice port on the routed hierarchy, and the check against the slice's budgets |
 | `make hold-buffers-slice`, `make walk-loop`, `make clock-arrivals-slice`, `make sram-clock-energy`, `make register-places` | the routed slice's hold buffers, walk loop slack, SRAM clock arrivals, SRAM power and registers' places |
 
