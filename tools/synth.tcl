@@ -52,7 +52,12 @@ set_layout_estimate -figures [list leak_price $::env(SYNTH_SLVT_PRICE)]
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # BUILD
-synthesize -effort high -stages $out_dir/stages
+# SYNTH_GOAL, where make sets it, names the build's goal instead of the tool's default
+set goal_option {}
+if {[info exists ::env(SYNTH_GOAL)] && $::env(SYNTH_GOAL) ne ""} {
+    set goal_option [list -goal $::env(SYNTH_GOAL)]
+}
+synthesize -effort high {*}$goal_option -stages $out_dir/stages
 write_netlist $out_dir/$design.v
 write_register_record $out_dir/$design.registers.tsv
 write_reference -findings $out_dir/reference.found $out_dir/reference.v

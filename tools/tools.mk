@@ -8,10 +8,16 @@ PNR_THREADS ?= 8
 # SYNTHESIS
 # $(call synthesize,DESIGN,OUT_DIR,SDC,RTL,BLACKBOXES,KEPT_MODULES,ASYNC_FLOPS,MACRO_LIBS,MACRO_LEFS)
 SYNTH_SLVT_PRICE ?= 0.04
+# The build goal of synthesis; empty leaves the tool's default. The 1000 MHz grade builds for speed:
+# its routed slice kept 40.1 ps on its worst path in the flow's timing at the slow corner, against
+# 20.0 ps with the default goal, and its global routes overflowed on 41 tracks against 106 (the
+# grade's engineering notes, runs G4 and G4b).
+SYNTH_GOAL ?=
+G1000_SYNTH_GOAL = speed
 synthesize = mkdir -p $(2) && \
 	SYNTH_DESIGN=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_RTL="$(4)" SYNTH_BLACKBOXES="$(5)" \
 	SYNTH_KEEP="$(6)" SYNTH_ASYNC_FLOPS=$(7) SYNTH_MACRO_LIBS="$(8)" SYNTH_MACRO_LEFS="$(9)" \
-	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SLVT_PRICE=$(SYNTH_SLVT_PRICE) FLOW_HOME=$(FLOW_HOME) \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SLVT_PRICE=$(SYNTH_SLVT_PRICE) SYNTH_GOAL=$(SYNTH_GOAL) FLOW_HOME=$(FLOW_HOME) \
 	nice $(GATESYN) --run-record $(2)/run.json tools/synth.tcl > $(2)/synth.log 2>&1 \
 	|| { tail -30 $(2)/synth.log; exit 1; }
 
