@@ -6,8 +6,15 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set sdc_mode $::env(SIGNOFF_MODE)
 }
 
+# GRADE
+# A speed grade's own constraints set voq_clk_period (ps) and grade_budgets, read this file and then
+# give their own port budgets. Without them the file constrains the 900 MHz slice.
+if {![info exists voq_clk_period]} {
+    set voq_clk_period 1111.1
+}
+
 # CLOCK
-set clk_period [expr {$sdc_mode eq "shift" ? 10000.0 : 1111.1}]
+set clk_period [expr {$sdc_mode eq "shift" ? 10000.0 : $voq_clk_period}]
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -77,33 +84,36 @@ proc output_budget {clock_words budget ports} {
     set_output_delay {*}$clock_words -min 0 $ports
 }
 
-# Each figure is a routed top's side of the group plus 60 ps, rounded up to 10 ps, and is raised the
-# same way where a later top exceeds it or leaves it less than the 40 ps margin that the port budget
-# check asks. Tops moved a group by over 100 ps between rebuilds; desc_ready, drop_ready and
-# drop_valid were raised so from the tops of runs TP6 and R4r, and the register bus group from that
-# of run PB11 (Port budgets in the physical design notes).
+# The 900 MHz slice's budgets
+if {![info exists grade_budgets]} {
+    # Each figure is a routed top's side of the group plus 60 ps, rounded up to 10 ps, and is raised the
+    # same way where a later top exceeds it or leaves it less than the 40 ps margin that the port budget
+    # check asks. Tops moved a group by over 100 ps between rebuilds; desc_ready, drop_ready and
+    # drop_valid were raised so from the tops of runs TP6 and R4r, and the register bus group from that
+    # of run PB11 (Port budgets in the physical design notes).
 
-# Link and dequeue, west group
-input_budget $outside 770 [get_ports {link_valid link_data[*] deq_valid deq_queue[*]}]
-output_budget $outside 750 [get_ports {link_ready deq_ready}]
-output_budget $outside 790 [get_ports desc_valid]
-output_budget $outside 670 [get_ports {desc_data[*]}]
-input_budget $outside 560 [get_ports desc_ready]
+    # Link and dequeue, west group
+    input_budget $outside 770 [get_ports {link_valid link_data[*] deq_valid deq_queue[*]}]
+    output_budget $outside 750 [get_ports {link_ready deq_ready}]
+    output_budget $outside 790 [get_ports desc_valid]
+    output_budget $outside 670 [get_ports {desc_data[*]}]
+    input_budget $outside 560 [get_ports desc_ready]
 
-# Register bus, time base, reset and test, middle group
-input_budget $outside 530 [get_ports {reg_valid reg_write reg_addr[*] reg_wdata[*]}]
-output_budget $outside 620 [get_ports reg_ack]
-output_budget $outside 530 [get_ports {reg_rdata[*]}]
-input_budget $outside 260 [get_ports {time_now[*] time_load}]
-input_budget $outside 250 [get_ports {rst_n slice_id[*]}]
-output_budget $outside 660 [get_ports init_done]
-input_budget $outside 710 [get_ports {scan_en scan_in[*]}]
-output_budget $outside 750 [get_ports {scan_out[*]}]
+    # Register bus, time base, reset and test, middle group
+    input_budget $outside 530 [get_ports {reg_valid reg_write reg_addr[*] reg_wdata[*]}]
+    output_budget $outside 620 [get_ports reg_ack]
+    output_budget $outside 530 [get_ports {reg_rdata[*]}]
+    input_budget $outside 260 [get_ports {time_now[*] time_load}]
+    input_budget $outside 250 [get_ports {rst_n slice_id[*]}]
+    output_budget $outside 660 [get_ports init_done]
+    input_budget $outside 710 [get_ports {scan_en scan_in[*]}]
+    output_budget $outside 750 [get_ports {scan_out[*]}]
 
-# Credits, returns and drop reports, east group
-input_budget $outside 430 [get_ports {credit_valid credit_queue[*]}]
-output_budget $outside 550 [get_ports {ret_valid ret_chunk[*]}]
-input_budget $outside 470 [get_ports ret_ready]
-output_budget $outside 850 [get_ports drop_valid]
-output_budget $outside 680 [get_ports {drop_data[*]}]
-input_budget $outside 460 [get_ports drop_ready]
+    # Credits, returns and drop reports, east group
+    input_budget $outside 430 [get_ports {credit_valid credit_queue[*]}]
+    output_budget $outside 550 [get_ports {ret_valid ret_chunk[*]}]
+    input_budget $outside 470 [get_ports ret_ready]
+    output_budget $outside 850 [get_ports drop_valid]
+    output_budget $outside 680 [get_ports {drop_data[*]}]
+    input_budget $outside 460 [get_ports drop_ready]
+}

@@ -6,9 +6,16 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set sdc_mode $::env(SIGNOFF_MODE)
 }
 
+# GRADE
+# A speed grade's own constraints set voq_clk_period (ps) and grade_budgets, read this file and then
+# give their own budgets on clk. Without them the file constrains the 900 MHz top.
+if {![info exists voq_clk_period]} {
+    set voq_clk_period 1111.1
+}
+
 # CLOCKS
 # In shift mode both clock ports carry the 10 ns test clock under their own names.
-set clk_period [expr {$sdc_mode eq "shift" ? 10000.0 : 1111.1}]
+set clk_period [expr {$sdc_mode eq "shift" ? 10000.0 : $voq_clk_period}]
 set ring_period [expr {$sdc_mode eq "shift" ? 10000.0 : 4000.0}]
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
@@ -61,24 +68,27 @@ proc output_budget {clock_words budget ports} {
     set_output_delay {*}$clock_words -min 0 $ports
 }
 
-# Cell bus, west in and east out
-input_budget $outside 600 [get_ports {cell_in[*]}]
-output_budget $outside 600 [get_ports {cell_out[*]}]
+# The 900 MHz top's budgets on clk
+if {![info exists grade_budgets]} {
+    # Cell bus, west in and east out
+    input_budget $outside 600 [get_ports {cell_in[*]}]
+    output_budget $outside 600 [get_ports {cell_out[*]}]
 
-# Chunk link and dequeue, west; link_ready takes the link's figure
-input_budget $outside 400 [get_ports {link_valid link_data[*]}]
-output_budget $outside 400 [get_ports link_ready]
-input_budget $outside 450 [get_ports {deq_req_valid deq_req_queue[*] deq_desc_ready}]
-output_budget $outside 450 [get_ports {deq_req_ready deq_desc_valid deq_desc_data[*]}]
+    # Chunk link and dequeue, west; link_ready takes the link's figure
+    input_budget $outside 400 [get_ports {link_valid link_data[*]}]
+    output_budget $outside 400 [get_ports link_ready]
+    input_budget $outside 450 [get_ports {deq_req_valid deq_req_queue[*] deq_desc_ready}]
+    output_budget $outside 450 [get_ports {deq_req_ready deq_desc_valid deq_desc_data[*]}]
 
-# Credits and chunk returns, east; ret_credit takes the returns' figure
-input_budget $outside 500 [get_ports {credit_valid credit_data[*]}]
-output_budget $outside 550 [get_ports {ret_valid[*] ret_chunk[*]}]
-input_budget $outside 550 [get_ports {ret_credit[*]}]
+    # Credits and chunk returns, east; ret_credit takes the returns' figure
+    input_budget $outside 500 [get_ports {credit_valid credit_data[*]}]
+    output_budget $outside 550 [get_ports {ret_valid[*] ret_chunk[*]}]
+    input_budget $outside 550 [get_ports {ret_credit[*]}]
 
-# Drop report, south; drop_ready takes the report's figure
-output_budget $outside 400 [get_ports {drop_valid drop_data[*]}]
-input_budget $outside 400 [get_ports drop_ready]
+    # Drop report, south; drop_ready takes the report's figure
+    output_budget $outside 400 [get_ports {drop_valid drop_data[*]}]
+    input_budget $outside 400 [get_ports drop_ready]
+}
 
 # Register ring, south, on ring_clk
 input_budget $ring_outside 1600 [get_ports {ring_in_valid ring_in_data[*] ring_out_ready}]

@@ -10,6 +10,12 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 SRAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
+# Constraints of each level, and the files that they read; a grade names its own
+SLICE_SDC ?= constraints/voq_slice.sdc
+TOP_SDC ?= constraints/voq_top.sdc
+SLICE_SDC_FILES ?= $(SLICE_SDC)
+TOP_SDC_FILES ?= $(TOP_SDC)
+
 # Die geometry shared by both levels, in um
 export FLOOR_STRIP ?= 14
 export FLOOR_CHANNEL ?= 10
@@ -36,28 +42,32 @@ synth-top: $(TOP_NETLIST)
 SLICE_KEPT_MODULES := voq_bank_arbiter voq_slice_regs voq_flush_list
 
 # Cells are counted against the plan's estimates of 22,000 a slice and 12,000 in the top's own logic
-$(SLICE_NETLIST): $(SLICE_RTL) constraints/voq_slice.sdc tools/synth.tcl flow/scripts/count_cells.tcl
-	$(call synthesize,voq_slice,$(SLICE_DIR)/synth,constraints/voq_slice.sdc,$(SLICE_RTL),,$(SLICE_KEPT_MODULES),0,$(SRAM_LIB),$(SRAM_LEF))
+$(SLICE_NETLIST): $(SLICE_RTL) $(SLICE_SDC_FILES) tools/synth.tcl flow/scripts/count_cells.tcl
+	$(call synthesize,voq_slice,$(SLICE_DIR)/synth,$(SLICE_SDC),$(SLICE_RTL),,$(SLICE_KEPT_MODULES),0,$(SRAM_LIB),$(SRAM_LEF))
 	tclsh flow/scripts/count_cells.tcl $@ voq_slice 22000 $(PLATFORM_DIR)/lef | tee $(SLICE_DIR)/synth/counts.txt
 
-$(TOP_NETLIST): $(TOP_RTL) constraints/voq_top.sdc tools/synth.tcl flow/scripts/count_cells.tcl
-	$(call synthesize,voq_top,$(TOP_DIR)/synth,constraints/voq_top.sdc,$(TOP_RTL),voq_slice,,1,,)
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC_FILES) tools/synth.tcl flow/scripts/count_cells.tcl
+	$(call synthesize,voq_top,$(TOP_DIR)/synth,$(TOP_SDC),$(TOP_RTL),voq_slice,,1,,)
 	tclsh flow/scripts/count_cells.tcl $@ voq_top 12000 $(PLATFORM_DIR)/lef | tee $(TOP_DIR)/synth/counts.txt
+
+# $(call flow_sdc,SDC,RESULTS_DIR) gives the stock flow's synthesis step the constraints, by a line
+# that reads them where they stand, so that a grade's file finds the file that it reads beside it
+flow_sdc = printf 'source %s\n' $(PROJECT_DIR)/$(1) > $(2)/1_2_yosys.sdc
 
 # STAGES
 # Each stage is a file rule on the stock flow's database of that stage, run by its do- target, so make
 # restarts from the first stage whose inputs changed.
 orfs = nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
 	PROJECT_DIR=$(PROJECT_DIR) $(ORFS_TOOLS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
-slice_orfs = $(orfs) DESIGN_CONFIG=$(PROJECT_DIR)/flow/voq_slice/config.mk WORK_HOME=$(SLICE_DIR) \
+slice_orfs = $(orfs) DESIGN_CONFIG=$(PROJECT_DIR)/$(SLICE_CONFIG) WORK_HOME=$(SLICE_DIR) \
 	SYNTH_NETLIST_FILES=$(SLICE_NETLIST)
 SLICE_RESULTS := $(SLICE_DIR)/results/asap7/voq_slice/base
 SLICE_CONFIG := flow/voq_slice/config.mk
 
-$(SLICE_RESULTS)/1_synth.odb: $(SLICE_NETLIST) constraints/voq_slice.sdc $(SLICE_CONFIG)
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE_NETLIST) $(SLICE_SDC_FILES) $(SLICE_CONFIG)
 	mkdir -p $(SLICE_RESULTS)
 	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
-	cp constraints/voq_slice.sdc $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(call flow_sdc,$(SLICE_SDC),$(SLICE_RESULTS))
 	$(slice_orfs) do-1_synth
 
 $(SLICE_RESULTS)/2_1_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb flow/scripts/slice_outline.tcl \
@@ -101,7 +111,7 @@ check-slice: $(SLICE_RESULTS)/3_place.odb
 
 # $(call check_placement,LEVEL_DIR,DATABASE,DESIGN,MACRO_LEFS,SLOW_LIBS,FAST_LIBS)
 check_placement = mkdir -p $(1)/check && cd $(1)/check && CHECK_DB=$(2) \
-	CHECK_SDC=$(PROJECT_DIR)/constraints/$(3).sdc CHECK_OUT=$(1)/check FLOW_HOME=$(FLOW_HOME) \
+	CHECK_SDC=$(PROJECT_DIR)/$(if $(filter voq_slice,$(3)),$(SLICE_SDC),$(TOP_SDC)) CHECK_OUT=$(1)/check FLOW_HOME=$(FLOW_HOME) \
 	CHECK_EXTRA_LEFS="$(4)" CHECK_SLOW_LIBS="$(5)" CHECK_FAST_LIBS="$(6)" \
 	$(pnr_script) $(PROJECT_DIR)/flow/scripts/report_place.tcl > report.log 2>&1 || tail -20 report.log; \
 	cd $(PROJECT_DIR) && tclsh flow/scripts/check_place.tcl $(1)/check $(1)/synth/synth.log
@@ -145,7 +155,7 @@ final-slice: $(SLICE_FINAL)/voq_slice.gds
 # views-slice from the routed slice with its extracted parasitics. The top takes SLICE_VIEWS.
 # $(call slice_views,DATABASE,OUT_DIR,SPEF)
 slice_views = mkdir -p $(2) && for corner in slow fast typical; do \
-	ABSTRACT_CORNER=$$corner ABSTRACT_DB=$(1) ABSTRACT_SDC=$(PROJECT_DIR)/constraints/voq_slice.sdc \
+	ABSTRACT_CORNER=$$corner ABSTRACT_DB=$(1) ABSTRACT_SDC=$(PROJECT_DIR)/$(SLICE_SDC) \
 	ABSTRACT_SPEF=$(3) ABSTRACT_OUT=$(2) FLOW_HOME=$(FLOW_HOME) \
 	$(pnr_script) flow/scripts/slice_abstract.tcl > $(2)/$$corner.log 2>&1 \
 	|| { tail -20 $(2)/$$corner.log; exit 1; }; \
@@ -165,15 +175,15 @@ abstract-slice: $(SLICE_ABSTRACT)/voq_slice.lef
 views-slice: $(SLICE_FINAL_VIEWS)/voq_slice.lef
 
 # TOP STAGES
-top_orfs = $(orfs) DESIGN_CONFIG=$(PROJECT_DIR)/flow/voq_top/config.mk WORK_HOME=$(TOP_DIR) \
+top_orfs = $(orfs) DESIGN_CONFIG=$(PROJECT_DIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_DIR) \
 	SYNTH_NETLIST_FILES=$(TOP_NETLIST) SLICE_ABSTRACT=$(SLICE_VIEWS) SLICE_GDS=$(SLICE_FINAL)/voq_slice.gds
 TOP_RESULTS := $(TOP_DIR)/results/asap7/voq_top/base
 TOP_CONFIG := flow/voq_top/config.mk
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) constraints/voq_top.sdc $(TOP_CONFIG) $(SLICE_VIEWS)/voq_slice.lef
+$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_SDC_FILES) $(TOP_CONFIG) $(SLICE_VIEWS)/voq_slice.lef
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
-	cp constraints/voq_top.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	$(call flow_sdc,$(TOP_SDC),$(TOP_RESULTS))
 	$(top_orfs) do-1_synth
 
 $(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_RESULTS)/1_synth.odb flow/scripts/top_outline.tcl \
@@ -259,7 +269,7 @@ FLAT_SLICE_RESULTS ?= $(SLICE_RESULTS)
 flat-timing: $(FLAT_TOP_FINAL)/voq_top.gds $(FLAT_SLICE_FINAL)/voq_slice.gds flow/scripts/flat_timing.tcl flow/scripts/corner_libraries.tcl
 	mkdir -p $(FLAT_DIR)
 	for mode in func shift; do for corner in slow fast; do \
-		FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(PROJECT_DIR)/constraints/voq_top.sdc FLAT_OUT=$(FLAT_DIR) \
+		FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(PROJECT_DIR)/$(TOP_SDC) FLAT_OUT=$(FLAT_DIR) \
 		FLAT_SLICE_NETLIST=$(FLAT_SLICE_FINAL)/voq_slice.v FLAT_SLICE_SPEF=$(FLAT_SLICE_RESULTS)/6_final.spef \
 		FLAT_TOP_NETLIST=$(FLAT_TOP_FINAL)/voq_top.v FLAT_TOP_SPEF=$(FLAT_TOP_RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
 		$(pnr_script) flow/scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 \

@@ -6,18 +6,23 @@ HANDOFF_DIR ?= $(FLOW_BUILD)/handoff
 HANDOFF_BASE := $(HANDOFF_DIR)/base
 HANDOFF_ECO1 := $(HANDOFF_DIR)/eco1
 HANDOFF_ECO2 := $(HANDOFF_DIR)/eco2
+HANDOFF_G1000 := $(HANDOFF_DIR)/g1000
 HANDOFF_CORNERS := slow fast typical
+# The constraints that the views are written and checked with, and the files handed off with them; the
+# 1000 MHz grade's read the 900 MHz files beside them
+HANDOFF_TOP_SDC = constraints/voq_top.sdc
+HANDOFF_SDC_FILES = constraints/voq_top.sdc constraints/voq_slice.sdc
 
-.PHONY: handoff handoff-base handoff-eco1 handoff-eco2 check-handoff check-handoff-base check-handoff-eco1 \
-	check-handoff-eco2 \
+.PHONY: handoff handoff-base handoff-eco1 handoff-eco2 handoff-g1000 check-handoff check-handoff-base \
+	check-handoff-eco1 check-handoff-eco2 check-handoff-g1000 \
 	check-handoff-faults check-handoff-outline-faults
 
-handoff: handoff-base handoff-eco1 handoff-eco2
+handoff: handoff-base handoff-eco1 handoff-eco2 handoff-g1000
 
 # $(call handoff_copies,TOP_FINAL,TOP_RESULTS,SLICE_FINAL,SLICE_RESULTS,SLICE_VIEWS,OUT_DIR) copies the
 # merged GDS, both levels' netlists and parasitics, the slice's own LEF and timing views as they stand,
 # and both levels' constraints as the sign-off reads them, one file for both modes
-handoff_copies = mkdir -p $(6) && cp constraints/voq_top.sdc constraints/voq_slice.sdc $(6)/ && \
+handoff_copies = mkdir -p $(6) && cp $(HANDOFF_SDC_FILES) $(6)/ && \
 	cp $(1)/voq_top.v $(3)/voq_slice.v $(6)/ && cp $(2)/6_final.spef $(6)/voq_top.spef && \
 	cp $(4)/6_final.spef $(6)/voq_slice.spef && cp $(5)/voq_slice.lef $(5)/voq_slice_*.lib $(5)/voq_slice_*.clock $(6)/ && \
 	cp $(1)/voq_top.gds $(6)/
@@ -26,7 +31,7 @@ handoff_copies = mkdir -p $(6) && cp constraints/voq_top.sdc constraints/voq_sli
 # each corner, one session a corner
 top_views = mkdir -p $(3)/logs && for corner in $(HANDOFF_CORNERS); do \
 	VIEWS_CORNER=$$corner VIEWS_DB=$(1)/6_final.odb VIEWS_SPEF=$(1)/6_final.spef VIEWS_SLICE=$(2) \
-	VIEWS_SDC=$(PROJECT_DIR)/constraints/voq_top.sdc VIEWS_OUT=$(3) FLOW_HOME=$(FLOW_HOME) \
+	VIEWS_SDC=$(PROJECT_DIR)/$(HANDOFF_TOP_SDC) VIEWS_OUT=$(3) FLOW_HOME=$(FLOW_HOME) \
 	$(pnr_script) flow/scripts/top_views.tcl > $(3)/logs/views_$$corner.log 2>&1 \
 	|| { tail -20 $(3)/logs/views_$$corner.log; exit 1; }; \
 	done
@@ -64,6 +69,34 @@ $(HANDOFF_ECO2)/voq_top_typical.lib: $(ECO2_TOP_FINAL)/voq_top.gds $(ECO2_VIEWS)
 
 handoff-eco2: $(HANDOFF_ECO2)/voq_top.gds $(HANDOFF_ECO2)/voq_top_typical.lib
 
+# THE 1000 MHZ GRADE
+# Its own top and slice under build/g1000, with its constraints and the 900 MHz files that they read
+G1000_SLICE_RESULTS = $(abspath $(G1000_DIR))/voq_slice/results/asap7/voq_slice/base
+G1000_SLICE_FINAL = $(abspath $(G1000_DIR))/voq_slice/final
+G1000_SLICE_VIEWS = $(abspath $(G1000_DIR))/voq_slice/views
+G1000_TOP_RESULTS = $(abspath $(G1000_DIR))/voq_top/results/asap7/voq_top/base
+G1000_TOP_FINAL = $(abspath $(G1000_DIR))/voq_top/final
+G1000_SDC_FILES = constraints/voq_top_g1000.sdc constraints/voq_slice_g1000.sdc constraints/voq_top.sdc \
+	constraints/voq_slice.sdc
+
+handoff-g1000-views check-handoff-g1000: HANDOFF_TOP_SDC = constraints/voq_top_g1000.sdc
+handoff-g1000-views check-handoff-g1000: HANDOFF_SDC_FILES = $(G1000_SDC_FILES)
+
+$(HANDOFF_G1000)/voq_top.gds: $(G1000_TOP_FINAL)/voq_top.gds $(G1000_SLICE_FINAL)/voq_slice.gds \
+		$(G1000_SLICE_VIEWS)/voq_slice.lef $(G1000_SDC_FILES)
+	$(call handoff_copies,$(G1000_TOP_FINAL),$(G1000_TOP_RESULTS),$(G1000_SLICE_FINAL),$(G1000_SLICE_RESULTS),$(G1000_SLICE_VIEWS),$(@D))
+
+$(HANDOFF_G1000)/voq_top_typical.lib: $(G1000_TOP_FINAL)/voq_top.gds $(G1000_SLICE_VIEWS)/voq_slice.lef \
+		flow/scripts/top_views.tcl flow/scripts/corner_libraries.tcl $(G1000_SDC_FILES)
+	$(call top_views,$(G1000_TOP_RESULTS),$(G1000_SLICE_VIEWS),$(@D))
+
+# The grade's layouts are made first, by their own make, and then the views from them
+.PHONY: handoff-g1000-views
+handoff-g1000: g1000-layout
+	$(MAKE) --no-print-directory handoff-g1000-views
+
+handoff-g1000-views: $(HANDOFF_G1000)/voq_top.gds $(HANDOFF_G1000)/voq_top_typical.lib
+
 # CHECKS OF THE VIEWS
 # Both LEF abstracts against their routed DEF, and their shapes outside the outline against the table
 # of them in the integration notes. The top's timing model at each corner, in each sign-off
@@ -89,7 +122,7 @@ check_outline = status=0; for view in voq_top voq_slice; do \
 
 # $(call port_figures,DESIGN,CORNER,MODE,OUT,MODEL_LIB,TOP_FINAL,TOP_RESULTS,SLICE_FINAL,SLICE_RESULTS) times
 # the top's ports flat or through its model, which has the top's LEF beside it
-port_figures = PORT_DESIGN=$(1) PORT_CORNER=$(2) PORT_MODE=$(3) PORT_OUT=$(4) PORT_SDC=$(PROJECT_DIR)/constraints/voq_top.sdc \
+port_figures = PORT_DESIGN=$(1) PORT_CORNER=$(2) PORT_MODE=$(3) PORT_OUT=$(4) PORT_SDC=$(PROJECT_DIR)/$(HANDOFF_TOP_SDC) \
 	PORT_MODEL_LIB=$(5) PORT_MODEL_LEF=$$(dirname $(5))/voq_top.lef PORT_TOP_NETLIST=$(6)/voq_top.v \
 	PORT_TOP_SPEF=$(7)/6_final.spef PORT_SLICE_NETLIST=$(8)/voq_slice.v PORT_SLICE_SPEF=$(9)/6_final.spef \
 	FLOW_HOME=$(FLOW_HOME) $(pnr_script) scripts/port_timing.tcl > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
@@ -108,7 +141,7 @@ check_models = mkdir -p $(HANDOFF_CHECKS)/$(1) && failed=""; \
 	done; done; \
 	if [ -n "$$failed" ]; then echo "check_models: failed:$$failed"; exit 1; fi
 
-check-handoff: check-handoff-base check-handoff-eco1 check-handoff-eco2
+check-handoff: check-handoff-base check-handoff-eco1 check-handoff-eco2 check-handoff-g1000
 
 check-handoff-base: handoff-base
 	$(call check_pins,$(HANDOFF_BASE),$(TOP_FINAL)/voq_top.def,$(SLICE_FINAL)/voq_slice.def)
@@ -124,6 +157,11 @@ check-handoff-eco2: handoff-eco2
 	$(call check_pins,$(HANDOFF_ECO2),$(ECO2_TOP_FINAL)/voq_top.def,$(ECO2_FINAL)/voq_slice.def)
 	$(call check_outline,$(HANDOFF_ECO2))
 	$(call check_models,eco2,$(ECO2_TOP_FINAL),$(ECO2_TOP_RESULTS),$(ECO2_FINAL),$(ECO2_RESULTS))
+
+check-handoff-g1000: handoff-g1000
+	$(call check_pins,$(HANDOFF_G1000),$(G1000_TOP_FINAL)/voq_top.def,$(G1000_SLICE_FINAL)/voq_slice.def)
+	$(call check_outline,$(HANDOFF_G1000))
+	$(call check_models,g1000,$(G1000_TOP_FINAL),$(G1000_TOP_RESULTS),$(G1000_SLICE_FINAL),$(G1000_SLICE_RESULTS))
 
 # FAULTS THE CHECKS MUST FIND
 # The pin check on small abstracts with one pin moved and one strap left out, which must fail, and on

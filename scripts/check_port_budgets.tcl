@@ -62,14 +62,24 @@ set slices [lsort -unique [concat {*}[lmap port [dict keys $figures] {dict keys 
 
 # BUDGETS IN THE CONSTRAINTS
 # Each input_budget or output_budget line of the slice's constraints is one group. The two procedures
-# set the same early delay on every port of their direction.
+# set the same early delay on every port of their direction. A grade's constraints read the 900 MHz
+# file beside them, which defines the procedures and leaves the budgets to the grade's file: the
+# procedures are then read from the file that it sources, and the budgets from its own lines.
 set groups {}
-foreach line [read_lines $sdc_file] {
+set procedure_lines [read_lines $sdc_file]
+foreach line $procedure_lines {
+    if {[regexp {^source \[file join \[file dirname \[info script\]\] (\S+)\]$} $line -> sourced]} {
+        set procedure_lines [concat $procedure_lines [read_lines [file join [file dirname $sdc_file] $sourced]]]
+    }
+}
+foreach line $procedure_lines {
     if {[regexp {^\s*set_(input|output)_delay\s+\{\*\}\$clock_words\s+-min\s+(\S+)\s+\$ports\s*$} $line -> \
              direction early]} {
         dict set early_budgets $direction $early
-        continue
     }
+}
+foreach line [read_lines $sdc_file] {
+    if {[regexp {^\s*set_(input|output)_delay\s} $line]} continue
     if {![regexp {^\s*(input|output)_budget\s} $line]} continue
     if {![regexp {^\s*(input|output)_budget\s+\$outside\s+(\d+(?:\.\d+)?)\s+\[get_ports\s+(?:\{([^\}]*)\}|([^\s\]]+))\]\s*$} \
               $line -> direction budget listed single]} {
@@ -241,8 +251,12 @@ for {set index 0} {$index < [llength $groups]} {incr index} {
             }
         }
     }
+    # A group whose every pin the top holds constant, as it ties slice_id, has no top side to judge; it
+    # stands in the table as such. A group of which no pin was measured at all stays a fault above.
     if {$late eq ""} {
-        lappend faults "every pin of $label is held constant, so its top side is not measured"
+        lappend rows [list $label [string range $direction 0 end-3] [dict get $group budget] - - - - \
+                          "every pin constant at the top, not judged"]
+        lappend suggestions [format "%-7s %5s  %s" [string range $direction 0 end-3] - $label]
         continue
     }
     set budget [dict get $group budget]

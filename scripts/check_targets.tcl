@@ -20,21 +20,29 @@ proc fail {message} {
 }
 
 # SETTINGS
-# Every line of the level's settings must be a comment or an assignment, so that a setting that this
-# check misses cannot hide in a line that it skips.
-proc read_settings {path {prefix ""}} {
+# Every line of the level's settings must be a comment, an assignment, an include of another settings
+# file of the project (a grade's, which takes the 900 MHz level's and changes some) or the removal of
+# a setting, so that a setting that this check misses cannot hide in a line that it skips.
+proc read_settings {path {prefix ""} {settings {}}} {
     if {![file readable $path]} {
         fail "cannot read $path"
     }
     set file [open $path]
     set lines [split [read $file] \n]
     close $file
-    set settings {}
     set number 0
     foreach line $lines {
         incr number
         if {$prefix ne "" && ![string match "export $prefix*" $line]} continue
         if {[regexp {^\s*(#.*)?$} $line]} continue
+        if {[regexp {^include\s+\$\(PROJECT_DIR\)/(\S+)$} $line -> included]} {
+            set settings [read_settings $included $prefix $settings]
+            continue
+        }
+        if {[regexp {^(?:undefine|unexport)\s+([A-Z][A-Z0-9_]*)$} $line -> name]} {
+            dict unset settings $name
+            continue
+        }
         if {![regexp {^\s*(?:export\s+)?([A-Z][A-Z0-9_]*)\s*(?:\?=|:=|=)\s*(.*?)\s*$} $line -> name value]} {
             fail "$path:$number: unparsed line: $line"
         }
@@ -102,11 +110,20 @@ set orientation_names {R0 R0 MY MY MX MX R180 R180}
 # UTILIZATION
 # Standard cells (scan flops and placement's buffers included, taps left out) and macros over the slice
 # outline. The outline can only grow in steps of 8 sites by 2 rows, so the utilization can be held to
-# the target only within the share of one such step in each direction.
+# the target only within the share of one such step in each direction. A grade that pins the outline
+# (SLICE_OUTLINE) has a ceiling of its own instead (SLICE_PLACED_CEILING), at most 58%.
 if {$level eq "voq_slice"} {
     set target [expr {[setting $settings SLICE_UTILIZATION] + 0.0}]
     if {abs($target - 0.53) > 1e-9} {
         record utilization_setting $target 0.53 0
+    }
+    set pinned [expr {[dict exists $settings SLICE_OUTLINE] && [dict get $settings SLICE_OUTLINE] ne ""}]
+    if {$pinned} {
+        set ceiling [expr {[setting $settings SLICE_PLACED_CEILING] + 0.0}]
+        lassign [dict get $settings SLICE_OUTLINE] pinned_width pinned_height
+        record outline_pinned [format "%.3f x %.3f um" $die_width $die_height] "$pinned_width x $pinned_height um" \
+            [expr {abs($die_width - $pinned_width) < 1e-6 && abs($die_height - $pinned_height) < 1e-6}]
+        record ceiling_setting $ceiling "at most 0.58" [expr {$ceiling <= 0.58 + 1e-9}]
     }
     set cell_area 0.0
     set macro_area 0.0
@@ -121,9 +138,13 @@ if {$level eq "voq_slice"} {
     }
     set utilization [expr {($cell_area + $macro_area) / ($die_width * $die_height)}]
     set tolerance [expr {0.53 * (8 * $site_width / $die_width + 2 * $row_height / $die_height)}]
-    record utilization [format "%.2f%% (cells %.1f um2, macros %.1f um2)" [expr {100 * $utilization}] \
-        $cell_area $macro_area] [format "53%% +- %.2f" [expr {100 * $tolerance}]] \
-        [expr {abs($utilization - 0.53) <= $tolerance}]
+    set placed [format "%.2f%% (cells %.1f um2, macros %.1f um2)" [expr {100 * $utilization}] $cell_area $macro_area]
+    if {$pinned} {
+        record utilization $placed [format "at most %.0f%%" [expr {100 * $ceiling}]] [expr {$utilization <= $ceiling}]
+    } else {
+        record utilization $placed [format "53%% +- %.2f" [expr {100 * $tolerance}]] \
+            [expr {abs($utilization - 0.53) <= $tolerance}]
+    }
 }
 
 # MACROS

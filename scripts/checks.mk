@@ -137,7 +137,7 @@ scan-shift-top: $(TOP_PLACED).def $(SLICE_FINAL)/voq_slice.gds
 # Each exception of the top's constraints with the endpoints that it reaches on the routed top, in
 # both modes at the slow corner with the flow's parasitics; fails where one reaches nothing.
 EXCEPTIONS_DIR ?= $(CHECKS_DIR)/exceptions_top
-EXCEPTIONS_SDC ?= $(PROJECT_DIR)/constraints/voq_top.sdc
+EXCEPTIONS_SDC ?= $(PROJECT_DIR)/$(TOP_SDC)
 EXCEPTIONS_TOP_FINAL ?= $(TOP_FINAL)
 EXCEPTIONS_TOP_RESULTS ?= $(TOP_RESULTS)
 EXCEPTIONS_SLICE_VIEWS ?= $(SLICE_VIEWS)
@@ -155,13 +155,14 @@ exceptions-top: flow/scripts/top_exceptions.tcl
 	done
 
 # WORST PATHS ON RECORD
-# The three worst setup and hold paths of each level and revision, from the last sign-off runs and
-# flat timing. The reports are read as they stand, and nothing is built.
+# The three worst setup and hold paths of each level and revision of the 900 MHz part and of the
+# 1000 MHz grade, from the last sign-off runs and flat timing. The reports are read as they stand, and nothing is built.
 PATH_EXCERPTS ?= runs/worst_paths.rst
 
 .PHONY: path-excerpts
 path-excerpts:
-	tclsh scripts/path_excerpts.tcl $(PATH_EXCERPTS) $(BUILD)/signoff $(BUILD)/flat $(BUILD)/eco1/flat
+	tclsh scripts/path_excerpts.tcl $(PATH_EXCERPTS) $(BUILD)/signoff base=$(BUILD)/flat eco1=$(BUILD)/eco1/flat \
+	  eco2=$(BUILD)/eco2/flat g1000=$(BUILD)/g1000/flat
 
 # HOLD BUFFERS OF THE ROUTED SLICE
 # Hold repair's buffers in the routed base slice, by what they feed, at most 700. The stage logs of the
@@ -208,8 +209,8 @@ register-places:
 # of the sign-off power check of one revision (base or eco1)
 SRAM_POWER_RUNS ?= $(BUILD)/signoff
 SRAM_POWER_REVISION ?= base
-SRAM_POWER_DIR := $(CHECKS_DIR)/sram_power
-sram_power_suffix = $(if $(filter eco1,$(SRAM_POWER_REVISION)),_eco1)
+SRAM_POWER_DIR ?= $(CHECKS_DIR)/sram_power
+sram_power_suffix = $(if $(filter eco1 g1000,$(SRAM_POWER_REVISION)),_$(SRAM_POWER_REVISION))
 
 # $(call sram_power,LEVEL,RUN_FOLDERS) writes the table of the first run folder into SRAM_POWER_DIR and shows it
 sram_power = tclsh scripts/sram_power.tcl $(1) $(2) > $(SRAM_POWER_DIR)/$(notdir $(firstword $(2))).txt \
@@ -217,7 +218,7 @@ sram_power = tclsh scripts/sram_power.tcl $(1) $(2) > $(SRAM_POWER_DIR)/$(notdir
 	cat $(SRAM_POWER_DIR)/$(notdir $(firstword $(2))).txt
 
 sram-clock-energy:
-	@case "$(SRAM_POWER_REVISION)" in base|eco1) ;; *) echo "sram-clock-energy: no revision $(SRAM_POWER_REVISION)"; exit 1;; esac
+	@case "$(SRAM_POWER_REVISION)" in base|eco1|g1000) ;; *) echo "sram-clock-energy: no revision $(SRAM_POWER_REVISION)"; exit 1;; esac
 	mkdir -p $(SRAM_POWER_DIR)
 	$(call sram_power,slice,$(SRAM_POWER_RUNS)/voq_slice$(sram_power_suffix))
 	$(call sram_power,top,$(SRAM_POWER_RUNS)/voq_top$(sram_power_suffix) $(SRAM_POWER_RUNS)/voq_slice$(sram_power_suffix))
@@ -248,7 +249,7 @@ clock-arrivals-slice:
 	mkdir -p $(CLOCK_ARRIVALS_DIR)
 	for corner in slow fast; do \
 		ARRIVALS_CORNER=$$corner ARRIVALS_MODE=$(CLOCK_ARRIVALS_MODE) ARRIVALS_DB=$(CLOCK_ARRIVALS_RESULTS)/6_final.odb \
-		ARRIVALS_SPEF=$(CLOCK_ARRIVALS_RESULTS)/6_final.spef ARRIVALS_SDC=$(PROJECT_DIR)/constraints/voq_slice.sdc \
+		ARRIVALS_SPEF=$(CLOCK_ARRIVALS_RESULTS)/6_final.spef ARRIVALS_SDC=$(PROJECT_DIR)/$(SLICE_SDC) \
 		ARRIVALS_OUT=$(CLOCK_ARRIVALS_DIR)/$$corner.txt FLOW_HOME=$(FLOW_HOME) \
 		$(pnr_script) scripts/clock_arrivals.tcl > $(CLOCK_ARRIVALS_DIR)/$$corner.log 2>&1 \
 		|| { tail -20 $(CLOCK_ARRIVALS_DIR)/$$corner.log; exit 1; }; \
@@ -257,18 +258,28 @@ clock-arrivals-slice:
 
 # WALK LOOP
 # The setup slack of the walk loop at the slow corner on the routed slice: bank read data to the next
-# bank's read address, read enable and read clock gate
+# bank's read address, read enable and read clock gate. walk-loop times the base slice, the eco2 slice,
+# which carries ECO 1's walk priority, and the 1000 MHz grade's slice, which carries it too and aims at
+# WALK_LOOP_AIM_PS of slack; walk-loop-one times the slice of WALK_LOOP_RESULTS alone.
 WALK_LOOP_RESULTS ?= $(SLICE_RESULTS)
-WALK_LOOP_DIR := $(CHECKS_DIR)/walk_loop
+WALK_LOOP_DIR ?= $(CHECKS_DIR)/walk_loop
+WALK_LOOP_AIM_PS ?= 0
+G1000_WALK_LOOP_AIM_PS ?= 30
 
-.PHONY: walk-loop
-walk-loop:
+.PHONY: walk-loop walk-loop-one
+walk-loop-one:
 	mkdir -p $(WALK_LOOP_DIR)
 	WALK_DB=$(WALK_LOOP_RESULTS)/6_final.odb WALK_SPEF=$(WALK_LOOP_RESULTS)/6_final.spef \
-		WALK_SDC=$(PROJECT_DIR)/constraints/voq_slice.sdc FLOW_HOME=$(FLOW_HOME) \
+		WALK_SDC=$(PROJECT_DIR)/$(SLICE_SDC) WALK_AIM_PS=$(WALK_LOOP_AIM_PS) FLOW_HOME=$(FLOW_HOME) \
 		$(pnr_script) scripts/walk_loop.tcl > $(WALK_LOOP_DIR)/walk_loop.log 2>&1 \
 		|| { tail -20 $(WALK_LOOP_DIR)/walk_loop.log; exit 1; }
 	grep '^walk_loop' $(WALK_LOOP_DIR)/walk_loop.log
+
+walk-loop:
+	@echo "walk-loop: base"; $(MAKE) --no-print-directory walk-loop-one
+	@echo "walk-loop: eco2"; $(MAKE) --no-print-directory walk-loop-one WALK_LOOP_RESULTS=$(ECO2_RESULTS) \
+	  WALK_LOOP_DIR=$(abspath $(ECO2_DIR))/walk_loop
+	@echo "walk-loop: g1000"; $(MAKE) --no-print-directory g1000-walk-loop-one WALK_LOOP_AIM_PS=$(G1000_WALK_LOOP_AIM_PS)
 
 # SLICE PORT BUDGETS
 # The top's side of every slice pin on the routed hierarchy, timed flat as flat timing times it, in the
@@ -285,12 +296,13 @@ PORT_BUDGET_SLICE_RESULTS ?= $(SLICE_RESULTS)
 PORT_BUDGET_MARGIN_PS ?= 60
 PORT_BUDGET_KEPT_MARGIN_PS ?= 40
 PORT_BUDGET_CORNERS := slow fast
-PORT_BUDGET_FILES = constraints/voq_slice.sdc signoff/voq_slice_common.toml $(PORT_BUDGET_MARGIN_PS) \
+PORT_BUDGET_SLICE_TOML ?= signoff/voq_slice_budgets.toml
+PORT_BUDGET_FILES = $(SLICE_SDC) $(PORT_BUDGET_SLICE_TOML) $(PORT_BUDGET_MARGIN_PS) \
 	$(PORT_BUDGET_KEPT_MARGIN_PS) $(PORT_BUDGET_DIR)/table.rst
 
 # $(call port_budget_measure,OUT_DIR) times the hierarchy at each corner, one session each
 port_budget_measure = mkdir -p $(1) && for corner in $(PORT_BUDGET_CORNERS); do \
-	PORT_BUDGET_CORNER=$$corner PORT_BUDGET_MODE=func PORT_BUDGET_SDC=$(PROJECT_DIR)/constraints/voq_top.sdc \
+	PORT_BUDGET_CORNER=$$corner PORT_BUDGET_MODE=func PORT_BUDGET_SDC=$(PROJECT_DIR)/$(TOP_SDC) \
 	PORT_BUDGET_SLICE_NETLIST=$(PORT_BUDGET_SLICE_FINAL)/voq_slice.v PORT_BUDGET_SLICE_SPEF=$(PORT_BUDGET_SLICE_RESULTS)/6_final.spef \
 	PORT_BUDGET_TOP_NETLIST=$(PORT_BUDGET_TOP_FINAL)/voq_top.v PORT_BUDGET_TOP_SPEF=$(PORT_BUDGET_TOP_RESULTS)/6_final.spef \
 	PORT_BUDGET_OUT=$(1)/$$corner.txt FLOW_HOME=$(FLOW_HOME) \

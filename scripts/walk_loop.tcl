@@ -34,6 +34,16 @@ foreach {label pattern} {
         error "walk_loop: no path from the bank read clocks to $pattern"
     }
     set path [lindex $paths 0]
-    puts [format "walk_loop slow func %s: slack %.1f ps to %s" $label [get_property $path slack] \
+    set slack [get_property $path slack]
+    puts [format "walk_loop slow func %s: slack %.1f ps to %s" $label $slack \
         [get_full_name [get_property $path endpoint]]]
+    if {$slack < $::env(WALK_AIM_PS)} {
+        lappend short $label
+    }
 }
+# The loop must keep the aimed slack on every path
+if {[info exists short]} {
+    puts "walk_loop: MISS, [join $short {, }] under $::env(WALK_AIM_PS) ps"
+    exit 1
+}
+puts "walk_loop: every path keeps at least $::env(WALK_AIM_PS) ps"

@@ -1,4 +1,4 @@
-include = ["signoff/voq_slice.limits.toml", "signoff/voq_slice_common.toml"]
+include = ["signoff/voq_slice.limits.toml", "signoff/voq_slice_budgets.toml", "signoff/voq_slice_shared.toml"]
 design = "designs/voq_slice_eco1.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/voq_top.limits.toml", "signoff/voq_top_common.toml"]
+include = ["signoff/voq_top.limits.toml", "signoff/voq_top_budgets.toml", "signoff/voq_top_shared.toml"]
 design = "designs/voq_top.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/voq_top.limits.toml", "signoff/voq_top_common.toml"]
+include = ["signoff/voq_top.limits.toml", "signoff/voq_top_budgets.toml", "signoff/voq_top_shared.toml"]
 design = "designs/voq_top_eco2.json"
 
 # The top level is frozen, as for ECO 1: its routed database is the base top's, and only its GDS is

@@ -35,6 +35,17 @@ set width [expr {$height + $extra_width}]
 # Width on a whole number of 8 sites (0.432 um, also 9 M5 tracks), height on a pair of rows
 set width [expr {ceil($width / 0.432) * 0.432}]
 set height [expr {ceil($height / 0.54) * 0.54}]
+
+# A grade that takes the chip's slice site sets the outline (width and height, um) in SLICE_OUTLINE
+# instead, on the same grid
+if {[info exists ::env(SLICE_OUTLINE)] && $::env(SLICE_OUTLINE) ne ""} {
+    lassign $::env(SLICE_OUTLINE) width height
+    foreach {size step} [list $width 0.432 $height 0.54] {
+        if {abs($size / $step - round($size / $step)) > 1e-6} {
+            error "slice_outline: SLICE_OUTLINE $::env(SLICE_OUTLINE) is off the $step um grid"
+        }
+    }
+}
 set margin $::env(SLICE_CORE_MARGIN)
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]

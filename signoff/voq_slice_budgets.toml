@@ -1,3 +1,4 @@
+# THE 900 MHZ SLICE: CONSTRAINTS AND PORT BUDGETS
 [[mode]]
 name = "func"
 sdc = ["constraints/voq_slice.sdc"]
@@ -5,18 +6,6 @@ sdc = ["constraints/voq_slice.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/voq_slice.sdc"]
-
-# The testbench's model of the register file, which can store one write with a fault that the
-# bench arms for its bank parity cases
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["tb/voq_sram_model.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chained after placement"
 
 # PORT BUDGETS
 # The slice's budgets are the time that the top takes on its side of each pin, as the constraints
@@ -97,8 +86,3 @@ output_ns = [0.0, 0.680]
 [[timing.port]]
 name = ["drop_ready"]
 input_ns = [0.0, 0.460]
-
-[[timing.port]]
-name = ["*"]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5.0

@@ -1,11 +1,4 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/voq_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/voq_top.sdc"]
-
+# What every configuration of the top shares, of either grade
 # The testbench's model of the register file, which can store one write with a fault that the
 # bench arms for its bank parity cases
 [[macro]]
@@ -17,23 +10,6 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after placement"
-
-# PORT BUDGETS
-# Ports for which the specification gives no figure take their interface's, as the constraints do.
-[[timing.port]]
-name = ["link_ready"]
-modes = ["func"]
-output_ns = [0.0, 0.400]
-
-[[timing.port]]
-name = ["ret_credit*"]
-modes = ["func"]
-input_ns = [0.0, 0.550]
-
-[[timing.port]]
-name = ["drop_ready"]
-modes = ["func"]
-input_ns = [0.0, 0.400]
 
 # Scan ports are timed at the functional clock in both modes.
 [[timing.port]]

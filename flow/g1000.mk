@@ -1,0 +1,99 @@
+# THE 1000 MHZ GRADE
+# The function of eco2 implemented anew at a 1.0 ns clock for the same site. Its RTL is eco2's copy
+# (the frozen RTL with ECO 1's and ECO 2's patches) with the grade's own patch, if any, applied after
+# them. Every level, view and check of the grade is the 900 MHz part's target, made again under
+# build/g1000 with the grade's RTL, constraints and flow settings.
+G1000_DIR = $(BUILD)/g1000
+G1000_RTL_STAMP = $(G1000_DIR)/rtl/.patched
+G1000_PATCH := $(wildcard grade/g1000.patch)
+
+$(G1000_RTL_STAMP): eco/eco1.patch eco/eco2.patch $(G1000_PATCH) $(wildcard rtl/*/*)
+	rm -rf $(G1000_DIR)/rtl
+	mkdir -p $(G1000_DIR)
+	cp -r rtl $(G1000_DIR)/rtl
+	$(ECO1_PATCH) -d $(G1000_DIR) < eco/eco1.patch
+	$(ECO1_PATCH) -d $(G1000_DIR) < eco/eco2.patch
+	$(if $(G1000_PATCH),$(ECO1_PATCH) -d $(G1000_DIR) < $(G1000_PATCH))
+	touch $@
+
+# The grade's testbench is eco2's patched copy: the locked bench with ECO 1's and ECO 2's bench patches
+G1000_TB_STAMP = $(G1000_DIR)/tb/.patched
+
+$(G1000_TB_STAMP): $(ECO2_TB_STAMP)
+	rm -rf $(G1000_DIR)/tb
+	mkdir -p $(G1000_DIR)
+	cp -r $(ECO2_DIR)/tb $(G1000_DIR)/tb
+	touch $@
+
+G1000_TB_SOURCES = $(addprefix $(G1000_DIR)/,$(TB_SOURCES))
+
+.PHONY: g1000-rtl g1000-tb
+g1000-rtl: $(G1000_RTL_STAMP)
+g1000-tb: $(G1000_TB_STAMP)
+
+# $(G1000_MAKE) TARGET makes a target of the 900 MHz part for the grade
+G1000_MAKE = $(MAKE) --no-print-directory BUILD=$(G1000_DIR) \
+	SLICE_RTL="$(addprefix $(G1000_DIR)/,$(SLICE_RTL))" TOP_RTL="$(addprefix $(G1000_DIR)/,$(TOP_RTL))" \
+	SLICE_CONFIG=flow/voq_slice_g1000/config.mk TOP_CONFIG=flow/voq_top_g1000/config.mk \
+	SLICE_SDC=constraints/voq_slice_g1000.sdc TOP_SDC=constraints/voq_top_g1000.sdc \
+	SLICE_SDC_FILES="constraints/voq_slice_g1000.sdc constraints/voq_slice.sdc" \
+	TOP_SDC_FILES="constraints/voq_top_g1000.sdc constraints/voq_top.sdc" \
+	PORT_BUDGET_SLICE_TOML=signoff/voq_slice_g1000_budgets.toml TB_PERIOD_NS=1.0 \
+	SYNTH_GOAL=$(G1000_SYNTH_GOAL)
+
+# g1000-TARGET: the target TARGET of the grade, for instance g1000-place-slice or g1000-walk-loop
+g1000-%: $(G1000_RTL_STAMP)
+	$(G1000_MAKE) $*
+
+# Both levels of the grade to GDS, with the slice's views
+.PHONY: g1000-layout
+g1000-layout: $(G1000_RTL_STAMP)
+	$(G1000_MAKE) final-slice views-slice final-top
+
+# PORT TRACE AGAINST RELEASE 1.2
+# The sustained workload on eco2's RTL of release 1.2 (commit G1000_PRIOR, with ECO 1's and ECO 2's
+# patches of that commit) and on the grade's RTL, both with the grade's testbench (eco2's) and both at
+# the grade's clock period. Every port must agree in every clk cycle.
+G1000_PRIOR ?= 4baba00
+G1000_TRACE_DIR = $(G1000_DIR)/trace
+
+.PHONY: g1000-trace-compare
+g1000-trace-compare: $(G1000_RTL_STAMP) $(G1000_TB_STAMP) $(TB_DIR)/voq_icg_model.sv
+	rm -rf $(G1000_TRACE_DIR)
+	mkdir -p $(G1000_TRACE_DIR)/prior
+	git archive $(G1000_PRIOR) rtl eco/eco1.patch eco/eco2.patch | tar -x -C $(G1000_TRACE_DIR)/prior
+	git rev-parse $(G1000_PRIOR) > $(G1000_TRACE_DIR)/prior/commit
+	$(ECO1_PATCH) -d $(G1000_TRACE_DIR)/prior < $(G1000_TRACE_DIR)/prior/eco/eco1.patch
+	$(ECO1_PATCH) -d $(G1000_TRACE_DIR)/prior < $(G1000_TRACE_DIR)/prior/eco/eco2.patch
+	$(MAKE) --no-print-directory trace-run TRACE_FOLDER=$(G1000_TRACE_DIR)/eco2 TRACE_ROOT=$(G1000_TRACE_DIR)/prior \
+	  TB_SOURCES="$(G1000_TB_SOURCES)" TB_PERIOD_NS=1.0
+	$(MAKE) --no-print-directory trace-run TRACE_FOLDER=$(G1000_TRACE_DIR)/g1000 TRACE_ROOT=$(G1000_DIR) \
+	  TB_SOURCES="$(G1000_TB_SOURCES)" TB_PERIOD_NS=1.0
+	tclsh scripts/trace_compare.tcl $(G1000_TRACE_DIR)/eco2/$(TRACE_RUN).log $(G1000_TRACE_DIR)/g1000/$(TRACE_RUN).log
+
+# OWN CHECKS OF THE GRADE
+# Those of the 900 MHz part, made for the grade by its own make where the target serves both, and
+# these, which name the grade's files: the four-state bench run, the SRAM clock energy from the grade's
+# sign-off power tables, and the spare cells of both levels, judged by release 1.2's rule, which the
+# grade's settings take from the 900 MHz settings unchanged.
+.PHONY: g1000-bench-four-state g1000-sram-clock-energy g1000-spare-cells g1000-spare-cells-top
+g1000-bench-four-state: $(G1000_RTL_STAMP) $(G1000_TB_STAMP)
+	$(MAKE) --no-print-directory bench-four-state TB_DIR=$(G1000_DIR)/bench TB_RTL_ROOT=$(G1000_DIR) \
+	  TB_SOURCES="$(G1000_TB_SOURCES)" TB_PERIOD_NS=1.0
+
+g1000-sram-clock-energy:
+	$(MAKE) --no-print-directory sram-clock-energy SRAM_POWER_REVISION=g1000 \
+	  SRAM_POWER_DIR=$(abspath $(G1000_DIR))/checks/sram_power
+
+g1000-spare-cells:
+	$(call spare_cells,$(SLICE_CONFIG),base,base=$(abspath $(G1000_DIR))/voq_slice/final/voq_slice.def,\
+	  $(abspath $(G1000_DIR))/checks/spare_cells/slice.txt)
+
+g1000-spare-cells-top:
+	$(call spare_cells,$(TOP_CONFIG),base,base=$(abspath $(G1000_DIR))/voq_top/final/voq_top.def,\
+	  $(abspath $(G1000_DIR))/checks/spare_cells/top.txt)
+
+G1000_CHECKS := g1000-check-targets-slice g1000-check-targets-top g1000-slvt-share-slice g1000-slvt-share-top \
+	g1000-scan-shift-slice g1000-scan-shift-top g1000-trace-compare g1000-flat-timing g1000-bench-four-state \
+	g1000-exceptions-top g1000-hold-buffers-slice g1000-check-port-budgets g1000-clock-arrivals-slice \
+	g1000-sram-clock-energy g1000-spare-cells g1000-spare-cells-top check-same-site check-same-site-faults
