@@ -12,14 +12,15 @@ source [file join [file dirname [info script]] voq_slice.sdc]
 # The first figures came from the 900 MHz top of record run R5r. The grade's tops of runs G4, G5 and
 # G6, each rebuilt on the slice of the figures before, moved groups by up to 127 ps, so that each
 # figure set from the last top alone left others too little. These figures take the most of the
-# three tops for each group (Port budgets in the grade's engineering notes).
+# three tops for each group, and desc_ready, which the top of run G9 left 34.1 ps, is raised by the
+# same rule from that top (Port budgets in the grade's engineering notes).
 
 # Link and dequeue, west group
 input_budget $outside 660 [get_ports {link_valid link_data[*] deq_valid deq_queue[*]}]
 output_budget $outside 670 [get_ports {link_ready deq_ready}]
 output_budget $outside 650 [get_ports desc_valid]
 output_budget $outside 650 [get_ports {desc_data[*]}]
-input_budget $outside 400 [get_ports desc_ready]
+input_budget $outside 430 [get_ports desc_ready]
 
 # Register bus, time base, reset and test, middle group
 input_budget $outside 560 [get_ports {reg_valid reg_write reg_addr[*] reg_wdata[*]}]

@@ -186,8 +186,11 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_SDC_FILES) $(TOP_CONFIG) $(SLIC
 	$(call flow_sdc,$(TOP_SDC),$(TOP_RESULTS))
 	$(top_orfs) do-1_synth
 
+# A grade names release 1.2's routed top in TOP_PIN_REFERENCE, whose pins its top takes
+TOP_PIN_REFERENCE ?=
+
 $(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_RESULTS)/1_synth.odb flow/scripts/top_outline.tcl \
-		flow/scripts/top_pins.tcl flow/scripts/scan_swap.tcl
+		flow/scripts/top_pins.tcl flow/scripts/scan_swap.tcl $(TOP_PIN_REFERENCE)
 	$(top_orfs) do-2_1_floorplan do-2_floorplan.sdc
 
 $(TOP_RESULTS)/2_2_floorplan_macro.odb: $(TOP_RESULTS)/2_1_floorplan.odb flow/scripts/top_macros.tcl

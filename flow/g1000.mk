@@ -4,6 +4,11 @@
 # them. Every level, view and check of the grade is the 900 MHz part's target, made again under
 # build/g1000 with the grade's RTL, constraints and flow settings.
 G1000_DIR = $(BUILD)/g1000
+G1000_SLICE_RESULTS = $(abspath $(G1000_DIR))/voq_slice/results/asap7/voq_slice/base
+G1000_SLICE_FINAL = $(abspath $(G1000_DIR))/voq_slice/final
+G1000_SLICE_VIEWS = $(abspath $(G1000_DIR))/voq_slice/views
+G1000_TOP_RESULTS = $(abspath $(G1000_DIR))/voq_top/results/asap7/voq_top/base
+G1000_TOP_FINAL = $(abspath $(G1000_DIR))/voq_top/final
 G1000_RTL_STAMP = $(G1000_DIR)/rtl/.patched
 G1000_PATCH := $(wildcard grade/g1000.patch)
 
@@ -39,7 +44,7 @@ G1000_MAKE = $(MAKE) --no-print-directory BUILD=$(G1000_DIR) \
 	SLICE_SDC_FILES="constraints/voq_slice_g1000.sdc constraints/voq_slice.sdc" \
 	TOP_SDC_FILES="constraints/voq_top_g1000.sdc constraints/voq_top.sdc" \
 	PORT_BUDGET_SLICE_TOML=signoff/voq_slice_g1000_budgets.toml TB_PERIOD_NS=1.0 \
-	SYNTH_GOAL=$(G1000_SYNTH_GOAL)
+	SYNTH_GOAL=$(G1000_SYNTH_GOAL) TOP_PIN_REFERENCE=$(abspath $(TOP_FINAL))/voq_top.def
 
 # g1000-TARGET: the target TARGET of the grade, for instance g1000-place-slice or g1000-walk-loop
 g1000-%: $(G1000_RTL_STAMP)
@@ -47,7 +52,7 @@ g1000-%: $(G1000_RTL_STAMP)
 
 # Both levels of the grade to GDS, with the slice's views
 .PHONY: g1000-layout
-g1000-layout: $(G1000_RTL_STAMP)
+g1000-layout: $(G1000_RTL_STAMP) $(TOP_FINAL)/voq_top.gds
 	$(G1000_MAKE) final-slice views-slice final-top
 
 # PORT TRACE AGAINST RELEASE 1.2
@@ -97,3 +102,13 @@ G1000_CHECKS := g1000-check-targets-slice g1000-check-targets-top g1000-slvt-sha
 	g1000-scan-shift-slice g1000-scan-shift-top g1000-trace-compare g1000-flat-timing g1000-bench-four-state \
 	g1000-exceptions-top g1000-hold-buffers-slice g1000-check-port-budgets g1000-clock-arrivals-slice \
 	g1000-sram-clock-energy g1000-spare-cells g1000-spare-cells-top check-same-site check-same-site-faults
+
+# PICTURES OF THE GRADE
+runs/voq_slice_g1000_layout.png: $(G1000_SLICE_FINAL)/voq_slice.gds flow/scripts/layout_image.tcl
+	$(call layout_image,$(G1000_SLICE_FINAL)/voq_slice.def,$(SRAM_LEF),$@,$(G1000_DIR)/voq_slice/logs/layout_image.log)
+
+runs/voq_top_g1000_layout.png: $(G1000_TOP_FINAL)/voq_top.gds flow/scripts/layout_image.tcl
+	$(call layout_image,$(G1000_TOP_FINAL)/voq_top.def,$(G1000_SLICE_VIEWS)/voq_slice.lef,$@,$(G1000_DIR)/voq_top/logs/layout_image.log)
+
+.PHONY: g1000-pictures
+g1000-pictures: runs/voq_slice_g1000_layout.png runs/voq_top_g1000_layout.png

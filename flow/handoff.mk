@@ -70,12 +70,8 @@ $(HANDOFF_ECO2)/voq_top_typical.lib: $(ECO2_TOP_FINAL)/voq_top.gds $(ECO2_VIEWS)
 handoff-eco2: $(HANDOFF_ECO2)/voq_top.gds $(HANDOFF_ECO2)/voq_top_typical.lib
 
 # THE 1000 MHZ GRADE
-# Its own top and slice under build/g1000, with its constraints and the 900 MHz files that they read
-G1000_SLICE_RESULTS = $(abspath $(G1000_DIR))/voq_slice/results/asap7/voq_slice/base
-G1000_SLICE_FINAL = $(abspath $(G1000_DIR))/voq_slice/final
-G1000_SLICE_VIEWS = $(abspath $(G1000_DIR))/voq_slice/views
-G1000_TOP_RESULTS = $(abspath $(G1000_DIR))/voq_top/results/asap7/voq_top/base
-G1000_TOP_FINAL = $(abspath $(G1000_DIR))/voq_top/final
+# Its own top and slice under build/g1000 (flow/g1000.mk), with its constraints and the 900 MHz files
+# that they read
 G1000_SDC_FILES = constraints/voq_top_g1000.sdc constraints/voq_slice_g1000.sdc constraints/voq_top.sdc \
 	constraints/voq_slice.sdc
 

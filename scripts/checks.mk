@@ -407,3 +407,29 @@ spare-cells-faults: $(SLICE_PLACED).def
 	grep -x 'spare_cells: base: no complete NETS section in $(SPARE_FAULTS)/cut.def' $(SPARE_FAULTS)/cut.log
 	! $(call spare_case,base=$(SPARE_FAULTS)/absent.def,absent)
 	grep -x 'spare_cells: base: cannot read $(SPARE_FAULTS)/absent.def' $(SPARE_FAULTS)/absent.log
+
+# LAYOUTS OF THE 900 MHZ PART
+# The final DEF and netlist of each of the six 900 MHz configurations stand byte for byte as in the
+# record run R5r of release 1.2, whose SHA-256 sums runs/layout_checksums_900.txt holds (written by
+# layout-checksums from R5r's build). check-layout-checksums fails on a changed or missing file, and
+# check-layout-checksums-faults sees it fail on a list with one sum altered.
+LAYOUT_CHECKSUMS := runs/layout_checksums_900.txt
+LAYOUT_FILES_900 := voq_slice/final/voq_slice.def voq_slice/final/voq_slice.v voq_top/final/voq_top.def \
+	voq_top/final/voq_top.v eco1/voq_slice/final/voq_slice.def eco1/voq_slice/final/voq_slice.v \
+	eco1/voq_top/final/voq_top.def eco1/voq_top/final/voq_top.v eco2/voq_slice/final/voq_slice.def \
+	eco2/voq_slice/final/voq_slice.v eco2/voq_top/final/voq_top.def eco2/voq_top/final/voq_top.v
+
+.PHONY: layout-checksums check-layout-checksums check-layout-checksums-faults
+layout-checksums:
+	cd $(BUILD) && sha256sum $(LAYOUT_FILES_900) > $(PROJECT_DIR)/$(LAYOUT_CHECKSUMS)
+
+check-layout-checksums:
+	cd $(BUILD) && sha256sum --check --strict $(PROJECT_DIR)/$(LAYOUT_CHECKSUMS)
+
+check-layout-checksums-faults:
+	mkdir -p $(CHECKS_DIR)/layout_checksums
+	sed '1s/^./0/;1s/^00/10/' $(LAYOUT_CHECKSUMS) > $(CHECKS_DIR)/layout_checksums/altered.txt
+	! cmp -s $(LAYOUT_CHECKSUMS) $(CHECKS_DIR)/layout_checksums/altered.txt
+	cd $(BUILD) && ! sha256sum --check --strict $(CHECKS_DIR)/layout_checksums/altered.txt \
+	  > $(CHECKS_DIR)/layout_checksums/altered.log 2>&1
+	grep -x 'voq_slice/final/voq_slice.def: FAILED' $(CHECKS_DIR)/layout_checksums/altered.log

@@ -29,7 +29,7 @@ output_ns = [0.0, 0.650]
 
 [[timing.port]]
 name = ["desc_ready"]
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.430]
 
 [[timing.port]]
 name = ["reg_valid", "reg_write", "reg_addr*", "reg_wdata*"]

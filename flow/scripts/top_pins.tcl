@@ -32,6 +32,54 @@ if {[dict size $ports]} {
     error "top_pins: ports in no group: [dict keys $ports]"
 }
 
+# PINS OF A REFERENCE
+# A grade that takes the chip's site sets TOP_PIN_REFERENCE to the routed DEF of release 1.2's top:
+# every signal pin then takes that DEF's layer and rectangle, and no pin is placed anew. A pin of the
+# netlist that the DEF lacks, or of the DEF that the netlist lacks, stops the floorplan.
+if {[info exists ::env(TOP_PIN_REFERENCE)] && $::env(TOP_PIN_REFERENCE) ne ""} {
+    set reference $::env(TOP_PIN_REFERENCE)
+    if {[catch {open $reference} file]} {
+        error "top_pins: cannot read $reference"
+    }
+    set text [read $file]
+    close $file
+    if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $text -> def_units]} {
+        error "top_pins: $reference gives no distance units"
+    }
+    if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins_text]} {
+        error "top_pins: $reference has no PINS section"
+    }
+    set scale [expr {double([$block getDbUnitsPerMicron]) / $def_units}]
+    set tech [ord::get_db_tech]
+    set placed 0
+    foreach entry [regexp -all -inline {\n    - [^;]*;} $pins_text] {
+        set entry [string map {\n " "} $entry]
+        if {[regexp {\+ USE (POWER|GROUND)} $entry]} continue
+        if {![regexp {^\s*- (\S+) \+ NET [^+]*\+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) N ;$} \
+                  $entry -> name layer x0 y0 x1 y1 x y]} {
+            error "top_pins: unparsed pin in $reference: [string range $entry 0 120]"
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "top_pins: $reference has pin $name, which the netlist lacks"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] \
+            [expr {round(($x + $x0) * $scale)}] [expr {round(($y + $y0) * $scale)}] \
+            [expr {round(($x + $x1) * $scale)}] [expr {round(($y + $y1) * $scale)}]
+        $bpin setPlacementStatus FIRM
+        incr placed
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {![llength [$bterm getBPins]]} {
+            error "top_pins: pin [$bterm getName] is not in $reference"
+        }
+    }
+    puts "Top pins: $placed signal pins as in $reference"
+    return
+}
+
 # M7 STRAPS
 # The supply straps on M7 (TOP_M7_STRAPS: width, spacing, pitch and offset, as top_pdn.tcl draws them)
 # are not built yet, but south pins beside them are hemmed in, so the stretches that they will cover,
