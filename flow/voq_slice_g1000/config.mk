@@ -12,6 +12,10 @@ export SLICE_OUTLINE = 84.672 84.24
 export SLICE_PLACED_CEILING = 0.58
 
 # CLOCK TREE
+# Hold repair aims at 12 ps (15 ps at 900 MHz): at 15 ps the grade's routed slice held 795 hold
+# buffers, 455 of them at scan inputs, and at 12 ps 354, with 10.1 ps of hold at FF in sign-off
+# (runs G10 and G11)
+export HOLD_SLACK_MARGIN = 12
 # ECO 1 and ECO 2 are synthesized with the rest of the grade, so no setup is held in hand for them
 undefine SLICE_ECO_HEADROOM
 unexport SLICE_ECO_HEADROOM
