@@ -7,7 +7,8 @@ the plan added cases S1 to S6. Release 1.1 changed the architecture (clock gates
 ports, their clock tree, the scan order, the slice budgets), and a reading of that change by a
 reader who had no part in it added cases G1 to G6. Release 1.2 adds spare cells to the base and ECO 2
 as a change in metal only, and a reading of that plan against the landed release 1.1 added cases H1
-to H5. The table keeps each finding, its fix and the
+to H5. Release 2.0 adds the 1000 MHz grade, and a reading of its plan added cases J1 to J5. The
+table keeps each finding, its fix and the
 test or run that covers it. Test names are runs of the testbench (``+test=NAME``) described in the verification
 notes.
 
@@ -213,3 +214,46 @@ notes.
        of the layout's hold flop, so equivalence compares unlike next states.
      - Spares are physical only, placed by the flow, and none is in the RTL.
      - coverage and equivalence of all six configurations, ``eco2-equiv-layout``
+   * - J1
+     - high
+     - The grade's plan took the walk loop from the ``base`` slice, while the grade carries ECO 1's
+       walk priority, which puts seven gate levels behind the walker's chunk select where ``base``
+       has two, and ``make walk-loop`` timed only ``base``.
+     - The walk loop with ECO 1 in it is the grade's first path: ``make walk-loop`` times ``base``,
+       ``eco2`` and the grade's slice, and fails where the grade keeps less than 30 ps.
+     - ``make walk-loop`` on the grade's routed slice: +156.4 ps at SS (G8); ``voq_slice_g1000``
+       sign-off
+   * - J2
+     - high
+     - The slice's port budgets lay in the 900 MHz slice's configuration and could only rise. At those
+       budgets the ``slice_id`` to ``desc_data`` feedthrough goes negative at 1.0 ns, which no RTL
+       change mends.
+     - The grade's budgets are a file of its own, set first from R5r's top sides plus 60 ps and then
+       from the grade's tops, falling as well as rising. ``slice_id``, which the top ties, is a group
+       of its own.
+     - ``voq_slice_g1000`` sign-off at SS and FF; ``make g1000-check-port-budgets`` (every group keeps
+       at least 40 ps on G8's hierarchy)
+   * - J3
+     - medium
+     - The lock check needs every locked file, so a checkout of 4baba00 (no grade limits) or 007cde8
+       (no ``eco/eco2_tb.patch`` either) fails it on every configuration.
+     - The README's rebuild notes say which files the lock gained since each release, which none of
+       its configurations reads, and how to take them from release 2.0's commit.
+     - ``signoff lock`` on clones of 4baba00 and 007cde8 before and after adding them
+       (``runs/release_2_0.rst``)
+   * - J4
+     - medium
+     - A hardened slice stands in the top's design with no parameter override, so a grade parameter
+       could change only synthesis, and the grade's RTL checks would read the RTL at its default.
+     - A change of the grade is a patch applied to a copy (``grade/g1000.patch``); flow variables
+       serve the layout only.
+     - the grade's ``design``, ``rtl``, ``levels`` and ``equiv`` checks in sign-off; ``make
+       check-layout-checksums`` on the six 900 MHz layouts
+   * - J5
+     - medium
+     - One width step of the slice grows the top past its die-area goal, so the outline must be
+       pinned, and the 53% band leaves too little room for a restructured netlist.
+     - ``SLICE_OUTLINE`` pins the slice's outline, and the grade has a ceiling of its own, at most 58%
+       placed, with the routing overflow aim as its test of routability.
+     - ``make g1000-check-targets-slice`` (53.84% placed, G8); both die-area goals in sign-off;
+       ``make check-same-site``

@@ -445,3 +445,61 @@ Estimates
   larger drop in the top than the 0.42% of R3r.
 - Power comes from a simulation without cell delays, so glitch power is left out.
 - Both corners use the flow's one set of extraction rules.
+
+The 1000 MHz grade
+------------------
+
+Release 2.0 adds a faster grade of the block, ``g1000``: the function of ``eco2`` at a 1.0 ns
+``clk``, for the same site. Its outline (396.144 x 198.45 um), signal pins (name, layer and
+rectangle), supply pins and slice places are release 1.2's (``make check-same-site``), so the chip's
+floorplan takes either grade. Its views are in ``build/handoff/g1000`` under the same file names,
+with the grade's constraint files beside the 900 MHz ones that they read. The grade's engineering
+notes give its runs and say what of its sign-off was run: the grade is not yet signed off, and the
+figures below are those of its runs as named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - View
+     - 900 MHz (``base``, ``eco1``, ``eco2``)
+     - ``g1000``
+   * - Function
+     - as each revision gives it
+     - as ``eco2``, cycle for cycle at every port (``make g1000-trace-compare``)
+   * - ``clk``
+     - 1111.1 ps
+     - 1000.0 ps; ``ring_clk`` 4 ns and the 10 ns shift clock as at 900 MHz
+   * - Port budgets on ``clk``
+     - cell bus 600, link 400, dequeue 450, credits 500, returns 550, drop report 400 ps
+     - the same shares of the period: 540, 360, 405, 450, 495 and 360 ps; ``link_ready``,
+       ``ret_credit`` and ``drop_ready`` take their interface's figure, as at 900 MHz
+   * - Register ring
+     - 1.6 ns on ``ring_clk``
+     - the same
+   * - Constraints
+     - ``voq_top.sdc``, ``voq_slice.sdc``
+     - ``voq_top_g1000.sdc`` and ``voq_slice_g1000.sdc``, which read the 900 MHz files from their
+       own folder; keep the four together
+   * - Timing views
+     - ``voq_top_{slow,fast,typical}.lib`` of each revision
+     - the grade's own, written from its routed top in the same way; they are not interchangeable
+       with the 900 MHz views
+   * - Power, sustained workload
+     - 16.15 mW a slice, 143.64 mW the top with its slices (``eco2``, R5r)
+     - 16.50 mW a slice at 1000 MHz (G10); the top has no whole sign-off yet
+   * - Static drop
+     - 0.22% slice, 0.60% top
+     - 0.24% slice (G10); the top not yet run
+   * - TICK for 1 us
+     - 900 (the reset value)
+     - 1000: write TICK at start-up
+   * - Scan
+     - chains as listed under Scan
+     - the same chains and ports; flop counts follow the grade's netlist
+
+Ages count cycles of ``clk``: the time base advances once every TICK cycles. At the reset value of
+900 the grade's time unit is 0.9 us and its ages count 11.1% faster than the 900 MHz part's, so
+age limits and starvation windows written for the 900 MHz part expire 10% sooner. Write TICK = 1000
+in start-up step 2 (Start-up and ``rst_n``) to keep one time unit at 1 us, and keep the ingress
+core's count at the same TICK.

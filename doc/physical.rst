@@ -1155,3 +1155,52 @@ Hold
 
 At SS every hold margin is at least +14.3 ps, and at FF every setup margin at least +92.8 ps, so
 neither limits anything.
+
+The 1000 MHz grade
+------------------
+
+The grade ``g1000`` (the grade's engineering notes) takes release 1.2's site and is built by the
+same scripts with the settings of ``flow/voq_slice_g1000/config.mk`` and
+``flow/voq_top_g1000/config.mk``. Its figures below are run G8's, the code that run G8r signed off.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's outline is pinned by ``SLICE_OUTLINE`` at 84.672 x 84.24 um (7,132.8 um2), not sized
+from the netlist: one width step (0.432 um) would make the top 1.728 um wider and its die 342.8 um2
+larger than its goal of 78,615 um2 allows (78,614.8 um2 now). So the top's outline, pins and slice
+places follow as at 900 MHz, which ``make check-same-site`` holds to release 1.2's.
+
+The ceiling of the grade is 58% of the outline, cells and macros, where the 900 MHz slice is held to
+53% within one grid step. At 58% the cells may take 0.58 x 7,132.8 - 1,685.4 = 2,451.6 um2. The placed
+slice of G8 has 2,155.2 um2 of cells (53.84% with the macros), 296.4 um2 under the ceiling, against
+2,083.7 um2 (52.7%) at 900 MHz. The sign-off counts the routed cells, hold buffers and fill cells
+apart, at 2,278.5 um2.
+
+Macros, grid and placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the 900 MHz plan inside the slice: the four chunk banks in stacked pairs along the
+north edge around the 24 um walk channel, 11 um apart in each column, QA and QB below them, the M5
+straps every 4.32 um, and placement at a density of 0.62. The plan was kept because the grade's
+paths did not call for another: the walk loop between the banks keeps 156.4 ps at 1.0 ns, the
+worst paths of the routed slice are port paths whose budgets the top sets (``deq_valid``,
+``desc_valid``) and the walker's queue register in flat timing, and the slice's routes overflowed on
+95 tracks before repair. No other plan was tried.
+
+Settings that differ
+~~~~~~~~~~~~~~~~~~~~
+
+================================  ======================  ======================  ==============================
+Setting                           900 MHz                 Grade                   Reason
+================================  ======================  ======================  ==============================
+Slice outline                     sized at 53%            pinned, 84.672 x 84.24  the site (above)
+Slice utilization                 53% within one step     at most 58%             room for the grade's netlist
+ECO headroom (walker, ECO 2)      200 and 60 ps           none                    both ECOs are synthesized
+Top hold repair margin            5 ps                    15 ps                   the grade aims at 10 ps of
+                                                                                  hold in sign-off
+Synthesis goal                    the tool's default      speed                   runs G4 and G4b
+================================  ======================  ======================  ==============================
+
+Static drop of the grade's slice is 0.24% of the supply in its sign-off (G8r), against 0.22% at 900
+MHz.

@@ -454,6 +454,20 @@ of ``tests/cases/drop_merge`` to a copy of the merge (one ignores the pointer, o
 copy) and must see the compare fail; both fail within the first three cycles. Both are own checks of ``make
 signoff``, and not of CI, since they read the prior RTL from the repository's history.
 
+The 1000 MHz grade
+------------------
+
+The grade's RTL is eco2's with the grade's patch of the credit tracker (the grade's engineering
+notes), and its bench is eco2's: the locked bench with both ECO bench patches. The sign-off of
+``voq_slice_g1000`` and ``voq_top_g1000`` runs every run of it at the grade's period, 1.0 ns, from
+the designs' clock, with coverage and mutants on the grade's RTL; ``make g1000-bench-four-state`` runs
+``latency`` in the four-state simulator at 1.0 ns. ``make g1000-trace-compare`` runs the sustained
+workload on eco2's RTL of release 1.2 (commit 4baba00) and on the grade's, both at a 1.0 ns ``clk``,
+and fails unless every port agrees in every cycle; a ring access lands in a ``clk`` cycle that
+depends on its phase against the 4 ns ``ring_clk``, so both RTLs run at the same period. It reads the
+prior RTL from the repository's history, so it is an own check of ``make signoff`` and not of CI.
+CI runs the grade's lock, design and bench checks at both levels.
+
 Running
 -------
 

@@ -112,3 +112,14 @@ runs/voq_top_g1000_layout.png: $(G1000_TOP_FINAL)/voq_top.gds flow/scripts/layou
 
 .PHONY: g1000-pictures
 g1000-pictures: runs/voq_slice_g1000_layout.png runs/voq_top_g1000_layout.png
+
+# CONGESTION MAP OF THE GRADE'S TOP
+# The gcells over capacity in the global router's report before repair, over the routed top's die and
+# slices, with their count in the spine and elsewhere
+runs/voq_top_g1000_congestion.png: $(G1000_TOP_FINAL)/voq_top.gds scripts/top_congestion_map.tcl
+	tclsh scripts/top_congestion_map.tcl $(G1000_DIR)/voq_top/congestion_map.ppm $(G1000_TOP_FINAL)/voq_top.def \
+	  $(abspath $(G1000_DIR))/voq_top/reports/asap7/voq_top/base/congestion.rpt
+	convert $(G1000_DIR)/voq_top/congestion_map.ppm -colors 16 $@
+
+.PHONY: g1000-congestion-map
+g1000-congestion-map: runs/voq_top_g1000_congestion.png

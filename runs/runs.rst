@@ -274,10 +274,50 @@ R5       all     release run: make signoff       +51.6      0      +13.8   46, 1
                  all six PASS under the release
                  bars, every own check passes,
                  layouts equal R5r's, 101 min
+R6r      all     sign-off --record of the six    +51.6      0      +13.8   46, 155   0        2,202 um2, 58%    ``release_2_0.rst``
+                 900 MHz configurations on
+                 layouts equal to R5r's: all
+                 six PASS, runs/signoff.csv
+                 rows unchanged
+G1       grade   eco2 at 1.0 ns to GDS, on the   -34.0      n/a    +10.2   n/a       n/a      n/a               ``release_2_0.rst``
+                 900 MHz flow settings by
+                 fault: slice timing FAIL
+                 (credit tracker to QB)
+G2       grade   credit tracker patch: slice     +10.2      0      +14.2   n/a       n/a      n/a               ``release_2_0.rst``
+                 timing PASS; top timing FAIL
+                 on the slice view's least
+                 period by 0.5 ps
+G3       grade   synthesis for speed             +4.2       0      +12.6   19, 611   n/a      n/a               ``release_2_0.rst``
+G4       grade   the grade's own flow settings,  +38.5      0      +12.4   41, 489   n/a      n/a               ``release_2_0.rst``
+                 budgets from R5r's top: slice
+                 and top timing PASS, one
+                 budget over
+G4b      grade   G4 with the default synthesis   +20.0      n/a    n/a     106       n/a      n/a               ``release_2_0.rst``
+                 goal, timed by our own session
+G4c      grade   G4 without the credit tracker   +39.7      n/a    n/a     n/a       n/a      n/a               ``release_2_0.rst``
+                 patch, timed by our own
+                 session
+G5       grade   slice budgets from G4's top:    n/a        n/a    n/a     46, 514   n/a      n/a               ``release_2_0.rst``
+                 six groups under 40 ps
+G6       grade   six budgets raised: one group   n/a        n/a    n/a     186, 698  n/a      n/a               ``release_2_0.rst``
+                 over, five under 40 ps
+G7       grade   the most of G4 to G6: budgets   -2.9       n/a    +11.2   62, 478   n/a      n/a               ``release_2_0.rst``
+                 pass; slice timing FAIL
+                 (slice_id to desc_data)
+G8       grade   slice_id a group of its own:    +14.4      0      +14.0   95, 100   n/a      2,155 um2, 54%    ``release_2_0.rst``
+                 slice, top and flat timing
+                 PASS, budgets pass
+G8r      grade   sign-off --record of            +14.4      0      +14.0   95, 100   0        2,279 um2, 59%    ``release_2_0.rst``
+                 voq_slice_g1000 and
+                 voq_top_g1000 on G8:
+                 slice PASS, top stopped
 =======  ======  ==============================  =========  =====  ======  ========  =======  ================  ================================
 
 The hold figures up to global routing are the repair's final slack against its 10 ps margin (slice)
 and 5 ps margin (top). Run S1's figures are those of the placement check, before hold repair.
 
 Pictures of the routed levels: ``voq_slice_layout.png`` and ``voq_top_layout.png``
-(``make picture-slice picture-top``, drawn from the final DEF).
+(``make picture-slice picture-top``, drawn from the final DEF), and of the 1000 MHz grade's,
+``voq_slice_g1000_layout.png`` and ``voq_top_g1000_layout.png`` (``make g1000-pictures``, run G11).
+The grade's runs G1 to G8r give the slice's figures in the slack columns and both levels' overflow;
+their top figures are in ``release_2_0.rst``.

@@ -1,0 +1,238 @@
+The 1000 MHz grade
+==================
+
+The grade ``g1000`` is the function of revision ``eco2`` (ECO 1's walk priority and ECO 2's flush
+hold) implemented anew from its RTL at a 1.0 ns clock, for the same site in the chip as the 900 MHz
+part. Its configurations are ``voq_slice_g1000`` and ``voq_top_g1000``, each with the limits of the
+same name, and it builds under ``build/g1000``. The 900 MHz part's RTL, flow and layouts stand as
+released (see Same site and the 900 MHz layouts).
+
+Every figure below names the run that made it. Runs G1 to G11 are the grade's trial and closure; ``runs/runs.rst`` lists
+them, and ``runs/release_2_0.rst`` holds excerpts of their reports.
+
+How the grade is built
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - Where and how
+   * - RTL
+     - ``make g1000-rtl``: a copy of ``rtl/`` under ``build/g1000/rtl`` with ECO 1's patch, ECO 2's
+       patch and then the grade's own, ``grade/g1000.patch``. No parameter carries a change of the
+       grade, since a hardened slice stands in the top's design with no parameter override.
+   * - Testbench
+     - ``make g1000-tb``: eco2's patched copy, the locked bench with both ECO bench patches, run at
+       the grade's period (``+period_ns=1.0``, from the designs' clock).
+   * - Constraints
+     - ``constraints/voq_slice_g1000.sdc`` and ``constraints/voq_top_g1000.sdc`` set the 1000 ps
+       period and read the 900 MHz files beside them, which leave their budgets on ``clk`` to the
+       grade's file when it sets ``grade_budgets``. The register ring, scan ports, uncertainty,
+       derates, resets and crossings are the 900 MHz files' own lines.
+   * - Flow settings
+     - ``flow/voq_slice_g1000/config.mk`` and ``flow/voq_top_g1000/config.mk`` take the 900 MHz
+       settings and change the outline (pinned), the ECO headroom (none) and the top's hold margin.
+   * - Synthesis
+     - The grade builds for speed (``G1000_SYNTH_GOAL`` in ``tools/tools.mk``, run G4 against G4b).
+   * - Targets
+     - ``make g1000-TARGET`` makes any target of the 900 MHz part for the grade (``flow/g1000.mk``),
+       for instance ``g1000-layout``, ``g1000-flat-timing`` or ``g1000-check-port-budgets``.
+
+The grade's RTL change
+----------------------
+
+``grade/g1000.patch`` changes the credit tracker alone. Its search for the lowest queue with a
+pending credit time was a loop that synthesis built as a priority chain over the 128 pending bits,
+and that chain fed both the QB write address and the clearing of the pending bits. The grade finds
+the lowest pending queue with a prefix OR (seven levels of two-input ORs), takes the one pending bit
+that no lower one covers, and forms its number as an OR over the queues that have each bit. The
+clear of a pending bit reads that one-hot bit directly. With no queue pending the number is 0, as
+before, and the write and every register take the same values in every cycle as eco2's.
+
+The report that called for it is G1's: the slice's sign-off timing at SS failed by 34.0 ps from
+``u_credit.pending[126]`` to ``u_qb.u_macro/waddr_in[1]``, through 23 gates of the chain, and 26
+endpoints failed. G1 to G3 were, however, built with the 900 MHz slice's flow settings after
+synthesis (see the trial below), so the change was measured again on the grade's own settings,
+against the same code without it (G4c, timed in a session of our own at SS in the functional mode):
+
+=========================================  ===========  ===========
+Figure                                     Without      With (G4)
+=========================================  ===========  ===========
+QB write address, worst slack              +71.7 ps     +76.8 ps
+Pending bit to pending bit, worst slack    +84.9 ps     +205.6 ps
+Least period of the slice's timing view    951.1 ps     937.7 ps
+=========================================  ===========  ===========
+
+``make g1000-trace-compare`` runs the sustained workload on eco2's RTL of release 1.2 (commit
+4baba00, with its own patches) and on the grade's RTL, both at a 1.0 ns ``clk``, with the grade's
+testbench: 15,215 cycles identical at every port. The sign-off's bench, coverage, mutant and
+equivalence checks run on the grade's RTL (Sign-off below).
+
+Trial
+-----
+
+The first synthesis of eco2's RTL at 1.0 ns (G1, default goal) gave the slice 12,645 cells (2,739
+of them flops) and the top 7,171 cells of its own. The grade's last synthesis (G8) gives 13,144 and
+7,551.
+
+==========  ==========================================================  =================================================
+Run         Change                                                      Result
+==========  ==========================================================  =================================================
+G1          eco2's RTL at 1.0 ns to GDS                                 slice setup -34.0 ps at SS (credit tracker to
+                                                                        QB), hold +10.2 ps
+G2          ``grade/g1000.patch``                                       slice +10.2 / +14.2 ps; the top's check of the
+                                                                        slice's least period failed by 0.5 ps
+G3          synthesis for speed                                         slice +4.2 ps (``deq_valid``), least period
+                                                                        970.2 ps
+G4          the grade's own flow settings (the fix below)               slice +38.5 / +12.4 ps, top +91.9 / +6.5 ps,
+                                                                        flat +62.3 / +1.4 ps; overflow 41 and 489
+G4b         G4 with the default synthesis goal                          worst +20.0 ps against G4's +40.1 ps in the
+                                                                        flow's timing; overflow 106 against 41
+G4c         G4 without ``grade/g1000.patch``                            see The grade's RTL change
+G5          slice budgets from G4's top sides                           6 groups under 40 ps of margin
+G6          those six raised                                            ``desc_data`` over by 10.4 ps, 5 under 40 ps
+G7          the most of G4 to G6 for each group                         every group keeps 40 ps; slice setup -2.9 ps
+                                                                        (``slice_id`` to ``desc_data``)
+G8          ``slice_id`` a group of its own                             slice +14.4 / +14.0 ps, top +116.1 / +11.9 ps,
+                                                                        flat +17.7 / +11.7 ps; overflow 95 and 100
+G9          the top takes release 1.2's pins (``TOP_PIN_REFERENCE``)    top +137.4 / +11.8 ps; ``desc_ready`` keeps
+                                                                        34.1 ps; overflow 95 and 126
+G10         ``desc_ready`` raised to 430 ps by the rule                 slice +7.5 / +11.1 ps, top +134.2 / +13.2 ps,
+                                                                        flat +15.5 / +10.1 ps; 795 hold buffers;
+                                                                        overflow 56 and 448
+G11         the slice's hold repair at 12 ps                            slice +7.7 / +10.1 ps, top +114.0 / +11.7 ps;
+                                                                        354 hold buffers; overflow 169 and 407
+==========  ==========================================================  =================================================
+
+Figures are setup at SS and hold at FF from the sign-off's timing check (``signoff run --only
+timing``) unless named otherwise, and overflow is the global router's last figure before repair at
+the slice and the top. G4b and G4c were built in scratch folders of their own and timed in a session
+of ours, not by the sign-off.
+
+Runs G1 to G3 were not what they were meant to be. The flow's make rules named the 900 MHz settings
+files for the stock flow, so after synthesis the grade's slice was sized from its netlist instead of
+pinned (85.104 x 84.78 um), the clock tree step repaired against the 900 MHz constraints with the
+ECO headroom, and the top kept its 900 MHz hold margin. ``make check-same-site`` found the outline
+moved on G3. From G4 on, the rules pass the level's settings file (``SLICE_CONFIG``,
+``TOP_CONFIG``), and the 900 MHz part builds as before (Same site and the 900 MHz layouts).
+
+The same-site check found G1 to G8's tops with their pins placed anew; from G9 the top takes
+release 1.2's pins from its routed DEF, and the check passes (G10). The placed slice of G8 reads +30.6 ps and the placed top +11.1 ps at SS with ideal clocks (``make
+g1000-check-slice``, ``g1000-check-top``), within 50 ps of the period at both levels. Flat timing
+was not read at placement; the routed hierarchy reads +17.7 ps (G8).
+
+Walk loop
+---------
+
+ECO 1's walk priority puts seven gate levels behind the walker's chunk select, where ``base`` has
+two. ``make walk-loop`` now times the loop on the ``base`` and ``eco2`` slices of the 900 MHz part
+and on the grade's slice, at SS from the routed database and its extracted parasitics, and fails
+where the grade keeps less than 30 ps on any of its paths.
+
+==============================  ===========  ===========  ==============
+Path                            ``base``     ``eco2``     ``g1000``
+==============================  ===========  ===========  ==============
+Read data to read address       +463.0 ps    +91.7 ps     +174.7 ps
+Read data to read enable        +255.5 ps    +147.3 ps    +156.4 ps
+Read data to read clock gate    +369.4 ps    +395.6 ps    +310.9 ps
+==============================  ===========  ===========  ==============
+
+``base`` and ``eco2`` are the 900 MHz slices of this build (equal to R5r's), ``g1000`` is G8's.
+The loop stays one cycle and keeps 156.4 ps at 1.0 ns.
+
+Port budgets
+------------
+
+The slice's budgets of the grade are its own: ``constraints/voq_slice_g1000.sdc`` and
+``signoff/voq_slice_g1000_budgets.toml``, which ``check-port-budgets`` requires to agree. Each is the
+top side of its group plus 60 ps, rounded up to 10 ps, as at 900 MHz.
+
+The first set came from R5r's routed 900 MHz top and ran G4. G5 set every group anew from G4's
+grade top, lower or higher. Each rebuild of the top on a slice with new budgets moved groups again,
+by up to 127 ps (``reg_rdata``) over G4 to G6, as it moves them at 900 MHz (the project's pending row
+``port-budget-spread``). G7 takes for each group the most top side of G4, G5 and G6, plus 60 ps.
+That left the ``slice_id`` to ``desc_data`` feedthrough (an input buffer, a gate and an output
+buffer, 63 ps) 2.9 ps short at 260 + 650 ps. The top ties ``slice_id`` to each slice's number, so
+the top takes no time on it: G8 gives it a group of its own at G4's figure of its old group, 210
+ps, and ``check-port-budgets`` lists a group whose every pin the top holds constant as not judged
+(a group that matches no measured pin at all still fails it).
+
+On G8's hierarchy every group keeps at least 40 ps (``make g1000-check-port-budgets``); the least
+is ``desc_ready``, 40.3 ps (top side 359.7 ps of 400). The table of G8 is in
+``runs/release_2_0.rst``.
+
+Floorplan
+---------
+
+The grade takes release 1.2's site: ``SLICE_OUTLINE`` pins the slice at 84.672 x 84.24 um, so the
+top's outline (396.144 x 198.45 um), pins and slice places follow as at 900 MHz. Inside the slice
+the grade keeps the 900 MHz plan of macros, grid and placement; the derivation is in the physical
+design notes (The 1000 MHz grade). The placed slice of G8 fills 53.84% of its outline (cells 2,155.2
+um2, macros 1,685.4 um2) against the grade's ceiling of 58% (``check-targets-slice``).
+
+Same site and the 900 MHz layouts
+---------------------------------
+
+``make check-same-site`` compares the grade's top abstract with release 1.2's (the ``eco2``
+hand-off): the outline, every signal pin's name, direction, layer and rectangles, and both supply
+pins with their rectangles; then the slice's outline, the die area and the eight slices' places and
+orientations in the routed DEFs. On G8 all pass: 1,529 signal pins, 2 supply pins, 8 slices.
+``make check-same-site-faults`` sees it fail on a copy with ``link_valid`` moved by one pin pitch,
+with ``u_slice_5`` moved by one site, and with the abstract cut short.
+
+The grade changed files that both grades read: the 900 MHz constraints read their period and budgets from
+variables that only a grade sets, the flow's rules name the level's settings and constraints by
+variable, the outline script takes ``SLICE_OUTLINE``, and synthesis takes a goal. A fresh clone of
+the grade's commit built the six 900 MHz configurations with final DEFs and netlists equal to R5r's
+byte for byte, and ``make check-layout-checksums`` checks them against ``runs/layout_checksums_900.txt``,
+written from R5r's build by ``make layout-checksums``. The six configurations were signed off again
+with ``--record`` on those layouts (run R6r), and their rows of ``runs/signoff.csv`` came out
+unchanged.
+
+Sign-off
+--------
+
+The grade is not signed off in this state. What was run:
+
+- ``voq_slice_g1000`` whole, with ``--record``, on run G10's slice (hold repair at 15 ps): SIGNOFF PASS,
+  28 checks passed (setup +7.5 ps at SS, hold +11.1 ps at FF, power 16.5 mW, static drop 0.24%,
+  coverage 99.6% of lines and 98.8% of branches, mutants 90% and 95% of the control group; the
+  four survivors are eco2's). An earlier whole run on G8's slice gave the same verdict. Those rows
+  were not committed to ``runs/signoff.csv``, since the slice changed after them.
+- ``voq_top_g1000`` whole: started on G8's and on G10's top and stopped both times before it ended,
+  first when the top's pins were found moved (G8), then when the slice's hold repair was changed
+  (G10). The top has no whole sign-off run.
+- On the present code (G11, hold repair at 12 ps): the timing checks alone (``signoff run --only
+  timing``) pass at both levels: slice setup +7.7 ps at SS and hold +10.1 ps at FF, top +114.0 and
+  +11.7 ps. ``make g1000-check-port-budgets`` passes (every group keeps at least 40 ps; one early
+  figure of -0.8 ps on ``ret_chunk[5]`` of ``u_slice_6`` at FF is reported and not judged), the
+  routed slice holds 354 hold buffers, and the layouts of 12 and 6 threads are equal.
+
+``runs/signoff.csv`` holds no row of the grade, so ``make signoff`` with the release bars fails the
+grade's ``record`` check until both configurations are recorded.
+
+Hold, hold buffers and routing
+------------------------------
+
+The top's hold repair aims at 15 ps in the grade (5 ps at 900 MHz, where the top read +3.6 ps). G11's
+top reads +11.7 ps at FF in its sign-off timing, and the slice +10.1 ps. The slice's hold repair aims
+at 12 ps: at 15 ps G10's routed slice held 795 hold buffers (455 of them at scan inputs), over the 700
+aimed at, and at 12 ps G11's holds 354 (``make g1000-hold-buffers-slice``). Global routing overflows
+before repair on 169 tracks in G11's slice and 407 in its top, over the 150 aimed at (G8 read 95 and
+100, G10 56 and 448). In the top, 332 of G10's 340 congested gcells lie in the spine, where all of the
+top's own logic stands (``runs/voq_top_g1000_congestion.png``, ``make g1000-congestion-map``). The
+slice's map was not drawn.
+
+Open
+----
+
+- The top side of a slice group moves by up to 127 ps between rebuilds of the grade's top, as at
+  900 MHz. The grade's budgets take the most of three tops; a fourth could exceed one.
+- The grade has no whole sign-off of its top and no record; release 2.0 is not declared.
+- Flat timing and most own checks were last run on G10 (flat +15.5 ps setup at SS, +10.1 ps hold
+  at FF), not on G11. On G11 the walk loop keeps +167.8 ps (read enable) and ``make
+  check-same-site`` passes.
+- Routing overflow before repair is over 150 tracks at both levels of G11, and the hold buffers were
+  brought under 700 by the repair margin alone, which traded them for slice overflow.
