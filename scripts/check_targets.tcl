@@ -21,8 +21,9 @@ proc fail {message} {
 
 # SETTINGS
 # Every line of the level's settings must be a comment, an assignment, an include of another settings
-# file of the project (a grade's, which takes the 900 MHz level's and changes some) or the removal of
-# a setting, so that a setting that this check misses cannot hide in a line that it skips.
+# file of the project (a grade's, which takes the 900 MHz level's and changes some), the removal of a
+# setting, or the export of one that make's command line gives (it sets no value here), so that a
+# setting that this check misses cannot hide in a line that it skips.
 proc read_settings {path {prefix ""} {settings {}}} {
     if {![file readable $path]} {
         fail "cannot read $path"
@@ -43,6 +44,7 @@ proc read_settings {path {prefix ""} {settings {}}} {
             dict unset settings $name
             continue
         }
+        if {[regexp {^export\s+[A-Z][A-Z0-9_]*$} $line]} continue
         if {![regexp {^\s*(?:export\s+)?([A-Z][A-Z0-9_]*)\s*(?:\?=|:=|=)\s*(.*?)\s*$} $line -> name value]} {
             fail "$path:$number: unparsed line: $line"
         }
