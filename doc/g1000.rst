@@ -219,11 +219,35 @@ Hold, hold buffers and routing
 The top's hold repair aims at 15 ps in the grade (5 ps at 900 MHz, where the top read +3.6 ps). G11's
 top reads +11.7 ps at FF in its sign-off timing, and the slice +10.1 ps. The slice's hold repair aims
 at 12 ps: at 15 ps G10's routed slice held 795 hold buffers (455 of them at scan inputs), over the 700
-aimed at, and at 12 ps G11's holds 354 (``make g1000-hold-buffers-slice``). Global routing overflows
-before repair on 169 tracks in G11's slice and 407 in its top, over the 150 aimed at (G8 read 95 and
-100, G10 56 and 448). In the top, 332 of G10's 340 congested gcells lie in the spine, where all of the
-top's own logic stands (``runs/voq_top_g1000_congestion.png``, ``make g1000-congestion-map``). The
-slice's map was not drawn.
+aimed at, and at 12 ps G11's holds 354 (``make g1000-hold-buffers-slice``).
+
+Global routing overflows before repair on 169 tracks in G11's slice and 407 in its top, over the 150
+aimed at (G8 read 95 and 100, G10 56 and 448). Every overflowing edge of the top has free tracks; the
+slice's last iteration left 17 edges short of tracks. Both levels then route with no violation.
+``make g1000-congestion-map`` draws both levels' maps (``runs/voq_slice_g1000_congestion.png``,
+``runs/voq_top_g1000_congestion.png``: macros grey, gcells over capacity red) and counts where the
+gcells lie; its output on G11 is in ``runs/release_2_0.rst``. The causes that the maps show:
+
+- Slice: 73 of the 112 congested gcells (96 of 169 tracks) lie in the 11 um gap between banks 0 and
+  1 of the west inner column (x 22.0 to 30.3 um, y 38.5 to 49.5 um), and 37 more (69 tracks) at the
+  gap's east mouth, up to x 32.5 um; a few lie at the west mouth of the east inner column's gap. The
+  tightest gcells, 5 tracks over, stand at the mouth's corners. As in release 1.2's slice (the
+  physical notes, section Routing), the gap is the only way
+  for an M2 or M4 wire between the slice's west half and the walk channel, since the SRAMs block M1
+  to M4; most of the overflow is horizontal (M4 114 tracks, M2 36), and the bank arbiter's nets are
+  among those that the report lists there. The grade keeps release 1.2's gap of 11 um.
+- Top: 301 of the 316 congested gcells (392 of 407 tracks) lie between slices, in the spine, and the
+  horizontal layers carry almost all of it (M2 156 tracks, M4 171, M6 78). Laid over the slices' own
+  x, 351 tracks stand in columns over the slices' pin groups on the spine edge (link, descriptor and
+  dequeue, register, credit and return, drop), 42 within 6 um of a slice's end beside its link or
+  drop group, and 14 over stretches of the edge that have no pin. The worst columns are slice 1's
+  credit and return group (70 tracks) and link group (69) and slice 2's descriptor group (62). The
+  merge and fan-out trees of the top turn there from the spine's length into pin groups of 0.192 um
+  pitch on M5.
+
+Neither cause was changed in the grade: both sit in the floorplan that the grade shares with release
+1.2 (the bank gap, the slice's pin groups), and the 900 MHz top, with the same pins, read 155 tracks
+in R5r.
 
 Open
 ----
@@ -234,5 +258,6 @@ Open
 - Flat timing and most own checks were last run on G10 (flat +15.5 ps setup at SS, +10.1 ps hold
   at FF), not on G11. On G11 the walk loop keeps +167.8 ps (read enable) and ``make
   check-same-site`` passes.
-- Routing overflow before repair is over 150 tracks at both levels of G11, and the hold buffers were
-  brought under 700 by the repair margin alone, which traded them for slice overflow.
+- Routing overflow before repair is over 150 tracks at both levels of G11 (slice 169, top 407); the
+  causes are shown on the maps in runs/ (Hold, hold buffers and routing). The hold buffers were
+  brought under 700 by the repair margin alone; G10, at 15 ps, overflowed on 56 tracks in the slice.

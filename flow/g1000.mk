@@ -113,13 +113,22 @@ runs/voq_top_g1000_layout.png: $(G1000_TOP_FINAL)/voq_top.gds flow/scripts/layou
 .PHONY: g1000-pictures
 g1000-pictures: runs/voq_slice_g1000_layout.png runs/voq_top_g1000_layout.png
 
-# CONGESTION MAP OF THE GRADE'S TOP
-# The gcells over capacity in the global router's report before repair, over the routed top's die and
-# slices, with their count in the spine and elsewhere
-runs/voq_top_g1000_congestion.png: $(G1000_TOP_FINAL)/voq_top.gds scripts/top_congestion_map.tcl
-	tclsh scripts/top_congestion_map.tcl $(G1000_DIR)/voq_top/congestion_map.ppm $(G1000_TOP_FINAL)/voq_top.def \
-	  $(abspath $(G1000_DIR))/voq_top/reports/asap7/voq_top/base/congestion.rpt
+# CONGESTION MAPS OF THE GRADE
+# The gcells over capacity in the global router's report before repair, over each routed level's die
+# and macros (the slice's SRAMs, the top's slices), with their count between macros and elsewhere
+runs/voq_slice_g1000_congestion.png: $(G1000_SLICE_FINAL)/voq_slice.gds scripts/congestion_map.tcl
+	CONGESTION_MAP_SCALE=6 tclsh scripts/congestion_map.tcl $(G1000_DIR)/voq_slice/congestion_map.ppm \
+	  $(G1000_SLICE_FINAL)/voq_slice.def $(G1000_DIR)/voq_slice/reports/asap7/voq_slice/base/congestion.rpt \
+	  $(SRAM_LEF) > $(G1000_DIR)/voq_slice/congestion_map.txt || { cat $(G1000_DIR)/voq_slice/congestion_map.txt; exit 1; }
+	cat $(G1000_DIR)/voq_slice/congestion_map.txt
+	convert $(G1000_DIR)/voq_slice/congestion_map.ppm -colors 16 $@
+
+runs/voq_top_g1000_congestion.png: $(G1000_TOP_FINAL)/voq_top.gds scripts/congestion_map.tcl
+	tclsh scripts/congestion_map.tcl $(G1000_DIR)/voq_top/congestion_map.ppm $(G1000_TOP_FINAL)/voq_top.def \
+	  $(G1000_DIR)/voq_top/reports/asap7/voq_top/base/congestion.rpt $(G1000_SLICE_VIEWS)/voq_slice.lef \
+	  > $(G1000_DIR)/voq_top/congestion_map.txt || { cat $(G1000_DIR)/voq_top/congestion_map.txt; exit 1; }
+	cat $(G1000_DIR)/voq_top/congestion_map.txt
 	convert $(G1000_DIR)/voq_top/congestion_map.ppm -colors 16 $@
 
 .PHONY: g1000-congestion-map
-g1000-congestion-map: runs/voq_top_g1000_congestion.png
+g1000-congestion-map: runs/voq_slice_g1000_congestion.png runs/voq_top_g1000_congestion.png
