@@ -221,8 +221,8 @@ notes.
        has two, and ``make walk-loop`` timed only ``base``.
      - The walk loop with ECO 1 in it is the grade's first path: ``make walk-loop`` times ``base``,
        ``eco2`` and the grade's slice, and fails where the grade keeps less than 30 ps.
-     - ``make walk-loop`` on the grade's routed slice: +156.4 ps at SS (G8); ``voq_slice_g1000``
-       sign-off
+     - ``make walk-loop`` on the grade's routed slice: +167.8 ps at SS (G11; +156.4 ps in G8);
+       ``voq_slice_g1000`` sign-off (R7r)
    * - J2
      - high
      - The slice's port budgets lay in the 900 MHz slice's configuration and could only rise. At those
@@ -231,8 +231,8 @@ notes.
      - The grade's budgets are a file of its own, set first from R5r's top sides plus 60 ps and then
        from the grade's tops, falling as well as rising. ``slice_id``, which the top ties, is a group
        of its own.
-     - ``voq_slice_g1000`` sign-off at SS and FF; ``make g1000-check-port-budgets`` (every group keeps
-       at least 40 ps on G8's hierarchy)
+     - ``voq_slice_g1000`` sign-off at SS and FF (R7r); ``make g1000-check-port-budgets`` (every
+       group keeps at least 40 ps on G11's hierarchy)
    * - J3
      - medium
      - The lock check needs every locked file, so a checkout of 4baba00 (no grade limits) or 007cde8
@@ -255,5 +255,5 @@ notes.
        pinned, and the 53% band leaves too little room for a restructured netlist.
      - ``SLICE_OUTLINE`` pins the slice's outline, and the grade has a ceiling of its own, at most 58%
        placed, with the routing overflow aim as its test of routability.
-     - ``make g1000-check-targets-slice`` (53.84% placed, G8); both die-area goals in sign-off;
+     - ``make g1000-check-targets-slice`` (54.01% placed, G11); both die-area goals in sign-off (R7r);
        ``make check-same-site``

@@ -104,6 +104,8 @@ G10         ``desc_ready`` raised to 430 ps by the rule                 slice +7
                                                                         overflow 56 and 448
 G11         the slice's hold repair at 12 ps                            slice +7.7 / +10.1 ps, top +114.0 / +11.7 ps;
                                                                         354 hold buffers; overflow 169 and 407
+R7r         sign-off ``--record`` of G11 at both levels                 SIGNOFF PASS at both levels; figures as G11,
+                                                                        flat +13.0 / +11.5 ps
 ==========  ==========================================================  =================================================
 
 Figures are setup at SS and hold at FF from the sign-off's timing check (``signoff run --only
@@ -194,24 +196,30 @@ unchanged.
 Sign-off
 --------
 
-The grade is not signed off in this state. What was run:
+Run R7r signed off both configurations of the grade with ``--record`` on G11's layouts
+(``runs/release_2_0.rst``):
 
-- ``voq_slice_g1000`` whole, with ``--record``, on run G10's slice (hold repair at 15 ps): SIGNOFF PASS,
-  28 checks passed (setup +7.5 ps at SS, hold +11.1 ps at FF, power 16.5 mW, static drop 0.24%,
-  coverage 99.6% of lines and 98.8% of branches, mutants 90% and 95% of the control group; the
-  four survivors are eco2's). An earlier whole run on G8's slice gave the same verdict. Those rows
-  were not committed to ``runs/signoff.csv``, since the slice changed after them.
-- ``voq_top_g1000`` whole: started on G8's and on G10's top and stopped both times before it ended,
-  first when the top's pins were found moved (G8), then when the slice's hold repair was changed
-  (G10). The top has no whole sign-off run.
-- On the present code (G11, hold repair at 12 ps): the timing checks alone (``signoff run --only
-  timing``) pass at both levels: slice setup +7.7 ps at SS and hold +10.1 ps at FF, top +114.0 and
-  +11.7 ps. ``make g1000-check-port-budgets`` passes (every group keeps at least 40 ps; one early
-  figure of -0.8 ps on ``ret_chunk[5]`` of ``u_slice_6`` at FF is reported and not judged), the
-  routed slice holds 354 hold buffers, and the layouts of 12 and 6 threads are equal.
+- ``voq_slice_g1000``: SIGNOFF PASS, 28 checks passed. Setup +7.7 ps at SS, hold +10.1 ps at FF,
+  power 16.50 mW on the sustained workload at 1000 MHz, static drop 0.135%, coverage 99.6% of lines
+  and 98.8% of branches, mutants 90% and 95% of the control group (the four survivors are eco2's).
+- ``voq_top_g1000``: SIGNOFF PASS, 29 checks passed. Setup +114.0 ps at SS (``deq_req_valid`` to
+  the dequeue steer's ready register), hold +11.7 ps at FF (between two grant registers of the drop
+  merge on the scan path), power 148.10 mW, static drop 0.595%, coverage 99.4% and 98.3%, mutants
+  96.7% and 95%.
 
-``runs/signoff.csv`` holds no row of the grade, so ``make signoff`` with the release bars fails the
-grade's ``record`` check until both configurations are recorded.
+Earlier whole runs of the slice on G8 and G10 passed as well; the top's whole runs on G8 and G10
+were stopped before they ended, first when the top's pins were found moved (G8), then when the
+slice's hold repair was changed (G10). On G11 the own checks of the grade pass (``runs/release_2_0.rst``,
+Own checks on G11): flat timing of the hierarchy keeps +13.0 ps setup at SS and +11.5 ps hold at FF
+in the functional mode, and +7,880.5 ps and +11.5 ps in the shift mode; every scan chain shifts at
+both levels; ``make g1000-check-port-budgets`` passes (every group keeps at least 40 ps; one early
+figure of -0.8 ps on ``ret_chunk[5]`` of ``u_slice_6`` at FF is reported and not judged); the routed
+slice holds 354 hold buffers; the layouts of 12 and 6 threads are equal.
+
+Power and the SRAMs' clock energy (``make g1000-sram-clock-energy`` on R7r): the six SRAMs of a
+slice draw 1.972 mW (1.193 mW internal) and their 12 clock gates 0.017 mW, of the slice's 16.50 mW;
+the eco2 slice of R5r draws 16.15 mW at 900 MHz. The top's own cells draw 16.09 mW of its 148.10.
+The slice's 354 hold buffers are counted by ``make g1000-hold-buffers-slice``.
 
 Hold, hold buffers and routing
 ------------------------------
@@ -254,10 +262,6 @@ Open
 
 - The top side of a slice group moves by up to 127 ps between rebuilds of the grade's top, as at
   900 MHz. The grade's budgets take the most of three tops; a fourth could exceed one.
-- The grade has no whole sign-off of its top and no record; release 2.0 is not declared.
-- Flat timing and most own checks were last run on G10 (flat +15.5 ps setup at SS, +10.1 ps hold
-  at FF), not on G11. On G11 the walk loop keeps +167.8 ps (read enable) and ``make
-  check-same-site`` passes.
 - Routing overflow before repair is over 150 tracks at both levels of G11 (slice 169, top 407); the
   causes are shown on the maps in runs/ (Hold, hold buffers and routing). The hold buffers were
   brought under 700 by the repair margin alone; G10, at 15 ps, overflowed on 56 tracks in the slice.

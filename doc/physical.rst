@@ -1161,7 +1161,8 @@ The 1000 MHz grade
 
 The grade ``g1000`` (the grade's engineering notes) takes release 1.2's site and is built by the
 same scripts with the settings of ``flow/voq_slice_g1000/config.mk`` and
-``flow/voq_top_g1000/config.mk``. Its figures below are run G8's, the code that run G8r signed off.
+``flow/voq_top_g1000/config.mk``. Its figures below are run G11's, whose layouts the record run R7r
+signed off, unless another run is named.
 
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1173,9 +1174,9 @@ places follow as at 900 MHz, which ``make check-same-site`` holds to release 1.2
 
 The ceiling of the grade is 58% of the outline, cells and macros, where the 900 MHz slice is held to
 53% within one grid step. At 58% the cells may take 0.58 x 7,132.8 - 1,685.4 = 2,451.6 um2. The placed
-slice of G8 has 2,155.2 um2 of cells (53.84% with the macros), 296.4 um2 under the ceiling, against
+slice of G11 has 2,166.9 um2 of cells (54.01% with the macros), 284.7 um2 under the ceiling, against
 2,083.7 um2 (52.7%) at 900 MHz. The sign-off counts the routed cells, hold buffers and fill cells
-apart, at 2,278.5 um2.
+apart, at 2,230.1 um2 (R7r).
 
 Macros, grid and placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1183,10 +1184,13 @@ Macros, grid and placement
 The grade keeps the 900 MHz plan inside the slice: the four chunk banks in stacked pairs along the
 north edge around the 24 um walk channel, 11 um apart in each column, QA and QB below them, the M5
 straps every 4.32 um, and placement at a density of 0.62. The plan was kept because the grade's
-paths did not call for another: the walk loop between the banks keeps 156.4 ps at 1.0 ns, the
-worst paths of the routed slice are port paths whose budgets the top sets (``deq_valid``,
-``desc_valid``) and the walker's queue register in flat timing, and the slice's routes overflowed on
-95 tracks before repair. No other plan was tried.
+paths did not call for another: the walk loop between the banks keeps 167.8 ps at 1.0 ns (156.4 ps
+in G8), and the worst paths of the routed slice are port paths whose budgets the top sets
+(``deq_valid``, ``desc_valid``) and the walker's queue register in flat timing. No other plan was
+tried. The slice's routes overflowed before repair on 95 tracks in G8 and 169 in G11, most of them
+in the gap between banks 0 and 1 and at its east mouth (``runs/voq_slice_g1000_congestion.png``;
+the grade's engineering notes, Hold, hold buffers and routing), where release 1.2's slice had its
+overflow before the gap was widened to 11 um (Routing).
 
 Settings that differ
 ~~~~~~~~~~~~~~~~~~~~
@@ -1199,8 +1203,10 @@ Slice utilization                 53% within one step     at most 58%           
 ECO headroom (walker, ECO 2)      200 and 60 ps           none                    both ECOs are synthesized
 Top hold repair margin            5 ps                    15 ps                   the grade aims at 10 ps of
                                                                                   hold in sign-off
+Slice hold repair margin          15 ps                   12 ps                   795 hold buffers at 15 ps
+                                                                                  (G10), 354 at 12 (G11)
 Synthesis goal                    the tool's default      speed                   runs G4 and G4b
 ================================  ======================  ======================  ==============================
 
-Static drop of the grade's slice is 0.24% of the supply in its sign-off (G8r), against 0.22% at 900
-MHz.
+Static drop of the grade's slice is 0.135% of the supply in its sign-off (R7r; 0.24% in G8r), and
+of its top 0.595%, against 0.22% and 0.60% at 900 MHz (R5r).

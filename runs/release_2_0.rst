@@ -1,8 +1,9 @@
 Release 2.0: the 1000 MHz grade, runs so far
 ============================================
 
-Release 2.0 is not declared: the grade has no whole sign-off of its top, no record and no release
-run. This file holds the runs made so far.
+This file holds the runs of release 2.0: the record runs of the 900 MHz configurations (R6r) and of
+the grade (R7r), the grade's own checks, and the checks of the 900 MHz layouts and the older
+releases' lock. The release run is listed when it has been made.
 
 Record runs
 -----------
@@ -28,19 +29,71 @@ same. All six passed, and their 93 rows of ``runs/signoff.csv`` came out unchang
    SIGNOFF PASS voq_slice_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS voq_top_eco2: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The grade's slice
-~~~~~~~~~~~~~~~~~
+R7r: the grade
+~~~~~~~~~~~~~~
 
-``signoff run signoff/voq_slice_g1000.toml -j 8 --record`` on G10's slice:
+Run R7r is ``signoff run signoff/voq_slice_g1000.toml -j 8 --record`` and then the same on
+``voq_top_g1000``, on G11's layouts, rebuilt from commit 21e9b9c into an empty build folder with
+``PNR_THREADS=12 SYNTH_THREADS=12`` (7 minutes for all three revisions, the grade and the hand-off
+views). Both passed, and their 29 rows are in ``runs/signoff.csv``; the slice took 10 minutes and
+the top 23.
 
 .. code-block:: text
 
-   figures: bench_flush_cycles=43 bench_dequeue_latency=5 synth_cells=13144 die_area_um2=7132.8 core_area_um2=6772.6 cell_area_um2=2278.5 wire_length_um=1.0773e+05 power_mw=16.505 period_ns=1 setup_slack_ns=0.014351 hold_slack_ns=0.013957 timed_endpoints=12110 exceptions=2 excepted_endpoints=0
+   figures: bench_flush_cycles=43 bench_dequeue_latency=5 synth_cells=13081 die_area_um2=7132.8 core_area_um2=6772.6 cell_area_um2=2230.1 wire_length_um=1.0654e+05 power_mw=16.501 period_ns=1 setup_slack_ns=0.00769 hold_slack_ns=0.010075 timed_endpoints=12110 exceptions=2 excepted_endpoints=0
    SIGNOFF PASS voq_slice_g1000: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: bench_flush_cycles=43 bench_dequeue_latency=5 synth_cells=7551 die_area_um2=78615 core_area_um2=78615 cell_area_um2=2584.3 wire_length_um=5.5322e+05 power_mw=148.1 period_ns=1 setup_slack_ns=0.114 hold_slack_ns=0.011658 timed_endpoints=12739 exceptions=13 excepted_endpoints=1064 max_delays_ns=15
+   SIGNOFF PASS voq_top_g1000: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The figures line above is G8's run, whose slice G10 shares in all but ``desc_ready``'s budget; G10's
-run gave SIGNOFF PASS with 28 checks passed as well. Neither run's rows were committed, since the
-slice changed after them (G11). The top's whole runs on G8 and G10 were stopped before they ended.
+Lines of the two reports (``signoff run`` output and ``report.json``):
+
+.. code-block:: text
+
+   voq_slice_g1000  coverage lines 99.634 % (at least 90), 545 of 547 covered
+   voq_slice_g1000  coverage branches 98.755 % (at least 90), 238 of 241 covered
+   voq_slice_g1000  mutants all 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside)
+   voq_slice_g1000  mutants control 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+   voq_slice_g1000  ir drop/VDD 0.135 % (at most 1), 0.945 mV at clkbuf_leaf_39_clk (39.042, 82.89)
+   voq_top_g1000    coverage lines 99.364 % (at least 90), 937 of 943 covered
+   voq_top_g1000    coverage branches 98.329 % (at least 90), 412 of 419 covered
+   voq_top_g1000    mutants all 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 2 set aside)
+   voq_top_g1000    mutants control 95 % (at least 70), 19 of 20 caught (2 others proved equivalent, 1 set aside)
+   voq_top_g1000    ir drop/VDD 0.595 % (at most 2), 4.16 mV at rebuffer10457 (12.447, 140.67)
+   voq_top_g1000    slack setup/func/SS 0.114 ns (at least 0), deq_req_valid to u_deq_steer.ready$_SDFF_PP0_/D
+   voq_top_g1000    slack hold/func/FF 0.011658 ns (at least 0), u_drop_merge.grant[2]$_SDFF_PP0_/QN to u_drop_merge.grant[1]$_SDFF_PP0_/SI
+   voq_top_g1000    goals power_mw 148.1 (at most 190)
+
+The slice's four surviving mutants are those of ``eco2``'s draw (a walker queue bit, the scanner's
+pace counter, the flush list's start of a walk and, in the control group, a FIFO push); the top's
+two are a bank arbiter's walk bank bit and, in the control group, the walker's reset value of
+``read_valid``. The bench is locked, so they got no sharper checks.
+
+Earlier whole runs of the grade's slice, on G8 and on G10, gave SIGNOFF PASS with 28 checks passed
+as well; their rows were not committed, since the slice changed after them. The top's whole runs on
+G8 and G10 were stopped before they ended.
+
+Own checks on G11
+~~~~~~~~~~~~~~~~~
+
+Run in the working build of R7r, one target after another:
+
+.. code-block:: text
+
+   g1000-flat-timing     func slow: setup_wns_ps 13.0, hold_wns_ps 20.7; func fast: hold_wns_ps 11.5
+                         shift slow: setup_wns_ps 7880.5; shift fast: hold_wns_ps 11.5; TNS 0 in all
+   g1000-trace-compare   15215 cycles identical at every port
+   g1000-scan-shift-*    SCAN SHIFT PASS at both levels
+   g1000-hold-buffers-slice  logged in all 355, in the layout 354; pass
+   g1000-check-port-budgets  20 groups, 0 over budget, 0 within it by less than 40 ps, 1 under the
+                         early budget (ret_chunk at u_slice_6, -0.8 ps at FF, not judged)
+   walk-loop (g1000)     slow func enable: slack 167.8 ps to u_bank3.u_macro/ren_in; aim 30 ps met
+   g1000-check-targets-* voq_slice and voq_top meet every target
+   check-same-site       PASS; check-same-site-faults fails on each of its three altered copies
+   g1000-sram-clock-energy  six SRAMs 1.972 mW (internal 1.193), their 12 clock gates 0.017 mW;
+                         the top's own cells 16.091 mW of 148.100
+
+``g1000-check-targets-top`` first failed on G11 on a bare ``export TOP_PIN_REFERENCE`` line of the
+grade top's settings, which the check did not parse; the check reads such a line since commit caa9504.
 
 The 900 MHz layouts
 -------------------

@@ -311,6 +311,12 @@ G8r      grade   sign-off --record of            +14.4      0      +14.0   95, 1
                  voq_slice_g1000 and
                  voq_top_g1000 on G8:
                  slice PASS, top stopped
+G9-G11   grade   see the grade's engineering     n/a        n/a    n/a     n/a       n/a      n/a               ``release_2_0.rst``
+                 notes (trial table)
+R7r      grade   sign-off --record of            +7.7       0      +10.1   169, 407  0        2,230 um2, 58%    ``release_2_0.rst``
+                 voq_slice_g1000 and
+                 voq_top_g1000 on G11: both
+                 PASS; flat +13.0 / +11.5 ps
 =======  ======  ==============================  =========  =====  ======  ========  =======  ================  ================================
 
 The hold figures up to global routing are the repair's final slack against its 10 ps margin (slice)
@@ -319,5 +325,5 @@ and 5 ps margin (top). Run S1's figures are those of the placement check, before
 Pictures of the routed levels: ``voq_slice_layout.png`` and ``voq_top_layout.png``
 (``make picture-slice picture-top``, drawn from the final DEF), and of the 1000 MHz grade's,
 ``voq_slice_g1000_layout.png`` and ``voq_top_g1000_layout.png`` (``make g1000-pictures``, run G11).
-The grade's runs G1 to G8r give the slice's figures in the slack columns and both levels' overflow;
-their top figures are in ``release_2_0.rst``.
+The grade's runs G1 to G8r and R7r give the slice's figures in the slack columns and both levels'
+overflow; their top figures are in ``release_2_0.rst`` and in the grade's engineering notes.

@@ -13,23 +13,25 @@ revisions: `base`; `eco1`, which lets a flush walk win a bank after losing four 
 
 Release 2.0 adds a 1000 MHz grade, `g1000`: the function of `eco2` implemented anew from its RTL at a
 1.0 ns clock for the same site ([doc/g1000.rst](doc/g1000.rst)). Its configurations are
-`voq_slice_g1000` and `voq_top_g1000`, built under `build/g1000` by `make g1000-layout`. It is not
-signed off yet, and release 2.0 is not declared. State at the last commit (runs G1 to G11,
-[runs/release_2_0.rst](runs/release_2_0.rst)):
+`voq_slice_g1000` and `voq_top_g1000`, built under `build/g1000` by `make g1000-layout`. Both were
+signed off with `--record` (run R7r, [runs/release_2_0.rst](runs/release_2_0.rst)); the release run
+with the release bars has not been made yet, so release 2.0 is not declared. State at the last
+commit (runs G1 to G11 and R7r):
 
 - RTL: eco2's with `grade/g1000.patch` (the credit tracker's search for the lowest pending queue as
   a prefix OR). `make g1000-trace-compare`: 15,215 cycles identical at every port against eco2's RTL
   of 4baba00, both at 1.0 ns.
-- Timing (`signoff run --only timing`, G11): slice +7.7 ps setup at SS and +10.1 ps hold at FF, top
-  +114.0 and +11.7 ps. Slice port budgets of the grade's own pass `make g1000-check-port-budgets`.
-  Walk loop +167.8 ps. `make check-same-site` passes: the top takes release 1.2's outline, pins and
-  slice places.
-- The slice passed a whole sign-off (SIGNOFF PASS) on G8 and on G10; the top has no whole sign-off
-  run, and `runs/signoff.csv` holds no row of the grade, so `make signoff` with the release bars
-  fails the grade's record check until both are recorded with `--record`.
-- Open: routing overflow before repair 169 tracks (slice) and 407 (top) in G11, over the 150 aimed
-  at; the top's congestion lies in its spine (`runs/voq_top_g1000_congestion.png`, G10). Flat
-  timing and the grade's own checks were last run on G10. CI with the grade's checks was not run.
+- Sign-off (R7r): SIGNOFF PASS on `voq_slice_g1000` (setup +7.7 ps at SS, hold +10.1 ps at FF,
+  16.50 mW) and `voq_top_g1000` (+114.0 and +11.7 ps, 148.10 mW). Flat timing +13.0 ps setup at SS,
+  +11.5 ps hold at FF. Walk loop +167.8 ps. Every own check of the grade passes on G11, among them
+  `make g1000-check-port-budgets` and `make check-same-site` (the top takes release 1.2's outline,
+  pins and slice places).
+- Open: routing overflow before repair 169 tracks (slice) and 407 (top), over the 150 aimed at; the
+  causes are shown on `runs/voq_slice_g1000_congestion.png` and `runs/voq_top_g1000_congestion.png`
+  (the gap between two banks of the slice's west inner column; spine columns over the slices' pin
+  groups), see Hold, hold buffers and routing in [doc/g1000.rst](doc/g1000.rst).
+- CI with the grade's lock, design, bench and early checks passed on a fresh clone of 21e9b9c with
+  an empty HOME in 17 minutes 23 seconds, beside the record run R7r.
 - The six 900 MHz configurations keep release 1.2's layouts byte for byte (`make
   check-layout-checksums`, against R5r's sums in `runs/layout_checksums_900.txt`), and were signed
   off again with `--record` (R6r, all PASS, `runs/signoff.csv` unchanged).
