@@ -58,10 +58,12 @@ OWN_CHECKS := check-targets-slice check-targets-top slvt-share-slice slvt-share-
 	scan-shift-top trace-compare flat-timing bench-four-state eco1-equiv-layout eco1-flat-timing \
 	eco1-scan-shift eco1-bench-four-state eco1-size check-handoff exceptions-top hold-buffers-slice \
 	check-port-budgets eco1-check-port-budgets walk-loop clock-arrivals-slice sram-clock-energy \
-	sram-clock-energy-eco1 path-excerpts spare-cells spare-cells-top eco2-equiv-layout eco2-flat-timing \
+	sram-clock-energy-eco1 spare-cells spare-cells-top eco2-equiv-layout eco2-flat-timing \
 	eco2-scan-shift eco2-bench-four-state eco2-trace-compare eco2-check-port-budgets eco2-route-changes \
 	eco2-layout-faults drop-merge-compare drop-merge-compare-faults check-layout-checksums \
-	check-layout-checksums-faults $(G1000_CHECKS)
+	check-layout-checksums-faults $(G1000_CHECKS) path-excerpts
+# path-excerpts reads the sign-off reports and the flat timing of every revision and of the grade as
+# they stand, so it comes after all of them
 
 # A release applies the release bars and compares its figures with runs/signoff.csv, which a run of
 # our own writes beforehand (--record); SIGNOFF_FLAGS= runs the plain sign-off.
