@@ -33,7 +33,7 @@ How the grade is built
        derates, resets and crossings are the 900 MHz files' own lines.
    * - Flow settings
      - ``flow/voq_slice_g1000/config.mk`` and ``flow/voq_top_g1000/config.mk`` take the 900 MHz
-       settings and change the outline (pinned), the ECO headroom (none) and the top's hold margin.
+       settings and change the outline (pinned), the ECO headroom (none) and both levels' hold margins.
    * - Synthesis
      - The grade builds for speed (``G1000_SYNTH_GOAL`` in ``tools/tools.mk``, run G4 against G4b).
    * - Targets
@@ -74,8 +74,8 @@ Trial
 -----
 
 The first synthesis of eco2's RTL at 1.0 ns (G1, default goal) gave the slice 12,645 cells (2,739
-of them flops) and the top 7,171 cells of its own. The grade's last synthesis (G8) gives 13,144 and
-7,551.
+of them flops) and the top 7,171 cells of its own. The synthesis of G11, which R7r signed off, gives 13,081 and 7,551
+(13,144 in G8 to G10).
 
 ==========  ==========================================================  =================================================
 Run         Change                                                      Result
@@ -136,13 +136,14 @@ where the grade keeps less than 30 ps on any of its paths.
 ==============================  ===========  ===========  ==============
 Path                            ``base``     ``eco2``     ``g1000``
 ==============================  ===========  ===========  ==============
-Read data to read address       +463.0 ps    +91.7 ps     +174.7 ps
-Read data to read enable        +255.5 ps    +147.3 ps    +156.4 ps
-Read data to read clock gate    +369.4 ps    +395.6 ps    +310.9 ps
+Read data to read address       +463.0 ps    +91.7 ps     +179.8 ps
+Read data to read enable        +255.5 ps    +147.3 ps    +167.8 ps
+Read data to read clock gate    +369.4 ps    +395.6 ps    +255.4 ps
 ==============================  ===========  ===========  ==============
 
-``base`` and ``eco2`` are the 900 MHz slices of this build (equal to R5r's), ``g1000`` is G8's.
-The loop stays one cycle and keeps 156.4 ps at 1.0 ns.
+``base`` and ``eco2`` are the 900 MHz slices of R7r's build (equal to R5r's), ``g1000`` is G11's,
+which R7r signed off (G8 read +174.7, +156.4 and +310.9 ps). The loop stays one cycle and keeps
+167.8 ps at 1.0 ns.
 
 Port budgets
 ------------
@@ -161,9 +162,11 @@ the top takes no time on it: G8 gives it a group of its own at G4's figure of it
 ps, and ``check-port-budgets`` lists a group whose every pin the top holds constant as not judged
 (a group that matches no measured pin at all still fails it).
 
-On G8's hierarchy every group keeps at least 40 ps (``make g1000-check-port-budgets``); the least
-is ``desc_ready``, 40.3 ps (top side 359.7 ps of 400). The table of G8 is in
-``runs/release_2_0.rst``.
+On G8's hierarchy every group kept at least 40 ps (``make g1000-check-port-budgets``); the least
+was ``desc_ready``, 40.3 ps (top side 359.7 ps of 400). G9's top, with release 1.2's pins, left
+``desc_ready`` 34.1 ps, and G10 raised its budget to 430 ps by the rule. On G11's hierarchy every
+group keeps at least 40 ps; the least is ``desc_valid``, 47.2 ps (top side 602.8 ps of 650). The
+table of G8 is in ``runs/release_2_0.rst``.
 
 Floorplan
 ---------
@@ -171,8 +174,9 @@ Floorplan
 The grade takes release 1.2's site: ``SLICE_OUTLINE`` pins the slice at 84.672 x 84.24 um, so the
 top's outline (396.144 x 198.45 um), pins and slice places follow as at 900 MHz. Inside the slice
 the grade keeps the 900 MHz plan of macros, grid and placement; the derivation is in the physical
-design notes (The 1000 MHz grade). The placed slice of G8 fills 53.84% of its outline (cells 2,155.2
-um2, macros 1,685.4 um2) against the grade's ceiling of 58% (``check-targets-slice``).
+design notes (The 1000 MHz grade). The placed slice of G11 fills 54.01% of its outline (cells 2,166.9
+um2, macros 1,685.4 um2) against the grade's ceiling of 58% (``g1000-check-targets-slice``; 53.84%
+in G8).
 
 Same site and the 900 MHz layouts
 ---------------------------------
@@ -180,7 +184,7 @@ Same site and the 900 MHz layouts
 ``make check-same-site`` compares the grade's top abstract with release 1.2's (the ``eco2``
 hand-off): the outline, every signal pin's name, direction, layer and rectangles, and both supply
 pins with their rectangles; then the slice's outline, the die area and the eight slices' places and
-orientations in the routed DEFs. On G8 all pass: 1,529 signal pins, 2 supply pins, 8 slices.
+orientations in the routed DEFs. On G11 all pass: 1,529 signal pins, 2 supply pins, 8 slices.
 ``make check-same-site-faults`` sees it fail on a copy with ``link_valid`` moved by one pin pitch,
 with ``u_slice_5`` moved by one site, and with the abstract cut short.
 

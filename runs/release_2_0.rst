@@ -5,6 +5,43 @@ This file holds the runs of release 2.0: the record runs of the 900 MHz configur
 the grade (R7r), the grade's own checks, and the checks of the 900 MHz layouts and the older
 releases' lock. The release run is listed when it has been made.
 
+Release run R7
+--------------
+
+Run R7 is ``make signoff`` (the release bars, ``signoff run --release``) with ``PNR_THREADS=12
+SYNTH_THREADS=12`` from a fresh clone of commit 7785bd0 beside the locked files, with an empty
+``build/`` and HOME. It rebuilt the three 900 MHz revisions and the grade from RTL to GDS, ran the
+sign-off command on all eight configurations and then the own checks, and took 152 minutes. All
+eight configurations passed, each with its ``record`` check (every figure within 2% of
+``runs/signoff.csv``):
+
+.. code-block:: text
+
+   SIGNOFF PASS voq_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS voq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS voq_slice_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS voq_top_eco1: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS voq_slice_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS voq_top_eco2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS voq_slice_g1000: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS voq_top_g1000: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every own check passed but one, and ``make signoff`` exited with ``failed: path-excerpts``:
+
+.. code-block:: text
+
+   tclsh scripts/path_excerpts.tcl runs/worst_paths.rst build/signoff base=build/flat eco1=build/eco1/flat \
+     eco2=build/eco2/flat g1000=build/g1000/flat
+   path_excerpts: cannot read build/eco2/flat/func_slow.txt
+
+The own checks ran in the order of ``OWN_CHECKS``, where ``path-excerpts`` stood before
+``eco2-flat-timing`` and ``g1000-flat-timing``, whose reports it reads. The order is a fault of the
+Makefile, not of the design: with ``path-excerpts`` moved to the end of the list (commit after
+7785bd0), ``make path-excerpts`` on R7's build passed and wrote ``runs/worst_paths.rst`` with all
+twelve sections. ``make check-layout-checksums`` passed: the six 900 MHz layouts equal R5r's, and
+the grade's final DEFs and netlists equal R7r's byte for byte. Release 2.0 is not declared on R7,
+since not every own check passed in it; the release run is made again on the fixed commit.
+
 Record runs
 -----------
 

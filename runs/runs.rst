@@ -317,6 +317,12 @@ R7r      grade   sign-off --record of            +7.7       0      +10.1   169, 
                  voq_slice_g1000 and
                  voq_top_g1000 on G11: both
                  PASS; flat +13.0 / +11.5 ps
+R7       all     release run: make signoff       +7.7       0      +10.1   169, 407  0        2,230 um2, 58%    ``release_2_0.rst``
+                 from a clean clone of 7785bd0:
+                 all eight PASS under the
+                 release bars; path-excerpts
+                 failed (run before two flat
+                 timings), 152 min
 =======  ======  ==============================  =========  =====  ======  ========  =======  ================  ================================
 
 The hold figures up to global routing are the repair's final slack against its 10 ps margin (slice)

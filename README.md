@@ -14,9 +14,11 @@ revisions: `base`; `eco1`, which lets a flush walk win a bank after losing four 
 Release 2.0 adds a 1000 MHz grade, `g1000`: the function of `eco2` implemented anew from its RTL at a
 1.0 ns clock for the same site ([doc/g1000.rst](doc/g1000.rst)). Its configurations are
 `voq_slice_g1000` and `voq_top_g1000`, built under `build/g1000` by `make g1000-layout`. Both were
-signed off with `--record` (run R7r, [runs/release_2_0.rst](runs/release_2_0.rst)); the release run
-with the release bars has not been made yet, so release 2.0 is not declared. State at the last
-commit (runs G1 to G11 and R7r):
+signed off with `--record` (run R7r, [runs/release_2_0.rst](runs/release_2_0.rst)). The release run
+R7, `make signoff` from a clean clone of 7785bd0, gave SIGNOFF PASS on all eight configurations under
+the release bars, but its own check `path-excerpts` failed, since the Makefile ran it before two of
+the flat timing runs that it reads; the order is fixed, and release 2.0 is not declared until a
+release run passes whole. State at the last commit (runs G1 to G11, R7r and R7):
 
 - RTL: eco2's with `grade/g1000.patch` (the credit tracker's search for the lowest pending queue as
   a prefix OR). `make g1000-trace-compare`: 15,215 cycles identical at every port against eco2's RTL
@@ -54,7 +56,9 @@ configurations (`voq_slice`, `voq_top` and their `eco1` and `eco2` forms) under 
 [runs/release_1_2.rst](runs/release_1_2.rst)). Its figures lie within 2% of those that the record
 run R5r wrote to `runs/signoff.csv` from commit 4d7410c, whose design files 4baba00 holds unchanged;
 its layouts equal R5r's byte for byte, and the figures and layout pictures below are R5r's. Later
-commits change documents and run records only; `git checkout 4baba00 && make signoff` rebuilds it.
+commits change documents and run records only; `git checkout 4baba00 && make signoff` rebuilds it,
+once the two grade limit files are added for its lock check (Rebuilding an older release, under
+Release 2.0).
 `signoff/pending` holds one row of our own: the 30 ps aim for the top side's movement between
 rebuilds of the top, which three attempts missed (below).
 
@@ -135,7 +139,9 @@ configurations under the release bars (`signoff run --release`), with every own 
 that run R3r recorded on the same code, and its layouts equal R3r's byte for byte. `signoff/pending`
 is empty. Later commits change documents, a comment in the slice's constraints and two make targets
 (`eco1-layout-fault` and `register-places`); `make signoff` with the release bars from a clean clone
-of de78e70 gave the same four verdicts and layouts (run R3b).
+of de78e70 gave the same four verdicts and layouts (run R3b). A rebuild of 007cde8 now needs the
+two grade limit files and `eco/eco2_tb.patch` added for its lock check (Rebuilding an older release,
+under Release 2.0).
 
 | Configuration | Revision | Verdict | Run |
 |---|---|---|---|
@@ -160,9 +166,10 @@ trace comparison of the sustained workload against the prior RTL is `make trace-
 [doc/integration.rst](doc/integration.rst) is the integration guide.
 
 Release 1.0 is commit fcc9d46 (run R2, [runs/release_1_0.rst](runs/release_1_0.rst)), and
-`git checkout fcc9d46 && make signoff` rebuilds it as R2 did. Compared with the present locked
-limits its sign-off would fail their power goal of 22.0 mW a slice, since release 1.0 draws 44.2 mW;
-we have not run it so.
+`git checkout fcc9d46 && make signoff` rebuilt it as R2 did, against the limits locked then. Against
+the present locked limits its lock check fails, whatever files are added, since its own slice and top
+limits differ from them (Rebuilding an older release, under Release 2.0), and its sign-off would
+fail their power goal of 22.0 mW a slice, since release 1.0 draws 44.2 mW; we have not run it so.
 
 What rests on estimates, or is open:
 
@@ -257,12 +264,17 @@ The design builds from this checkout and the installed tools. `build/` is a scra
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: function checks, coverage and mutants of both levels, the slice through placement with its equivalence, the early constraint checks, the floorplan targets and the own checks' fault cases (`.ci/run` calls it; 16 minutes on a fresh clone of 4d7410c with an empty HOME, beside the record run R5r) |
+| `make ci` | the test command: function checks, coverage and mutants of both levels, the slice through placement with its equivalence, the early constraint checks, the floorplan targets and the own checks' fault cases, then the 1000 MHz grade's lock, design and bench checks at both levels and its early checks on its placed slice and synthesized top (`.ci/run` calls it; 17 minutes 23 seconds on a fresh clone of 21e9b9c with an empty HOME, beside the record run R7r) |
 | `make bench` | the testbench runs in the simulator |
 | `make model` | the two protocol models, outside CI |
 | `make synth place` | synthesis and placement of both levels |
-| `make signoff` | every level from RTL to GDS, `eco1` and `eco2` included, the hand-off views, then the sign-off command on all six configurations with the release bars and the project's own checks |
-| `make handoff` | the hand-off views of each revision in `build/handoff/base`, `build/handoff/eco1` and `build/handoff/eco2` |
+| `make signoff` | every level from RTL to GDS, `eco1`, `eco2` and the grade `g1000` included, the hand-off views, then the sign-off command on all eight configurations with the release bars and the project's own checks |
+| `make handoff` | the hand-off views of each revision and of the grade in `build/handoff/base`, `build/handoff/eco1`, `build/handoff/eco2` and `build/handoff/g1000` |
+| `make g1000-layout`, `make g1000-NAME` | the 1000 MHz grade from RTL to GDS in `build/g1000`, and any level target of the flow or check on the grade (`g1000-place-slice`, `g1000-flat-timing`, `g1000-check-port-budgets` and the rest) |
+| `make g1000-trace-compare` | the grade's port trace against `eco2`'s RTL of release 1.2 (4baba00) over the sustained workload, both at 1.0 ns |
+| `make check-same-site`, `make check-same-site-faults` | the grade's top abstract, slice outline and slice places against release 1.2's, and the three altered copies that must fail it |
+| `make check-layout-checksums` | the six 900 MHz layouts against R5r's checksums in `runs/layout_checksums_900.txt` |
+| `make g1000-congestion-map`, `make g1000-pictures` | the grade's congestion maps and layout pictures in `runs/` |
 | `make eco2-bench`, `make eco2-trace-compare` | ECO 2's testbench on the patched RTL, and its port trace against `eco1` over the sustained workload |
 | `make eco2-layout`, `make eco2-route-changes`, `make eco2-layout-faults` | ECO 2 built from spare cells in metal, its wiring against `eco1`'s, and the stage's two stops |
 | `make spare-cells`, `make spare-cells-top` | each revision's spare cells by island and kind, which are used, and the layout's flops |
