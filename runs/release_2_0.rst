@@ -36,8 +36,8 @@ Every own check passed but one, and ``make signoff`` exited with ``failed: path-
 
 The own checks ran in the order of ``OWN_CHECKS``, where ``path-excerpts`` stood before
 ``eco2-flat-timing`` and ``g1000-flat-timing``, whose reports it reads. The order is a fault of the
-Makefile, not of the design: with ``path-excerpts`` moved to the end of the list (commit after
-7785bd0), ``make path-excerpts`` on R7's build passed and wrote ``runs/worst_paths.rst`` with all
+Makefile, not of the design: with ``path-excerpts`` moved to the end of the list (commit
+0dabf70), ``make path-excerpts`` on R7's build passed and wrote ``runs/worst_paths.rst`` with all
 twelve sections. ``make check-layout-checksums`` passed: the six 900 MHz layouts equal R5r's, and
 the grade's final DEFs and netlists equal R7r's byte for byte. Release 2.0 is not declared on R7,
 since not every own check passed in it; the release run is made again on the fixed commit.
@@ -208,6 +208,37 @@ G7 on the most of G4 to G6; G8 with ``slice_id`` apart; G9 on G8's slice with th
    G9   THIN ``desc_ready``: top side 365.9 ps at u_slice_7/desc_ready slow keeps 34.1 ps of budget 400 ps, less than 40 ps
    G10  EARLY ``ret_valid``, ``ret_chunk``: early side -0.5 ps at u_slice_1/ret_chunk[2] slow, early budget 0 ps
    G10  port budgets: 20 groups, 0 over budget, 0 within it by less than 40 ps, 1 under the early budget
+   G11  EARLY ``ret_valid``, ``ret_chunk``: early side -0.8 ps at u_slice_6/ret_chunk[5] fast, early budget 0 ps
+   G11  port budgets: 20 groups, 0 over budget, 0 within it by less than 40 ps, 1 under the early budget
+
+The table of G11, whose layouts R7r signed off (``make g1000-check-port-budgets``):
+
+.. code-block:: text
+
+   ===========================================================  ===  ===========  =============  ================================  ===========  ==========  =============================================
+   Ports                                                        Dir  Budget (ps)  Top side (ps)  Worst pin                         Early (ps)   Slack (ps)  Notes
+   ===========================================================  ===  ===========  =============  ================================  ===========  ==========  =============================================
+   ``link_valid``, ``link_data``, ``deq_valid``, ``deq_queue``  in   660          567.7          u_slice_3/link_data[2] (slow)     26.4 (fast)  183.9
+   ``link_ready``, ``deq_ready``                                out  670          604.0          u_slice_7/link_ready (slow)       51.9 (fast)  187.5
+   ``desc_valid``                                               out  650          602.8          u_slice_7/desc_valid (slow)       41.0 (fast)  177.2
+   ``desc_data``                                                out  650          538.5          u_slice_3/desc_data[17] (slow)    22.1 (fast)  248.9       ``desc_data`` 36 of 512 constant
+   ``desc_ready``                                               in   430          332.5          u_slice_6/desc_ready (slow)       41.7 (fast)  232.4
+   ``reg_valid``, ``reg_write``, ``reg_addr``, ``reg_wdata``    in   560          388.7          u_slice_0/reg_write (slow)        62.0 (fast)  179.8
+   ``reg_ack``                                                  out  620          526.6          u_slice_4/reg_ack (slow)          44.2 (fast)  272.1
+   ``reg_rdata``                                                out  520          417.7          u_slice_4/reg_rdata[6] (slow)     34.9 (fast)  390.1
+   ``time_now``, ``time_load``                                  in   270          185.8          u_slice_1/time_now[0] (slow)      18.1 (fast)  647.3
+   ``rst_n``                                                    in   260          151.2          u_slice_3/rst_n (slow)            15.6 (fast)  283.6
+   ``slice_id``                                                 in   210          -              -                                 -            -           every pin constant at the top, not judged
+   ``init_done``                                                out  560          424.1          u_slice_3/init_done (slow)        12.7 (fast)  316.1
+   ``scan_en``, ``scan_in``                                     in   710          588.3          u_slice_7/scan_in[3] (slow)       35.6 (fast)  210.8       ``scan_en`` constant
+   ``scan_out``                                                 out  710          627.2          u_slice_7/scan_out[0] (slow)      29.4 (fast)  179.2
+   ``credit_valid``, ``credit_queue``                           in   260          156.4          u_slice_1/credit_queue[3] (slow)  15.2 (fast)  661.6
+   ``ret_valid``, ``ret_chunk``                                 out  360          269.7          u_slice_2/ret_valid (slow)        -0.8 (fast)  455.3       ``ret_chunk`` 24 of 96 constant, early by 0.8
+   ``ret_ready``                                                in   270          117.6          u_slice_1/ret_ready (slow)        17.4 (fast)  405.2
+   ``drop_valid``                                               out  710          578.7          u_slice_7/drop_valid (slow)       47.7 (fast)  196.9
+   ``drop_data``                                                out  620          532.8          u_slice_7/drop_data[27] (slow)    26.7 (fast)  302.0       ``drop_data`` 24 of 256 constant
+   ``drop_ready``                                               in   380          260.2          u_slice_4/drop_ready (slow)       42.9 (fast)  323.6
+   ===========================================================  ===  ===========  =============  ================================  ===========  ==========  =============================================
 
 G1 to G3 built the grade with the 900 MHz flow settings after synthesis (the grade's engineering
 notes, Trial), and G1 to G8 placed the top's pins anew, which ``make check-same-site`` found moved
@@ -216,8 +247,16 @@ notes, Trial), and G1 to G8 placed the top's pins anew, which ``make check-same-
 Walk loop and same site
 -----------------------
 
-``make walk-loop`` on the grade's routed slice (G10), and the same target with an aim of 200 ps,
-which must fail:
+``make walk-loop`` on the grade's routed slice of G11, which R7r signed off:
+
+.. code-block:: text
+
+   walk_loop slow func address: slack 179.8 ps to u_bank3.u_macro/raddr_in[1]
+   walk_loop slow func enable: slack 167.8 ps to u_bank3.u_macro/ren_in
+   walk_loop slow func gate: slack 255.4 ps to u_bank3.u_read_gate.u_cell/ENA
+   walk_loop: every path keeps at least 30 ps
+
+The same on G10's slice, and the target with an aim of 200 ps there, which must fail:
 
 .. code-block:: text
 
