@@ -200,8 +200,10 @@ unchanged.
 Sign-off
 --------
 
-Run R7r signed off both configurations of the grade with ``--record`` on G11's layouts
-(``runs/release_2_0.rst``):
+The release run R7b (``make signoff`` with the release bars from a clean clone of 09416c2) gave
+SIGNOFF PASS on both configurations of the grade, and on the six of the 900 MHz part, with every own
+check passing; the grade's layouts equal R7r's. Release 2.0 is commit 09416c2. Run R7r signed off
+both configurations of the grade with ``--record`` on G11's layouts (``runs/release_2_0.rst``):
 
 - ``voq_slice_g1000``: SIGNOFF PASS, 28 checks passed. Setup +7.7 ps at SS, hold +10.1 ps at FF,
   power 16.50 mW on the sustained workload at 1000 MHz, static drop 0.135%, coverage 99.6% of lines

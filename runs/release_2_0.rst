@@ -1,9 +1,33 @@
-Release 2.0: the 1000 MHz grade, runs so far
-============================================
+Release 2.0: the 1000 MHz grade
+===============================
 
-This file holds the runs of release 2.0: the record runs of the 900 MHz configurations (R6r) and of
-the grade (R7r), the grade's own checks, and the checks of the 900 MHz layouts and the older
-releases' lock. The release run is listed when it has been made.
+This file holds the runs of release 2.0: the release runs R7b and R7, the record runs of the 900 MHz
+configurations (R6r) and of the grade (R7r), the grade's own checks, and the checks of the 900 MHz
+layouts and the older releases' lock.
+
+Release run R7b
+---------------
+
+Run R7b is ``make signoff`` (the release bars) with ``PNR_THREADS=12 SYNTH_THREADS=12`` from a fresh
+clone of commit 09416c2 beside the locked files, with an empty ``build/`` and HOME, in the same
+folder as R7. It rebuilt the three 900 MHz revisions and the grade from RTL to GDS, ran the sign-off
+command on all eight configurations and every own check, and exited 0 in 123 minutes. Release
+2.0 is commit 09416c2.
+
+.. code-block:: text
+
+   SIGNOFF PASS voq_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS voq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS voq_slice_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS voq_top_eco1: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS voq_slice_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS voq_top_eco2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS voq_slice_g1000: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS voq_top_g1000: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Each configuration's ``record`` check passed. ``make check-layout-checksums`` passed (the six 900 MHz
+layouts equal R5r's), the grade's final DEFs and netlists equal R7r's byte for byte, and ``make
+path-excerpts`` wrote ``runs/worst_paths.rst`` equal to the file committed from R7's build.
 
 Release run R7
 --------------
@@ -39,8 +63,8 @@ The own checks ran in the order of ``OWN_CHECKS``, where ``path-excerpts`` stood
 Makefile, not of the design: with ``path-excerpts`` moved to the end of the list (commit
 0dabf70), ``make path-excerpts`` on R7's build passed and wrote ``runs/worst_paths.rst`` with all
 twelve sections. ``make check-layout-checksums`` passed: the six 900 MHz layouts equal R5r's, and
-the grade's final DEFs and netlists equal R7r's byte for byte. Release 2.0 is not declared on R7,
-since not every own check passed in it; the release run is made again on the fixed commit.
+the grade's final DEFs and netlists equal R7r's byte for byte. Release 2.0 was not declared on R7,
+since not every own check passed in it; the release run was made again on the fixed commit (R7b).
 
 Record runs
 -----------

@@ -323,6 +323,11 @@ R7       all     release run: make signoff       +7.7       0      +10.1   169, 
                  release bars; path-excerpts
                  failed (run before two flat
                  timings), 152 min
+R7b      all     release run: make signoff       +7.7       0      +10.1   169, 407  0        2,230 um2, 58%    ``release_2_0.rst``
+                 from a clean clone of 09416c2:
+                 all eight PASS under the
+                 release bars, every own check
+                 passes, 123 min
 =======  ======  ==============================  =========  =====  ======  ========  =======  ================  ================================
 
 The hold figures up to global routing are the repair's final slack against its 10 ps margin (slice)

@@ -9,34 +9,93 @@ revisions: `base`; `eco1`, which lets a flush walk win a bank after losing four 
 
 ![Routed top level with its eight slices](runs/voq_top_layout.png)
 
-## Release 2.0 (in progress, not declared)
+## Release 2.0
 
-Release 2.0 adds a 1000 MHz grade, `g1000`: the function of `eco2` implemented anew from its RTL at a
-1.0 ns clock for the same site ([doc/g1000.rst](doc/g1000.rst)). Its configurations are
-`voq_slice_g1000` and `voq_top_g1000`, built under `build/g1000` by `make g1000-layout`. Both were
-signed off with `--record` (run R7r, [runs/release_2_0.rst](runs/release_2_0.rst)). The release run
-R7, `make signoff` from a clean clone of 7785bd0, gave SIGNOFF PASS on all eight configurations under
-the release bars, but its own check `path-excerpts` failed, since the Makefile ran it before two of
-the flat timing runs that it reads; the order is fixed, and release 2.0 is not declared until a
-release run passes whole. State at the last commit (runs G1 to G11, R7r and R7):
+Release 2.0 adds a 1000 MHz grade of the block, `g1000`: the function of `eco2` (ECO 1's walk
+priority and ECO 2's flush hold) implemented anew from its RTL at a 1.0 ns clock, for the same site
+in the chip ([doc/g1000.rst](doc/g1000.rst)). The 900 MHz part's RTL, flow and layouts stand as
+released in 1.2. Release 2.0 is commit 09416c2. `make signoff` from a clean clone of that commit,
+with an empty `build/` and HOME, rebuilt the three 900 MHz revisions and the grade from RTL to GDS
+and gave **SIGNOFF PASS** on all eight configurations under the release bars (`signoff run
+--release`), with every own check passing, in 123 minutes (run R7b,
+[runs/release_2_0.rst](runs/release_2_0.rst)). The run before it, R7 on 7785bd0, passed all eight
+configurations too, but ran `path-excerpts` before two flat timing runs that it reads; commit
+0dabf70 moved it to the end of the own checks, and 09416c2 adds R7's records. Each configuration's record check passed: its figures
+lie within 2% of those in `runs/signoff.csv`, which the record runs R5r (900 MHz, unchanged by R6r)
+and R7r (the grade) wrote. The six 900 MHz layouts equal R5r's byte for byte (`make
+check-layout-checksums`). The figures below are R7r's for the grade and R5r's for the 900 MHz part,
+unless another run is named; later commits change documents and run records only.
+`signoff/pending` holds one row of our own, `port-budget-spread`, as in release 1.2.
 
-- RTL: eco2's with `grade/g1000.patch` (the credit tracker's search for the lowest pending queue as
-  a prefix OR). `make g1000-trace-compare`: 15,215 cycles identical at every port against eco2's RTL
-  of 4baba00, both at 1.0 ns.
-- Sign-off (R7r): SIGNOFF PASS on `voq_slice_g1000` (setup +7.7 ps at SS, hold +10.1 ps at FF,
-  16.50 mW) and `voq_top_g1000` (+114.0 and +11.7 ps, 148.10 mW). Flat timing +13.0 ps setup at SS,
-  +11.5 ps hold at FF. Walk loop +167.8 ps. Every own check of the grade passes on G11, among them
-  `make g1000-check-port-budgets` and `make check-same-site` (the top takes release 1.2's outline,
-  pins and slice places).
-- Open: routing overflow before repair 169 tracks (slice) and 407 (top), over the 150 aimed at; the
-  causes are shown on `runs/voq_slice_g1000_congestion.png` and `runs/voq_top_g1000_congestion.png`
-  (the gap between two banks of the slice's west inner column; spine columns over the slices' pin
-  groups), see Hold, hold buffers and routing in [doc/g1000.rst](doc/g1000.rst).
-- CI with the grade's lock, design, bench and early checks passed on a fresh clone of 21e9b9c with
-  an empty HOME in 17 minutes 23 seconds, beside the record run R7r.
-- The six 900 MHz configurations keep release 1.2's layouts byte for byte (`make
-  check-layout-checksums`, against R5r's sums in `runs/layout_checksums_900.txt`), and were signed
-  off again with `--record` (R6r, all PASS, `runs/signoff.csv` unchanged).
+| Configuration | Revision or grade | Verdict | Run |
+|---|---|---|---|
+| `voq_slice` | `base` | SIGNOFF PASS (release) | R7b |
+| `voq_top` | `base` | SIGNOFF PASS (release) | R7b |
+| `voq_slice_eco1` | `eco1` | SIGNOFF PASS (release) | R7b |
+| `voq_top_eco1` | `eco1` | SIGNOFF PASS (release) | R7b |
+| `voq_slice_eco2` | `eco2` | SIGNOFF PASS (release) | R7b |
+| `voq_top_eco2` | `eco2` | SIGNOFF PASS (release) | R7b |
+| `voq_slice_g1000` | `g1000` | SIGNOFF PASS (release) | R7b |
+| `voq_top_g1000` | `g1000` | SIGNOFF PASS (release) | R7b |
+
+| Target (release 2.0) | Specification or aim | 900 MHz, `eco2` (R5r) | `g1000` (R7r) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS (R5, R7b) | PASS (R7r, R7b) |
+| `clk` | 900 MHz; 1000 MHz for the grade | 1111.1 ps | 1000.0 ps |
+| Setup at SS | no violation | slice +50.3 ps, top +178.5 ps, flat +41.1 ps | slice +7.7 ps, top +114.0 ps, flat +13.0 ps |
+| Hold at FF | at least 10 ps at both levels for the grade (slice only at 900 MHz) | slice +14.0 ps, top +3.6 ps, flat +4.3 ps | slice +10.1 ps, top +11.7 ps, flat +11.5 ps |
+| Walk loop | one cycle; 30 ps for the grade | +147.3 ps (read enable) | +167.8 ps (read enable), +179.8 ps (address), +255.4 ps (clock gate) |
+| Port trace | identical | against `eco1` with bit 1 at 0: 13,287 cycles | against `eco2` of 4baba00, both at 1.0 ns: 15,215 cycles identical |
+| Slice port budgets | each group keeps 40 ps on its hierarchy | at least 82.7 ps (`time_now`) | at least 47.2 ps (`desc_valid`), budgets of its own |
+| Power, sustained workload | at most 22.0 mW a slice, 190.0 mW top | 16.15 and 143.64 mW | 16.50 and 148.10 mW |
+| SRAM clock energy | given | six SRAMs 1.011 mW internal, 1.789 mW in all; 12 clock gates 0.015 mW (`base`, `eco1`; R7) | six SRAMs 1.193 mW internal, 1.972 mW in all; 12 clock gates 0.017 mW |
+| Static drop | 1.0% slice, 2.0% top | 0.22% and 0.60% | 0.135% and 0.595% |
+| Hold buffers, routed slice | at most 700 | 555 | 354 |
+| Routing overflow before repair | under 150 tracks, or the cause on a map in runs/ | slice 46, top 155 | slice 169, top 407: over; causes on the maps (below) |
+| Slice placed | 53% (900 MHz), at most 58% (grade) | 52.7% | 54.01% (pinned outline) |
+| Same site | outline, pins and slice places as release 1.2 | (release 1.2) | `make check-same-site` PASS |
+| SLVT share | at most 32% of cells | 7.37% slice, 0.55% top (R7) | 12.61% slice, 0.43% top |
+| Cells at synthesis | 188,000 in all (estimate) | 12,341 a slice, 7,178 top, 105,906 in all | 13,081 a slice, 7,551 top, 112,199 in all |
+| SRAMs | 48 | 48 | 48 |
+| Scan | full scan, every chain shifts | as release 1.2 | the same chains; every chain shifts at both levels |
+| Spare cells | release 1.2's rule | 137 a slice, 151 top | 137 a slice, 151 top |
+| Coverage | 90% of lines and branches | 99.6% and 98.8% slice, 99.4% and 98.3% top | 99.6% and 98.8% slice, 99.4% and 98.3% top |
+| Mutants | 85%, control group 70% | 93.3% and 95% slice, 96.7% and 100% top | 90% and 95% slice, 96.7% and 95% top |
+| TICK for 1 us | (integration) | 900, the reset value | 1000, written at start-up |
+
+What release 2.0 closes:
+
+- The grade signs off at both levels with the release bars, and flat timing of its hierarchy has no
+  negative slack at SS or FF in either mode. The walk loop with ECO 1's priority in it keeps 167.8
+  ps (review finding J1). The grade's slice port budgets are a file of its own, set from its routed
+  tops (J2). The grade's RTL change is a patch to a copy (`grade/g1000.patch`, J4); its outline is
+  pinned by a flow variable and held by a ceiling of its own (J5). Rebuilding an older release is
+  described below (J3). Each finding has its row in [doc/design_review.rst](doc/design_review.rst).
+- The hand-off views of the grade are written by `make handoff` into `build/handoff/g1000`, with
+  the model-against-flat check; [doc/integration.rst](doc/integration.rst) gives what differs
+  between the grades (clock, port budgets, timing views, power, TICK).
+- `make path-excerpts` covers `base`, `eco1`, `eco2` and `g1000` at both levels and flat
+  ([runs/worst_paths.rst](runs/worst_paths.rst)).
+- CI adds the grade's lock, design and bench checks at both levels and its early checks, and passed
+  in 17 minutes 23 seconds on a fresh clone of 21e9b9c with an empty HOME.
+
+What is open in release 2.0:
+
+- Routing overflow before repair is 169 tracks in the grade's slice and 407 in its top, over the 150
+  aimed at. The maps `runs/voq_slice_g1000_congestion.png` and `runs/voq_top_g1000_congestion.png`
+  show the causes: in the slice, the gap between banks 0 and 1 of the west inner column and its east
+  mouth, the only way for an M2 or M4 wire between the slice's west half and the walk channel; in
+  the top, spine columns over the slices' pin groups, where the merge and fan-out trees turn into
+  pins at 0.192 um. Every edge of the top has free tracks, and both levels route with no violation.
+  Both causes lie in the floorplan that the grade shares with release 1.2, which the grade keeps.
+- The top side of a slice port group moves by up to 127 ps between rebuilds of the grade's top, as
+  at 900 MHz (`port-budget-spread` in `signoff/pending`); the grade's budgets take the most of three
+  tops.
+- The 900 MHz top keeps +3.6 ps of hold at FF in its sign-off (release 1.2's layout, unchanged).
+- Mutants survive in the grade's draws (four in the slice, two in the top), listed in
+  [runs/release_2_0.rst](runs/release_2_0.rst); the bench is locked, so they got no sharper checks.
+- The grade counts ages 11.1% faster at the reset value of TICK; an integrator writes TICK = 1000 at
+  start-up (integration notes).
 
 Rebuilding an older release: its lock check needs the files that the lock gained since, which none
 of its configurations reads. After `git checkout 4baba00`, take
