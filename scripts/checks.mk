@@ -37,6 +37,39 @@ TOP_SLICE_LEF ?= $(or $(SLICE_VIEWS),$(SLICE_ABSTRACT))/voq_slice.lef
 check-targets-top: $(TOP_PLACED).def
 	$(call check_targets,voq_top,$<,$(CHECK_TOP_CONFIG),$(TOP_SLICE_LEF),$(TOP_RTL))
 
+# The target check on the placed slice with settings that break a rule: a line that it cannot parse,
+# one routing layer too many with a scan chain short, and for a grade's pinned outline a ceiling under
+# the placed share, a ceiling over 58% and an outline that is not the slice's. Each must fail on its
+# own target alone.
+CHECK_TARGET_CASES := tests/cases/check_targets
+CHECK_TARGET_FAULTS := $(CHECKS_DIR)/check_target_faults
+
+# $(call check_target_case,CASE)
+check_target_case = CHECK_LEVEL=voq_slice CHECK_DEF=$(SLICE_PLACED).def \
+	CHECK_CONFIG=$(CHECK_TARGET_CASES)/$(1).mk CHECK_FLOW=flow/flow.mk CHECK_LEFS="$(CELL_LEFS) $(SRAM_LEF)" \
+	CHECK_RTL="$(SLICE_RTL)" CHECK_OUT=$(CHECK_TARGET_FAULTS)/$(1) \
+	$(pnr_script) scripts/check_targets.tcl > $(CHECK_TARGET_FAULTS)/$(1).log 2>&1
+
+.PHONY: check-targets-faults
+check-targets-faults: $(SLICE_PLACED).def
+	mkdir -p $(addprefix $(CHECK_TARGET_FAULTS)/,slice_conditional slice_layers_chains grade_ceiling_low \
+	  grade_ceiling_high grade_outline_moved)
+	! $(call check_target_case,slice_conditional)
+	grep '^check_targets: .*unparsed line: ifeq' $(CHECK_TARGET_FAULTS)/slice_conditional.log
+	! $(call check_target_case,slice_layers_chains)
+	grep '^MISS routing_layers ' $(CHECK_TARGET_FAULTS)/slice_layers_chains.log
+	grep '^MISS chain_setting ' $(CHECK_TARGET_FAULTS)/slice_layers_chains.log
+	[ `grep -c '^MISS' $(CHECK_TARGET_FAULTS)/slice_layers_chains.log` -eq 2 ]
+	! $(call check_target_case,grade_ceiling_low)
+	grep '^MISS utilization .*at most 50%' $(CHECK_TARGET_FAULTS)/grade_ceiling_low.log
+	[ `grep -c '^MISS' $(CHECK_TARGET_FAULTS)/grade_ceiling_low.log` -eq 1 ]
+	! $(call check_target_case,grade_ceiling_high)
+	grep '^MISS ceiling_setting  *0.6 ' $(CHECK_TARGET_FAULTS)/grade_ceiling_high.log
+	[ `grep -c '^MISS' $(CHECK_TARGET_FAULTS)/grade_ceiling_high.log` -eq 1 ]
+	! $(call check_target_case,grade_outline_moved)
+	grep '^MISS outline_pinned .*84.24 x 84.24 um' $(CHECK_TARGET_FAULTS)/grade_outline_moved.log
+	[ `grep -c '^MISS' $(CHECK_TARGET_FAULTS)/grade_outline_moved.log` -eq 1 ]
+
 # SLVT SHARE
 slvt-share-slice: $(SLICE_PLACED).def
 	tclsh scripts/slvt_share.tcl $< 32
