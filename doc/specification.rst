@@ -27,6 +27,11 @@ Levels and revisions
      - the frozen design
    * - ``eco1``
      - the base with one change in the bank arbiter (see below). Both revisions ship
+   * - ``eco2``
+     - ``eco1`` with a flush hold bit in the slice's CTRL register, as a change in metal only
+   * - ``g1000``
+     - the 1000 MHz grade: the function of ``eco2`` implemented anew at a 1.0 ns clock for the same
+       site (see The 1000 MHz grade)
 
 Clocks and modes
 ----------------
@@ -39,7 +44,7 @@ Clocks and modes
      - Period
      - Use
    * - ``clk``
-     - 1111.1 ps
+     - 1111.1 ps (1000 ps in ``g1000``)
      - every unit but the ring node. 900 MHz is the HBM3E pin rate of 7.2 Gb/s divided by 8
    * - ``ring_clk``
      - 4000 ps
@@ -390,6 +395,60 @@ the next. The change lies inside ``voq_bank_arbiter``, under 80 gates and 12 flo
 applied to the routed slice database by script, proved equivalent to the changed RTL and signed off
 again. Macros, the clock tree and the top level are frozen. The new flops join existing clock leaves
 and scan chains.
+
+ECO 2
+-----
+
+Software can hold a slice's flushes. ``eco2`` adds bit 1 of the slice's CTRL register: while it is
+set, the pending-flush list offers no entry to the walker, so no flush starts, and queues wait on
+the list in order. A flush that has started runs to its end. With the bit at 0 every port behaves
+as in ``eco1``. The change is made in metal only, from spare cells that the base layout carries.
+
+The 1000 MHz grade
+------------------
+
+``g1000`` has the function of ``eco2`` and the same ports, registers and site as the 900 MHz part.
+Only the clock and the budgets that follow from it differ. ``clk`` runs at 1000 MHz, and the chip's
+neighbours run on the same clock, so every port budget on ``clk`` keeps its share of the period
+(0.9 times the 900 MHz figure). The register ring, the shift clock, the uncertainty, the corners,
+the static drop limits and the power envelope are those of the 900 MHz part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Budget on ``clk``, in and out of the top
+     - 900 MHz
+     - ``g1000``
+   * - Cell bus
+     - 600 ps
+     - 540 ps
+   * - Chunk link, in
+     - 400 ps
+     - 360 ps
+   * - Dequeue request and descriptor
+     - 450 ps
+     - 405 ps
+   * - Credit events, in
+     - 500 ps
+     - 450 ps
+   * - Chunk returns, out
+     - 550 ps
+     - 495 ps
+   * - Drop report, out
+     - 400 ps
+     - 360 ps
+   * - Register ring (``ring_clk``)
+     - 1.6 ns
+     - 1.6 ns
+
+The walk loop stays one cycle. At 1000 ps the same items as above leave 675 ps for logic and wire
+to the bank address, and the grade keeps at least 30 ps of slack on the loop once routed, for the
+gate levels that ECO 1's walk priority puts behind the walker's chunk select.
+
+Ages and windows count periods of the time base, which advances once every TICK cycles of ``clk``.
+At the same TICK the grade's ages run 11.1% faster than the 900 MHz part's. A period of 1 us needs
+TICK = 900 at 900 MHz (the reset value) and TICK = 1000 in the grade, written at start-up.
 
 Sizes
 -----
