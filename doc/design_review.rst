@@ -238,22 +238,25 @@ notes.
      - The lock check needs every locked file, so a checkout of 4baba00 (no grade limits) or 007cde8
        (no ``eco/eco2_tb.patch`` either) fails it on every configuration.
      - The README's rebuild notes say which files the lock gained since each release, which none of
-       its configurations reads, and how to take them from release 2.0's commit.
-     - ``signoff lock`` on clones of 4baba00 and 007cde8 before and after adding them
-       (``runs/release_2_0.rst``)
+       its configurations reads, and how to take them from a later commit (a581790 or after).
+     - ``signoff lock`` on clones of 4baba00 and 007cde8 before and after adding them (the release
+       2.0 run records, Lock check of the older releases)
    * - J4
      - medium
      - A hardened slice stands in the top's design with no parameter override, so a grade parameter
        could change only synthesis, and the grade's RTL checks would read the RTL at its default.
      - A change of the grade is a patch applied to a copy (``grade/g1000.patch``); flow variables
        serve the layout only.
-     - the grade's ``design``, ``rtl``, ``levels`` and ``equiv`` checks in sign-off; ``make
-       check-layout-checksums`` on the six 900 MHz layouts
+     - the grade's ``design``, ``rtl`` and ``equiv`` checks in sign-off at both levels, and
+       ``levels`` at the top (it is not applicable to the slice); ``make check-layout-checksums`` on
+       the six 900 MHz layouts
    * - J5
      - medium
      - One width step of the slice grows the top past its die-area goal, so the outline must be
        pinned, and the 53% band leaves too little room for a restructured netlist.
      - ``SLICE_OUTLINE`` pins the slice's outline, and the grade has a ceiling of its own, at most 58%
        placed, with the routing overflow aim as its test of routability.
-     - ``make g1000-check-targets-slice`` (54.01% placed, G11); both die-area goals in sign-off (R7r);
-       ``make check-same-site``
+     - ``make g1000-check-targets-slice`` (54.01% placed, G11) and ``make check-targets-faults``;
+       both die-area goals in sign-off (R7r); ``make check-same-site``. The overflow aim is missed
+       (169 and 407 tracks in G11), with the cause on the congestion maps, and both levels route
+       with no violation

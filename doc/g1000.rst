@@ -55,7 +55,7 @@ The report that called for it is G1's: the slice's sign-off timing at SS failed 
 ``u_credit.pending[126]`` to ``u_qb.u_macro/waddr_in[1]``, through 23 gates of the chain, and 26
 endpoints failed. G1 to G3 were, however, built with the 900 MHz slice's flow settings after
 synthesis (see the trial below), so the change was measured again on the grade's own settings,
-against the same code without it (G4c, timed in a session of our own at SS in the functional mode):
+against the same code without it (G4c, timed at SS in the functional mode by a script of ours outside the flow):
 
 =========================================  ===========  ===========
 Figure                                     Without      With (G4)
@@ -110,8 +110,8 @@ R7r         sign-off ``--record`` of G11 at both levels                 SIGNOFF 
 
 Figures are setup at SS and hold at FF from the sign-off's timing check (``signoff run --only
 timing``) unless named otherwise, and overflow is the global router's last figure before repair at
-the slice and the top. G4b and G4c were built in scratch folders of their own and timed in a session
-of ours, not by the sign-off.
+the slice and the top. G4b and G4c were built in scratch folders of their own and timed by a script
+of ours outside the flow, not by the sign-off.
 
 Runs G1 to G3 were not what they were meant to be. The flow's make rules named the 900 MHz settings
 files for the stock flow, so after synthesis the grade's slice was sized from its netlist instead of
@@ -121,9 +121,18 @@ moved on G3. From G4 on, the rules pass the level's settings file (``SLICE_CONFI
 ``TOP_CONFIG``), and the 900 MHz part builds as before (Same site and the 900 MHz layouts).
 
 The same-site check found G1 to G8's tops with their pins placed anew; from G9 the top takes
-release 1.2's pins from its routed DEF, and the check passes (G10). The placed slice of G8 reads +30.6 ps and the placed top +11.1 ps at SS with ideal clocks (``make
-g1000-check-slice``, ``g1000-check-top``), within 50 ps of the period at both levels. Flat timing
-was not read at placement; the routed hierarchy reads +17.7 ps (G8).
+release 1.2's pins from its routed DEF, and the check passes (G10). The placed slice of G8 reads
++30.6 ps and the placed top +11.1 ps at SS with ideal clocks (``make g1000-check-slice``,
+``g1000-check-top``), within 50 ps of the period at both levels.
+
+The trial did not keep the planned order in full:
+
+- G1 went to GDS on eco2's RTL before any change, so the first detailed route came before placed
+  timing was read, and G1 to G3 ran on the 900 MHz settings after synthesis (above).
+- Flat timing of the hierarchy was not read at placement. The first flat figure is the routed
+  hierarchy's, +17.7 ps in G8.
+- ``make walk-loop`` times the loop on routed slices only. The placed slice's loop was not timed
+  apart; its paths are among those of the placed slice's check above.
 
 Walk loop
 ---------
@@ -161,6 +170,15 @@ buffer, 63 ps) 2.9 ps short at 260 + 650 ps. The top ties ``slice_id`` to each s
 the top takes no time on it: G8 gives it a group of its own at G4's figure of its old group, 210
 ps, and ``check-port-budgets`` lists a group whose every pin the top holds constant as not judged
 (a group that matches no measured pin at all still fails it).
+
+The rule is release 1.2's, the top side plus 60 ps, but applied to the most of three tops rather
+than to the last top alone, since a rebuilt top can move a group by more than the 60 ps that the
+rule keeps in hand. Run G12 shows it again. Its top, rebuilt on a slice with a new placement and the
+same budgets, took the top side of ``link_ready`` and ``deq_ready`` from 604.0 to 649.9 ps on
+``u_slice_3``, whose path to the link steer's register now runs through six repair buffers in LVT
+where G11's had two and faster gates. That left the group 20.1 ps of its 670 ps budget, although the
+path itself keeps 97.7 ps of setup in flat timing. The top's repair stops at zero slack in its own
+timing, so it does not hold the 40 ps that the budget check asks for.
 
 On G8's hierarchy every group kept at least 40 ps (``make g1000-check-port-budgets``); the least
 was ``desc_ready``, 40.3 ps (top side 359.7 ps of 400). G9's top, with release 1.2's pins, left
@@ -207,7 +225,9 @@ both configurations of the grade with ``--record`` on G11's layouts (``runs/rele
 
 - ``voq_slice_g1000``: SIGNOFF PASS, 28 checks passed. Setup +7.7 ps at SS, hold +10.1 ps at FF,
   power 16.50 mW on the sustained workload at 1000 MHz, static drop 0.135%, coverage 99.6% of lines
-  and 98.8% of branches, mutants 90% and 95% of the control group (the four survivors are eco2's).
+  and 98.8% of branches, mutants 90% and 95% of the control group (three survivors of eco2's draw and one new in the
+  flush list, which the own check ``make credit-walk-status`` catches; the verification notes,
+  Mutants).
 - ``voq_top_g1000``: SIGNOFF PASS, 29 checks passed. Setup +114.0 ps at SS (``deq_req_valid`` to
   the dequeue steer's ready register), hold +11.7 ps at FF (between two grant registers of the drop
   merge on the scan path), power 148.10 mW, static drop 0.595%, coverage 99.4% and 98.3%, mutants
@@ -259,15 +279,45 @@ gcells lie; its output on G11 is in ``runs/release_2_0.rst``. The causes that th
   merge and fan-out trees of the top turn there from the spine's length into pin groups of 0.192 um
   pitch on M5.
 
-Neither cause was changed in the grade: both sit in the floorplan that the grade shares with release
-1.2 (the bank gap, the slice's pin groups), and the 900 MHz top, with the same pins, read 155 tracks
-in R5r.
+Two runs after R7r tried the slice's cause (table below, slacks and margins in ps, sign-off timing
+by ``--only timing``).
+G12 keeps cells out of each bank pair's gap with a soft placement blockage over it, created after
+the macros are placed, which repair buffers alone may enter. G13 is G12 with the budget of
+``link_ready`` and ``deq_ready`` raised by the rule from G12's top (710 ps). In both, the
+slice's overflow fell under 150 tracks, so the gap was its cause.
+
+==================================  ================  ================  ================
+Figure                              G11 (R7r)         G12               G13
+==================================  ================  ================  ================
+Overflow before repair, slice       169               49                138
+Overflow before repair, top         407               103               386
+Global router's rounds, top         5                 10                5
+Slice setup / hold                  +7.7 / +10.1      +12.2 / +11.8     +6.4 / +9.7
+Top setup / hold                    +114.0 / +11.7    +98.9 / +10.5     +110.7 / +10.8
+Flat setup / hold (functional)      +13.0 / +11.5     not run           +23.7 / +11.0
+Hold buffers, routed slice          354               416               399
+Walk loop, read enable              +167.8            not run           +94.3
+Least port budget margin            47.2              20.1              58.5
+==================================  ================  ================  ================
+
+The top's figure before repair is the global router's count where it ends its extra rounds, and it
+ended after 5 rounds in G11 and G13 and after 10 in G12, each time with every overflowing edge
+keeping free tracks. Its congestion lies over the slices' pin groups on the spine in G11 (the map),
+and G12's lower figure comes from the longer search rather than from a change at the top. Neither
+run met every aim that G11 meets: G12 left ``link_ready`` 20.1 ps of budget, and G13 left the
+slice 9.7 ps of hold at FF, under the 10 ps aimed at. G11's layouts, which the release signed off,
+therefore stand, and the blockage is not kept in the flow. The figures of G12 and G13 come from
+the sign-off's timing check and the own checks named in the table, run on their builds, which were
+not kept.
 
 Open
 ----
 
 - The top side of a slice group moves by up to 127 ps between rebuilds of the grade's top, as at
-  900 MHz. The grade's budgets take the most of three tops; a fourth could exceed one.
+  900 MHz. The grade's budgets take the most of three tops, and a fourth top (G12) left one group
+  20.1 ps, under the 40 ps aimed at.
 - Routing overflow before repair is over 150 tracks at both levels of G11 (slice 169, top 407); the
-  causes are shown on the maps in runs/ (Hold, hold buffers and routing). The hold buffers were
-  brought under 700 by the repair margin alone; G10, at 15 ps, overflowed on 56 tracks in the slice.
+  causes are shown on the maps in runs/ (Hold, hold buffers and routing). A blockage over the bank
+  gaps took the slice under 150 in G12 and G13, but neither run met every other aim, so it was not
+  kept. The hold buffers were brought under 700 by the repair margin alone; G10, at 15 ps,
+  overflowed on 56 tracks in the slice.

@@ -1175,7 +1175,7 @@ places follow as at 900 MHz, which ``make check-same-site`` holds to release 1.2
 The ceiling of the grade is 58% of the outline, cells and macros, where the 900 MHz slice is held to
 53% within one grid step. At 58% the cells may take 0.58 x 7,132.8 - 1,685.4 = 2,451.6 um2. The placed
 slice of G11 has 2,166.9 um2 of cells (54.01% with the macros), 284.7 um2 under the ceiling, against
-2,083.7 um2 (52.7%) at 900 MHz. The sign-off counts the routed cells, hold buffers and fill cells
+2,060.3 um2 (52.51%) at 900 MHz (``make check-targets-slice`` on R5r's layout, in run R7o). The sign-off counts the routed cells, hold buffers and fill cells
 apart, at 2,230.1 um2 (R7r).
 
 Macros, grid and placement
@@ -1186,11 +1186,14 @@ north edge around the 24 um walk channel, 11 um apart in each column, QA and QB 
 straps every 4.32 um, and placement at a density of 0.62. The plan was kept because the grade's
 paths did not call for another: the walk loop between the banks keeps 167.8 ps at 1.0 ns (156.4 ps
 in G8), and the worst paths of the routed slice are port paths whose budgets the top sets
-(``deq_valid``, ``desc_valid``) and the walker's queue register in flat timing. No other plan was
-tried. The slice's routes overflowed before repair on 95 tracks in G8 and 169 in G11, most of them
-in the gap between banks 0 and 1 and at its east mouth (``runs/voq_slice_g1000_congestion.png``;
-the grade's engineering notes, Hold, hold buffers and routing), where release 1.2's slice had its
-overflow before the gap was widened to 11 um (Routing).
+(``deq_valid``, ``desc_valid``) and the walker's queue register in flat timing. The slice's routes
+overflowed before repair on 95 tracks in G8 and 169 in G11, most of them in the gap between banks 0
+and 1 and at its east mouth (the grade's congestion map; the grade's engineering notes, Hold, hold
+buffers and routing), where release 1.2's slice had its overflow before the gap was widened to 11
+um (Routing). The gap can grow only into the 4.9 um strip under the lower banks or the 1.1 um above
+the upper ones (2 x 33.6 + 11.0 + 4.9 + 1.1 = 84.24 um of height), which was not tried. Runs G12 and G13 kept cells out of
+the gaps with a soft placement blockage instead, which took the slice to 49 and 138 tracks, but
+each missed another aim (a port budget margin in G12, hold at FF in G13), so the plan above stands.
 
 Settings that differ
 ~~~~~~~~~~~~~~~~~~~~

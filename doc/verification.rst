@@ -442,6 +442,32 @@ survivor is the bank arbiter's first one above, now drawn in slice 3. R4r's cont
 one survivor in the old merge's search (a request read as always valid); the new draw puts one
 mutant in the merge, an inverted grant condition, which ``reset_ring`` caught.
 
+The grade's draws (run R7r) left four survivors in the slice and two in the top. Three of the
+slice's are release 1.1's above, drawn again. The fourth never marks the walked list entry as
+walking (``voq_flush_list``, the start term stuck at 0), and it can change a port: a credit for the
+queue being walked then removes its entry during the walk, so STATUS counts one entry less, and the
+queue can be listed and flushed again while its walk goes on. The locked bench checks STATUS only
+within a range, so ``make credit-walk-status`` checks it exactly (below). The top's survivors are
+the bank arbiter's extra read above and, in the control group, the walker's ``read_valid`` at 1
+out of reset. That value is overwritten by the first walk that reads a chunk, and until then it
+changes only the walker's chunk select, whose every use is gated by a walk's request or by a bank's
+read enable, so no port can see it.
+
+Credit to a walked queue
+------------------------
+
+``make credit-walk-status`` (``scripts/credit_walk_status.sv``) runs one slice from its ports alone.
+Two queues of one class age out with returns held, and the bench takes the walked queue from the
+first chunk offered. With one queue walking and the other waiting on the pending-flush list, it
+sends a credit to each and reads STATUS, which must count exactly one entry: a credit removes only
+a waiting entry (interface notes, Aging). Once returns are released, every chunk must come
+back once and in list order, with one drop report, one flush in FLUSHES and an empty list. ``make
+credit-walk-status-faults`` applies each sed script of ``tests/cases/credit_walk`` to a copy of the
+list and must see the check fail on its STATUS read, not on a time-out; the one case is the
+surviving mutant above, which reads 0x0001 where 0x0003 is expected. ``make
+g1000-credit-walk-status`` runs the bench on the grade's RTL. All three are own checks of ``make
+signoff``, and the first two run in CI.
+
 Drop merge against its prior RTL
 --------------------------------
 

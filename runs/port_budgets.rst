@@ -10,7 +10,7 @@ Release 1.0 hierarchy
 
 PB1 measured the release 1.0 layouts (S6 and T9 of run R2), PB1e their ``eco1`` hierarchy. Against
 the budgets of release 1.0, nine groups were over, the same nine that the physical design notes had
-stated from a session outside the repository, and the figures agree with that table to the rounding.
+stated from a timing run that was not kept in the repository, and the figures agree with that table to the rounding.
 The largest were ``desc_data`` at 605.9 ps on slice 7 (budget 450 ps) and ``scan_out`` at 675.6 ps
 (686.6 ps in PB1e, budget 350 ps).
 

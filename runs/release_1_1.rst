@@ -54,7 +54,7 @@ Release run (R3)
 ----------------
 
 R3 ran ``make signoff`` with the release bars (``signoff run --release``) in a fresh clone of commit
-007cde8 beside the locked files, with an empty ``build/`` and HOME, and took 75 minutes. It rebuilt
+007cde8 with the locked files present, with an empty ``build/`` and HOME, and took 75 minutes. It rebuilt
 both revisions from RTL to GDS, wrote the hand-off views and ran every own check::
 
     SIGNOFF PASS voq_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -74,7 +74,7 @@ Later commits (R3b)
 After the release, commits changed documents, the comment on the port budgets in the slice's
 constraints, the pins that ``make eco1-layout-fault`` tries (EC17) and the report target ``make
 register-places``. R3b ran ``make signoff`` with the release bars in a fresh clone of commit de78e70,
-which holds the first three of these, beside the locked files with an empty ``build/`` and HOME, in
+which holds the first three of these, with the locked files present with an empty ``build/`` and HOME, in
 74 minutes::
 
     SIGNOFF PASS voq_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -5,7 +5,7 @@ Release run R5
 --------------
 
 Run R5 is ``make signoff`` (the release bars, ``signoff run --release``) with ``PNR_THREADS=12
-SYNTH_THREADS=12`` from a fresh clone of commit 4baba00 beside the locked files, with an empty
+SYNTH_THREADS=12`` from a fresh clone of commit 4baba00 with the locked files present, with an empty
 ``build/`` and HOME. It rebuilt the three revisions from RTL to GDS, ran the sign-off command on all
 six configurations and every own check, and exited 0 in 101 minutes. Release 1.2 is commit 4baba00.
 
@@ -29,7 +29,7 @@ Record run R5r
 --------------
 
 Run R5r is ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=12 SYNTH_THREADS=12`` from a fresh
-clone of commit 4d7410c beside the locked files, with an empty ``build/`` and HOME. It rebuilt the
+clone of commit 4d7410c with the locked files present, with an empty ``build/`` and HOME. It rebuilt the
 three revisions from RTL to GDS, ran the sign-off command on all six configurations with
 ``--record``, which wrote ``runs/signoff.csv`` and, through ``make path-excerpts``,
 ``runs/worst_paths.rst``, and ran every own check. All passed. It took 106 minutes, 15 of them
@@ -110,7 +110,7 @@ Record run R4r
 --------------
 
 Run R4r is ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=12 SYNTH_THREADS=12`` from a fresh clone
-of commit 2ba26c5 beside the locked files, with an empty ``build/`` and HOME. It rebuilt the three
+of commit 2ba26c5 with the locked files present, with an empty ``build/`` and HOME. It rebuilt the three
 revisions from RTL to GDS, ran the sign-off command on all six configurations with ``--record``,
 which wrote ``runs/signoff.csv``, and ran every own check. It took 91 minutes. Its port budget
 checks failed (below), so no release run was made on that code; R5r and R5 above followed.

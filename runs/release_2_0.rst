@@ -9,7 +9,7 @@ Release run R7b
 ---------------
 
 Run R7b is ``make signoff`` (the release bars) with ``PNR_THREADS=12 SYNTH_THREADS=12`` from a fresh
-clone of commit 09416c2 beside the locked files, with an empty ``build/`` and HOME, in the same
+clone of commit 09416c2 with the locked files present, with an empty ``build/`` and HOME, in the same
 folder as R7. It rebuilt the three 900 MHz revisions and the grade from RTL to GDS, ran the sign-off
 command on all eight configurations and every own check, and exited 0 in 123 minutes. Release
 2.0 is commit 09416c2.
@@ -33,7 +33,7 @@ Release run R7
 --------------
 
 Run R7 is ``make signoff`` (the release bars, ``signoff run --release``) with ``PNR_THREADS=12
-SYNTH_THREADS=12`` from a fresh clone of commit 7785bd0 beside the locked files, with an empty
+SYNTH_THREADS=12`` from a fresh clone of commit 7785bd0 with the locked files present, with an empty
 ``build/`` and HOME. It rebuilt the three 900 MHz revisions and the grade from RTL to GDS, ran the
 sign-off command on all eight configurations and then the own checks, and took 152 minutes. All
 eight configurations passed, each with its ``record`` check (every figure within 2% of
@@ -124,10 +124,13 @@ Lines of the two reports (``signoff run`` output and ``report.json``):
    voq_top_g1000    slack hold/func/FF 0.011658 ns (at least 0), u_drop_merge.grant[2]$_SDFF_PP0_/QN to u_drop_merge.grant[1]$_SDFF_PP0_/SI
    voq_top_g1000    goals power_mw 148.1 (at most 190)
 
-The slice's four surviving mutants are those of ``eco2``'s draw (a walker queue bit, the scanner's
-pace counter, the flush list's start of a walk and, in the control group, a FIFO push); the top's
-two are a bank arbiter's walk bank bit and, in the control group, the walker's reset value of
-``read_valid``. The bench is locked, so they got no sharper checks.
+The slice's four surviving mutants are a walker queue bit, the scanner's pace counter and, in the
+control group, a FIFO push, which ``eco2``'s draw left too, and the flush list's marking of the
+walked entry, which is new in this draw. The top's two are a bank arbiter's walk bank bit and, in the
+control group, the walker's reset value of ``read_valid``. The locked bench got no sharper checks.
+The flush list's survivor can change STATUS at the ports, so the own check ``make
+credit-walk-status`` was written for it after the release and fails on it (the verification notes,
+Mutants); the others change no port.
 
 Earlier whole runs of the grade's slice, on G8 and on G10, gave SIGNOFF PASS with 28 checks passed
 as well; their rows were not committed, since the slice changed after them. The top's whole runs on
@@ -204,6 +207,100 @@ FILES``):
 
 Release 1.0's own limits differ from the present ones (the power goal was set after it), so its lock
 check fails on those two files whatever is added; none of its configurations reads the added files.
+
+After the release
+-----------------
+
+R7o: own checks of G11 rebuilt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run R7o rebuilt the grade with ``make g1000-layout`` from the settings of release 2.0 (after G12 and
+G13 below) in the working build; the final DEFs, netlists and synthesized netlist of both levels
+equal R7r's byte for byte, and ``make check-layout-checksums`` passed on the 900 MHz layouts. These
+own checks then ran one after another and passed. The figures that the README gives for SLVT, spare
+cells and the hand-off come from here.
+
+.. code-block:: text
+
+   check-targets-slice      pass utilization 52.51% (cells 2060.3 um2, macros 1685.4 um2) 53% +- 0.61  (900 MHz, R5r's layout)
+   g1000-check-targets-slice  pass utilization 54.01% (cells 2166.9 um2, macros 1685.4 um2) at most 58%
+   g1000-slvt-share-slice   slvt_share 12.61% (1904 of 15101 cells), limit 32%
+   g1000-slvt-share-top     slvt_share 0.43% (69 of 15982 cells), limit 32%
+   slvt-share-slice         slvt_share 7.37% (1014 of 13761 cells), limit 32%      (900 MHz, R5r's layout)
+   slvt-share-top           slvt_share 0.55% (87 of 15880 cells), limit 32%       (900 MHz, R5r's layout)
+   g1000-spare-cells        base: 137 spares with their ties, 0 used, islands 0 1 2 3 4 5
+                            base: 2751 flops, 12 of them spares
+   g1000-spare-cells-top    base: 151 spares with their ties, 0 used, islands 0 1 2 3 4 5 6 7
+                            base: 2352 flops, 16 of them spares
+   g1000-check-port-budgets port budgets: 20 groups, 0 over budget, 0 within it by less than 40 ps, 1 under the early budget
+   g1000-flat-timing        func slow: slices 8 setup_wns_ps 13.0 setup_tns_ps 0.0 hold_wns_ps 20.7 hold_tns_ps 0.0
+                            func fast: slices 8 setup_wns_ps 270.2 setup_tns_ps 0.0 hold_wns_ps 11.5 hold_tns_ps 0.0
+                            shift slow: slices 8 setup_wns_ps 7880.5 setup_tns_ps 0.0 hold_wns_ps 20.7 hold_tns_ps 0.0
+                            shift fast: slices 8 setup_wns_ps 8106.2 setup_tns_ps 0.0 hold_wns_ps 11.5 hold_tns_ps 0.0
+   g1000-walk-loop-one      walk_loop slow func enable: slack 167.8 ps to u_bank3.u_macro/ren_in
+                            walk_loop: every path keeps at least 30 ps
+
+The model-against-flat check of the grade's hand-off views (``make handoff-g1000
+check-handoff-g1000``) compares the top's timing model with flat timing of the routed hierarchy at
+every port, in each corner and mode, and passed:
+
+.. code-block:: text
+
+   check_lef_pins: 1531 pins (1529 signal), M7 straps VDD 73, VSS 73, obstructions on M1 to M7, shapes reach 23 nm outside the outline
+   check_lef_outline: voq_top, 396.144 x 198.45 um, 4991 shapes, 13 outside the outline, 5 rows listed for it
+   compare_port_timing: slow func PASS within 8 ps
+   compare_port_timing: slow shift PASS, optimistic within 8 ps, pessimistic within none
+   compare_port_timing: slow flow PASS within 8 ps
+   compare_port_timing: fast func PASS within 8 ps
+   compare_port_timing: fast shift PASS, optimistic within 8 ps, pessimistic within none
+   compare_port_timing: fast flow PASS within 8 ps
+   compare_port_timing: typical func PASS within 8 ps
+   compare_port_timing: typical shift PASS, optimistic within 8 ps, pessimistic within none
+   compare_port_timing: typical flow PASS within 8 ps
+
+In the shift mode the model is pessimistic by up to 57.8 ps on some outputs (``ring_in_ready``
+clock to output, typical), which the check allows on that side only, as at 900 MHz.
+
+``make check-same-site-faults`` on the same build, the lines that each altered copy must give:
+
+.. code-block:: text
+
+   MISS top signal pins: link_valid moved from M4 (0 43.344 0.084 43.368) to M4 (0 43.056 0.084 43.08)
+   check_same_site: FAIL (1 difference)
+   MISS slice places: u_slice_5 moved from FIXED (108.432 0) FS to FIXED (108.486 0) FS
+   check_same_site: FAIL (1 difference)
+   check_same_site: FAIL (cannot read .../faults/cut.lef: it ends inside MACRO voq_top)
+
+G12 and G13: a blockage over the bank gaps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+G12 placed the grade's slice with a soft placement blockage over each bank pair's gap, created after
+the macros, and rebuilt both levels; G13 added the budget of ``link_ready`` and ``deq_ready`` from
+G12's top (710 ps). Both were timed by ``signoff run ... --only timing`` and the grade's own checks.
+Neither was kept (the grade's engineering notes, Hold, hold buffers and routing), and release 2.0's
+settings rebuilt G11 exactly (R7o).
+
+.. code-block:: text
+
+   G12 global routing  slice: Overflow: 49 tracks on 45 gcell edges, 0 edges short of tracks.
+                       top:   Overflow: 103 tracks on 102 gcell edges, 0 edges short of tracks. (10 extra rounds)
+   G12 voq_slice_g1000 figures: setup_slack_ns=0.012213 hold_slack_ns=0.011845
+   G12 voq_top_g1000   figures: setup_slack_ns=0.098872 hold_slack_ns=0.010524
+   G12 port budgets    THIN ``link_ready``, ``deq_ready``: top side 649.9 ps at u_slice_3/link_ready slow keeps 20.1 ps of budget 670 ps, less than 40 ps
+                       port budgets: 20 groups, 0 over budget, 1 within it by less than 40 ps, 1 under the early budget
+   G12 hold buffers    hold_buffers 416 in .../voq_slice.def, limit 700
+   G13 global routing  slice: Overflow: 138 tracks on 126 gcell edges, 0 edges short of tracks.
+                       top:   Overflow: 386 tracks on 370 gcell edges, 0 edges short of tracks. (5 extra rounds)
+   G13 voq_slice_g1000 figures: setup_slack_ns=0.006398 hold_slack_ns=0.009653
+                       hold/func/FF 0.009653 ns (at least 0), credit_valid to u_credit.event_valid$_SDFF_PP0_/D
+   G13 voq_top_g1000   figures: setup_slack_ns=0.11071 hold_slack_ns=0.010802
+   G13 port budgets    port budgets: 20 groups, 0 over budget, 0 within it by less than 40 ps, 0 under the early budget
+   G13 flat timing     func slow: setup_wns_ps 23.7, func fast: hold_wns_ps 11.0; TNS 0
+   G13 walk loop       walk_loop slow func enable: slack 94.3 ps to u_bank3.u_macro/ren_in
+   G13 hold buffers    hold_buffers 399 in .../voq_slice.def, limit 700
+
+G12's flat timing and walk loop were not run, since its budget check had failed first. Their
+settings are not in the repository, so its make does not rebuild them.
 
 The grade's trial
 -----------------

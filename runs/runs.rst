@@ -293,10 +293,10 @@ G4       grade   the grade's own flow settings,  +38.5      0      +12.4   41, 4
                  and top timing PASS, one
                  budget over
 G4b      grade   G4 with the default synthesis   +20.0      n/a    n/a     106       n/a      n/a               ``release_2_0.rst``
-                 goal, timed by our own session
+                 goal, timed by our own script
 G4c      grade   G4 without the credit tracker   +39.7      n/a    n/a     n/a       n/a      n/a               ``release_2_0.rst``
                  patch, timed by our own
-                 session
+                 script
 G5       grade   slice budgets from G4's top:    n/a        n/a    n/a     46, 514   n/a      n/a               ``release_2_0.rst``
                  six groups under 40 ps
 G6       grade   six budgets raised: one group   n/a        n/a    n/a     186, 698  n/a      n/a               ``release_2_0.rst``
@@ -311,8 +311,15 @@ G8r      grade   sign-off --record of            +14.4      0      +14.0   95, 1
                  voq_slice_g1000 and
                  voq_top_g1000 on G8:
                  slice PASS, top stopped
-G9-G11   grade   see the grade's engineering     n/a        n/a    n/a     n/a       n/a      n/a               ``release_2_0.rst``
-                 notes (trial table)
+G9       grade   the top takes release 1.2's     n/a        n/a    n/a     95, 126   n/a      n/a               ``release_2_0.rst``
+                 pins: top +137.4 / +11.8,
+                 desc_ready keeps 34.1 ps
+G10      grade   desc_ready budget 430 ps:       +7.5       0      +11.1   56, 448   n/a      n/a               ``release_2_0.rst``
+                 top +134.2 / +13.2, 795
+                 hold buffers
+G11      grade   slice hold repair at 12 ps:     +7.7       0      +10.1   169, 407  n/a      n/a               ``release_2_0.rst``
+                 top +114.0 / +11.7, 354 hold
+                 buffers
 R7r      grade   sign-off --record of            +7.7       0      +10.1   169, 407  0        2,230 um2, 58%    ``release_2_0.rst``
                  voq_slice_g1000 and
                  voq_top_g1000 on G11: both
@@ -328,6 +335,18 @@ R7b      all     release run: make signoff       +7.7       0      +10.1   169, 
                  all eight PASS under the
                  release bars, every own check
                  passes, 123 min
+G12      grade   soft blockage over the bank     +12.2      0      +11.8   49, 103   n/a      n/a               ``release_2_0.rst``
+                 gaps: top +98.9 / +10.5;
+                 link_ready keeps 20.1 ps of
+                 budget; not kept
+G13      grade   G12 with link_ready's budget    +6.4       0      +9.7    138, 386  n/a      n/a               ``release_2_0.rst``
+                 from G12's top: top +110.7 /
+                 +10.8, flat +23.7 / +11.0;
+                 not kept
+R7o      grade   G11 rebuilt from release        +13.0      0      +11.5   169, 407  n/a      n/a               ``release_2_0.rst``
+                 2.0's settings, equal to R7r;
+                 own checks pass (flat
+                 figures)
 =======  ======  ==============================  =========  =====  ======  ========  =======  ================  ================================
 
 The hold figures up to global routing are the repair's final slack against its 10 ps margin (slice)
@@ -336,5 +355,7 @@ and 5 ps margin (top). Run S1's figures are those of the placement check, before
 Pictures of the routed levels: ``voq_slice_layout.png`` and ``voq_top_layout.png``
 (``make picture-slice picture-top``, drawn from the final DEF), and of the 1000 MHz grade's,
 ``voq_slice_g1000_layout.png`` and ``voq_top_g1000_layout.png`` (``make g1000-pictures``, run G11).
-The grade's runs G1 to G8r and R7r give the slice's figures in the slack columns and both levels'
-overflow; their top figures are in ``release_2_0.rst`` and in the grade's engineering notes.
+The grade's runs G1 to G13 and R7r give the slice's figures in the slack columns and both levels'
+overflow; their top figures are in ``release_2_0.rst`` and in the grade's engineering notes. R7o
+gives flat timing. Runs G1 and G2 of release 1.0 (outline goals and recorded figures) are older and
+have nothing to do with the grade's G1 and G2, whose level reads ``grade``.

@@ -24,8 +24,12 @@ configurations too, but ran `path-excerpts` before two flat timing runs that it 
 lie within 2% of those in `runs/signoff.csv`, which the record runs R5r (900 MHz, unchanged by R6r)
 and R7r (the grade) wrote. The six 900 MHz layouts equal R5r's byte for byte (`make
 check-layout-checksums`). The figures below are R7r's for the grade and R5r's for the 900 MHz part,
-unless another run is named; later commits change documents and run records only.
-`signoff/pending` holds one row of our own, `port-budget-spread`, as in release 1.2.
+unless another run is named. Later commits change documents and run records, and add own checks
+(the fault cases of the target check, `make check-targets-faults`, and the directed check `make
+credit-walk-status` with its fault case), which run in CI and in `make signoff`. They change no
+RTL, constraint, flow setting or layout: run R7o rebuilt the grade from them with layouts equal to
+R7r's, and the 900 MHz layouts passed `make check-layout-checksums`. `signoff/pending` holds one row
+of our own, `port-budget-spread`, as in release 1.2.
 
 | Configuration | Revision or grade | Verdict | Run |
 |---|---|---|---|
@@ -44,21 +48,21 @@ unless another run is named; later commits change documents and run records only
 | `clk` | 900 MHz; 1000 MHz for the grade | 1111.1 ps | 1000.0 ps |
 | Setup at SS | no violation | slice +50.3 ps, top +178.5 ps, flat +41.1 ps | slice +7.7 ps, top +114.0 ps, flat +13.0 ps |
 | Hold at FF | at least 10 ps at both levels for the grade (slice only at 900 MHz) | slice +14.0 ps, top +3.6 ps, flat +4.3 ps | slice +10.1 ps, top +11.7 ps, flat +11.5 ps |
-| Walk loop | one cycle; 30 ps for the grade | +147.3 ps (read enable) | +167.8 ps (read enable), +179.8 ps (address), +255.4 ps (clock gate) |
+| Walk loop | one cycle; 30 ps for the grade | +91.7 ps (read address), +147.3 ps (read enable) | +167.8 ps (read enable), +179.8 ps (address), +255.4 ps (clock gate) |
 | Port trace | identical | against `eco1` with bit 1 at 0: 13,287 cycles | against `eco2` of 4baba00, both at 1.0 ns: 15,215 cycles identical |
 | Slice port budgets | each group keeps 40 ps on its hierarchy | at least 82.7 ps (`time_now`) | at least 47.2 ps (`desc_valid`), budgets of its own |
 | Power, sustained workload | at most 22.0 mW a slice, 190.0 mW top | 16.15 and 143.64 mW | 16.50 and 148.10 mW |
 | SRAM clock energy | given | six SRAMs 1.011 mW internal, 1.789 mW in all; 12 clock gates 0.015 mW (`base`, `eco1`; R7) | six SRAMs 1.193 mW internal, 1.972 mW in all; 12 clock gates 0.017 mW |
 | Static drop | 1.0% slice, 2.0% top | 0.22% and 0.60% | 0.135% and 0.595% |
 | Hold buffers, routed slice | at most 700 | 555 | 354 |
-| Routing overflow before repair | under 150 tracks, or the cause on a map in runs/ | slice 46, top 155 | slice 169, top 407: over; causes on the maps (below) |
-| Slice placed | 53% (900 MHz), at most 58% (grade) | 52.7% | 54.01% (pinned outline) |
+| Routing overflow before repair | under 150 tracks, or the cause on a map in runs/ | slice 46, top 155 | slice 169, top 407: over; causes on the maps, and two later tries (below) |
+| Slice placed | 53% (900 MHz), at most 58% (grade) | 52.51% (R7o) | 54.01% (pinned outline) |
 | Same site | outline, pins and slice places as release 1.2 | (release 1.2) | `make check-same-site` PASS |
-| SLVT share | at most 32% of cells | 7.37% slice, 0.55% top (R7) | 12.61% slice, 0.43% top |
+| SLVT share | at most 32% of cells | 7.37% slice, 0.55% top (R7o) | 12.61% slice, 0.43% top (R7o) |
 | Cells at synthesis | 188,000 in all (estimate) | 12,341 a slice, 7,178 top, 105,906 in all | 13,081 a slice, 7,551 top, 112,199 in all |
 | SRAMs | 48 | 48 | 48 |
 | Scan | full scan, every chain shifts | as release 1.2 | the same chains; every chain shifts at both levels |
-| Spare cells | release 1.2's rule | 137 a slice, 151 top | 137 a slice, 151 top |
+| Spare cells | release 1.2's rule | 137 a slice, 151 top | 137 a slice, 151 top (R7o) |
 | Coverage | 90% of lines and branches | 99.6% and 98.8% slice, 99.4% and 98.3% top | 99.6% and 98.8% slice, 99.4% and 98.3% top |
 | Mutants | 85%, control group 70% | 93.3% and 95% slice, 96.7% and 100% top | 90% and 95% slice, 96.7% and 95% top |
 | TICK for 1 us | (integration) | 900, the reset value | 1000, written at start-up |
@@ -87,13 +91,20 @@ What is open in release 2.0:
   mouth, the only way for an M2 or M4 wire between the slice's west half and the walk channel; in
   the top, spine columns over the slices' pin groups, where the merge and fan-out trees turn into
   pins at 0.192 um. Every edge of the top has free tracks, and both levels route with no violation.
-  Both causes lie in the floorplan that the grade shares with release 1.2, which the grade keeps.
+  Runs G12 and G13, after the release, kept cells out of the slice's bank gaps with a placement
+  blockage: the slice then overflowed on 49 and 138 tracks and the top on 103 and 386, the top's
+  figure following where the global router ended its rounds. G12 left one port budget group 20.1 ps
+  and G13 left the slice 9.7 ps of hold, so neither was taken, and G11's layouts stand
+  ([doc/g1000.rst](doc/g1000.rst), Hold, hold buffers and routing).
 - The top side of a slice port group moves by up to 127 ps between rebuilds of the grade's top, as
   at 900 MHz (`port-budget-spread` in `signoff/pending`); the grade's budgets take the most of three
-  tops.
+  tops, which G11's top keeps by 47.2 ps at least, and G12's top moved one group by 45.9 ps.
 - The 900 MHz top keeps +3.6 ps of hold at FF in its sign-off (release 1.2's layout, unchanged).
 - Mutants survive in the grade's draws (four in the slice, two in the top), listed in
   [runs/release_2_0.rst](runs/release_2_0.rst); the bench is locked, so they got no sharper checks.
+  One of them, in the flush list, can change STATUS at the slice's ports. The own check `make
+  credit-walk-status`, added after the release, catches it and passes on the base RTL and the grade's
+  ([doc/verification.rst](doc/verification.rst), Mutants).
 - The grade counts ages 11.1% faster at the reset value of TICK; an integrator writes TICK = 1000 at
   start-up (integration notes).
 
