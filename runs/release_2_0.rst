@@ -271,6 +271,19 @@ clock to output, typical), which the check allows on that side only, as at 900 M
    check_same_site: FAIL (1 difference)
    check_same_site: FAIL (cannot read .../faults/cut.lef: it ends inside MACRO voq_top)
 
+CI8: continuous integration on aef7fb1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run CI8 is ``.ci/run`` on a fresh clone of aef7fb1, which adds ``check-targets-faults`` and the
+credit-walk checks to ``make ci``, with an empty HOME and the locked files present. It exited 0 in
+1,083 s. Its lines for the new checks:
+
+.. code-block:: text
+
+   CREDIT WALK STATUS PASS: STATUS 0x0003 after credits to walked queue 9 and waiting queue 5, 8 chunks returned once in order, one flush
+   CREDIT WALK STATUS FAIL: STATUS 0x0001 after credits to walked queue 9 and waiting queue 5, expected 0x0003 (one walking entry)
+   walk_unmarked: fails as it should
+
 G12 and G13: a blockage over the bank gaps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -81,7 +81,8 @@ What release 2.0 closes:
 - `make path-excerpts` covers `base`, `eco1`, `eco2` and `g1000` at both levels and flat
   ([runs/worst_paths.rst](runs/worst_paths.rst)).
 - CI adds the grade's lock, design and bench checks at both levels and its early checks, and passed
-  in 17 minutes 23 seconds on a fresh clone of 21e9b9c with an empty HOME.
+  in 17 minutes 23 seconds on a fresh clone of 21e9b9c with an empty HOME, and with the
+  own checks added after the release in 18 minutes 3 seconds on aef7fb1 (run CI8, run records).
 
 What is open in release 2.0:
 
