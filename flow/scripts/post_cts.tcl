@@ -273,6 +273,11 @@ if {[info exists ::env(REFERENCE_AFTER_TREE)] && $::env(REFERENCE_AFTER_TREE)} {
 }
 
 # REPAIR
+# A level whose settings give PORT_GUARD_TCL has its slices' port budgets guarded in the repair
+# (top_port_guard.tcl)
+if {[info exists ::env(PORT_GUARD_TCL)] && $::env(PORT_GUARD_TCL) ne ""} {
+    source $::env(PORT_GUARD_TCL)
+}
 repair_timing_helper
 detailed_placement
 

@@ -12,10 +12,10 @@ export SLICE_OUTLINE = 84.672 84.24
 export SLICE_PLACED_CEILING = 0.58
 
 # CLOCK TREE
-# Hold repair aims at 12 ps (15 ps at 900 MHz): at 15 ps the grade's routed slice held 795 hold
-# buffers, 455 of them at scan inputs, and at 12 ps 354, with 10.1 ps of hold at FF in sign-off
-# (runs G10 and G11)
-export HOLD_SLACK_MARGIN = 12
+# Hold repair aims at 13 ps (15 ps at 900 MHz): at 15 ps the grade's routed slice held 795 hold
+# buffers, 455 of them at scan inputs (run G10); at 12 ps G11 held 354 with 10.1 ps of hold at FF in
+# sign-off, and G15, on the budgets of G11's top, 9.6 ps; at 13 ps G16 holds 352 with 10.9 ps
+export HOLD_SLACK_MARGIN = 13
 # ECO 1 and ECO 2 are synthesized with the rest of the grade, so no setup is held in hand for them
 undefine SLICE_ECO_HEADROOM
 unexport SLICE_ECO_HEADROOM
