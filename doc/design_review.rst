@@ -221,18 +221,19 @@ notes.
        has two, and ``make walk-loop`` timed only ``base``.
      - The walk loop with ECO 1 in it is the grade's first path: ``make walk-loop`` times ``base``,
        ``eco2`` and the grade's slice, and fails where the grade keeps less than 30 ps.
-     - ``make walk-loop`` on the grade's routed slice: +167.8 ps at SS (G11; +156.4 ps in G8);
-       ``voq_slice_g1000`` sign-off (R7r)
+     - ``make walk-loop`` on the grade's routed slice: +178.1 ps at SS (G17; +167.8 ps in G11,
+       +156.4 ps in G8); ``voq_slice_g1000`` sign-off (R7r, R8r)
    * - J2
      - high
      - The slice's port budgets lay in the 900 MHz slice's configuration and could only rise. At those
        budgets the ``slice_id`` to ``desc_data`` feedthrough goes negative at 1.0 ns, which no RTL
        change mends.
      - The grade's budgets are a file of its own, set first from R5r's top sides plus 60 ps and then
-       from the grade's tops, falling as well as rising. ``slice_id``, which the top ties, is a group
-       of its own.
-     - ``voq_slice_g1000`` sign-off at SS and FF (R7r); ``make g1000-check-port-budgets`` (every
-       group keeps at least 40 ps on G11's hierarchy)
+       from the grade's tops, falling as well as rising; since release 2.1 each is the rule's figure
+       from G11's routed top, and a guard in the top's repair keeps the top's side 50 ps inside it.
+       ``slice_id``, which the top ties, is a group of its own.
+     - ``voq_slice_g1000`` sign-off at SS and FF (R7r, R8r); ``make g1000-check-port-budgets`` (every
+       group keeps at least 40 ps on G11's hierarchy, and 80.8 ps or more on G17's)
    * - J3
      - medium
      - The lock check needs every locked file, so a checkout of 4baba00 (no grade limits) or 007cde8
@@ -256,7 +257,7 @@ notes.
        pinned, and the 53% band leaves too little room for a restructured netlist.
      - ``SLICE_OUTLINE`` pins the slice's outline, and the grade has a ceiling of its own, at most 58%
        placed, with the routing overflow aim as its test of routability.
-     - ``make g1000-check-targets-slice`` (54.01% placed, G11) and ``make check-targets-faults``;
-       both die-area goals in sign-off (R7r); ``make check-same-site``. The overflow aim is missed
-       (169 and 407 tracks in G11), with the cause on the congestion maps, and both levels route
-       with no violation
+     - ``make g1000-check-targets-slice`` (54.01% placed in G11, 53.65% in G17) and ``make
+       check-targets-faults``; both die-area goals in sign-off (R7r, R8r); ``make check-same-site``.
+       The overflow aim is missed in the slice (169 tracks in G11, 500 in G17) with the cause on its
+       congestion map, and met in G17's top (131); both levels route with no violation

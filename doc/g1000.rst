@@ -7,8 +7,9 @@ part. Its configurations are ``voq_slice_g1000`` and ``voq_top_g1000``, each wit
 same name, and it builds under ``build/g1000``. The 900 MHz part's RTL, flow and layouts stand as
 released (see Same site and the 900 MHz layouts).
 
-Every figure below names the run that made it. Runs G1 to G11 are the grade's trial and closure; ``runs/runs.rst`` lists
-them, and ``runs/release_2_0.rst`` holds excerpts of their reports.
+Every figure below names the run that made it. Runs G1 to G11 are the grade's trial and closure for
+release 2.0, and G12 to G19 its later runs, of which G17 is release 2.1's layouts. The run records
+list them (Runs), and the records of releases 2.0 and 2.1 hold excerpts of their reports.
 
 How the grade is built
 ----------------------
@@ -33,7 +34,8 @@ How the grade is built
        derates, resets and crossings are the 900 MHz files' own lines.
    * - Flow settings
      - ``flow/voq_slice_g1000/config.mk`` and ``flow/voq_top_g1000/config.mk`` take the 900 MHz
-       settings and change the outline (pinned), the ECO headroom (none) and both levels' hold margins.
+       settings and change the outline (pinned), the ECO headroom (none), both levels' hold margins
+       and, at the top, the port budget guard (Port budgets).
    * - Synthesis
      - The grade builds for speed (``G1000_SYNTH_GOAL`` in ``tools/tools.mk``, run G4 against G4b).
    * - Targets
@@ -74,8 +76,9 @@ Trial
 -----
 
 The first synthesis of eco2's RTL at 1.0 ns (G1, default goal) gave the slice 12,645 cells (2,739
-of them flops) and the top 7,171 cells of its own. The synthesis of G11, which R7r signed off, gives 13,081 and 7,551
-(13,144 in G8 to G10).
+of them flops) and the top 7,171 cells of its own. The synthesis of G11, which R7r signed off, gave 13,081 and 7,551
+(13,144 in G8 to G10), and that of G17, on the slice budgets of release 2.1, gives 13,015 and
+7,551 (R8r).
 
 ==========  ==========================================================  =================================================
 Run         Change                                                      Result
@@ -106,6 +109,17 @@ G11         the slice's hold repair at 12 ps                            slice +7
                                                                         354 hold buffers; overflow 169 and 407
 R7r         sign-off ``--record`` of G11 at both levels                 SIGNOFF PASS at both levels; figures as G11,
                                                                         flat +13.0 / +11.5 ps
+G12, G13    soft blockage over the slice's bank gaps (after R7r)        see Hold, hold buffers and routing
+G14         every budget by the rule from G11's top alone               7 groups under 40 ps of margin, least 15.3 ps
+G15         the top's port budget guard                                 every group 72.8 ps or more; slice +68.6 /
+                                                                        +9.6 ps, top +143.0 / +8.8 ps
+G16         the slice's hold repair at 13 ps                            slice +74.3 / +10.9 ps, top +121.8 / +10.5
+                                                                        ps; the top's ``rst_n`` unbuffered
+G17         the top's port buffers kept from the guarded repair         top +122.0 / +10.9 ps; every group 80.8 ps
+                                                                        or more; overflow 500 and 131
+G18, G19    soft blockage over both bank gaps, and over the west one    slice overflow 1,137 and 376; not kept
+R8r         sign-off ``--record`` of G17 at both levels                 SIGNOFF PASS at both levels; figures as G17,
+                                                                        flat +78.0 / +10.4 ps
 ==========  ==========================================================  =================================================
 
 Figures are setup at SS and hold at FF from the sign-off's timing check (``signoff run --only
@@ -145,46 +159,102 @@ where the grade keeps less than 30 ps on any of its paths.
 ==============================  ===========  ===========  ==============
 Path                            ``base``     ``eco2``     ``g1000``
 ==============================  ===========  ===========  ==============
-Read data to read address       +463.0 ps    +91.7 ps     +179.8 ps
-Read data to read enable        +255.5 ps    +147.3 ps    +167.8 ps
-Read data to read clock gate    +369.4 ps    +395.6 ps    +255.4 ps
+Read data to read address       +463.0 ps    +91.7 ps     +228.4 ps
+Read data to read enable        +255.5 ps    +147.3 ps    +178.1 ps
+Read data to read clock gate    +369.4 ps    +395.6 ps    +346.6 ps
 ==============================  ===========  ===========  ==============
 
-``base`` and ``eco2`` are the 900 MHz slices of R7r's build (equal to R5r's), ``g1000`` is G11's,
-which R7r signed off (G8 read +174.7, +156.4 and +310.9 ps). The loop stays one cycle and keeps
-167.8 ps at 1.0 ns.
+``base`` and ``eco2`` are the 900 MHz slices of R7r's build (equal to R5r's), ``g1000`` is G17's,
+which R8r signed off (G11, released in 2.0, read +179.8, +167.8 and +255.4 ps; G8 +174.7, +156.4
+and +310.9 ps). The loop stays one cycle and keeps 178.1 ps at 1.0 ns.
 
 Port budgets
 ------------
 
 The slice's budgets of the grade are its own: ``constraints/voq_slice_g1000.sdc`` and
 ``signoff/voq_slice_g1000_budgets.toml``, which ``check-port-budgets`` requires to agree. Each is the
-top side of its group plus 60 ps, rounded up to 10 ps, as at 900 MHz.
+top side of its group plus 60 ps, rounded up to 10 ps, as at 900 MHz, and since release 2.1 every
+figure comes from one routed top of the grade, G11's, which release 2.0 signed off. ``slice_id``
+keeps a group of its own at 210 ps, since the top ties it to each slice's number and takes no time
+on it (G8, below), and ``check-port-budgets`` lists a group whose every pin the top holds constant
+as not judged (a group that matches no measured pin at all still fails it).
+
+How release 2.0 set them
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first set came from R5r's routed 900 MHz top and ran G4. G5 set every group anew from G4's
 grade top, lower or higher. Each rebuild of the top on a slice with new budgets moved groups again,
 by up to 127 ps (``reg_rdata``) over G4 to G6, as it moves them at 900 MHz (the project's pending row
-``port-budget-spread``). G7 takes for each group the most top side of G4, G5 and G6, plus 60 ps.
+``port-budget-spread``). G7 took for each group the most top side of G4, G5 and G6, plus 60 ps.
 That left the ``slice_id`` to ``desc_data`` feedthrough (an input buffer, a gate and an output
-buffer, 63 ps) 2.9 ps short at 260 + 650 ps. The top ties ``slice_id`` to each slice's number, so
-the top takes no time on it: G8 gives it a group of its own at G4's figure of its old group, 210
-ps, and ``check-port-budgets`` lists a group whose every pin the top holds constant as not judged
-(a group that matches no measured pin at all still fails it).
+buffer, 63 ps) 2.9 ps short at 260 + 650 ps, and G8 gave ``slice_id`` its group of its own at G4's
+figure of its old group. G9's top, with release 1.2's pins, left ``desc_ready`` 34.1 ps, and G10
+raised its budget to 430 ps by the rule. On G11's hierarchy every group kept at least 40 ps; the
+least was ``desc_valid``, 47.2 ps (top side 602.8 ps of 650). Release 2.0's budgets thus took the
+most of three tops, not the last top alone, and run G12, after the release, showed why: its top,
+rebuilt on a slice with a new placement and the same budgets, took the top side of ``link_ready``
+and ``deq_ready`` from 604.0 to 649.9 ps on ``u_slice_3``, through six repair buffers in LVT where
+G11's had two, and left the group 20.1 ps of its 670 ps budget.
 
-The rule is release 1.2's, the top side plus 60 ps, but applied to the most of three tops rather
-than to the last top alone, since a rebuilt top can move a group by more than the 60 ps that the
-rule keeps in hand. Run G12 shows it again. Its top, rebuilt on a slice with a new placement and the
-same budgets, took the top side of ``link_ready`` and ``deq_ready`` from 604.0 to 649.9 ps on
-``u_slice_3``, whose path to the link steer's register now runs through six repair buffers in LVT
-where G11's had two and faster gates. That left the group 20.1 ps of its 670 ps budget, although the
-path itself keeps 97.7 ps of setup in flat timing. The top's repair stops at zero slack in its own
-timing, so it does not hold the 40 ps that the budget check asks for.
+The cause, and the guard
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-On G8's hierarchy every group kept at least 40 ps (``make g1000-check-port-budgets``); the least
-was ``desc_ready``, 40.3 ps (top side 359.7 ps of 400). G9's top, with release 1.2's pins, left
-``desc_ready`` 34.1 ps, and G10 raised its budget to 430 ps by the rule. On G11's hierarchy every
-group keeps at least 40 ps; the least is ``desc_valid``, 47.2 ps (top side 602.8 ps of 650). The
-table of G8 is in ``runs/release_2_0.rst``.
+Run G14 set every group by the rule from G11's top alone: 17 groups fell by 20 to 110 ps, giving
+the slice more of the period, ``desc_valid`` rose by 20 ps, and ``link_ready`` with ``deq_ready``
+stayed at 670 ps. The top rebuilt on
+that slice left 7 groups under 40 ps: ``reg_rdata`` 15.3 ps (its top side grew by 47.0 ps, to
+464.7 ps of 480), ``ret_valid`` and ``ret_chunk`` 15.8 ps, ``ret_ready`` 25.6 ps,
+``init_done`` 26.3 ps, ``credit_valid`` and ``credit_queue`` 30.7 ps, ``reg_ack`` 36.2 ps and
+``scan_out`` 37.7 ps. The paths show the cause. On G11's top the ready of return buffer 4 reached
+``u_slice_4/ret_ready`` through one inverter; on G14's the repair had put two buffers between them
+(+49.6 ps at the pin). The pin's full path has over 400 ps to spare, since the slice takes its
+input with time in hand, and the top's repair, which judges each path by its slack alone, rebuffers
+such a net to speed its other loads. Nothing in the top's timing asks it to keep its side of a slice
+pin inside the slice's budget, so its side moves whenever the slice's views change.
+
+Since G15 the grade's top carries that budget into its repair: the port budget guard
+(``flow/scripts/top_port_guard.tcl``, on in the grade's top settings by ``PORT_GUARD_TCL``).
+Before the repair after the tree and before global routing, it gives every slice pin's setup arc at
+the slow corner the time that the pin's budget leaves the slice, plus 50 ps: an input's setup check
+and an output's clock-to-output delay, both counted from the slice's clock pin with the slice's
+mean register clock arrival from its slow view. The guard's setup slack at a pin is then the budget,
+less 50 ps, less the top's side; since the slice meets its budgets, each annotated figure is the
+view's own or more, and the top meets the real paths wherever it meets these. Hold arcs and the
+fast corner keep the view's figures, and the annotations live only in the flow's timing session:
+sign-off, flat timing and the views read the slice as it is. The 50 ps are the 40 that the check
+asks for and 10 for the difference between the flow's parasitics and extraction. On G11's routed
+top the guard's slack, read from placement parasitics with a margin of 0, lay within 6 ps of the
+check's margin at two pins and 34 to 37 ps from it at two others, in both directions.
+
+Under the guard the top's repair after the tree took 761 buffers out of paths that it sped up (G15),
+and in G16 one of them was the input buffer of ``rst_n``, which the sign-off's electrical check then
+failed (``port_buffers``). Since G17 the guard also keeps the buffers between the top's ports and its
+logic from the repair (1,358 after the tree, 222 more at global routing).
+
+======================================  ==========  ==========  ==========  ==========
+Figure                                  G14         G15         G16         G17
+======================================  ==========  ==========  ==========  ==========
+Guard                                   none        on          on          on, port
+                                                                            buffers kept
+Slice's hold repair (ps)                12          12          13          13
+Groups under 40 ps                      7           0           0           0
+Least group margin (ps)                 15.3        72.8        n/a         80.8
+Flat setup / hold, functional (ps)      +92.2 /     +92.2 /     n/a         +78.0 /
+                                        +12.0       +10.4                   +10.4
+Slice setup / hold, sign-off (ps)       n/a         +68.6 /     +74.3 /     as G16
+                                                    +9.6        +10.9
+Top setup / hold, sign-off (ps)         n/a         +143.0 /    +121.8 /    +122.0 /
+                                                    +8.8        +10.5       +10.9
+======================================  ==========  ==========  ==========  ==========
+
+Figures of the sign-off are its timing check (``--only timing``; for G16's top also ``electrical``,
+which failed), the rest the own checks named above; n/a marks a figure not read in that run. G15's
+slice held 9.6 ps at FF, on an input path from ``time_now`` (at the top, that group arrives at least
+13.4 ps after the slice's reference at FF), and its top 8.8 ps, from ``credit_data[7]`` through a repair buffer to the credit
+fan-out's register; G16 raised the slice's hold repair to 13 ps, and its top, rebuilt on that slice,
+held 10.5 ps. G17 is G16 with the port buffers kept; its slice is G16's. The record run R8r signed
+off G17 at both levels (Sign-off below), and G17's hierarchy keeps every group by 80.8 ps or more
+(``ret_valid`` and ``ret_chunk``, top side 249.2 ps of 330), with ``make g1000-check-port-budgets``.
 
 Floorplan
 ---------
@@ -192,9 +262,9 @@ Floorplan
 The grade takes release 1.2's site: ``SLICE_OUTLINE`` pins the slice at 84.672 x 84.24 um, so the
 top's outline (396.144 x 198.45 um), pins and slice places follow as at 900 MHz. Inside the slice
 the grade keeps the 900 MHz plan of macros, grid and placement; the derivation is in the physical
-design notes (The 1000 MHz grade). The placed slice of G11 fills 54.01% of its outline (cells 2,166.9
-um2, macros 1,685.4 um2) against the grade's ceiling of 58% (``g1000-check-targets-slice``; 53.84%
-in G8).
+design notes (The 1000 MHz grade). The placed slice of G17 fills 53.65% of its outline (cells 2,141.7
+um2, macros 1,685.4 um2) against the grade's ceiling of 58% (``g1000-check-targets-slice``; 54.01%
+in G11, 53.84% in G8).
 
 Same site and the 900 MHz layouts
 ---------------------------------
@@ -202,7 +272,7 @@ Same site and the 900 MHz layouts
 ``make check-same-site`` compares the grade's top abstract with release 1.2's (the ``eco2``
 hand-off): the outline, every signal pin's name, direction, layer and rectangles, and both supply
 pins with their rectangles; then the slice's outline, the die area and the eight slices' places and
-orientations in the routed DEFs. On G11 all pass: 1,529 signal pins, 2 supply pins, 8 slices.
+orientations in the routed DEFs. On G11 and G17 all pass: 1,529 signal pins, 2 supply pins, 8 slices.
 ``make check-same-site-faults`` sees it fail on a copy with ``link_valid`` moved by one pin pitch,
 with ``u_slice_5`` moved by one site, and with the abstract cut short.
 
@@ -213,78 +283,82 @@ the grade's commit built the six 900 MHz configurations with final DEFs and netl
 byte for byte, and ``make check-layout-checksums`` checks them against ``runs/layout_checksums_900.txt``,
 written from R5r's build by ``make layout-checksums``. The six configurations were signed off again
 with ``--record`` on those layouts (run R6r), and their rows of ``runs/signoff.csv`` came out
-unchanged.
+unchanged. Release 2.1 changes three more shared files (the hook after the tree, the hook before
+global routing and the flow's rules), each so that only a level whose settings name the guard
+uses it; the six 900 MHz configurations rebuilt after it passed ``make check-layout-checksums``.
 
 Sign-off
 --------
 
-The release run R7b (``make signoff`` with the release bars from a clean clone of 09416c2) gave
-SIGNOFF PASS on both configurations of the grade, and on the six of the 900 MHz part, with every own
-check passing; the grade's layouts equal R7r's. Release 2.0 is commit 09416c2. Run R7r signed off
-both configurations of the grade with ``--record`` on G11's layouts (``runs/release_2_0.rst``):
+Run R8r signed off both configurations of the grade with ``--record`` on G17's
+layouts (the record of release 2.1):
 
-- ``voq_slice_g1000``: SIGNOFF PASS, 28 checks passed. Setup +7.7 ps at SS, hold +10.1 ps at FF,
-  power 16.50 mW on the sustained workload at 1000 MHz, static drop 0.135%, coverage 99.6% of lines
-  and 98.8% of branches, mutants 90% and 95% of the control group (three survivors of eco2's draw and one new in the
-  flush list, which the own check ``make credit-walk-status`` catches; the verification notes,
-  Mutants).
-- ``voq_top_g1000``: SIGNOFF PASS, 29 checks passed. Setup +114.0 ps at SS (``deq_req_valid`` to
-  the dequeue steer's ready register), hold +11.7 ps at FF (between two grant registers of the drop
-  merge on the scan path), power 148.10 mW, static drop 0.595%, coverage 99.4% and 98.3%, mutants
-  96.7% and 95%.
+- ``voq_slice_g1000``: SIGNOFF PASS, 28 checks passed. Setup +74.3 ps at SS (``link_valid`` to the
+  request buffer's link clock gate), hold +10.9 ps at FF (``time_now[10]`` to ``now[10]``), power
+  16.52 mW on the sustained workload at 1000 MHz, static drop 0.278%, coverage 99.6% of lines and
+  98.8% of branches, mutants 90% and 95% of the control group (three survivors of eco2's draw and
+  one new in the flush list, which the own check ``make credit-walk-status`` catches; the
+  verification notes, Mutants).
+- ``voq_top_g1000``: SIGNOFF PASS, 29 checks passed. Setup +122.0 ps at SS (``deq_req_valid`` to
+  the dequeue steer's ready register), hold +10.9 ps at FF (``cell_in[122]`` to the west cell bus
+  stage), power 147.44 mW, static drop 0.565%, coverage 99.4% and 98.3%, mutants 96.7% and 95%.
 
+On G17 the own checks of the grade pass (the record of release 2.1, Own checks on G17): flat timing
+of the hierarchy keeps +78.0 ps setup at SS and +10.4 ps hold at FF in the functional mode, and
++7,861.5 ps and +10.4 ps in the shift mode; every scan chain shifts at both levels; ``make
+g1000-check-port-budgets`` passes with every group 80.8 ps or more inside its budget; the routed
+slice holds 352 hold buffers; its layouts built with 3 and 8 threads are equal.
+
+Release 2.0 (commit 09416c2, run R7b) signed off G11's layouts: slice +7.7 / +10.1 ps, top +114.0 /
++11.7 ps, flat +13.0 / +11.5 ps, 16.50 and 148.10 mW (record run R7r; the record of release 2.0).
 Earlier whole runs of the slice on G8 and G10 passed as well; the top's whole runs on G8 and G10
 were stopped before they ended, first when the top's pins were found moved (G8), then when the
-slice's hold repair was changed (G10). On G11 the own checks of the grade pass (``runs/release_2_0.rst``,
-Own checks on G11): flat timing of the hierarchy keeps +13.0 ps setup at SS and +11.5 ps hold at FF
-in the functional mode, and +7,880.5 ps and +11.5 ps in the shift mode; every scan chain shifts at
-both levels; ``make g1000-check-port-budgets`` passes (every group keeps at least 40 ps; one early
-figure of -0.8 ps on ``ret_chunk[5]`` of ``u_slice_6`` at FF is reported and not judged); the routed
-slice holds 354 hold buffers; the layouts of 12 and 6 threads are equal.
+slice's hold repair was changed (G10).
 
-Power and the SRAMs' clock energy (``make g1000-sram-clock-energy`` on R7r): the six SRAMs of a
-slice draw 1.972 mW (1.193 mW internal) and their 12 clock gates 0.017 mW, of the slice's 16.50 mW;
-the eco2 slice of R5r draws 16.15 mW at 900 MHz. The top's own cells draw 16.09 mW of its 148.10.
-The slice's 354 hold buffers are counted by ``make g1000-hold-buffers-slice``.
+Power and the SRAMs' clock energy (``make g1000-sram-clock-energy`` on R8r): the six SRAMs of a
+slice draw 1.971 mW (1.193 mW internal) and their 12 clock gates 0.017 mW, of the slice's 16.52 mW;
+the eco2 slice of R5r draws 16.15 mW at 900 MHz. The top's own cells draw 15.32 mW of its 147.44.
+The slice's 352 hold buffers are counted by ``make g1000-hold-buffers-slice``.
 
 Hold, hold buffers and routing
 ------------------------------
 
-The top's hold repair aims at 15 ps in the grade (5 ps at 900 MHz, where the top read +3.6 ps). G11's
-top reads +11.7 ps at FF in its sign-off timing, and the slice +10.1 ps. The slice's hold repair aims
-at 12 ps: at 15 ps G10's routed slice held 795 hold buffers (455 of them at scan inputs), over the 700
-aimed at, and at 12 ps G11's holds 354 (``make g1000-hold-buffers-slice``).
+The top's hold repair aims at 15 ps in the grade (5 ps at 900 MHz, where the top read +3.6 ps). G17's
+top reads +10.9 ps at FF in its sign-off timing, and the slice +10.9 ps. The slice's hold repair aims
+at 13 ps: at 15 ps G10's routed slice held 795 hold buffers (455 of them at scan inputs), over the 700
+aimed at; at 12 ps G11's held 354 and G15's slice, on release 2.1's budgets, read 9.6 ps of hold;
+at 13 ps G17's holds 352 (``make g1000-hold-buffers-slice``).
 
-Global routing overflows before repair on 169 tracks in G11's slice and 407 in its top, over the 150
-aimed at (G8 read 95 and 100, G10 56 and 448). Every overflowing edge of the top has free tracks; the
-slice's last iteration left 17 edges short of tracks. Both levels then route with no violation.
-``make g1000-congestion-map`` draws both levels' maps (``runs/voq_slice_g1000_congestion.png``,
-``runs/voq_top_g1000_congestion.png``: macros grey, gcells over capacity red) and counts where the
-gcells lie; its output on G11 is in ``runs/release_2_0.rst``. The causes that the maps show:
+Global routing overflows before repair on 500 tracks in G17's slice and 131 in its top (169 and 407
+in G11, which release 2.0 signed off; G8 read 95 and 100, G10 56 and 448). The top is under the 150
+aimed at; the slice is over it. Every overflowing edge at both levels has free tracks, and both
+levels then route with no violation. ``make g1000-congestion-map`` draws both levels' maps
+(``runs/voq_slice_g1000_congestion.png``, ``runs/voq_top_g1000_congestion.png``: macros grey, gcells
+over capacity red) and counts where the gcells lie; its output on G17 is in the record of release
+2.1. The causes that the maps show:
 
-- Slice: 73 of the 112 congested gcells (96 of 169 tracks) lie in the 11 um gap between banks 0 and
-  1 of the west inner column (x 22.0 to 30.3 um, y 38.5 to 49.5 um), and 37 more (69 tracks) at the
-  gap's east mouth, up to x 32.5 um; a few lie at the west mouth of the east inner column's gap. The
-  tightest gcells, 5 tracks over, stand at the mouth's corners. As in release 1.2's slice (the
-  physical notes, section Routing), the gap is the only way
-  for an M2 or M4 wire between the slice's west half and the walk channel, since the SRAMs block M1
-  to M4; most of the overflow is horizontal (M4 114 tracks, M2 36), and the bank arbiter's nets are
-  among those that the report lists there. The grade keeps release 1.2's gap of 11 um.
-- Top: 301 of the 316 congested gcells (392 of 407 tracks) lie between slices, in the spine, and the
-  horizontal layers carry almost all of it (M2 156 tracks, M4 171, M6 78). Laid over the slices' own
-  x, 351 tracks stand in columns over the slices' pin groups on the spine edge (link, descriptor and
-  dequeue, register, credit and return, drop), 42 within 6 um of a slice's end beside its link or
-  drop group, and 14 over stretches of the edge that have no pin. The worst columns are slice 1's
-  credit and return group (70 tracks) and link group (69) and slice 2's descriptor group (62). The
-  merge and fan-out trees of the top turn there from the spine's length into pin groups of 0.192 um
-  pitch on M5.
+- Slice (G17): 79 congested gcells (127 tracks) lie between macros, in the 11 um gap between banks
+  0 and 1 of the west inner column (x 22.0 to 30.3 um, y 38.5 to 49.5 um), and almost all of the
+  other 151 (370 tracks) in the 4.9 um strip between bank 1 and the slice's south edge, under the same column, where the
+  tightest gcells (6 tracks over) stand at x 26 to 29 um. Both are ways for an M2 or M4 wire
+  between the slice's west half and the walk channel, since the SRAMs block M1 to M4 (the physical
+  notes, section Routing), and the overflow is horizontal (M2 248 tracks, M4 246). G11's slice had
+  its congestion in the same gap and at its east mouth (73 and 37 of its 112 gcells). The slice's
+  figure rose from 169 to 502 tracks when the budgets of release 2.1 gave it more of the period
+  (G14), with the same floorplan.
+- Top (G17): 104 of the 113 congested gcells (121 of 131 tracks) lie between slices, in the spine.
+  G11's top had 301 of its 316 there, in columns over the slices' pin groups on the spine edge, where
+  the merge and fan-out trees of the top turn from the spine's length into pin groups of 0.192 um
+  pitch on M5 (M2 156 tracks, M4 171, M6 78). The global router ends its extra rounds once no edge
+  is short of tracks, after 5 rounds in G11 and 8 in G17, so the figure follows where it stops as
+  much as the placement.
 
-Two runs after R7r tried the slice's cause (table below, slacks and margins in ps, sign-off timing
-by ``--only timing``).
+Four runs after R7r tried the slice's cause with soft placement blockages. G12 and G13, on G11's
+budgets, are in the table below (slacks and margins in ps, sign-off timing by ``--only timing``).
 G12 keeps cells out of each bank pair's gap with a soft placement blockage over it, created after
 the macros are placed, which repair buffers alone may enter. G13 is G12 with the budget of
 ``link_ready`` and ``deq_ready`` raised by the rule from G12's top (710 ps). In both, the
-slice's overflow fell under 150 tracks, so the gap was its cause.
+slice's overflow fell under 150 tracks on G11's budgets.
 
 ==================================  ================  ================  ================
 Figure                              G11 (R7r)         G12               G13
@@ -305,19 +379,26 @@ ended after 5 rounds in G11 and G13 and after 10 in G12, each time with every ov
 keeping free tracks. Its congestion lies over the slices' pin groups on the spine in G11 (the map),
 and G12's lower figure comes from the longer search rather than from a change at the top. Neither
 run met every aim that G11 meets: G12 left ``link_ready`` 20.1 ps of budget, and G13 left the
-slice 9.7 ps of hold at FF, under the 10 ps aimed at. G11's layouts, which the release signed off,
-therefore stand, and the blockage is not kept in the flow. The figures of G12 and G13 come from
+slice 9.7 ps of hold at FF, under the 10 ps aimed at. G11's layouts, which release 2.0 signed off,
+therefore stood, and the blockage was not kept in the flow. The figures of G12 and G13 come from
 the sign-off's timing check and the own checks named in the table, run on their builds, which were
 not kept.
+
+G18 and G19 tried the same on G17, on release 2.1's budgets: a blockage over both columns' gaps
+took the slice's overflow from 500 to 1,137 tracks, and one over the west column's gap alone to 376,
+with the east column's gap then holding 265 of them (the record of release 2.1). A blockage moves the
+congestion from one gap to the other rather than removing it, since the wires between the west half
+and the walk channel have no other way; widening the gaps would take the strip under the lower
+banks, which G17's map shows congested too. Neither was kept, and G17's plan is release 1.2's.
 
 Open
 ----
 
-- The top side of a slice group moves by up to 127 ps between rebuilds of the grade's top, as at
-  900 MHz. The grade's budgets take the most of three tops, and a fourth top (G12) left one group
-  20.1 ps, under the 40 ps aimed at.
-- Routing overflow before repair is over 150 tracks at both levels of G11 (slice 169, top 407); the
-  causes are shown on the maps in runs/ (Hold, hold buffers and routing). A blockage over the bank
-  gaps took the slice under 150 in G12 and G13, but neither run met every other aim, so it was not
-  kept. The hold buffers were brought under 700 by the repair margin alone; G10, at 15 ps,
-  overflowed on 56 tracks in the slice.
+- Routing overflow before repair is 500 tracks in G17's slice, over the 150 aimed at; the causes
+  are on the slice's map in runs/ (above). Four blockage runs (G12, G13, G18, G19) moved the
+  congestion without meeting every other aim, so the slice keeps release 1.2's plan. The top is at
+  131 tracks.
+- The guard holds each group 50 ps inside its budget in the flow's own timing, which read within 6
+  ps of the check at two pins and 34 to 37 ps away at two others on G11's top; the check, not the
+  guard, is the judge, and G17 keeps every group by 80.8 ps or more. The 900 MHz top has no guard,
+  and its spread stays in the pending row ``port-budget-spread``.

@@ -454,8 +454,9 @@ Release 2.0 adds a faster grade of the block, ``g1000``: the function of ``eco2`
 rectangle), supply pins and slice places are release 1.2's (``make check-same-site``), so the chip's
 floorplan takes either grade. Its views are in ``build/handoff/g1000`` under the same file names,
 with the grade's constraint files beside the 900 MHz ones that they read. The grade's engineering
-notes give its runs. The figures below are those of the record run R7r, which signed off both of the
-grade's configurations, unless another run is named.
+notes give its runs. The figures below are those of the record run R8r, which signed off both of the
+grade's configurations on release 2.1's layouts, unless another run is named; release 2.1 changes
+the grade's layouts and its slice's port budgets inside the block, and no view's ports or pins.
 
 .. list-table::
    :header-rows: 1
@@ -487,10 +488,11 @@ grade's configurations, unless another run is named.
        with the 900 MHz views
    * - Power, sustained workload
      - 16.15 mW a slice, 143.64 mW the top with its slices (``eco2``, R5r)
-     - 16.50 mW a slice, 148.10 mW the top with its slices, at 1000 MHz (R7r)
+     - 16.52 mW a slice, 147.44 mW the top with its slices, at 1000 MHz (R8r; 16.50 and 148.10 mW in
+       R7r)
    * - Static drop
      - 0.22% slice, 0.60% top
-     - 0.135% slice, 0.595% top (R7r)
+     - 0.278% slice, 0.565% top (R8r)
    * - TICK for 1 us
      - 900 (the reset value)
      - 1000: write TICK at start-up

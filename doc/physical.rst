@@ -1161,8 +1161,8 @@ The 1000 MHz grade
 
 The grade ``g1000`` (the grade's engineering notes) takes release 1.2's site and is built by the
 same scripts with the settings of ``flow/voq_slice_g1000/config.mk`` and
-``flow/voq_top_g1000/config.mk``. Its figures below are run G11's, whose layouts the record run R7r
-signed off, unless another run is named.
+``flow/voq_top_g1000/config.mk``. Its figures below are run G17's, whose layouts the record run R8r
+signed off for release 2.1, unless another run is named (G11 is release 2.0's).
 
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1174,9 +1174,10 @@ places follow as at 900 MHz, which ``make check-same-site`` holds to release 1.2
 
 The ceiling of the grade is 58% of the outline, cells and macros, where the 900 MHz slice is held to
 53% within one grid step. At 58% the cells may take 0.58 x 7,132.8 - 1,685.4 = 2,451.6 um2. The placed
-slice of G11 has 2,166.9 um2 of cells (54.01% with the macros), 284.7 um2 under the ceiling, against
-2,060.3 um2 (52.51%) at 900 MHz (``make check-targets-slice`` on R5r's layout, in run R7o). The sign-off counts the routed cells, hold buffers and fill cells
-apart, at 2,230.1 um2 (R7r).
+slice of G17 has 2,141.7 um2 of cells (53.65% with the macros), 309.9 um2 under the ceiling (G11:
+2,166.9 um2, 54.01%), against 2,060.3 um2 (52.51%) at 900 MHz (``make check-targets-slice`` on R5r's
+layout, in run R7o). The sign-off counts the routed cells, hold buffers and fill cells apart, at
+2,261.4 um2 (R8r).
 
 Macros, grid and placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1184,16 +1185,18 @@ Macros, grid and placement
 The grade keeps the 900 MHz plan inside the slice: the four chunk banks in stacked pairs along the
 north edge around the 24 um walk channel, 11 um apart in each column, QA and QB below them, the M5
 straps every 4.32 um, and placement at a density of 0.62. The plan was kept because the grade's
-paths did not call for another: the walk loop between the banks keeps 167.8 ps at 1.0 ns (156.4 ps
-in G8), and the worst paths of the routed slice are port paths whose budgets the top sets
-(``deq_valid``, ``desc_valid``) and the walker's queue register in flat timing. The slice's routes
-overflowed before repair on 95 tracks in G8 and 169 in G11, most of them in the gap between banks 0
-and 1 and at its east mouth (the grade's congestion map; the grade's engineering notes, Hold, hold
-buffers and routing), where release 1.2's slice had its overflow before the gap was widened to 11
-um (Routing). The gap can grow only into the 4.9 um strip under the lower banks or the 1.1 um above
-the upper ones (2 x 33.6 + 11.0 + 4.9 + 1.1 = 84.24 um of height), which was not tried. Runs G12 and G13 kept cells out of
-the gaps with a soft placement blockage instead, which took the slice to 49 and 138 tracks, but
-each missed another aim (a port budget margin in G12, hold at FF in G13), so the plan above stands.
+paths did not call for another: the walk loop between the banks keeps 178.1 ps at 1.0 ns (167.8 ps
+in G11, 156.4 ps in G8), and the worst paths of the routed slice are port paths whose budgets the top sets
+(``link_valid``, ``deq_valid``, ``desc_valid``) and the walker's queue register in flat timing. The
+slice's routes overflowed before repair on 95 tracks in G8, 169 in G11 and 500 in G17, in the gap
+between banks 0 and 1, at its east mouth (G11) and in the strip under bank 1 (G17) (the grade's
+congestion map; the grade's engineering notes, Hold, hold buffers and routing), where release 1.2's slice had its overflow before the gap was widened to 11
+um (Routing). The gap can grow only into the 4.9 um strip under the lower banks, itself congested
+in G17, or the 1.1 um above the upper ones (2 x 33.6 + 11.0 + 4.9 + 1.1 = 84.24 um of height), which
+was not tried. Runs G12 and G13 (on G11) kept cells out of the gaps with a soft placement blockage
+instead, which took the slice to 49 and 138 tracks, but each missed another aim (a port budget
+margin in G12, hold at FF in G13); on G17, G18 (both gaps) took it to 1,137 tracks and G19 (the west
+gap) to 376, with the congestion moved into the east gap. So the plan above stands.
 
 Settings that differ
 ~~~~~~~~~~~~~~~~~~~~
@@ -1206,10 +1209,15 @@ Slice utilization                 53% within one step     at most 58%           
 ECO headroom (walker, ECO 2)      200 and 60 ps           none                    both ECOs are synthesized
 Top hold repair margin            5 ps                    15 ps                   the grade aims at 10 ps of
                                                                                   hold in sign-off
-Slice hold repair margin          15 ps                   12 ps                   795 hold buffers at 15 ps
-                                                                                  (G10), 354 at 12 (G11)
+Slice hold repair margin          15 ps                   13 ps                   795 hold buffers at 15 ps
+                                                                                  (G10); 9.6 ps of hold at 12
+                                                                                  (G15), 352 buffers and 10.9
+                                                                                  ps at 13 (G16, G17)
+Top port budget guard             none                    50 ps inside each       the top's side of a slice
+                                                          slice budget            pin moved with the slice's
+                                                                                  views (G14, G15)
 Synthesis goal                    the tool's default      speed                   runs G4 and G4b
 ================================  ======================  ======================  ==============================
 
-Static drop of the grade's slice is 0.135% of the supply in its sign-off (R7r; 0.24% in G8r), and
-of its top 0.595%, against 0.22% and 0.60% at 900 MHz (R5r).
+Static drop of the grade's slice is 0.278% of the supply in its sign-off (R8r; 0.135% in R7r, 0.24%
+in G8r), and of its top 0.565% (0.595% in R7r), against 0.22% and 0.60% at 900 MHz (R5r).

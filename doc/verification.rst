@@ -442,7 +442,8 @@ survivor is the bank arbiter's first one above, now drawn in slice 3. R4r's cont
 one survivor in the old merge's search (a request read as always valid); the new draw puts one
 mutant in the merge, an inverted grant condition, which ``reset_ring`` caught.
 
-The grade's draws (run R7r) left four survivors in the slice and two in the top. Three of the
+The grade's draws (runs R7r and R8r, on the same RTL) left four survivors in the slice and two in
+the top, the same in both runs. Three of the
 slice's are release 1.1's above, drawn again. The fourth never marks the walked list entry as
 walking (``voq_flush_list``, the start term stuck at 0), and it can change a port: a credit for the
 queue being walked then removes its entry during the walk, so STATUS counts one entry less, and the

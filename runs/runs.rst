@@ -347,6 +347,27 @@ R7o      grade   G11 rebuilt from release        +13.0      0      +11.5   169, 
                  2.0's settings, equal to R7r;
                  own checks pass (flat
                  figures)
+G14      grade   every budget by the rule from   n/a        n/a    n/a     502, 200  n/a      n/a               ``release_2_1.rst``
+                 G11's top alone: 7 groups
+                 under 40 ps (reg_rdata 15.3)
+G15      grade   the top's port budget guard:    +68.6      0      +9.6    502, 169  n/a      n/a               ``release_2_1.rst``
+                 every group 72.8 ps or more;
+                 top +143.0 / +8.8
+G16      grade   slice hold repair at 13 ps:     +74.3      0      +10.9   500, 117  n/a      n/a               ``release_2_1.rst``
+                 top +121.8 / +10.5, rst_n
+                 unbuffered (electrical FAIL)
+G17      grade   port buffers kept from the      +74.3      0      +10.9   500, 131  n/a      n/a               ``release_2_1.rst``
+                 guarded repair: top +122.0 /
+                 +10.9, every group 80.8 ps
+                 or more
+G18      grade   soft blockage over both bank    n/a        n/a    n/a     1137,147  n/a      n/a               ``release_2_1.rst``
+                 gaps on G17: not kept
+G19      grade   soft blockage over the west     n/a        n/a    n/a     376, 147  n/a      n/a               ``release_2_1.rst``
+                 gap only: not kept
+R8r      grade   sign-off --record of            +74.3      0      +10.9   500, 131  0        2,261 um2, 58%    ``release_2_1.rst``
+                 voq_slice_g1000 and
+                 voq_top_g1000 on G17: both
+                 PASS; flat +78.0 / +10.4 ps
 =======  ======  ==============================  =========  =====  ======  ========  =======  ================  ================================
 
 The hold figures up to global routing are the repair's final slack against its 10 ps margin (slice)
@@ -354,8 +375,8 @@ and 5 ps margin (top). Run S1's figures are those of the placement check, before
 
 Pictures of the routed levels: ``voq_slice_layout.png`` and ``voq_top_layout.png``
 (``make picture-slice picture-top``, drawn from the final DEF), and of the 1000 MHz grade's,
-``voq_slice_g1000_layout.png`` and ``voq_top_g1000_layout.png`` (``make g1000-pictures``, run G11).
-The grade's runs G1 to G13 and R7r give the slice's figures in the slack columns and both levels'
-overflow; their top figures are in ``release_2_0.rst`` and in the grade's engineering notes. R7o
-gives flat timing. Runs G1 and G2 of release 1.0 (outline goals and recorded figures) are older and
+``voq_slice_g1000_layout.png`` and ``voq_top_g1000_layout.png`` (``make g1000-pictures``, run G17).
+The grade's runs G1 to G19, R7r and R8r give the slice's figures in the slack columns and both
+levels' overflow; their top figures are in ``release_2_0.rst``, ``release_2_1.rst`` and in the grade's
+engineering notes. R7o and R8r give flat timing. Runs G1 and G2 of release 1.0 (outline goals and recorded figures) are older and
 have nothing to do with the grade's G1 and G2, whose level reads ``grade``.
