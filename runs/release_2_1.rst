@@ -164,6 +164,18 @@ model-against-flat check at every port, in each corner and mode:
    compare_port_timing: typical shift PASS, optimistic within 8 ps, pessimistic within none
    compare_port_timing: typical flow PASS within 8 ps
 
+CI9: continuous integration on ea6f44e
+--------------------------------------
+
+Run CI9 is ``.ci/run`` on a fresh clone of ea6f44e (release 2.1's flow and notes) with an empty HOME
+and the locked files present. It exited 0 in 1,034 s (17 minutes 14 seconds); its early checks of
+the grade's placed slice and synthesized top:
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL voq_slice_g1000 (not signed off): 5 passed; not run: design, bench, coverage, mutants, ...
+   SIGNOFF PARTIAL voq_top_g1000 (not signed off): 4 passed; not applicable: placement; not run: design, ...
+
 The 900 MHz layouts
 -------------------
 

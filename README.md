@@ -32,6 +32,8 @@ What changed, and why:
   the budget; it also keeps the top's port buffers from that repair. Every group then keeps 80.8 ps
   or more (G17). Sign-off and flat timing read the slice's real views.
 - The slice's hold repair aims at 13 ps (12 ps gave 9.6 ps of hold at FF on the new budgets, G15).
+- CI, unchanged in content, passed on a fresh clone of ea6f44e with an empty HOME in 17 minutes 14
+  seconds (run CI9).
 
 | Target (release 2.1) | Specification or aim | 900 MHz, `eco2` (R5r) | `g1000` (R8r) |
 |---|---|---|---|
@@ -404,7 +406,7 @@ The design builds from this checkout and the installed tools. `build/` is a scra
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: function checks, coverage and mutants of both levels, the slice through placement with its equivalence, the early constraint checks, the floorplan targets and the own checks' fault cases, then the 1000 MHz grade's lock, design and bench checks at both levels and its early checks on its placed slice and synthesized top (`.ci/run` calls it; 17 minutes 23 seconds on a fresh clone of 21e9b9c with an empty HOME, beside the record run R7r) |
+| `make ci` | the test command: function checks, coverage and mutants of both levels, the slice through placement with its equivalence, the early constraint checks, the floorplan targets and the own checks' fault cases, then the 1000 MHz grade's lock, design and bench checks at both levels and its early checks on its placed slice and synthesized top (`.ci/run` calls it; 17 minutes 14 seconds on a fresh clone of ea6f44e with an empty HOME, run CI9, beside the release run R8) |
 | `make bench` | the testbench runs in the simulator |
 | `make model` | the two protocol models, outside CI |
 | `make synth place` | synthesis and placement of both levels |
