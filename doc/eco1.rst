@@ -328,7 +328,7 @@ of 0.2 ps is that of the base before the change, worst at
 ``u_request_buffer.g_slot[1].link_word[6]``, an input path that the stage may not change. Its hold
 repair reports that it could not bring every endpoint to its margin, and the sign-off of the same
 layout reads +5.1 ps of hold (see Verification). How the base came to this stage, with 200 ps of
-headroom on the walker's paths from the tree on, is in ``runs/sram_clock_gating.rst`` (runs EC4 to
+headroom on the walker's paths from the tree on, is in the run record "SRAM clock gating and its clock tree" (runs EC4 to
 EC16).
 
 Cells outside the arbiter

@@ -6,7 +6,7 @@ Benguela-VOQ sits beside one ingress core. The chip carries four of them. The bl
 ``base``, ``eco1`` and ``eco2``. All three have the same outline, pins and abstract, so the chip's
 floorplan does not depend on which one ships.
 
-Figures below name their run in ``runs/runs.rst``. They describe release 1.1, whose ``base`` and
+Figures below name their run in the run record "Runs". They describe release 1.1, whose ``base`` and
 ``eco1`` slice and top were signed off in run R3r (``make signoff`` on commit 631ce9b), with the
 flat timing of each revision and the hand-off checks in the same run. Release 1.0's runs (S7s and
 T9s for ``base``, EC2s and T9e for ``eco1``, flat timing F4 and F5) are named where a figure of
@@ -18,7 +18,7 @@ Hand-off views
 
 ``make handoff`` writes each revision's views to ``build/handoff/base``, ``build/handoff/eco1`` and
 ``build/handoff/eco2``, with the same file names in each. ``make signoff`` builds them too, and ``make check-handoff`` holds
-the top's abstract and models to the routed layout (``runs/handoff_views.rst``).
+the top's abstract and models to the routed layout (the run record "Hand-off views and their checks").
 
 ===============================================  ==========================================================
 File                                             Source

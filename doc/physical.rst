@@ -5,7 +5,7 @@ The slice is hardened once and placed eight times in the top. Both levels run th
 OpenROAD-flow-scripts stages with our own scripts for the outline, pins, macros, power grid and scan
 (``flow/scripts``), and the constraints in ``constraints/`` serve synthesis, the flow and sign-off.
 Every figure below names the make target that produced it, the report it was read from and the run
-of ``runs/runs.rst`` whose layout it describes. The layouts of release 1.1 are those of run R3r,
+in the run record "Runs" whose layout it describes. The layouts of release 1.1 are those of run R3r,
 ``make signoff`` on commit 631ce9b, which signs off the ``base`` and ``eco1`` slice and top and runs
 the own checks on them. Its ECO layout stage is run EC16 and its port budget measurement run PB8.
 Release 1.0's layouts were the slice of run S6 (signed off as S7s), the top of run T9 (T9s) and the
@@ -24,7 +24,7 @@ The outline is sized in ``slice_outline.tcl`` when the floorplan starts, from th
 enters the floorplan. Standard cells and the six SRAMs fill 53% of the slice area once placed. Each
 flop counts at the area of its scan twin, since the swap to scan flops follows right after, and the
 cells count at 1.042 times that area (``SLICE_PLACE_GROWTH``), which is what placement's repair
-added in the run before S6 (2,059.4 against 1,976.9 um2, ``runs/slice_signoff_3.rst``). The slice is
+added in the run before S6 (2,059.4 against 1,976.9 um2, the run record "Slice: third full sign-off"). The slice is
 made wider than high by (2 spine - 2 strip - 3 channel) / 4, which makes the die of two rows of four
 slices 2:1. The width is then rounded up to 8 sites (0.432 um) and the height to two rows (0.54 um).
 The core lies 1.08 um inside the outline on every side. The placed slice of R3r fills 52.59% of its
@@ -64,7 +64,7 @@ site in from the core's edges.
 - The banks of a pair stand 11 um apart (``SLICE_BANK_GAP``, 9 um up to release 1.1). The two bank
   columns span most of the core's height and wall the sides of the slice off from the channel.
   Without the gap every wire between a side and the channel passed under the lower bank, and global
-  routing overflowed on 3,659 tracks (run S3, ``runs/slice_first_route.rst``). At 9 um release 1.0's
+  routing overflowed on 3,659 tracks (run S3, the run record "Slice: first clock tree and routing"). At 9 um release 1.0's
   slice overflowed on 27 (S6), release 1.1's on 627 (R3r) and the release 1.2 base on 228 (SC2), all
   of them in the gaps. At 11 um it overflows on 19 (HM9, see Routing).
 - QA stands in the north-west corner in MY and QB in the north-east corner in R0, so that both face
@@ -74,7 +74,7 @@ site in from the core's edges.
   After the grid is built, ``slice_sram_edges.tcl`` removes the supply vias onto the bars within
   0.3 um of a pin edge and closes M3 and M5 over a strip along each pin edge, so that the router
   reaches the pins along M4. A via there put an M4 pad 32 nm from a pin's wire, which broke the
-  deck's end spacing in the top (run T4s, ``runs/slice_pin_edges.rst``).
+  deck's end spacing in the top (run T4s, the run record "Slice: SRAM pin edges").
 
 In the routed slice of R3r, with the flow's extracted wires at the slow corner, the walk loop (bank
 read data to the read enable, read address and read clock gate enable of the next bank) keeps
@@ -242,7 +242,7 @@ Sign-off counted 12 exceptions and 1,836 excepted endpoints before (run X0, func
 13 and 1,048 after (run X3, func 920, shift 128), with every slack figure unchanged, and 13 and
 1,048 again in R3r. Its count of
 exceptions includes the case analysis statements. Two other ways to take the resets out of the shift
-mode's exceptions were tried (runs X1 and X2 in ``runs/top_exceptions.rst``). Timing them as ports
+mode's exceptions were tried (runs X1 and X2 in the run record "Top: timing exceptions narrowed to what they bound"). Timing them as ports
 missed removal at the clear pins by up to 30.2 ps. With a bound at the clear pins as well, timing
 passed, but the top's port models, written with ``test_mode`` low, carry no path through the bypass
 and read the resets' hold 501.3 ps more optimistic than flat timing.
@@ -313,7 +313,7 @@ of 300 ps, counted in flat timing from the register nearest the mean of the whol
 A budget is set to the top side that a routed hierarchy has shown for its group, plus a margin of
 60 ps, rounded up to 10 ps, when it is first set and whenever a later hierarchy exceeds it, and since
 release 1.2 also whenever a later hierarchy leaves it less than the 40 ps that the check asks. It is
-never lowered (``runs/port_budgets.rst``). The constraints and the sign-off configuration give
+never lowered (the run record "Slice port budgets"). The constraints and the sign-off configuration give
 the same figures, and ``time_now`` and ``time_load``, and ``rst_n`` and ``slice_id``, have separate
 tables in the configuration, as they have separate lines in the constraints. The first budgets came
 from release 1.0's hierarchy (PB1, S6 and T9 of run R2, and PB1e with the ``eco1`` slices), which
@@ -397,7 +397,7 @@ top sign-off T9s, where ``deq_desc_ready`` ended in the dequeue steering instead
 margins of R3r, +20.7 ps at the slow corner and +7.2 ps at the fast one, lie at ``u_cell_bus`` and
 in the return merge's scan inputs, not at the merge.
 
-The region was taken out again in run TP6 (``runs/top_placement.rst``). With the cell bus stages in
+The region was taken out again in run TP6 (the run record "Top placement of the slice port paths"). With the cell bus stages in
 their strips, 440 of the 604 tracks of overflow lay at x = 160 to 180 um around it (TP7), and without
 it ``desc_data`` keeps 64.8 ps or more over three rebuilds of the top.
 
@@ -668,7 +668,7 @@ Hold margin
 
 With a repair margin of 10 ps the slice kept only +5.1 ps of hold at FF in its sign-off (R3r), and
 +8.7 ps on the release 1.2 base, whose synthesis keeps the register block and the flush list as
-modules (HM1, ``runs/slice_hold_margin.rst``). On the same routed layout the flow's timing and the
+modules (HM1, the run record "Hold margin of the slice at FF"). On the same routed layout the flow's timing and the
 sign-off's agree within 0.3 ps on paths between registers. They part on paths from and to ports,
 because the port budgets count from a reference register that the constraints choose when they are
 read, on the parasitics loaded then. The repair took its register from the tree before the SRAM
@@ -843,7 +843,7 @@ Clock trees
 Each SRAM port's clock passes its own clock gate (see the specification). Left on the clock net,
 the gates would be clocked with the registers and the tree builder would buffer each gate's output,
 so that the SRAMs capture two cell delays behind the registers and their 55 ps of hold comes on top
-(run C3, ``runs/sram_clock_gating.rst``). The slice's tree is therefore built with the gates' clock
+(run C3, the run record "SRAM clock gating and its clock tree"). The slice's tree is therefore built with the gates' clock
 pins taken off the net (``pre_cts.tcl``), each gate sized to ICGx8DC, since it alone drives the
 macro's 25 fF pin. After the tree (``post_cts.tcl``) each SRAM's two gates stand by its clock pins
 and share a BUFx4, which is fed from the tree net at which both pins arrive no later than the
@@ -925,12 +925,12 @@ Same, release 1.1               90 and 151       433 and 385      R3r
 
 The overflow is the global router's last figure before repair in ``5_1_grt.log``, tracks over the
 adjusted capacity on edges that all have free tracks left. Both levels grew in release 1.1
-(``runs/routing_overflow.rst``). In its slice, 399 of the 627 tracks lay along the south edge between
+(the run record "Global routing overflow of release 1.1"). In its slice, 399 of the 627 tracks lay along the south edge between
 the register bus pins and the east group's pins, where the register block's 480 class registers
 stood. The same code with release 1.0's port budgets overflowed on 45 tracks, none of them there
 (GR1). The release 1.2 base keeps the register block and the flush list as modules in synthesis.
 With them the class registers stand 19 um further west, clear of that strip, and the south edge
-carries no overflow (SC2, ``runs/slice_congestion.rst``). Its 228 tracks lay in the gaps between the
+carries no overflow (SC2, the run record "Routing congestion of the slice"). Its 228 tracks lay in the gaps between the
 banks of each column, the only way for an M2 or M4 wire between a side and the walk channel, since
 the SRAMs block M1 to M4. The flush list, 28% of the slice's cell area, now stands east of the east
 column and is searched from the west and the channel. A gap of 11 um instead of 9 took the overflow
@@ -946,8 +946,8 @@ repair buffers stand within 11 um; the merge's eight new ready registers each dr
 there to a slice's pin. Every overflowing edge has free tracks left, and the top routed in detail
 with no violation. Nothing further was tried on it in this release. Both levels routed in detail with no violation, the sign-off's routing
 check of R3r found none at either level, and HM9's slice was not put to that check. Release
-1.0's sign-off records are ``runs/slice_signoff_3.rst`` (S6s, S7s), ``runs/top_signoff_3.rst`` (T9s,
-F4) and ``runs/eco1_signoff.rst`` (EC2s, T9e, F5). The timing of R3r is summed up below, beside
+1.0's sign-off records are the run records "Slice: third full sign-off" (S6s, S7s), "Top: static
+drop and the third full sign-off" (T9s, F4) and "ECO 1: layout stage and sign-off" (EC2s, T9e, F5). The timing of R3r is summed up below, beside
 theirs.
 
 Timing margins
@@ -958,7 +958,7 @@ slack left in R3r, in ps; release 1.2's figures are under Margins of release 1.2
 views) on their own extraction, and flat timing (``make flat-timing`` and ``make eco1-flat-timing``)
 times the routed top with its eight routed slices on the flow's extraction. ``make path-excerpts``
 reads the same reports and writes the three worst setup and hold paths of each level and revision to
-``runs/worst_paths.rst``, which R3r wrote again. It stops on a missing report, a path that ends
+the run record "Worst paths", which R3r wrote again. It stops on a missing report, a path that ends
 before its slack, or a worst slack that disagrees with the run's own figure.
 
 =========  ========  =====  ========  =======  ========  =======  =====
@@ -1051,7 +1051,7 @@ flat       eco1      setup SS, func                +38.1        +19.2       -18.
   path through the change ended at a register (``u_linker.read_chunk[4]``, +38.1 ps), which keeps
   +128.7 ps in R3r's ``eco1`` slice alone. The ECO puts the walk's request ahead of the dequeue's
   grant, which holds every QA and QB read, and the stage may only add and size its own cells. What
-  was tried is in ``runs/sram_clock_gating.rst`` (runs EC4 to EC16): other gate cells and Vt, setup
+  was tried is in the run record "SRAM clock gating and its clock tree" (runs EC4 to EC16): other gate cells and Vt, setup
   margins in the base flow, the walker timed short, a stage free to buffer old nets, read gates that
   open on their port's requests with address selects that leave the dequeue's hold out (EC12), and
   200 ps of headroom on the walker's paths in the base flow from the tree on (EC16, the released
@@ -1061,7 +1061,7 @@ flat       eco1      setup SS, func                +38.1        +19.2       -18.
 Margins of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The record run R5r (commit 4d7410c) gave the margins below, in ps (``runs/worst_paths.rst``, which
+The record run R5r (commit 4d7410c) gave the margins below, in ps (the run record "Worst paths", which
 it wrote). The ``eco2`` slice reads +50.3 ps of setup at SS and +14.0 ps of hold at FF in its own
 sign-off, and its top and flat figures equal ``eco1``'s.
 
