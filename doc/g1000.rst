@@ -290,7 +290,10 @@ uses it; the six 900 MHz configurations rebuilt after it passed ``make check-lay
 Sign-off
 --------
 
-Run R8r signed off both configurations of the grade with ``--record`` on G17's
+The release run R8 (``make signoff`` with the release bars from a clean clone of 0758f1c) gave
+SIGNOFF PASS on both configurations of the grade, and on the six of the 900 MHz part, with every own
+check passing, in 153 minutes; the grade's layouts equal R8r's. Release 2.1 is commit 0758f1c. Run
+R8r signed off both configurations of the grade with ``--record`` on G17's
 layouts (the record of release 2.1):
 
 - ``voq_slice_g1000``: SIGNOFF PASS, 28 checks passed. Setup +74.3 ps at SS (``link_valid`` to the

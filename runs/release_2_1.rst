@@ -8,8 +8,31 @@ its slice port budgets, its top's repair (the port budget guard) and its slice's
 (the grade's engineering notes, Port budgets). The 900 MHz part's RTL, constraints and layouts stand
 as released in 1.2.
 
-The release run R8, ``make signoff`` from a clean clone of 0758f1c, had not ended when this
-record was written.
+Release run R8
+--------------
+
+Run R8 is ``make signoff`` (the release bars) with ``PNR_THREADS=12 SYNTH_THREADS=12`` from a fresh
+clone of commit 0758f1c with the locked files present, with an empty ``build/`` and HOME. It
+rebuilt the three 900 MHz revisions and the grade from RTL to GDS, ran the sign-off command on all
+eight configurations and every own check, and exited 0 in 153 minutes (17:38 to 20:11 UTC, beside
+the own checks of G17 and the CI run CI9 on the same machine). Release 2.1 is commit 0758f1c.
+
+.. code-block:: text
+
+   SIGNOFF PASS voq_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS voq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS voq_slice_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS voq_top_eco1: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS voq_slice_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS voq_top_eco2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS voq_slice_g1000: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS voq_top_g1000: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Each configuration's ``record`` check passed against ``runs/signoff.csv``. ``make
+check-layout-checksums`` passed (the six 900 MHz layouts equal R5r's), and the grade's final DEFs
+and netlists equal R8r's byte for byte. ``make path-excerpts`` wrote ``runs/worst_paths.rst``, which
+the commit after the release takes from R8's clone: only the grade's rows and excerpts differ from
+release 2.0's file.
 
 Record run R8r
 --------------

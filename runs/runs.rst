@@ -368,6 +368,12 @@ R8r      grade   sign-off --record of            +74.3      0      +10.9   500, 
                  voq_slice_g1000 and
                  voq_top_g1000 on G17: both
                  PASS; flat +78.0 / +10.4 ps
+R8       all     release run: make signoff       +74.3      0      +10.9   500, 131  0        2,261 um2, 58%    ``release_2_1.rst``
+                 from a clean clone of 0758f1c:
+                 all eight PASS under the
+                 release bars, every own check
+                 passes, layouts equal R8r's,
+                 153 min
 =======  ======  ==============================  =========  =====  ======  ========  =======  ================  ================================
 
 The hold figures up to global routing are the repair's final slack against its 10 ps margin (slice)

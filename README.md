@@ -13,8 +13,15 @@ revisions: `base`; `eco1`, which lets a flush walk win a bank after losing four 
 
 Release 2.1 rebuilds the 1000 MHz grade `g1000` so that its slice port budgets come, by release
 1.2's rule, from one routed top of the grade, and carries those budgets into the top's repair. The
-RTL, the 900 MHz part and every view's ports and pins stand as in release 2.0. Its release run R8, `make signoff` from a clean clone of 0758f1c, had not ended when this
-section was written.
+RTL, the 900 MHz part and every view's ports and pins stand as in release 2.0. Release 2.1 is
+commit 0758f1c. `make signoff` from a clean clone of that commit, with an empty `build/` and HOME,
+rebuilt the three 900 MHz revisions and the grade from RTL to GDS and gave **SIGNOFF PASS** on all
+eight configurations under the release bars, with every own check passing, in 153 minutes (run R8,
+[runs/release_2_1.rst](runs/release_2_1.rst)). Each configuration's record check passed against
+`runs/signoff.csv`, which the record runs R5r (900 MHz) and R8r (the grade) wrote; the six 900 MHz
+layouts equal R5r's byte for byte and the grade's equal R8r's. Later commits change documents and
+run records only: `runs/worst_paths.rst` is R8's output of `make path-excerpts`, and the engineering
+notes cite the run records by title.
 The figures below are those of the record run R8r on the grade's layouts of run G17 (commit
 4b2c9e3 with the flow's files, recorded by 0758f1c) and R5r's for the 900 MHz part, unless another
 run is named ([doc/g1000.rst](doc/g1000.rst), [runs/release_2_1.rst](runs/release_2_1.rst)).
@@ -34,6 +41,13 @@ What changed, and why:
 - The slice's hold repair aims at 13 ps (12 ps gave 9.6 ps of hold at FF on the new budgets, G15).
 - CI, unchanged in content, passed on a fresh clone of ea6f44e with an empty HOME in 17 minutes 14
   seconds (run CI9).
+
+| Configuration | Revision or grade | Verdict | Run |
+|---|---|---|---|
+| `voq_slice`, `voq_top` | `base` | SIGNOFF PASS (release) | R8 |
+| `voq_slice_eco1`, `voq_top_eco1` | `eco1` | SIGNOFF PASS (release) | R8 |
+| `voq_slice_eco2`, `voq_top_eco2` | `eco2` | SIGNOFF PASS (release) | R8 |
+| `voq_slice_g1000`, `voq_top_g1000` | `g1000` | SIGNOFF PASS (release) | R8 |
 
 | Target (release 2.1) | Specification or aim | 900 MHz, `eco2` (R5r) | `g1000` (R8r) |
 |---|---|---|---|
@@ -82,6 +96,9 @@ What is open in release 2.1:
 
 ## Release 2.0
 
+Release 2.1 (above) supersedes the grade's layouts of release 2.0; this section keeps release 2.0
+as it was declared.
+
 Release 2.0 adds a 1000 MHz grade of the block, `g1000`: the function of `eco2` (ECO 1's walk
 priority and ECO 2's flush hold) implemented anew from its RTL at a 1.0 ns clock, for the same site
 in the chip ([doc/g1000.rst](doc/g1000.rst)). The 900 MHz part's RTL, flow and layouts stand as
@@ -95,7 +112,7 @@ configurations too, but ran `path-excerpts` before two flat timing runs that it 
 lie within 2% of those in `runs/signoff.csv`, which the record runs R5r (900 MHz, unchanged by R6r)
 and R7r (the grade) wrote. The six 900 MHz layouts equal R5r's byte for byte (`make
 check-layout-checksums`). The figures below are R7r's for the grade and R5r's for the 900 MHz part,
-unless another run is named. Later commits change documents and run records, and add own checks
+unless another run is named. The commits after it up to 329280c change documents and run records, and add own checks
 (the fault cases of the target check, `make check-targets-faults`, and the directed check `make
 credit-walk-status` with its fault case), which run in CI and in `make signoff`. They change no
 RTL, constraint, flow setting or layout: run R7o rebuilt the grade from them with layouts equal to
