@@ -220,7 +220,7 @@ and an output's clock-to-output delay, both counted from the slice's clock pin w
 mean register clock arrival from its slow view. The guard's setup slack at a pin is then the budget,
 less 50 ps, less the top's side; since the slice meets its budgets, each annotated figure is the
 view's own or more, and the top meets the real paths wherever it meets these. Hold arcs and the
-fast corner keep the view's figures, and the annotations live only in the flow's timing session:
+fast corner keep the view's figures, and the annotations live only in the flow's own timing run:
 sign-off, flat timing and the views read the slice as it is. The 50 ps are the 40 that the check
 asks for and 10 for the difference between the flow's parasitics and extraction. On G11's routed
 top the guard's slack, read from placement parasitics with a margin of 0, lay within 6 ps of the
