@@ -38,7 +38,7 @@ Record run R8r
 --------------
 
 Run R8r is ``signoff run signoff/voq_slice_g1000.toml -j 8 --record`` and then the same for
-``voq_top_g1000``, on the working build of G17 (commit 4b2c9e3 with the flow's files; its own
+``voq_top_g1000``, on the working build of G17 (commit 6df3b1e with the flow's files; its own
 build, with ``PNR_THREADS=8``). Both wrote their figures to ``runs/signoff.csv``.
 
 .. code-block:: text

@@ -23,7 +23,7 @@ layouts equal R5r's byte for byte and the grade's equal R8r's. Later commits cha
 run records only: `runs/worst_paths.rst` is R8's output of `make path-excerpts`, and the engineering
 notes cite the run records by title.
 The figures below are those of the record run R8r on the grade's layouts of run G17 (commit
-4b2c9e3 with the flow's files, recorded by 0758f1c) and R5r's for the 900 MHz part, unless another
+6df3b1e with the flow's files, recorded by 0758f1c) and R5r's for the 900 MHz part, unless another
 run is named ([doc/g1000.rst](doc/g1000.rst), [runs/release_2_1.rst](runs/release_2_1.rst)).
 
 What changed, and why:
