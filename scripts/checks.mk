@@ -466,3 +466,31 @@ check-layout-checksums-faults:
 	cd $(BUILD) && ! sha256sum --check --strict $(CHECKS_DIR)/layout_checksums/altered.txt \
 	  > $(CHECKS_DIR)/layout_checksums/altered.log 2>&1
 	grep -x 'voq_slice/final/voq_slice.def: FAILED' $(CHECKS_DIR)/layout_checksums/altered.log
+
+# GDS OF THE 900 MHZ PART
+# A GDS stream carries the times at which it was written, so scripts/gds_checksum.py hashes each with
+# those dates zeroed. runs/gds_checksums_900.txt holds the sums that gds-checksums gave on the builds of
+# release runs R7b and R8, which agree. check-gds-checksums-faults sees the check pass on a copy
+# of the slice's GDS with new dates and fail on one with a single coordinate moved.
+GDS_CHECKSUMS := runs/gds_checksums_900.txt
+GDS_FILES_900 := $(filter %.gds,$(subst .def,.gds,$(LAYOUT_FILES_900)))
+GDS_FAULTS := $(CHECKS_DIR)/gds_checksums
+
+.PHONY: gds-checksums check-gds-checksums check-gds-checksums-faults
+gds-checksums:
+	cd $(BUILD) && python3 $(PROJECT_DIR)/scripts/gds_checksum.py $(GDS_FILES_900) > $(PROJECT_DIR)/$(GDS_CHECKSUMS)
+
+check-gds-checksums:
+	cd $(BUILD) && python3 $(PROJECT_DIR)/scripts/gds_checksum.py --check $(PROJECT_DIR)/$(GDS_CHECKSUMS)
+
+check-gds-checksums-faults:
+	rm -rf $(GDS_FAULTS) && mkdir -p $(GDS_FAULTS)/dated/voq_slice/final $(GDS_FAULTS)/moved/voq_slice/final
+	grep '  voq_slice/final/voq_slice.gds$$' $(GDS_CHECKSUMS) > $(GDS_FAULTS)/slice.txt
+	python3 tests/cases/gds_checksums/edit_gds.py dates $(BUILD)/voq_slice/final/voq_slice.gds \
+	  $(GDS_FAULTS)/dated/voq_slice/final/voq_slice.gds
+	python3 tests/cases/gds_checksums/edit_gds.py coordinate $(BUILD)/voq_slice/final/voq_slice.gds \
+	  $(GDS_FAULTS)/moved/voq_slice/final/voq_slice.gds
+	! cmp -s $(BUILD)/voq_slice/final/voq_slice.gds $(GDS_FAULTS)/dated/voq_slice/final/voq_slice.gds
+	cd $(GDS_FAULTS)/dated && python3 $(PROJECT_DIR)/scripts/gds_checksum.py --check ../slice.txt
+	cd $(GDS_FAULTS)/moved && ! python3 $(PROJECT_DIR)/scripts/gds_checksum.py --check ../slice.txt > ../moved.log
+	grep -x 'voq_slice/final/voq_slice.gds: FAILED' $(GDS_FAULTS)/moved.log
