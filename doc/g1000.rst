@@ -120,6 +120,8 @@ G17         the top's port buffers kept from the guarded repair         top +122
 G18, G19    soft blockage over both bank gaps, and over the west one    slice overflow 1,137 and 376; not kept
 R8r         sign-off ``--record`` of G17 at both levels                 SIGNOFF PASS at both levels; figures as G17,
                                                                         flat +78.0 / +10.4 ps
+G20         the pending-flush list held in a region south of QA         slice overflow 36; slice clock skew and slew
+            (after release 2.1)                                         fail, flat hold -0.6 ps; not kept
 ==========  ==========================================================  =================================================
 
 Figures are setup at SS and hold at FF from the sign-off's timing check (``signoff run --only
@@ -394,13 +396,25 @@ congestion from one gap to the other rather than removing it, since the wires be
 and the walk channel have no other way; widening the gaps would take the strip under the lower
 banks, which G17's map shows congested too. Neither was kept, and G17's plan is release 1.2's.
 
+G20, after release 2.1, went after which cells cross the west column. G17's placement had the
+pending-flush list, a third of the slice's cell area, lying across it, with most of the nets in the
+gap its own. Held by a group region south of QA and west of the column, the list left the gap and
+the strip, and the slice's overflow fell from 500 to 36 tracks (the top's read 137). But the packed
+list failed the slice's clock checks (port skew 52.2 ps against 50, clock slew 67.4 ps against 60 at
+TT), the top rebuilt on its views left ``ret_ready`` 27.9 ps of budget, and flat timing missed hold
+at FF by 0.6 ps. Tries at global route also showed setup moving from +2.3 to +36.3 ps between
+placements of the same region, and G17's own plan moving from 500 to 68 or 185 tracks when the lower
+banks moved by 48 nm. G20 was not kept (the run record "Grade slice: the pending-flush list in a
+region"), and the overflow stays open as ``slice-routing-overflow`` in ``signoff/pending``.
+
 Open
 ----
 
 - Routing overflow before repair is 500 tracks in G17's slice, over the 150 aimed at; the causes
   are on the slice's map in runs/ (above). Four blockage runs (G12, G13, G18, G19) moved the
-  congestion without meeting every other aim, so the slice keeps release 1.2's plan. The top is at
-  131 tracks.
+  congestion, and a region for the pending-flush list (G20) removed it but failed the slice's clock
+  checks and flat hold, so the slice keeps release 1.2's plan (``slice-routing-overflow`` in
+  ``signoff/pending``). The top is at 131 tracks.
 - The guard holds each group 50 ps inside its budget in the flow's own timing, which read within 6
   ps of the check at two pins and 34 to 37 ps away at two others on G11's top; the check, not the
   guard, is the judge, and G17 keeps every group by 80.8 ps or more. The 900 MHz top has no guard,

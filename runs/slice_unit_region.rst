@@ -1,0 +1,84 @@
+Grade slice: the pending-flush list in a region (run G20)
+==========================================================
+
+The grade's slice of release 2.1 (G17) overflows in global routing before repair on 500 tracks, in
+the gap between chunk banks 0 and 1 of the west column (144 tracks) and in the strip under bank 1
+(352). Four runs with soft placement blockages over the gaps (G12, G13, G18, G19) moved the
+congestion from one gap to the other. Run G20 treats the cause instead: which cells' nets cross the
+column.
+
+Cause
+-----
+
+We read G17's placement by unit. The pending-flush list (712 um2, a third of the slice's cell area)
+lay across the west bank column: 571 um2 of it west of the column, 46 um2 within the column's width
+and 79 um2 in the walk channel, so its own nets crossed the column. In the overflowing gcells of the
+gap, most crossing nets were the list's own and then QA's, whose pins face the column. The strip
+under bank 1 carried the west port logic (dequeue and request buffer nets, ``desc_data`` and
+``link_*``, the link inputs' hold buffers and clock nets).
+
+Tries at global route
+---------------------
+
+Each try rebuilt the slice from its macro placement in a scratch copy of G17's build (``PNR_THREADS=8``)
+and was read at global route. Timing is the flow's own (worst setup at SS, hold at FF). The rerun of
+G17 gave its 500 tracks and +35.4 ps again.
+
+======================================================  ========  ==========  =================
+Try                                                     Overflow  Setup (ps)  Hold buffers (grt)
+======================================================  ========  ==========  =================
+G17 as released                                         500       +35.4       345
+Lower banks 48 nm higher (gap 10.952 um)                68        +42.5       533
+Lower banks 48 nm lower (gap 11.048 um)                 185       +31.9       389
+Gap 9 um                                                898       +25.5       466
+List held west of the column and beside QA              649       -11.4       367
+List held south of QA, west of the column (G20)         36        +36.3       586
+The same, box 20.5 x 47.0 um                            20        +2.3        550
+The same, box snapped to rows and sites                 54        +9.8        697
+The same, gap 11.048 um                                 119       +32.2       867
+List held east of the east column                       15        +4.2        483
+======================================================  ========  ==========  =================
+
+Moving the lower banks by one step of their pin grid took the overflow from 500 to 68 or 185, so
+G17's plan stands on an edge. Every try that held the list off the column stayed at 15 to 119
+tracks, but its setup at global route ranged from +2.3 to +36.3 ps with the placement, against +25
+to +42 ps without the region. Most of the low figures are ``scan_en`` paths into the packed list's
+clock gates; some are functional (+11.0 ps at a walker register).
+
+G20 routed and signed off by parts
+----------------------------------
+
+G20 holds the list's 4,004 cells in the box (1.08, 1.08) to (20.9, 48.5) um, south of QA and west
+of the west column, inside both macros' halos, by a group region created after macro placement;
+other cells and repair buffers may share it. The macros, gaps, outline and pins are G17's. Both
+levels were built in the project's build (``PNR_THREADS=12``, 3 min 48 s) and checked with
+``signoff run ... --only timing`` and the own checks.
+
+.. code-block:: text
+
+   FAIL  clocks       7 of 10 items passed, 136 s
+           fail port_skew/func/SS/clk: 0.052186 ns (at most 0.05), u_flush_list/g_entry[14].entry_queue[1]$_SDFF_PP0_/CLK at 0.2499, mean 0.1977; 11 of 2740 port registers over
+           fail slew/func/TT: 67.368 ps (at most 60), u_flush_list/first_of_pair[162]$_SDFFE_PP0P_/CLK; 32 of 2751 pins over
+   figures: period_ns=1 setup_slack_ns=0.063979 hold_slack_ns=0.010333 timed_endpoints=12110 exceptions=2 excepted_endpoints=0
+   SIGNOFF FAIL voq_slice_g1000 (not signed off): 7 passed; failed: clocks; ...
+
+======================================  ================  ================
+Figure                                  G17 (R8r)         G20
+======================================  ================  ================
+Overflow before repair, slice and top   500, 131          36, 137
+Slice setup / hold (sign-off timing)    +74.3 / +10.9     +64.0 / +10.3
+Slice clocks                            pass              port skew 52.2 ps, clock slew 67.4 ps
+Top setup / hold (sign-off timing)      +122.0 / +10.9    +42.6 / +13.5
+Flat hold at FF, functional             +10.4             -0.6
+Least port budget margin                80.8              27.9 (``ret_ready``)
+Hold buffers, routed slice              352               601
+======================================  ================  ================
+
+The slice's clock checks failed at the list's registers: 11 of its port registers arrive up to 52
+ps after the port registers' mean (249.9 against 197.7 ps), and one leaf of the order matrix's gated
+tree, 32 registers within 6.6 by 5.7 um, reaches 67 ps of slew at TT. We did not trace either to the
+tree builder's choices. The top rebuilt on
+G20's views lost 80 ps of setup and left ``ret_ready`` 27.9 ps of its budget, and flat timing
+missed hold at FF by 0.6 ps from ``link_data[5]`` to the top's link steering register. G20 was
+therefore not kept: G17's layouts, which release 2.1 signed off, stand, and the region is not in
+the flow. The builds were not kept beyond the figures above.
