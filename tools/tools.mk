@@ -74,3 +74,6 @@ netlist_sim = $(POPPY) sim -nospecify -f $(1) --top $(2) > $(3) 2>&1
 # EQUIVALENCE JOB
 # $(call equivalence_job,JOB_DIR,ARGUMENTS) writes the job file that $(call equivalence,JOB_DIR) runs
 equivalence_job = tclsh tools/eqcheck_job.tcl $(1) $(2)
+
+# MUTANT PROOFS
+include tools/mutants.mk
