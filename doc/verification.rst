@@ -452,7 +452,9 @@ within a range, so ``make credit-walk-status`` checks it exactly (below). The to
 the bank arbiter's extra read above and, in the control group, the walker's ``read_valid`` at 1
 out of reset. That value is overwritten by the first walk that reads a chunk, and until then it
 changes only the walker's chunk select, whose every use is gated by a walk's request or by a bank's
-read enable, so no port can see it.
+read enable, so no port can see it. ``make mutant-proofs`` (below) proves the scanner's survivor
+equivalent and finds the FIFO's visible at the slice's ports outside transfers; the other three stay
+open.
 
 Credit to a walked queue
 ------------------------
@@ -468,6 +470,39 @@ list and must see the check fail on its STATUS read, not on a time-out; the one 
 surviving mutant above, which reads 0x0001 where 0x0003 is expected. ``make
 g1000-credit-walk-status`` runs the bench on the grade's RTL. All three are own checks of ``make
 signoff``, and the first two run in CI.
+
+Proofs of the survivors
+-----------------------
+
+``make mutant-proofs`` takes each survivor of the grade's draws, written as a sed script of
+``tests/cases/mutants`` on a copy of the grade's RTL, and tries to prove the mutated RTL equivalent
+to the unmutated RTL at the ports of the smallest unit at which it could hold, from a reset of three
+cycles and with ``scan_en`` at 0. Both RTL versions are proved against one netlist of the unmutated
+unit, so that together the two proofs relate them (the tools' notes give why). Only a proof passes;
+no answer within the budget fails the case. ``make mutant-proofs-faults`` runs three mutants that
+change a port, one for each unit, and each must end as not equivalent.
+
+====================  ===============  ===============  ==================================================
+Survivor              Unit             Verdict          What it means
+====================  ===============  ===============  ==================================================
+``scan_pace``         ``voq_scanner``  equivalent       the inverted bit still gives ``pace == 7`` in the
+                                                        same cycles, so no output of the scanner changes
+``fifo_push``         ``voq_dequeue``  not equivalent   the extra load reaches ``desc_data`` once the
+                                                        FIFO drains, while ``desc_valid`` is low
+``walk_queue``        ``voq_slice``    no answer        open
+``bank_read``         ``voq_slice``    no answer        open
+``walk_read_valid``   ``voq_slice``    no answer        open
+====================  ===============  ===============  ==================================================
+
+The scanner's survivor is thus no survivor: it is equivalent, and the sign-off's own analysis only
+did not settle it. The descriptor FIFO's survivor changes ``desc_data`` at the slice's ports in
+cycles where ``desc_valid`` is low. The interface notes leave the data of a port undefined outside its
+transfers, so no check of the interface can catch it, and the locked bench rightly does not; a bounded
+check of the dequeue unit found such a cycle 14 cycles after reset, with four descriptors held and
+then drained. Whether the top's descriptor merge, which takes slice data only with its valid, hides
+it was not proved. The three slice cases stay open. The reasons given under Mutants above are
+arguments, not proofs, and the locked bench's twelve runs on the grade's RTL with each of the five
+mutants gave port traces equal in every cycle at every top port to the unmutated RTL's (run MP1).
 
 Drop merge against its prior RTL
 --------------------------------

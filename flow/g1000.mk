@@ -132,3 +132,56 @@ runs/voq_top_g1000_congestion.png: $(G1000_TOP_FINAL)/voq_top.gds scripts/conges
 
 .PHONY: g1000-congestion-map
 g1000-congestion-map: runs/voq_slice_g1000_congestion.png runs/voq_top_g1000_congestion.png
+
+# SURVIVORS' PORT TRACES
+# Every run of the grade's bench, on the grade's RTL and on copies with each mutant of MUTANT_CASES
+# and the fault case G1000_TRACE_FAULT applied, with every top port compared in every cycle against
+# the unmutated RTL's trace. A survivor must leave every trace unchanged and the fault case must
+# change one, or the target fails; a run without a bench verdict fails it too. A run that fails the
+# bench still leaves its trace, so the runs' exit status is not used.
+G1000_MUTANT_TRACE_DIR = $(abspath $(G1000_DIR))/mutant_traces
+G1000_TRACE_FAULT = $(filter flush_hold_bit:%,$(MUTANT_FAULTS))
+G1000_TRACE_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", "|") for a in \
+	json.load(open("designs/voq_top_g1000.json"))["bench"]["plusargs"]))')
+
+# $(call g1000_trace_variant,NAME,SCRIPT,FILE) builds the bench on a copy of the grade's RTL with
+# SCRIPT applied to FILE (none for the unmutated RTL) and writes one trace per run
+g1000_trace_variant = folder=$(G1000_MUTANT_TRACE_DIR)/$(1); rm -rf $$folder && mkdir -p $$folder && \
+	cp -r $(G1000_DIR)/rtl $$folder/rtl && \
+	{ [ -z "$(2)" ] || { sed -f $(2) $(G1000_DIR)/rtl/$(3) > $$folder/rtl/$(3) && \
+	  ! cmp -s $(G1000_DIR)/rtl/$(3) $$folder/rtl/$(3); } || { echo "$(1): $(2) changes nothing"; exit 1; }; } && \
+	$(MAKE) --no-print-directory trace-run TRACE_FOLDER=$$folder/run TRACE_ROOT=$$folder \
+	  TB_SOURCES="$(G1000_TB_SOURCES)" TB_PERIOD_NS=1.0 TRACE_RUN=workload && \
+	{ for run in $(G1000_TRACE_RUNS); do \
+	  $$folder/run/obj/Vvoq_tb $$(echo $$run | tr '|' ' ') +seed=$(TB_SEED) +period_ns=1.0 +port_trace \
+	    > $$folder/run/$$(echo $$run | tr -d '+' | tr '|=' ',=').log 2>&1; \
+	done; true; }
+
+.PHONY: g1000-mutant-traces
+g1000-mutant-traces: $(G1000_RTL_STAMP) $(G1000_TB_STAMP) $(TB_DIR)/voq_icg_model.sv
+	@[ -n "$(G1000_TRACE_FAULT)" ] || { echo "g1000-mutant-traces: no fault case"; exit 1; }
+	rm -rf $(G1000_MUTANT_TRACE_DIR)
+	$(call g1000_trace_variant,unmutated,,)
+	@for entry in $(MUTANT_CASES) $(G1000_TRACE_FAULT); do \
+	  name=$$(echo $$entry | cut -d: -f1); file=$$(echo $$entry | cut -d: -f2); \
+	  script=tests/cases/mutants/$$name.sed; [ -f $$script ] || script=tests/cases/mutant_proofs/$$name.sed; \
+	  $(call g1000_trace_variant,$$name,$$script,$$file) > $(G1000_MUTANT_TRACE_DIR)/$$name.build.log 2>&1 \
+	    || { tail -5 $(G1000_MUTANT_TRACE_DIR)/$$name.build.log; exit 1; }; \
+	done
+	@failed=""; \
+	for entry in $(MUTANT_CASES) $(G1000_TRACE_FAULT); do \
+	  name=$$(echo $$entry | cut -d: -f1); changed=""; \
+	  for log in $(G1000_MUTANT_TRACE_DIR)/unmutated/run/test=*.log; do \
+	    run=$$(basename $$log); \
+	    verdict=$$(tclsh scripts/trace_compare.tcl $$log $(G1000_MUTANT_TRACE_DIR)/$$name/run/$$run 2>&1); status=$$?; \
+	    echo "$$verdict" | grep -q 'trace_compare: [0-9]* cycles identical' && [ $$status -eq 0 ] && continue; \
+	    echo "$$verdict" | grep -q 'has no bench verdict\|cannot read\|no TRACE\|unparsed' && { echo "$$name $$run: not compared"; failed="$$failed $$name"; continue; }; \
+	    changed="$$changed $$run"; \
+	  done; \
+	  if [ "$$entry" = "$(G1000_TRACE_FAULT)" ]; then \
+	    [ -n "$$changed" ] && echo "$$name (fault case): changes the ports in$$changed" || { echo "$$name (fault case): no trace changed"; failed="$$failed $$name"; }; \
+	  else \
+	    [ -z "$$changed" ] && echo "$$name: every trace unchanged" || { echo "$$name: changes the ports in$$changed"; failed="$$failed $$name"; }; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "g1000-mutant-traces failed:$$failed"; exit 1; fi

@@ -380,6 +380,15 @@ G20      grade   pending-flush list held in a    +64.0      0      +10.3   36, 1
                  +42.6 / +13.5, flat hold
                  -0.6, ``ret_ready`` keeps
                  27.9 ps: not kept
+GS1      900     GDS sums with the streams'      n/a        n/a    n/a     n/a       n/a      n/a               ``after_release_2_1.rst``
+                 dates zeroed: equal on R7b's
+                 and R8's builds
+MP1      grade   proofs of the five surviving    n/a        n/a    n/a     n/a       n/a      n/a               ``after_release_2_1.rst``
+                 mutants: one equivalent, one
+                 not, three without an answer
+MT1      grade   bench traces with each          n/a        n/a    n/a     n/a       n/a      n/a               ``after_release_2_1.rst``
+                 survivor: all equal to the
+                 design's
 =======  ======  ==============================  =========  =====  ======  ========  =======  ================  ================================
 
 The hold figures up to global routing are the repair's final slack against its 10 ps margin (slice)

@@ -1,0 +1,96 @@
+Own checks after release 2.1
+============================
+
+Release 2.1 (commit 0758f1c, run R8) left two items open that own checks can answer without a new
+layout: the 900 MHz GDS files, which ``runs/layout_checksums_900.txt`` did not cover, and the
+mutants that survive the sign-off's draws on the grade. This record holds the runs of those checks.
+No RTL, constraint, flow setting or layout changed; the grade's run G20 of the same time is in its
+own record ("Grade slice: the pending-flush list in a region").
+
+GDS sums of the 900 MHz part (run GS1)
+--------------------------------------
+
+A GDS stream carries the time at which it was written in its BGNLIB and BGNSTR records, so two
+builds of one layout never give equal SHA-256 sums. ``scripts/gds_checksum.py`` hashes every
+record with those dates zeroed. On the builds of the release runs R7b (release 2.0) and R8 (release
+2.1), and on the working build, the six 900 MHz GDS files gave the same six sums, while the plain
+sums of the slice's GDS differed between R8's build and the working build. ``make gds-checksums``
+wrote them to ``runs/gds_checksums_900.txt``, and ``make check-gds-checksums`` compares them.
+
+.. code-block:: text
+
+   voq_slice/final/voq_slice.gds: OK
+   voq_top/final/voq_top.gds: OK
+   eco1/voq_slice/final/voq_slice.gds: OK
+   eco1/voq_top/final/voq_top.gds: OK
+   eco2/voq_slice/final/voq_slice.gds: OK
+   eco2/voq_top/final/voq_top.gds: OK
+
+``make check-gds-checksums-faults`` writes two copies of the slice's GDS
+(``tests/cases/gds_checksums/edit_gds.py``): one with all 178 date records set to 1 January 2000,
+which must pass, and one with the first coordinate moved by one database unit, which must fail. Both
+did. The sums were taken from builds, not from R5r's, whose GDS files were not kept; R5r's DEFs and
+netlists are the ones that ``runs/layout_checksums_900.txt`` holds.
+
+Survivors of the mutant check: proofs (run MP1)
+-----------------------------------------------
+
+The grade's draws in R8r left five survivors that the sign-off's analysis did not settle (the
+verification notes, Mutants). ``make mutant-proofs`` on the working build, with each case's proof
+at 4 threads and a wall budget of 300 s, took 15 minutes and failed, as it must while any case is
+not proved:
+
+.. code-block:: text
+
+   scan_pace: as expected
+   fifo_push: the proof ended with exit 1, expected 0
+   walk_queue: the proof ended with exit 2, expected 0
+   bank_read: the proof ended with exit 2, expected 0
+   walk_read_valid: the proof ended with exit 2, expected 0
+   mutant-proofs failed: fifo_push walk_queue bank_read walk_read_valid
+
+=====================  ===============  ==================================================================
+Case                   Unit             Verdict
+=====================  ===============  ==================================================================
+``scan_pace``          ``voq_scanner``  equivalent from reset, the certificate checked (about 2 s)
+``fifo_push``          ``voq_dequeue``  not equivalent, a difference reported at ``desc_data[11]``
+``walk_queue``         ``voq_slice``    no answer in 300 s: no relation found between the registers
+``bank_read``          ``voq_slice``    no answer in 300 s, as above
+``walk_read_valid``    ``voq_slice``    no answer in 300 s, as above
+=====================  ===============  ==================================================================
+
+Each unit's proof of the unmutated RTL against the unit's netlist, which every case needs first,
+passed. The slice's netlist for the proof holds 80,394 cells, 26,991 of them registers, since the
+SRAMs are built from their model's registers. Earlier runs of the same jobs in a scratch build, at
+600 s and for ``bank_read`` also with unset registers chosen after the reset, gave no answer either,
+and a miter of two slices in SymbiYosys had not finished its induction after 45 minutes; none of
+those is a result. The waveform that the checker wrote for ``fifo_push`` does not show the
+difference that it reports, but a bounded check of the dequeue unit in SymbiYosys did: with four
+descriptors held and none pushed, word 4 loads the push data, and after the FIFO drains
+``desc_data`` differs while ``desc_valid`` is low, 14 cycles after reset.
+
+``make mutant-proofs-faults`` passed in 2 minutes 10 seconds: ``pace[0]`` inverted
+(``voq_scanner``), word 3 of the descriptor FIFO loading without a push (``voq_dequeue``) and the
+flush hold bit written from bit 0 (``voq_slice``) each ended as not equivalent.
+
+Survivors of the mutant check: port traces (run MT1)
+----------------------------------------------------
+
+``make g1000-mutant-traces`` runs the grade's twelve bench runs (the plusargs of
+``designs/voq_top_g1000.json``, seed 1, 1.0 ns) on the grade's RTL and on a copy with each of the
+five survivors, and compares every top port in every cycle. It passed in 19 minutes 38 seconds:
+
+.. code-block:: text
+
+   scan_pace: every trace unchanged
+   fifo_push: every trace unchanged
+   walk_queue: every trace unchanged
+   bank_read: every trace unchanged
+   walk_read_valid: every trace unchanged
+   flush_hold_bit (fault case): changes the ports in test=directed_a.log test=directed_b.log ...
+
+Every trace of every survivor equalled
+the unmutated RTL's, from 874 cycles (``latency``) to 66,512 (``directed_c``). The fault case, the
+flush hold bit written from bit 0, changed the ports in eleven of the twelve runs (``ret_valid`` in
+ten of them, ``ring_out_data`` in ``ring``) and left ``latency`` unchanged. So no run of the locked
+bench, nor a comparison of its traces, can tell any survivor from the design.

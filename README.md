@@ -9,6 +9,50 @@ revisions: `base`; `eco1`, which lets a flush walk win a bank after losing four 
 
 ![Routed top level with its eight slices](runs/voq_top_layout.png)
 
+## Since release 2.1
+
+The commits after release 2.1 change no RTL, constraint, flow setting or layout, so every layout and
+figure of release 2.1 below stands. They add own checks and run records
+([runs/after_release_2_1.rst](runs/after_release_2_1.rst)):
+
+- The six 900 MHz GDS files now have sums too, taken with the streams' dates zeroed
+  (`runs/gds_checksums_900.txt`, `make check-gds-checksums`). The builds of the release runs R7b and
+  R8 gave the same sums (run GS1).
+- The five mutants that survive the grade's draws were taken further (runs MP1 and MT1). `make
+  mutant-proofs` proves the scanner's survivor (`pace[2]` inverted) equivalent to the design from
+  reset, so it is no survivor. It finds the descriptor FIFO's survivor not equivalent at the
+  dequeue unit: it changes the slice's `desc_data` while `desc_valid` is low, which the interface
+  leaves undefined, so no check of the interface can catch it. For the other three (the walker's
+  queue bit and `read_valid` at reset, the bank arbiter's extra read) the equivalence checker gave
+  no answer at the slice's size, and they stay open. `make mutant-proofs` therefore fails, and it
+  is not one of the own checks of `make signoff`. `make mutant-proofs-faults` sees the proof fail on
+  three mutants that change a port, and `make g1000-mutant-traces` shows that all twelve bench runs
+  give the same port trace, cycle for cycle, with each survivor as without it. Both, and the GDS
+  check with its fault case, are own checks of `make signoff`; no release run has run them yet.
+- Run G20 held the grade slice's pending-flush list, which lay across the west bank column, in a
+  region south of QA. Global routing overflow before repair fell from 500 to 36 tracks, but the
+  slice then failed its clock skew and clock slew checks, flat timing missed hold at FF by 0.6 ps,
+  and one port budget group kept 27.9 ps. G20 was not kept
+  ([runs/slice_unit_region.rst](runs/slice_unit_region.rst)), and the overflow is listed open as
+  `slice-routing-overflow` in `signoff/pending`.
+
+What is open now:
+
+- Routing overflow before repair is 500 tracks in the grade's slice, over the 150 aimed at
+  (`slice-routing-overflow`). The slice's map (`runs/voq_slice_g1000_congestion.png`) shows the
+  cause: the gap between banks 0 and 1 of the west bank column and the strip under bank 1, the only
+  ways for M2 and M4 wires between the slice's west half and the walk channel. Blockages over the
+  gaps (G12, G13, G18, G19) moved the congestion, and the region of G20 removed it but broke the
+  clock and hold checks. Every overflowing edge has free tracks, and the slice routes with no
+  violation.
+- The 900 MHz top has no port budget guard, and its top sides moved by up to 160.5 ps between
+  rebuilds (`port-budget-spread`); its layouts stand as released.
+- The 900 MHz top keeps +3.6 ps of hold at FF in its sign-off (release 1.2's layout).
+- Three mutants of the grade's draws stay unsettled (above), and the FIFO's changes only undefined
+  data. The flush list's survivor is caught by `make credit-walk-status`.
+- The grade counts ages 11.1% faster at the reset value of TICK; an integrator writes TICK = 1000 at
+  start-up (integration notes).
+
 ## Release 2.1
 
 Release 2.1 rebuilds the 1000 MHz grade `g1000` so that its slice port budgets come, by release
@@ -19,9 +63,10 @@ rebuilt the three 900 MHz revisions and the grade from RTL to GDS and gave **SIG
 eight configurations under the release bars, with every own check passing, in 153 minutes (run R8,
 [runs/release_2_1.rst](runs/release_2_1.rst)). Each configuration's record check passed against
 `runs/signoff.csv`, which the record runs R5r (900 MHz) and R8r (the grade) wrote; the six 900 MHz
-layouts equal R5r's byte for byte and the grade's equal R8r's. Later commits change documents and
+layouts equal R5r's byte for byte and the grade's equal R8r's. The commits up to e47cee4 change documents and
 run records only: `runs/worst_paths.rst` is R8's output of `make path-excerpts`, and the engineering
-notes cite the run records by title.
+notes cite the run records by title. The later ones add own checks and run records (previous
+section).
 The figures below are those of the record run R8r on the grade's layouts of run G17 (commit
 6df3b1e with the flow's files, recorded by 0758f1c) and R5r's for the 900 MHz part, unless another
 run is named ([doc/g1000.rst](doc/g1000.rst), [runs/release_2_1.rst](runs/release_2_1.rst)).
@@ -433,6 +478,8 @@ The design builds from this checkout and the installed tools. `build/` is a scra
 | `make g1000-trace-compare` | the grade's port trace against `eco2`'s RTL of release 1.2 (4baba00) over the sustained workload, both at 1.0 ns |
 | `make check-same-site`, `make check-same-site-faults` | the grade's top abstract, slice outline and slice places against release 1.2's, and the three altered copies that must fail it |
 | `make check-layout-checksums` | the six 900 MHz layouts against R5r's checksums in `runs/layout_checksums_900.txt` |
+| `make check-gds-checksums`, `make check-gds-checksums-faults` | the six 900 MHz GDS files against `runs/gds_checksums_900.txt`, with the streams' dates zeroed, and the two altered copies that must pass and fail |
+| `make mutant-proofs`, `make mutant-proofs-faults`, `make g1000-mutant-traces` | equivalence proofs of the grade's surviving mutants (fails: one of five proved), the three mutants that must fail the proof, and the bench's port traces with each survivor |
 | `make g1000-congestion-map`, `make g1000-pictures` | the grade's congestion maps and layout pictures in `runs/` |
 | `make eco2-bench`, `make eco2-trace-compare` | ECO 2's testbench on the patched RTL, and its port trace against `eco1` over the sustained workload |
 | `make eco2-layout`, `make eco2-route-changes`, `make eco2-layout-faults` | ECO 2 built from spare cells in metal, its wiring against `eco1`'s, and the stage's two stops |
