@@ -94,3 +94,12 @@ the unmutated RTL's, from 874 cycles (``latency``) to 66,512 (``directed_c``). T
 flush hold bit written from bit 0, changed the ports in eleven of the twelve runs (``ret_valid`` in
 ten of them, ``ring_out_data`` in ``ring``) and left ``latency`` unchanged. So no run of the locked
 bench, nor a comparison of its traces, can tell any survivor from the design.
+
+Continuous integration on 72a1605 (run CI10)
+--------------------------------------------
+
+Run CI10 is ``.ci/run`` on a fresh clone of 72a1605, which holds the checks above, with an empty
+HOME and only ``PATH`` in the environment. It exited 0 in 18 minutes 46 seconds, beside a proof job
+of 6 threads. CI runs none of the new checks, since they need layouts or the grade's proof netlists,
+but it reads the new make includes. Its sign-off lines are PARTIAL by design (``--only`` groups),
+and the FAIL lines in its log are those of the fault cases, each of which must fail.

@@ -389,6 +389,8 @@ MP1      grade   proofs of the five surviving    n/a        n/a    n/a     n/a  
 MT1      grade   bench traces with each          n/a        n/a    n/a     n/a       n/a      n/a               ``after_release_2_1.rst``
                  survivor: all equal to the
                  design's
+CI10     both    .ci/run on a fresh clone of     n/a        n/a    n/a     n/a       n/a      n/a               ``after_release_2_1.rst``
+                 72a1605: PASS, 18 min 46 s
 =======  ======  ==============================  =========  =====  ======  ========  =======  ================  ================================
 
 The hold figures up to global routing are the repair's final slack against its 10 ps margin (slice)

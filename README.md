@@ -29,6 +29,7 @@ figure of release 2.1 below stands. They add own checks and run records
   three mutants that change a port, and `make g1000-mutant-traces` shows that all twelve bench runs
   give the same port trace, cycle for cycle, with each survivor as without it. Both, and the GDS
   check with its fault case, are own checks of `make signoff`; no release run has run them yet.
+  CI passed on a fresh clone of 72a1605 with an empty HOME in 18 minutes 46 seconds (run CI10).
 - Run G20 held the grade slice's pending-flush list, which lay across the west bank column, in a
   region south of QA. Global routing overflow before repair fell from 500 to 36 tracks, but the
   slice then failed its clock skew and clock slew checks, flat timing missed hold at FF by 0.6 ps,
@@ -468,7 +469,7 @@ The design builds from this checkout and the installed tools. `build/` is a scra
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: function checks, coverage and mutants of both levels, the slice through placement with its equivalence, the early constraint checks, the floorplan targets and the own checks' fault cases, then the 1000 MHz grade's lock, design and bench checks at both levels and its early checks on its placed slice and synthesized top (`.ci/run` calls it; 17 minutes 14 seconds on a fresh clone of ea6f44e with an empty HOME, run CI9, beside the release run R8) |
+| `make ci` | the test command: function checks, coverage and mutants of both levels, the slice through placement with its equivalence, the early constraint checks, the floorplan targets and the own checks' fault cases, then the 1000 MHz grade's lock, design and bench checks at both levels and its early checks on its placed slice and synthesized top (`.ci/run` calls it; 18 minutes 46 seconds on a fresh clone of 72a1605 with an empty HOME, run CI10; 17 minutes 14 seconds on ea6f44e, run CI9, beside the release run R8) |
 | `make bench` | the testbench runs in the simulator |
 | `make model` | the two protocol models, outside CI |
 | `make synth place` | synthesis and placement of both levels |
