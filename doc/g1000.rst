@@ -401,7 +401,7 @@ pending-flush list, a third of the slice's cell area, lying across it, with most
 gap its own. Held by a group region south of QA and west of the column, the list left the gap and
 the strip, and the slice's overflow fell from 500 to 36 tracks (the top's read 137). But the packed
 list failed the slice's clock checks (port skew 52.2 ps against 50, clock slew 67.4 ps against 60 at
-TT), the top rebuilt on its views left ``ret_ready`` 27.9 ps of budget, and flat timing missed hold
+TT), since the box held it at 76% and every leaf buffer of its gated clocks stood outside, the top rebuilt on its views left ``ret_ready`` 27.9 ps of budget, and flat timing missed hold
 at FF by 0.6 ps. Tries at global route also showed setup moving from +2.3 to +36.3 ps between
 placements of the same region, and G17's own plan moving from 500 to 68 or 185 tracks when the lower
 banks moved by 48 nm. G20 was not kept (the run record "Grade slice: the pending-flush list in a

@@ -76,8 +76,13 @@ Hold buffers, routed slice              352               601
 
 The slice's clock checks failed at the list's registers: 11 of its port registers arrive up to 52
 ps after the port registers' mean (249.9 against 197.7 ps), and one leaf of the order matrix's gated
-tree, 32 registers within 6.6 by 5.7 um, reaches 67 ps of slew at TT. We did not trace either to the
-tree builder's choices. The top rebuilt on
+tree, 32 registers within 6.6 by 5.7 um, reaches 67 ps of slew at TT. Both come from the region's
+fill: the box holds the list's 712 um2 in 940 um2 (76%, against the placement density of 62%), and
+all 30 leaf buffers of the list's gated clock nets stand outside it. The failing leaf's BUFx12
+stands 12 um east of its registers, and the leaf of the late port register (a BUFx4) stands above the
+box, 8.7 um east and 5.4 um north of the nearest of its eight registers. A region for the list would
+need room for its clock buffers, which the space between QA, the bank column and the slice's edges
+does not give. The top rebuilt on
 G20's views lost 80 ps of setup and left ``ret_ready`` 27.9 ps of its budget, and flat timing
 missed hold at FF by 0.6 ps from ``link_data[5]`` to the top's link steering register. G20 was
 therefore not kept: G17's layouts, which release 2.1 signed off, stand, and the region is not in
