@@ -64,7 +64,9 @@ passed. The slice's netlist for the proof holds 80,394 cells, 26,991 of them reg
 SRAMs are built from their model's registers. Earlier runs of the same jobs in a scratch build, at
 600 s and for ``bank_read`` also with unset registers chosen after the reset, gave no answer either,
 and a miter of two slices in SymbiYosys had not finished its induction after 45 minutes; none of
-those is a result. The waveform that the checker wrote for ``fifo_push`` does not show the
+those is a result. After MP1, ``walk_read_valid`` ran again with a budget of 1,800 s at 6 threads
+(``MUTANT_WALL_S=1800 MUTANT_THREADS=6``) and gave no answer either, its search for a relation
+between the registers ending after 1,306 s. The waveform that the checker wrote for ``fifo_push`` does not show the
 difference that it reports, but a bounded check of the dequeue unit in SymbiYosys did: with four
 descriptors held and none pushed, word 4 loads the push data, and after the FIFO drains
 ``desc_data`` differs while ``desc_valid`` is low, 14 cycles after reset.
