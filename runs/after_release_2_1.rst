@@ -66,7 +66,11 @@ SRAMs are built from their model's registers. Earlier runs of the same jobs in a
 and a miter of two slices in SymbiYosys had not finished its induction after 45 minutes; none of
 those is a result. After MP1, ``walk_read_valid`` ran again with a budget of 1,800 s at 6 threads
 (``MUTANT_WALL_S=1800 MUTANT_THREADS=6``) and gave no answer either, its search for a relation
-between the registers ending after 1,306 s. The waveform that the checker wrote for ``fifo_push`` does not show the
+between the registers ending after 1,306 s. A scratch try of ``walk_queue`` and ``walk_read_valid``
+with the SRAMs as boxes, their read address gated by their read enable in both designs (the macro
+ignores it while not reading), paired every register but the mutated one and found no run in which
+the designs part, but gave no answer either (exit 2 after about 250 s each). That harness is not in
+the repository. The waveform that the checker wrote for ``fifo_push`` does not show the
 difference that it reports, but a bounded check of the dequeue unit in SymbiYosys did: with four
 descriptors held and none pushed, word 4 loads the push data, and after the FIFO drains
 ``desc_data`` differs while ``desc_valid`` is low, 14 cycles after reset.
