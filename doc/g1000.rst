@@ -8,7 +8,7 @@ same name, and it builds under ``build/g1000``. The 900 MHz part's RTL, flow and
 released (see Same site and the 900 MHz layouts).
 
 Every figure below names the run that made it. Runs G1 to G11 are the grade's trial and closure for
-release 2.0, and G12 to G19 its later runs, of which G17 is release 2.1's layouts. The run records
+release 2.0, and G12 to G21 its later runs, of which G17 is release 2.1's layouts. The run records
 list them (Runs), and the records of releases 2.0 and 2.1 hold excerpts of their reports.
 
 How the grade is built
@@ -122,6 +122,9 @@ R8r         sign-off ``--record`` of G17 at both levels                 SIGNOFF 
                                                                         flat +78.0 / +10.4 ps
 G20         the pending-flush list held in a region south of QA         slice overflow 36; slice clock skew and slew
             (after release 2.1)                                         fail, flat hold -0.6 ps; not kept
+G21         G20's region for global placement alone                     overflow 37 and 242; slice clocks pass, top
+                                                                        hold +1.1 ps, ``desc_valid`` keeps 35.1 ps;
+                                                                        not kept
 ==========  ==========================================================  =================================================
 
 Figures are setup at SS and hold at FF from the sign-off's timing check (``signoff run --only
@@ -401,11 +404,20 @@ pending-flush list, a third of the slice's cell area, lying across it, with most
 gap its own. Held by a group region south of QA and west of the column, the list left the gap and
 the strip, and the slice's overflow fell from 500 to 36 tracks (the top's read 137). But the packed
 list failed the slice's clock checks (port skew 52.2 ps against 50, clock slew 67.4 ps against 60 at
-TT), since the box held it at 76% and every leaf buffer of its gated clocks stood outside, the top rebuilt on its views left ``ret_ready`` 27.9 ps of budget, and flat timing missed hold
-at FF by 0.6 ps. Tries at global route also showed setup moving from +2.3 to +36.3 ps between
+TT), since the detailed placer keeps every cell outside the region's group out of the box, and so
+every leaf buffer of the list's gated clocks stood outside it. The top rebuilt on its views left
+``ret_ready`` 27.9 ps of budget, and flat timing missed hold at FF by 0.6 ps. Tries at global route also showed setup moving from +2.3 to +36.3 ps between
 placements of the same region, and G17's own plan moving from 500 to 68 or 185 tracks when the lower
 banks moved by 48 nm. G20 was not kept (the run record "Grade slice: the pending-flush list in a
 region"), and the overflow stays open as ``slice-routing-overflow`` in ``signoff/pending``.
+
+G21 kept the region for global placement alone and removed it before the first repair. The slice
+then had 37 tracks of overflow and passed its clock checks (11.8 ps of port skew, 23.3 ps of slew),
+with +62.9 / +11.8 ps in sign-off. The top rebuilt on its views failed three aims that G17 meets:
+hold at FF +1.1 ps on the link input path (``link_data[1]`` to the link steering register, with the
+input timed from another register nearest the mean clock arrival), 35.1 ps left on ``desc_valid``'s
+budget, and 242 tracks of overflow before repair. None of these paths lies in the slice, and the
+top's plan is G17's. G21 was not kept either (the same run record).
 
 Open
 ----
@@ -413,8 +425,10 @@ Open
 - Routing overflow before repair is 500 tracks in G17's slice, over the 150 aimed at; the causes
   are on the slice's map in runs/ (above). Four blockage runs (G12, G13, G18, G19) moved the
   congestion, and a region for the pending-flush list (G20) removed it but failed the slice's clock
-  checks and flat hold, so the slice keeps release 1.2's plan (``slice-routing-overflow`` in
-  ``signoff/pending``). The top is at 131 tracks.
+  checks and flat hold. With the region for global placement alone (G21) the slice met every aim,
+  but the top rebuilt on it lost its hold margin, one budget group's margin and its overflow aim.
+  The slice keeps release 1.2's plan (``slice-routing-overflow`` in ``signoff/pending``). The top
+  is at 131 tracks.
 - The guard holds each group 50 ps inside its budget in the flow's own timing, which read within 6
   ps of the check at two pins and 34 to 37 ps away at two others on G11's top; the check, not the
   guard, is the judge, and G17 keeps every group by 80.8 ps or more. The 900 MHz top has no guard,

@@ -1,5 +1,5 @@
-Grade slice: the pending-flush list in a region (run G20)
-==========================================================
+Grade slice: the pending-flush list in a region (runs G20 and G21)
+===================================================================
 
 The grade's slice of release 2.1 (G17) overflows in global routing before repair on 500 tracks, in
 the gap between chunk banks 0 and 1 of the west column (144 tracks) and in the strip under bank 1
@@ -76,14 +76,60 @@ Hold buffers, routed slice              352               601
 
 The slice's clock checks failed at the list's registers: 11 of its port registers arrive up to 52
 ps after the port registers' mean (249.9 against 197.7 ps), and one leaf of the order matrix's gated
-tree, 32 registers within 6.6 by 5.7 um, reaches 67 ps of slew at TT. Both come from the region's
-fill: the box holds the list's 712 um2 in 940 um2 (76%, against the placement density of 62%), and
-all 30 leaf buffers of the list's gated clock nets stand outside it. The failing leaf's BUFx12
-stands 12 um east of its registers, and the leaf of the late port register (a BUFx4) stands above the
-box, 8.7 um east and 5.4 um north of the nearest of its eight registers. A region for the list would
-need room for its clock buffers, which the space between QA, the bank column and the slice's edges
-does not give. The top rebuilt on
-G20's views lost 80 ps of setup and left ``ret_ready`` 27.9 ps of its budget, and flat timing
-missed hold at FF by 0.6 ps from ``link_data[5]`` to the top's link steering register. G20 was
+tree, 32 registers within 6.6 by 5.7 um, reaches 67 ps of slew at TT. Both come from the region.
+The box holds the list's 712 um2 in 940 um2 (76%, against the placement density of 62%), and the
+detailed placer keeps every cell outside the region's group out of the box. At the clock tree stage
+the box held 4,103 of the list's cells and 126 other cells, all 126 of them repair buffers that the
+repair had put into the group, and no cell outside the group. So all 30 leaf buffers of the list's
+gated clock nets stand outside the box. The failing leaf's BUFx12 stands 12 um east of its
+registers, and the leaf of the late port register (a BUFx4) stands above the box, 8.7 um east and
+5.4 um north of the nearest of its eight registers. The top rebuilt on G20's views lost 80 ps of
+setup and left ``ret_ready`` 27.9 ps of its budget, and flat timing missed hold at FF by 0.6 ps from
+``link_data[5]`` to the top's link steering register. G20 was
 therefore not kept: G17's layouts, which release 2.1 signed off, stand, and the region is not in
 the flow. The builds were not kept beyond the figures above.
+
+G21: the region for global placement alone
+------------------------------------------
+
+G21 keeps G20's region for global placement and removes the region and its group before the first
+repair, so that legalization, the clock tree, the repairs and the spare cells start from the global
+placement with no region (``PRE_RESIZE_TCL``). The list stays where global placement put it, and
+its clock buffers may stand among its registers. Both levels were built in a scratch copy of G17's
+build from the macro stage (``PNR_THREADS=12``, 3 min 50 s) and checked with ``signoff run ...
+--only timing`` and the own checks below. ``make g1000-walk-loop`` did not run, since the scratch
+build held no routed eco2 slice to compare with.
+
+.. code-block:: text
+
+   PASS  clocks       10 of 10 items passed, 116 s
+           pass port_skew/func/SS/clk: 0.011849 ns (at most 0.05), ... 0 of 2740 port registers over
+           pass slew/func/TT: 23.251 ps (at most 60), u_flush_list/first_of_pair[292]$_SDFFE_PP0P_/CLK; 0 of 2751 pins over
+   figures: period_ns=1 setup_slack_ns=0.062946 hold_slack_ns=0.011831 timed_endpoints=12110 exceptions=2 excepted_endpoints=0
+   THIN ``desc_valid``: top side 634.9 ps at u_slice_3/desc_valid slow keeps 35.1 ps of budget 670 ps, less than 40 ps
+
+======================================  ================  ================  ================
+Figure                                  G17 (R8r)         G20               G21
+======================================  ================  ================  ================
+Overflow before repair, slice and top   500, 131          36, 137           37, 242
+Slice setup / hold (sign-off timing)    +74.3 / +10.9     +64.0 / +10.3     +62.9 / +11.8
+Slice port skew, clock slew at TT       pass              52.2, 67.4 ps     11.8, 23.3 ps
+Top setup / hold (sign-off timing)      +122.0 / +10.9    +42.6 / +13.5     +80.8 / +1.1
+Flat setup / hold, functional           +78.0 / +10.4     +63.0 / -0.6      +62.0 / +8.2
+Least port budget margin                80.8              27.9              35.1 (``desc_valid``)
+Hold buffers, routed slice              352               601               585
+======================================  ================  ================  ================
+
+The slice is what the region was for: 37 tracks of overflow before repair, and its clock checks
+pass with 11.8 ps of port skew and 23.3 ps of slew. The top rebuilt on its views is not. Its hold at
+FF fell to +1.1 ps, on the same input path as G20's flat miss (``link_data[1]`` to
+``u_link_steer.skid_data[1]``): the input's time is taken at the register nearest the mean clock
+arrival, which is ``u_cell_bus.east_stage[244]`` in G21 and ``u_desc_merge.skid_data[11]`` in G17,
+and the link steering register's gated clock arrives 21 ps after it. ``desc_valid`` keeps 35.1 ps of
+its budget, its top side 79.8 ps longer than in G17 (555.1 ps), and flat hold at FF is +8.2 ps at
+``deq_req_queue[1]``. The top's overflow before repair rose to 242 tracks. None of these paths is
+in the slice, and the top's own plan is G17's, so they follow from the top's placement and repair
+on the new slice views, as G20's top moved by 80 ps of setup. G21 was not kept, since three of the
+grade's aims that G17 meets (hold at FF of 10 ps at both levels, 40 ps on every budget group, top
+overflow under 150) fail on it, and ``make g1000-check-port-budgets`` fails. The change, the region released before the first repair, is the
+fix for the slice's part, and the top's part stays open with the slice's overflow.

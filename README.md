@@ -35,7 +35,12 @@ figure of release 2.1 below stands. They add own checks and run records
   slice then failed its clock skew and clock slew checks, flat timing missed hold at FF by 0.6 ps,
   and one port budget group kept 27.9 ps. G20 was not kept
   ([runs/slice_unit_region.rst](runs/slice_unit_region.rst)), and the overflow is listed open as
-  `slice-routing-overflow` in `signoff/pending`.
+  `slice-routing-overflow` in `signoff/pending`. The clock failures came from the region itself,
+  which keeps every cell outside the list, clock buffers included, out of its box. Run G21 used the
+  region for global placement alone and removed it before the first repair: the slice then had 37
+  tracks of overflow and passed its clock checks, but the top rebuilt on it kept only +1.1 ps of
+  hold at FF, 35.1 ps on the `desc_valid` budget and 242 tracks of overflow, so G21 was not kept
+  either.
 
 What is open now:
 
@@ -43,8 +48,9 @@ What is open now:
   (`slice-routing-overflow`). The slice's map (`runs/voq_slice_g1000_congestion.png`) shows the
   cause: the gap between banks 0 and 1 of the west bank column and the strip under bank 1, the only
   ways for M2 and M4 wires between the slice's west half and the walk channel. Blockages over the
-  gaps (G12, G13, G18, G19) moved the congestion, and the region of G20 removed it but broke the
-  clock and hold checks. Every overflowing edge has free tracks, and the slice routes with no
+  gaps (G12, G13, G18, G19) moved the congestion, the region of G20 removed it but broke the clock
+  and hold checks, and G21's region for global placement alone fixed the slice but not the top
+  rebuilt on it. Every overflowing edge has free tracks, and the slice routes with no
   violation.
 - The 900 MHz top has no port budget guard, and its top sides moved by up to 160.5 ps between
   rebuilds (`port-budget-spread`); its layouts stand as released.
