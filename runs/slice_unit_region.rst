@@ -125,7 +125,13 @@ pass with 11.8 ps of port skew and 23.3 ps of slew. The top rebuilt on its views
 FF fell to +1.1 ps, on the same input path as G20's flat miss (``link_data[1]`` to
 ``u_link_steer.skid_data[1]``): the input's time is taken at the register nearest the mean clock
 arrival, which is ``u_cell_bus.east_stage[244]`` in G21 and ``u_desc_merge.skid_data[11]`` in G17,
-and the link steering register's gated clock arrives 21 ps after it. ``desc_valid`` keeps 35.1 ps of
+and the link steering register's gated clock arrives 21 ps after it. The top's hold repair, which
+aims at 15 ps, saw that skew wrongly. Timed at FF on G21's top with the flow's own constraints, the
+path had +21.7 ps on global routes, with the gated clock 3.5 ps after the reference register, and
++3.1 ps on the flow's extraction of the routed top, with it 19.7 ps after (+2.2 ps on the
+sign-off's extraction, the flow's reference register ``u_drop_merge.valid[2]`` arriving within 1.2
+ps of the sign-off's). The estimate of the gated clock branches on global routes is what the repair
+trusted; a hold repair on the routed top would not depend on it. ``desc_valid`` keeps 35.1 ps of
 its budget, its top side 79.8 ps longer than in G17 (555.1 ps), and flat hold at FF is +8.2 ps at
 ``deq_req_queue[1]``. The top's overflow before repair rose to 242 tracks. None of these paths is
 in the slice, and the top's own plan is G17's, so they follow from the top's placement and repair
