@@ -1,5 +1,11 @@
 set libraries [lassign $argv job_dir design reference netlist_dir constants reset_cycles threads wall]
 
+# A design given as REFERENCE_TOP,NETLIST_TOP compares two wrappers of one unit
+lassign [split $design ,] design netlist_design
+if {$netlist_design eq ""} {
+    set netlist_design $design
+}
+
 # INPUTS
 # eqcheck refuses inputs in its working folder and paths through links, so the inputs are copied one
 # folder below the job, which lies in the real build folder.
@@ -33,7 +39,7 @@ puts $job "input_paths:"
 puts $job "  - \['in/reference.v', 'in/reference.v.boxes'\]"
 puts $job "  - \['in/netlist.v', 'in/reference.v.boxes'\]"
 puts $job "verilog_design1_top: '$design'"
-puts $job "verilog_design2_top: '$design'"
+puts $job "verilog_design2_top: '$netlist_design'"
 puts $job "liberty_files: \[[join [lmap library $libraries {format '%s' $library}] {, }]\]"
 puts $job "mode: reset"
 puts $job "registers: free"
