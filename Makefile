@@ -14,6 +14,7 @@ include flow/flow.mk
 -include scripts/checks.mk
 -include scripts/same_site.mk
 -include scripts/credit_walk.mk
+-include scripts/mutant_steps.mk
 -include eco/eco.mk
 -include eco/eco2.mk
 -include eco/eco2_layout.mk
@@ -65,7 +66,8 @@ OWN_CHECKS := check-targets-slice check-targets-top slvt-share-slice slvt-share-
 	eco2-scan-shift eco2-bench-four-state eco2-trace-compare eco2-check-port-budgets eco2-route-changes \
 	eco2-layout-faults drop-merge-compare drop-merge-compare-faults check-layout-checksums \
 	check-layout-checksums-faults check-gds-checksums check-gds-checksums-faults check-targets-faults \
-	credit-walk-status credit-walk-status-faults mutant-proofs-faults g1000-mutant-traces \
+	credit-walk-status credit-walk-status-faults mutant-proofs-faults mutant-steps mutant-steps-faults \
+	g1000-mutant-traces \
 	g1000-credit-walk-status $(G1000_CHECKS) path-excerpts
 # path-excerpts reads the sign-off reports and the flat timing of every revision and of the grade as
 # they stand, so it comes after all of them

@@ -453,8 +453,8 @@ the bank arbiter's extra read above and, in the control group, the walker's ``re
 out of reset. That value is overwritten by the first walk that reads a chunk, and until then it
 changes only the walker's chunk select, whose every use is gated by a walk's request or by a bank's
 read enable, so no port can see it. ``make mutant-proofs`` (below) proves the scanner's survivor
-equivalent and finds the FIFO's visible at the slice's ports outside transfers; the other three stay
-open.
+equivalent and finds the FIFO's visible at the slice's ports outside transfers, and ``make
+mutant-steps`` settles the other three and the FIFO's at the top (Proofs in steps).
 
 Credit to a walked queue
 ------------------------
@@ -489,20 +489,84 @@ Survivor              Unit             Verdict          What it means
                                                         same cycles, so no output of the scanner changes
 ``fifo_push``         ``voq_dequeue``  not equivalent   the extra load reaches ``desc_data`` once the
                                                         FIFO drains, while ``desc_valid`` is low
-``walk_queue``        ``voq_slice``    no answer        open
-``bank_read``         ``voq_slice``    no answer        open
-``walk_read_valid``   ``voq_slice``    no answer        open
+``walk_queue``        ``voq_slice``    no answer        settled in steps (below)
+``bank_read``         ``voq_slice``    no answer        settled in steps (below)
+``walk_read_valid``   ``voq_slice``    no answer        settled in steps (below)
 ====================  ===============  ===============  ==================================================
 
 The scanner's survivor is thus no survivor: it is equivalent, and the sign-off's own analysis only
-did not settle it. The descriptor FIFO's survivor changes ``desc_data`` at the slice's ports in
-cycles where ``desc_valid`` is low. The interface notes leave the data of a port undefined outside its
+did not settle it. The other rows are settled in steps below. The descriptor FIFO's survivor
+changes ``desc_data`` at the slice's ports in cycles where ``desc_valid`` is low. The interface notes leave the data of a port undefined outside its
 transfers, so no check of the interface can catch it, and the locked bench rightly does not; a bounded
 check of the dequeue unit found such a cycle 14 cycles after reset, with four descriptors held and
 then drained. Whether the top's descriptor merge, which takes slice data only with its valid, hides
-it was not proved. The three slice cases stay open. The reasons given under Mutants above are
-arguments, not proofs, and the locked bench's twelve runs on the grade's RTL with each of the five
-mutants gave port traces equal in every cycle at every top port to the unmutated RTL's (run MP1).
+it was not proved by this check. The reasons given under Mutants above are arguments, and the
+locked bench's twelve runs on the grade's RTL with each of the five mutants gave port traces equal
+in every cycle at every top port to the unmutated RTL's (run MT1).
+
+Proofs in steps
+---------------
+
+The whole slice is too large for the equivalence checker, so ``make mutant-steps`` splits each open
+claim into steps at the ports of single units, each proved from the same reset with ``scan_en`` at
+0 and the anchor scheme above. A source step proves the mutated unit equal to the unmutated one
+with each changed output masked by the output that guards its use (a wrapper of
+``scripts/mutant_steps_UNIT.sv`` around either version), all other outputs unmasked. A consumer
+step proves, for each unit that reads such an output, that a wrapper feeding it a free input
+while the guard is low equals one feeding it the output itself, so the reader ignores the output
+in those cycles.
+
+======================  ================================================  ==========================================
+Survivor                Source step (masked output, guard)                Consumer steps (guard)
+======================  ================================================  ==========================================
+``walk_queue``          walker, ``queue`` by ``owns``, ``active``,        linker (``walk_owns``), dequeue with the
+                        table request or write, report request            slice's flush test (``walk_active``), queue
+                                                                          state (``walk_active``, its lookup masked
+                                                                          likewise), walker reading ``occupied``,
+                                                                          table ports with QA's SRAM model (table
+                                                                          request or write), drop path (report)
+``walk_read_valid``     walker, ``bank_chunk`` by ``bank_request``,       arbiter with the four chunk banks' SRAM
+                        ``return_chunk`` by ``return_push``               models (walk request), return FIFO (push)
+``bank_read``           arbiter with the banks, each reader's data by     dequeue and walker (own grant at the last
+                        its grant at the last edge (SymbiYosys)           edge; the dequeue's head fields masked by
+                                                                          its write), table ports (dequeue write)
+``fifo_push``           dequeue, ``desc_data`` by ``desc_valid``          the top's descriptor merge (each slice's
+                                                                          valid)
+======================  ================================================  ==========================================
+
+Every step passes (run MS1). Put together, the steps settle the survivors as follows. With equal
+inputs at every edge after the reset, the source step gives equal outputs of the mutated unit
+wherever they are used; each reader then gets equal inputs wherever its guard is high, so by its
+step its outputs, and every register that they feed, are equal; and every other unit gets equal
+inputs. By induction over the edges every slice port is equal for ``walk_queue``,
+``walk_read_valid`` and ``bank_read``, which therefore cannot be caught at the ports. For
+``fifo_push`` the slice's ports differ in ``desc_data`` alone while ``desc_valid`` is low, which the
+interface leaves undefined; the top takes ``desc_data`` into the merge alone, so no top port
+differs. This is an argument over machine-checked steps, not one proof, and it rests on these
+points:
+
+- both sides are reset together for three edges with ``scan_en`` at 0, and only the cycles after
+  that are claimed; registers that no reset sets (SRAM rows and read data) start equal on both sides;
+- no masked output reaches its own guard within a cycle: every guard is decoded from state
+  registers, counts or ``return_room``, never from a chunk or a queue number (read from the RTL);
+- the wrappers copy the slice's wiring where a step needs it (the flush test, the banks' read clock
+  gating, the consumer's guard nets), by hand, and no check compares them with ``voq_slice.sv``;
+- the walker's wrappers take ``INDEX_BITS`` 5, the slice's own value;
+- the SymbiYosys step of ``bank_read`` reduces each bank to its read data register, loaded at an
+  edge where its read clock runs and its read is enabled, with rows that both sides share and that
+  may change between reads; the equivalence checker gave no answer on that step with the SRAM model
+  itself, and SymbiYosys could not take the model;
+- the descriptor merge's steps let its unreset output and skid data power up as chosen after the
+  reset, since the top's port shows the output data from the first cycle;
+- the equivalence checker's pass lines name its own qualifiers (``coarse_cells``, a best-effort
+  control rule, no clock-crossing sign-off).
+
+``make mutant-steps-faults`` runs eight steps that must fail: each walker survivor and the FIFO's
+in a wrapper without masks, a walker queue bit set while active, a linker and a table port that
+read the free input while the guard is high, the merge taking a valid slice's free data, and a bank
+3 that takes the walk's address while the dequeue reads it (SymbiYosys, with a trace). Each ends as
+not equivalent. ``make mutant-steps`` and ``make mutant-steps-faults`` are own checks of ``make
+signoff``, not of CI.
 
 Drop merge against its prior RTL
 --------------------------------

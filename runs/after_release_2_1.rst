@@ -3,7 +3,8 @@ Own checks after release 2.1
 
 Release 2.1 (commit 0758f1c, run R8) left two items open that own checks can answer without a new
 layout: the 900 MHz GDS files, which ``runs/layout_checksums_900.txt`` did not cover, and the
-mutants that survive the sign-off's draws on the grade. This record holds the runs of those checks.
+mutants that survive the sign-off's draws on the grade. This record holds the runs of those checks
+and of the proofs in steps that settled the mutants.
 No RTL, constraint, flow setting or layout changed; the grade's run G20 of the same time is in its
 own record ("Grade slice: the pending-flush list in a region").
 
@@ -100,6 +101,43 @@ the unmutated RTL's, from 874 cycles (``latency``) to 66,512 (``directed_c``). T
 flush hold bit written from bit 0, changed the ports in eleven of the twelve runs (``ret_valid`` in
 ten of them, ``ring_out_data`` in ``ring``) and left ``latency`` unchanged. So no run of the locked
 bench, nor a comparison of its traces, can tell any survivor from the design.
+
+Survivors of the mutant check: proofs in steps (run MS1)
+--------------------------------------------------------
+
+MP1 left three survivors without an answer at the slice's size and the FIFO's survivor proved only
+at the dequeue unit. ``make mutant-steps`` splits each claim into steps at unit ports (the
+verification notes, Proofs in steps): a source step proves the mutated unit equal to the unmutated
+one with each changed output masked by the output that guards its use, and a consumer step proves
+that each reader ignores that output while its guard is low. Run MS1 is ``make mutant-steps
+mutant-steps-faults MUTANT_THREADS=3`` on commit 3a9c9fb's files in a scratch build (from an empty
+steps folder, beside the release run R9). Both passed, in 179 s and 25 s:
+
+.. code-block:: text
+
+   walk_queue_walker: as expected (4 s)
+   walk_queue_table_ports: as expected (13 s)
+   walk_read_valid_banks: as expected (38 s)
+   bank_read_dequeue: as expected (10 s)
+   fifo_push_dequeue: as expected (26 s)
+   fifo_push_desc_merge: as expected (57 s)
+   bank_read_banks_open: as expected (10 s)
+   mutant-steps: 179 s
+   walk_queue_unmasked: as expected (1 s)
+   desc_merge_valid_data: as expected (1 s)
+   bank_read_deq_address: as expected (5 s)
+   mutant-steps-faults: 25 s
+
+Every one of the 15 equivalence steps ended "EQUIVALENT (exit 0)" with its anchor passed, and the
+SymbiYosys step of the bank arbiter ended PASS. Every fault case ended as it must: the equivalence
+checker's seven with "NOT-EQUIVALENT (exit 1)" (the two walker survivors and the FIFO's in
+wrappers without masks among them, so the masks carry those proofs) and the bank arbiter's with a
+failed assertion and a trace. The source step of ``bank_read`` in the equivalence checker, kept
+apart as undecided, gave no answer after about 250 s of 300, again with its unset registers
+coupled, and after 1,257 s of an 1,800 s budget, in earlier runs of the same job. With these steps
+all five survivors are settled: four cannot change a top port, and the FIFO's changes only the
+slice's ``desc_data`` while ``desc_valid`` is low, which the top's merge ignores. Each settlement is
+an argument over machine-checked steps, with the assumptions that the verification notes list.
 
 Continuous integration on 72a1605 (run CI10)
 --------------------------------------------

@@ -396,6 +396,10 @@ MT1      grade   bench traces with each          n/a        n/a    n/a     n/a  
                  design's
 CI10     both    .ci/run on a fresh clone of     n/a        n/a    n/a     n/a       n/a      n/a               ``after_release_2_1.rst``
                  72a1605: PASS, 18 min 46 s
+MS1      grade   proofs in steps of the five     n/a        n/a    n/a     n/a       n/a      n/a               ``after_release_2_1.rst``
+                 survivors: every step and
+                 fault as expected, 179 s and
+                 25 s
 =======  ======  ==============================  =========  =====  ======  ========  =======  ================  ================================
 
 The hold figures up to global routing are the repair's final slack against its 10 ps margin (slice)

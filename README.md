@@ -24,12 +24,23 @@ figure of release 2.1 below stands. They add own checks and run records
   dequeue unit: it changes the slice's `desc_data` while `desc_valid` is low, which the interface
   leaves undefined, so no check of the interface can catch it. For the other three (the walker's
   queue bit and `read_valid` at reset, the bank arbiter's extra read) the equivalence checker gave
-  no answer at the slice's size, and they stay open. `make mutant-proofs` therefore fails, and it
+  no answer at the slice's size (see the steps below). `make mutant-proofs` therefore fails, and it
   is not one of the own checks of `make signoff`. `make mutant-proofs-faults` sees the proof fail on
   three mutants that change a port, and `make g1000-mutant-traces` shows that all twelve bench runs
   give the same port trace, cycle for cycle, with each survivor as without it. Both, and the GDS
-  check with its fault case, are own checks of `make signoff`; no release run has run them yet.
+  check with its fault case, are own checks of `make signoff`.
   CI passed on a fresh clone of 72a1605 with an empty HOME in 18 minutes 46 seconds (run CI10).
+- `make mutant-steps` then settled the other survivors by proofs in steps at unit ports (run MS1,
+  [doc/verification.rst](doc/verification.rst), Proofs in steps): a source step proves the mutated
+  unit equal to the design with each changed output masked by the output that guards its use, and
+  a consumer step proves that each reader ignores that output while its guard is low. The walker's
+  two survivors and the bank arbiter's extra read cannot change a slice port, and the FIFO's
+  changes only `desc_data` while `desc_valid` is low, which the top's descriptor merge ignores, so
+  no top port. 15 of the 16 steps run in the equivalence checker; the bank arbiter's source step got
+  no answer there and runs in SymbiYosys on an abstraction of the chunk banks' read data. Each
+  settlement is an argument over machine-checked steps, with the assumptions that the notes list.
+  `make mutant-steps-faults` sees eight broken steps fail. Both are own checks of `make signoff`
+  from commit 3a9c9fb on, so no release run has run them yet.
 - Run G20 held the grade slice's pending-flush list, which lay across the west bank column, in a
   region south of QA. Global routing overflow before repair fell from 500 to 36 tracks, but the
   slice then failed its clock skew and clock slew checks, flat timing missed hold at FF by 0.6 ps,
@@ -55,8 +66,9 @@ What is open now:
 - The 900 MHz top has no port budget guard, and its top sides moved by up to 160.5 ps between
   rebuilds (`port-budget-spread`); its layouts stand as released.
 - The 900 MHz top keeps +3.6 ps of hold at FF in its sign-off (release 1.2's layout).
-- Three mutants of the grade's draws stay unsettled (above), and the FIFO's changes only undefined
-  data. The flush list's survivor is caught by `make credit-walk-status`.
+- The survivors of the grade's draws are settled by proofs in steps (above), each an argument over
+  machine-checked steps; the bank arbiter's source step rests on an abstraction of the banks' read
+  data in SymbiYosys. The flush list's survivor is caught by `make credit-walk-status`.
 - The grade counts ages 11.1% faster at the reset value of TICK; an integrator writes TICK = 1000 at
   start-up (integration notes).
 
@@ -487,6 +499,7 @@ The design builds from this checkout and the installed tools. `build/` is a scra
 | `make check-layout-checksums` | the six 900 MHz layouts against R5r's checksums in `runs/layout_checksums_900.txt` |
 | `make check-gds-checksums`, `make check-gds-checksums-faults` | the six 900 MHz GDS files against `runs/gds_checksums_900.txt`, with the streams' dates zeroed, and the two altered copies that must pass and fail |
 | `make mutant-proofs`, `make mutant-proofs-faults`, `make g1000-mutant-traces` | equivalence proofs of the grade's surviving mutants (fails: one of five proved), the three mutants that must fail the proof, and the bench's port traces with each survivor |
+| `make mutant-steps`, `make mutant-steps-faults` | the surviving mutants proved in steps at unit ports, and the eight broken steps that must fail |
 | `make g1000-congestion-map`, `make g1000-pictures` | the grade's congestion maps and layout pictures in `runs/` |
 | `make eco2-bench`, `make eco2-trace-compare` | ECO 2's testbench on the patched RTL, and its port trace against `eco1` over the sustained workload |
 | `make eco2-layout`, `make eco2-route-changes`, `make eco2-layout-faults` | ECO 2 built from spare cells in metal, its wiring against `eco1`'s, and the stage's two stops |
@@ -498,7 +511,8 @@ The design builds from this checkout and the installed tools. `build/` is a scra
 
 The project needs the `signoff` command of this machine, which is the design's sign-off; only its
 verdict SIGNOFF PASS counts as signed off. Synthesis, place and route, the four-state simulation and
-the equivalence check run on the tools named in [tools/README.rst](tools/README.rst). The flow is
+the equivalence check run on the tools named in [tools/README.rst](tools/README.rst), and one step of
+the mutant proofs runs in SymbiYosys. The flow is
 OpenROAD-flow-scripts on the ASAP7 platform, with its own floorplan, power grid, scan, clock and
 repair scripts in `flow/`. The testbench also runs in Verilator, and `make model` needs rumur.
 
