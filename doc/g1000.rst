@@ -8,7 +8,7 @@ same name, and it builds under ``build/g1000``. The 900 MHz part's RTL, flow and
 released (see Same site and the 900 MHz layouts).
 
 Every figure below names the run that made it. Runs G1 to G11 are the grade's trial and closure for
-release 2.0, and G12 to G21 its later runs, of which G17 is release 2.1's layouts. The run records
+release 2.0, and G12 to G22 its later runs, of which G17 is release 2.1's layouts. The run records
 list them (Runs), and the records of releases 2.0 and 2.1 hold excerpts of their reports.
 
 How the grade is built
@@ -125,6 +125,8 @@ G20         the pending-flush list held in a region south of QA         slice ov
 G21         G20's region for global placement alone                     overflow 37 and 242; slice clocks pass, top
                                                                         hold +1.1 ps, ``desc_valid`` keeps 35.1 ps;
                                                                         not kept
+G22         G21 with the top's hold repaired again on its routes        top +80.8 / +14.5 ps, flat hold +12.9 ps;
+                                                                        ``desc_valid`` keeps 35.0 ps; not kept
 ==========  ==========================================================  =================================================
 
 Figures are setup at SS and hold at FF from the sign-off's timing check (``signoff run --only
@@ -417,7 +419,14 @@ with +62.9 / +11.8 ps in sign-off. The top rebuilt on its views failed three aim
 hold at FF +1.1 ps on the link input path (``link_data[1]`` to the link steering register, with the
 input timed from another register nearest the mean clock arrival), 35.1 ps left on ``desc_valid``'s
 budget, and 242 tracks of overflow before repair. None of these paths lies in the slice, and the
-top's plan is G17's. G21 was not kept either (the same run record).
+top's plan is G17's. G21 was not kept either (the same run record). G22 added to the top a hold
+repair on the extraction of its detailed routes, since the repair on global routes had judged the
+gated clock branches 16 ps early, and the top's hold came to +14.5 ps and flat hold to +12.9 ps. But
+``desc_valid`` still kept 35.0 ps of its budget: the top's repair on global routes stopped at the
+port budget guard's worst end, ``ret_ready``, which the guard puts some 60 ps above the check's
+figure. G22 was not kept, and its two remaining misses (the guard's figure at input pins, or
+budgets taken again from its top, and the top's overflow of 242 tracks) are where the work on the
+slice's overflow stands.
 
 Open
 ----
@@ -426,7 +435,8 @@ Open
   are on the slice's map in runs/ (above). Four blockage runs (G12, G13, G18, G19) moved the
   congestion, and a region for the pending-flush list (G20) removed it but failed the slice's clock
   checks and flat hold. With the region for global placement alone (G21) the slice met every aim,
-  but the top rebuilt on it lost its hold margin, one budget group's margin and its overflow aim.
+  but the top rebuilt on it lost its hold margin, one budget group's margin and its overflow aim;
+  a hold repair on the routed top (G22) won back the hold margin but not the other two.
   The slice keeps release 1.2's plan (``slice-routing-overflow`` in ``signoff/pending``). The top
   is at 131 tracks.
 - The guard holds each group 50 ps inside its budget in the flow's own timing, which read within 6

@@ -385,6 +385,11 @@ G21      grade   G20's region for global         +62.9      0      +11.8   37, 2
                  pass; top +80.8 / +1.1, flat
                  hold +8.2, ``desc_valid``
                  keeps 35.1 ps: not kept
+G22      grade   G21 with the top's hold         +62.9      0      +11.8   37, 242   n/a      n/a               ``slice_unit_region.rst``
+                 repaired again on its routes:
+                 top +80.8 / +14.5, flat hold
+                 +12.9, ``desc_valid`` keeps
+                 35.0 ps: not kept
 GS1      900     GDS sums with the streams'      n/a        n/a    n/a     n/a       n/a      n/a               ``after_release_2_1.rst``
                  dates zeroed: equal on R7b's
                  and R8's builds
@@ -408,7 +413,7 @@ and 5 ps margin (top). Run S1's figures are those of the placement check, before
 Pictures of the routed levels: ``voq_slice_layout.png`` and ``voq_top_layout.png``
 (``make picture-slice picture-top``, drawn from the final DEF), and of the 1000 MHz grade's,
 ``voq_slice_g1000_layout.png`` and ``voq_top_g1000_layout.png`` (``make g1000-pictures``, run G17).
-The grade's runs G1 to G21, R7r and R8r give the slice's figures in the slack columns and both
+The grade's runs G1 to G22, R7r and R8r give the slice's figures in the slack columns and both
 levels' overflow; their top figures are in ``release_2_0.rst``, ``release_2_1.rst`` and in the grade's
 engineering notes. R7o and R8r give flat timing. Runs G1 and G2 of release 1.0 (outline goals and recorded figures) are older and
 have nothing to do with the grade's G1 and G2, whose level reads ``grade``.

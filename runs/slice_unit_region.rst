@@ -139,3 +139,35 @@ on the new slice views, as G20's top moved by 80 ps of setup. G21 was not kept, 
 grade's aims that G17 meets (hold at FF of 10 ps at both levels, 40 ps on every budget group, top
 overflow under 150) fail on it, and ``make g1000-check-port-budgets`` fails. The change, the region released before the first repair, is the
 fix for the slice's part, and the top's part stays open with the slice's overflow.
+
+G22: hold repaired again on the routed top
+------------------------------------------
+
+G22 keeps G21's slice and adds to the grade's top a hold repair on the extraction of its detailed
+routes, in the detailed routing stage after the router (``POST_DETAIL_ROUTE_TCL``, at the top's
+hold margin of 15 ps), with only the nets of new or resized cells routed again. It was built from
+G21's top at global routing in the same scratch build (``PNR_THREADS=4``, 34 s). On the extraction
+the top started at +3.07 ps of hold at FF with 217 endpoints under the margin; the repair inserted
+579 hold buffers and resized other cells, 2,150 cells in all, and the router rerouted 2,285 nets
+with no violation. The flow then read +14.95 ps of hold and +79.04 ps of setup.
+
+========================================  ================  ================  ================
+Figure                                    G17 (R8r)         G21               G22
+========================================  ================  ================  ================
+Top setup / hold (sign-off timing)        +122.0 / +10.9    +80.8 / +1.1      +80.8 / +14.5
+Flat hold at FF, functional               +10.4             +8.2              +12.9
+Least port budget margin                  80.8              35.1              35.0 (``desc_valid``)
+Overflow before repair, slice and top     500, 131          37, 242           37, 242
+========================================  ================  ================  ================
+
+The routed repair closes the top's hold and flat hold. ``desc_valid`` still keeps 35.0 ps of its
+budget, so ``make g1000-check-port-budgets`` fails, and the top's overflow is G21's. The top's
+repair on global routes ended with 34 ends short of the port budget guard's figures, the worst at
+``u_slice_1/ret_ready`` by 41.2 ps, while the sign-off's check gives ``ret_ready`` 68.3 ps of
+margin (a top side of 111.7 ps against 180): the guard's figure puts that top side at 171.2 ps, some
+60 ps above the check's, and the repair, which goes by the worst end, stopped there with
+``desc_valid`` among the ends it did not close. G22 was not kept either. What it leaves to do: the
+guard's figure for input pins, or slice budgets taken again by the rule from G22's top (which
+would give ``desc_valid`` 700 ps), and the top's overflow, which lies at the spine's centre as
+release 1.2's 900 MHz top's does.
+

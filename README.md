@@ -51,7 +51,9 @@ figure of release 2.1 below stands. They add own checks and run records
   region for global placement alone and removed it before the first repair: the slice then had 37
   tracks of overflow and passed its clock checks, but the top rebuilt on it kept only +1.1 ps of
   hold at FF, 35.1 ps on the `desc_valid` budget and 242 tracks of overflow, so G21 was not kept
-  either.
+  either. Run G22 repaired the top's hold again on its extracted routes, which brought the top to
+  +14.5 ps of hold at FF and flat timing to +12.9 ps, but `desc_valid` still kept 35.0 ps of its
+  budget and the top's overflow stayed at 242 tracks, so G22 was not kept.
 
 What is open now:
 
@@ -61,7 +63,7 @@ What is open now:
   ways for M2 and M4 wires between the slice's west half and the walk channel. Blockages over the
   gaps (G12, G13, G18, G19) moved the congestion, the region of G20 removed it but broke the clock
   and hold checks, and G21's region for global placement alone fixed the slice but not the top
-  rebuilt on it. Every overflowing edge has free tracks, and the slice routes with no
+  rebuilt on it, whose hold G22 won back but not its budget margin at `desc_valid` or its overflow. Every overflowing edge has free tracks, and the slice routes with no
   violation.
 - The 900 MHz top has no port budget guard, and its top sides moved by up to 160.5 ps between
   rebuilds (`port-budget-spread`); its layouts stand as released.
