@@ -46,6 +46,15 @@ G1000_MAKE = $(MAKE) --no-print-directory BUILD=$(G1000_DIR) \
 	PORT_BUDGET_SLICE_TOML=signoff/voq_slice_g1000_budgets.toml TB_PERIOD_NS=1.0 \
 	SYNTH_GOAL=$(G1000_SYNTH_GOAL) TOP_PIN_REFERENCE=$(abspath $(TOP_FINAL))/voq_top.def
 
+# The grade's own placement and routing scripts are inputs of their stages at its levels alone
+ifeq ($(SLICE_CONFIG),flow/voq_slice_g1000/config.mk)
+$(SLICE_RESULTS)/2_2_floorplan_macro.odb: flow/scripts/slice_unit_region.tcl
+$(SLICE_RESULTS)/3_place.odb: flow/scripts/slice_unit_region_release.tcl
+endif
+ifeq ($(TOP_CONFIG),flow/voq_top_g1000/config.mk)
+$(TOP_RESULTS)/5_route.odb: flow/scripts/top_route_repair.tcl
+endif
+
 # g1000-TARGET: the target TARGET of the grade, for instance g1000-place-slice or g1000-walk-loop
 g1000-%: $(G1000_RTL_STAMP)
 	$(G1000_MAKE) $*

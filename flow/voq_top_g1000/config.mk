@@ -26,3 +26,9 @@ export PORT_GUARD_MARGIN = 50
 export PORT_GUARD_SLICE_SDC = $(PROJECT_DIR)/constraints/voq_slice_g1000.sdc
 export PORT_GUARD_SLICE_CLOCK = $(SLICE_ABSTRACT)/voq_slice_slow.clock
 export PORT_GUARD_TOP_SDC = $(PROJECT_DIR)/constraints/voq_top.sdc
+
+# ROUTING
+# Setup under the guard and hold are repaired once more on the extracted detailed routes
+# (top_route_repair.tcl), at the hold margin above
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_route_repair.tcl
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)

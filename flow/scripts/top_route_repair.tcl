@@ -1,0 +1,55 @@
+# REPAIR ON EXTRACTED WIRES
+# The repairs on global routes time the clock tree on estimated wires. On the grade's top the gated
+# branches of the input registers arrived up to 16 ps later once routed, which left 1.1 ps of hold on
+# the link inputs (run G21), and the return merge's launch clock came out so late that the port
+# budget guard's worst end, ret_ready, read 54 ps worse than routed and the repair stopped there with
+# desc_valid still open (G22). So setup under the guard and then hold are repaired once more on the
+# extraction of the detailed routes, and only the nets of new or resized cells are routed again.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_repair.spef
+read_spef $::env(RESULTS_DIR)/5_2_route_repair.spef
+if {[info exists ::env(PORT_GUARD_TCL)] && $::env(PORT_GUARD_TCL) ne ""} {
+    source $::env(PORT_GUARD_TCL)
+}
+report_worst_slack -max -digits 2
+report_worst_slack -min -digits 2
+
+set repair_block [ord::get_db_block]
+set repair_before {}
+foreach inst [$repair_block getInsts] {
+    dict set repair_before [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -skip_cell_moves -verbose
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -skip_cell_moves -verbose
+detailed_placement
+
+# NETS ROUTED AGAIN
+set repair_changed {}
+foreach inst [$repair_block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $repair_before $name] || [dict get $repair_before $name] ne [[$inst getMaster] getName]} {
+        lappend repair_changed $inst
+    }
+}
+set repair_nets {}
+foreach inst $repair_changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            dict set repair_nets [$net getName] 1
+        }
+    }
+}
+puts "top_route_repair: [llength $repair_changed] cells new or resized, [dict size $repair_nets] nets routed again"
+global_route -end_incremental
+detailed_route {*}$::all_args
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_repair.spef
+read_spef $::env(RESULTS_DIR)/5_2_route_repair.spef
+report_worst_slack -max -digits 2
+report_worst_slack -min -digits 2
