@@ -15,7 +15,32 @@ if {[info exists ::env(PORT_GUARD_TCL)] && $::env(PORT_GUARD_TCL) ne ""} {
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
 
+# SCAN ENABLE TREE
+# scan_en is held in both sign-off modes and free only in the flow's mode. The hold repair here had
+# slowed its buffer tree by 65 ps towards the ring node's scan flops, a max-delay path that the top's
+# hand-off model then read 32 ps short of flat timing (G23), so the buffers and inverters that
+# scan_en drives through are kept out of the repair.
 set repair_block [ord::get_db_block]
+set scan_tree {}
+set scan_nets [list [[$repair_block findBTerm scan_en] getNet]]
+while {[llength $scan_nets]} {
+    set net [lindex $scan_nets 0]
+    set scan_nets [lrange $scan_nets 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [dict exists $scan_tree [$inst getName]]} continue
+        dict set scan_tree [$inst getName] 1
+        $inst setDoNotTouch 1
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend scan_nets [$output getNet]
+            }
+        }
+    }
+}
+puts "top_route_repair: [dict size $scan_tree] cells of the scan enable's tree kept"
+
 set repair_before {}
 foreach inst [$repair_block getInsts] {
     dict set repair_before [$inst getName] [[$inst getMaster] getName]
