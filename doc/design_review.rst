@@ -221,8 +221,8 @@ notes.
        has two, and ``make walk-loop`` timed only ``base``.
      - The walk loop with ECO 1 in it is the grade's first path: ``make walk-loop`` times ``base``,
        ``eco2`` and the grade's slice, and fails where the grade keeps less than 30 ps.
-     - ``make walk-loop`` on the grade's routed slice: +178.1 ps at SS (G17; +167.8 ps in G11,
-       +156.4 ps in G8); ``voq_slice_g1000`` sign-off (R7r, R8r)
+     - ``make walk-loop`` on the grade's routed slice: +157.8 ps at SS (G23; +178.1 ps in G17,
+       +167.8 ps in G11, +156.4 ps in G8); ``voq_slice_g1000`` sign-off (R7r, R8r, R10r)
    * - J2
      - high
      - The slice's port budgets lay in the 900 MHz slice's configuration and could only rise. At those
@@ -232,8 +232,9 @@ notes.
        from the grade's tops, falling as well as rising; since release 2.1 each is the rule's figure
        from G11's routed top, and a guard in the top's repair keeps the top's side 50 ps inside it.
        ``slice_id``, which the top ties, is a group of its own.
-     - ``voq_slice_g1000`` sign-off at SS and FF (R7r, R8r); ``make g1000-check-port-budgets`` (every
-       group keeps at least 40 ps on G11's hierarchy, and 80.8 ps or more on G17's)
+     - ``voq_slice_g1000`` sign-off at SS and FF (R7r, R8r, R10r); ``make g1000-check-port-budgets``
+       (every group keeps at least 40 ps on G11's hierarchy, 80.8 ps or more on G17's and 63.7 ps or
+       more on G23's)
    * - J3
      - medium
      - The lock check needs every locked file, so a checkout of 4baba00 (no grade limits) or 007cde8
@@ -257,7 +258,8 @@ notes.
        pinned, and the 53% band leaves too little room for a restructured netlist.
      - ``SLICE_OUTLINE`` pins the slice's outline, and the grade has a ceiling of its own, at most 58%
        placed, with the routing overflow aim as its test of routability.
-     - ``make g1000-check-targets-slice`` (54.01% placed in G11, 53.65% in G17) and ``make
-       check-targets-faults``; both die-area goals in sign-off (R7r, R8r); ``make check-same-site``.
-       The overflow aim is missed in the slice (169 tracks in G11, 500 in G17) with the cause on its
-       congestion map, and met in G17's top (131); both levels route with no violation
+     - ``make g1000-check-targets-slice`` (54.01% placed in G11, 53.65% in G17, 53.62% in G23) and
+       ``make check-targets-faults``; both die-area goals in sign-off (R7r, R8r, R10r); ``make
+       check-same-site``. The overflow aim is missed in the slice of G11 and G17 (169 and 500
+       tracks) and met in G23's (37), met in G17's top (131) and missed in G23's (242), each miss
+       with its cause on the congestion map; both levels route with no violation

@@ -8,8 +8,10 @@ same name, and it builds under ``build/g1000``. The 900 MHz part's RTL, flow and
 released (see Same site and the 900 MHz layouts).
 
 Every figure below names the run that made it. Runs G1 to G11 are the grade's trial and closure for
-release 2.0, and G12 to G22 its later runs, of which G17 is release 2.1's layouts. The run records
-list them (Runs), and the records of releases 2.0 and 2.1 hold excerpts of their reports.
+release 2.0, and G12 to G23 its later runs, of which G17 is release 2.1's layouts and G23 the
+layouts of the flow from commit 7d1de82 on (recorded by R10r, section G23 below). The run records
+list them (Runs), and the records of releases 2.0 and 2.1 hold excerpts of their reports. Sections
+that give G17's figures say so.
 
 How the grade is built
 ----------------------
@@ -127,6 +129,10 @@ G21         G20's region for global placement alone                     overflow
                                                                         not kept
 G22         G21 with the top's hold repaired again on its routes        top +80.8 / +14.5 ps, flat hold +12.9 ps;
                                                                         ``desc_valid`` keeps 35.0 ps; not kept
+G23         G22 with setup repaired under the guard on the routed top   overflow 37 and 242; top +79.7 / +14.1 ps,
+                                                                        every group 63.7 ps or more; kept
+R10r        sign-off ``--record`` of G23 at both levels                 SIGNOFF PASS at both levels; slice +62.9 /
+                                                                        +11.8 ps, flat +62.0 / +12.9 ps
 ==========  ==========================================================  =================================================
 
 Figures are setup at SS and hold at FF from the sign-off's timing check (``signoff run --only
@@ -330,6 +336,37 @@ slice draw 1.971 mW (1.193 mW internal) and their 12 clock gates 0.017 mW, of th
 the eco2 slice of R5r draws 16.15 mW at 900 MHz. The top's own cells draw 15.32 mW of its 147.44.
 The slice's 352 hold buffers are counted by ``make g1000-hold-buffers-slice``.
 
+G23: the grade's layouts after release 2.1
+------------------------------------------
+
+From commits 4497ab1 and 7d1de82 the grade's flow places the pending-flush list by a region for global placement
+alone (the physical design notes, The 1000 MHz grade) and repairs the top's setup under the port
+budget guard and then its hold once more on the extraction of its detailed routes
+(``flow/scripts/top_route_repair.tcl``), since the repairs on global routes time the clock tree on
+estimated wires (runs G20 to G22 below). That repair keeps the scan enable's buffer tree out of its
+reach: on the first build it had slowed the tree towards the ring node, and the top's hand-off model
+read ``scan_en`` 32 ps short of flat timing in the flow's mode. Record run R10r signed off both configurations on G23's
+layouts (the run record "Grade slice: the pending-flush list in a region"):
+
+======================================  ================  ================
+Figure                                  G17 (R8r)         G23 (R10r)
+======================================  ================  ================
+Overflow before repair, slice and top   500, 131          37, 242
+Slice setup / hold                      +74.3 / +10.9     +62.9 / +11.8
+Top setup / hold                        +122.0 / +10.9    +79.7 / +14.1
+Flat setup / hold, functional           +78.0 / +10.4     +62.0 / +12.9
+Least port budget margin                80.8              63.7 (``desc_valid``)
+Hold buffers, routed slice              352               585
+Walk loop (read enable)                 +178.1            +157.8
+Power, slice and top (mW)               16.52, 147.44     16.53, 147.90
+Static drop, slice and top              0.278%, 0.565%    0.231%, 0.548%
+======================================  ================  ================
+
+Every own check of the grade passed on G23. The slice's overflow is under the 150 aimed at, and the
+top's is over it, with 193 of its 199 congested gcells between slices in the spine along the slices'
+pin groups, at most 3 tracks over in any one (``runs/voq_top_g1000_congestion.png``). No release run
+has built G23 yet.
+
 Hold, hold buffers and routing
 ------------------------------
 
@@ -345,7 +382,8 @@ aimed at; the slice is over it. Every overflowing edge at both levels has free t
 levels then route with no violation. ``make g1000-congestion-map`` draws both levels' maps
 (``runs/voq_slice_g1000_congestion.png``, ``runs/voq_top_g1000_congestion.png``: macros grey, gcells
 over capacity red) and counts where the gcells lie; its output on G17 is in the record of release
-2.1. The causes that the maps show:
+2.1. The maps now draw G23's layouts, and G17's slice map is kept as
+``runs/voq_slice_g1000_congestion_g17.png``. The causes that G17's maps show:
 
 - Slice (G17): 79 congested gcells (127 tracks) lie between macros, in the 11 um gap between banks
   0 and 1 of the west inner column (x 22.0 to 30.3 um, y 38.5 to 49.5 um), and almost all of the
@@ -411,7 +449,7 @@ every leaf buffer of the list's gated clocks stood outside it. The top rebuilt o
 ``ret_ready`` 27.9 ps of budget, and flat timing missed hold at FF by 0.6 ps. Tries at global route also showed setup moving from +2.3 to +36.3 ps between
 placements of the same region, and G17's own plan moving from 500 to 68 or 185 tracks when the lower
 banks moved by 48 nm. G20 was not kept (the run record "Grade slice: the pending-flush list in a
-region"), and the overflow stays open as ``slice-routing-overflow`` in ``signoff/pending``.
+region"), and the overflow stayed open.
 
 G21 kept the region for global placement alone and removed it before the first repair. The slice
 then had 37 tracks of overflow and passed its clock checks (11.8 ps of port skew, 23.3 ps of slew),
@@ -424,21 +462,21 @@ repair on the extraction of its detailed routes, since the repair on global rout
 gated clock branches 16 ps early, and the top's hold came to +14.5 ps and flat hold to +12.9 ps. But
 ``desc_valid`` still kept 35.0 ps of its budget: the top's repair on global routes stopped at the
 port budget guard's worst end, ``ret_ready``, which the guard puts some 60 ps above the check's
-figure. G22 was not kept, and its two remaining misses (the guard's figure at input pins, or
-budgets taken again from its top, and the top's overflow of 242 tracks) are where the work on the
-slice's overflow stands.
+figure. Timed on G22's routed top, ``ret_ready`` met the guard by 13.1 ps and ``desc_valid``
+missed it by 28.3 ps, so G23 also repairs setup under the guard on the routed top, which closed
+``desc_valid`` (section G23 above). G23 was kept, with the top's overflow of 242 tracks open.
 
 Open
 ----
 
-- Routing overflow before repair is 500 tracks in G17's slice, over the 150 aimed at; the causes
-  are on the slice's map in runs/ (above). Four blockage runs (G12, G13, G18, G19) moved the
-  congestion, and a region for the pending-flush list (G20) removed it but failed the slice's clock
-  checks and flat hold. With the region for global placement alone (G21) the slice met every aim,
-  but the top rebuilt on it lost its hold margin, one budget group's margin and its overflow aim;
-  a hold repair on the routed top (G22) won back the hold margin but not the other two.
-  The slice keeps release 1.2's plan (``slice-routing-overflow`` in ``signoff/pending``). The top
-  is at 131 tracks.
+- Routing overflow before repair was 500 tracks in G17's slice (release 2.1), over the 150 aimed
+  at. Four blockage runs (G12, G13, G18, G19) moved the congestion, and a region for the
+  pending-flush list (G20) removed it but failed the slice's clock checks and flat hold. With the
+  region for global placement alone (G21) the slice met every aim, but the top rebuilt on it lost
+  its hold margin, one budget group's margin and its overflow aim; repairs on the routed top won
+  back the hold margin (G22) and the budget margin (G23). G23's slice overflows on 37 tracks and its
+  top on 242, over the 150, with the cause on the top's map (``routing-overflow`` in
+  ``signoff/pending``).
 - The guard holds each group 50 ps inside its budget in the flow's own timing, which read within 6
   ps of the check at two pins and 34 to 37 ps away at two others on G11's top; the check, not the
   guard, is the judge, and G17 keeps every group by 80.8 ps or more. The 900 MHz top has no guard,

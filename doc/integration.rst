@@ -488,8 +488,8 @@ the grade's layouts and its slice's port budgets inside the block, and no view's
        with the 900 MHz views
    * - Power, sustained workload
      - 16.15 mW a slice, 143.64 mW the top with its slices (``eco2``, R5r)
-     - 16.52 mW a slice, 147.44 mW the top with its slices, at 1000 MHz (R8r; 16.50 and 148.10 mW in
-       R7r)
+     - 16.53 mW a slice, 147.90 mW the top with its slices, at 1000 MHz (R10r; 16.52 and 147.44 mW
+       in R8r, release 2.1)
    * - Static drop
      - 0.22% slice, 0.60% top
      - 0.278% slice, 0.565% top (R8r)

@@ -1162,7 +1162,10 @@ The 1000 MHz grade
 The grade ``g1000`` (the grade's engineering notes) takes release 1.2's site and is built by the
 same scripts with the settings of ``flow/voq_slice_g1000/config.mk`` and
 ``flow/voq_top_g1000/config.mk``. Its figures below are run G17's, whose layouts the record run R8r
-signed off for release 2.1, unless another run is named (G11 is release 2.0's).
+signed off for release 2.1, unless another run is named (G11 is release 2.0's). From commit 7d1de82
+the grade's layouts are G23's, which the record run R10r signed off (the grade's engineering notes,
+G23): its placed slice fills 53.62% of the outline (cells 2,139.4 um2), and its static drop is
+0.231% in the slice and 0.548% in the top.
 
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1196,7 +1199,19 @@ in G17, or the 1.1 um above the upper ones (2 x 33.6 + 11.0 + 4.9 + 1.1 = 84.24 
 was not tried. Runs G12 and G13 (on G11) kept cells out of the gaps with a soft placement blockage
 instead, which took the slice to 49 and 138 tracks, but each missed another aim (a port budget
 margin in G12, hold at FF in G13); on G17, G18 (both gaps) took it to 1,137 tracks and G19 (the west
-gap) to 376, with the congestion moved into the east gap. So the plan above stands.
+gap) to 376, with the congestion moved into the east gap. So the macros, grid and density above
+stand.
+
+From run G23 on, the grade places one unit on purpose: the pending-flush list, 712 um2 or a third of
+the slice's cell area, which global placement had laid across the west column so that most nets in
+the gap were its own (the grade's engineering notes). A group region holds the list's cells for
+global placement in the box from the core's corner (1.08, 1.08) um to (20.9, 48.5) um: west of bank
+1's halo (21.978 - 1.0 = 20.978 um) and south of QA's (49.536 - 1.0 = 48.536 um), 19.82 x 47.42 =
+939.9 um2, which the list fills to 76%. Before the first repair the region and its group are removed
+(``slice_unit_region_release.tcl``), since the detailed placer keeps every cell outside a group out
+of its region: with the region kept (G20) all 30 leaf buffers of the list's gated clocks stood
+outside the box and the slice failed its clock skew and slew checks. The list stays where global
+placement put it, and its clock and repair buffers stand among its registers.
 
 Settings that differ
 ~~~~~~~~~~~~~~~~~~~~
@@ -1217,6 +1232,11 @@ Top port budget guard             none                    50 ps inside each     
                                                           slice budget            pin moved with the slice's
                                                                                   views (G14, G15)
 Synthesis goal                    the tool's default      speed                   runs G4 and G4b
+Pending-flush list placement      free                    a region for global     the slice's overflow (G17,
+                                                          placement               G20, G23)
+Top repair after routing          none                    setup under the guard   the estimated clock tree of
+                                                          and hold, on the        the global routes (G21 to
+                                                          extracted routes        G23)
 ================================  ======================  ======================  ==============================
 
 Static drop of the grade's slice is 0.278% of the supply in its sign-off (R8r; 0.135% in R7r, 0.24%

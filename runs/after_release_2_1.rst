@@ -139,6 +139,38 @@ all five survivors are settled: four cannot change a top port, and the FIFO's ch
 slice's ``desc_data`` while ``desc_valid`` is low, which the top's merge ignores. Each settlement is
 an argument over machine-checked steps, with the assumptions that the verification notes list.
 
+Release-bar run of c553ac2 (run R9)
+-----------------------------------
+
+Run R9 is ``make signoff`` (the release bars) with ``PNR_THREADS=12 SYNTH_THREADS=12`` from a fresh
+clone of c553ac2, which holds the checks above but not the proofs in steps, with an empty
+``build/`` and HOME and only ``PATH`` in the environment. It rebuilt the three 900 MHz revisions and
+the grade (G17's flow) from RTL to GDS, ran the sign-off command on all eight configurations and
+every own check, and exited 0 in 172 minutes (01:02 to 03:54 UTC, beside the builds of G21 to G23
+and the record run R10r on the same machine).
+
+.. code-block:: text
+
+   SIGNOFF PASS voq_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS voq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS voq_slice_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS voq_top_eco1: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS voq_slice_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS voq_top_eco2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS voq_slice_g1000: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS voq_top_g1000: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   voq_slice/final/voq_slice.gds: OK            (check-gds-checksums, all six OK)
+   scan_pace_bit0: as expected                  (mutant-proofs-faults, all three)
+   walk_read_valid: every trace unchanged       (g1000-mutant-traces, all five)
+
+Each configuration's record check passed against ``runs/signoff.csv`` as c553ac2 holds it (R5r's
+and R8r's rows). The six 900 MHz layouts passed ``make check-layout-checksums`` and their GDS files
+``make check-gds-checksums``, and the grade's final DEFs and netlists equal R8r's byte for byte.
+Its ``make path-excerpts`` wrote a ``runs/worst_paths.rst`` equal to the committed one. The FAIL
+lines in its log are those of the fault cases, each of which must fail. So the own checks added
+after release 2.1, up to c553ac2, have run in a release-bar run; the proofs in steps and the grade's
+flow of G23 came after it.
+
 Continuous integration on 72a1605 (run CI10)
 --------------------------------------------
 

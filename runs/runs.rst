@@ -390,6 +390,14 @@ G22      grade   G21 with the top's hold         +62.9      0      +11.8   37, 2
                  top +80.8 / +14.5, flat hold
                  +12.9, ``desc_valid`` keeps
                  35.0 ps: not kept
+G23      grade   G22 with setup repaired under   +62.9      0      +11.8   37, 242   0        2,251 um2, 58%    ``slice_unit_region.rst``
+                 the guard on the routed top:
+                 kept (7d1de82)
+R10r     grade   sign-off --record of            +62.9      0      +11.8   37, 242   0        2,251 um2, 58%    ``slice_unit_region.rst``
+                 voq_slice_g1000 and
+                 voq_top_g1000 on G23: both
+                 PASS; top +79.7 / +14.1, flat
+                 +62.0 / +12.9 ps
 GS1      900     GDS sums with the streams'      n/a        n/a    n/a     n/a       n/a      n/a               ``after_release_2_1.rst``
                  dates zeroed: equal on R7b's
                  and R8's builds
@@ -405,6 +413,11 @@ MS1      grade   proofs in steps of the five     n/a        n/a    n/a     n/a  
                  survivors: every step and
                  fault as expected, 179 s and
                  25 s
+R9       all     make signoff from a clean       +74.3      0      +10.9   500, 131  0        2,261 um2, 58%    ``after_release_2_1.rst``
+                 clone of c553ac2: all eight
+                 PASS under the release bars,
+                 every own check passes,
+                 layouts equal R8r's, 172 min
 =======  ======  ==============================  =========  =====  ======  ========  =======  ================  ================================
 
 The hold figures up to global routing are the repair's final slack against its 10 ps margin (slice)
@@ -413,7 +426,7 @@ and 5 ps margin (top). Run S1's figures are those of the placement check, before
 Pictures of the routed levels: ``voq_slice_layout.png`` and ``voq_top_layout.png``
 (``make picture-slice picture-top``, drawn from the final DEF), and of the 1000 MHz grade's,
 ``voq_slice_g1000_layout.png`` and ``voq_top_g1000_layout.png`` (``make g1000-pictures``, run G17).
-The grade's runs G1 to G22, R7r and R8r give the slice's figures in the slack columns and both
+The grade's runs G1 to G23, R7r, R8r and R10r give the slice's figures in the slack columns and both
 levels' overflow; their top figures are in ``release_2_0.rst``, ``release_2_1.rst`` and in the grade's
 engineering notes. R7o and R8r give flat timing. Runs G1 and G2 of release 1.0 (outline goals and recorded figures) are older and
 have nothing to do with the grade's G1 and G2, whose level reads ``grade``.

@@ -48,18 +48,18 @@ voq_slice_eco2,timed_endpoints,12108
 voq_slice_eco2,wire_length_um,107344
 voq_slice_g1000,bench_dequeue_latency,5
 voq_slice_g1000,bench_flush_cycles,43
-voq_slice_g1000,cell_area_um2,2261.36
+voq_slice_g1000,cell_area_um2,2251.31
 voq_slice_g1000,core_area_um2,6772.58
 voq_slice_g1000,die_area_um2,7132.77
 voq_slice_g1000,excepted_endpoints,0
 voq_slice_g1000,exceptions,2
-voq_slice_g1000,hold_slack_ns,0.010858
+voq_slice_g1000,hold_slack_ns,0.011831
 voq_slice_g1000,period_ns,1
-voq_slice_g1000,power_mw,16.5153
-voq_slice_g1000,setup_slack_ns,0.074347
+voq_slice_g1000,power_mw,16.5326
+voq_slice_g1000,setup_slack_ns,0.062946
 voq_slice_g1000,synth_cells,13015
 voq_slice_g1000,timed_endpoints,12110
-voq_slice_g1000,wire_length_um,115075
+voq_slice_g1000,wire_length_um,107167
 voq_top,bench_dequeue_latency,5
 voq_top,bench_flush_cycles,43
 voq_top,cell_area_um2,2467.04
@@ -107,16 +107,16 @@ voq_top_eco2,timed_endpoints,12739
 voq_top_eco2,wire_length_um,568403
 voq_top_g1000,bench_dequeue_latency,5
 voq_top_g1000,bench_flush_cycles,43
-voq_top_g1000,cell_area_um2,2402.17
+voq_top_g1000,cell_area_um2,2537.71
 voq_top_g1000,core_area_um2,78614.8
 voq_top_g1000,die_area_um2,78614.8
 voq_top_g1000,excepted_endpoints,1064
 voq_top_g1000,exceptions,13
-voq_top_g1000,hold_slack_ns,0.010906
+voq_top_g1000,hold_slack_ns,0.014089
 voq_top_g1000,max_delays_ns,15
 voq_top_g1000,period_ns,1
-voq_top_g1000,power_mw,147.443
-voq_top_g1000,setup_slack_ns,0.12204
+voq_top_g1000,power_mw,147.899
+voq_top_g1000,setup_slack_ns,0.07973
 voq_top_g1000,synth_cells,7551
 voq_top_g1000,timed_endpoints,12739
-voq_top_g1000,wire_length_um,549253
+voq_top_g1000,wire_length_um,557461

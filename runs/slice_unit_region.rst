@@ -1,5 +1,5 @@
-Grade slice: the pending-flush list in a region (runs G20 and G21)
-===================================================================
+Grade slice: the pending-flush list in a region (runs G20 to G23)
+==================================================================
 
 The grade's slice of release 2.1 (G17) overflows in global routing before repair on 500 tracks, in
 the gap between chunk banks 0 and 1 of the west column (144 tracks) and in the strip under bank 1
@@ -170,4 +170,73 @@ margin (a top side of 111.7 ps against 180): the guard's figure puts that top si
 guard's figure for input pins, or slice budgets taken again by the rule from G22's top (which
 would give ``desc_valid`` 700 ps), and the top's overflow, which lies at the spine's centre as
 release 1.2's 900 MHz top's does.
+
+G23: setup and hold repaired on the routed top, and its record R10r
+-------------------------------------------------------------------
+
+Timed on G22's routed top with the flow's extraction and the guard's annotations, ``ret_ready``
+kept +13.1 ps of the guard's figure, while on global routes it had read -41.2 ps: the return merge's
+launch clock (363 ps on the routes) came out later on the estimated tree. ``desc_valid`` read -28.3
+ps to the descriptor merge's ready register, an end that the repair on global routes had not
+reached. G23 therefore sources the guard in the repair after routing and repairs setup under it
+before hold (``flow/scripts/top_route_repair.tcl``). On the extraction the top started at -40.16 ps
+against the guard (88 ends) and +3.07 ps of hold; setup repair resized 73 cells to +0.21 ps, hold
+repair inserted 579 buffers and resized 1,571 cells to +15.03 ps, and the router rerouted 2,422
+nets with no violation, ending at -0.65 ps against the guard and +14.97 ps of hold.
+
+The flow was committed as 4497ab1 and the grade rebuilt in the project's build (``PNR_THREADS=12``,
+2 min 23 s for both levels; the slice gives G21's figures, and the top's repair after routing
+the same figures as with 4 threads). On that build ``make check-handoff-g1000`` failed in the
+flow's mode, where ``scan_en`` is free: flat timing gave ``scan_en`` a setup figure of 482.00 ps
+and the top's model 514.33 ps (+32.33 ps, beyond the 8 ps allowed) at the slow and fast corners.
+The hold repair had resized a buffer of the scan enable's tree to HB1xp67 (65 ps), on a max-delay
+path to the ring node's scan flops that the model does not carry as flat timing has it. Since
+``scan_en`` is held in both sign-off modes, the repair now keeps the 246 buffers and inverters of
+that tree out of its reach (7d1de82); the rebuilt top read the same repair figures (-40.16 to -0.66 ps against
+the guard, +3.07 to +14.97 ps of hold), and the check passed in every corner and mode. Run R10r is ``signoff run signoff/voq_top_g1000.toml -j 8
+--record`` on that top and ``signoff run signoff/voq_slice_g1000.toml -j 8 --record`` on the slice
+(run twice, since a first top record on the earlier top was superseded):
+
+.. code-block:: text
+
+   SIGNOFF PASS voq_slice_g1000: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... cell_area_um2=2251.3 wire_length_um=1.0717e+05 power_mw=16.533 period_ns=1
+            setup_slack_ns=0.062946 hold_slack_ns=0.011831 timed_endpoints=12110 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS voq_top_g1000: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... cell_area_um2=2537.7 wire_length_um=5.5746e+05 power_mw=147.9 period_ns=1
+            setup_slack_ns=0.07973 hold_slack_ns=0.014089 timed_endpoints=12739 exceptions=13 excepted_endpoints=1064 max_delays_ns=15
+
+==========================================  ================  ================
+Figure                                      G17 (R8r)         G23 (R10r)
+==========================================  ================  ================
+Overflow before repair, slice and top       500, 131          37, 242
+Slice setup / hold                          +74.3 / +10.9     +62.9 / +11.8
+Top setup / hold                            +122.0 / +10.9    +79.7 / +14.1
+Flat setup / hold, functional               +78.0 / +10.4     +62.0 / +12.9
+Least port budget margin                    80.8              63.7 (``desc_valid``)
+Hold buffers, routed slice                  352               585
+Walk loop (read enable)                     +178.1            +157.8
+Power, slice and top (mW)                   16.52, 147.44     16.53, 147.90
+Static drop, slice and top                  0.278%, 0.565%    0.231%, 0.548%
+Slice placed (cells and macros)             53.65%            53.62%
+SLVT share, slice and top                   9.25%, 0.46%      9.91%, 1.23%
+==========================================  ================  ================
+
+The worst paths of R10r: the slice's setup from ``link_valid`` to the request buffer's link clock
+gate, its hold from ``scan_in[3]`` to ``u_credit.pending[99]``; the top's setup from
+``deq_req_valid`` to the dequeue steer's ready register and its hold from ``cell_in[354]`` to the west
+cell bus stage. Coverage and mutants are those of the unchanged RTL: 99.6% of lines and 98.8% of
+branches in the slice, 99.4% and 98.3% in the top; mutants 90% and 95% in the slice, 96.7% and 95%
+in the top, with the same survivors. The own checks of the grade passed on these layouts (flat
+timing, port budgets, hold buffers, walk loop, scan shift at both levels, SLVT shares, spare cells,
+clock arrivals, SRAM clock energy, exceptions, same site and its faults, the credit walk bench and
+the hand-off views' checks). The six SRAMs of
+a slice draw 1.970 mW (1.193 mW internal) and their clock gates 0.017 mW; the top's own cells
+15.64 mW.
+
+The slice's overflow is 37 tracks, under the 150 aimed at. The top's is 242, over it; its map
+(``runs/voq_top_g1000_congestion.png``) has 193 of its 199 congested gcells (235 tracks) between
+slices, in the spine along the slices' edges at their pin groups, at most 3 tracks over in any one,
+where the top's trees turn from the spine into the pin groups as on G11's and G17's tops. G23 is
+the grade's layout from commit 7d1de82 on; no release run has built it yet.
 

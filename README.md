@@ -11,66 +11,80 @@ revisions: `base`; `eco1`, which lets a flush walk win a bank after losing four 
 
 ## Since release 2.1
 
-The commits after release 2.1 change no RTL, constraint, flow setting or layout, so every layout and
-figure of release 2.1 below stands. They add own checks and run records
-([runs/after_release_2_1.rst](runs/after_release_2_1.rst)):
+The RTL, the constraints, the 900 MHz part and every view's ports and pins stand as in release 2.1.
+The grade's flow changed at commits 4497ab1 and 7d1de82, so the grade's layouts of the main branch are those of
+run G23, which the record run R10r signed off at both levels; no release run has built them yet.
+Release 2.1 (G17's layouts) stays the latest release. The run records are
+[runs/slice_unit_region.rst](runs/slice_unit_region.rst) and
+[runs/after_release_2_1.rst](runs/after_release_2_1.rst).
 
-- The six 900 MHz GDS files now have sums too, taken with the streams' dates zeroed
-  (`runs/gds_checksums_900.txt`, `make check-gds-checksums`). The builds of the release runs R7b and
-  R8 gave the same sums (run GS1).
-- The five mutants that survive the grade's draws were taken further (runs MP1 and MT1). `make
-  mutant-proofs` proves the scanner's survivor (`pace[2]` inverted) equivalent to the design from
-  reset, so it is no survivor. It finds the descriptor FIFO's survivor not equivalent at the
-  dequeue unit: it changes the slice's `desc_data` while `desc_valid` is low, which the interface
-  leaves undefined, so no check of the interface can catch it. For the other three (the walker's
-  queue bit and `read_valid` at reset, the bank arbiter's extra read) the equivalence checker gave
-  no answer at the slice's size (see the steps below). `make mutant-proofs` therefore fails, and it
-  is not one of the own checks of `make signoff`. `make mutant-proofs-faults` sees the proof fail on
-  three mutants that change a port, and `make g1000-mutant-traces` shows that all twelve bench runs
-  give the same port trace, cycle for cycle, with each survivor as without it. Both, and the GDS
-  check with its fault case, are own checks of `make signoff`.
-  CI passed on a fresh clone of 72a1605 with an empty HOME in 18 minutes 46 seconds (run CI10).
-- `make mutant-steps` then settled the other survivors by proofs in steps at unit ports (run MS1,
-  [doc/verification.rst](doc/verification.rst), Proofs in steps): a source step proves the mutated
+- The grade's slice no longer overflows in global routing. Its pending-flush list, a third of the
+  cell area, lay across the west bank column, and its nets crowded the two ways past it (500 tracks
+  in G17). A region now places the list south of QA for global placement and is removed before the
+  first repair, so that clock and repair buffers can stand among its registers (runs G20, G21). The
+  top rebuilt on that slice lost hold margin and one budget group's margin, because the top's
+  repairs on global routes time the clock tree on estimated wires: the gated branches of the link
+  inputs came out 16 ps later once routed, and the port budget guard's worst end, `ret_ready`,
+  read 54 ps worse than routed. The top now repairs setup under the guard and then hold once more
+  on the extraction of its detailed routes (`flow/scripts/top_route_repair.tcl`, runs G22, G23).
+- The five mutants that survive the grade's draws are settled (runs MP1, MT1, MS1). `make
+  mutant-proofs` proves the scanner's survivor (`pace[2]` inverted) equivalent, and finds the
+  descriptor FIFO's changing the slice's `desc_data` only while `desc_valid` is low, which the
+  interface leaves undefined. `make mutant-steps` settles the rest by proofs in steps at unit ports
+  ([doc/verification.rst](doc/verification.rst), Proofs in steps): a source step proves the mutated
   unit equal to the design with each changed output masked by the output that guards its use, and
   a consumer step proves that each reader ignores that output while its guard is low. The walker's
   two survivors and the bank arbiter's extra read cannot change a slice port, and the FIFO's
-  changes only `desc_data` while `desc_valid` is low, which the top's descriptor merge ignores, so
-  no top port. 15 of the 16 steps run in the equivalence checker; the bank arbiter's source step got
-  no answer there and runs in SymbiYosys on an abstraction of the chunk banks' read data. Each
-  settlement is an argument over machine-checked steps, with the assumptions that the notes list.
-  `make mutant-steps-faults` sees eight broken steps fail. Both are own checks of `make signoff`
-  from commit 3a9c9fb on, so no release run has run them yet.
-- Run G20 held the grade slice's pending-flush list, which lay across the west bank column, in a
-  region south of QA. Global routing overflow before repair fell from 500 to 36 tracks, but the
-  slice then failed its clock skew and clock slew checks, flat timing missed hold at FF by 0.6 ps,
-  and one port budget group kept 27.9 ps. G20 was not kept
-  ([runs/slice_unit_region.rst](runs/slice_unit_region.rst)), and the overflow is listed open as
-  `slice-routing-overflow` in `signoff/pending`. The clock failures came from the region itself,
-  which keeps every cell outside the list, clock buffers included, out of its box. Run G21 used the
-  region for global placement alone and removed it before the first repair: the slice then had 37
-  tracks of overflow and passed its clock checks, but the top rebuilt on it kept only +1.1 ps of
-  hold at FF, 35.1 ps on the `desc_valid` budget and 242 tracks of overflow, so G21 was not kept
-  either. Run G22 repaired the top's hold again on its extracted routes, which brought the top to
-  +14.5 ps of hold at FF and flat timing to +12.9 ps, but `desc_valid` still kept 35.0 ps of its
-  budget and the top's overflow stayed at 242 tracks, so G22 was not kept.
+  cannot change a top port, since the top's descriptor merge ignores slice data while its valid is
+  low. 15 of the 16 steps run in the equivalence checker; the bank arbiter's source step got no
+  answer there and runs in SymbiYosys on an abstraction of the banks' read data. Each settlement is
+  an argument over machine-checked steps, with the assumptions that the notes list. `make
+  g1000-mutant-traces` shows all twelve bench runs giving the same port trace with each survivor.
+- The six 900 MHz GDS files have sums too, taken with the streams' dates zeroed
+  (`runs/gds_checksums_900.txt`, `make check-gds-checksums`, run GS1).
+- New own checks of `make signoff`: `check-gds-checksums` and its faults, `mutant-proofs-faults`,
+  `g1000-mutant-traces` (all in the release run R9 of c553ac2 below) and `mutant-steps` with its
+  faults (from 3a9c9fb on, not yet in a release run). `make mutant-proofs` fails by design and is
+  not an own check.
+
+Run R9, `make signoff` under the release bars from a clean clone of c553ac2 (release 2.1's flow
+with the own checks above up to `g1000-mutant-traces`) with an empty `build/` and HOME, gave
+**SIGNOFF PASS** on all eight configurations with every own check passing, in 172 minutes; its
+layouts equal R8r's (R5r's for the 900 MHz part). The grade's figures of the main branch are R10r's
+on G23's layouts, built from commit 7d1de82:
+
+| Figure (grade) | Aim | G17, release 2.1 (R8r) | G23, main branch (R10r) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS | PASS at both levels |
+| Setup at SS | no violation | slice +74.3, top +122.0, flat +78.0 ps | slice +62.9, top +79.7, flat +62.0 ps |
+| Hold at FF | at least 10 ps at both levels | slice +10.9, top +10.9, flat +10.4 ps | slice +11.8, top +14.1, flat +12.9 ps |
+| Walk loop | 30 ps | +178.1 ps (read enable) | +157.8 ps (read enable) |
+| Slice port budgets | each group keeps 40 ps | at least 80.8 ps | at least 63.7 ps (`desc_valid`) |
+| Routing overflow before repair | under 150 tracks, or the cause on a map in runs/ | slice 500 (map), top 131 | slice 37, top 242 (map) |
+| Hold buffers, routed slice | at most 700 | 352 | 585 |
+| Power, sustained workload | at most 22.0 and 190.0 mW | 16.52 and 147.44 mW | 16.53 and 147.90 mW |
+| Static drop | 1.0% slice, 2.0% top | 0.278% and 0.565% | 0.231% and 0.548% |
+| Slice placed | at most 58% | 53.65% | 53.62% |
+| SLVT share | at most 32% | 9.25% slice, 0.46% top | 9.91% slice, 1.23% top |
+
+Coverage, mutants, cell counts at synthesis, scan chains, spare cells and the same-site check are
+release 2.1's in G23 too (the RTL is unchanged); the table of release 2.1 below gives them.
+`runs/worst_paths.rst` is `make path-excerpts` on R10r's grade reports and R9's 900 MHz reports.
 
 What is open now:
 
-- Routing overflow before repair is 500 tracks in the grade's slice, over the 150 aimed at
-  (`slice-routing-overflow`). The slice's map (`runs/voq_slice_g1000_congestion.png`) shows the
-  cause: the gap between banks 0 and 1 of the west bank column and the strip under bank 1, the only
-  ways for M2 and M4 wires between the slice's west half and the walk channel. Blockages over the
-  gaps (G12, G13, G18, G19) moved the congestion, the region of G20 removed it but broke the clock
-  and hold checks, and G21's region for global placement alone fixed the slice but not the top
-  rebuilt on it, whose hold G22 won back but not its budget margin at `desc_valid` or its overflow. Every overflowing edge has free tracks, and the slice routes with no
-  violation.
+- Routing overflow before repair is 242 tracks in the grade's top (G23), over the 150 aimed at
+  (`routing-overflow` in `signoff/pending`). Its map (`runs/voq_top_g1000_congestion.png`) shows
+  193 of the 199 congested gcells in the spine along the slices' pin groups, at most 3 tracks over
+  in any one; every overflowing edge has free tracks, and the top routes with no violation. The
+  slice is at 37.
+- G23 has not been built by a release run.
 - The 900 MHz top has no port budget guard, and its top sides moved by up to 160.5 ps between
   rebuilds (`port-budget-spread`); its layouts stand as released.
 - The 900 MHz top keeps +3.6 ps of hold at FF in its sign-off (release 1.2's layout).
-- The survivors of the grade's draws are settled by proofs in steps (above), each an argument over
-  machine-checked steps; the bank arbiter's source step rests on an abstraction of the banks' read
-  data in SymbiYosys. The flush list's survivor is caught by `make credit-walk-status`.
+- The settlement of the mutants rests on the assumptions listed in the verification notes, and the
+  bank arbiter's source step on an abstraction of the banks. The flush list's survivor is caught by
+  `make credit-walk-status`.
 - The grade counts ages 11.1% faster at the reset value of TICK; an integrator writes TICK = 1000 at
   start-up (integration notes).
 
@@ -143,7 +157,7 @@ What changed, and why:
 What is open in release 2.1:
 
 - Routing overflow before repair is 500 tracks in the grade's slice, over the 150 aimed at (169 in
-  release 2.0's). The slice's map (`runs/voq_slice_g1000_congestion.png`) shows the cause: the gap
+  release 2.0's). The slice's map (`runs/voq_slice_g1000_congestion_g17.png`) shows the cause: the gap
   between banks 0 and 1 of the west inner column and the 4.9 um strip under bank 1, the ways for M2
   and M4 wires between the slice's west half and the walk channel past SRAMs that block M1 to M4.
   Four runs with placement blockages over the gaps (G12, G13, G18, G19) moved the congestion
