@@ -179,3 +179,13 @@ HOME and only ``PATH`` in the environment. It exited 0 in 18 minutes 46 seconds,
 of 6 threads. CI runs none of the new checks, since they need layouts or the grade's proof netlists,
 but it reads the new make includes. Its sign-off lines are PARTIAL by design (``--only`` groups),
 and the FAIL lines in its log are those of the fault cases, each of which must fail.
+
+Continuous integration on f1f8134 (run CI11)
+--------------------------------------------
+
+Run CI11 is ``.ci/run`` on a fresh clone of f1f8134 (G23's flow, the proofs in steps and the
+records above) with an empty HOME and only ``PATH`` in the environment. It exited 0 in 16 minutes
+47 seconds. CI builds the grade's slice through placement with the region and its release, so it
+reads G23's placement scripts; it runs none of the proofs, which are own checks of ``make
+signoff``.
+

@@ -418,6 +418,8 @@ R9       all     make signoff from a clean       +74.3      0      +10.9   500, 
                  PASS under the release bars,
                  every own check passes,
                  layouts equal R8r's, 172 min
+CI11     both    .ci/run on a fresh clone of     n/a        n/a    n/a     n/a       n/a      n/a               ``after_release_2_1.rst``
+                 f1f8134: PASS, 16 min 47 s
 =======  ======  ==============================  =========  =====  ======  ========  =======  ================  ================================
 
 The hold figures up to global routing are the repair's final slack against its 10 ps margin (slice)

@@ -78,7 +78,8 @@ What is open now:
   193 of the 199 congested gcells in the spine along the slices' pin groups, at most 3 tracks over
   in any one; every overflowing edge has free tracks, and the top routes with no violation. The
   slice is at 37.
-- G23 has not been built by a release run.
+- G23 has not been built by a release run. CI passed on a fresh clone of f1f8134 with an empty
+  HOME in 16 minutes 47 seconds (run CI11).
 - The 900 MHz top has no port budget guard, and its top sides moved by up to 160.5 ps between
   rebuilds (`port-budget-spread`); its layouts stand as released.
 - The 900 MHz top keeps +3.6 ps of hold at FF in its sign-off (release 1.2's layout).
@@ -503,7 +504,7 @@ The design builds from this checkout and the installed tools. `build/` is a scra
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: function checks, coverage and mutants of both levels, the slice through placement with its equivalence, the early constraint checks, the floorplan targets and the own checks' fault cases, then the 1000 MHz grade's lock, design and bench checks at both levels and its early checks on its placed slice and synthesized top (`.ci/run` calls it; 18 minutes 46 seconds on a fresh clone of 72a1605 with an empty HOME, run CI10; 17 minutes 14 seconds on ea6f44e, run CI9, beside the release run R8) |
+| `make ci` | the test command: function checks, coverage and mutants of both levels, the slice through placement with its equivalence, the early constraint checks, the floorplan targets and the own checks' fault cases, then the 1000 MHz grade's lock, design and bench checks at both levels and its early checks on its placed slice and synthesized top (`.ci/run` calls it; 16 minutes 47 seconds on a fresh clone of f1f8134 with an empty HOME, run CI11; 18 minutes 46 seconds on a fresh clone of 72a1605 with an empty HOME, run CI10; 17 minutes 14 seconds on ea6f44e, run CI9, beside the release run R8) |
 | `make bench` | the testbench runs in the simulator |
 | `make model` | the two protocol models, outside CI |
 | `make synth place` | synthesis and placement of both levels |
