@@ -12,8 +12,9 @@ revisions: `base`; `eco1`, which lets a flush walk win a bank after losing four 
 ## Since release 2.1
 
 The RTL, the constraints, the 900 MHz part and every view's ports and pins stand as in release 2.1.
-The grade's flow changed at commits 4497ab1 and 7d1de82, so the grade's layouts of the main branch are those of
-run G23, which the record run R10r signed off at both levels; no release run has built them yet.
+The grade's flow changed at commits 4497ab1 and 7d1de82, so the grade's layouts of the main branch
+are those of run G23, which the record run R10r signed off at both levels; no release run has built
+them yet.
 Release 2.1 (G17's layouts) stays the latest release. The run records are
 [runs/slice_unit_region.rst](runs/slice_unit_region.rst) and
 [runs/after_release_2_1.rst](runs/after_release_2_1.rst).
