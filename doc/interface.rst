@@ -426,7 +426,7 @@ queues in turn and reaches each one at least once every 4096 cycles under any tr
 - age = now - head age, as a 16-bit difference. A difference of 0xFF00 or more counts as age 0,
   because the ingress core's copy of the count may run ahead of ours.
 - starve = now - last credit time, as a 16-bit difference. A credit that has arrived but is not yet
-  stored counts as starve 0.
+  stored at the scanner's read counts as starve 0.
 - The queue is aged when it holds a chunk and age > AGE_LIMIT[head class]. Once seen, this stays
   until the head changes (a dequeue, the end of a flush, or a link into the empty queue).
 - The queue is starved when starve > STARVE_WINDOW[head class], judged against the current head's
@@ -459,8 +459,10 @@ bit 0 and is cleared by a clk reset.
 
 The flush takes the chunks that the queue held when the flush started (the snapshot count), in list
 order, and returns them without reading any packet. Chunks linked during the flush stay in the queue
-behind them. A queue found empty when its flush starts is dropped from the list with no return and
-no report. While a flush is walking or closing, a dequeue of the queue gets status FLUSHING.
+behind them, since a link of the queue waits from the start of the flush until the walker has read
+the snapshot count. A queue found empty when its flush starts is dropped from the list with no
+return and no report. While a flush is walking or closing, a dequeue of the queue gets status
+FLUSHING.
 
 A slice retires one chunk per cycle while the return ports accept. A 32-chunk queue is fully
 returned within 45 cycles of entering an empty list, while its slice serves a dequeue every eight

@@ -256,6 +256,9 @@ What the models leave out
   delay a dequeue as a stalled descriptor port does, which it does not. The ``eco1`` loss counter
   is therefore not modelled.
 - At most two of link, dequeue and credit arrive in one cycle of the pipeline model.
+- In both models a link is not held between the walker's selection and its first QA read, so a
+  link in that window joins the flush. The rule that a chunk linked after a FLUSHING descriptor
+  stays in its queue is left to the testbench.
 - Rejected links, parity, drop reports, the return port credits, register
   writes, the aging enable (always on) and resets are left to the testbench.
 

@@ -163,7 +163,8 @@ Units
   is there to break. A credit, a head change or a time load cancels a judgement in flight.
 - Flush walker. Takes the oldest waiting entry, reads QA without writing it, returns the head at
   once, then follows next pointers one bank read per cycle for the snapshot count, which it keeps
-  itself because only one entry walks at a time. It reads the last chunk's bank entry only while no
+  itself because only one entry walks at a time. Links to the queue wait from the selection until
+  that QA read has taken the snapshot count. It reads the last chunk's bank entry only while no
   link of the queue lies between its QA read and write, and from then until its end writes, links
   to that queue wait. It then reads QA again, writes QA and QB two cycles later and queues one drop
   report. The walker does not check parity.
@@ -217,11 +218,11 @@ walker, no link or dequeue of the slice asking for QA, and a credit at the chose
 
 A credit transferred at the credit port at edge X takes effect in the slice in the cycle after edge
 X + 4. A credit transferred at edge S - 4 or earlier is seen by the judgement, in QB or as a
-pending-credit bit. One transferred at S - 3, S - 2 or S - 1 cancels the judgement, so that visit
-neither marks the queue aged nor lists it. A credit at S comes too late for the judgement, which may
-mark the queue aged and list it, but it removes the waiting entry before the walk start. A credit
-at S + 1 or later finds the walk started, so the flush runs to its end and the credit is
-recorded.
+pending-credit bit, which the scanner takes in its QB read cycle. One transferred at S - 3, S - 2 or
+S - 1 cancels the judgement, so that visit neither marks the queue aged nor lists it. A credit at S
+comes too late for the judgement, which may mark the queue aged and list it, but it removes the
+waiting entry before the walk start. A credit at S + 1 or later finds the walk started, so the flush
+runs to its end and the credit is recorded.
 
 Port sharing
 ~~~~~~~~~~~~

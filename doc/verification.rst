@@ -216,8 +216,14 @@ with the closing checks of the model.
        to S + 13 (later where the link port is busy), across the end of its walk. The first chunk
        must return at S + 8 when the link comes at S + 4 or later, and a dequeue at S + 40 must
        find the linked chunk. Four more queues in each slice are credited about 400 edges before
-       their reads and must be flushed one visit later, from S + 1032. Then the case of C2
-     - R2, R4, links against a walk's end, C2
+       their reads and must be flushed one visit later, from S + 1032. Then the case of C2.
+       Then credits at S - 6 to S - 4 beside links into empty queues of the slice, which hold the
+       QB write port so that the credit waits as a pending bit, and none of these queues may be
+       flushed at S. Walk starts under table load, with a dequeue of the queue at S + 1 or S + 2
+       that gets FLUSHING and a link one edge later, whose chunk must stay in the queue. Forty
+       loads of TIME 0x1000 to 0x1FFF ahead of the count, after which no queue may be flushed
+     - R2, R4, links against a walk's end, C2, pending credits drained at the scanner's read,
+       links after the flush start, time base loads
    * - ``directed_b``
      - a link to a one- and two-chunk queue at each cycle from three before to three after its
        dequeues. Queues of 100 chunks dequeued at spacings of 9 to 17 cycles while the scanner

@@ -67,8 +67,10 @@ g1000-layout: $(G1000_RTL_STAMP) $(TOP_FINAL)/voq_top.gds
 # PORT TRACE AGAINST RELEASE 1.2
 # The sustained workload on eco2's RTL of release 1.2 (commit G1000_PRIOR, with ECO 1's and ECO 2's
 # patches of that commit) and on the grade's RTL, both with the grade's testbench (eco2's) and both at
-# the grade's clock period. Every port must agree in every clk cycle.
+# the grade's clock period. Every port must agree in every clk cycle. The two list repairs made since
+# release 1.2 are applied to its copy after the ECO patches, as on the 900 MHz part's compare.
 G1000_PRIOR ?= 4baba00
+G1000_PRIOR_REPAIRS ?= $(PRIOR_REPAIRS)
 G1000_TRACE_DIR = $(G1000_DIR)/trace
 
 .PHONY: g1000-trace-compare
@@ -79,6 +81,7 @@ g1000-trace-compare: $(G1000_RTL_STAMP) $(G1000_TB_STAMP) $(TB_DIR)/voq_icg_mode
 	git rev-parse $(G1000_PRIOR) > $(G1000_TRACE_DIR)/prior/commit
 	$(ECO1_PATCH) -d $(G1000_TRACE_DIR)/prior < $(G1000_TRACE_DIR)/prior/eco/eco1.patch
 	$(ECO1_PATCH) -d $(G1000_TRACE_DIR)/prior < $(G1000_TRACE_DIR)/prior/eco/eco2.patch
+	for repair in $(G1000_PRIOR_REPAIRS); do $(ECO1_PATCH) -d $(G1000_TRACE_DIR)/prior < $$repair || exit 1; done
 	$(MAKE) --no-print-directory trace-run TRACE_FOLDER=$(G1000_TRACE_DIR)/eco2 TRACE_ROOT=$(G1000_TRACE_DIR)/prior \
 	  TB_SOURCES="$(G1000_TB_SOURCES)" TB_PERIOD_NS=1.0
 	$(MAKE) --no-print-directory trace-run TRACE_FOLDER=$(G1000_TRACE_DIR)/g1000 TRACE_ROOT=$(G1000_DIR) \

@@ -80,8 +80,12 @@ slvt-share-top: $(TOP_PLACED).def
 # PORT TRACE AGAINST THE PRIOR RTL
 # The present bench runs the sustained workload on the RTL of PRIOR_RTL and on the RTL of
 # TRACE_CURRENT (the checkout), and every port must agree in every clk cycle. The prior RTL is the
-# first that passed every testbench run.
+# first that passed every testbench run. Its copy gets the repairs of the scanner's pending-credit bit
+# and of the walker's start (PRIOR_REPAIRS) before the run, so that the ports may differ only where
+# the checkout differs from the prior RTL by more than those repairs.
 PRIOR_RTL ?= 67f8c68
+PRIOR_REPAIRS ?= tests/cases/trace_compare/scan_pending_credit.patch tests/cases/trace_compare/walk_start_owns.patch
+REPAIR_PATCH = patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=-
 TRACE_CURRENT ?= $(CURDIR)
 TRACE_DIR := $(FLOW_BUILD)/trace
 TRACE_RUN ?= workload
@@ -136,9 +140,31 @@ trace-compare: $(TB_DIR)/voq_icg_model.sv
 	mkdir -p $(TRACE_DIR)/prior
 	git archive $(PRIOR_RTL) rtl | tar -x -C $(TRACE_DIR)/prior
 	git rev-parse $(PRIOR_RTL) > $(TRACE_DIR)/prior/commit
+	for repair in $(PRIOR_REPAIRS); do $(REPAIR_PATCH) -d $(TRACE_DIR)/prior < $$repair || exit 1; done
 	$(MAKE) --no-print-directory trace-run TRACE_FOLDER=$(TRACE_DIR)/prior TRACE_ROOT=$(TRACE_DIR)/prior
 	$(MAKE) --no-print-directory trace-run TRACE_FOLDER=$(TRACE_DIR)/current TRACE_ROOT=$(TRACE_CURRENT)
 	tclsh scripts/trace_compare.tcl $(TRACE_DIR)/prior/$(TRACE_RUN).log $(TRACE_DIR)/current/$(TRACE_RUN).log
+
+# EACH REPAIR'S SHARE
+# The prior RTL with no repair and with each of PRIOR_REPAIRS alone, each against the checkout. A
+# trace may differ here, but every run must end with a bench verdict and a comparable trace.
+.PHONY: trace-compare-repairs
+trace-compare-repairs: $(TB_DIR)/voq_icg_model.sv
+	@[ -n "$(PRIOR_RTL)" ] || { echo "trace-compare-repairs: PRIOR_RTL names no commit"; exit 1; }
+	rm -rf $(TRACE_DIR)/repairs
+	$(MAKE) --no-print-directory trace-run TRACE_FOLDER=$(TRACE_DIR)/repairs/current TRACE_ROOT=$(TRACE_CURRENT)
+	@failed=; for repair in none $(PRIOR_REPAIRS); do \
+	  name=$$(basename $$repair .patch); folder=$(TRACE_DIR)/repairs/$$name; \
+	  mkdir -p $$folder; git archive $(PRIOR_RTL) rtl | tar -x -C $$folder || exit 1; \
+	  [ $$repair = none ] || $(REPAIR_PATCH) -d $$folder < $$repair > $$folder.patch.log || { cat $$folder.patch.log; exit 1; }; \
+	  $(MAKE) --no-print-directory trace-run TRACE_FOLDER=$$folder TRACE_ROOT=$$folder > $$folder.build.log 2>&1 \
+	    || { tail -5 $$folder.build.log; exit 1; }; \
+	  verdict=$$(tclsh scripts/trace_compare.tcl $$folder/$(TRACE_RUN).log $(TRACE_DIR)/repairs/current/$(TRACE_RUN).log 2>&1); \
+	  echo "$$verdict" | sed "s/^trace_compare:/$$name:/"; \
+	  echo "$$verdict" | grep -q 'cycles identical at every port$$\|first difference at cycle\|then the [a-z]* run ends$$' \
+	    || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "trace-compare-repairs: not compared:$$failed"; exit 1; fi
 
 # The file lists are read when the run starts, after the prior RTL has been unpacked
 .PHONY: trace-run

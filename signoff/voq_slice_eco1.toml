@@ -17,16 +17,16 @@ figure = "eco_cells"
 value = "cells_added + cells_moved"
 max = 400
 
-# The routed base slice counts 2,726 registers in its own sign-off (figure registers), and the
+# The routed base slice counts 2,728 registers in its own sign-off (figure registers), and the
 # change adds the twelve flops of the loss counts
 [[goal]]
 figure = "registers"
-max = 2738
+max = 2740
 
-# The change's own flops, from the synthesized eco1 slice against the base's 2,726
+# The change's own flops, from the synthesized eco1 slice against the base's 2,728
 [[goal]]
 figure = "eco_flops"
-value = "registers - 2726"
+value = "registers - 2728"
 max = 12
 
 # Cells other than the new flops, added less removed. The figure holds the buffers of timing repair
@@ -34,4 +34,4 @@ max = 12
 # the logic gates alone under 80.
 [[goal]]
 figure = "eco_net_cells"
-value = "cells_added - cells_removed - (registers - 2726)"
+value = "cells_added - cells_removed - (registers - 2728)"

@@ -23,13 +23,13 @@ figure = "eco_cells"
 value = "cells_added + cells_moved + cells_removed"
 max = 0
 
-# The synthesized eco2 slice counts eco1's 2,738 registers and the hold bit. The layout takes that
+# The synthesized eco2 slice counts eco1's 2,740 registers and the hold bit. The layout takes that
 # register from a spare flop, so it has no flop more than eco1's (make spare-cells).
 [[goal]]
 figure = "registers"
-max = 2739
+max = 2741
 
 [[goal]]
 figure = "eco_flops"
-value = "registers - 2738"
+value = "registers - 2740"
 max = 1

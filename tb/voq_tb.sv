@@ -1029,7 +1029,7 @@ module voq_tb;
       "stress": begin max_cycles = 20000; test_stress(); end
       "ring": begin max_cycles = 40000; test_ring(); end
       "errors": begin max_cycles = 20000; test_errors(); end
-      "directed_a": begin max_cycles = 20000; test_directed_a(); end
+      "directed_a": begin max_cycles = 80000; test_directed_a(); end
       "directed_b": begin max_cycles = 30000; test_directed_b(); end
       "directed_c": begin max_cycles = 90000; test_directed_c(); end
       "scan_window": begin max_cycles = 16000; test_scan_window(); end
@@ -2027,6 +2027,14 @@ module voq_tb;
     drain(6000);
     last_chunk_cases();
     drain(2000);
+
+    // Credits beside QB head writes, walk starts under table load, and time base loads
+    credit_write_cases();
+    drain(2000);
+    start_load_cases();
+    drain(2000);
+    load_jump_cases();
+    drain(4000);
     model.final_check(1);
   endtask
 
@@ -2236,6 +2244,178 @@ module voq_tb;
   // and heads of YOUNG_CLASS never age within a run.
   localparam int AGED_CLASS = 12;
   localparam int YOUNG_CLASS = 11;
+
+  // A credit at S - 6 to S - 4 is seen by the judgement at S, also when links into empty queues of the
+  // slice just before it hold the QB write port, so that the credit waits as a pending bit and is
+  // written around the scanner's read. Each trial queue holds two chunks past their age limit, and
+  // its last credit before this one is the time base load, more than its window earlier. None may be
+  // flushed at S.
+  task automatic credit_write_cases();
+    longint base;
+    int trials;
+    aging_setup('h3000, 9, 1100, 520, 1200, base);
+    trials = 27;
+    trial_next = 0;
+    for (int i = 0; i < trials; i++)
+      fork
+        begin
+          int index;
+          index = trial_next;
+          trial_next++;
+          credit_write_trial(index, base + 8 * (4 * index + 1));
+        end
+      join_none
+    wait fork;
+    for (int s = 0; s < SLICES; s++) set_aging(s, 0);
+  endtask
+
+  task automatic credit_write_trial(int index, longint scan);
+    int slice;
+    int queue_id;
+    int empty_queues[3];
+    int credit_offset;
+    int links;
+    int link_offset;
+    longint last;
+    slice = index % SLICES;
+    queue_id = slice * 128 + 4 * index + 1;
+    empty_queues[0] = slice * 128 + 4 * index;
+    empty_queues[1] = slice * 128 + 4 * index + 2;
+    empty_queues[2] = slice * 128 + 4 * index + 3;
+    credit_offset = 4 + index % 3;
+    links = 1 + (index / 3) % 3;
+    link_offset = credit_offset + index / 9;
+    at_edge(scan - 400);
+    link_many(queue_id, 2, now_low() - 20, 9);
+
+    // Links from S - link_offset on, the credit at S - credit_offset
+    last = model.max2(scan - link_offset + links - 1, scan - credit_offset);
+    for (longint e = scan - link_offset; e <= last; e++) begin
+      at_edge(e);
+      if (e - (scan - link_offset) < links) begin
+        if (link_fifo.size() > (link_taken ? 1 : 0)) model.fail($sformatf("link port busy at edge %0d", e));
+        void'(link_chunk(empty_queues[e - (scan - link_offset)], now_high(), YOUNG_CLASS));
+      end
+      if (e == scan - credit_offset) begin
+        if (credit_fifo.size() > 0) model.fail($sformatf("credit port busy at edge %0d", e));
+        credit(queue_id, 1);
+      end
+    end
+    model.forbid_flush(queue_id, scan + 1000,
+                       $sformatf("queue read at S = %0d flushed, though credited at S - %0d beside %0d %0s into empty queues from S - %0d",
+                                 scan, credit_offset, links, links > 1 ? "links" : "link", link_offset));
+    at_edge(scan + 8);
+    if (model.credit_cycles[queue_id].size() == 0 || model.credit_cycles[queue_id][$] != scan - credit_offset)
+      model.fail($sformatf("credit to queue %0d not transferred at edge %0d", queue_id, scan - credit_offset));
+    for (int b = 0; b < links; b++)
+      if (model.records[empty_queues[b]].size() == 0
+          || model.records[empty_queues[b]][$].link_cycle != scan - link_offset + b)
+        model.fail($sformatf("link to queue %0d not transferred at edge %0d", empty_queues[b], scan - link_offset + b));
+    at_edge(scan + 1000);
+    if (returns_between(queue_id, scan, scan + 1000) != 0)
+      model.fail($sformatf("queue %0d read at S = %0d: flushed from edge %0d, though credited at S - %0d", queue_id, scan,
+                           first_return(queue_id, scan, scan + 1000), credit_offset));
+  endtask
+
+  // A flush that starts while dequeues of and links to six other queues of the slice keep QA busy.
+  // The queue itself is dequeued at S + 1 or S + 2 and a chunk is linked to it one edge later. Where
+  // the dequeue finds the flush begun (FLUSHING), the link comes after the start, so the flush takes
+  // the three chunks of its snapshot and the linked chunk stays in the queue.
+  int start_load_flushing;
+
+  task automatic start_load_cases();
+    longint base;
+    start_load_flushing = 0;
+    for (int round = 0; round < 4; round++) begin
+      aging_setup('h5000 + 'h1000 * round, 9, 1100, 700, 1200, base);
+      trial_next = 0;
+      for (int s = 0; s < SLICES; s++)
+        fork
+          begin
+            int index;
+            index = trial_next;
+            trial_next++;
+            start_load_trial(index, round, base + 8 * (12 * index + 2));
+          end
+        join_none
+      wait fork;
+      for (int s = 0; s < SLICES; s++) set_aging(s, 0);
+      drain(2000);
+    end
+    $display("BENCH INFO walk starts under table load: %0d dequeues found the flush begun", start_load_flushing);
+  endtask
+
+  task automatic start_load_trial(int slice, int round, longint scan);
+    int queue_id;
+    int others[6];
+    int lead;
+    int deq_offset;
+    int late_chunk;
+    longint accept;
+    longint late_link;
+    longint last;
+    int count;
+    queue_id = slice * 128 + 12 * slice + 2;
+    for (int j = 0; j < 6; j++) others[j] = slice * 128 + (12 * slice + 42 + j) % 128;
+    lead = (slice + round) % 5 - 2;
+    deq_offset = 1 + (slice + round) % 2;
+    late_chunk = -1;
+    at_edge(scan - 600);
+    link_many(queue_id, 3, now_low() - 20, 9);
+    for (int j = 0; j < 6; j++) link_many(others[j], 3, now_high(), YOUNG_CLASS);
+
+    // Table load from S + lead, the dequeue at S + deq_offset and the link one edge later
+    last = model.max2(scan + lead + 9, scan + deq_offset + 1);
+    for (longint e = scan + model.min2(lead, deq_offset); e <= last; e++) begin
+      at_edge(e);
+      if (e >= scan + lead && e <= scan + lead + 9) begin
+        if ((e - scan - lead) % 2 == 1) dequeue(others[(e - scan - lead) % 6]);
+        else void'(link_chunk(others[(e - scan - lead) % 6], now_high(), YOUNG_CLASS));
+      end
+      if (e == scan + deq_offset) dequeue(queue_id);
+      if (e == scan + deq_offset + 1) late_chunk = link_chunk(queue_id, now_high(), YOUNG_CLASS);
+    end
+    at_edge(scan + 300);
+
+    accept = deq_accepts[queue_id].size() > 0 ? deq_accepts[queue_id][$] : -1;
+    late_link = -1;
+    foreach (model.records[queue_id][i])
+      if (model.records[queue_id][i].chunk == late_chunk) late_link = model.records[queue_id][i].link_cycle;
+    if (accept < scan || last_desc_cycle[queue_id] < accept || late_link < 0) begin
+      model.fail($sformatf("queue %0d read at S = %0d: dequeue or late link missing", queue_id, scan));
+      return;
+    end
+    if (last_desc[queue_id][53:52] != STATUS_FLUSHING || late_link <= accept) return;
+    start_load_flushing++;
+    count = drop_history[queue_id].size() > 0 ? drop_history[queue_id][$][31:22] : 0;
+    if (count != 3 || model.owner[late_chunk] == null || model.owner[late_chunk].queue_id != queue_id)
+      model.fail($sformatf("queue %0d read at S = %0d: dequeue at edge %0d got FLUSHING, yet the chunk linked at edge %0d %0s (flush of %0d, snapshot 3)",
+                           queue_id, scan, accept, late_link,
+                           model.owner[late_chunk] == null ? "was returned by the flush" : "stayed", count));
+  endtask
+
+  // Time base loads that jump the count 0x1000 to 0x1FFF ahead, forty of them at random moments.
+  // Every queue holds a chunk past its age limit with a window of 0x800, and each load sets the last
+  // credit time of every queue to the new count, so no queue may be flushed.
+  task automatic load_jump_cases();
+    int count;
+    set_time_base(900, 'h1000);
+    count = 'h1000;
+    for (int s = 0; s < SLICES; s++) begin
+      set_class(s, 13, 0, 'h800);
+      set_aging(s, 1);
+    end
+    for (int q = 0; q < QUEUES; q++) void'(link_chunk(q, now_low() - 20, 13));
+    wait_links();
+    for (int q = 0; q < QUEUES; q++) model.forbid_flush(q, cycle + 30000, "queue flushed after a time base load, which sets every queue's last credit time");
+    for (int k = 0; k < 40; k++) begin
+      count = (count + 'h1000 + $urandom_range('hFFF)) & 'hFFFF;
+      ring_write(8, 1, count);
+      clock_cycles($urandom_range(400, 50));
+    end
+    clock_cycles(1200);
+    for (int s = 0; s < SLICES; s++) set_aging(s, 0);
+  endtask
 
   // A link at a chosen edge, on a link port that holds nothing else
   task automatic link_at(int queue_id, int chunk, int timestamp, int class_id, longint target);

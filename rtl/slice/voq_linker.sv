@@ -70,7 +70,8 @@ module voq_linker (
   assign parity_good = !(^{head_data[42], head_data[21:0]}) && !(^{head_data[43], head_data[41:22]});
   assign slice_good = (head_data[21:19] == head_data[9:7]);
 
-  // A link waits while a dequeue or a walk end of its queue lies between its QA read and write.
+  // A link waits while a dequeue or a walk end of its queue lies between its QA read and write, and
+  // while a flush of its queue is selected and has not yet read its snapshot count.
   assign locked = head_waits
                || (deq_read_busy && deq_read_queue == queue)
                || (deq_write_busy && deq_write_queue == queue)

@@ -27,7 +27,7 @@ module voq_scanner (
   output logic [3:0]  judge_class,
   input  logic [14:0] age_limit,
   input  logic [14:0] starve_window,
-  input  logic        pending_credit,
+  input  logic        pending_credit,     // pending-credit bit of scan_queue
   input  logic        aged,
   input  logic        old_credit,
   input  logic        aging_enable,
@@ -45,12 +45,14 @@ module voq_scanner (
   logic [6:0]  read_queue;
   logic        read_occupied;
   logic        read_cancel;
+  logic        read_pending;
   logic [15:0] age_difference;
   logic [15:0] starve_difference;
 
   logic        judge_valid;        // stage 2: limits and decision
   logic        judge_occupied;
   logic        judge_cancel;
+  logic        judge_pending;
   logic [15:0] judge_age;
   logic [15:0] judge_starve;
 
@@ -80,7 +82,9 @@ module voq_scanner (
 
   assign table_request = init_done && due;
 
-  // A credit, a head change or a time load at the read edge or later cancels the judgement.
+  // A credit, a head change or a time load at the read edge or later cancels the judgement. The
+  // pending-credit bit is taken in the read cycle: a bit that drains at the read edge or the next
+  // one writes a row that the read has already passed.
   assign cancel_at_read = time_load
                        || (credit_valid && credit_queue == scan_queue)
                        || (head_change && head_change_queue == scan_queue);
@@ -92,6 +96,7 @@ module voq_scanner (
       read_queue <= '0;
       read_occupied <= 1'b0;
       read_cancel <= 1'b0;
+      read_pending <= 1'b0;
     end else begin
       read_valid <= table_issue;
       if (table_issue) begin
@@ -99,6 +104,7 @@ module voq_scanner (
         read_queue <= scan_queue;
         read_occupied <= scan_occupied;
         read_cancel <= cancel_at_read;
+        read_pending <= pending_credit;
       end
     end
   end
@@ -118,6 +124,7 @@ module voq_scanner (
       judge_queue <= '0;
       judge_occupied <= 1'b0;
       judge_cancel <= 1'b0;
+      judge_pending <= 1'b0;
       judge_age <= '0;
       judge_starve <= '0;
       judge_class <= '0;
@@ -127,6 +134,7 @@ module voq_scanner (
         judge_queue <= read_queue;
         judge_occupied <= read_occupied;
         judge_cancel <= cancel_in_read;
+        judge_pending <= read_pending;
         judge_age <= (age_difference >= 16'hFF00) ? 16'd0 : age_difference;
         judge_starve <= starve_difference;
         judge_class <= qb_head_class;
@@ -145,8 +153,8 @@ module voq_scanner (
                || (deq_read_busy && deq_read_queue == judge_queue);
 
   assign over_age = judge_occupied && (judge_age > {1'b0, age_limit});
-  assign old_starve = !pending_credit && judge_starve[15];
-  assign over_window = !pending_credit && (judge_starve > {1'b0, starve_window});
+  assign old_starve = !judge_pending && judge_starve[15];
+  assign over_window = !judge_pending && (judge_starve > {1'b0, starve_window});
 
   assign set_aged = judge_valid && !cancel && over_age;
   assign set_old_credit = judge_valid && !cancel && old_starve;

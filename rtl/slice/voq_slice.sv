@@ -143,7 +143,7 @@ module voq_slice #(
   logic [3:0]  judge_class;
   logic [14:0] age_limit;
   logic [14:0] starve_window;
-  logic        judge_pending;
+  logic        scan_pending;
   logic        judge_aged;
   logic        judge_old_credit;
   logic        aging_enable;
@@ -394,7 +394,7 @@ module voq_slice #(
     .judge_class       (judge_class),
     .age_limit         (age_limit),
     .starve_window     (starve_window),
-    .pending_credit    (judge_pending),
+    .pending_credit    (scan_pending),
     .aged              (judge_aged),
     .old_credit        (judge_old_credit),
     .aging_enable      (aging_enable),
@@ -417,8 +417,8 @@ module voq_slice #(
     .port_busy      (head_write),
     .write          (credit_write),
     .write_queue    (credit_write_queue),
-    .lookup_queue   (judge_queue),
-    .lookup_pending (judge_pending)
+    .lookup_queue   (scan_queue),
+    .lookup_pending (scan_pending)
   );
 
   // QUEUE STATE

@@ -128,8 +128,10 @@ module voq_walker #(
   assign write_head_fields = (write_count != 10'd0);
 
   // FLUSH STATE
+  // The flush starts at the selection, where dequeues get FLUSHING, so links of the queue wait from
+  // there until the walker's QA read has taken the snapshot count.
   assign active = (state != IDLE) && (state != REPORT);
-  assign owns = (state == LAST_READ) || (state == LAST_DATA) || (state == END_READ) || (state == END_DATA) || (state == END_WRITE);
+  assign owns = (state == START) || (state == LAST_READ) || (state == LAST_DATA) || (state == END_READ) || (state == END_DATA) || (state == END_WRITE);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
