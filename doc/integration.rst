@@ -356,8 +356,8 @@ block up as follows:
 #. Wait until STATUS of the top reads bit 8 set (all slice sweeps finished). ``link_ready`` and
    ``deq_req_ready`` rise at the same time.
 #. Write TICK if it differs from 900.
-#. Write TIME with the ingress core's count. This marks a credit at the new count on every queue,
-   so no queue looks starved from the jump.
+#. Write TIME with the ingress core's count. This sets the last credit time of every queue to the
+   new count, so no queue looks starved from the jump.
 #. Program AGE_LIMIT and STARVE_WINDOW of every class in every slice, all below 0x7FFF.
 #. Wait until the chunk-return receiver has sent every ``ret_credit`` pulse it owed from before the
    reset. Until then a return port could send more chunks than the receiver has room for. The

@@ -237,11 +237,17 @@ linked behind it. A PARITY descriptor is the only sign of a bad entry:
 
 The queue tables have no parity.
 
-Without contention the descriptor is valid five cycles after the request's transfer edge, and at
-most six. A request is held up by a bank read of the walker only in the ``eco1`` revision, by a
-link or dequeue of the same queue in the two cycles before, by an earlier link of the same queue
-still held at the link port, by a link that rewrites the entry it reads, and by a full descriptor
-path.
+The descriptor is valid five cycles after the request's transfer edge unless the request is held
+up. It is held up by:
+
+- a bank read of the walker, only in the ``eco1`` revision
+- a link or dequeue of the same queue in the two cycles before
+- an earlier link of the same queue still held at the link port
+- a link that rewrites the entry it reads
+- a full descriptor path
+- the linker, the walker or the scanner of its slice, one cycle each time one of them takes the QA
+  or QB read port after losing it three cycles in a row
+- a hold-up of an earlier request, since descriptors leave in request order
 
 Credits
 ~~~~~~~
@@ -287,8 +293,8 @@ rejected links.
 Cell bus
 ~~~~~~~~
 
-``cell_out`` equals ``cell_in`` of two cycles earlier, in every mode and through both resets. It has
-no reset. After power-up its first two outputs are unknown.
+``cell_out`` equals ``cell_in`` of two cycles earlier, in the functional mode and through both
+resets. It has no reset. After power-up its first two outputs are unknown.
 
 Register ring
 -------------
@@ -325,10 +331,10 @@ frame in, and either forwards it or answers it.
 A response, and a request whose hop count is not 0, is forwarded with its hop count reduced by one
 (a response unchanged). A request with a hop count of 0 is ours. The register access is performed in
 the ``clk`` domain and the frame comes back on ``ring_out`` as a response, with the same tag, write
-bit and address. Its data word is the value read, or the data written. The node holds one frame at a
-time. ``ring_in_ready`` is high for both words of a frame, and low from the transfer of its data word
-until the last word of the forwarded frame or of the response has left on ``ring_out``. Frames leave
-in the order in which they arrived.
+bit and address, and hop count 0. Its data word is the value read, or the data written. The node
+holds one frame at a time. ``ring_in_ready`` is high for both words of a frame, and low from the
+transfer of its data word until the last word of the forwarded frame or of the response has left on
+``ring_out``. Frames leave in the order in which they arrived.
 
 An address is mapped when its target is 0 to 7 (that slice) or 8 (the top) and the register exists.
 Any other address answers with error 1. A read then returns 0 and a write changes nothing.
@@ -430,11 +436,13 @@ queues in turn and reaches each one at least once every 4096 cycles under any tr
 - The queue is aged when it holds a chunk and age > AGE_LIMIT[head class]. Once seen, this stays
   until the head changes (a dequeue, the end of a flush, or a link into the empty queue).
 - The queue is starved when starve > STARVE_WINDOW[head class], judged against the current head's
-  class at every visit, or when a starve of 0x8000 or more has been seen since the last credit.
-  Empty queues are visited too, so that this record does not miss a wrap while a queue is empty.
+  class at every visit, or when a starve of 0x8000 or more has been seen since the last credit
+  arrival. Empty queues are visited too, so that this record does not miss a wrap while a queue is
+  empty.
 - A queue that is aged and starved, in a slice whose CTRL aging enable is set, is put on its
   slice's pending-flush list unless it is there already. The list holds PENDING_FLUSH_ENTRIES
-  queues. When it is full the queue is judged again on a later visit.
+  queues. When it is full the queue is judged again on a later visit. Clearing the enable leaves
+  waiting entries on the list, and they are flushed.
 
 Entries wait in list order. A credit to a waiting queue removes it from the list, and so does a
 dequeue. A credit or a head change between the scanner's read and the list insertion cancels the
@@ -518,9 +526,11 @@ finished its table sweep, no port of that domain accepts a transfer.
 ``link_ready`` and ``deq_req_ready`` fall as soon as ``rst_n`` falls. ``deq_desc_valid``,
 ``ret_valid`` and ``drop_valid`` are low from the first rising edge of ``clk`` at which ``rst_n`` is
 low. When ``rst_n`` rises between two edges, inputs are taken from the fifth rising edge after it,
-and credit events and ``ret_credit`` pulses before that edge are ignored. ``ring_in_ready`` falls as
-soon as ``ring_rst_n`` falls. When ``ring_rst_n`` rises between two edges, ``ring_in_ready`` is high
-from the third rising edge of ``ring_clk``, so the first word can be taken at the fourth.
+and credit events and ``ret_credit`` pulses before that edge are ignored. That edge is the sixth
+when ``rst_n`` rises too close before an edge for the reset synchronizer to take it there.
+``ring_in_ready`` falls as soon as ``ring_rst_n`` falls. When ``ring_rst_n`` rises between two
+edges, ``ring_in_ready`` is high from the third rising edge of ``ring_clk``, so the first word can
+be taken at the fourth.
 
 After reset every valid and ready output is known. ``deq_desc_data``, ``ret_chunk``, ``drop_data``
 and ``ring_out_data`` are unknown until their port's first transfer after power-up.
@@ -530,15 +540,21 @@ and ``ring_out_data`` are unknown until their port's first transfer after power-
 - Every queue is empty, the pending-flush lists are empty, registers return to their reset values,
   the return credit counters return to 8 and the count to 0. Aging is off.
 - After release each slice sweeps its tables for 128 cycles. ``link_ready`` and ``deq_req_ready``
-  stay low until every slice has finished, about 130 cycles. Credits during the sweep are recorded.
-  Credit events and ``ret_credit`` pulses during the reset itself are ignored.
+  stay low until every slice has finished. They rise at the 133rd rising edge of ``clk`` after
+  ``rst_n`` rises, 128 edges after the edge that takes the first inputs, so at the 134th when that
+  edge is the sixth, and at the 131st with ``test_mode`` high. Credits during the sweep are
+  recorded. Credit events and ``ret_credit`` pulses during the reset itself are ignored.
 - Descriptors, returns and drop reports in flight are lost.
 - A ring request that the node has handed to the ``clk`` domain and that is not yet answered is
-  performed after the reset ends, on the reset state, and answered then. The ring forwards other
-  frames throughout.
+  performed after the reset ends, on the reset state, and answered then. One whose access was made
+  before the reset, and whose acknowledge had already reached the ``ring_clk`` domain, is answered
+  with the result of that access, and the reset then undoes a write as it does any other. After a
+  ``rst_n`` shorter than two ``ring_clk`` periods, such an access may be performed once more after
+  the reset. The ring forwards other frames throughout.
 - The ingress core's count does not restart. Software loads TIME, waits until the receiver has given
   back every return credit it owed from before the reset, and then sets the aging enables. Loading
-  TIME marks a credit at the new count on every queue.
+  TIME sets the last credit time of every queue to the new count. The load is no credit arrival, so
+  a record of a starve of 0x8000 or more and the waiting entries of the pending-flush lists stay.
 
 ``ring_rst_n`` alone:
 
