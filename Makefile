@@ -60,7 +60,7 @@ SIGNOFF_CONFIGS := voq_slice voq_top voq_slice_eco1 voq_top_eco1 voq_slice_eco2 
 	voq_top_g1000
 OWN_CHECKS := check-targets-slice check-targets-top slvt-share-slice slvt-share-top scan-shift-slice \
 	scan-shift-top trace-compare flat-timing bench-four-state eco1-equiv-layout eco1-flat-timing \
-	eco1-scan-shift eco1-bench-four-state eco1-size check-handoff exceptions-top hold-buffers-slice \
+	eco1-scan-shift eco1-bench-four-state eco1-size check-handoff check-handoff-sdc-faults exceptions-top hold-buffers-slice \
 	check-port-budgets eco1-check-port-budgets walk-loop clock-arrivals-slice sram-clock-energy \
 	sram-clock-energy-eco1 spare-cells spare-cells-top eco2-equiv-layout eco2-flat-timing \
 	eco2-scan-shift eco2-bench-four-state eco2-trace-compare eco2-check-port-budgets eco2-route-changes \

@@ -32,9 +32,10 @@ File                                             Source
 ``voq_top_{slow,fast,typical}.clock``            the mean clock arrival at the top's registers, per clock
 ``voq_top.v``, ``voq_slice.v``                   each level's routed netlist
 ``voq_top.spef``, ``voq_slice.spef``             each level's extraction; one set serves every corner
-``voq_top.sdc``, ``voq_slice.sdc``               the constraint files; ``SIGNOFF_MODE`` set to ``func`` or
-                                                 ``shift`` selects the mode, and without it the flow's
-                                                 mode
+``voq_top.MODE.CORNER.sdc``,                     each level's constraints for one mode (``func`` or
+``voq_slice.MODE.CORNER.sdc``                    ``shift``) and one corner (``slow``, ``fast`` or
+                                                 ``typical``), written from the routed database (see
+                                                 Constraints)
 ``voq_slice.lef``, ``voq_slice_*.lib``,          the slice's own abstract and timing views, as the top
 ``voq_slice_*.clock``                            reads them
 ===============================================  ==========================================================
@@ -42,6 +43,43 @@ File                                             Source
 For ``base`` the top comes from ``build/voq_top`` and the slice from ``build/voq_slice``. For
 ``eco1`` the top is the ``base`` top's database copied to ``build/eco1/voq_top`` with the changed
 slices' GDS and views, and the slice comes from ``build/eco1/voq_slice``.
+
+Constraints
+-----------
+
+Each hand-off folder holds twelve constraint files, one for each level, mode and corner (for example
+``voq_top.func.slow.sdc``). ``make handoff`` writes them from the revision's routed database, its
+parasitics and the corner's libraries, after reading our constraint files as sign-off does
+(``flow/scripts/handoff_sdc.tcl``). A file sources nothing and reads no variable, so ``read_sdc`` of
+that one file is all that a session needs.
+
+=========  =================================================================================
+Mode       Constraints
+=========  =================================================================================
+``func``   ``clk`` at 1111.1 ps (1000.0 ps in ``g1000``) and ``ring_clk`` at 4 ns.
+           ``scan_en`` and ``test_mode`` are held low.
+``shift``  Both clocks at 10 ns. The top holds ``scan_en``, ``test_mode``, ``rst_n`` and
+           ``ring_rst_n`` high, and the slice holds ``scan_en`` high.
+=========  =================================================================================
+
+To time one level at one corner, read the corner's cell and SRAM libraries (at the top also
+``voq_slice.lef`` and ``voq_slice_CORNER.lib`` of the same folder), then ``LEVEL.v`` with
+``LEVEL.spef``, and then ``LEVEL.MODE.CORNER.sdc``. The files assume on-chip variation analysis.
+
+Every port budget carries ``-reference_pin`` on the clock pin of one of our registers, the one nearest
+the mean clock arrival at that corner, so it counts from the mean arrival as sign-off counts it. The
+file's header names the register for each clock and gives the mean. The register differs between
+corners, and with it the clock path that the reference shares with each port's register, so a file
+must be read at its own corner: read at FF, the SS files' registers move port slacks by up to 13.9 ps.
+The pin names are those of the netlist in the same folder. Each exception and case analysis has the
+reason from our constraint files in the comment above it.
+
+``make check-handoff-sdc`` (part of ``make check-handoff``) reads each file alone in a fresh session
+on the folder's netlist and SPEF, with no sign-off mode set, and refuses a file that sources another
+or names the environment or ``/opt``. It compares the worst setup and hold slack from every input, to
+every output and of every path group with a second session that reads our constraint files as
+sign-off does, and requires them to agree to 0.001 ps. ``make check-handoff-sdc-faults`` sees it fail
+on a slice file without its reference pins (by up to 218.3 ps) and refuse one that sources a file.
 
 Revisions
 ---------
@@ -237,7 +275,8 @@ Ports
 A budget is the time outside the block, counted from the mean clock arrival at our registers. For an
 input it is the latest arrival at our pin, and for an output the time that the chip takes from our
 pin to its register, setup included. Every port has 0 as its shortest delay (hold), is driven by a
-``BUFx4_ASAP7_75t_L`` and loaded with 5 fF in our timing (``constraints/voq_top.sdc``).
+``BUFx4_ASAP7_75t_L`` and loaded with 5 fF in our timing (``constraints/voq_top.sdc`` and the
+hand-off constraints).
 
 .. list-table::
    :header-rows: 1
@@ -423,13 +462,14 @@ View                      ``eco1`` against ``base``
 ``voq_slice`` SPEF        differs on the 534 rerouted nets
 ``voq_slice`` LEF         same file
 ``voq_slice`` Liberty     differs (insertion delay 183.8 against 183.6 ps at SS)
-SDC                       same constraints
+SDC                       the top's files are the same, the slice's name another reference
+                          register at each corner
 Scan chains               the slice's chains hold 12 flops more in all (see Scan)
 ========================  ================================================================
 
 The figures are those of R3r (the frozen check of ``voq_slice_eco1`` and the views of
-``make handoff``). Compared as files, the ``voq_top`` netlist, SPEF and LEF, the slice's LEF and
-both constraint files of R3r's hand-off views are the same in both revisions, and the top's GDS and
+``make handoff``). Compared as files, the ``voq_top`` netlist, SPEF and LEF and the slice's LEF
+of R3r's hand-off views are the same in both revisions, and the top's GDS and
 Liberty and the slice's netlist, SPEF and Liberty differ. The model check gave the same worst
 figures for both revisions to 0.01 ps.
 
@@ -453,7 +493,7 @@ Release 2.0 adds a faster grade of the block, ``g1000``: the function of ``eco2`
 ``clk``, for the same site. Its outline (396.144 x 198.45 um), signal pins (name, layer and
 rectangle), supply pins and slice places are release 1.2's (``make check-same-site``), so the chip's
 floorplan takes either grade. Its views are in ``build/handoff/g1000`` under the same file names,
-with the grade's constraint files beside the 900 MHz ones that they read. The grade's engineering
+and its constraint files are written from the grade's own as the 900 MHz ones are. The grade's engineering
 notes give its runs. The figures below are those of the record run R8r, which signed off both of the
 grade's configurations on release 2.1's layouts, unless another run is named; release 2.1 changes
 the grade's layouts and its slice's port budgets inside the block, and no view's ports or pins.
@@ -479,9 +519,9 @@ the grade's layouts and its slice's port budgets inside the block, and no view's
      - 1.6 ns on ``ring_clk``
      - the same
    * - Constraints
-     - ``voq_top.sdc``, ``voq_slice.sdc``
-     - ``voq_top_g1000.sdc`` and ``voq_slice_g1000.sdc``, which read the 900 MHz files from their
-       own folder; keep the four together
+     - ``voq_top.MODE.CORNER.sdc``, ``voq_slice.MODE.CORNER.sdc``
+     - the same names, written from the grade's constraints with a 1000.0 ps ``clk`` and the
+       grade's budgets; they are not interchangeable with the 900 MHz files
    * - Timing views
      - ``voq_top_{slow,fast,typical}.lib`` of each revision
      - the grade's own, written from its routed top in the same way; they are not interchangeable

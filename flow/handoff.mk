@@ -8,10 +8,9 @@ HANDOFF_ECO1 := $(HANDOFF_DIR)/eco1
 HANDOFF_ECO2 := $(HANDOFF_DIR)/eco2
 HANDOFF_G1000 := $(HANDOFF_DIR)/g1000
 HANDOFF_CORNERS := slow fast typical
-# The constraints that the views are written and checked with, and the files handed off with them; the
-# 1000 MHz grade's read the 900 MHz files beside them
+# The constraints that the views are written and checked with; the 1000 MHz grade's read the 900 MHz
+# files beside them
 HANDOFF_TOP_SDC = constraints/voq_top.sdc
-HANDOFF_SDC_FILES = constraints/voq_top.sdc constraints/voq_slice.sdc
 
 .PHONY: handoff handoff-base handoff-eco1 handoff-eco2 handoff-g1000 check-handoff check-handoff-base \
 	check-handoff-eco1 check-handoff-eco2 check-handoff-g1000 \
@@ -20,9 +19,9 @@ HANDOFF_SDC_FILES = constraints/voq_top.sdc constraints/voq_slice.sdc
 handoff: handoff-base handoff-eco1 handoff-eco2 handoff-g1000
 
 # $(call handoff_copies,TOP_FINAL,TOP_RESULTS,SLICE_FINAL,SLICE_RESULTS,SLICE_VIEWS,OUT_DIR) copies the
-# merged GDS, both levels' netlists and parasitics, the slice's own LEF and timing views as they stand,
-# and both levels' constraints as the sign-off reads them, one file for both modes
-handoff_copies = mkdir -p $(6) && cp $(HANDOFF_SDC_FILES) $(6)/ && \
+# merged GDS, both levels' netlists and parasitics, and the slice's own LEF and timing views as they
+# stand
+handoff_copies = mkdir -p $(6) && \
 	cp $(1)/voq_top.v $(3)/voq_slice.v $(6)/ && cp $(2)/6_final.spef $(6)/voq_top.spef && \
 	cp $(4)/6_final.spef $(6)/voq_slice.spef && cp $(5)/voq_slice.lef $(5)/voq_slice_*.lib $(5)/voq_slice_*.clock $(6)/ && \
 	cp $(1)/voq_top.gds $(6)/
@@ -36,50 +35,90 @@ top_views = mkdir -p $(3)/logs && for corner in $(HANDOFF_CORNERS); do \
 	|| { tail -20 $(3)/logs/views_$$corner.log; exit 1; }; \
 	done
 
+# HAND-OFF CONSTRAINTS
+# One file per level, mode and corner, written from the project's constraints as sign-off reads them:
+# the port budgets name the register clock pin nearest the mean clock arrival, which is another register
+# at each corner. The files read no other file, no variable and nothing of this machine.
+HANDOFF_SDC_MODES := func shift
+HANDOFF_SDC_SCRIPTS := flow/scripts/handoff_sdc.tcl flow/scripts/corner_libraries.tcl
+
+# $(call handoff_sdc,LEVEL,SDC,RESULTS_DIR,SLICE_VIEWS,OUT_DIR) writes one level's files, one session
+# each. The level's earlier files are removed first, so the last one written stands for them all, and
+# so are copies of the project's constraint files, which earlier hand-offs held.
+handoff_sdc = mkdir -p $(5)/logs && rm -f $(5)/$(1).*.sdc $(5)/$(1).*.sdc.part $(5)/$(1).sdc $(5)/$(1)_g1000.sdc && \
+	for mode in $(HANDOFF_SDC_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	env -u SIGNOFF_MODE -u SDC_NO_DRIVERS HANDOFF_SDC_LEVEL=$(1) HANDOFF_SDC_SOURCE=$(2) \
+	HANDOFF_SDC_DB=$(3)/6_final.odb HANDOFF_SDC_SPEF=$(3)/6_final.spef HANDOFF_SDC_SLICE=$(4) \
+	HANDOFF_SDC_MODE=$$mode HANDOFF_SDC_CORNER=$$corner HANDOFF_SDC_OUT=$(5)/$(1).$$mode.$$corner.sdc \
+	FLOW_HOME=$(FLOW_HOME) $(pnr_script) flow/scripts/handoff_sdc.tcl > $(5)/logs/sdc_$(1)_$${mode}_$$corner.log 2>&1 \
+	|| { tail -20 $(5)/logs/sdc_$(1)_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+
 # BASE
-$(HANDOFF_BASE)/voq_top.gds: $(TOP_FINAL)/voq_top.gds $(SLICE_FINAL)/voq_slice.gds $(SLICE_FINAL_VIEWS)/voq_slice.lef \
-		constraints/voq_top.sdc constraints/voq_slice.sdc
+$(HANDOFF_BASE)/voq_top.gds: $(TOP_FINAL)/voq_top.gds $(SLICE_FINAL)/voq_slice.gds $(SLICE_FINAL_VIEWS)/voq_slice.lef
 	$(call handoff_copies,$(TOP_FINAL),$(TOP_RESULTS),$(SLICE_FINAL),$(SLICE_RESULTS),$(SLICE_FINAL_VIEWS),$(@D))
 
 $(HANDOFF_BASE)/voq_top_typical.lib: $(TOP_FINAL)/voq_top.gds $(SLICE_FINAL_VIEWS)/voq_slice.lef \
 		flow/scripts/top_views.tcl flow/scripts/corner_libraries.tcl constraints/voq_top.sdc
 	$(call top_views,$(TOP_RESULTS),$(SLICE_FINAL_VIEWS),$(@D))
 
-handoff-base: $(HANDOFF_BASE)/voq_top.gds $(HANDOFF_BASE)/voq_top_typical.lib
+$(HANDOFF_BASE)/voq_slice.shift.typical.sdc: $(SLICE_FINAL)/voq_slice.gds $(HANDOFF_SDC_SCRIPTS) constraints/voq_slice.sdc
+	$(call handoff_sdc,voq_slice,constraints/voq_slice.sdc,$(SLICE_RESULTS),,$(@D))
+
+$(HANDOFF_BASE)/voq_top.shift.typical.sdc: $(TOP_FINAL)/voq_top.gds $(SLICE_FINAL_VIEWS)/voq_slice.lef \
+		$(HANDOFF_SDC_SCRIPTS) constraints/voq_top.sdc
+	$(call handoff_sdc,voq_top,constraints/voq_top.sdc,$(TOP_RESULTS),$(SLICE_FINAL_VIEWS),$(@D))
+
+handoff-base: $(HANDOFF_BASE)/voq_top.gds $(HANDOFF_BASE)/voq_top_typical.lib $(HANDOFF_BASE)/voq_slice.shift.typical.sdc \
+	$(HANDOFF_BASE)/voq_top.shift.typical.sdc
 
 # ECO 1
-$(HANDOFF_ECO1)/voq_top.gds: $(ECO1_TOP_FINAL)/voq_top.gds $(ECO1_FINAL)/voq_slice.gds $(ECO1_VIEWS)/voq_slice.lef \
-		constraints/voq_top.sdc constraints/voq_slice.sdc
+$(HANDOFF_ECO1)/voq_top.gds: $(ECO1_TOP_FINAL)/voq_top.gds $(ECO1_FINAL)/voq_slice.gds $(ECO1_VIEWS)/voq_slice.lef
 	$(call handoff_copies,$(ECO1_TOP_FINAL),$(ECO1_TOP_RESULTS),$(ECO1_FINAL),$(ECO1_RESULTS),$(ECO1_VIEWS),$(@D))
 
 $(HANDOFF_ECO1)/voq_top_typical.lib: $(ECO1_TOP_FINAL)/voq_top.gds $(ECO1_VIEWS)/voq_slice.lef \
 		flow/scripts/top_views.tcl flow/scripts/corner_libraries.tcl constraints/voq_top.sdc
 	$(call top_views,$(ECO1_TOP_RESULTS),$(ECO1_VIEWS),$(@D))
 
-handoff-eco1: $(HANDOFF_ECO1)/voq_top.gds $(HANDOFF_ECO1)/voq_top_typical.lib
+$(HANDOFF_ECO1)/voq_slice.shift.typical.sdc: $(ECO1_FINAL)/voq_slice.gds $(HANDOFF_SDC_SCRIPTS) constraints/voq_slice.sdc
+	$(call handoff_sdc,voq_slice,constraints/voq_slice.sdc,$(ECO1_RESULTS),,$(@D))
+
+$(HANDOFF_ECO1)/voq_top.shift.typical.sdc: $(ECO1_TOP_FINAL)/voq_top.gds $(ECO1_VIEWS)/voq_slice.lef \
+		$(HANDOFF_SDC_SCRIPTS) constraints/voq_top.sdc
+	$(call handoff_sdc,voq_top,constraints/voq_top.sdc,$(ECO1_TOP_RESULTS),$(ECO1_VIEWS),$(@D))
+
+handoff-eco1: $(HANDOFF_ECO1)/voq_top.gds $(HANDOFF_ECO1)/voq_top_typical.lib $(HANDOFF_ECO1)/voq_slice.shift.typical.sdc \
+	$(HANDOFF_ECO1)/voq_top.shift.typical.sdc
 
 # ECO 2
-$(HANDOFF_ECO2)/voq_top.gds: $(ECO2_TOP_FINAL)/voq_top.gds $(ECO2_FINAL)/voq_slice.gds $(ECO2_VIEWS)/voq_slice.lef \
-		constraints/voq_top.sdc constraints/voq_slice.sdc
+$(HANDOFF_ECO2)/voq_top.gds: $(ECO2_TOP_FINAL)/voq_top.gds $(ECO2_FINAL)/voq_slice.gds $(ECO2_VIEWS)/voq_slice.lef
 	$(call handoff_copies,$(ECO2_TOP_FINAL),$(ECO2_TOP_RESULTS),$(ECO2_FINAL),$(ECO2_RESULTS),$(ECO2_VIEWS),$(@D))
 
 $(HANDOFF_ECO2)/voq_top_typical.lib: $(ECO2_TOP_FINAL)/voq_top.gds $(ECO2_VIEWS)/voq_slice.lef \
 		flow/scripts/top_views.tcl flow/scripts/corner_libraries.tcl constraints/voq_top.sdc
 	$(call top_views,$(ECO2_TOP_RESULTS),$(ECO2_VIEWS),$(@D))
 
-handoff-eco2: $(HANDOFF_ECO2)/voq_top.gds $(HANDOFF_ECO2)/voq_top_typical.lib
+$(HANDOFF_ECO2)/voq_slice.shift.typical.sdc: $(ECO2_FINAL)/voq_slice.gds $(HANDOFF_SDC_SCRIPTS) constraints/voq_slice.sdc
+	$(call handoff_sdc,voq_slice,constraints/voq_slice.sdc,$(ECO2_RESULTS),,$(@D))
+
+$(HANDOFF_ECO2)/voq_top.shift.typical.sdc: $(ECO2_TOP_FINAL)/voq_top.gds $(ECO2_VIEWS)/voq_slice.lef \
+		$(HANDOFF_SDC_SCRIPTS) constraints/voq_top.sdc
+	$(call handoff_sdc,voq_top,constraints/voq_top.sdc,$(ECO2_TOP_RESULTS),$(ECO2_VIEWS),$(@D))
+
+handoff-eco2: $(HANDOFF_ECO2)/voq_top.gds $(HANDOFF_ECO2)/voq_top_typical.lib $(HANDOFF_ECO2)/voq_slice.shift.typical.sdc \
+	$(HANDOFF_ECO2)/voq_top.shift.typical.sdc
 
 # THE 1000 MHZ GRADE
 # Its own top and slice under build/g1000 (flow/g1000.mk), with its constraints and the 900 MHz files
-# that they read
-G1000_SDC_FILES = constraints/voq_top_g1000.sdc constraints/voq_slice_g1000.sdc constraints/voq_top.sdc \
-	constraints/voq_slice.sdc
+# that they read. Its hand-off constraints are flattened as the 900 MHz ones are.
+G1000_TOP_SDC := constraints/voq_top_g1000.sdc
+G1000_SLICE_SDC := constraints/voq_slice_g1000.sdc
+G1000_SDC_FILES = $(G1000_TOP_SDC) $(G1000_SLICE_SDC) constraints/voq_top.sdc constraints/voq_slice.sdc
 
-handoff-g1000-views check-handoff-g1000: HANDOFF_TOP_SDC = constraints/voq_top_g1000.sdc
-handoff-g1000-views check-handoff-g1000: HANDOFF_SDC_FILES = $(G1000_SDC_FILES)
+handoff-g1000-views check-handoff-g1000: HANDOFF_TOP_SDC = $(G1000_TOP_SDC)
 
 $(HANDOFF_G1000)/voq_top.gds: $(G1000_TOP_FINAL)/voq_top.gds $(G1000_SLICE_FINAL)/voq_slice.gds \
-		$(G1000_SLICE_VIEWS)/voq_slice.lef $(G1000_SDC_FILES)
+		$(G1000_SLICE_VIEWS)/voq_slice.lef
 	$(call handoff_copies,$(G1000_TOP_FINAL),$(G1000_TOP_RESULTS),$(G1000_SLICE_FINAL),$(G1000_SLICE_RESULTS),$(G1000_SLICE_VIEWS),$(@D))
 
 $(HANDOFF_G1000)/voq_top_typical.lib: $(G1000_TOP_FINAL)/voq_top.gds $(G1000_SLICE_VIEWS)/voq_slice.lef \
@@ -91,7 +130,16 @@ $(HANDOFF_G1000)/voq_top_typical.lib: $(G1000_TOP_FINAL)/voq_top.gds $(G1000_SLI
 handoff-g1000: g1000-layout
 	$(MAKE) --no-print-directory handoff-g1000-views
 
-handoff-g1000-views: $(HANDOFF_G1000)/voq_top.gds $(HANDOFF_G1000)/voq_top_typical.lib
+$(HANDOFF_G1000)/voq_slice.shift.typical.sdc: $(G1000_SLICE_FINAL)/voq_slice.gds $(HANDOFF_SDC_SCRIPTS) \
+		$(G1000_SLICE_SDC) constraints/voq_slice.sdc
+	$(call handoff_sdc,voq_slice,$(G1000_SLICE_SDC),$(G1000_SLICE_RESULTS),,$(@D))
+
+$(HANDOFF_G1000)/voq_top.shift.typical.sdc: $(G1000_TOP_FINAL)/voq_top.gds $(G1000_SLICE_VIEWS)/voq_slice.lef \
+		$(HANDOFF_SDC_SCRIPTS) $(G1000_TOP_SDC) constraints/voq_top.sdc
+	$(call handoff_sdc,voq_top,$(G1000_TOP_SDC),$(G1000_TOP_RESULTS),$(G1000_SLICE_VIEWS),$(@D))
+
+handoff-g1000-views: $(HANDOFF_G1000)/voq_top.gds $(HANDOFF_G1000)/voq_top_typical.lib \
+	$(HANDOFF_G1000)/voq_slice.shift.typical.sdc $(HANDOFF_G1000)/voq_top.shift.typical.sdc
 
 # CHECKS OF THE VIEWS
 # Both LEF abstracts against their routed DEF, and their shapes outside the outline against the table
@@ -137,7 +185,7 @@ check_models = mkdir -p $(HANDOFF_CHECKS)/$(1) && failed=""; \
 	done; done; \
 	if [ -n "$$failed" ]; then echo "check_models: failed:$$failed"; exit 1; fi
 
-check-handoff: check-handoff-base check-handoff-eco1 check-handoff-eco2 check-handoff-g1000
+check-handoff: check-handoff-base check-handoff-eco1 check-handoff-eco2 check-handoff-g1000 check-handoff-sdc
 
 check-handoff-base: handoff-base
 	$(call check_pins,$(HANDOFF_BASE),$(TOP_FINAL)/voq_top.def,$(SLICE_FINAL)/voq_slice.def)
@@ -158,6 +206,74 @@ check-handoff-g1000: handoff-g1000
 	$(call check_pins,$(HANDOFF_G1000),$(G1000_TOP_FINAL)/voq_top.def,$(G1000_SLICE_FINAL)/voq_slice.def)
 	$(call check_outline,$(HANDOFF_G1000))
 	$(call check_models,g1000,$(G1000_TOP_FINAL),$(G1000_TOP_RESULTS),$(G1000_SLICE_FINAL),$(G1000_SLICE_RESULTS))
+
+# CHECK OF THE HAND-OFF CONSTRAINTS
+# Each hand-off file is read alone in a fresh session, with no sign-off mode in the environment, no
+# built tree marked and no line that sources a file or reads the environment or /opt. The project's
+# constraints are read as sign-off reads them in another session, on the routed database and its
+# parasitics, and the hand-off file on the netlist and parasitics of its own folder, which are copies of
+# them. The worst setup and hold slack from every input, to every output and of every path group must be
+# the same in both, to 0.001 ps.
+HANDOFF_SDC_TOLERANCE_PS := 0
+
+# $(call sdc_timing,READING,SDC,LEVEL,MODE,CORNER,RESULTS_DIR,SLICE_VIEWS,FIGURES,HANDOFF_FOLDER) reads
+# the constraints one way and writes the figures; it fails without ending the shell
+sdc_timing = env -u SIGNOFF_MODE -u SDC_NO_DRIVERS SDC_TIMING_READ=$(1) SDC_TIMING_SDC=$(2) SDC_TIMING_LEVEL=$(3) \
+	SDC_TIMING_MODE=$(4) SDC_TIMING_CORNER=$(5) SDC_TIMING_DB=$(6)/6_final.odb SDC_TIMING_SPEF=$(6)/6_final.spef \
+	SDC_TIMING_SLICE=$(7) SDC_TIMING_OUT=$(8) SDC_TIMING_VIEWS=$(9) FLOW_HOME=$(FLOW_HOME) \
+	$(pnr_script) scripts/handoff_sdc_timing.tcl > $(8).log 2>&1 || { tail -5 $(8).log; false; }
+
+# $(call check_sdc,REVISION,SLICE_SDC,SLICE_RESULTS,TOP_SDC,TOP_RESULTS,SLICE_VIEWS); every level, mode and
+# corner runs, and the target fails at the end if any did
+check_sdc = mkdir -p $(HANDOFF_CHECKS)/$(1)/sdc && failed=""; \
+	for level in voq_slice voq_top; do \
+	  if [ $$level = voq_slice ]; then sdc=$(2); results=$(3); else sdc=$(4); results=$(5); fi; \
+	  for mode in $(HANDOFF_SDC_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    figures=$(HANDOFF_CHECKS)/$(1)/sdc/$${level}_$${mode}_$$corner; \
+	    if $(call sdc_timing,project,$$sdc,$$level,$$mode,$$corner,$$results,$(6),$$figures.project) && \
+	      $(call sdc_timing,handoff,$(HANDOFF_DIR)/$(1)/$$level.$$mode.$$corner.sdc,$$level,$$mode,$$corner,,,$$figures.handoff,$(HANDOFF_DIR)/$(1)) && \
+	      tclsh scripts/compare_handoff_sdc.tcl $$figures.project $$figures.handoff $(HANDOFF_SDC_TOLERANCE_PS); \
+	    then :; else failed="$$failed $${level}_$${mode}_$$corner"; fi; \
+	  done; done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check_sdc: $(1) failed:$$failed"; exit 1; fi
+
+.PHONY: check-handoff-sdc check-handoff-sdc-base check-handoff-sdc-eco1 check-handoff-sdc-eco2 \
+	check-handoff-sdc-g1000 check-handoff-sdc-faults
+
+check-handoff-sdc: check-handoff-sdc-base check-handoff-sdc-eco1 check-handoff-sdc-eco2 check-handoff-sdc-g1000
+
+check-handoff-sdc-base: handoff-base
+	$(call check_sdc,base,constraints/voq_slice.sdc,$(SLICE_RESULTS),constraints/voq_top.sdc,$(TOP_RESULTS),$(SLICE_FINAL_VIEWS))
+
+check-handoff-sdc-eco1: handoff-eco1
+	$(call check_sdc,eco1,constraints/voq_slice.sdc,$(ECO1_RESULTS),constraints/voq_top.sdc,$(ECO1_TOP_RESULTS),$(ECO1_VIEWS))
+
+check-handoff-sdc-eco2: handoff-eco2
+	$(call check_sdc,eco2,constraints/voq_slice.sdc,$(ECO2_RESULTS),constraints/voq_top.sdc,$(ECO2_TOP_RESULTS),$(ECO2_VIEWS))
+
+check-handoff-sdc-g1000: handoff-g1000
+	$(call check_sdc,g1000,$(G1000_SLICE_SDC),$(G1000_SLICE_RESULTS),$(G1000_TOP_SDC),$(G1000_TOP_RESULTS),$(G1000_SLICE_VIEWS))
+
+# The check on two copies of base's slice file in functional mode at the slow corner, each of which
+# must fail: one with the reference pins taken off, whose budgets then count from the clock port and
+# move by the insertion delay, and one that sources the sign-off installation's helper first
+SDC_FAULTS := $(HANDOFF_CHECKS)/faults/sdc
+# $(call sdc_fault,READING,SDC,FIGURES) times base's slice in functional mode at the slow corner
+sdc_fault = $(call sdc_timing,$(1),$(2),voq_slice,func,slow,$(SLICE_RESULTS),,$(SDC_FAULTS)/$(3),$(HANDOFF_BASE))
+
+check-handoff-sdc-faults: $(HANDOFF_BASE)/voq_slice.shift.typical.sdc
+	mkdir -p $(SDC_FAULTS)
+	sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//' $(HANDOFF_BASE)/voq_slice.func.slow.sdc > $(SDC_FAULTS)/no_reference.sdc
+	sed '1a source /opt/signoff/sdc.tcl' $(HANDOFF_BASE)/voq_slice.func.slow.sdc > $(SDC_FAULTS)/helper.sdc
+	$(call sdc_fault,project,constraints/voq_slice.sdc,project)
+	$(call sdc_fault,handoff,$(SDC_FAULTS)/no_reference.sdc,no_reference)
+	! tclsh scripts/compare_handoff_sdc.tcl $(SDC_FAULTS)/project $(SDC_FAULTS)/no_reference $(HANDOFF_SDC_TOLERANCE_PS) \
+		> $(SDC_FAULTS)/no_reference.compare
+	cat $(SDC_FAULTS)/no_reference.compare
+	grep -q '^MISS voq_slice func slow port ' $(SDC_FAULTS)/no_reference.compare
+	! { $(call sdc_fault,handoff,$(SDC_FAULTS)/helper.sdc,helper); }
+	grep 'does not stand alone, lines 2: source /opt/signoff/sdc.tcl' $(SDC_FAULTS)/helper.log
 
 # FAULTS THE CHECKS MUST FIND
 # The pin check on small abstracts with one pin moved and one strap left out, which must fail, and on
