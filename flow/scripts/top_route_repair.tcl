@@ -49,6 +49,76 @@ foreach inst [$repair_block getInsts] {
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -skip_cell_moves -verbose
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -skip_cell_moves -verbose
+
+# RING NODE SCAN ENABLES
+# In the flow's mode scan_en also reaches the ring node's scan flops, under the crossing's max delay
+# from clk to ring_clk, which counts no clock latency. The top's hand-off model cannot hold that
+# exception, so where this path is scan_en's worst the model reads it short of flat timing (28.5 ps
+# at SS on the tree as the repairs left it, run G24). The flops' scan enables are therefore driven
+# from the port's input buffer by a branch of their own, and tree buffers left without loads go.
+set ring_enables {}
+set ring_nets {}
+set ring_x 0
+set ring_y 0
+foreach cell [all_registers -clock ring_clk -cells] {
+    set inst [$repair_block findInst [get_full_name $cell]]
+    set enable [$inst findITerm SE]
+    if {$enable eq "NULL" || [$enable getNet] eq "NULL"} continue
+    set driver [[$enable getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![dict exists $scan_tree [[$driver getInst] getName]]} continue
+    lappend ring_enables $enable
+    dict set ring_nets [[$enable getNet] getName] [$enable getNet]
+    lassign [$inst getLocation] x y
+    incr ring_x $x
+    incr ring_y $y
+}
+if {![llength $ring_enables]} {
+    error "top_route_repair: no scan enable of a ring_clk flop on the scan enable's tree"
+}
+set scan_trunk NULL
+foreach iterm [[[$repair_block findBTerm scan_en] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        set scan_trunk [[[$iterm getInst] findITerm Y] getNet]
+    }
+}
+set ring_branch [odb::dbNet_create $repair_block scan_en_ring]
+set ring_buffer [odb::dbInst_create $repair_block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL] scan_en_ring_buffer]
+$ring_buffer setLocation [expr {$ring_x / [llength $ring_enables]}] [expr {$ring_y / [llength $ring_enables]}]
+$ring_buffer setPlacementStatus PLACED
+[$ring_buffer findITerm A] connect $scan_trunk
+[$ring_buffer findITerm Y] connect $ring_branch
+foreach enable $ring_enables {
+    $enable disconnect
+    $enable connect $ring_branch
+}
+set ring_removed 0
+set ring_open [dict values $ring_nets]
+while {[llength $ring_open]} {
+    set net [lindex $ring_open 0]
+    set ring_open [lrange $ring_open 1 end]
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    set driver [$net getFirstOutput]
+    if {$loads || $driver eq "NULL" || ![dict exists $scan_tree [[$driver getInst] getName]]} continue
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    set name [$net getName]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    dict unset ring_nets $name
+    dict set ring_nets [$input getName] $input
+    lappend ring_open $input
+    incr ring_removed
+}
+puts "top_route_repair: [llength $ring_enables] ring node scan enables on their own branch, $ring_removed tree buffers removed"
 detailed_placement
 
 # NETS ROUTED AGAIN
@@ -67,6 +137,12 @@ foreach inst $repair_changed {
             odb::dbWire_destroy [$net getWire]
             dict set repair_nets [$net getName] 1
         }
+    }
+}
+dict for {name net} $ring_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        dict set repair_nets $name 1
     }
 }
 puts "top_route_repair: [llength $repair_changed] cells new or resized, [dict size $repair_nets] nets routed again"
