@@ -261,6 +261,19 @@ runs/voq_top_layout.png: $(TOP_FINAL)/voq_top.gds flow/scripts/layout_image.tcl
 picture-slice: runs/voq_slice_layout.png
 picture-top: runs/voq_top_layout.png
 
+# CONGESTION MAP OF THE TOP
+# The gcells over capacity in the global router's report before repair, over the routed top and its
+# slices, with their count between the slices and elsewhere
+runs/voq_top_congestion.png: $(TOP_FINAL)/voq_top.gds scripts/congestion_map.tcl
+	tclsh scripts/congestion_map.tcl $(TOP_DIR)/congestion_map.ppm $(TOP_FINAL)/voq_top.def \
+	  $(TOP_DIR)/reports/asap7/voq_top/base/congestion.rpt $(SLICE_VIEWS)/voq_slice.lef \
+	  > $(TOP_DIR)/congestion_map.txt || { cat $(TOP_DIR)/congestion_map.txt; exit 1; }
+	cat $(TOP_DIR)/congestion_map.txt
+	convert $(TOP_DIR)/congestion_map.ppm -colors 16 $@
+
+.PHONY: congestion-map-top
+congestion-map-top: runs/voq_top_congestion.png
+
 # FLAT TIMING
 # The routed top and its eight routed slices timed as one, each level with its own final netlist and
 # parasitics, in both modes at the slow and the fast corner, one session each
