@@ -469,8 +469,8 @@ spare-cells-faults: $(SLICE_PLACED).def
 
 # LAYOUTS OF THE 900 MHZ PART
 # The final DEF and netlist of each of the six 900 MHz configurations stand byte for byte as in the
-# record run R5r of release 1.2, whose SHA-256 sums runs/layout_checksums_900.txt holds (written by
-# layout-checksums from R5r's build). check-layout-checksums fails on a changed or missing file, and
+# record run R11r, whose SHA-256 sums runs/layout_checksums_900.txt holds (written by
+# layout-checksums from R11r's build). check-layout-checksums fails on a changed or missing file, and
 # check-layout-checksums-faults sees it fail on a list with one sum altered.
 LAYOUT_CHECKSUMS := runs/layout_checksums_900.txt
 LAYOUT_FILES_900 := voq_slice/final/voq_slice.def voq_slice/final/voq_slice.v voq_top/final/voq_top.def \
@@ -495,8 +495,8 @@ check-layout-checksums-faults:
 
 # GDS OF THE 900 MHZ PART
 # A GDS stream carries the times at which it was written, so scripts/gds_checksum.py hashes each with
-# those dates zeroed. runs/gds_checksums_900.txt holds the sums that gds-checksums gave on the builds of
-# release runs R7b and R8, which agree. check-gds-checksums-faults sees the check pass on a copy
+# those dates zeroed. runs/gds_checksums_900.txt holds the sums that gds-checksums gave on the build of
+# the record run R11r. check-gds-checksums-faults sees the check pass on a copy
 # of the slice's GDS with new dates and fail on one with a single coordinate moved.
 GDS_CHECKSUMS := runs/gds_checksums_900.txt
 GDS_FILES_900 := $(filter %.gds,$(subst .def,.gds,$(LAYOUT_FILES_900)))
