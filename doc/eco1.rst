@@ -155,21 +155,24 @@ records the net cells:
    * - ``eco_cells``
      - ``cells_added + cells_moved``
      - 400
-     - 159
+     - 170
    * - ``registers``
      - ``registers``
-     - 2,738
-     - 2,738
+     - 2,740
+     - 2,740
    * - ``eco_flops``
-     - ``registers - 2726``
+     - ``registers - 2728``
      - 12
      - 12
    * - ``eco_net_cells``
-     - ``cells_added - cells_removed - (registers - 2726)``
+     - ``cells_added - cells_removed - (registers - 2728)``
      - none
-     - 58
+     - 64
 
-The figures were read by the full sign-off of ``voq_slice_eco1`` in R3r, whose goals all pass. In
+The base slice counts 2,728 registers since the scanner carries the pending-credit bit through its
+two stages (2,726 before). The figures were read by the full sign-off of ``voq_slice_eco1`` in the
+record run R11r. R3r read 159 cells, 2,738 registers, 12 flops and a net of 58 against bounds
+counted from 2,726. In
 release 1.0 they were read by
 ``signoff run signoff/voq_slice_eco1.toml --only size,placement,frozen,goals`` (run EC2g, 188 cells
 and a net of 81), since the whole sign-off EC2s predated the two new goals. Without ``size`` the
@@ -483,7 +486,7 @@ ports, pin shapes and order, outline, placement and the clock tree. Cells of ``u
 excepted, since the change replaces its gates and its new flops are new sinks on existing clock
 leaves. The frozen check names those sinks by their flops. No other cell is excepted, because the
 layout stage removes no cell outside the arbiter. The configuration's own targets are at most 400
-cells added or moved and at most 2,738 registers, the 2,726 that the base slice's sign-off counts
+cells added or moved and at most 2,740 registers, the 2,728 that the base slice's sign-off counts
 and the twelve flops of the loss counts. The equivalence checks compare the routed ``eco1`` netlist with the
 ``eco1`` synthesis and with the patched RTL.
 

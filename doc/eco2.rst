@@ -113,7 +113,11 @@ Results
 Figures from the record run R5r, the build of commit 4d7410c (``make eco2-layout``, ``make
 eco2-route-changes``, ``make spare-cells``, ``make eco2-equiv-layout``). Run M1, the build of commit
 2ba26c5, used the same 11 kinds, 8 of them in island 3, and read +99.3 ps of setup and +16.4 ps of
-hold through the change, with 27 nets rerouted and +354.7 um of wire.
+hold through the change, with 27 nets rerouted and +354.7 um of wire. Rebuilt on the repaired slice
+of release 2.2 (record run R11r), the stage again uses 11 of the 137 spares, ``make
+eco2-route-changes`` finds 48 nets whose wiring changed with +300.2 um of wire on M2 to M5, and the
+layout has 2,752 flops, 12 of them spares, while the synthesized ``eco2`` slice counts 2,741
+registers against ``eco1``'s 2,740.
 
 .. list-table::
    :header-rows: 1

@@ -4,12 +4,13 @@ The 1000 MHz grade
 The grade ``g1000`` is the function of revision ``eco2`` (ECO 1's walk priority and ECO 2's flush
 hold) implemented anew from its RTL at a 1.0 ns clock, for the same site in the chip as the 900 MHz
 part. Its configurations are ``voq_slice_g1000`` and ``voq_top_g1000``, each with the limits of the
-same name, and it builds under ``build/g1000``. The 900 MHz part's RTL, flow and layouts stand as
-released (see Same site and the 900 MHz layouts).
+same name, and it builds under ``build/g1000``. Both grades share the slice's RTL, which release 2.2
+repairs, so every layout of both was built anew then (see Same site and the 900 MHz layouts).
 
 Every figure below names the run that made it. Runs G1 to G11 are the grade's trial and closure for
-release 2.0, and G12 to G23 its later runs, of which G17 is release 2.1's layouts and G23 the
-layouts of the flow from commit 7d1de82 on (recorded by R10r, section G23 below). The run records
+release 2.0, and G12 to G27 its later runs, of which G17 is release 2.1's layouts, G23 the
+layouts of the flow from commit 7d1de82 on (recorded by R10r, section G23 below) and G27 release
+2.2's (recorded by R11r, section G24 to G27 below). The run records
 list them (Runs), and the records of releases 2.0 and 2.1 hold excerpts of their reports. Sections
 that give G17's figures say so.
 
@@ -133,6 +134,15 @@ G23         G22 with setup repaired under the guard on the routed top   overflow
                                                                         every group 63.7 ps or more; kept
 R10r        sign-off ``--record`` of G23 at both levels                 SIGNOFF PASS at both levels; slice +62.9 /
                                                                         +11.8 ps, flat +62.0 / +12.9 ps
+G24         G23's flow on the repaired slice of release 2.2             the top's model reads ``scan_en`` 28.5 ps short
+                                                                        of flat timing in the flow's mode; not kept
+G25         the scan enable's tree kept from every repair after         45.5 ps short; not kept
+            placement
+G26         G25 with the tree's nets kept too                           12.8 ps short, the flow's hold -10.6 ps at
+                                                                        ``scan_en``; not kept
+G27         G23's flow with a branch of its own to the ring node's      the model check passes; overflow 54 and 153;
+            scan enables after the routed repair                        top +103.2 / +14.1 ps; kept
+R11r        sign-off ``--record`` of G27 at both levels                 see G24 to G27 below
 ==========  ==========================================================  =================================================
 
 Figures are setup at SS and hold at FF from the sign-off's timing check (``signoff run --only
@@ -299,6 +309,9 @@ with ``--record`` on those layouts (run R6r), and their rows of ``runs/signoff.c
 unchanged. Release 2.1 changes three more shared files (the hook after the tree, the hook before
 global routing and the flow's rules), each so that only a level whose settings name the guard
 uses it; the six 900 MHz configurations rebuilt after it passed ``make check-layout-checksums``.
+Release 2.2 repairs the slice's RTL, so the six 900 MHz layouts changed with it, and
+``runs/layout_checksums_900.txt`` and ``runs/gds_checksums_900.txt`` now hold the sums of the record
+run R11r's build. ``make check-same-site`` passes on G27.
 
 Sign-off
 --------
@@ -366,6 +379,45 @@ Every own check of the grade passed on G23. The slice's overflow is under the 15
 top's is over it, with 193 of its 199 congested gcells between slices in the spine along the slices'
 pin groups, at most 3 tracks over in any one (``runs/voq_top_g1000_congestion.png``). No release run
 has built G23 yet.
+
+G24 to G27: the grade on the repaired slice
+-------------------------------------------
+
+Release 2.2 repairs two list defects in the slice's RTL, which every revision and the grade share:
+the scanner takes a queue's pending-credit bit in its QB read cycle, and links of a queue wait from
+its flush's selection until the walker has read the snapshot count. The grade's slice gains the
+scanner's two flops and builds with G23's flow. Its top, rebuilt with G23's flow on it (G24),
+failed the model-against-flat check of ``make check-handoff`` in the flow's mode: ``scan_en``'s
+worst setup path ran into the ring node's scan flops under the crossing's max delay from ``clk`` to
+``ring_clk``, which counts no clock latency and which the top's timing model cannot hold, through a
+tree that the repairs had led 89 um north and back in nine buffers. The model read it 28.5 ps short
+of flat timing at SS. Keeping the tree's cells from every repair after placement (G25) made it
+45.5 ps, because the repairs then buffered the tree's nets, and keeping the nets too (G26) made it
+12.8 ps and left the flow's own hold at -10.6 ps on ``scan_en``. G27 keeps G23's flow and, after
+the repair on the routed top, drives the 70 scan enables of the ``ring_clk`` flops from the port's
+input buffer through one new buffer at their centroid, removes the two tree buffers left without
+loads, and routes the changed nets again (``flow/scripts/top_route_repair.tcl``). The check then
+passes in every mode and corner.
+
+======================================  ================  ================
+Figure                                  G23 (R10r)        G27 (R11r)
+======================================  ================  ================
+Overflow before repair, slice and top   37, 242           54, 153
+Slice setup / hold                      +62.9 / +11.8     +67.4 / +12.0
+Top setup / hold                        +79.7 / +14.1     +103.2 / +14.1
+Flat setup / hold, functional           +62.0 / +12.9     +65.8 / +12.6
+Least port budget margin                63.7              63.6 (``credit_valid``)
+Hold buffers, routed slice              585               373
+Walk loop (read enable)                 +157.8            +148.1
+Power, slice (mW)                       16.53             16.55
+Static drop, slice                      0.231%            0.186%
+======================================  ================  ================
+
+The slice's overflow is under the 150 aimed at, and the top's is 3 tracks over it, with 107 of its
+115 congested gcells between slices, at most 4 tracks over in any one
+(``runs/voq_top_g1000_congestion.png``). Flat timing and port budgets are those of the own checks
+on G27's build (``make g1000-flat-timing``, ``make g1000-check-port-budgets``), and the walk loop
+that of ``make g1000-walk-loop``.
 
 Hold, hold buffers and routing
 ------------------------------

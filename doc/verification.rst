@@ -600,6 +600,16 @@ depends on its phase against the 4 ns ``ring_clk``, so both RTLs run at the same
 prior RTL from the repository's history, so it is an own check of ``make signoff`` and not of CI.
 CI runs the grade's lock, design and bench checks at both levels.
 
+``make trace-compare`` (against 67f8c68) and ``make g1000-trace-compare`` apply two list repairs to
+the prior RTL before its run: the scanner taking the pending-credit bit in its QB read cycle, and
+links waiting from a flush's selection until the walker has read the snapshot count
+(``tests/cases/trace_compare``). The sustained workload at seed 1 gives the same trace with and
+without them, at both clocks (run TC1). On ``directed_a``, which meets both cases, the prior RTL
+differs from cycle 7,876 without them, agrees in every cycle with both, and differs with either one
+alone; ``make trace-compare-repairs TRACE_RUN=directed_a`` prints each repair's share. At seeds 2
+and 3 the 900 MHz compare also differs through an older repair of the scanner (a scan decision
+refused while a dequeue of the queue reads its tables), which 67f8c68 predates and 4baba00 holds.
+
 Running
 -------
 
