@@ -448,6 +448,13 @@ survivor is the bank arbiter's first one above, now drawn in slice 3. R4r's cont
 one survivor in the old merge's search (a request read as always valid); the new draw puts one
 mutant in the merge, an inverted grant condition, which ``reset_ring`` caught.
 
+Release 2.2 changed the slice's scanner and walker, and the record run R11r drew again at all eight
+configurations. The slices' draws left the survivors above (three at 900 MHz, four in the grade).
+Each top's draw left the bank arbiter's survivor in slice 3 and, in the control group, a new one in
+slice 6: ``!judge_pending`` held at 0 in the scanner's ``old_starve``, which drops that slice's record
+of a starve of 0x8000 or more. The record is checked at the ports by ``directed_c`` in one other slice
+only, and the locked bench cannot take a case in slice 6, so this survivor has no check yet.
+
 The grade's draws (runs R7r and R8r, on the same RTL) left four survivors in the slice and two in
 the top, the same in both runs. Three of the
 slice's are release 1.1's above, drawn again. The fourth never marks the walked list entry as

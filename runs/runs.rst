@@ -420,6 +420,19 @@ R9       all     make signoff from a clean       +74.3      0      +10.9   500, 
                  layouts equal R8r's, 172 min
 CI11     both    .ci/run on a fresh clone of     n/a        n/a    n/a     n/a       n/a      n/a               ``after_release_2_1.rst``
                  f1f8134: PASS, 16 min 47 s
+B1       both    bench on the repaired lists:    n/a        n/a    n/a     n/a       n/a      n/a               ``release_2_2.rst``
+                 every run passes (119 errors
+                 before)
+TC1      both    trace compares with the two     n/a        n/a    n/a     n/a       n/a      n/a               ``release_2_2.rst``
+                 repairs: identical
+HS1      all     hand-off constraints read       n/a        n/a    n/a     n/a       n/a      n/a               ``release_2_2.rst``
+                 alone: 48 cases within
+                 0.001 ps
+G24-G27  grade   the grade's top on the          +67.4      0      +12.0   54, 153   0        n/a               ``release_2_2.rst``
+                 repaired slice; G27 kept
+R11r     all     sign-off --record of all        +64.8      0      +7.5    76, 578   0        2,201 um2, 53%    ``release_2_2.rst``
+                 eight on the repaired RTL:
+                 all PASS
 =======  ======  ==============================  =========  =====  ======  ========  =======  ================  ================================
 
 The hold figures up to global routing are the repair's final slack against its 10 ps margin (slice)
@@ -427,8 +440,9 @@ and 5 ps margin (top). Run S1's figures are those of the placement check, before
 
 Pictures of the routed levels: ``voq_slice_layout.png`` and ``voq_top_layout.png``
 (``make picture-slice picture-top``, drawn from the final DEF), and of the 1000 MHz grade's,
-``voq_slice_g1000_layout.png`` and ``voq_top_g1000_layout.png`` (``make g1000-pictures``, run G17).
-The grade's runs G1 to G23, R7r, R8r and R10r give the slice's figures in the slack columns and both
+``voq_slice_g1000_layout.png`` and ``voq_top_g1000_layout.png`` (``make g1000-pictures``), all of
+R11r's build; ``voq_top_congestion.png`` is the 900 MHz top's congestion map (``make
+congestion-map-top``). The grade's runs G1 to G27, R7r, R8r, R10r and R11r give the slice's figures in the slack columns and both
 levels' overflow; their top figures are in ``release_2_0.rst``, ``release_2_1.rst`` and in the grade's
 engineering notes. R7o and R8r give flat timing. Runs G1 and G2 of release 1.0 (outline goals and recorded figures) are older and
 have nothing to do with the grade's G1 and G2, whose level reads ``grade``.
