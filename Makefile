@@ -14,6 +14,7 @@ include flow/flow.mk
 -include scripts/checks.mk
 -include scripts/same_site.mk
 -include scripts/credit_walk.mk
+-include scripts/starve_record.mk
 -include scripts/mutant_steps.mk
 -include eco/eco.mk
 -include eco/eco2.mk
@@ -26,10 +27,10 @@ clean:
 
 # CONTINUOUS INTEGRATION
 # Function checks, coverage and mutants at both levels, the slice through global placement with its
-# equivalence and floorplan targets, the own checks' fault cases, the directed check of a credit to a
-# walked queue, and the early constraint checks of both levels; then the 1000 MHz grade's lock,
-# design and bench checks at both levels, and its early constraint checks on its placed slice and
-# its synthesized top.
+# equivalence and floorplan targets, the own checks' fault cases, the directed checks of a credit to a
+# walked queue and of the starve record of an empty queue, and the early constraint checks of both
+# levels; then the 1000 MHz grade's lock, design and bench checks at both levels, and its early
+# constraint checks on its placed slice and its synthesized top.
 SIGNOFF_CI := $(BUILD)/signoff-ci
 SIGNOFF_JOBS ?= 8
 
@@ -39,7 +40,7 @@ ci:
 	signoff run signoff/voq_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_CI)/voq_top
 	$(MAKE) place-slice equiv-place-slice check-targets-slice synth-top
 	$(MAKE) hold-buffers-faults sram-clock-energy-faults check-port-budgets-faults check-handoff-outline-faults spare-cells-faults \
-	  check-targets-faults credit-walk-status credit-walk-status-faults
+	  check-targets-faults credit-walk-status credit-walk-status-faults starve-record starve-record-faults
 	signoff run signoff/voq_slice.toml --early $(SLICE_RESULTS)/3_place.def --out $(SIGNOFF_CI)/voq_slice.early
 	signoff run signoff/voq_top.toml --early $(TOP_NETLIST) --out $(SIGNOFF_CI)/voq_top.early
 	$(MAKE) g1000-rtl g1000-tb g1000-place-slice g1000-synth-top
@@ -66,9 +67,10 @@ OWN_CHECKS := check-targets-slice check-targets-top slvt-share-slice slvt-share-
 	eco2-scan-shift eco2-bench-four-state eco2-trace-compare eco2-check-port-budgets eco2-route-changes \
 	eco2-layout-faults drop-merge-compare drop-merge-compare-faults check-layout-checksums \
 	check-layout-checksums-faults check-gds-checksums check-gds-checksums-faults check-targets-faults \
-	credit-walk-status credit-walk-status-faults mutant-proofs-faults mutant-steps mutant-steps-faults \
+	credit-walk-status credit-walk-status-faults starve-record starve-record-faults mutant-proofs-faults \
+	mutant-steps mutant-steps-faults \
 	g1000-mutant-traces \
-	g1000-credit-walk-status $(G1000_CHECKS) path-excerpts
+	g1000-credit-walk-status g1000-starve-record $(G1000_CHECKS) path-excerpts
 # path-excerpts reads the sign-off reports and the flat timing of every revision and of the grade as
 # they stand, so it comes after all of them
 

@@ -453,7 +453,14 @@ configurations. The slices' draws left the survivors above (three at 900 MHz, fo
 Each top's draw left the bank arbiter's survivor in slice 3 and, in the control group, a new one in
 slice 6: ``!judge_pending`` held at 0 in the scanner's ``old_starve``, which drops that slice's record
 of a starve of 0x8000 or more. The record is checked at the ports by ``directed_c`` in one other slice
-only, and the locked bench cannot take a case in slice 6, so this survivor has no check yet.
+only, and the bench is locked, so the own check ``make starve-record`` (``scripts/starve_record.sv``)
+checks it in slice 6. It drives one slice's count 4 units a cycle from 0 through a starve of 0x8000
+and the wrap to 0x10200, with queues 0, 45 and 127 empty and uncredited and queues 1, 64 and 126
+credited after the wrap, then links an aged chunk to each. The uncredited queues must be flushed
+within 8,448 cycles (two scanner passes and the walk), and the credited ones must stay until the
+count passes their window and then be flushed. It passes on the RTL and on the grade's (``make
+g1000-starve-record``), and ``make starve-record-faults`` sees it fail, not by its time-out, on this
+survivor and on two more faults of the record (never set, and never read by the insertion).
 
 The grade's draws (runs R7r and R8r, on the same RTL) left four survivors in the slice and two in
 the top, the same in both runs. Three of the

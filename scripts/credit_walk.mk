@@ -10,21 +10,21 @@ CREDIT_WALK_LIST = $(filter %/voq_flush_list.sv,$(SLICE_RTL))
 
 # $(call credit_walk,FOLDER,SLICE_FILES)
 credit_walk = mkdir -p $(1) && \
-	verilator --binary --timing -O2 -j 4 $(TB_WARNINGS) --top-module credit_walk_status --Mdir $(1)/obj \
+	verilator --binary --timing -O2 -j 4 $(TB_WARNINGS) -Iscripts --top-module credit_walk_status --Mdir $(1)/obj \
 	  $(CREDIT_WALK_ICG) $(TB_SRAM_MODEL) $(2) scripts/credit_walk_status.sv > $(1)/build.log 2>&1 \
 	  || { grep -A4 '%Error' $(1)/build.log | head -40; exit 1; }; \
 	$(1)/obj/Vcredit_walk_status > $(1)/run.log 2>&1; \
 	grep '^CREDIT WALK STATUS' $(1)/run.log || { tail -5 $(1)/run.log; echo "credit-walk-status: no verdict"; exit 1; }
 
 .PHONY: credit-walk-status credit-walk-status-faults g1000-credit-walk-status
-credit-walk-status: $(CREDIT_WALK_ICG) $(SLICE_RTL) scripts/credit_walk_status.sv
+credit-walk-status: $(CREDIT_WALK_ICG) $(SLICE_RTL) scripts/credit_walk_status.sv scripts/slice_check.svh
 	@[ -n "$(CREDIT_WALK_LIST)" ] || { echo "credit-walk-status: no pending-flush list in SLICE_RTL"; exit 1; }
 	rm -rf $(CREDIT_WALK_DIR)/rtl
 	$(call credit_walk,$(CREDIT_WALK_DIR)/rtl,$(SLICE_RTL))
 	grep -q '^CREDIT WALK STATUS PASS' $(CREDIT_WALK_DIR)/rtl/run.log
 
 # A fault found only by the timeout does not count, since any hang would give that.
-credit-walk-status-faults: $(CREDIT_WALK_ICG) $(SLICE_RTL) scripts/credit_walk_status.sv
+credit-walk-status-faults: $(CREDIT_WALK_ICG) $(SLICE_RTL) scripts/credit_walk_status.sv scripts/slice_check.svh
 	@[ -n "$(CREDIT_WALK_LIST)" ] || { echo "credit-walk-status-faults: no pending-flush list in SLICE_RTL"; exit 1; }
 	@for case in $(CREDIT_WALK_CASES)/*.sed; do \
 	  name=$$(basename $$case .sed); folder=$(CREDIT_WALK_DIR)/fault_$$name; \
