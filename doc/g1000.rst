@@ -377,8 +377,8 @@ Static drop, slice and top              0.278%, 0.565%    0.231%, 0.548%
 
 Every own check of the grade passed on G23. The slice's overflow is under the 150 aimed at, and the
 top's is over it, with 193 of its 199 congested gcells between slices in the spine along the slices'
-pin groups, at most 3 tracks over in any one (``runs/voq_top_g1000_congestion.png``). No release run
-has built G23 yet.
+pin groups, at most 3 tracks over in any one (``runs/voq_top_g1000_congestion.png``). G23 was not
+built by a release run; release 2.2's run R11 built its flow with the stage of G27 below.
 
 G24 to G27: the grade on the repaired slice
 -------------------------------------------
@@ -417,7 +417,9 @@ The slice's overflow is under the 150 aimed at, and the top's is 3 tracks over i
 115 congested gcells between slices, at most 4 tracks over in any one
 (``runs/voq_top_g1000_congestion.png``). Flat timing and port budgets are those of the own checks
 on G27's build (``make g1000-flat-timing``, ``make g1000-check-port-budgets``), and the walk loop
-that of ``make g1000-walk-loop``.
+that of ``make g1000-walk-loop``. The release run R11 of release 2.2 (``make signoff`` from a clean clone of
+3c79647) built G27 again with final DEFs and netlists equal to R11r's and gave SIGNOFF PASS on both
+of the grade's configurations under the release bars, with every own check passing.
 
 Hold, hold buffers and routing
 ------------------------------

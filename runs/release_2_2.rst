@@ -158,3 +158,39 @@ them:
 Global routing before repair overflowed on 76 tracks in the 900 MHz slice and 578 in its top (46
 and 155 in release 1.2), and on 54 and 153 in the grade. ``runs/voq_top_congestion.png`` (``make
 congestion-map-top``) shows 357 of the 900 MHz top's 394 congested gcells between the slice rows.
+
+Continuous integration (runs CI12 and CI13)
+-------------------------------------------
+
+``.ci/run`` on fresh clones with an empty HOME and only ``PATH`` in the environment, beside the
+release run R11 on the same machine: on 3c79647 (R11's commit) it exited 0 in 20 minutes 10 seconds
+(CI12), and on 6b26fe0, which adds ``make starve-record`` and its faults to CI, in 18 minutes 37
+seconds (CI13).
+
+Release-bar run of 3c79647 (run R11)
+------------------------------------
+
+Run R11 is ``make signoff`` (the release bars) with ``PNR_THREADS=12 SYNTH_THREADS=12`` from a fresh
+clone of 3c79647, with an empty ``build/`` and HOME and only ``PATH`` in the environment. It rebuilt
+the three 900 MHz revisions and the grade from RTL to GDS, ran the sign-off command on all eight
+configurations and every own check, and exited 0 in 143 minutes (16:35 to 18:59 UTC, beside CI12
+and CI13 on the same machine).
+
+.. code-block:: text
+
+   SIGNOFF PASS voq_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS voq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS voq_slice_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS voq_top_eco1: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS voq_slice_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS voq_top_eco2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS voq_slice_g1000: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS voq_top_g1000: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   port budgets: 20 groups, 0 over budget, 0 within it by less than 40 ps, 0 under the early budget
+   walk_queue: every trace unchanged            (g1000-mutant-traces, all five)
+
+Each record check passed against R11r's rows. Right after the builds, the twelve 900 MHz DEFs and
+netlists matched ``runs/layout_checksums_900.txt`` and the grade's four equalled those of the main
+build that R11r signed off; ``make path-excerpts`` wrote a ``runs/worst_paths.rst`` equal to the
+committed one. The FAIL lines in its log are those of the fault cases, each of which must fail.
+``make starve-record`` came after 3c79647 and was not part of this run.

@@ -433,6 +433,15 @@ G24-G27  grade   the grade's top on the          +67.4      0      +12.0   54, 1
 R11r     all     sign-off --record of all        +64.8      0      +7.5    76, 578   0        2,201 um2, 53%    ``release_2_2.rst``
                  eight on the repaired RTL:
                  all PASS
+CI12     both    .ci/run on a fresh clone of     n/a        n/a    n/a     n/a       n/a      n/a               ``release_2_2.rst``
+                 3c79647: PASS, 20 min 10 s
+CI13     both    .ci/run on a fresh clone of     n/a        n/a    n/a     n/a       n/a      n/a               ``release_2_2.rst``
+                 6b26fe0: PASS, 18 min 37 s
+R11      all     make signoff from a clean       +64.8      0      +7.5    76, 578   0        2,201 um2, 53%    ``release_2_2.rst``
+                 clone of 3c79647: all eight
+                 PASS under the release bars,
+                 every own check passes,
+                 layouts equal R11r's, 143 min
 =======  ======  ==============================  =========  =====  ======  ========  =======  ================  ================================
 
 The hold figures up to global routing are the repair's final slack against its 10 ps margin (slice)

@@ -9,84 +9,120 @@ revisions: `base`; `eco1`, which lets a flush walk win a bank after losing four 
 
 ![Routed top level with its eight slices](runs/voq_top_layout.png)
 
-## Since release 2.1
+## Release 2.2
 
-The RTL, the constraints, the 900 MHz part and every view's ports and pins stand as in release 2.1.
-The grade's flow changed at commits 4497ab1 and 7d1de82, so the grade's layouts of the main branch
-are those of run G23, which the record run R10r signed off at both levels; no release run has built
-them yet.
-Release 2.1 (G17's layouts) stays the latest release. The run records are
-[runs/slice_unit_region.rst](runs/slice_unit_region.rst) and
-[runs/after_release_2_1.rst](runs/after_release_2_1.rst).
+Release 2.2 repairs two defects of the slice's chunk lists, which every revision and the grade
+share, so all eight configurations were built anew from RTL to GDS and signed off again. It also
+makes the hand-off constraint files stand alone, corrects seven statements of the interface and
+integration notes, and carries the grade's flow of run G23 with one repair stage more.
+Release 2.2 is commit 3c79647. `make signoff` from a clean clone of that commit, with an empty
+`build/` and HOME, rebuilt the three 900 MHz revisions and the grade from RTL to GDS and gave
+**SIGNOFF PASS** on all eight configurations under the release bars, with every own check passing,
+in 143 minutes (run R11, [runs/release_2_2.rst](runs/release_2_2.rst)). Each configuration's record
+check passed against `runs/signoff.csv` as the record run R11r wrote it, all twelve 900 MHz DEFs and
+netlists equal R11r's (`make check-layout-checksums`), and the grade's final DEFs and netlists equal
+R11r's byte for byte. The figures below are R11r's. The later commits add run records and the own
+check `make starve-record` with its faults, which CI runs too (6b26fe0); they change no RTL,
+constraint, flow setting or layout.
 
-- The grade's slice no longer overflows in global routing. Its pending-flush list, a third of the
-  cell area, lay across the west bank column, and its nets crowded the two ways past it (500 tracks
-  in G17). A region now places the list south of QA for global placement and is removed before the
-  first repair, so that clock and repair buffers can stand among its registers (runs G20, G21). The
-  top rebuilt on that slice lost hold margin and one budget group's margin, because the top's
-  repairs on global routes time the clock tree on estimated wires: the gated branches of the link
-  inputs came out 16 ps later once routed, and the port budget guard's worst end, `ret_ready`,
-  read 54 ps worse than routed. The top now repairs setup under the guard and then hold once more
-  on the extraction of its detailed routes (`flow/scripts/top_route_repair.tcl`, runs G22, G23).
-- The five mutants that survive the grade's draws are settled (runs MP1, MT1, MS1). `make
-  mutant-proofs` proves the scanner's survivor (`pace[2]` inverted) equivalent, and finds the
-  descriptor FIFO's changing the slice's `desc_data` only while `desc_valid` is low, which the
-  interface leaves undefined. `make mutant-steps` settles the rest by proofs in steps at unit ports
-  ([doc/verification.rst](doc/verification.rst), Proofs in steps): a source step proves the mutated
-  unit equal to the design with each changed output masked by the output that guards its use, and
-  a consumer step proves that each reader ignores that output while its guard is low. The walker's
-  two survivors and the bank arbiter's extra read cannot change a slice port, and the FIFO's
-  cannot change a top port, since the top's descriptor merge ignores slice data while its valid is
-  low. 15 of the 16 steps run in the equivalence checker; the bank arbiter's source step got no
-  answer there and runs in SymbiYosys on an abstraction of the banks' read data. Each settlement is
-  an argument over machine-checked steps, with the assumptions that the notes list. `make
-  g1000-mutant-traces` shows all twelve bench runs giving the same port trace with each survivor.
-- The six 900 MHz GDS files have sums too, taken with the streams' dates zeroed
-  (`runs/gds_checksums_900.txt`, `make check-gds-checksums`, run GS1).
-- New own checks of `make signoff`: `check-gds-checksums` and its faults, `mutant-proofs-faults`,
-  `g1000-mutant-traces` (all in the release run R9 of c553ac2 below) and `mutant-steps` with its
-  faults (from 3a9c9fb on, not yet in a release run). `make mutant-proofs` fails by design and is
-  not an own check.
+What changed, and why:
 
-Run R9, `make signoff` under the release bars from a clean clone of c553ac2 (release 2.1's flow
-with the own checks above up to `g1000-mutant-traces`) with an empty `build/` and HOME, gave
-**SIGNOFF PASS** on all eight configurations with every own check passing, in 172 minutes; its
-layouts equal R8r's (R5r's for the 900 MHz part). The grade's figures of the main branch are R10r's
-on G23's layouts, built from commit 7d1de82:
+- A credit could be lost (data lost by a wrong flush). When a link into an empty queue, a dequeue or
+  a walk end held the QB write port, the credit waited as a pending bit, and those bits drain lowest
+  queue first; so do the bits that a load of TIME sets for all 128 queues. A bit that drained at the
+  scanner's read edge or the next one wrote a row that the read had already passed, and the
+  judgement looked the bit up two edges later, when it had cleared. The queue was then judged on its
+  old credit time. The scanner now takes the bit in its QB read cycle and carries it to the
+  judgement (`rtl/slice/voq_scanner.sv`, `voq_slice.sv`).
+- A link made after a dequeue that got FLUSHING could be taken into the flush. Dequeues get FLUSHING
+  from the walker's selection, but the walker took its snapshot count at its own QA read, which
+  dequeues and links come before under load. Links of the queue now wait from the selection until
+  that read (`rtl/slice/voq_walker.sv`).
+- The locked testbench's `directed_a` now ends with both cases and with forty time base loads; it
+  failed with 119 errors before the repair and passes after it, with the ECO bench patches applied
+  as they stand. The base slice has two flops more, so the `eco1` and `eco2` goals count from 2,728
+  registers. `make trace-compare` and `make g1000-trace-compare` apply the two repairs to their
+  frozen RTL (`tests/cases/trace_compare`): the sustained workload gives the same port trace with
+  and without them, and on `directed_a`, which meets both cases, the frozen RTL agrees in every cycle
+  only with both (run TC1, [doc/verification.rst](doc/verification.rst)).
+- `make handoff` writes the constraints as one file per level, mode and corner
+  (`voq_top.func.slow.sdc` and so on), each port budget against the named register nearest the
+  mean clock arrival at that corner, with no `source`, no environment variable and no file of this
+  machine. `make check-handoff-sdc` reads each file alone and finds it timing every port and path
+  group as the project's constraints do, to 0.001 ps, and `make check-handoff-sdc-faults` sees it
+  fail ([doc/integration.rst](doc/integration.rst), Constraints).
+- The grade's top, rebuilt on the repaired slice with G23's flow (G24), failed the hand-off model
+  check in the flow's mode: `scan_en`'s worst path ran into the ring node's scan flops under a
+  max-delay exception that a timing model cannot hold, and the model read it 28.5 ps short. After
+  its routed repair the top now drives those 70 scan enables from the port's input buffer through
+  a branch of their own (G27, [doc/g1000.rst](doc/g1000.rst), G24 to G27).
+- The grade's flow of G23, adopted after release 2.1, places the slice's pending-flush list by a
+  region for global placement alone (the slice's overflow before repair fell from 500 tracks in
+  release 2.1 to 54), and repairs the top's setup under the port budget guard and then its hold
+  once more on its extracted routes ([runs/slice_unit_region.rst](runs/slice_unit_region.rst)).
+  The proofs in steps of the grade's surviving mutants and the GDS sums of the 900 MHz part came in
+  the same time ([runs/after_release_2_1.rst](runs/after_release_2_1.rst)).
+- The interface notes now give the dequeue's hold-ups completely, the exact edges at which
+  `link_ready` and `deq_req_ready` rise after `rst_n`, what a TIME load and a cleared aging enable
+  do to the record and the waiting entries, the ring response's hop count, the outcome of a ring
+  access caught by `rst_n`, and that the cell bus delays by two cycles in the functional mode only.
 
-| Figure (grade) | Aim | G17, release 2.1 (R8r) | G23, main branch (R10r) |
+| Configuration | Revision or grade | Verdict | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS | PASS at both levels |
-| Setup at SS | no violation | slice +74.3, top +122.0, flat +78.0 ps | slice +62.9, top +79.7, flat +62.0 ps |
-| Hold at FF | at least 10 ps at both levels | slice +10.9, top +10.9, flat +10.4 ps | slice +11.8, top +14.1, flat +12.9 ps |
-| Walk loop | 30 ps | +178.1 ps (read enable) | +157.8 ps (read enable) |
-| Slice port budgets | each group keeps 40 ps | at least 80.8 ps | at least 63.7 ps (`desc_valid`) |
-| Routing overflow before repair | under 150 tracks, or the cause on a map in runs/ | slice 500 (map), top 131 | slice 37, top 242 (map) |
-| Hold buffers, routed slice | at most 700 | 352 | 585 |
-| Power, sustained workload | at most 22.0 and 190.0 mW | 16.52 and 147.44 mW | 16.53 and 147.90 mW |
-| Static drop | 1.0% slice, 2.0% top | 0.278% and 0.565% | 0.231% and 0.548% |
-| Slice placed | at most 58% | 53.65% | 53.62% |
-| SLVT share | at most 32% | 9.25% slice, 0.46% top | 9.91% slice, 1.23% top |
+| `voq_slice`, `voq_top` | `base` | SIGNOFF PASS (release) | R11 |
+| `voq_slice_eco1`, `voq_top_eco1` | `eco1` | SIGNOFF PASS (release) | R11 |
+| `voq_slice_eco2`, `voq_top_eco2` | `eco2` | SIGNOFF PASS (release) | R11 |
+| `voq_slice_g1000`, `voq_top_g1000` | `g1000` | SIGNOFF PASS (release) | R11 |
 
-Coverage, mutants, cell counts at synthesis, scan chains, spare cells and the same-site check are
-release 2.1's in G23 too (the RTL is unchanged); the table of release 2.1 below gives them.
-`runs/worst_paths.rst` is `make path-excerpts` on R10r's grade reports and R9's 900 MHz reports.
+| Target (release 2.2) | Specification or aim | 900 MHz, `base` (R11r) | `g1000` (R11r) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, and `eco1` and `eco2` | PASS |
+| `clk` | 900 MHz; 1000 MHz for the grade | 1111.1 ps | 1000.0 ps |
+| Setup at SS | no violation | slice +64.8 ps (`eco1`, `eco2` +64.5), top +125.0 ps, flat +106.3 ps (`eco1`, `eco2` +102.1) | slice +67.4 ps, top +103.2 ps, flat +65.8 ps |
+| Hold at FF | at least 10 ps at both levels for the grade (slice only at 900 MHz) | slice +7.5 ps (`eco1` +7.9, `eco2` +7.8), top +6.6 ps, flat +6.2 ps | slice +12.0 ps, top +14.1 ps, flat +12.6 ps |
+| Walk loop | one cycle; 30 ps for the grade | +309.3 ps (read enable) | +148.1 ps (read enable) |
+| Port trace | identical | against 67f8c68 with the two repairs, and `eco2` against `eco1`: identical | against `eco2` of 4baba00 with the two repairs: identical |
+| Slice port budgets | each group keeps 40 ps | at least 46.8 ps (`scan_en`, `scan_in`) | at least 63.6 ps (`credit_valid`) |
+| Power, sustained workload | at most 22.0 mW a slice, 190.0 mW top | 16.07 and 143.09 mW (`eco2` 16.08 and 143.24) | 16.55 and 148.37 mW |
+| Static drop | 1.0% slice, 2.0% top | 0.203% and 0.460% | 0.186% and 0.515% |
+| Hold buffers, routed slice | at most 700 | 601 | 373 |
+| Routing overflow before repair | under 150 tracks, or the cause on a map in runs/ | slice 76, top 578 (map) | slice 54, top 153 (map) |
+| Slice placed | 53% (900 MHz), at most 58% (grade) | 52.62% | 53.50% |
+| SLVT share | at most 32% of cells | 4.80% slice, 0.79% top | 10.47% slice, 0.12% top |
+| Cells at synthesis | 188,000 in all (estimate) | 12,381 a slice, 7,178 top, 106,226 in all | 13,049 a slice, 7,551 top, 111,943 in all |
+| SRAMs | 48 | 48 | 48 |
+| Coverage | 90% of lines and branches | 99.6% and 98.3% slice, 99.4% and 98.1% top | 99.6% and 98.8% slice, 99.4% and 98.3% top |
+| Mutants | 85%, control group 70% | 93.3% and 95% slice, 96.7% and 95% top | 90% and 95% slice, 96.7% and 95% top |
+| TICK for 1 us | (integration) | 900, the reset value | 1000, written at start-up |
 
-What is open now:
+Scan (every chain shifts at both levels), spare cells (137 a slice, 151 top), the same site
+(`make check-same-site`) and the hand-off model check pass in R11r's build as in release 2.1.
+`runs/worst_paths.rst` is `make path-excerpts` on R11r's reports.
 
-- Routing overflow before repair is 242 tracks in the grade's top (G23), over the 150 aimed at
-  (`routing-overflow` in `signoff/pending`). Its map (`runs/voq_top_g1000_congestion.png`) shows
-  193 of the 199 congested gcells in the spine along the slices' pin groups, at most 3 tracks over
-  in any one; every overflowing edge has free tracks, and the top routes with no violation. The
-  slice is at 37.
-- G23 has not been built by a release run. CI passed on a fresh clone of f1f8134 with an empty
-  HOME in 16 minutes 47 seconds (run CI11).
-- The 900 MHz top has no port budget guard, and its top sides moved by up to 160.5 ps between
-  rebuilds (`port-budget-spread`); its layouts stand as released.
-- The 900 MHz top keeps +3.6 ps of hold at FF in its sign-off (release 1.2's layout).
-- The settlement of the mutants rests on the assumptions listed in the verification notes, and the
-  bank arbiter's source step on an abstraction of the banks. The flush list's survivor is caught by
-  `make credit-walk-status`.
+What is open in release 2.2:
+
+- The 900 MHz slice keeps +7.5 ps of hold at FF in its sign-off (`eco1` +7.9, `eco2` +7.8), under
+  the 10 ps that its repair aims at (+14.0 ps on release 1.2's layouts). The top keeps +6.6 ps
+  (+3.6 ps before). Both are positive, and the flow of the 900 MHz part is unchanged.
+- Routing overflow before repair is 153 tracks in the grade's top, 3 over the 150 aimed at
+  (`routing-overflow` in `signoff/pending`), and 578 in the 900 MHz top (155 in release 1.2). Both
+  maps (`runs/voq_top_g1000_congestion.png`, `runs/voq_top_congestion.png`) show the congestion
+  between the slice rows, along the slices' pin groups; every overflowing edge has free tracks, and
+  both tops route with no violation.
+- The 900 MHz top has no port budget guard (`port-budget-spread`); rebuilt, its least group keeps
+  46.8 ps.
+- After an `rst_n` shorter than two `ring_clk` periods, a ring write made before the reset can be
+  performed again after it. A simulation sweep of reset widths and phases found it, and the
+  interface notes state it (Reset).
+- The protocol models do not hold links from a walk's selection to its snapshot read; the bench
+  checks that rule (protocol model notes, What the models leave out).
+- The tops' draws (all four configurations) now leave a survivor in the control group at the new
+  logic: `!judge_pending` held at 0 in the scanner's `old_starve` of slice 6, which drops that
+  slice's record of a starve of 0x8000 or more. The locked bench checks the record in another slice
+  only. The own check `make starve-record`, added after R11's commit (6b26fe0), checks it in slice 6
+  and fails on the survivor (`make starve-record-faults`); it has not run in a release run. The
+  tops' other survivor is the bank arbiter's listed since release 1.2, and the grade slice's four
+  are release 2.1's, whose settlement rests on the assumptions listed in the verification notes.
 - The grade counts ages 11.1% faster at the reset value of TICK; an integrator writes TICK = 1000 at
   start-up (integration notes).
 
@@ -296,7 +332,7 @@ configurations (`voq_slice`, `voq_top` and their `eco1` and `eco2` forms) under 
 (`signoff run --release`), with every own check passing, in 101 minutes (run R5,
 [runs/release_1_2.rst](runs/release_1_2.rst)). Its figures lie within 2% of those that the record
 run R5r wrote to `runs/signoff.csv` from commit 4d7410c, whose design files 4baba00 holds unchanged;
-its layouts equal R5r's byte for byte, and the figures and layout pictures below are R5r's. Later
+its layouts equal R5r's byte for byte, and the figures below are R5r's. Later
 commits change documents and run records only; `git checkout 4baba00 && make signoff` rebuilds it,
 once the two grade limit files are added for its lock check (Rebuilding an older release, under
 Release 2.0).
@@ -505,24 +541,26 @@ The design builds from this checkout and the installed tools. `build/` is a scra
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: function checks, coverage and mutants of both levels, the slice through placement with its equivalence, the early constraint checks, the floorplan targets and the own checks' fault cases, then the 1000 MHz grade's lock, design and bench checks at both levels and its early checks on its placed slice and synthesized top (`.ci/run` calls it; 16 minutes 47 seconds on a fresh clone of f1f8134 with an empty HOME, run CI11; 18 minutes 46 seconds on a fresh clone of 72a1605 with an empty HOME, run CI10; 17 minutes 14 seconds on ea6f44e, run CI9, beside the release run R8) |
+| `make ci` | the test command: function checks, coverage and mutants of both levels, the slice through placement with its equivalence, the early constraint checks, the floorplan targets and the own checks' fault cases, then the 1000 MHz grade's lock, design and bench checks at both levels and its early checks on its placed slice and synthesized top (`.ci/run` calls it; 18 minutes 37 seconds on a fresh clone of 6b26fe0 with an empty HOME, run CI13, and 20 minutes 10 seconds on 3c79647, run CI12, both beside the release run R11; 16 minutes 47 seconds on a fresh clone of f1f8134, run CI11; 18 minutes 46 seconds on a fresh clone of 72a1605 with an empty HOME, run CI10; 17 minutes 14 seconds on ea6f44e, run CI9, beside the release run R8) |
 | `make bench` | the testbench runs in the simulator |
 | `make model` | the two protocol models, outside CI |
 | `make synth place` | synthesis and placement of both levels |
 | `make signoff` | every level from RTL to GDS, `eco1`, `eco2` and the grade `g1000` included, the hand-off views, then the sign-off command on all eight configurations with the release bars and the project's own checks |
-| `make handoff` | the hand-off views of each revision and of the grade in `build/handoff/base`, `build/handoff/eco1`, `build/handoff/eco2` and `build/handoff/g1000` |
+| `make handoff` | the hand-off views of each revision and of the grade in `build/handoff/base`, `build/handoff/eco1`, `build/handoff/eco2` and `build/handoff/g1000`, with constraint files for each level, mode and corner that stand alone |
 | `make g1000-layout`, `make g1000-NAME` | the 1000 MHz grade from RTL to GDS in `build/g1000`, and any level target of the flow or check on the grade (`g1000-place-slice`, `g1000-flat-timing`, `g1000-check-port-budgets` and the rest) |
-| `make g1000-trace-compare` | the grade's port trace against `eco2`'s RTL of release 1.2 (4baba00) over the sustained workload, both at 1.0 ns |
+| `make g1000-trace-compare` | the grade's port trace against `eco2`'s RTL of release 1.2 (4baba00) with release 2.2's two list repairs, over the sustained workload, both at 1.0 ns |
+| `make trace-compare-repairs` | the prior RTL with neither, each and both of release 2.2's list repairs against the checkout (`TRACE_RUN=directed_a` meets both cases) |
 | `make check-same-site`, `make check-same-site-faults` | the grade's top abstract, slice outline and slice places against release 1.2's, and the three altered copies that must fail it |
-| `make check-layout-checksums` | the six 900 MHz layouts against R5r's checksums in `runs/layout_checksums_900.txt` |
+| `make check-layout-checksums` | the six 900 MHz layouts against R11r's checksums in `runs/layout_checksums_900.txt` |
 | `make check-gds-checksums`, `make check-gds-checksums-faults` | the six 900 MHz GDS files against `runs/gds_checksums_900.txt`, with the streams' dates zeroed, and the two altered copies that must pass and fail |
 | `make mutant-proofs`, `make mutant-proofs-faults`, `make g1000-mutant-traces` | equivalence proofs of the grade's surviving mutants (fails: one of five proved), the three mutants that must fail the proof, and the bench's port traces with each survivor |
+| `make credit-walk-status`, `make starve-record`, and their `-faults` | directed slice checks of STATUS during a walk and of the starve record of an empty queue, and the faults that must fail them (`g1000-` for the grade) |
 | `make mutant-steps`, `make mutant-steps-faults` | the surviving mutants proved in steps at unit ports, and the eight broken steps that must fail |
-| `make g1000-congestion-map`, `make g1000-pictures` | the grade's congestion maps and layout pictures in `runs/` |
+| `make g1000-congestion-map`, `make g1000-pictures`, `make congestion-map-top` | the grade's congestion maps and layout pictures, and the 900 MHz top's congestion map, in `runs/` |
 | `make eco2-bench`, `make eco2-trace-compare` | ECO 2's testbench on the patched RTL, and its port trace against `eco1` over the sustained workload |
 | `make eco2-layout`, `make eco2-route-changes`, `make eco2-layout-faults` | ECO 2 built from spare cells in metal, its wiring against `eco1`'s, and the stage's two stops |
 | `make spare-cells`, `make spare-cells-top` | each revision's spare cells by island and kind, which are used, and the layout's flops |
-| `make check-handoff` | the top's port models against flat timing and both abstracts against the routed layouts and their listed overhangs |
+| `make check-handoff` | the top's port models against flat timing, both abstracts against the routed layouts and their listed overhangs, and each hand-off constraint file read alone against the project's constraints (`make check-handoff-sdc`; `make check-handoff-sdc-faults` sees it fail) |
 | `make drop-merge-compare`, `make drop-merge-compare-faults` | the top's drop merge against that of the prior RTL on random inputs, and the two altered copies that must fail it |
 | `make port-budgets`, `make check-port-budgets` | the top's side of every slice port on the routed hierarchy, and the check against the slice's budgets |
 | `make hold-buffers-slice`, `make walk-loop`, `make clock-arrivals-slice`, `make sram-clock-energy`, `make register-places` | the routed slice's hold buffers, walk loop slack, SRAM clock arrivals, SRAM power and registers' places |
@@ -546,6 +584,7 @@ repair scripts in `flow/`. The testbench also runs in Verilator, and `make model
 - [doc/eco1.rst](doc/eco1.rst) and [doc/eco2.rst](doc/eco2.rst): the ECOs and their verification
 - [doc/g1000.rst](doc/g1000.rst): the 1000 MHz grade's engineering notes
 - [runs/runs.rst](runs/runs.rst): every run that decided something
+- [runs/release_2_2.rst](runs/release_2_2.rst): the runs of release 2.2
 - [runs/release_2_1.rst](runs/release_2_1.rst) and [runs/release_2_0.rst](runs/release_2_0.rst): the runs of releases 2.1 and 2.0
 - [runs/release_1_1.rst](runs/release_1_1.rst) and [runs/release_1_0.rst](runs/release_1_0.rst): the release runs
 - [runs/sram_clock_gating.rst](runs/sram_clock_gating.rst) and [runs/port_budgets.rst](runs/port_budgets.rst): how release 1.1 was closed
